@@ -1,0 +1,418 @@
+Interface of ilkn_tx
+====================
+
+This is what the neighbours of ``ilkn_tx`` see at its ports and registers.
+A testbench can be written from it alone. Timing budgets of the ports are in
+``budgets.rst``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 250 MHz, asynchronous
+   * - ``rst_n``
+     - in
+     - 1
+     - async assert
+     - reset of the clk_core, clk_half and clk_qtr domains, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async assert
+     - reset of the ring slave, active low
+   * - ``sw_valid``
+     - in
+     - 2
+     - clk_qtr
+     - segment s carries a cell
+   * - ``sw_data``
+     - in
+     - 1024
+     - clk_qtr
+     - segment s in bits 512s+511:512s; byte k of a cell in bits 8k+7:8k
+   * - ``sw_chan``
+     - in
+     - 16
+     - clk_qtr
+     - channel of segment s in bits 8s+7:8s
+   * - ``sw_sop``
+     - in
+     - 2
+     - clk_qtr
+     - segment s is the first cell of a packet
+   * - ``sw_eop``
+     - in
+     - 2
+     - clk_qtr
+     - segment s is the last cell of a packet
+   * - ``sw_bytes``
+     - in
+     - 14
+     - clk_qtr
+     - bytes of segment s (1 to 64) in bits 7s+6:7s
+   * - ``sw_ready``
+     - out
+     - 1
+     - clk_qtr
+     - the block takes cells
+   * - ``sw_crd_valid``
+     - out
+     - 2
+     - clk_qtr
+     - credit slot s returns one cell credit
+   * - ``sw_crd_chan``
+     - out
+     - 16
+     - clk_qtr
+     - channel of credit slot s in bits 8s+7:8s
+   * - ``sw_qtr_phase``
+     - out
+     - 1
+     - clk_core
+     - copy of clk_qtr as data: rises on the clk_core edge where clk_qtr rises
+   * - ``pcs_data``
+     - out
+     - 512
+     - clk_half
+     - word i in bits 64i+63:64i; word 0 is sent first
+   * - ``pcs_ctrl``
+     - out
+     - 8
+     - clk_half
+     - word i is a control word
+   * - ``pcs_valid``
+     - out
+     - 1
+     - clk_half
+     - the eight words are valid
+   * - ``pcs_ready``
+     - in
+     - 1
+     - clk_half
+     - the PCS takes the words
+   * - ``pcs_half_phase``
+     - out
+     - 1
+     - clk_core
+     - copy of clk_half as data: rises on the clk_core edge where clk_half
+       rises
+   * - ``rx_fc_valid``
+     - in
+     - 1
+     - clk_half
+     - an XON/XOFF slice from the NPU for our channels
+   * - ``rx_fc_slice``
+     - in
+     - 4
+     - clk_half
+     - the slice: channels 16 x slice to 16 x slice + 15
+   * - ``rx_fc_xon``
+     - in
+     - 16
+     - clk_half
+     - bit j: channel 16 x slice + j is XON (1) or XOFF (0)
+   * - ``rx_st_valid``
+     - in
+     - 1
+     - clk_half
+     - a slice of local receive status to send in-band
+   * - ``rx_st_slice``
+     - in
+     - 4
+     - clk_half
+     - the slice
+   * - ``rx_st_xon``
+     - in
+     - 16
+     - clk_half
+     - bit j: receive channel 16 x slice + j is XON (1) or XOFF (0)
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ring_clk
+     - ring byte from the upstream node
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - ``ring_in_data`` carries a frame byte
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ring_clk
+     - ring byte to the downstream node
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - ``ring_out_data`` carries a frame byte
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan shift: every clock is clk_core
+   * - ``scan_en``
+     - in
+     - 1
+     - clk_core in shift
+     - shift enable; opens every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - clk_core in shift
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - clk_core in shift
+     - chain outputs (tied low in the RTL, connected by the flow)
+
+West: cells and credits
+-----------------------
+
+A cell is taken on a clk_qtr edge where ``sw_ready`` and ``sw_valid[s]`` are
+high. The switch core sends a cell only if it holds a credit for its channel.
+Segment 0 is enqueued before segment 1, so two segments of one channel in one
+cycle keep their order. Data bytes past ``sw_bytes`` are not sent.
+
+The checks below count a fault and let the cell through, so the queue stays
+consistent:
+
+- ``sw_bytes`` of 0 or above 64, or below 64 on a cell without EOP: status
+  bit ``BYTES_ERR``; the cell is stored as 64 bytes;
+- SOP on a channel inside a packet, or no SOP on a channel between packets:
+  status bit ``FRAME_ERR``; the packet boundaries follow EOP alone;
+- a cell with no free buffer cell (a credit fault): status bit
+  ``OVERFLOW_ERR``; the cell is dropped.
+
+``sw_crd_valid[s]`` returns one credit for channel ``sw_crd_chan[8s+7:8s]``
+on each clk_qtr edge where it is high. Up to two credits return per clk_qtr
+cycle, in the order the cells were freed, slot 0 first. Credits are returned
+regardless of ``sw_ready``. After ``rst_n`` all credits are void: the switch
+core reloads them when ``sw_ready`` rises.
+
+East: words to the PCS
+----------------------
+
+Eight words leave on each clk_half edge where ``pcs_valid`` and
+``pcs_ready`` are high. While ``pcs_ready`` is low the outputs hold. After
+the clk_half domain leaves reset ``pcs_valid`` stays high, and every slot
+without data carries an idle control word.
+
+A data word carries eight packet bytes, byte k of the word in bits
+8(7-k)+7:8(7-k) (the first byte in the top bits). The last data word of a
+packet carries ``bytes mod 8`` bytes (8 if zero) in its top bytes, the rest
+zero.
+
+Control word (``pcs_ctrl[i]`` = 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - 1
+   * - 62
+     - type: 1 burst control word, 0 idle control word
+   * - 61
+     - SOP: the burst that starts here begins a packet
+   * - 60:57
+     - EOP format of the data segment that this word closes: 0000 no EOP,
+       1xxx EOP with xxx valid bytes in its last word (000 = 8)
+   * - 56
+     - reset calendar: this word carries flow-control slice 0
+   * - 55:40
+     - in-band flow control, bit j = receive channel 16 x slice + j is XON
+   * - 39:32
+     - channel of the burst that starts here (0 in idle words)
+   * - 31:24
+     - 0
+   * - 23:0
+     - CRC24
+
+The CRC24 uses the polynomial x^24 + x^21 + x^20 + x^17 + x^15 + x^11 + x^9 +
+x^8 + x^6 + x^5 + x + 1 (0x328B63). It is preset to all ones at the word after
+each control word, covers every data word since then and this control word
+with its CRC field as zero, bit 63 of each word first, and the result is
+inverted.
+
+Stream rules that a receiver can check:
+
+- every data word belongs to a burst opened by a burst control word;
+- a burst carries data of one channel and one packet; all bursts of a packet
+  but the last carry a whole number of 64-byte cells, at most BurstMax cells;
+- with BurstMin > 0, every burst of a packet of at least BurstMin bytes
+  carries at least BurstMin bytes;
+- burst control words are at least BurstShort bytes apart, counted from the
+  first byte of one to the first byte of the next;
+- at most ``BURST_STARTS`` burst control words in one cycle;
+- the packets of each channel come out whole and in the order they went in;
+- no burst starts on a channel that was XOFF at the decision (see the
+  collision table).
+
+In-band flow control slices go out in order 0, 1, to 15, one a control word,
+burst or idle. The status bits come from ``rx_st_*``: a slice written on a
+clk_half edge is used by the control words of later cycles. The status
+resets to all XON.
+
+``rx_fc_*`` updates the XON state of our channels 16 at a time. The state
+resets to all XON.
+
+North: register ring
+--------------------
+
+A frame is seven bytes on consecutive ring_clk edges with valid high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - bits 7:6 type (01 read request, 10 write request, 11 response, 00
+       reserved); bits 5:4 status in a response (00 done, 01 no such
+       register, 10 rejected); bits 3:0 hop count
+   * - 1, 2
+     - register address, high byte first
+   * - 3 to 6
+     - data, high byte first (write data, read data in a response, zero in a
+       read request)
+
+- A request with hop count 0 is for this node. The slave takes it off the
+  ring, carries it out, and sends a response frame with the same address,
+  the read data (or the write data for a write) and the status.
+- A request with a hop count above 0 is forwarded with the count lowered by
+  one, two ring_clk cycles late. Responses and reserved frames are forwarded
+  unchanged.
+- The ring carries one access at a time. A frame that starts while this node
+  is busy with its own access, a frame cut short (valid low before seven
+  bytes), and a frame that starts while a response is being sent are dropped.
+- While ``ring_rst_n`` is low, ``ring_out_valid`` is low and input bytes are
+  ignored. An access in flight is abandoned and answers nothing. Its write
+  is carried out completely or not at all.
+
+Registers
+---------
+
+Registers are 32 bits at word addresses. A read of an unused address returns
+zero with status 01, and a write there is ignored with status 01.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x494C4B01
+     - block identifier
+   * - 0x0004
+     - ``CAL_CTRL``
+     - RW
+     - 0
+     - bit 0 ``SWAP``: write 1 to arm a swap, reads 1 while armed; bit 1
+       ``ACTIVE`` (RO): which macro is active; bit 2 ``READY`` (RO): a swap
+       has completed since reset
+   * - 0x0008
+     - ``CAL_LEN``
+     - RW
+     - 0x00000100
+     - bits 8:0 shadow length, 1 to 256; bits 24:16 (RO) active length
+   * - 0x000C
+     - ``BURST``
+     - RW
+     - 0x00040404
+     - bits 3:0 BurstMax in cells, 2 to 15; bits 12:4 BurstMin in bytes;
+       bits 19:16 BurstShort in 8-byte words, 4 to 8
+   * - 0x0010
+     - ``STATUS``
+     - W1C
+     - 0
+     - bit 0 ``BYTES_ERR``, 1 ``FRAME_ERR``, 2 ``OVERFLOW_ERR``, 3
+       ``CFG_ERR``, 4 ``LINK_ERR``
+   * - 0x0014
+     - ``FREE``
+     - RO
+     - 256
+     - bits 8:0 free buffer cells
+   * - 0x0400 + 4n
+     - ``CAL[n]``
+     - RW
+     - undefined
+     - slot n of the shadow calendar, n = 0 to 255: bit 8 valid, bits 7:0
+       channel
+
+The ``BURST`` reset value is BurstMax 4 cells, BurstMin 64 bytes and
+BurstShort 4 words (32 bytes). A write to ``BURST`` with BurstMax below 2,
+BurstMin above 64 x floor(BurstMax / 2) or BurstShort outside 4 to 8 is
+rejected as a whole: the register keeps its value, ``CFG_ERR`` is set and
+the response status is 10. A write of 0 or above 256 to the length is
+rejected the same way.
+
+Collisions and order
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - enqueue and dequeue on one channel in one clk_half cycle
+     - both happen. The dequeue reads only cells that the scheduler counted,
+       which were enqueued at least five clk_core cycles earlier, so it never
+       reads a link being written.
+   * - link table or context read of a word being written on the same edge
+     - never made: the schedules put the read and write of ``ctx_queue`` and
+       the link table on edges of opposite parity, and the scheduler
+       forwards ``ctx_sched`` from all three writebacks in flight.
+   * - two segments of one channel in one clk_qtr cycle
+     - segment 0 is enqueued first; the second enqueue forwards the tail from
+       the first.
+   * - ring write to the shadow calendar while a swap is armed
+     - the write waits until the swap is done, and then goes to the new
+       shadow (the calendar that was active). Reads of ``CAL[n]`` wait the
+       same way.
+   * - ring write to ``CAL_CTRL.SWAP`` while a swap is armed
+     - no change; the swap stays armed once.
+   * - configuration write while the scheduler reads it
+     - ``BURST`` is one register, so every decision uses the old or the new
+       values as a whole. The new values apply from the first decision that
+       reaches S3 two clk_core cycles after the write.
+   * - XON/XOFF slice for the channel being decided
+     - a decision uses the XON bit read in its S1. A slice taken on a clk_half
+       edge applies to decisions whose S1 comes at least two clk_core cycles
+       later. A burst may thus start up to five clk_core cycles after its
+       channel went XOFF, and never later.
+   * - two XON/XOFF slices of one index in one clk_half cycle
+     - not possible: one slice a cycle.
+   * - ring access during ``rst_n``
+     - the slave takes the frame; the access waits and is carried out after
+       ``rst_n`` ends, on reset values.
+   * - ring access during ``ring_rst_n``
+     - input bytes are ignored; an access in flight is abandoned and its
+       write is done completely or not at all.
+   * - access in the first cycle after a reset ends
+     - ``sw_ready`` is low until the context clear is done, so no cell is
+       lost; ``pcs_ready`` may be high from the first cycle; a ring frame in
+       the first ring_clk cycle after ``ring_rst_n`` is taken.

@@ -1,0 +1,683 @@
+Kalsilite-ILKN transmit interleaver
+===================================
+
+``ilkn_tx`` is the transmit side of one switch-to-NPU Interlaken port. The
+switch core writes cells into it on the west edge, a burst scheduler
+interleaves the channels' packets at BurstMax, and the egress packer sends
+eight 64-bit Interlaken words per clk_half cycle to the PCS on the east edge.
+The block is one flat level on ASAP7 at 1.125 GHz with 13 SRAM macros.
+
+This document is the plan of record. Ports, registers and the rules that a
+testbench checks are in ``interface.rst``. The review findings and the tests
+that cover them are in ``design_review.rst``.
+
+Data flow
+---------
+
+A cell is one 512-bit segment of up to 64 bytes. Every cell of a packet but
+the last carries exactly 64 bytes. The west edge delivers up to two cells per
+clk_qtr cycle, which is one cell per clk_half cycle. The packet buffer writes
+one cell and reads one cell per clk_half cycle, and the east edge carries
+eight words per clk_half cycle.
+
+- Forwarding is cut-through at burst granularity. A channel is eligible when
+  the head packet's EOP is buffered, or when at least BurstMax + BurstMin
+  bytes of the head packet are buffered beyond what is already scheduled.
+- Every burst but the last of a packet is a whole number of cells. When the
+  last burst would fall under BurstMin, the burst before it is shortened by
+  whole cells. The dequeue never splits a cell between bursts.
+- BurstMax is set in cells, from 2 to 15. BurstMin is set in bytes, at most
+  64 x floor(BurstMax / 2). With that limit every packet longer than
+  BurstMax has a split in which each burst carries at least BurstMin bytes.
+  A packet shorter than BurstMin is sent as one burst.
+- Each burst starts with a burst control word, which closes the previous
+  burst (EOP format and CRC24) and carries 16 bits of in-band flow control.
+  Idle control words fill word slots that have no data.
+- Two burst control words are at least BurstShort bytes apart (32 or more).
+  The packer inserts idle control words until the next one is legal.
+
+Credits
+~~~~~~~
+
+The switch core holds one credit per cell for each channel. We return one
+credit per freed cell on ``sw_crd_*``. A cell is freed when the dequeue has
+read the link of that cell, which happens when the next cell of the same
+channel is read. The last cell read on a channel therefore stays allocated,
+and its credit returns with the next cell of that channel.
+
+The credit rule for the switch core is:
+
+- every enabled channel holds at least T + 1 credits, where T is the
+  eligibility threshold in cells, ceil((64 x BurstMax + BurstMin) / 64);
+- no channel holds more than 255 credits;
+- the credits of all channels sum to at most 256.
+
+The extra cell is the one held after the channel's last read. The limit of
+255 keeps the difference between bytes in and bytes scheduled below 2^14, so
+the 14-bit counters never wrap to zero (255 x 64 = 16,320). With this rule
+every channel can always progress, which the message model checks.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+   * - clk_core
+     - pin ``clk_core``
+     - 0.8889 ns
+     - 30 / 8 ps
+   * - clk_half
+     - divider, clk_core / 2
+     - 1.7778 ns
+     - 50 / 8 ps
+   * - clk_qtr
+     - divider, clk_core / 4
+     - 3.5556 ns
+     - 90 / 8 ps
+   * - ring_clk
+     - pin ``ring_clk``, asynchronous to all
+     - 4.0 ns
+     - 150 / 8 ps
+
+The divider is a two-bit counter ``count`` on clk_core. Register ``half_q``
+holds ``~count_next[0]`` and register ``qtr_q`` holds ``~count_next[1]``, so
+clk_half is high while the count is 0 or 2 and clk_qtr is high while it is 0
+or 1. Both divided clocks rise on the clk_core edge where the count wraps
+from 3 to 0. The generated clocks are defined on the buffer cell after each
+register, with ``-edges {1 3 5}`` for clk_half and ``-edges {1 5 9}`` for
+clk_qtr, which states this phase.
+
+The count keeps running while ``rst_n`` is asserted, so the divided domains
+see clock edges and take their synchronous resets. On the clk_core edge where
+the clk_core reset is released the count is loaded with 3, both divided
+clocks fall, and on the next clk_core edge the count wraps and both rise. The
+phase after every ``rst_n`` is therefore fixed against the release edge. No
+divided clock pulse is ever shorter than one clk_core period.
+
+Core-side logic sees the count as ``phase``, a clk_core register equal to the
+count. We name the clk_core edges inside one clk_half cycle:
+
+- the *rise edge* is the clk_core edge where clk_half rises (the count
+  becomes 0 or 2);
+- the *middle edge* is the clk_core edge one period later (the count becomes
+  1 or 3).
+
+The boundary carries the phase. ``sw_qtr_phase`` and ``pcs_half_phase`` are
+clk_core registers loaded with the same value as ``qtr_q`` and ``half_q``, so
+they are copies of the divided clocks timed as clk_core data. A neighbour
+aligns its own divider to them after every ``rst_n``
+(``integration.rst``).
+
+Test mode
+~~~~~~~~~
+
+Modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` selects
+clk_core in the clock muxes of clk_half, clk_qtr and ring_clk, so every
+chain is clocked from the clk_core pin at 100 MHz. ``scan_en`` opens every
+clock gate. The scan chains (16, balanced) are stitched by the flow.
+
+Paths among the three synchronous clocks are timed at their true edge
+relation, with no false paths. The one multicycle path is from the buffer
+read register (clk_core), which loads only on rise edges and holds for two
+clk_core periods, to the clk_half registers of the packer. The testbench
+asserts that the register never loads on a middle edge.
+
+Resets
+------
+
+Every flip-flop resets synchronously, since the ASAP7 scan flop has no
+asynchronous reset. Only the reset synchronizers assert asynchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - domains
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - clk_core, clk_half, clk_qtr
+     - 2 clk_qtr cycles (8 clk_core cycles)
+     - clears the datapath, queues, free map, configuration and status
+       registers and the calendar state
+   * - ``ring_rst_n``
+     - ring_clk
+     - 4 ring_clk cycles
+     - clears the ring slave; an access in flight is abandoned, and the
+       configuration in clk_core is kept
+
+``rst_n`` asserts the synchronizers of all three synchronous domains at
+once. Release follows a fixed order:
+
+1. the clk_core synchronizer (two stages) releases, and the divider loads 3
+   on that edge (edge R);
+2. the clk_half synchronizer samples the clk_core reset on clk_half edges and
+   releases on the second clk_half rise after R (R + 3 clk_core periods);
+3. the clk_qtr synchronizer does the same on clk_qtr edges and releases on
+   the second clk_qtr rise after R (R + 5).
+
+Each divided domain thus sees at least two clock edges in reset after the
+divider restarts, whatever happened before. After release the queue clears
+both context macros (128 words each). ``sw_ready`` rises once the clear is
+done and the clk_qtr domain is out of reset, and the switch core then
+reloads its credits. ``pcs_valid`` rises one clk_half cycle after the
+clk_half release and carries idle words until a calendar has been written and
+swapped in.
+
+No port accepts a transfer while the logic behind it is in reset. ``sw_ready``
+and ``pcs_valid`` are low from the first clock edge of their domain after
+``rst_n`` is asserted. A cell presented in that first clk_qtr cycle is
+discarded. The ring slave consumes no bytes while ``ring_rst_n`` is asserted.
+
+A ring access that waits in the clk_core handshake across ``rst_n`` is
+carried out after ``rst_n`` ends, on the reset register values. A write that
+was already done before ``rst_n`` may be done again after it. The held read
+data of the handshake is never cleared, so the ring never sees mixed bits.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - contents
+   * - ``ingress``
+     - clk_qtr
+     - two segment input registers, checks, credit return (two credits per
+       clk_qtr cycle), ``sw_ready``
+   * - ``queue``
+     - clk_core
+     - free map, link table, queue context, packet records, per-channel
+       arrays, enqueue and dequeue engines, burst queue, packet buffer and its
+       read register
+   * - ``sched``
+     - clk_core (XON input register in clk_half)
+     - calendars, scheduler context, XON/XOFF state, the decision pipeline
+   * - ``packer``
+     - clk_half
+     - skid buffer, word alignment, control-word insertion, CRC24, in-band
+       flow control, output register
+   * - ``ring``
+     - ring_clk
+     - register ring slave and the ring side of the handshake
+   * - ``regs``
+     - clk_core
+     - the clk_core side of the handshake, configuration and status registers
+   * - ``clocking``
+     - clk_core
+     - divider, test clock muxes, reset synchronizers
+
+The size parameter ``BURST_STARTS`` is the number of bursts that the packer
+can start in one clk_half cycle: planned 2, accepted 1 to 3. It sets the
+number of burst control-word slots and closing CRC24 trees.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - role
+     - port schedule
+   * - 8
+     - fakeram_256x64
+     - packet buffer, cell c word w in macro w at address c
+     - write sampled on the rise edge, read sampled on the middle edge
+   * - 1
+     - fakeregfile_64x64
+     - link table, four 16-bit entries a word
+     - one write on the rise edge, one read on the middle edge
+   * - 2
+     - fakeram7_256x32
+     - active and shadow calendar, a slot holds a valid bit and a channel
+     - active read on every clk_core edge, shadow written and read from the
+       ring
+   * - 2
+     - fakeregfile_128x64
+     - ``ctx_sched`` and ``ctx_queue``, two 32-bit channel entries a word
+     - ``ctx_sched`` one read and one write on every clk_core edge;
+       ``ctx_queue`` one read on the middle edge, one write on the rise edge
+
+Each macro stands behind a wrapper module, and each has a behavioural model of
+the project (``models/``) that the testbench and sign-off use. The model of a
+two-port macro returns X on the written bits when a read samples the address
+that is written on the same edge, so no design may depend on it. The models
+also return X on every read bit after a read with an unknown address, and
+corrupt the whole array on a write with an unknown address or enable.
+
+The macros have a typical timing view only. Timing on their pins carries the
+10% derate, and every figure that rests on them is an estimate.
+
+Link table entry (cell c, word c / 4, slice c mod 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - next cell of the channel
+   * - 14:8
+     - byte count of the next cell (1 to 64)
+   * - 15
+     - the next cell is an EOP cell
+
+The dequeue uses only the next-cell field to walk. The byte count and EOP
+flag are compared with the burst's own figures, and a mismatch sets the
+status bit ``LINK_ERR``.
+
+``ctx_queue`` entry (channel ch, word ch / 2, half ch mod 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - tail: the last cell enqueued
+   * - 8
+     - tail valid: a cell has been enqueued since reset
+   * - 16:9
+     - last EOP cell of the channel
+   * - 17
+     - in packet: the last cell enqueued was not an EOP cell
+   * - 31:18
+     - zero
+
+``ctx_sched`` entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 13:0
+     - ``pos``: bytes of the channel scheduled so far, modulo 2^14
+   * - 14
+     - ``mid``: the head packet has had a burst
+   * - 22:15
+     - ``done``: EOPs passed, modulo 2^8
+   * - 30:23
+     - ``rec``: EOP cell of the head packet's record
+   * - 31
+     - ``rec_valid``: ``rec`` is known
+
+Flip-flop arrays
+~~~~~~~~~~~~~~~~
+
+Every field has exactly one writer. Where two units count the same thing,
+each keeps its own counter and the reader subtracts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - array
+     - size
+     - writer
+     - readers
+   * - ``bytes_in``
+     - 256 x 14
+     - enqueue
+     - S1
+   * - ``eops_in``
+     - 256 x 8
+     - enqueue
+     - S1
+   * - ``mailbox``
+     - 256 x 8
+     - enqueue
+     - S1
+   * - ``empty``
+     - 256 x 1
+     - queue pass logic and enqueue
+     - enqueue
+   * - record ``pos``, ``next``, ``link``
+     - 256 x (14 + 8 + 1)
+     - enqueue
+     - S2 (two read ports), queue pass logic
+   * - ``first``
+     - 256 x 8
+     - enqueue
+     - dequeue
+   * - ``prev``, ``prev_valid``
+     - 256 x 9
+     - dequeue
+     - dequeue
+   * - ``xon``
+     - 256 x 1
+     - rx_fc input
+     - S1
+   * - ``rx_status``
+     - 256 x 1
+     - rx_st input
+     - packer
+   * - free map
+     - 256 x 1
+     - enqueue (allocate), dequeue (release)
+     - enqueue
+
+Enqueue
+-------
+
+The queue takes segment 0 of a clk_qtr cycle in the first clk_half cycle of
+it and segment 1 in the second, so segment 0 is always enqueued before
+segment 1. For a cell c of channel ch with b bytes:
+
+1. c is the lowest free cell of the free map. It is marked allocated.
+2. The buffer writes the cell at address c on a rise edge.
+3. ``ctx_queue[ch]`` is read. If tail valid, ``link[tail]`` is written with
+   (c, b, EOP). Otherwise ``first[ch]`` is written with c.
+4. ``ctx_queue[ch]`` is written with tail c, tail valid, and the EOP and
+   in-packet fields.
+5. ``bytes_in[ch]`` is increased by b.
+6. For an EOP cell: ``record[c]`` is written with ``pos`` = the new
+   ``bytes_in[ch]`` and ``link`` = 0, and ``eops_in[ch]`` is increased by
+   one. If the channel is empty (see below), ``mailbox[ch]`` is written with
+   c and ``empty[ch]`` is cleared. Otherwise ``record[last EOP].next`` is
+   written with c and ``record[last EOP].link`` is set.
+
+Steps 5 and 6 and the link write of step 3 take effect on the same clk_core
+edge, so a reader that sees the new count also sees the link and the record.
+Two enqueues of one channel back to back forward the tail and the last EOP
+cell between them, since the second reads ``ctx_queue`` before the first has
+written it.
+
+Records and the hand-over
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Packet records are keyed by the packet's EOP cell. That cell stays allocated
+until the scheduler has passed the EOP and the dequeue has read past it. The
+scheduler follows ``record.next`` from one head packet to the next. A channel
+whose record list is empty gets its next head through ``mailbox``.
+
+When S3 passes an EOP (a final burst wins), it registers a *pass*
+(channel, record cell r) on the same edge as its decision. In the next cycle
+the queue reads ``record[r].link``. If it is clear, no later EOP has been
+linked, and the queue sets ``empty[ch]``. An enqueue in that cycle already
+treats the channel as empty. ``empty`` is set for every channel at reset.
+
+S3 decides ``rec_valid`` after a pass from ``record[r].link`` as S2 read it,
+or-ed with the link write that the queue made on the edge that ended S2 and
+the one it makes on the edge that ends S3. So the queue and the scheduler
+always agree whether the next EOP went to ``record.next`` or to
+``mailbox``.
+
+Dequeue
+-------
+
+The burst queue holds up to 8 bursts and 16 cells. Each entry is (channel,
+cells, bytes of the last cell, SOP, EOP). The dequeue takes one burst at a
+time and reads its cells, one per clk_half cycle, when the packer's
+``pk_ready`` allows it.
+
+For the first cell of a burst on channel ch, the cell is ``first[ch]`` if
+``prev_valid[ch]`` is clear, and ``link[prev[ch]].next`` otherwise. Each
+later cell is the next field of the link of the cell before it. When the
+link of cell x is read to find the next cell, x is released to the free map
+and a credit for its channel is returned. After the last cell of a burst is
+read, ``prev[ch]`` is set to it.
+
+The buffer read is sampled on a middle edge. The read register loads on the
+following rise edge, with the cell data and its tags (channel, SOP, EOP,
+burst start, burst end, bytes), and holds for two clk_core periods.
+
+Scheduler pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S0
+     - slot pointer to the active calendar
+   * - S1
+     - slot registered; ``ctx_sched`` read address; ``bytes_in``,
+       ``eops_in``, ``mailbox`` and ``xon`` read by channel
+   * - S2
+     - context and array data registered; the head record read
+   * - S3
+     - bypass select on the registered context, 14-bit subtracts, compares
+       with BurstMin and BurstMax, no-win when the burst queue is full, new
+       context and decision registered, pass registered
+   * - S4
+     - writeback of the whole context word; the burst into the burst queue
+
+One decision enters S0 on every clk_core edge. The slot pointer runs from 0
+to the active length minus one. At the wrap, if a swap is armed, the active
+and shadow calendars change places, the shadow length becomes the active
+length, and the armed flag clears. A slot whose valid bit is clear, or any
+slot before the first swap after reset, makes no decision.
+
+Context forwarding
+~~~~~~~~~~~~~~~~~~
+
+A read at the end of S1 meets the writebacks of the three decisions ahead of
+it, one of them on the same edge. The pipeline carries whole 64-bit words and
+forwards by word address from all three, newest first: the S4 register, and
+two delayed copies (S5, S6). The partner channel of a word is covered too.
+The address compares are made in S2, so S3 has only the select in front of
+its arithmetic.
+
+Head record
+~~~~~~~~~~~
+
+S2 reads two records. Record A is the head record of the context as it stands
+after the older decisions in S4, S5 and S6 (or the mailbox cell if
+``rec_valid`` is clear). If the decision in S3 is on the same channel, record
+A is that decision's own head record (taken from its S3 registers), and record
+B is ``record[next]`` of it. In S3 the choice between A and B follows whether
+the older decision passed its EOP. If the older decision passed and the
+successor was not yet linked when it read its record, the younger decision
+has no record data and makes no win if an EOP is buffered.
+
+Decision (S3)
+~~~~~~~~~~~~~
+
+With ``avail`` = ``bytes_in`` - ``pos`` and ``outstanding`` = ``eops_in`` -
+``done``:
+
+- no win if the slot is empty, the channel is XOFF, or the burst queue
+  cannot take the burst together with the one in S4;
+- if ``outstanding`` is 0: a burst of BurstMax cells if ``avail`` >=
+  64 x BurstMax + BurstMin, else no win;
+- if ``outstanding`` >= 1 and the head record is known, with ``left`` =
+  record ``pos`` - ``pos``:
+
+  - ``left`` <= 64 x BurstMax: a final burst of ``left`` bytes, with EOP;
+  - ``left`` >= 64 x BurstMax + BurstMin: a burst of BurstMax cells;
+  - otherwise a burst of floor((``left`` - BurstMin) / 64) cells.
+
+- SOP is set when ``mid`` is clear.
+
+On a win, ``pos`` moves by the burst's bytes, ``mid`` becomes not EOP, and
+for a final burst ``done`` increases by one and ``rec`` and ``rec_valid``
+take the successor. When no win, S4 writes the context back unchanged.
+
+The XON bit, counters and mailbox used by a decision are the values read in
+its S1. A later change applies from the next decision of that channel.
+
+Burst queue stall
+~~~~~~~~~~~~~~~~~
+
+The burst queue exports its free entries and free cells, counting all bursts
+pushed up to the previous edge. S3 wins only if its burst fits together with
+the burst in S4. ``pcs_ready`` low stops the packer, and the packer's skid
+buffer lowers ``pk_ready``, which stops the buffer reads.
+
+Packer
+------
+
+The packer turns cells into a word stream. A cell gives one burst control
+word if it starts a burst, then ceil(bytes / 8) data words. The stream goes
+out eight words per clk_half cycle. When no data is ready, idle control words
+fill the slots. A data segment is closed by the next control word, which
+carries the EOP format and a CRC24 over the data words since the previous
+control word and itself. At most ``BURST_STARTS`` burst control words go out
+in one cycle.
+
+Each control word carries 16 bits of in-band flow control, a slice of the
+256-bit local receive status. Slices go out in order 0 to 15, one a control
+word, and the word that carries slice 0 has the reset-calendar bit set.
+
+``pk_ready`` is a clk_half register. The dequeue starts a read in a clk_half
+cycle only if ``pk_ready`` was high at the rise edge that began it. The
+packer accepts every cell that arrives in the read register.
+
+Latency
+~~~~~~~
+
+A calendar slot reaches its control word at the east pins in at most 16
+clk_core cycles with ``pcs_ready`` high and the packer empty: 5 cycles for S0
+to S4, at most 4 for the burst queue, the dequeue and the buffer read, and 6
+for the clk_half stage that holds alignment, the CRC24 trees and
+control-word insertion, and the output register. That is 15 at the worst
+phase. The testbench asserts the bound.
+
+Register ring
+-------------
+
+The ring is byte-serial on ``ring_in_*`` and ``ring_out_*``. A frame is
+seven bytes with valid high throughout. The slave executes a request whose
+hop count is zero and forwards every other frame with the hop count lowered
+by one. Responses are forwarded unchanged. The ring carries one access at a
+time. The format, the register map and the outcome of each collision are in
+``interface.rst``.
+
+A request crosses into clk_core by a four-phase handshake through two-flop
+synchronizers, with address, data and direction held while the request is
+up. The read data and status come back the same way, held while the
+acknowledge is up.
+
+Floorplan
+---------
+
+The core is a rectangle 1.3 times as high as it is wide, sized for 52%
+utilization from the first synthesis. Data flows west to east.
+
+- West strip: ingress registers beside their pins.
+- Packet buffer: two columns of four macros, flush with the south edge, close
+  to the west strip. The west column is mirrored so that its pins face east,
+  the east column faces west, and the buffer registers sit in the channel
+  between them.
+- Link table above the buffer channel, with the enqueue and dequeue logic.
+- Queue and scheduler tables in a region of their own in the middle, beside
+  ``ctx_sched``.
+- Calendars and contexts in a row along the north edge, pins facing the
+  scheduler logic, near the ring slave.
+- East strip: packer, CRC trees and the output register in a column along the
+  east edge. The clocking unit sits at its north end, between the clk_core pin
+  and the east strip.
+- Channels beside macros are at least 14 um wide, so their rows get taps, or
+  blocked.
+- Signal routing on M1 to M7; the grid uses M8 and M9 above it.
+
+The sizes and margins are derived in ``budgets.rst``.
+
+Unit interfaces
+---------------
+
+All signals between ``queue``, ``sched`` and ``regs`` are in clk_core. A
+*read port* is combinational and returns the array as written by edges
+before the current cycle. A *registered* signal comes straight from a
+flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from
+     - timing
+   * - ``seg_valid``, ``seg_data``, ``seg_chan``, ``seg_sop``, ``seg_eop``,
+       ``seg_bytes``
+     - ingress
+     - clk_qtr registers, loaded on each clk_qtr edge (valid low if nothing
+       was taken). Bytes are already cleaned to 1 to 64. The queue writes
+       segment 0 on the rise edge that ends phase 1 and segment 1 on the rise
+       edge that ends phase 3.
+   * - ``enq_ready``
+     - queue
+     - registered; high once the ``ctx_queue`` clear after reset is done
+   * - ``crd_valid``, ``crd_chan``
+     - queue
+     - registered; change only on the clk_core edge where clk_qtr rises and
+       carry the cells released in the clk_qtr cycle before, slot 0 first.
+       Ingress copies them to ``sw_crd_*`` on the next clk_qtr edge.
+   * - ``s1_chan`` to ``s1_bytes_in``, ``s1_eops_in``, ``s1_mailbox``
+     - sched, queue
+     - read port, in S1
+   * - ``s2_rec_a``, ``s2_rec_b`` to ``pos``, ``next``, ``link``
+     - sched, queue
+     - two read ports of the records, in S2
+   * - ``rec_wr_valid``, ``rec_wr_cell``, ``rec_wr_next``
+     - queue
+     - registered; high in the cycle whose ending edge sets
+       ``record[cell].next`` to ``next`` and ``record[cell].link``. S3 uses
+       it and keeps a copy for one more cycle.
+   * - ``pass_valid``, ``pass_chan``, ``pass_rec``
+     - sched
+     - registered on the S3 decision edge, high for one cycle. The queue
+       treats it in that cycle, and an enqueue in the same cycle already
+       sees its effect on ``empty``.
+   * - ``burst_valid``, ``burst``
+     - sched
+     - the S4 register; pushed into the burst queue on the edge that ends
+       the cycle
+   * - ``bq_free_entries``, ``bq_free_cells``
+     - queue
+     - registered; count every burst pushed up to the previous edge. Pops
+       count only once registered.
+   * - ``rd_valid``, ``rd_data``, ``rd_tag``
+     - queue
+     - the read register; loads only on rise edges and holds for two
+       clk_core periods. The packer samples it on the next clk_half edge.
+   * - ``pk_ready``
+     - packer
+     - clk_half register. When it is high in clk_half cycle k, the dequeue
+       may read one cell in cycle k, and that cell is in the read register
+       in cycle k + 1. The packer must take every cell that arrives.
+   * - ``cfg``, ``cal_len_shadow``
+     - regs
+     - registered configuration
+   * - ``swap_arm``
+     - regs
+     - one-cycle pulse when 1 is written to ``SWAP``
+   * - ``swap_armed``, ``cal_active``, ``cal_ready``, ``cal_len_active``
+     - sched
+     - registered status
+   * - ``cal_req``, ``cal_write``, ``cal_slot``, ``cal_wdata``
+     - regs
+     - held until ``cal_ack``
+   * - ``cal_ack``, ``cal_rdata``
+     - sched
+     - one-cycle pulse with the read data; held back while a swap is armed
+   * - ``req``, ``req_addr``, ``req_wdata``, ``req_write``
+     - ring
+     - ring_clk registers; the data is held while ``req`` is high and until
+       ``ack`` has fallen again
+   * - ``ack``, ``ack_rdata``, ``ack_status``
+     - regs
+     - clk_core registers; the data is held while ``ack`` is high and until
+       the next access
+   * - ``bytes_err``, ``frame_err``, ``overflow_err``, ``link_err``,
+       ``free_cells``
+     - ingress, queue
+     - registered; the error signals are pulses that set sticky bits
+
+``phase`` is the divider count as clk_core data. A clk_core cycle with an
+even phase begins on a rise edge and ends on a middle edge. The clk_qtr cycle
+begins on the rise edge where the phase becomes 0.
+
+Register banks of 64 bits or more that load with an enable sit behind the
+``clock_gate`` wrapper, whose test enable is ``scan_en``. The east output
+register is the exception: it loads through a mux, so that ``pcs_ready`` sees
+no clock-gate insertion delay in front of the output column.

@@ -1,0 +1,31 @@
+// Behavioural model of the single-port macro fakeram_256x64.
+module fakeram_256x64 (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [0:255];
+
+  // An unknown address or enable spoils the whole array; a write cycle
+  // gives no read data; an idle cycle holds the output.
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0) begin
+      if (ce_in !== 1'b1 || ^we_in === 1'bx || ^addr_in === 1'bx) begin
+        for (int i = 0; i < 256; i++) begin
+          mem[i] <= 'x;
+        end
+        rd_out <= 'x;
+      end else if (we_in) begin
+        mem[addr_in] <= wd_in;
+        rd_out <= 'x;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule

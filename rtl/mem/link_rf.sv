@@ -1,0 +1,25 @@
+// Link table macro, 64 words of four 16-bit entries.
+module link_rf (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_64x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  (wmask),
+    .rclk      (clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule

@@ -1,0 +1,12 @@
+// Zero-delay model of the kit gate AO22x2 (LVT), for the project's own simulations.
+module AO22x2_ASAP7_75t_L (
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2,
+  output Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
