@@ -385,11 +385,13 @@ segment 1. For a cell c of channel ch with b bytes:
    c and ``empty[ch]`` is cleared. Otherwise ``record[last EOP].next`` is
    written with c and ``record[last EOP].link`` is set.
 
-Steps 5 and 6 and the link write of step 3 take effect on the same clk_core
-edge, so a reader that sees the new count also sees the link and the record.
-Two enqueues of one channel back to back forward the tail and the last EOP
-cell between them, since the second reads ``ctx_queue`` before the first has
-written it.
+Segment 0 of a clk_qtr cycle that begins on rise edge E is handled in
+phases 0 and 1: ``ctx_queue`` is read on the middle edge E + 1, and every
+write of steps 2 to 6 takes effect on the rise edge E + 2. Segment 1 is read
+on E + 3 and written on E + 4. A reader that sees the new count therefore
+also sees the link, the record and the buffer data. The read of each enqueue
+comes after the write of the one before, so no forwarding is needed between
+enqueues of one channel.
 
 Records and the hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,7 +543,14 @@ clk_core cycles with ``pcs_ready`` high and the packer empty: 5 cycles for S0
 to S4, at most 4 for the burst queue, the dequeue and the buffer read, and 6
 for the clk_half stage that holds alignment, the CRC24 trees and
 control-word insertion, and the output register. That is 15 at the worst
-phase. The testbench asserts the bound.
+phase.
+
+Seen from the ports: with the calendar naming one channel in every slot,
+``pcs_ready`` high and the block idle, a one-cell packet taken as segment 0
+on clk_qtr edge E is written on E + 2, the decision that sees it has S0 in
+the cycle that ends on E + 2, and its burst control word is at the pins from
+the clk_half edge E + 16 at the latest (E + 18 for segment 1). The testbench
+asserts this bound.
 
 Register ring
 -------------
