@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who took only the
+requirements and the plan, worked concrete cases through it and recomputed
+its budgets. A second round of cases was worked against the plan later. Each
+fault below has its failing case, the fix now in ``spec.rst`` and the test or
+run that covers it. The last column names the testbench run (``+test=``) or
+flow run, and says where a cover is still missing.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Twelve channels each send a 1,518-byte frame, interleaved cell by
+       cell. After 256 cells the buffer is full, no channel has its EOP,
+       nothing is eligible and no credit returns.
+     - serious
+     - Cut-through at burst granularity: a channel is eligible with BurstMax
+       + BurstMin bytes buffered beyond what is scheduled, or its EOP. Credits
+       of at least the threshold plus one cell per channel, summing to at
+       most 256.
+     - message model (progress); ``long``
+   * - R2
+     - A 512-byte packet keeps its descriptor at its first cell. Its first
+       burst frees that cell, another channel reuses it and overwrites the
+       descriptor.
+     - serious
+     - Records are keyed by the packet's EOP cell, which stays allocated
+       until the scheduler has passed the EOP.
+     - pipeline model (ownership); ``long``
+   * - R3
+     - The ``ctx_sched`` read of decision n is latched on the edge that writes
+       decision n-3. With channels 0, 2, 4 repeating every read returns X, and
+       with channels 4 and 5 three slots apart the partner entry is X.
+     - serious
+     - Whole 64-bit words are carried and forwarded by word address from all
+       three decisions in flight, newest first.
+     - pipeline model (distances 1 to 3); ``forward``
+   * - R4
+     - Free-list pop and push, enqueue link and dequeue walk need two reads
+       and two writes of the link table every clk_half cycle, and four cells
+       share a word.
+     - serious
+     - A 256-bit free map with a priority encoder. The link table keeps one
+       write and one read per clk_half cycle on edges of opposite parity.
+     - ``afterreset`` (multi-cell packets right after reset, long stall)
+   * - R5
+     - In the 56-byte workload nearly every packet arrives to an empty list,
+       and the head lives in ``ctx_sched``, whose ports are busy every cycle.
+     - serious
+     - An empty record list is handed over through the ``mailbox`` array,
+       which the queue writes and S1 reads. Counts shared by two units are
+       kept as counter pairs.
+     - pipeline model (hand-over); ``workload``
+   * - R6
+     - With long packets on 64 channels every slot wins a 4-cell burst each
+       clk_core cycle against one buffer read per clk_half cycle, and
+       ``pcs_ready`` is low about one cycle in three.
+     - serious
+     - A burst queue with reserved-cell accounting; S3 declares no win when
+       the burst does not fit; ``pcs_ready`` low stops the packer and its skid
+       buffer stops the reads.
+     - pipeline model (stall); ``random``
+   * - R7
+     - With the divider held at 0 during ``rst_n``, one divided domain gets no
+       edge in reset, so its outputs stay live and the hand-off reads stale
+       segments after release.
+     - serious
+     - The divider counts through ``rst_n`` and restarts from a fixed count
+       on the release edge. Minimum lengths are given per reset.
+     - ``reset``; four-state reset simulation
+   * - R8
+     - From power-up the configuration copies and the active calendar are
+       unknown, so the decision and ``pcs_ctrl`` are X.
+     - serious
+     - Configuration and status live in clk_core and reset with ``rst_n``.
+       The scheduler sends idle words until a written calendar is swapped in.
+     - ``swap``; four-state reset simulation
+   * - R9
+     - The east outputs have 571.8 ps at SS for the clock path, clock to
+       output and the port buffer. A 420 ps clk_half latency with RVT flops
+       leaves -25 ps.
+     - serious
+     - Divider on an early clk_core branch, clocking unit between the pin and
+       the east strip, LVT or SLVT on the divider, mux, clk_half tree, output
+       flops and port buffers, and 360 ps of latency for the output column.
+     - placed and routed timing of the east outputs; insertion-delay script
+       (after the clock tree)
+   * - R10
+     - Four stacked buffer macros leave 1,400 um2 above them against about
+       6,000 um2 of tables.
+     - serious
+     - Regions sized from each unit's area, a narrow west strip, and a middle
+       region for the tables.
+     - first placement, its density map and picture
+   * - R11
+     - The record index came from ``ctx_sched`` in S2, with a 256-entry mux
+       after the macro output.
+     - minor
+     - S1 reads the per-channel arrays by channel and S2 reads the record.
+     - placed timing of S2
+   * - R12
+     - BurstMax of one cell with BurstMin 32: an 80-byte packet shortens to a
+       0-byte burst that wins forever.
+     - minor
+     - BurstMax at least two cells and BurstMin limited, enforced by the
+       register block.
+     - ``burstcfg`` (illegal pair)
+   * - R13
+     - Resetting the held read data in the middle of the ring handshake can
+       give the ring mixed bits.
+     - minor
+     - The ring access during and after each reset is defined, and the held
+       read data is never cleared.
+     - ``ringreset``
+   * - R14
+     - Stages after the read register take 6 or 8 clk_core cycles, never 7,
+       which breaks the 16-cycle latency at one phase.
+     - minor
+     - Alignment, the CRC24 trees and insertion sit in one clk_half stage
+       before the output register.
+     - ``latency`` (bound at the ports)
+   * - R15
+     - Loaded on a middle edge the read register has 888.9 ps and misses by
+       about 160 ps.
+     - minor
+     - It loads only on rise edges, and an assertion in the queue checks the
+       load phase behind the multicycle path.
+     - RTL assertion, every run
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``rst_n`` is released close to a clk_core edge, so the divider may
+       restart one cycle earlier or later than at the neighbours, and no port
+       tells them the phase. A PCS capturing one clk_core cycle early takes
+       wrong words while STA passes.
+     - serious
+     - ``pcs_half_phase`` and ``sw_qtr_phase`` carry the divided clocks as
+       clk_core data, and the integration notes say how the neighbours align
+       to them after every ``rst_n``.
+     - ``reset`` (phase outputs after each reset); four-state reset
+       simulation
+   * - C2
+     - One channel with 256 credits fills the buffer while XOFF. 256 x 64 =
+       16,384 bytes is 0 in the 14-bit difference, so the channel never
+       becomes eligible.
+     - serious
+     - No channel may hold more than 255 credits, so the difference stays at
+       most 16,320 bytes.
+     - ``fill``; message model
+   * - C3
+     - Two consecutive slots name channel 5, which holds one-cell packets A
+       and B. The second slot reads A's record in S2 while the first passes
+       A's EOP in S3.
+     - serious
+     - S2 reads record A from the newest older decision of the channel, and
+       if that decision is in S3 also record B, its successor. S3 chooses by
+       the older decision's EOP.
+     - pipeline model; ``forward``; ``single``
+   * - C4
+     - After a stall two 8-byte packets start in one clk_half cycle, so their
+       burst control words are 16 bytes apart, under the smallest legal
+       BurstShort of 32 bytes.
+     - serious
+     - A BurstShort setting (32 to 64 bytes). The packer inserts idle control
+       words until the next burst control word is legal.
+     - ``burstcfg`` (spacing checked on every run)
+   * - C5
+     - BurstMax 192 and BurstMin 96 allow no split of a 193-byte packet on
+       cell boundaries with every burst at least 96 bytes.
+     - serious
+     - BurstMin at most 64 x floor(BurstMax / 128 bytes), enforced on write
+       (status 10 and ``CFG_ERR``).
+     - ``burstcfg`` (odd-cell BurstMax at the limit)

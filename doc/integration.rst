@@ -1,0 +1,66 @@
+Integration notes
+=================
+
+These notes are for the chip integrator and for the owners of the switch
+core, the PCS and the receive block. Ports and registers are in
+``interface.rst``.
+
+Clocks and phase
+----------------
+
+``clk_core`` comes from the port PLL on the north edge. We divide it by two
+and by four inside the block, and the switch core (clk_qtr) and the PCS
+(clk_half) run their own dividers from the same ``clk_core``. The divided
+clocks of the two sides must rise on the same clk_core edge, because the
+port budgets assume it and static timing cannot see a phase slip.
+
+After every ``rst_n`` our divider restarts in a fixed phase against the edge
+where the reset is released inside the block. That edge depends on where the
+external release falls against ``clk_core``, so it can move by one clk_core
+period from one reset to the next. Two outputs carry the phase:
+
+- ``sw_qtr_phase`` (west) is high while our clk_qtr is high, timed as
+  clk_core data;
+- ``pcs_half_phase`` (east) is high while our clk_half is high, timed as
+  clk_core data.
+
+Each neighbour samples the phase output of its side on ``clk_core`` and
+restarts its own divider so that its divided clock rises on the clk_core edge
+after the one where it sees the phase output rise. This must be done after
+every ``rst_n`` and before the first transfer. Transfers cannot start earlier
+anyway: ``sw_ready`` rises only after the context clear (about 256 clk_core
+cycles after the release), and ``pcs_valid`` rises one clk_half cycle after
+the clk_half domain leaves reset.
+
+``ring_clk`` is asynchronous to everything else. In scan shift
+(``test_mode`` = 1) every internal clock is ``clk_core``.
+
+Resets
+------
+
+- ``rst_n`` is asynchronous to assert and is synchronized inside. Hold it low
+  for at least 2 clk_qtr cycles (8 clk_core cycles) with ``clk_core``
+  running.
+- ``ring_rst_n`` likewise, for at least 4 ring_clk cycles with ``ring_clk``
+  running. It leaves the configuration as it is.
+- After ``rst_n`` every credit is void. The switch core reloads its credits
+  when ``sw_ready`` rises. The configuration and the calendars must be
+  written again and a swap armed before any burst leaves; the east carries
+  idle words until then.
+
+Credits
+-------
+
+The switch core gives each channel that it uses at least
+ceil((64 x BurstMax + BurstMin) / 64) + 1 credits, no channel more than 255,
+and all channels together at most 256. The last cell read out of each channel
+stays in the buffer until the channel's next cell is read, so after traffic
+stops each used channel has one credit outstanding.
+
+East pin order
+--------------
+
+The east pins are placed in word order from south to north, which is the
+order of the PCS lanes. The list that the PCS owner needs is written by the
+pin placement step to ``build/pins/east_order.txt`` and is reproduced in
+``pin_order.rst``.
