@@ -210,7 +210,7 @@ Units
    * - ``regs``
      - clk_core
      - the clk_core side of the handshake, configuration and status registers
-   * - ``clocking``
+   * - ``clock_unit``
      - clk_core
      - divider, test clock muxes, reset synchronizers
 

@@ -60,7 +60,7 @@ module ilkn_tx
   logic       rst_ring_n;
   logic [1:0] phase;
 
-  clocking u_clocking (
+  clock_unit u_clocking (
     .clk_core      (clk_core),
     .ring_clk_pin  (ring_clk),
     .rst_n         (rst_n),

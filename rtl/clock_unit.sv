@@ -1,5 +1,5 @@
 // Clock divider, test clock muxes and reset synchronizers.
-module clocking (
+module clock_unit (
   input  logic       clk_core,
   input  logic       ring_clk_pin,
   input  logic       rst_n,
