@@ -387,8 +387,8 @@ Collisions and order
        the link table on edges of opposite parity, and the scheduler
        forwards ``ctx_sched`` from all three writebacks in flight.
    * - two segments of one channel in one clk_qtr cycle
-     - segment 0 is enqueued first; the second enqueue forwards the tail from
-       the first.
+     - segment 0 is enqueued first, and its writes are done before the
+       second enqueue reads the channel's context.
    * - ring write to the shadow calendar while a swap is armed
      - the write waits until the swap is done, and then goes to the new
        shadow (the calendar that was active). Reads of ``CAL[n]`` wait the

@@ -163,7 +163,8 @@ once. Release follows a fixed order:
 
 Each divided domain thus sees at least two clock edges in reset after the
 divider restarts, whatever happened before. After release the queue clears
-both context macros (128 words each). ``sw_ready`` rises once the clear is
+both context macros (128 words each): the queue clears ``ctx_queue`` and
+the scheduler clears ``ctx_sched``. ``sw_ready`` rises once the clear is
 done and the clk_qtr domain is out of reset, and the switch core then
 reloads its credits. ``pcs_valid`` rises one clk_half cycle after the
 clk_half release and carries idle words until a calendar has been written and
@@ -291,7 +292,7 @@ status bit ``LINK_ERR``.
    * - 17
      - in packet: the last cell enqueued was not an EOP cell
    * - 31:18
-     - zero
+     - bytes in: the channel's byte count, modulo 2^14
 
 ``ctx_sched`` entry:
 
@@ -378,7 +379,9 @@ segment 1. For a cell c of channel ch with b bytes:
    (c, b, EOP). Otherwise ``first[ch]`` is written with c.
 4. ``ctx_queue[ch]`` is written with tail c, tail valid, and the EOP and
    in-packet fields.
-5. ``bytes_in[ch]`` is increased by b.
+5. The byte count of ``ctx_queue[ch]`` is increased by b, and the new value
+   is written to ``bytes_in[ch]`` too. The flip-flop array is the scheduler's
+   copy and has no other reader.
 6. For an EOP cell: ``record[c]`` is written with ``pos`` = the new
    ``bytes_in[ch]`` and ``link`` = 0, and ``eops_in[ch]`` is increased by
    one. If the channel is empty (see below), ``mailbox[ch]`` is written with
@@ -629,9 +632,14 @@ flip-flop.
      - two read ports of the records, in S2
    * - ``rec_wr_valid``, ``rec_wr_cell``, ``rec_wr_next``
      - queue
-     - registered; high in the cycle whose ending edge sets
-       ``record[cell].next`` to ``next`` and ``record[cell].link``. S3 uses
-       it and keeps a copy for one more cycle.
+     - high in the cycle whose ending edge sets ``record[cell].next`` to
+       ``next`` and ``record[cell].link``. ``rec_wr_valid`` and
+       ``rec_wr_next`` are registered. ``rec_wr_cell`` is the last EOP cell
+       as it comes out of the ``ctx_queue`` read, so it settles late in the
+       cycle and S3 only compares it with the passed record. S3 keeps a copy
+       for one more cycle. When a pass empties the channel in the cycle of
+       such a write, the queue writes the link and the mailbox both and
+       clears ``empty``, so either way the scheduler finds the same head.
    * - ``pass_valid``, ``pass_chan``, ``pass_rec``
      - sched
      - registered on the S3 decision edge, high for one cycle. The queue
@@ -687,6 +695,8 @@ even phase begins on a rise edge and ends on a middle edge. The clk_qtr cycle
 begins on the rise edge where the phase becomes 0.
 
 Register banks of 64 bits or more that load with an enable sit behind the
-``clock_gate`` wrapper, whose test enable is ``scan_en``. The east output
+``clock_gate`` wrapper, whose test enable is ``scan_en``. So does each entry
+of the per-channel and per-cell flip-flop arrays that is written as a whole,
+since a hold mux on every bit would cost more cells than the array. The east output
 register is the exception: it loads through a mux, so that ``pcs_ready`` sees
 no clock-gate insertion delay in front of the output column.
