@@ -134,9 +134,10 @@ First round
      - Loaded on a middle edge the read register has 888.9 ps and misses by
        about 160 ps.
      - minor
-     - It loads only on rise edges, and an assertion in the queue checks the
-       load phase behind the multicycle path.
-     - RTL assertion, every run
+     - The read register is a clk_half register in the packer, which takes
+       the macro outputs of the middle-edge read on the next rise edge. It
+       cannot load mid-cycle, and no multicycle path is needed.
+     - by construction; placed timing of the macro to read-register paths
 
 Second round
 ------------

@@ -414,5 +414,6 @@ Collisions and order
        write is done completely or not at all.
    * - access in the first cycle after a reset ends
      - ``sw_ready`` is low until the context clear is done, so no cell is
-       lost; ``pcs_ready`` may be high from the first cycle; a ring frame in
-       the first ring_clk cycle after ``ring_rst_n`` is taken.
+       lost; ``pcs_ready`` may be high from the first cycle; a ring frame is
+       taken from the third ring_clk edge after ``ring_rst_n`` rises, when
+       the reset synchronizer has released.

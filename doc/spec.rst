@@ -122,10 +122,16 @@ chain is clocked from the clk_core pin at 100 MHz. ``scan_en`` opens every
 clock gate. The scan chains (16, balanced) are stitched by the flow.
 
 Paths among the three synchronous clocks are timed at their true edge
-relation, with no false paths. The one multicycle path is from the buffer
-read register (clk_core), which loads only on rise edges and holds for two
-clk_core periods, to the clk_half registers of the packer. The testbench
-asserts that the register never loads on a middle edge.
+relation, with no false paths and no multicycle path.
+
+Every transfer from clk_core into a divided domain changes on a clk_core
+edge where the receiving clock does not rise, and is sampled on that clock's
+next rising edge. The buffer read register is a clk_half register in the
+packer that takes the macro outputs straight, and the credits for the west
+change when the phase becomes 2. The timer then checks one clk_core period on
+each such path, which is the true relation, and a zero-delay simulation,
+where a divided clock rises a delta after clk_core, gives the same result as
+the hardware.
 
 Resets
 ------
@@ -197,7 +203,7 @@ Units
      - clk_core
      - free map, link table, queue context, packet records, per-channel
        arrays, enqueue and dequeue engines, burst queue, packet buffer and its
-       read register
+       (the read register is the packer's)
    * - ``sched``
      - clk_core (XON input register in clk_half)
      - calendars, scheduler context, XON/XOFF state, the decision pipeline
@@ -431,9 +437,13 @@ link of cell x is read to find the next cell, x is released to the free map
 and a credit for its channel is returned. After the last cell of a burst is
 read, ``prev[ch]`` is set to it.
 
-The buffer read is sampled on a middle edge. The read register loads on the
-following rise edge, with the cell data and its tags (channel, SOP, EOP,
-burst start, burst end, bytes), and holds for two clk_core periods.
+The buffer read is sampled on a middle edge. On that same edge the queue
+loads the cell's tags (channel, SOP, EOP, burst start, burst end, bytes) and
+``rd_valid``. The packer's read register, a clk_half register, takes the
+eight macro outputs and the tags on the following rise edge. The macro holds
+its output through the write on that rise edge (its model returns the data
+of the last read until the next read), so the register sees the read data
+in simulation as in hardware.
 
 Scheduler pipeline
 ------------------
@@ -621,9 +631,10 @@ flip-flop.
      - registered; high once the ``ctx_queue`` clear after reset is done
    * - ``crd_valid``, ``crd_chan``
      - queue
-     - registered; change only on the clk_core edge where clk_qtr rises and
-       carry the cells released in the clk_qtr cycle before, slot 0 first.
-       Ingress copies them to ``sw_crd_*`` on the next clk_qtr edge.
+     - registered; change only on the clk_core edge where the phase becomes
+       2, and carry the cells released in the four clk_core cycles before,
+       slot 0 first. Ingress copies them to ``sw_crd_*`` on the next clk_qtr
+       edge.
    * - ``s1_chan`` to ``s1_bytes_in``, ``s1_eops_in``, ``s1_mailbox``
      - sched, queue
      - read port, in S1
@@ -655,13 +666,15 @@ flip-flop.
        count only once registered.
    * - ``rd_valid``, ``rd_data``, ``rd_tag``
      - queue
-     - the read register; loads only on rise edges and holds for two
-       clk_core periods. The packer samples it on the next clk_half edge.
+     - ``rd_data`` is the eight macro outputs; ``rd_valid`` and ``rd_tag``
+       are clk_core registers that load on middle edges only. The packer's
+       read register samples all of them on the next rise edge.
    * - ``pk_ready``
      - packer
      - clk_half register. When it is high in clk_half cycle k, the dequeue
-       may read one cell in cycle k, and that cell is in the read register
-       in cycle k + 1. The packer must take every cell that arrives.
+       may read one cell in cycle k, and that cell is in the packer's read
+       register in cycle k + 1. The packer must take every cell that
+       arrives.
    * - ``cfg``, ``cal_len_shadow``
      - regs
      - registered configuration

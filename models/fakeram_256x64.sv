@@ -10,8 +10,8 @@ module fakeram_256x64 (
 
   logic [63:0] mem [0:255];
 
-  // An unknown address or enable spoils the whole array; a write cycle
-  // gives no read data; an idle cycle holds the output.
+  // An unknown address or enable spoils the whole array. The output keeps
+  // the data of the last read through write and idle cycles.
   always @(posedge clk) begin
     if (ce_in !== 1'b0) begin
       if (ce_in !== 1'b1 || ^we_in === 1'bx || ^addr_in === 1'bx) begin
@@ -21,7 +21,6 @@ module fakeram_256x64 (
         rd_out <= 'x;
       end else if (we_in) begin
         mem[addr_in] <= wd_in;
-        rd_out <= 'x;
       end else begin
         rd_out <= mem[addr_in];
       end
