@@ -1,0 +1,452 @@
+// Burst scheduler: calendars, scheduler context, XON state and the decision pipeline.
+module sched
+  import ilkn_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        clk_half,
+  input  logic        rst_half_n,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        scan_en,           // no clock gate in this unit
+  // verilator lint_on UNUSEDSIGNAL
+
+  // FLOW CONTROL FROM THE RECEIVE BLOCK (CLK_HALF)
+  input  logic        rx_fc_valid,
+  input  logic [3:0]  rx_fc_slice,
+  input  logic [15:0] rx_fc_xon,
+
+  // REGISTERS
+  // verilator lint_off UNUSEDSIGNAL
+  input  burst_cfg_t  cfg,               // BurstShort is the packer's
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [8:0]  cal_len_shadow,
+  input  logic        swap_arm,
+  output logic        swap_armed,
+  output logic        cal_active,
+  output logic        cal_ready,
+  output logic [8:0]  cal_len_active,
+  input  logic        cal_req,
+  input  logic        cal_write,
+  input  logic [7:0]  cal_slot,
+  input  logic [8:0]  cal_wdata,
+  output logic        cal_ack,
+  output logic [8:0]  cal_rdata,
+
+  // QUEUE ARRAYS
+  output logic [7:0]  s1_chan,
+  input  logic [13:0] s1_bytes_in,
+  input  logic [7:0]  s1_eops_in,
+  input  logic [7:0]  s1_mailbox,
+  output logic [7:0]  s2_rec_a,
+  input  logic [13:0] s2_rec_a_pos,
+  input  logic [7:0]  s2_rec_a_next,
+  input  logic        s2_rec_a_link,
+  output logic [7:0]  s2_rec_b,
+  input  logic [13:0] s2_rec_b_pos,
+  input  logic [7:0]  s2_rec_b_next,
+  input  logic        s2_rec_b_link,
+  input  logic        rec_wr_valid,
+  input  logic [7:0]  rec_wr_cell,
+  input  logic [7:0]  rec_wr_next,
+
+  // PASS AND BURST
+  output logic        pass_valid,
+  output logic [7:0]  pass_chan,
+  output logic [7:0]  pass_rec,
+  output logic        burst_valid,
+  output burst_t      burst,
+  input  logic [3:0]  bq_free_entries,
+  input  logic [4:0]  bq_free_cells
+);
+
+  // Context entry of one channel, two to a macro word:
+  // pos 13:0, mid 14, done 22:15, rec 30:23, rec_valid 31.
+
+  // CONFIGURATION
+  logic [3:0]  burst_max;
+  logic [8:0]  burst_min;
+  logic [9:0]  burst_min_cell;       // BurstMin + 64
+  logic [10:0] full_limit;           // 64 x BurstMax + BurstMin
+
+  // CONTEXT CLEAR
+  logic [6:0]  clear_address;
+  logic        clear_done;
+
+  // S1
+  logic        slot_valid;
+  logic [7:0]  slot_chan;
+  logic [15:0] slot_xon;             // XON slice of the channel
+  logic [63:0] ctx_rdata;
+  logic        s1_near_word;         // same word as the decision in S2
+  logic        s1_mid_word;          // same word as the decision in S3
+  logic        s1_far_word;          // same word as the decision in S4
+
+  // S2
+  logic        s2_valid;
+  logic [7:0]  s2_chan;
+  logic [15:0] s2_xon_slice;
+  logic [13:0] s2_bytes_in;
+  logic [7:0]  s2_eops_in;
+  logic [7:0]  s2_mailbox;
+  logic        s2_near_word;         // same word as the decision in S3
+  logic        s2_near_high;         // that decision is on the odd channel
+  logic        s2_near_chan;
+  logic        s2_near_partner;
+  logic        s2_mid_word;          // same word as the decision in S4
+  logic        s2_far_word;          // same word as the decision in S5
+  logic [63:0] s2_base;
+  logic [31:0] s2_base_own;
+  logic [31:0] s2_base_partner;
+  logic [8:0]  s2_s4_rec;            // rec_valid and rec of the channel, per source
+  logic [8:0]  s2_s5_rec;
+  logic [8:0]  s2_ram_rec;
+  logic [8:0]  s2_head;
+
+  // S3
+  logic        s3_valid;
+  logic [7:0]  s3_chan;
+  logic        s3_xon;
+  logic [13:0] s3_bytes_in;
+  logic [7:0]  s3_eops_in;
+  logic        s3_near_partner;
+  logic [31:0] s3_base_own;
+  logic [31:0] s3_base_partner;
+  logic [7:0]  s3_a_cell;
+  logic [13:0] s3_a_pos;
+  logic [7:0]  s3_a_next;
+  logic        s3_a_link;
+  logic [7:0]  s3_b_cell;
+  logic [13:0] s3_b_pos;
+  logic [7:0]  s3_b_next;
+  logic        s3_b_link;
+  logic        link_prior_valid;
+  logic [7:0]  link_prior_cell;
+  logic [7:0]  link_prior_next;
+  logic        s3_take_won;
+  logic [31:0] s3_own;
+  logic [31:0] s3_partner;
+  logic        s3_use_b;
+  logic        s3_record_known;
+  logic [7:0]  s3_record_cell;
+  logic [13:0] s3_record_pos;
+  logic [7:0]  s3_record_next;
+  logic        s3_record_link;
+  logic [3:0]  s3_queued_cells;
+  logic        s3_room_entry;
+  logic        s3_room_full;
+  logic        s3_win;
+  logic        s3_pass;
+  logic        s3_successor_read;
+  logic [3:0]  s3_cells;
+  logic [6:0]  s3_last_bytes;
+  logic        s3_sop;
+  logic        s3_eop;
+  logic [13:0] s3_won_pos;
+  logic        s3_won_mid;
+  logic [7:0]  s3_won_done;
+  logic [7:0]  s3_won_rec;
+  logic        s3_won_rec_valid;
+
+  // S4 AND S5
+  logic        s4_valid;
+  logic [6:0]  s4_word_address;
+  logic        s4_high;              // the decided channel is the odd one of its word
+  logic        s4_win;               // copy of burst_valid for the word merge
+  logic [31:0] s4_kept;              // entry if the burst lost
+  logic [31:0] s4_won;               // entry if the burst won
+  logic [31:0] s4_partner;
+  logic [31:0] s4_own;
+  logic [63:0] s4_word;
+  logic        s4_successor_read;
+  logic [63:0] s5_word;
+
+  // CONFIGURATION REGISTERS
+  // Every limit of a decision comes from this one register set, so a decision
+  // sees BURST either old or new as a whole.
+  always_ff @(posedge clk_core) begin
+    burst_max <= cfg.burst_max;
+    burst_min <= cfg.burst_min;
+    burst_min_cell <= {1'b0, cfg.burst_min} + 10'd64;
+    full_limit <= {1'b0, cfg.burst_max, 6'd0} + {2'b00, cfg.burst_min};
+  end
+
+  // CONTEXT CLEAR AFTER RESET
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      clear_address <= 7'd0;
+      clear_done <= 1'b0;
+    end else if (!clear_done) begin
+      clear_address <= clear_address + 7'd1;
+      clear_done <= clear_address == 7'd127;
+    end
+  end
+
+  // CALENDARS (S0, S1)
+  sched_calendar u_calendar (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .clear_done     (clear_done),
+    .cal_len_shadow (cal_len_shadow),
+    .swap_arm       (swap_arm),
+    .swap_armed     (swap_armed),
+    .cal_active     (cal_active),
+    .cal_ready      (cal_ready),
+    .cal_len_active (cal_len_active),
+    .cal_req        (cal_req),
+    .cal_write      (cal_write),
+    .cal_slot       (cal_slot),
+    .cal_wdata      (cal_wdata),
+    .cal_ack        (cal_ack),
+    .cal_rdata      (cal_rdata),
+    .slot_valid     (slot_valid),
+    .slot_chan      (slot_chan)
+  );
+
+  assign s1_chan = slot_chan;
+
+  // XON STATE (S1)
+  sched_xon u_xon (
+    .clk_half    (clk_half),
+    .rst_half_n  (rst_half_n),
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .rx_fc_valid (rx_fc_valid),
+    .rx_fc_slice (rx_fc_slice),
+    .rx_fc_xon   (rx_fc_xon),
+    .read_slice  (slot_chan[7:4]),
+    .read_xon    (slot_xon)
+  );
+
+  // CONTEXT MACRO
+  // Read at the end of S1 and written from S4. The whole word is written, so
+  // the partner channel's entry is carried through the pipeline and forwarded
+  // too. The read runs in every cycle, so the record addresses that S2 derives
+  // from it are known from the end of the clear on.
+  ctx_rf u_ctx (
+    .clk   (clk_core),
+    .wen   (~clear_done | s4_valid),
+    .waddr (clear_done ? s4_word_address : clear_address),
+    .wdata (clear_done ? s4_word : 64'd0),
+    .wmask ({64{1'b1}}),
+    .ren   (1'b1),
+    .raddr (slot_chan[7:1]),
+    .rdata (ctx_rdata)
+  );
+
+  // WORD ADDRESS COMPARES (S1)
+  // Each decision is compared with the three ahead of it one stage early, so
+  // that S2 starts from registered match flags. The record address that S2
+  // sends to the queue then has the time for the record read ports.
+  assign s1_near_word = s2_valid & (s2_chan[7:1] == slot_chan[7:1]);
+  assign s1_mid_word = s3_valid & (s3_chan[7:1] == slot_chan[7:1]);
+  assign s1_far_word = s4_valid & (s4_word_address == slot_chan[7:1]);
+
+  // S2 REGISTERS
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= slot_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    s2_chan <= slot_chan;
+    s2_near_word <= s1_near_word;
+    s2_near_high <= s2_chan[0];
+    s2_mid_word <= s1_mid_word;
+    s2_far_word <= s1_far_word;
+    s2_xon_slice <= slot_xon;
+    s2_bytes_in <= s1_bytes_in;
+    s2_eops_in <= s1_eops_in;
+    s2_mailbox <= s1_mailbox;
+  end
+
+  // S2 FORWARDING
+  // The read of S1 missed the writes of the decisions now in S4 and S5 (the
+  // one in S5 was written on the read edge itself and reads as unknown). The
+  // decision now in S3 is merged in S3, where its outcome is known.
+  assign s2_near_chan = s2_near_word & (s2_near_high == s2_chan[0]);
+  assign s2_near_partner = s2_near_word & (s2_near_high != s2_chan[0]);
+  assign s2_base = s2_mid_word ? s4_word : (s2_far_word ? s5_word : ctx_rdata);
+  assign s2_base_own = s2_chan[0] ? s2_base[63:32] : s2_base[31:0];
+  assign s2_base_partner = s2_chan[0] ? s2_base[31:0] : s2_base[63:32];
+
+  // HEAD RECORD READS (S2)
+  // Record A is the head of the context as S3 will see it if the decision now
+  // in S3 does not pass. Record B is the successor of that decision's head,
+  // for the case that it passes. The address repeats the merge above for rec
+  // alone, with pass_valid as the S4 select because only a pass changes rec.
+  // This keeps the late win out of the path into the record read ports.
+  assign s2_s4_rec = (s4_high != s2_chan[0]) ? s4_partner[31:23] : (pass_valid ? s4_won[31:23] : s4_kept[31:23]);
+  assign s2_s5_rec = s2_chan[0] ? s5_word[63:55] : s5_word[31:23];
+  assign s2_ram_rec = s2_chan[0] ? ctx_rdata[63:55] : ctx_rdata[31:23];
+  assign s2_head = s2_mid_word ? s2_s4_rec : (s2_far_word ? s2_s5_rec : s2_ram_rec);
+  assign s2_rec_a = s2_head[8] ? s2_head[7:0] : s2_mailbox;
+  assign s2_rec_b = s3_record_next;
+
+  // S3 REGISTERS
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      s3_valid <= 1'b0;
+      link_prior_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+      link_prior_valid <= rec_wr_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    s3_chan <= s2_chan;
+    s3_xon <= s2_xon_slice[s2_chan[3:0]];
+    s3_bytes_in <= s2_bytes_in;
+    s3_eops_in <= s2_eops_in;
+    s3_take_won <= s2_near_chan & s3_win;
+    s3_use_b <= s2_near_chan & s3_pass;
+    s3_near_partner <= s2_near_partner;
+    s3_base_own <= s2_base_own;
+    s3_base_partner <= s2_base_partner;
+    s3_a_cell <= s2_rec_a;
+    s3_a_pos <= s2_rec_a_pos;
+    s3_a_next <= s2_rec_a_next;
+    s3_a_link <= s2_rec_a_link;
+    s3_b_cell <= s2_rec_b;
+    s3_b_pos <= s2_rec_b_pos;
+    s3_b_next <= s2_rec_b_next;
+    s3_b_link <= s2_rec_b_link;
+    link_prior_cell <= rec_wr_cell;
+    link_prior_next <= rec_wr_next;
+  end
+
+  // S3 CONTEXT SELECT
+  // Only the win of the decision in S4 is resolved here, and its own register
+  // selects, so a single mux stands in front of the arithmetic.
+  assign s3_own = s3_take_won ? s4_won : s3_base_own;
+  assign s3_partner = s3_near_partner ? s4_own : s3_base_partner;
+
+  // S3 RECORD SELECT
+  // When the older decision on this channel passed its EOP (s3_use_b), its
+  // successor is record B. If that successor was linked only after the older
+  // decision read its record, B was not read and this decision has no record.
+  assign s3_record_known = ~s3_use_b | s4_successor_read;
+  assign s3_record_cell = s3_use_b ? s3_b_cell : s3_a_cell;
+  assign s3_record_pos = s3_use_b ? s3_b_pos : s3_a_pos;
+  assign s3_record_next = s3_use_b ? s3_b_next : s3_a_next;
+  assign s3_record_link = s3_use_b ? s3_b_link : s3_a_link;
+
+  // S3 BURST QUEUE ROOM
+  // The burst in S4 is pushed on the edge that ends this cycle and is not yet
+  // counted in the free figures.
+  assign s3_queued_cells = burst_valid ? burst.cells : 4'd0;
+  assign s3_room_entry = burst_valid ? bq_free_entries > 4'd1 : bq_free_entries != 4'd0;
+  assign s3_room_full = bq_free_cells >= {1'b0, burst_max} + {1'b0, s3_queued_cells};
+
+  // S3 DECISION
+  sched_decide u_decide (
+    .valid            (s3_valid),
+    .xon              (s3_xon),
+    .pos              (s3_own[13:0]),
+    .mid              (s3_own[14]),
+    .done             (s3_own[22:15]),
+    .rec              (s3_own[30:23]),
+    .rec_valid        (s3_own[31]),
+    .bytes_in         (s3_bytes_in),
+    .eops_in          (s3_eops_in),
+    .record_known     (s3_record_known),
+    .record_cell      (s3_record_cell),
+    .record_pos       (s3_record_pos),
+    .record_next      (s3_record_next),
+    .record_link      (s3_record_link),
+    .link_prior_valid (link_prior_valid),
+    .link_prior_cell  (link_prior_cell),
+    .link_prior_next  (link_prior_next),
+    .link_valid       (rec_wr_valid),
+    .link_cell        (rec_wr_cell),
+    .link_next        (rec_wr_next),
+    .burst_max        (burst_max),
+    .burst_min        (burst_min),
+    .burst_min_cell   (burst_min_cell),
+    .full_limit       (full_limit),
+    .room_entry       (s3_room_entry),
+    .room_full        (s3_room_full),
+    .free_cells       (bq_free_cells),
+    .queued_cells     (s3_queued_cells),
+    .win              (s3_win),
+    .pass             (s3_pass),
+    .successor_read   (s3_successor_read),
+    .cells            (s3_cells),
+    .last_bytes       (s3_last_bytes),
+    .sop              (s3_sop),
+    .eop              (s3_eop),
+    .won_pos          (s3_won_pos),
+    .won_mid          (s3_won_mid),
+    .won_done         (s3_won_done),
+    .won_rec          (s3_won_rec),
+    .won_rec_valid    (s3_won_rec_valid)
+  );
+
+  // S4 REGISTERS
+  // Both outcomes of the decision are registered and the win selects between
+  // them after the register, which keeps the select out of the S3 loop.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      s4_valid <= 1'b0;
+      burst_valid <= 1'b0;
+      pass_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+      burst_valid <= s3_win;
+      pass_valid <= s3_pass;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    burst.chan <= s3_chan;
+    burst.cells <= s3_cells;
+    burst.last_bytes <= s3_last_bytes;
+    burst.sop <= s3_sop;
+    burst.eop <= s3_eop;
+    pass_chan <= s3_chan;
+    pass_rec <= s3_record_cell;
+    s4_word_address <= s3_chan[7:1];
+    s4_high <= s3_chan[0];
+    s4_win <= s3_win;
+    s4_kept <= s3_own;
+    s4_won <= {s3_won_rec_valid, s3_won_rec, s3_won_done, s3_won_mid, s3_won_pos};
+    s4_partner <= s3_partner;
+    s4_successor_read <= s3_successor_read;
+  end
+
+  // S4 WORD
+  assign s4_own = s4_win ? s4_won : s4_kept;
+  assign s4_word = s4_high ? {s4_own, s4_partner} : {s4_partner, s4_own};
+
+  // S5 REGISTER
+  always_ff @(posedge clk_core) begin
+    s5_word <= s4_word;
+  end
+
+  // CHECKS
+  // No burst on a channel that was XOFF in its S1, none above BurstMax cells,
+  // and none that the burst queue cannot take.
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !s3_win || (s3_valid && s3_xon));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !s3_win || (s3_cells != 4'd0 && s3_cells <= burst_max));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !s3_win || {1'b0, s3_cells} + {1'b0, s3_queued_cells} <= bq_free_cells);
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !burst_valid || {1'b0, burst.cells} <= bq_free_cells);
+
+  // A final burst carries exactly the bytes left of the packet, and any other
+  // burst whole cells.
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !(s3_win && s3_eop) || {4'd0, s3_cells - 4'd1, 6'd0} + {7'd0, s3_last_bytes} == s3_record_pos - s3_own[13:0]);
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !(s3_win && !s3_eop) || (s3_last_bytes == 7'd64 && s3_won_pos - s3_own[13:0] == {4'd0, s3_cells, 6'd0}));
+
+  // A burst that leaves its packet unfinished leaves at least BurstMin bytes.
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !(s3_win && !s3_eop && s3_eops_in != s3_own[22:15]) || s3_record_pos - s3_won_pos >= {5'd0, burst_min});
+
+  // The clear is done before the first decision.
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !slot_valid || clear_done);
+
+endmodule
