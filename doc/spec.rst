@@ -160,8 +160,10 @@ asynchronous reset. Only the reset synchronizers assert asynchronously.
 ``rst_n`` asserts the synchronizers of all three synchronous domains at
 once. Release follows a fixed order:
 
-1. the clk_core synchronizer (two stages) releases, and the divider loads 3
-   on that edge (edge R);
+1. the clk_core synchronizer (two stages, then one retiming flip-flop that
+   drives the domain reset) releases, and the divider loads 3 on that edge
+   (edge R). The clk_core domain reset is asserted from the first clk_core
+   edge after ``rst_n`` falls;
 2. the clk_half synchronizer samples the clk_core reset on clk_half edges and
    releases on the second clk_half rise after R (R + 3 clk_core periods);
 3. the clk_qtr synchronizer does the same on clk_qtr edges and releases on

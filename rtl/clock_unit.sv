@@ -17,6 +17,7 @@ module clock_unit (
   output logic       qtr_phase       // copy of clk_qtr, timed to clk_core
 );
 
+  logic       rst_sync_n;
   logic       restart;
   logic       clk_half_div;
   logic       clk_qtr_div;
@@ -27,9 +28,16 @@ module clock_unit (
     .clk        (clk_core),
     .rst_n      (rst_n),
     .release_n  (1'b1),
-    .rst_sync_n (rst_core_n),
-    .releasing  (restart)
+    .rst_sync_n (rst_sync_n)
   );
+
+  // The retiming flop lets the divider see the release one cycle ahead,
+  // without tapping a synchronizer stage, so it restarts on the release edge.
+  always_ff @(posedge clk_core) begin
+    rst_core_n <= rst_sync_n;
+  end
+
+  assign restart = rst_sync_n & ~rst_core_n;
 
   clock_divider u_divider (
     .clk_core     (clk_core),
@@ -74,16 +82,14 @@ module clock_unit (
     .clk        (clk_half),
     .rst_n      (rst_n),
     .release_n  (rst_core_n),
-    .rst_sync_n (rst_half_n),
-    .releasing  ()
+    .rst_sync_n (rst_half_n)
   );
 
   reset_sync u_qtr_reset (
     .clk        (clk_qtr),
     .rst_n      (rst_n),
     .release_n  (rst_core_n),
-    .rst_sync_n (rst_qtr_n),
-    .releasing  ()
+    .rst_sync_n (rst_qtr_n)
   );
 
   // RING RESET
@@ -91,8 +97,7 @@ module clock_unit (
     .clk        (clk_ring),
     .rst_n      (ring_rst_n),
     .release_n  (1'b1),
-    .rst_sync_n (rst_ring_n),
-    .releasing  ()
+    .rst_sync_n (rst_ring_n)
   );
 
 endmodule

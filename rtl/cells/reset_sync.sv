@@ -3,8 +3,7 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic release_n,
-  output logic rst_sync_n,
-  output logic releasing
+  output logic rst_sync_n
 );
 
   logic first;
@@ -26,8 +25,5 @@ module reset_sync (
     .SETN   (rst_n),
     .QN     (rst_sync_n)
   );
-
-  // High in the cycle before the release edge.
-  assign releasing = ~first & ~rst_sync_n;
 
 endmodule
