@@ -676,7 +676,10 @@ flip-flop.
      - clk_half register. When it is high in clk_half cycle k, the dequeue
        may read one cell in cycle k, and that cell is in the packer's read
        register in cycle k + 1. The packer must take every cell that
-       arrives.
+       arrives. Once the first cell of a burst is read, the dequeue reads the
+       burst's other cells in the following cycles without a gap for as long
+       as ``pk_ready`` stays high, because a gap inside a burst would close
+       it.
    * - ``cfg``, ``cal_len_shadow``
      - regs
      - registered configuration
