@@ -115,7 +115,7 @@ $(BENCH_STAMP): $(RTL_FILES) $(MODEL_FILES) $(CELL_MODELS) $(BENCH_FILES) design
 	while read -r plusargs; do \
 	  log=$(BENCH_BUILD)/$$(echo "$$plusargs" | tr -d '+' | tr ' ' ',').log; \
 	  timeout 300 $(BENCH_BUILD)/ilkn_tx_tb $$plusargs +period_ns=0.88889 > $$log 2>&1 || true; \
-	  result=$$(tail -n 1 $$log); \
+	  result=$$(grep -v -e '^- ' -e '^\$$finish' $$log | tail -n 1); \
 	  echo "bench $$plusargs: $$result"; \
 	  [ "$$result" = "BENCH PASS" ] || failed=1; \
 	done < $(BENCH_BUILD)/runs; \

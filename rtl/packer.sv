@@ -8,7 +8,7 @@ module packer
   input  logic         rst_half_n,
   input  logic         scan_en,
 
-  // READ REGISTER OF THE QUEUE
+  // BUFFER READ
   input  logic         rd_valid,
   input  logic [511:0] rd_data,
   input  cell_tag_t    rd_tag,
@@ -41,8 +41,8 @@ module packer
   assign advance = pcs_ready | ~pcs_valid;
 
   // CONFIGURATION
-  // BurstShort comes from a clk_core register that may change on a middle
-  // edge, so it is registered before use.
+  // BurstShort comes from a clk_core register that a ring write can change
+  // on any edge, so it is registered before use.
   logic [3:0] short_words;
 
   always_ff @(posedge clk_half) begin
@@ -53,9 +53,36 @@ module packer
     end
   end
 
+  // READ REGISTER
+  // The macro outputs and the queue's valid and tags change only on middle
+  // edges, so this register has one clk_core period from them and never
+  // samples them as they change.
+  logic         read_valid;
+  logic [511:0] read_data;
+  cell_tag_t    read_tag;
+  logic         read_clk;
+
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= rd_valid;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk_half),
+    .enable      (rd_valid),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= rd_data;
+    read_tag  <= rd_tag;
+  end
+
   // CELL STAGE
-  // The read register holds for a whole clk_half cycle, so these paths have
-  // the full period.
   logic [511:0] cell_words;
   logic [2:0]   cell_last_word;
   logic [3:0]   cell_eop_format;
@@ -63,11 +90,11 @@ module packer
 
   packer_cell u_cell (
     .clk_half   (clk_half),
-    .rd_valid   (rd_valid),
-    .rd_data    (rd_data),
-    .first      (rd_tag.first),
-    .eop        (rd_tag.eop),
-    .bytes      (rd_tag.bytes),
+    .valid      (read_valid),
+    .data       (read_data),
+    .first      (read_tag.first),
+    .eop        (read_tag.eop),
+    .bytes      (read_tag.bytes),
     .words      (cell_words),
     .last_word  (cell_last_word),
     .eop_format (cell_eop_format),
@@ -80,8 +107,8 @@ module packer
   logic [3:0]                              count;
   logic [1:0]                              pops;
 
-  assign cell_record = {cell_close, cell_eop_format, rd_tag.chan, rd_tag.sop, rd_tag.last, rd_tag.first,
-                        cell_last_word, cell_words};
+  assign cell_record = {cell_close, cell_eop_format, read_tag.chan, read_tag.sop, read_tag.last,
+                        read_tag.first, cell_last_word, cell_words};
 
   packer_skid #(
     .WIDTH (CELL_WIDTH),
@@ -91,7 +118,7 @@ module packer
     .clk_half   (clk_half),
     .rst_half_n (rst_half_n),
     .scan_en    (scan_en),
-    .write      (rd_valid),
+    .write      (read_valid),
     .write_data (cell_record),
     .advance    (advance),
     .pops       (pops),
@@ -127,7 +154,7 @@ module packer
     .advance     (advance),
     .burst_short (short_words),
     .count       (count),
-    .arriving    (rd_valid),
+    .arriving    (read_valid),
     .words       (head_words),
     .last_word   (head_last_word),
     .first       (head_first),
@@ -175,7 +202,7 @@ module packer
 
   // CHECKS
   cell_bytes_legal : assert property (@(posedge clk_half) disable iff (!rst_half_n)
-    !rd_valid || (rd_tag.bytes != 7'd0 && rd_tag.bytes <= 7'(CELL_BYTES)
-                  && (rd_tag.last || rd_tag.bytes == 7'(CELL_BYTES))));
+    !read_valid || (read_tag.bytes != 7'd0 && read_tag.bytes <= 7'(CELL_BYTES)
+                    && (read_tag.last || read_tag.bytes == 7'(CELL_BYTES))));
 
 endmodule

@@ -3,8 +3,8 @@ module packer_cell
   import ilkn_pkg::*;
 (
   input  logic         clk_half,
-  input  logic         rd_valid,
-  input  logic [511:0] rd_data,
+  input  logic         valid,
+  input  logic [511:0] data,
   input  logic         first,         // first cell of a burst
   input  logic         eop,
   input  logic [6:0]   bytes,
@@ -20,7 +20,7 @@ module packer_cell
   assign last_word = 3'((bytes - 7'd1) >> 3);
 
   for (genvar k = 0; k < CELL_BYTES; k++) begin : cell_bytes
-    assign words[64 * (k / 8) + 8 * (7 - k % 8) +: 8] = (7'(k) < bytes) ? rd_data[8 * k +: 8] : 8'd0;
+    assign words[64 * (k / 8) + 8 * (7 - k % 8) +: 8] = (7'(k) < bytes) ? data[8 * k +: 8] : 8'd0;
   end
 
   // RUNNING STATE
@@ -42,7 +42,7 @@ module packer_cell
   );
 
   always_ff @(posedge clk_half) begin
-    if (rd_valid) begin
+    if (valid) begin
       running <= next;
     end
   end

@@ -1,0 +1,316 @@
+// Enqueue of ingress segments into the channel tables, one cell per clk_half cycle.
+module queue_enqueue
+  import ilkn_pkg::*;
+(
+  input  logic                      clk_core,
+  input  logic                      rst_core_n,
+  input  logic [1:0]                phase,
+  input  logic                      scan_en,
+
+  // SEGMENTS
+  input  logic [1:0]                seg_valid,
+  input  logic [15:0]               seg_chan,
+  input  logic [1:0]                seg_sop,
+  input  logic [1:0]                seg_eop,
+  input  logic [13:0]               seg_bytes,
+  output logic                      enq_ready,
+
+  // FREE MAP
+  input  logic                      free_any,
+  input  logic [7:0]                alloc_cell,
+  output logic                      store,          // write and allocate on this rise edge
+
+  // LINK TABLE WRITE PORT
+  output logic                      link_wen,
+  output logic [5:0]                link_waddr,
+  output logic [63:0]               link_wdata,
+  output logic [63:0]               link_wmask,
+
+  // RECORDS
+  output logic                      record_new,
+  output logic [POS_BITS-1:0]       record_pos,
+  output logic                      rec_wr_valid,
+  output logic [7:0]                rec_wr_cell,
+
+  // PASS FROM S3
+  input  logic                      pass_valid,
+  input  logic [7:0]                pass_chan,
+  input  logic [7:0]                pass_rec,
+  input  logic                      pass_link,
+
+  // FIRST CELL OF A CHANNEL
+  output logic                      first_write,    // alloc_cell is the channel's first cell since reset
+  output logic [7:0]                first_chan,
+
+  // S1 READ PORT
+  input  logic [7:0]                s1_chan,
+  output logic [POS_BITS-1:0]       s1_bytes_in,
+  output logic [EOP_COUNT_BITS-1:0] s1_eops_in,
+  output logic [7:0]                s1_mailbox,
+
+  // STATUS
+  output logic                      frame_err,
+  output logic                      overflow_err
+);
+
+  // CTX_QUEUE ENTRY
+  typedef struct packed {
+    logic [POS_BITS-1:0] bytes_in;
+    logic                in_packet;
+    logic [7:0]          last_eop;
+    logic                tail_valid;
+    logic [7:0]          tail;
+  } entry_t;
+
+  // One count entry holds both counters of a channel, so both load through
+  // one clock gate on every store.
+  localparam int COUNT_BITS = POS_BITS + EOP_COUNT_BITS;
+  localparam int S1_BITS    = COUNT_BITS + 8;
+
+  logic                      odd;
+  logic                      cell_valid;
+  logic [7:0]                chan;
+  logic [7:0]                write_chan;    // chan, held for the odd phase
+  logic                      store_eop;
+  logic                      sop;
+  logic                      eop;
+  logic [6:0]                bytes;
+  logic                      chan_empty;
+  logic                      pass_empties;
+  logic                      held_valid;
+  logic [7:0]                held_chan;
+  logic                      race;
+  logic [6:0]                clear_word;
+  logic                      ctx_ren;
+  logic                      ctx_wen;
+  logic [6:0]                ctx_waddr;
+  logic [63:0]               ctx_wdata;
+  logic [63:0]               ctx_wmask;
+  logic [63:0]               ctx_rdata;
+  entry_t                    old_entry;
+  entry_t                    new_entry;
+  logic [POS_BITS-1:0]       bytes_after;
+  logic [EOP_COUNT_BITS-1:0] eops_stored;
+  logic [EOP_COUNT_BITS-1:0] eops_before;
+  logic                      to_mailbox;
+  logic [COUNT_BITS-1:0]     count_data;
+  logic [CHANNELS-1:0]       count_select;
+  logic [CHANNELS-1:0]       mailbox_select;
+  logic [CHANNELS-1:0]       held_select;
+
+  logic [CHANNELS-1:0][S1_BITS-1:0]  s1_entries;
+  logic [CHANNELS-1:0][8:0]          enqueue_entries;
+  logic [CHANNELS-1:0]               empty;
+  logic [8:0]                        enqueue_read;
+
+  // CURRENT SEGMENT
+  // Segment 0 is handled in phases 0 and 1, segment 1 in phases 2 and 3.
+  assign odd        = phase[0];
+  assign cell_valid = seg_valid[phase[1]] & enq_ready;
+  assign chan       = phase[1] ? seg_chan[15:8] : seg_chan[7:0];
+  assign sop        = seg_sop[phase[1]];
+  assign eop        = seg_eop[phase[1]];
+  assign bytes      = phase[1] ? seg_bytes[13:7] : seg_bytes[6:0];
+
+  // EMPTY RECORD LIST
+  // A pass that finds no later EOP empties the channel. It reaches the empty
+  // array one cycle late, through the held register, and an enqueue counts
+  // both the held pass and a pass of its own cycle.
+  assign pass_empties = pass_valid & ~pass_link;
+  assign chan_empty   = enqueue_read[8] | (held_valid & (held_chan == chan)) | (pass_empties & (pass_chan == chan));
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= pass_empties & ~(store_eop & (pass_chan == write_chan));
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    held_chan <= pass_chan;
+  end
+
+  // EVEN PHASE
+  // The record link is decided here and registered, so the scheduler sees
+  // its valid straight from a flip-flop in the odd phase that writes it.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      store        <= 1'b0;
+      store_eop    <= 1'b0;
+      rec_wr_valid <= 1'b0;
+      overflow_err <= 1'b0;
+    end else begin
+      store        <= ~odd & cell_valid & free_any;
+      store_eop    <= ~odd & cell_valid & free_any & eop;
+      rec_wr_valid <= ~odd & cell_valid & free_any & eop & ~chan_empty;
+      overflow_err <= ~odd & cell_valid & ~free_any;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!odd) begin
+      write_chan  <= chan;
+      eops_before <= enqueue_read[7:0];
+    end
+  end
+
+  // CTX_QUEUE
+  // Read on the middle edge, written on the rise edge. After reset every
+  // word is cleared, one per clk_half cycle, before enq_ready rises.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      clear_word <= '0;
+      enq_ready  <= 1'b0;
+    end else if (!enq_ready && odd) begin
+      clear_word <= clear_word + 7'd1;
+      enq_ready  <= (clear_word == 7'd127);
+    end
+  end
+
+  assign old_entry = write_chan[0] ? ctx_rdata[63:32] : ctx_rdata[31:0];
+
+  always_comb begin
+    new_entry            = old_entry;
+    new_entry.bytes_in   = bytes_after;
+    new_entry.in_packet  = ~eop;
+    new_entry.tail_valid = 1'b1;
+    new_entry.tail       = alloc_cell;
+    if (eop) begin
+      new_entry.last_eop = alloc_cell;
+    end
+  end
+
+  assign ctx_ren   = ~odd & cell_valid;
+  assign ctx_wen   = odd & (~enq_ready | store);
+  assign ctx_waddr = enq_ready ? write_chan[7:1] : clear_word;
+  assign ctx_wdata = enq_ready ? {new_entry, new_entry} : '0;
+  assign ctx_wmask = ~enq_ready ? '1 : write_chan[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+
+  ctx_rf u_ctx_queue (
+    .clk   (clk_core),
+    .wen   (ctx_wen),
+    .waddr (ctx_waddr),
+    .wdata (ctx_wdata),
+    .wmask (ctx_wmask),
+    .ren   (ctx_ren),
+    .raddr (chan[7:1]),
+    .rdata (ctx_rdata)
+  );
+
+  // ODD PHASE
+  // The last EOP cell comes straight from the macro, so rec_wr_cell settles
+  // late in the cycle. A pass of this cycle can still empty a channel that
+  // was linked in the even phase, and then only by passing that cell. The
+  // new cell then goes to the mailbox as well as to the record link.
+  assign rec_wr_cell = old_entry.last_eop;
+  assign race        = pass_valid & (pass_rec == rec_wr_cell);
+  assign to_mailbox  = store_eop & (~rec_wr_valid | race);
+  assign first_write = store & ~old_entry.tail_valid;
+  assign first_chan  = write_chan;
+  assign bytes_after = old_entry.bytes_in + POS_BITS'(bytes);
+  assign eops_stored = eops_before + EOP_COUNT_BITS'(store_eop);
+  assign record_new  = store_eop;
+  assign record_pos  = bytes_after;
+
+  // Link of the previous tail, at slice tail mod 4.
+  assign link_wen   = store & old_entry.tail_valid;
+  assign link_waddr = old_entry.tail[7:2];
+  assign link_wdata = {4{eop, bytes, alloc_cell}};
+  assign link_wmask = 64'hFFFF << {old_entry.tail[1:0], 4'd0};
+
+  // CHANNEL ARRAYS
+  // Every entry is written through its own clock gate from one broadcast
+  // value. Reset opens every count gate and drives the broadcast to zero,
+  // so the entries need no reset logic of their own.
+  assign count_data = rst_core_n ? {bytes_after, eops_stored} : '0;
+
+  queue_decode u_count_decode (
+    .enable (store),
+    .index  (write_chan),
+    .select (count_select)
+  );
+
+  queue_decode u_mailbox_decode (
+    .enable (to_mailbox),
+    .index  (write_chan),
+    .select (mailbox_select)
+  );
+
+  queue_decode u_held_decode (
+    .enable (held_valid),
+    .index  (held_chan),
+    .select (held_select)
+  );
+
+  for (genvar i = 0; i < CHANNELS; i++) begin : channels
+    logic                      count_clk;
+    logic                      mailbox_clk;
+    logic [COUNT_BITS-1:0]     count;
+    logic [7:0]                mailbox_cell;
+
+    clock_gate u_count_gate (
+      .clk         (clk_core),
+      .enable      (count_select[i] | ~rst_core_n),
+      .test_enable (scan_en),
+      .gclk        (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      count <= count_data;
+    end
+
+    clock_gate u_mailbox_gate (
+      .clk         (clk_core),
+      .enable      (mailbox_select[i]),
+      .test_enable (scan_en),
+      .gclk        (mailbox_clk)
+    );
+
+    always_ff @(posedge mailbox_clk) begin
+      mailbox_cell <= alloc_cell;
+    end
+
+    // An enqueue that writes the mailbox wins over a held pass.
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        empty[i] <= 1'b1;
+      end else if (mailbox_select[i]) begin
+        empty[i] <= 1'b0;
+      end else if (held_select[i]) begin
+        empty[i] <= 1'b1;
+      end
+    end
+
+    assign s1_entries[i]      = {count, mailbox_cell};
+    assign enqueue_entries[i] = {empty[i], count[EOP_COUNT_BITS-1:0]};
+  end
+
+  // READ PORTS
+  queue_read_port #(.WIDTH(S1_BITS)) u_s1_port (
+    .entries (s1_entries),
+    .index   (s1_chan),
+    .value   ({s1_bytes_in, s1_eops_in, s1_mailbox})
+  );
+
+  queue_read_port #(.WIDTH(9)) u_enqueue_port (
+    .entries (enqueue_entries),
+    .index   (chan),
+    .value   (enqueue_read)
+  );
+
+  // STATUS
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      frame_err <= 1'b0;
+    end else begin
+      frame_err <= odd & cell_valid & (sop == old_entry.in_packet);
+    end
+  end
+
+  // CHECKS
+  // Only the odd phase of a cell may carry a record link.
+  link_in_odd_phase : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !rec_wr_valid || (odd && store));
+
+endmodule
