@@ -131,7 +131,10 @@ packer that takes the macro outputs straight, and the credits for the west
 change when the phase becomes 2. The timer then checks one clk_core period on
 each such path, which is the true relation, and a zero-delay simulation,
 where a divided clock rises a delta after clk_core, gives the same result as
-the hardware.
+the hardware. The one exception is ``BURST.BurstShort``, a configuration
+field that the packer registers in clk_half: a write to it takes effect
+within one clk_half cycle, one cycle earlier in simulation than in hardware
+when it lands on a rise edge, which no function depends on.
 
 Resets
 ------
@@ -323,8 +326,12 @@ status bit ``LINK_ERR``.
 Flip-flop arrays
 ~~~~~~~~~~~~~~~~
 
-Every field has exactly one writer. Where two units count the same thing,
-each keeps its own counter and the reader subtracts.
+Every field has exactly one writer unit. Where two units count the same
+thing, each keeps its own counter and the reader subtracts. Inside the queue
+the ``start`` entry of a channel holds the first cell until the dequeue has
+read it, then the last cell read. The enqueue writes it only on a rise edge
+while ``prev_valid`` is clear, and the dequeue only on a middle edge, so the
+two never meet.
 
 .. list-table::
    :header-rows: 1
@@ -353,13 +360,10 @@ each keeps its own counter and the reader subtracts.
      - 256 x (14 + 8 + 1)
      - enqueue
      - S2 (two read ports), queue pass logic
-   * - ``first``
-     - 256 x 8
-     - enqueue
-     - dequeue
-   * - ``prev``, ``prev_valid``
+   * - ``start``, ``prev_valid``
      - 256 x 9
-     - dequeue
+     - enqueue (first cell, while ``prev_valid`` is clear), dequeue (last
+       cell of a burst)
      - dequeue
    * - ``xon``
      - 256 x 1
@@ -384,7 +388,7 @@ segment 1. For a cell c of channel ch with b bytes:
 1. c is the lowest free cell of the free map. It is marked allocated.
 2. The buffer writes the cell at address c on a rise edge.
 3. ``ctx_queue[ch]`` is read. If tail valid, ``link[tail]`` is written with
-   (c, b, EOP). Otherwise ``first[ch]`` is written with c.
+   (c, b, EOP). Otherwise ``start[ch]`` is written with c.
 4. ``ctx_queue[ch]`` is written with tail c, tail valid, and the EOP and
    in-packet fields.
 5. The byte count of ``ctx_queue[ch]`` is increased by b, and the new value
@@ -432,12 +436,12 @@ cells, bytes of the last cell, SOP, EOP). The dequeue takes one burst at a
 time and reads its cells, one per clk_half cycle, when the packer's
 ``pk_ready`` allows it.
 
-For the first cell of a burst on channel ch, the cell is ``first[ch]`` if
-``prev_valid[ch]`` is clear, and ``link[prev[ch]].next`` otherwise. Each
+For the first cell of a burst on channel ch, the cell is ``start[ch]`` if
+``prev_valid[ch]`` is clear, and ``link[start[ch]].next`` otherwise. Each
 later cell is the next field of the link of the cell before it. When the
 link of cell x is read to find the next cell, x is released to the free map
 and a credit for its channel is returned. After the last cell of a burst is
-read, ``prev[ch]`` is set to it.
+read, ``start[ch]`` is set to it and ``prev_valid[ch]`` is set.
 
 The buffer read is sampled on a middle edge. On that same edge the queue
 loads the cell's tags (channel, SOP, EOP, burst start, burst end, bytes) and
