@@ -2,7 +2,7 @@
 module ilkn_tx
   import ilkn_pkg::*;
 #(
-  parameter int BURST_STARTS = 2
+  parameter int BURST_STARTS = 1
 ) (
   // NORTH: CLOCKS AND RESETS
   input  logic          clk_core,

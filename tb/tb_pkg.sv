@@ -5,7 +5,7 @@ package tb_pkg;
   // SIZES AND LIMITS
   localparam int CHANNELS = 256;
   localparam int CELLS = 256;
-  localparam int BURST_STARTS = 2;
+  localparam int BURST_STARTS = 1;
   localparam int MAX_CREDITS = 255;
   localparam int PACKET_MAX = 16384;
 
