@@ -144,3 +144,4 @@ ci:
 	$(MAKE) global_place
 	signoff run $(CONFIG) -j $(CORES) --early $(PLACED_ODB) --out $(BUILD)/signoff_early
 	$(MAKE) floorplan_check
+include model/Makefile

@@ -492,14 +492,16 @@ its arithmetic.
 Head record
 ~~~~~~~~~~~
 
-S2 reads two records. Record A is the head record of the context as it stands
-after the older decisions in S4, S5 and S6 (or the mailbox cell if
-``rec_valid`` is clear). If the decision in S3 is on the same channel, record
-A is that decision's own head record (taken from its S3 registers), and record
-B is ``record[next]`` of it. In S3 the choice between A and B follows whether
-the older decision passed its EOP. If the older decision passed and the
-successor was not yet linked when it read its record, the younger decision
-has no record data and makes no win if an EOP is buffered.
+S2 reads two records. Record A is read at the head cell as it stands after
+the decision in S3: the ``rec`` of the bypassed context when ``rec_valid``
+is set, and otherwise the mailbox that the decision read in its own S1. When
+the decision in S3 is on the same channel, record B is read at the successor
+that S3 will take if it passes: its record's ``next`` if the link was set
+when read, else ``rec_wr_next`` of the copy or of the current ``rec_wr``
+when its cell matches. S3 picks B when the older decision passed. With this
+rule a decision that sees an EOP always has its record. The pipeline model
+found the earlier form of this rule, which copied record A from the S3
+registers, wrong in three cases (``models.rst``, P1 to P3).
 
 Decision (S3)
 ~~~~~~~~~~~~~

@@ -1,0 +1,687 @@
+-- Message model of ilkn_tx: cells from the switch core, credits back to it,
+-- bursts from the scheduler to the dequeue, XON/XOFF and rst_n. Every step is
+-- atomic. Left out: clock cycles and the pipelines (pipeline.m has them), the
+-- ingress checks and their errors, the packer and the east edge (a read cell
+-- is delivered), the calendar and its swap, the ring, and every configuration
+-- change except the BurstMin raise of CONFIG 6. The scheduler visits the
+-- channels in any order, which covers every calendar and a passing XOFF, so
+-- an XOFF here is kept for good. The free map may hand out any free cell,
+-- which covers the priority encoder. Sizes are scaled: 2 channels, 6 cells,
+-- BurstMax 2 cells, one segment in flight, a burst queue of 2 entries and 3
+-- cells, and byte and EOP counters that wrap at the buffer size, as the
+-- 14-bit and 8-bit counters wrap at 256 cells. Bytes are counted in units of
+-- 64 bytes, or of 32 bytes where BurstMin is above zero, so that a burst can
+-- be shortened.
+--
+-- CONFIG  BurstMin  credits  expected
+--   1        0        3 3    pass
+--   2       64        4 0    pass
+--   3        0        5 0    pass (one channel at the 255 limit)
+--   4        0        2 2    deadlock (credits without the extra cell)
+--   5        0        6 0    burst of no bytes (one channel at 256 credits)
+--   6      0 to 64    3 3    deadlock (BurstMin raised in traffic)
+
+const
+  CONFIG : 1;
+
+  CHANNELS : 2;
+  CELLS : 6;
+  UNITS : (CONFIG = 2) ? 2 : 1;               -- units in a full cell
+  BURST_MAX : 2;                              -- cells
+  BURST_MIN : (CONFIG = 2) ? 2 : 0;           -- units
+  RAISED_MIN : 1;
+  QUOTA_0 : (CONFIG = 2) ? 4 : ((CONFIG = 3) ? 5 : ((CONFIG = 4) ? 2 : ((CONFIG = 5) ? 6 : 3)));
+  QUOTA_1 : (CONFIG = 2) ? 0 : ((CONFIG = 3) ? 0 : ((CONFIG = 4) ? 2 : ((CONFIG = 5) ? 0 : 3)));
+  POS_MOD : CELLS * UNITS;
+  EOP_MOD : CELLS;
+  TAG_MOD : CELLS + 1;
+  BQ_ENTRIES : 2;
+  BQ_CELLS : 3;
+
+type
+  channel : 0..CHANNELS-1;
+  cell : scalarset(CELLS);
+  position : 0..POS_MOD-1;
+  eop_count : 0..EOP_MOD-1;
+  cell_units : 1..UNITS;
+  tag : 0..TAG_MOD-1;
+  credit_count : 0..CELLS;
+  burst_cells : 1..BURST_MAX;
+
+  cell_message : record
+    chan : channel;
+    units : cell_units;
+    eop : boolean;
+    tag : tag;                                -- order of the cell on its channel
+  end;
+
+  burst_message : record
+    chan : channel;
+    cells : burst_cells;
+    last_units : cell_units;
+    sop : boolean;
+    eop : boolean;
+  end;
+
+  packet_record : record
+    pos : position;
+    next : cell;
+    link : boolean;
+  end;
+
+  sched_context : record
+    pos : position;
+    mid : boolean;
+    done : eop_count;
+    rec : cell;
+    rec_valid : boolean;
+  end;
+
+var
+  -- SWITCH CORE
+  credits : array [channel] of credit_count;
+  sending : array [channel] of boolean;       -- inside a packet
+  sent_tag : array [channel] of tag;
+  switch_loaded : boolean;                    -- credits loaded since sw_ready rose
+
+  -- WEST
+  west : cell_message;
+  west_valid : boolean;
+
+  -- QUEUE
+  in_reset : boolean;
+  allocated : array [cell] of boolean;
+  buffer : array [cell] of cell_message;
+  link_next : array [cell] of cell;
+  tail : array [channel] of cell;
+  tail_valid : array [channel] of boolean;
+  last_eop : array [channel] of cell;
+  first : array [channel] of cell;
+  bytes_in : array [channel] of position;
+  eops_in : array [channel] of eop_count;
+  records : array [cell] of packet_record;
+  mailbox : array [channel] of cell;
+  empty : array [channel] of boolean;
+
+  -- SCHEDULER
+  ctx : array [channel] of sched_context;
+  xon : array [channel] of boolean;
+  burst_min : 0..2;
+
+  -- BURST QUEUE AND DEQUEUE
+  bq : array [0..BQ_ENTRIES-1] of burst_message;
+  bq_count : 0..BQ_ENTRIES;
+  read_count : 0..BURST_MAX;                  -- cells of the head burst read
+  last_read : cell;
+  prev : array [channel] of cell;
+  prev_valid : array [channel] of boolean;
+  released : array [channel] of credit_count;
+  out_tag : array [channel] of tag;
+  out_in_packet : array [channel] of boolean;
+
+  -- CHECKER STATE
+  record_live : array [cell] of boolean;
+  resets_left : 0..1;
+
+-- HELPERS
+
+function quota(ch : channel) : credit_count;
+begin
+  if ch = 0 then
+    return QUOTA_0;
+  end;
+  return QUOTA_1;
+end;
+
+function threshold_units() : 0..POS_MOD * 2;
+begin
+  return BURST_MAX * UNITS + burst_min;
+end;
+
+function bq_cells_used() : 0..BQ_ENTRIES * BURST_MAX;
+var total : 0..BQ_ENTRIES * BURST_MAX;
+begin
+  total := 0;
+  for i : 0..BQ_ENTRIES-1 do
+    if i < bq_count then
+      total := total + bq[i].cells;
+    end;
+  end;
+  return total;
+end;
+
+function west_cells(ch : channel) : 0..1;
+begin
+  if west_valid then
+    if west.chan = ch then
+      return 1;
+    end;
+  end;
+  return 0;
+end;
+
+function owned_cells(ch : channel) : credit_count;
+var total : credit_count;
+begin
+  total := 0;
+  for c : cell do
+    if allocated[c] then
+      if buffer[c].chan = ch then
+        total := total + 1;
+      end;
+    end;
+  end;
+  return total;
+end;
+
+function queued_bursts(ch : channel) : boolean;
+begin
+  for i : 0..BQ_ENTRIES-1 do
+    if i < bq_count then
+      if bq[i].chan = ch then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function drained(ch : channel) : boolean;
+begin
+  return !in_reset & switch_loaded & !sending[ch] & west_cells(ch) = 0
+       & bytes_in[ch] = ctx[ch].pos & !queued_bursts(ch);
+end;
+
+-- RELATIVE COUNTERS
+-- Positions, EOP counts and tags of a channel are shifted after every step so
+-- that the scheduled position, the EOPs passed and the next tag out are zero.
+-- Only differences are ever used, so the wrap of the counters is kept while
+-- the state no longer grows with the traffic.
+
+procedure normalize();
+var
+  pos_shift : position;
+  eop_shift : eop_count;
+  tag_shift : tag;
+begin
+  for ch : channel do
+    pos_shift := ctx[ch].pos;
+    eop_shift := ctx[ch].done;
+    tag_shift := out_tag[ch];
+
+    bytes_in[ch] := (bytes_in[ch] - pos_shift + POS_MOD) % POS_MOD;
+    ctx[ch].pos := 0;
+    eops_in[ch] := (eops_in[ch] - eop_shift + EOP_MOD) % EOP_MOD;
+    ctx[ch].done := 0;
+    sent_tag[ch] := (sent_tag[ch] - tag_shift + TAG_MOD) % TAG_MOD;
+    out_tag[ch] := 0;
+
+    for c : cell do
+      if allocated[c] then
+        if buffer[c].chan = ch then
+          buffer[c].tag := (buffer[c].tag - tag_shift + TAG_MOD) % TAG_MOD;
+          if record_live[c] then
+            records[c].pos := (records[c].pos - pos_shift + POS_MOD) % POS_MOD;
+          end;
+        end;
+      end;
+    end;
+    if west_valid then
+      if west.chan = ch then
+        west.tag := (west.tag - tag_shift + TAG_MOD) % TAG_MOD;
+      end;
+    end;
+  end;
+end;
+
+-- BLOCK STATE AFTER RST_N
+
+procedure clear_block();
+begin
+  undefine west;
+  west_valid := false;
+
+  for c : cell do
+    allocated[c] := false;
+    undefine buffer[c];
+    undefine link_next[c];
+    undefine records[c];
+    record_live[c] := false;
+  end;
+
+  for ch : channel do
+    undefine tail[ch];
+    tail_valid[ch] := false;
+    undefine last_eop[ch];
+    undefine first[ch];
+    bytes_in[ch] := 0;
+    eops_in[ch] := 0;
+    undefine mailbox[ch];
+    empty[ch] := true;
+    ctx[ch].pos := 0;
+    ctx[ch].mid := false;
+    ctx[ch].done := 0;
+    undefine ctx[ch].rec;
+    ctx[ch].rec_valid := false;
+    xon[ch] := true;
+    undefine prev[ch];
+    prev_valid[ch] := false;
+    released[ch] := 0;
+    out_tag[ch] := 0;
+    out_in_packet[ch] := false;
+  end;
+
+  burst_min := BURST_MIN;
+  bq_count := 0;
+  for i : 0..BQ_ENTRIES-1 do
+    undefine bq[i];
+  end;
+  read_count := 0;
+  undefine last_read;
+end;
+
+procedure load_switch();
+begin
+  for ch : channel do
+    credits[ch] := quota(ch);
+    sending[ch] := false;
+    sent_tag[ch] := 0;
+  end;
+  switch_loaded := true;
+end;
+
+startstate "after reset"
+begin
+  clear_block();
+  in_reset := false;
+  load_switch();
+  resets_left := 1;
+end;
+
+startstate "after the last reset"
+begin
+  clear_block();
+  in_reset := false;
+  load_switch();
+  resets_left := 0;
+end;
+
+-- SWITCH CORE SENDS A CELL
+
+ruleset ch : channel; units : cell_units; eop : boolean do
+  rule "switch sends a cell"
+    switch_loaded & credits[ch] > 0 & !west_valid & (eop | units = UNITS)
+  ==>
+  begin
+    credits[ch] := credits[ch] - 1;
+    sending[ch] := !eop;
+
+    -- A cell sent in the first clk_qtr cycle of rst_n is discarded.
+    if !in_reset then
+      west.chan := ch;
+      west.units := units;
+      west.eop := eop;
+      west.tag := sent_tag[ch];
+      west_valid := true;
+    end;
+    sent_tag[ch] := (sent_tag[ch] + 1) % TAG_MOD;
+  end;
+end;
+
+-- ENQUEUE
+
+rule "cell without a free buffer cell"
+  west_valid & forall c : cell do allocated[c] end
+==>
+begin
+  error "cell without a free buffer cell";
+end;
+
+ruleset c : cell do
+  rule "enqueue"
+    west_valid & !allocated[c]
+  ==>
+  var
+    ch : channel;
+  begin
+    ch := west.chan;
+    if quota(ch) = 0 then
+      error "cell on a disabled channel";
+    end;
+
+    allocated[c] := true;
+    buffer[c] := west;
+    undefine west;
+    west_valid := false;
+    undefine link_next[c];
+    if tail_valid[ch] then
+      link_next[tail[ch]] := c;
+    else
+      first[ch] := c;
+    end;
+    tail[ch] := c;
+    tail_valid[ch] := true;
+    bytes_in[ch] := (bytes_in[ch] + buffer[c].units) % POS_MOD;
+
+    if buffer[c].eop then
+      records[c].pos := bytes_in[ch];
+      undefine records[c].next;
+      records[c].link := false;
+      record_live[c] := true;
+      eops_in[ch] := (eops_in[ch] + 1) % EOP_MOD;
+      if empty[ch] then
+        mailbox[ch] := c;
+        empty[ch] := false;
+      else
+        assert record_live[last_eop[ch]] "link to a passed record";
+        records[last_eop[ch]].next := c;
+        records[last_eop[ch]].link := true;
+      end;
+      last_eop[ch] := c;
+    end;
+  end;
+end;
+
+-- SCHEDULER DECISION
+
+ruleset ch : channel do
+  rule "scheduler decision"
+    !in_reset
+  ==>
+  var
+    avail : position;
+    outstanding : eop_count;
+    head : cell;
+    left : position;
+    distance : position;
+    units : 0..POS_MOD;
+    cells : 0..POS_MOD;
+    final : boolean;
+    win : boolean;
+  begin
+    avail := (bytes_in[ch] - ctx[ch].pos + POS_MOD) % POS_MOD;
+    outstanding := (eops_in[ch] - ctx[ch].done + EOP_MOD) % EOP_MOD;
+    win := false;
+    final := false;
+    units := 0;
+
+    if outstanding = 0 then
+      if avail >= threshold_units() then
+        win := true;
+        units := BURST_MAX * UNITS;
+      end;
+    else
+      if ctx[ch].rec_valid then
+        head := ctx[ch].rec;
+      else
+        head := mailbox[ch];
+      end;
+
+      -- head record checks
+      assert allocated[head] & record_live[head] "head record not live";
+      assert buffer[head].chan = ch & buffer[head].eop "head record of another channel";
+      left := (records[head].pos - ctx[ch].pos + POS_MOD) % POS_MOD;
+      assert left > 0 "head packet of no bytes";
+      for c : cell do
+        if record_live[c] then
+          if buffer[c].chan = ch then
+            distance := (records[c].pos - ctx[ch].pos + POS_MOD) % POS_MOD;
+            assert distance = 0 | distance >= left "head record is not the oldest";
+          end;
+        end;
+      end;
+
+      win := true;
+      if left <= BURST_MAX * UNITS then
+        final := true;
+        units := left;
+      elsif left >= threshold_units() then
+        units := BURST_MAX * UNITS;
+      else
+        units := ((left - burst_min) / UNITS) * UNITS;
+        assert units > 0 "shortened burst of no cells";
+      end;
+    end;
+    cells := (units + UNITS - 1) / UNITS;
+
+    if !xon[ch] then
+      win := false;
+    end;
+    if win then
+      if bq_count = BQ_ENTRIES | bq_cells_used() + cells > BQ_CELLS then
+        win := false;
+      end;
+    end;
+
+    if win then
+      assert !final | !ctx[ch].mid | units >= burst_min "burst below BurstMin";
+      bq[bq_count].chan := ch;
+      bq[bq_count].cells := cells;
+      bq[bq_count].last_units := units - UNITS * (cells - 1);
+      bq[bq_count].sop := !ctx[ch].mid;
+      bq[bq_count].eop := final;
+      bq_count := bq_count + 1;
+
+      ctx[ch].pos := (ctx[ch].pos + units) % POS_MOD;
+      ctx[ch].mid := !final;
+
+      -- pass of the head EOP, and the hand-over when no successor is linked
+      if final then
+        ctx[ch].done := (ctx[ch].done + 1) % EOP_MOD;
+        record_live[head] := false;
+        if records[head].link then
+          ctx[ch].rec := records[head].next;
+          ctx[ch].rec_valid := true;
+          undefine mailbox[ch];
+        else
+          undefine ctx[ch].rec;
+          ctx[ch].rec_valid := false;
+          empty[ch] := true;
+          undefine last_eop[ch];
+        end;
+        undefine records[head];
+      end;
+    end;
+    normalize();
+  end;
+end;
+
+-- DEQUEUE
+
+procedure release(x : cell);
+begin
+  assert !record_live[x] "cell of a live record released";
+  released[buffer[x].chan] := released[buffer[x].chan] + 1;
+  allocated[x] := false;
+  undefine buffer[x];
+  undefine link_next[x];
+  undefine records[x];
+end;
+
+rule "dequeue reads a cell"
+  bq_count > 0
+==>
+var
+  x : cell;
+  last : boolean;
+  ch : channel;
+begin
+  ch := bq[0].chan;
+  if read_count = 0 then
+    if prev_valid[ch] then
+      assert !isundefined(link_next[prev[ch]]) "link read before it is written";
+      x := link_next[prev[ch]];
+      release(prev[ch]);
+      undefine prev[ch];
+    else
+      x := first[ch];
+      undefine first[ch];
+    end;
+  else
+    assert !isundefined(link_next[last_read]) "link read before it is written";
+    x := link_next[last_read];
+    release(last_read);
+  end;
+
+  -- cell checks
+  assert allocated[x] "free cell read";
+  assert buffer[x].chan = ch "cell of another channel read";
+  assert buffer[x].tag = out_tag[ch] "cell out of order";
+  last := read_count + 1 = bq[0].cells;
+  if read_count = 0 then
+    assert bq[0].sop = !out_in_packet[ch] "burst SOP does not match the packet";
+  end;
+  if last & bq[0].eop then
+    assert buffer[x].eop & buffer[x].units = bq[0].last_units "final burst ends off the EOP";
+  else
+    assert !buffer[x].eop & buffer[x].units = UNITS "burst runs past an EOP";
+  end;
+  out_tag[ch] := (out_tag[ch] + 1) % TAG_MOD;
+  out_in_packet[ch] := !buffer[x].eop;
+
+  if last then
+    prev[ch] := x;
+    prev_valid[ch] := true;
+    read_count := 0;
+    undefine last_read;
+    for i : 0..BQ_ENTRIES-2 do
+      bq[i] := bq[i + 1];
+    end;
+    undefine bq[BQ_ENTRIES-1];
+    bq_count := bq_count - 1;
+  else
+    last_read := x;
+    read_count := read_count + 1;
+  end;
+  normalize();
+end;
+
+-- CREDIT RETURN
+
+ruleset ch : channel do
+  rule "credit returns"
+    released[ch] > 0
+  ==>
+  begin
+    released[ch] := released[ch] - 1;
+    if switch_loaded & !in_reset then
+      if credits[ch] >= quota(ch) then
+        error "credit beyond the quota";
+      end;
+      credits[ch] := credits[ch] + 1;
+    end;
+  end;
+end;
+
+-- XON AND XOFF FROM THE NPU
+
+ruleset ch : channel do
+  rule "xoff"
+    !in_reset & forall other : channel do xon[other] end
+    & exists other : channel do other != ch & quota(other) > 0 end
+  ==>
+  begin
+    xon[ch] := false;
+  end;
+end;
+
+-- BURSTMIN RAISED IN TRAFFIC
+
+rule "burstmin raised"
+  CONFIG = 6 & burst_min < RAISED_MIN & !in_reset
+==>
+begin
+  burst_min := RAISED_MIN;
+end;
+
+-- RST_N
+-- One reset is enough: after it the block is in its start state, so every
+-- state reached before a reset is reached after one too.
+
+rule "rst_n asserted"
+  resets_left > 0 & !in_reset
+==>
+begin
+  resets_left := resets_left - 1;
+  clear_block();
+  in_reset := true;
+end;
+
+rule "switch core sees sw_ready low"
+  in_reset & switch_loaded
+==>
+begin
+  switch_loaded := false;
+  for ch : channel do
+    credits[ch] := 0;
+    sending[ch] := false;
+    sent_tag[ch] := 0;
+  end;
+end;
+
+rule "rst_n released and sw_ready rises"
+  in_reset & !switch_loaded
+==>
+begin
+  in_reset := false;
+  load_switch();
+end;
+
+-- OWNERSHIP AND DATA
+
+function chain_ok(ch : channel) : boolean;
+var
+  c : cell;
+  count : 0..CELLS + 1;
+  walking : boolean;
+begin
+  if !tail_valid[ch] then
+    return owned_cells(ch) = 0;
+  end;
+  if read_count > 0 & bq[0].chan = ch then
+    c := last_read;
+  elsif prev_valid[ch] then
+    c := prev[ch];
+  else
+    c := first[ch];
+  end;
+  count := 0;
+  walking := true;
+  while walking do
+    if !allocated[c] then
+      return false;
+    end;
+    if buffer[c].chan != ch | count = CELLS then
+      return false;
+    end;
+    count := count + 1;
+    if c = tail[ch] then
+      walking := false;
+    else
+      if buffer[link_next[c]].tag != (buffer[c].tag + 1) % TAG_MOD then
+        return false;
+      end;
+      c := link_next[c];
+    end;
+  end;
+  return count = owned_cells(ch);
+end;
+
+invariant "cells owned once, in order"
+  forall ch : channel do chain_ok(ch) end;
+
+invariant "credits conserved"
+  in_reset | !switch_loaded | forall ch : channel do
+    credits[ch] + released[ch] + owned_cells(ch) + west_cells(ch) = quota(ch)
+  end;
+
+invariant "burst queue within its cells"
+  bq_cells_used() <= BQ_CELLS;
+
+-- PROGRESS
+
+liveness "channel 0 progresses"
+  QUOTA_0 = 0 | resets_left > 0 | !xon[0] | drained(0);
+
+liveness "channel 1 progresses"
+  QUOTA_1 = 0 | resets_left > 0 | !xon[1] | drained(1);
