@@ -1,0 +1,68 @@
+Runs
+====
+
+Every run below is of the full-size design. WNS and TNS are setup at SS
+with placement parasitics and ideal clocks, read with ``scan_en`` held low
+as sign-off holds it in the functional mode. Hold is not judged before the
+clock tree. Overflow is the global placer's routing estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk_core / clk_half / clk_qtr (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - synth-bs1
+     - dad06d4
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 82,901 cells, 20,361 um2 with macros
+   * - synth-bs2
+     - 5183e45
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 91,320 cells, 21,266 um2
+   * - synth-bs3
+     - 5183e45
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 105,500 cells, 22,717 um2
+   * - place-1
+     - dad06d4
+     - detailed placement, no setup repair
+     - -301 / +47 / -229
+     - not read
+     - not judged
+     - 0.44% of tiles
+     - not run
+     - 53.4% utilization
+   * - place-2
+     - d24e66e
+     - detailed placement with setup repair
+     - -118 / +47 / -229
+     - -143.6
+     - not judged
+     - 0.44% of tiles
+     - not run
+     - 85,599 placed cells, 53.5% utilization
+
+Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
+``place-2.rst`` (first placements).
