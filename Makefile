@@ -140,7 +140,7 @@ signoff: final
 # The back end provides global_place, PLACED_ODB and floorplan_check.
 .PHONY: ci
 ci:
-	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) global_place
 	signoff run $(CONFIG) -j $(CORES) --early $(PLACED_ODB) --out $(BUILD)/signoff_early
 	$(MAKE) floorplan_check

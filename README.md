@@ -6,7 +6,10 @@ scheduler on clk_core interleaves the channels' packets at BurstMax, and the
 egress packer sends eight 64-bit Interlaken words per clk_half cycle to the
 PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
-The design is **not signed off**. See the table below and `signoff/pending`.
+The design is **not signed off**. It has been taken through synthesis, scan
+insertion, floorplan, power grid and placement at full size; the clock tree,
+routing and the full sign-off run are still to come. See the table below and
+`signoff/pending`.
 
 ![placed layout](runs/layout.png)
 
@@ -14,7 +17,25 @@ The design is **not signed off**. See the table below and `signoff/pending`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| to be filled from the first runs | | | |
+| bench, all 12 runs | BENCH PASS | pass | 5183e45, `signoff --only lock,design,bench` |
+| throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 5183e45, same run |
+| slot-to-pin latency | 16 clk_core cycles | at the bound (E+16 for segment 0) | 5183e45, `+test=latency` |
+| line and branch coverage | 90% | pass | 5183e45, `signoff --only mutants,coverage` |
+| mutants, all / control | 85% / 70% | 83.3% (25 of 30), open / pass | 5183e45, same run |
+| synthesized cells | at most 144,000 (1.5 x 96,000) | 82,901 at BURST_STARTS 1 | dad06d4, `make synth` |
+| placed cells (estimate 48,000) | ceiling 96,000 | 85,599 | d24e66e, runs/place-2.rst |
+| utilization at floorplan | 52% | 52.02% (53.5% placed) | d24e66e, `make floorplan_check` |
+| core aspect | 1.3 | 1.2999, 181.1 x 235.4 um | d24e66e, same |
+| placed setup WNS clk_core (SS, ideal clocks) | -44 ps at placement, 0 at sign-off | -118 ps, open | d24e66e, runs/place-2.rst |
+| placed setup WNS clk_half | -89 ps at placement | +47 ps | d24e66e, runs/place-2.rst |
+| placed setup WNS clk_qtr | -178 ps at placement | -229 ps (one scan_in path), open | d24e66e, runs/place-2.rst |
+| SLVT share | at most 25% of cells | 11.6% placed | d24e66e |
+| early sign-off on the placed database | pass | lock, placement, sdc, constrained, exceptions pass | d24e66e, `signoff --early` |
+| setup and hold at every corner, both modes; skew 80 ps; insertion 350 / 420 ps; IR drop 3%; DRC, LVS | sign-off | not run: no clock tree or routing yet | |
+
+Figures at the slow corner rest on the macros' typical-only views with the
+10% derate, so they are estimates. The block is flat, so there is no
+hierarchy to time flat.
 
 ## Layout of the repository
 
@@ -41,9 +62,11 @@ Debian's `rumur`.
 ## Use
 
     make synth        # ORFS synthesis
-    make place        # scan swap, floorplan, power grid, taps, placement
+    make global_place # scan swap, floorplan, power grid, taps, placement, scan chains
+    make floorplan_check
+    make model        # Murphi models (needs Debian's rumur)
     make bench        # the testbench under Verilator
     make ci           # what CI runs
-    make signoff      # every level from a clean checkout to GDS and sign-off
+    make signoff      # the full sign-off run (needs the routed database, not built yet)
 
 The test command of CI is `make ci`.
