@@ -1,0 +1,43 @@
+Mutants
+=======
+
+``signoff run signoff/ilkn_tx.toml --only mutants,coverage`` at commit
+5183e45 (BURST_STARTS 2 at the time; the draw follows the RTL text):
+coverage passed, and the bench caught 25 of 30 mutants over all modules
+(85% needed) and 16 of 20 in control logic (70% needed). The run took 429 s.
+
+Survivors, each still to be answered by a better test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - change
+   * - 6
+     - ``queue_buffer.sv:63``
+     - ``rd_tag[13]`` inverted
+   * - 18
+     - ``sched_xon.sv:38``
+     - XON bit of channel 180 stuck at XOFF
+   * - 23
+     - ``sched_decide.sv:154``
+     - ``~left_full`` stuck at 1 in the shortened-burst rule
+   * - 28
+     - ``sync_2ff.sv:17``
+     - second stage of the ring request synchronizer on the falling edge
+   * - 29
+     - ``sched_subtract_two.sv:21``
+     - bit 5 of the cut-through threshold stuck at 0
+   * - 91 (control)
+     - ``queue_decode.sv:17``
+     - mailbox write select of channel 248 stuck at 1
+   * - 93 (control)
+     - ``ring.sv:85``
+     - ``tx_count != 7`` stuck at 1
+   * - 102 (control)
+     - ``sched_calendar.sv:82``
+     - reset term of ``access_taken`` stuck
+   * - 103 (control)
+     - ``queue_decode.sv:17``
+     - count write select of channel 81 inverted
