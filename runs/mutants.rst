@@ -41,3 +41,17 @@ Survivors, each still to be answered by a better test:
    * - 103 (control)
      - ``queue_decode.sv:17``
      - count write select of channel 81 inverted
+
+Better tests
+------------
+
+The bench then gained traffic on every channel with a check that each XON
+channel gets its bursts, BurstMin and BurstMax pairs where the shortened
+split matters, cut-through thresholds with BurstMin off a multiple of 64,
+ring responses checked field by field, and a calendar access right after
+reset. The same draw then gave 28 of 30 caught over all modules and 19 of 20
+in control logic (one proved equivalent), in 314 s, and every bench run still
+passes. Mutants 6 (a tag bit of the read register) and 28 (the ring request
+synchronizer's second stage on the falling edge) still survive; the second
+shifts a synchronizer by half a clk_core cycle, which a zero-delay simulation
+at these clock ratios cannot see at the ports.

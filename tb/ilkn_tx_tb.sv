@@ -83,7 +83,11 @@ module ilkn_tx_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #(period_ns / 2.0) clk_core = ~clk_core;
+      if (env != null && env.core_slow_ns > 0.0) begin
+        #(env.core_slow_ns / 2.0) clk_core = ~clk_core;
+      end else begin
+        #(period_ns / 2.0) clk_core = ~clk_core;
+      end
     end
   end
 

@@ -27,6 +27,21 @@ package tb_pkg;
   // between slot 0 and the wrap.
   localparam int SWAP_SLOTS = 192;
 
+  // Slots 0 to 5 of the long calendar are written again at the end of the
+  // swap test, so the channel sweep takes the slots after them, less the
+  // two that the test uses. Channels 0 to 71 carry traffic in other runs.
+  localparam int SWEEP_SLOT = 6;
+  localparam int SWEEP_FIRST = 72;
+  localparam int SWEEP_GROUP = 23;
+
+  // BurstMin values whose cut-through threshold is not whole cells
+  localparam int THRESHOLD_MINS[2] = '{80, 96};
+
+  // A clk_core ten times slower than ring_clk, and the ring cycles that the
+  // acknowledge then takes to fall after an answer.
+  localparam real SLOW_CORE_NS = 40.0;
+  localparam int SLOW_GAP = 60;
+
   // REGISTER MAP
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CAL_CTRL = 16'h0004;
@@ -591,6 +606,10 @@ package tb_pkg;
     logic [4:0]  faults;
     int          drop_total;
 
+    // cells of one packet held back from the offer
+    int          hold_id;
+    int          hold_cell;
+
     // offer for the next clk_qtr edge
     bit          offer_valid[2];
     bit          offer_junk[2];
@@ -613,6 +632,8 @@ package tb_pkg;
       frame_fault_rate = 0;
       faults = '0;
       drop_total = -1;
+      hold_id = 0;
+      hold_cell = 0;
       pointer = 0;
       for (int ch = 0; ch < CHANNELS; ch++) begin
         alloc[ch] = 0;
@@ -745,6 +766,9 @@ package tb_pkg;
             continue;
           end
           if (!next_cell(ch, ahead, index, cell_number)) begin
+            continue;
+          end
+          if (hold_id != 0 && source[ch][index].id == hold_id && cell_number >= hold_cell) begin
             continue;
           end
           found = 1;
@@ -952,6 +976,7 @@ package tb_pkg;
     string  test_name = "workload";
     int     seed = 1;
     longint watchdog_cycles = 100000;
+    real    core_slow_ns = 0.0;       // clk_core period while nonzero
 
     // STATE KEPT BY THE MONITORS
     longint core_edges = 0;
@@ -1678,6 +1703,25 @@ package tb_pkg;
       end
     endtask
 
+    // Every packet sent must be out within the bound; a channel that sends
+    // nothing is named, and the run ends there.
+    task expect_out(int limit_cycles, string what);
+      longint start;
+      start = core_edges;
+      while ((west.queued() > 0 || board.pending() > 0) && core_edges - start < limit_cycles) begin
+        wait_core(16);
+      end
+      if (west.queued() == 0 && board.pending() == 0) begin
+        return;
+      end
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (west.queued_channel(ch) > 0 || board.expected[ch].size() > 0) begin
+          fail($sformatf("%s: channel %0d is XON and has %0d packets waiting, but sent no burst for %0d clk_core cycles", what, ch, west.queued_channel(ch) + board.expected[ch].size(), limit_cycles));
+        end
+      end
+      finish_run();
+    endtask
+
     task expect_status(logic [4:0] bits);
       logic [31:0] status;
       reg_read(REG_STATUS, status);
@@ -1842,11 +1886,11 @@ package tb_pkg;
       longint out_rate;
       longint ideal;
       start_up();
-      channels.push_back(77);
+      channels.push_back(68);
       credits.push_back(MAX_CREDITS);
-      slots.push_back(slot(77));
-      slots.push_back(slot(77));
-      slots.push_back(slot(77));
+      slots.push_back(slot(68));
+      slots.push_back(slot(68));
+      slots.push_back(slot(68));
       program_calendar(slots);
       wait_ready();
       use_channels(channels, credits);
@@ -2056,6 +2100,8 @@ package tb_pkg;
       end
     endtask
 
+    int sweep_channels[$];
+
     task test_swap();
       int channels[$];
       int credits[$];
@@ -2082,6 +2128,13 @@ package tb_pkg;
       long_calendar[0] = slot(20);
       long_calendar[SWAP_SLOTS / 2] = slot(21);
       long_calendar[SWAP_SLOTS / 4] = 9'(25);
+      sweep_channels.delete();
+      for (int n = SWEEP_SLOT; n < SWAP_SLOTS; n++) begin
+        if (n != SWAP_SLOTS / 2 && n != SWAP_SLOTS / 4) begin
+          long_calendar[n] = slot(SWEEP_FIRST + sweep_channels.size());
+          sweep_channels.push_back(SWEEP_FIRST + sweep_channels.size());
+        end
+      end
       for (int ch = 22; ch <= 25; ch++) begin
         east.block(ch, 0);
       end
@@ -2163,6 +2216,38 @@ package tb_pkg;
       wait_swap(control);
       drain();
       expect_status(5'h0);
+      channel_sweep();
+      expect_status(5'h0);
+    endtask
+
+    // The long calendar, whose idle slots name channels 72 to 255, runs
+    // again after two swaps (the short one comes first) and every one of
+    // those channels sends a packet. A channel keeps its last cell until
+    // its next one is read, so the groups shrink the credits left.
+    task channel_sweep();
+      logic [31:0] control;
+      int channels[$];
+      reg_write(REG_CAL_LEN, 8);
+      arm_swap();
+      wait_swap(control);
+      reg_write(REG_CAL_LEN, SWAP_SLOTS);
+      arm_swap();
+      wait_swap(control);
+      set_burst(2, 0, 4);
+      refresh_rate = 5;
+      for (int first = 0; first < sweep_channels.size(); first += SWEEP_GROUP) begin
+        channels.delete();
+        for (int i = first; i < first + SWEEP_GROUP && i < sweep_channels.size(); i++) begin
+          channels.push_back(sweep_channels[i]);
+        end
+        share_credits(channels);
+        foreach (channels[i]) begin
+          void'(west.send(channels[i], $urandom_range(192, 1)));
+        end
+        expect_out(4000, "channel sweep");
+        drain();
+      end
+      refresh_rate = 0;
     endtask
 
     // TEST: BURSTCFG
@@ -2228,6 +2313,49 @@ package tb_pkg;
       drain();
     endtask
 
+    // Cut-through with BurstMin not a whole number of cells, from a channel
+    // position that is not either. Each packet is held one cell under the
+    // threshold, where no burst may start, and then ends under
+    // BurstMax + BurstMin, so it splits into a shortened and a final burst.
+    task threshold_phase();
+      int ch;
+      int pos;
+      int filler;
+      int threshold;
+      int held_cells;
+      int length;
+      longint start;
+      ch = 52;
+      pos = 0;
+      program_calendar('{slot(ch)});
+      foreach (THRESHOLD_MINS[m]) begin
+        note($sformatf("packets held under the cut-through threshold, BurstMin %0d", THRESHOLD_MINS[m]));
+        set_burst(4, THRESHOLD_MINS[m], 4);
+        use_channels('{ch}, '{20});
+        threshold = 64 * 4 + THRESHOLD_MINS[m];
+        held_cells = threshold / 64;
+        for (int k = 0; k < 3; k++) begin
+          filler = ((40 - pos) % 64 + 64) % 64;
+          if (filler == 0) begin
+            filler = 64;
+          end
+          void'(west.send(ch, filler));
+          pos += filler;
+          length = 64 * held_cells + 1 + k * (threshold % 64 - 2) / 2;
+          west.hold_cell = held_cells;
+          west.hold_id = west.send(ch, length);
+          start = core_edges;
+          while (!(west.queued_channel(ch) == 1 && west.sent_cells[ch] == held_cells) && core_edges - start < 2000) begin
+            wait_core(4);
+          end
+          wait_core(60);
+          west.hold_id = 0;
+          pos += length;
+        end
+        drain();
+      end
+    endtask
+
     task test_burstcfg();
       logic [31:0] value;
       logic [1:0] status;
@@ -2268,6 +2396,7 @@ package tb_pkg;
       burst_phase(15, 0, 8, 8, 2);
       burst_phase(15, 448, 4, 8, 2);
       burst_phase(3, 64, 4, 12, 2);
+      threshold_phase();
       spacing_phase(4);
       spacing_phase(8);
       expect_status(5'h0);
@@ -2332,23 +2461,23 @@ package tb_pkg;
       logic [8:0] slots[$];
       logic [31:0] free;
       start_up();
-      channels = '{90};
+      channels = '{69};
       credits = '{MAX_CREDITS};
-      slots = '{slot(90), slot(90)};
+      slots = '{slot(69), slot(69)};
       program_calendar(slots);
       wait_ready();
       use_channels(channels, credits);
 
       // 255 cells of one channel while it is XOFF
-      set_xon(90, 0);
+      set_xon(69, 0);
       wait_half(10);
-      east.block(90, 0);
-      void'(west.send(90, PACKET_MAX));
-      void'(west.send(90, 200));
-      void'(west.send(90, 64));
-      void'(west.send(90, 1));
-      void'(west.send(90, 3000));
-      while (west.outstanding[90] < MAX_CREDITS) begin
+      east.block(69, 0);
+      void'(west.send(69, PACKET_MAX));
+      void'(west.send(69, 200));
+      void'(west.send(69, 64));
+      void'(west.send(69, 1));
+      void'(west.send(69, 3000));
+      while (west.outstanding[69] < MAX_CREDITS) begin
         wait_core(16);
       end
       wait_half(400);
@@ -2356,23 +2485,53 @@ package tb_pkg;
       if (free !== 32'd1) begin
         fail($sformatf("FREE reads %0d with 255 cells held", free));
       end
-      east.unblock(90);
-      set_xon(90, 1);
+      east.unblock(69);
+      set_xon(69, 1);
       drain();
 
       // packets of 16,384 bytes with XOFF in the middle of them
       for (int i = 0; i < 2; i++) begin
-        void'(west.send(90, PACKET_MAX));
+        void'(west.send(69, PACKET_MAX));
       end
       ready_percent = 90;
       for (int i = 0; i < 3; i++) begin
         wait_half($urandom_range(600, 200));
-        set_xon(90, 0);
+        set_xon(69, 0);
         wait_half($urandom_range(400, 100));
-        set_xon(90, 1);
+        set_xon(69, 1);
       end
       drain();
+      full_queue_phase();
       expect_status(5'h0);
+    endtask
+
+    // Channel 71 is XON only inside a pcs_ready stall, while the burst queue
+    // is full of bursts of channel 70, so it cannot win in that window. Its
+    // packet is longer than 4 KB, where a twelve-bit fit test would wrap.
+    task full_queue_phase();
+      set_burst(4, 64, 4);
+      program_calendar('{slot(70), slot(71)});
+      use_channels('{70, 71}, '{100, 60});
+      set_xon(71, 0);
+      wait_half(10);
+      void'(west.send(71, 3000));
+      feed('{70}, 1000000, 3, 1500, 3000);
+      while (west.queued_channel(71) > 0) begin
+        wait_core(16);
+      end
+      wait_half(100);
+      ready_percent = 0;
+      wait_half(200);
+      set_xon(71, 1);
+      wait_half(100);
+      set_xon(71, 0);
+      wait_half(10);
+      east.block(71, 0);
+      ready_percent = 100;
+      wait_half(300);
+      feed_left = 0;
+      east.unblock(71);
+      drain();
     endtask
 
     // TEST: RESET
@@ -2390,8 +2549,8 @@ package tb_pkg;
 
     task test_reset();
       start_up();
-      reset_channels = '{12, 13, 70, 201};
-      reset_slots = '{slot(12), slot(70), slot(13), slot(201)};
+      reset_channels = '{12, 13, 64, 65};
+      reset_slots = '{slot(12), slot(64), slot(13), slot(65)};
       west.junk = 1;
       ready_percent = 90;
       status_rate = 40;
@@ -2603,14 +2762,45 @@ package tb_pkg;
       reg_write(REG_BURST, BURST_RESET);
     endtask
 
+    // The handshake is asynchronous, so a slow clk_core only lengthens an
+    // access: each answer is still one frame of seven bytes. After each one
+    // the slave stays busy until the acknowledge is seen low, so the next
+    // request waits for that.
+    task slow_core_phase();
+      bit got;
+      logic [55:0] frame;
+      longint start;
+      logic [31:0] value;
+      value = burst_value(5, 128, 6);
+      core_slow_ns = SLOW_CORE_NS;
+      wait_ring(8);
+      reg_expect(REG_ID, ID_VALUE);
+      wait_ring(SLOW_GAP);
+      reg_write(REG_BURST, value);
+      wait_ring(SLOW_GAP);
+      reg_expect(REG_BURST, value);
+      wait_ring(SLOW_GAP);
+      reg_write(REG_CAL + 16'd8, {23'h0, slot(180)});
+      wait_ring(SLOW_GAP);
+      reg_expect(REG_CAL + 16'd8, {23'h0, slot(180)});
+      ring_receive(SLOW_GAP, got, frame, start);
+      if (got) begin
+        fail($sformatf("ring frame %014h after the last answer with a slow clk_core", frame));
+      end
+      reg_write(REG_BURST, BURST_RESET);
+      core_slow_ns = 0.0;
+      wait_core(8);
+    endtask
+
     task test_ringreset();
       logic [31:0] burst_before;
       logic [31:0] length_before;
       logic [31:0] control_before;
       start_up();
-      reset_channels = '{5, 6, 77, 78};
-      reset_slots = '{slot(5), slot(77), slot(6), slot(78)};
+      reset_channels = '{5, 6, 66, 67};
+      reset_slots = '{slot(5), slot(66), slot(6), slot(67)};
       ring_protocol();
+      slow_core_phase();
       set_burst(6, 128, 5);
       program_calendar(reset_slots);
       wait_ready();

@@ -21,7 +21,7 @@ routing and the full sign-off run are still to come. See the table below and
 | throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 5183e45, same run |
 | slot-to-pin latency | 16 clk_core cycles | at the bound (E+16 for segment 0) | 5183e45, `+test=latency` |
 | line and branch coverage | 90% | pass | 5183e45, `signoff --only mutants,coverage` |
-| mutants, all / control | 85% / 70% | 83.3% (25 of 30), open / pass | 5183e45, same run |
+| mutants, all / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20) | this commit, `signoff --only mutants`, runs/mutants.rst |
 | synthesized cells | at most 144,000 (1.5 x 96,000) | 82,901 at BURST_STARTS 1 | dad06d4, `make synth` |
 | placed cells (estimate 48,000) | ceiling 96,000 | 85,599 | d24e66e, runs/place-2.rst |
 | utilization at floorplan | 52% | 52.02% (53.5% placed) | d24e66e, `make floorplan_check` |
