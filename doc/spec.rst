@@ -52,7 +52,11 @@ The credit rule for the switch core is:
 - no channel holds more than 255 credits;
 - the credits of all channels sum to at most 256.
 
-The extra cell is the one held after the channel's last read. The limit of
+The extra cell is the one held after the channel's last read. Held cells
+add up over every channel used since ``rst_n``, so the rule guarantees
+progress only for a set of channels whose credits, held cells included, sum
+to at most 256. Traffic on all 256 channels in turn exhausts the buffer.
+This is an open weakness of the design. The limit of
 255 keeps the difference between bytes in and bytes scheduled below 2^14, so
 the 14-bit counters never wrap to zero (255 x 64 = 16,320). With this rule
 every channel can always progress, which the message model checks.
