@@ -66,14 +66,14 @@ SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_VARIANT)-$(call content_hash,$(SDC_FILES)
 .PHONY: synth
 synth: $(SYNTH_STAMP)
 
-$(NETLIST_STAMP): $(NETLIST_INPUTS)
+$(NETLIST_STAMP):
 	@mkdir -p $(STAMPS)
 	rm -f $(STAMPS)/netlist-$(SYNTH_VARIANT)-* $(SYNTH_RESULTS)/1_*
 	$(SYNTH_ORFS) do-yosys-canonicalize do-yosys
 	@echo "SLVT $$(grep -c '_ASAP7_75t_SL ' $(SYNTH_NETLIST)) of $$(grep -c '_ASAP7_75t_[LRS]L* ' $(SYNTH_NETLIST)) cells"
 	touch $@
 
-$(SYNTH_STAMP): $(NETLIST_STAMP) $(SDC_FILES)
+$(SYNTH_STAMP): $(NETLIST_STAMP)
 	rm -f $(STAMPS)/synth-$(SYNTH_VARIANT)-*
 	cp $(FUNC_SDC) $(SYNTH_RESULTS)/1_2_yosys.sdc
 	$(SYNTH_ORFS) do-1_synth
@@ -103,7 +103,7 @@ BENCH_STAMP := $(STAMPS)/bench-$(call content_hash,$(RTL_FILES) $(MODEL_FILES) $
 .PHONY: bench
 bench: $(BENCH_STAMP)
 
-$(BENCH_STAMP): $(RTL_FILES) $(MODEL_FILES) $(CELL_MODELS) $(BENCH_FILES) design.json
+$(BENCH_STAMP):
 	@mkdir -p $(STAMPS) $(BENCH_BUILD)
 	rm -f $(STAMPS)/bench-*
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(CORES) --top-module ilkn_tx_tb \

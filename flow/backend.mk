@@ -1,12 +1,10 @@
-# BACK END THROUGH PLACEMENT
+# BACK END
 # Each stage reads the database of the one before and writes its own, so a
 # run restarts from the stage whose script or input changed.
 PNR_DIR := $(BUILD)/pnr
 PNR_SCRIPTS := flow/scripts
 PNR_COMMON := $(PNR_SCRIPTS)/views.tcl $(PNR_SCRIPTS)/settings.tcl $(SDC_FILES)
 PLACED_ODB := $(PNR_DIR)/place.odb
-PLACED_DEF := $(PNR_DIR)/place.def
-EAST_PIN_ORDER := $(PNR_DIR)/east_pins.tsv
 
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) NUM_CORES=$(CORES) \
   VT_FLAVORS='$(patsubst %VT,%,$(ASAP7_USE_VT))' \
@@ -15,42 +13,100 @@ PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) NUM_CORES=$(CORES) \
 OPENROAD_RUN := openroad -no_splash -exit -threads $(CORES)
 
 # A stage's log stays under build/pnr/logs. Its own summary lines, which
-# start with the stage name, go to the terminal.
+# start with the script's name, go to the terminal. Each stage leaves a stamp
+# named by the hash of its scripts and of the stamp before it, so a stage
+# reruns when the content of an input changes, whatever the file dates.
+stage_stamp = $(STAMPS)/pnr-$(1)-$(call content_hash,$(4) $(PNR_SCRIPTS)/$(2).tcl,$(3))
+
 define pnr_stage
-$(PNR_DIR)/$(1).odb: $(2) $(PNR_SCRIPTS)/$(3).tcl $(PNR_COMMON)
-	@mkdir -p $(PNR_DIR)/logs
-	@echo "pnr $(3)"
+$(1)_STAMP := $(call stage_stamp,$(1),$(2),$(3),$(4))
+$$($(1)_STAMP): $(3)
+	@mkdir -p $(STAMPS) $(PNR_DIR)/logs
+	@rm -f $(STAMPS)/pnr-$(1)-*
+	@echo "pnr $(2)"
 	@start=$$$$(date +%s); \
-	if ! $(PNR_ENV) $(OPENROAD_RUN) $(PNR_SCRIPTS)/$(3).tcl > $(PNR_DIR)/logs/$(3).log 2>&1; then \
-	  tail -n 20 $(PNR_DIR)/logs/$(3).log; rm -f $$@; exit 1; \
+	if ! $(PNR_ENV) $(OPENROAD_RUN) $(PNR_SCRIPTS)/$(2).tcl > $(PNR_DIR)/logs/$(2).log 2>&1; then \
+	  tail -n 20 $(PNR_DIR)/logs/$(2).log; exit 1; \
 	fi; \
-	grep '^$(3):' $(PNR_DIR)/logs/$(3).log || true; \
-	echo "$(3): $$$$(( $$$$(date +%s) - start )) s"
+	grep '^$(2):' $(PNR_DIR)/logs/$(2).log || true; \
+	echo "$(2): $$$$(( $$$$(date +%s) - start )) s"
+	@touch $$@
 endef
 
-$(eval $(call pnr_stage,1_scan_swap,$(SYNTH_STAMP),scan_swap))
-$(eval $(call pnr_stage,2_floorplan,$(PNR_DIR)/1_scan_swap.odb,floorplan))
-$(eval $(call pnr_stage,3_macros,$(PNR_DIR)/2_floorplan.odb,macros))
-$(eval $(call pnr_stage,4_pins,$(PNR_DIR)/3_macros.odb,pins))
-$(eval $(call pnr_stage,5_pdn,$(PNR_DIR)/4_pins.odb,pdn))
-$(eval $(call pnr_stage,6_tapcells,$(PNR_DIR)/5_pdn.odb,tapcells))
-$(eval $(call pnr_stage,7_global_place,$(PNR_DIR)/6_tapcells.odb,place))
-$(eval $(call pnr_stage,8_scan_stitch,$(PNR_DIR)/7_global_place.odb,scan_stitch))
-$(eval $(call pnr_stage,place,$(PNR_DIR)/8_scan_stitch.odb,detail_place))
-
-$(EAST_PIN_ORDER): $(PNR_DIR)/4_pins.odb
-$(PLACED_DEF): $(PLACED_ODB)
+$(eval $(call pnr_stage,scan_swap,scan_swap,$(SYNTH_STAMP),$(PNR_COMMON)))
+$(eval $(call pnr_stage,floorplan,floorplan,$(scan_swap_STAMP),$(PNR_COMMON)))
+$(eval $(call pnr_stage,macros,macros,$(floorplan_STAMP),$(PNR_COMMON)))
+$(eval $(call pnr_stage,pins,pins,$(macros_STAMP),$(PNR_COMMON)))
+$(eval $(call pnr_stage,pdn,pdn,$(pins_STAMP),$(PNR_COMMON)))
+$(eval $(call pnr_stage,tapcells,tapcells,$(pdn_STAMP),$(PNR_COMMON)))
+$(eval $(call pnr_stage,global_place,place,$(tapcells_STAMP),$(PNR_COMMON)))
+$(eval $(call pnr_stage,scan_stitch,scan_stitch,$(global_place_STAMP),$(PNR_COMMON)))
+$(eval $(call pnr_stage,place,detail_place,$(scan_stitch_STAMP),$(PNR_COMMON)))
 
 # A small picture of the placement for the README, drawn off screen.
 PLACED_PICTURE := $(PNR_DIR)/place.png
-$(PLACED_PICTURE): $(PLACED_ODB) $(PNR_SCRIPTS)/picture.tcl
+PICTURE_STAMP := $(STAMPS)/picture-$(call content_hash,$(PNR_SCRIPTS)/picture.tcl,$(place_STAMP))
+$(PICTURE_STAMP): $(place_STAMP)
+	@rm -f $(STAMPS)/picture-*
 	$(PNR_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(PNR_SCRIPTS)/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
+	@touch $@
 
 .PHONY: floorplan global_place floorplan_check
-floorplan: $(PNR_DIR)/6_tapcells.odb
-global_place: $(PLACED_ODB) $(PLACED_PICTURE)
+floorplan: $(tapcells_STAMP)
+global_place: $(place_STAMP) $(PICTURE_STAMP)
 
 # The project's own check of the placed design and the flow settings
 # against the floorplan and scan targets.
-floorplan_check: $(PLACED_ODB)
+floorplan_check: $(place_STAMP)
 	PNR_DIR=$(PNR_DIR) NUM_CORES=$(CORES) $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# Runs a script of one's own in the stages' environment, to read a database.
+.PHONY: pnr-script
+pnr-script:
+	$(PNR_ENV) $(OPENROAD_RUN) $(SCRIPT)
+
+# BACK END FROM THE CLOCK TREE TO GDS
+# These stages read both corners.
+ROUTE_COMMON := $(PNR_COMMON) $(PNR_SCRIPTS)/corners.tcl
+
+$(eval $(call pnr_stage,cts,cts,$(place_STAMP),$(ROUTE_COMMON)))
+$(eval $(call pnr_stage,grt,global_route,$(cts_STAMP),$(ROUTE_COMMON)))
+$(eval $(call pnr_stage,drt,detail_route,$(grt_STAMP),$(ROUTE_COMMON)))
+$(eval $(call pnr_stage,finish,finish,$(drt_STAMP),$(ROUTE_COMMON)))
+
+# GDS
+# The cells come in as instances of the kit's libraries. The macros have no
+# layout in the kit beyond their LEF, so their cells may stay empty.
+PYTHON_EXE ?= python3
+FINAL_ODB := $(PNR_DIR)/final.odb
+FINAL_GDS := $(PNR_DIR)/final.gds
+KLAYOUT_TECH := $(PNR_DIR)/klayout.lyt
+STD_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STD_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_STAMP := $(STAMPS)/gds-$(call content_hash,flow/backend.mk,$(finish_STAMP))
+
+$(GDS_STAMP): $(finish_STAMP)
+	@rm -f $(STAMPS)/gds-*
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(KLAYOUT_TECH) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(STD_LEFS) $(MACRO_LEFS) \
+	  --reference-dir $(PNR_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ilkn_tx -rd in_def=$(PNR_DIR)/final.def \
+	  -rd in_files='$(STD_GDS)' -rd seal_file= -rd out_file=$(FINAL_GDS) \
+	  -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
+	@touch $@
+
+.PHONY: cts route final
+cts: $(cts_STAMP)
+route: $(drt_STAMP)
+final: $(GDS_STAMP)
+
+# A small picture of the routed block for the README.
+ROUTE_PICTURE_STAMP := $(STAMPS)/route-picture-$(call content_hash,$(PNR_SCRIPTS)/route_picture.tcl,$(finish_STAMP))
+$(ROUTE_PICTURE_STAMP): $(finish_STAMP)
+	@rm -f $(STAMPS)/route-picture-*
+	$(PNR_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(PNR_SCRIPTS)/route_picture.tcl > $(PNR_DIR)/logs/route_picture.log 2>&1
+	@touch $@
+
+final: $(ROUTE_PICTURE_STAMP)

@@ -36,3 +36,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # SCAN
 set scan_chains 16
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# GLOBAL ROUTE
+set antenna_margin 10

@@ -107,3 +107,16 @@ set_false_path -hold -from $ring_cells -to $regs_cells
 set_max_delay 800 -ignore_clock_latency -from $regs_cells -to $ring_cells
 set_false_path -hold -from $regs_cells -to $ring_cells
 
+
+# SCAN LINKS ACROSS RING_CLK
+# Where a chain passes between ring_clk and a core clock, its lockup latch
+# carries data only in shift, where clk_core clocks every chain. In the
+# functional mode the link gets the bound of the ring handshake.
+set ring_links [get_pins -quiet u_scan_lockup_*/Q]
+if {[llength $ring_links] > 0} {
+  set core_clocks [get_clocks {clk_core clk_half clk_qtr}]
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -through $ring_links -to $core_clocks
+  set_false_path -hold -from [get_clocks ring_clk] -through $ring_links -to $core_clocks
+  set_max_delay 800 -ignore_clock_latency -from $core_clocks -through $ring_links -to [get_clocks ring_clk]
+  set_false_path -hold -from $core_clocks -through $ring_links -to [get_clocks ring_clk]
+}
