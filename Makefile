@@ -88,6 +88,7 @@ synth-units:
 
 # BACK END
 -include flow/backend.mk
+-include flow/handoff.mk
 
 # The design's file list follows the patterns above. This rewrites it in
 # design.json after a unit file is added or removed.

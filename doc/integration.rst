@@ -62,5 +62,28 @@ East pin order
 
 The east pins are placed in word order from south to north, which is the
 order of the PCS lanes. The list that the PCS owner needs is written by the
-pin placement step to ``build/pins/east_order.txt`` and is reproduced in
+pin placement step to ``build/pnr/east_pins.tsv`` and is reproduced in
 ``pin_order.rst``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the final
+database: the GDS, a LEF abstract, the netlist with and without the physical
+cells, one SPEF (ASAP7 has one extraction rule set, so the SS, TT and FF
+names are links to it), Liberty models at SS, TT and FF, and the SDC of each
+mode.
+
+- The mode SDCs (``sdc/func.sdc`` and ``sdc/shift.sdc``) source
+  ``flow/sdc/common.tcl`` and the sign-off command's ``sdc.tcl``, so they are
+  read from the root of this repository in OpenSTA or OpenROAD. Read the SPEF
+  before the SDC, and set ``::clock_tree_built`` to 1 (and ``::SIGNOFF_MODE``
+  in the functional mode, which holds ``scan_en`` low).
+- ``ilkn_tx_func.sdc`` and ``ilkn_tx_shift.sdc`` are the same constraints
+  written out by the timer with the port budgets resolved. They stand alone,
+  but name the final netlist's instances, and their values are in ps and fF.
+- The Liberty models carry the block's 5% and 10% derates and cover the
+  functional mode only. ``write_timing_model`` gives arcs only to ports whose
+  clock enters at a port, so the ports on clk_half and clk_qtr (``pcs_*``,
+  ``rx_*``, ``sw_*``) have no arcs. Until that is solved those interfaces are
+  timed flat, with the netlist, the SPEF and the resolved SDC.

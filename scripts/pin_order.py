@@ -1,0 +1,190 @@
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+
+def read_east_pins(block):
+    units = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    pins = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                if box.xMax() != die.xMax():
+                    continue
+                pins.append({
+                    "port": bterm.getName(),
+                    "layer": box.getTechLayer().getName(),
+                    "x": (box.xMin() + box.xMax()) / 2 / units,
+                    "y": (box.yMin() + box.yMax()) / 2 / units,
+                    "length": (box.xMax() - box.xMin()) / units,
+                    "width": (box.yMax() - box.yMin()) / units,
+                })
+    pins.sort(key=lambda pin: -pin["y"])
+    return pins, die.xMax() / units, die.yMax() / units
+
+
+def read_placed_order(path):
+    with open(path) as file:
+        header = file.readline().rstrip("\n").split("\t")
+        if header != ["order", "port", "layer", "x_um", "y_um"]:
+            sys.exit(f"pin_order: {path} has the header {header}")
+        rows = []
+        for number, line in enumerate(file, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                sys.exit(f"pin_order: {path}:{number} is not five fields")
+            rows.append({"port": fields[1], "layer": fields[2], "x": float(fields[3]), "y": float(fields[4])})
+    return rows
+
+
+# The pin stage writes its list from south to north, and the database must
+# still hold exactly those pins at those places.
+def compare(pins, placed, odb_path, tsv_path):
+    faults = []
+    north_first = list(reversed(placed))
+    if [pin["port"] for pin in pins] != [row["port"] for row in north_first]:
+        database_ports = {pin["port"] for pin in pins}
+        listed_ports = {row["port"] for row in north_first}
+        for port in sorted(database_ports - listed_ports):
+            faults.append(f"{port} is on the east edge of {odb_path} but not in {tsv_path}")
+        for port in sorted(listed_ports - database_ports):
+            faults.append(f"{port} is in {tsv_path} but not on the east edge of {odb_path}")
+        if not faults:
+            faults.append(f"the east pins of {odb_path} are not in the order of {tsv_path}")
+    else:
+        for pin, row in zip(pins, north_first):
+            if pin["layer"] != row["layer"] or abs(pin["x"] - row["x"]) > 0.0005 or abs(pin["y"] - row["y"]) > 0.0005:
+                faults.append(f"{pin['port']} is at {pin['layer']} {pin['x']:.3f} {pin['y']:.3f} in {odb_path}, "
+                              f"at {row['layer']} {row['x']:.3f} {row['y']:.3f} in {tsv_path}")
+    return faults
+
+
+def split_name(port):
+    match = re.fullmatch(r"(.+)\[(\d+)\]", port)
+    return (match.group(1), int(match.group(2))) if match else (port, None)
+
+
+# Runs of neighbouring pins of one bus, as name[high:low] or name[low:high].
+def group_runs(pins):
+    runs = []
+    for pin in pins:
+        name, bit = split_name(pin["port"])
+        if runs:
+            run = runs[-1]
+            step = None if bit is None or run["last"] is None else bit - run["last"]
+            if name == run["name"] and step in (1, -1) and run.get("step", step) == step:
+                run.update(last=bit, step=step, south=pin["y"], count=run["count"] + 1)
+                continue
+        runs.append({"name": name, "first": bit, "last": bit, "north": pin["y"], "south": pin["y"], "count": 1})
+    for run in runs:
+        if run["first"] is None:
+            run["label"] = run["name"]
+        elif run["count"] == 1:
+            run["label"] = f"{run['name']}[{run['first']}]"
+        else:
+            run["label"] = f"{run['name']}[{run['first']}:{run['last']}]"
+    return runs
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def shown_path(path, root):
+    relative = os.path.relpath(os.path.abspath(path), os.path.abspath(root))
+    return path if relative.startswith("..") else relative
+
+
+def write_document(pins, runs, die_width, die_height, odb_name, tsv_name):
+    layers = sorted({pin["layer"] for pin in pins})
+    columns = sorted({f"{pin['x']:.3f}" for pin in pins})
+    pitches = [north["y"] - south["y"] for north, south in zip(pins, pins[1:])]
+    lengths = sorted({f"{pin['length']:.3f}" for pin in pins})
+    widths = sorted({f"{pin['width']:.3f}" for pin in pins})
+    lines = [
+        ".. Generated by scripts/pin_order.py (make pin-order). Do not edit.",
+        "",
+        "East pin order",
+        "==============",
+        "",
+        f"The east edge of ``ilkn_tx`` holds {len(pins)} signal pins: the PCS words, their control",
+        "flags, valid and ready on clk_half, the clk_half phase output, and the",
+        "flow-control slices from the receive block. They are listed below from",
+        "north to south.",
+        "",
+        f"Every pin is a rectangle on {' or '.join(layers)}, {'/'.join(lengths)} um long across the edge and",
+        f"{'/'.join(widths)} um wide, touching the east die edge, with its centre at x = {' or '.join(columns)} um.",
+        f"The pins run from y = {pins[0]['y']:.3f} um down to y = {pins[-1]['y']:.3f} um on a pitch of",
+        f"{min(pitches):.3f} to {max(pitches):.3f} um. Coordinates are in microns from the lower left",
+        f"corner of the die, which is {die_width:.3f} um wide and {die_height:.3f} um high, and",
+        "give the centre of each pin.",
+        "",
+        f"This page is generated by ``scripts/pin_order.py`` (``make pin-order``) from",
+        f"``{odb_name}``. The pins there match ``{tsv_name}``, which the",
+        "pin placement step writes from south to north. To change the order, change",
+        "the pin placement and generate the page again.",
+        "",
+        "Groups",
+        "------",
+        "",
+        "Each row is a run of neighbouring pins, from north to south.",
+        "",
+    ]
+    lines += table(["ports", "pins", "north y (um)", "south y (um)"],
+                   [[f"``{run['label']}``", run["count"], f"{run['north']:.3f}", f"{run['south']:.3f}"] for run in runs])
+    lines += ["", "Pins", "----", ""]
+    lines += table(["position", "port", "layer", "x (um)", "y (um)"],
+                   [[index, f"``{pin['port']}``", pin["layer"], f"{pin['x']:.3f}", f"{pin['y']:.3f}"]
+                    for index, pin in enumerate(pins, start=1)])
+    return "\n".join(lines) + "\n"
+
+
+# This runs under OpenROAD's Python (openroad -python -exit pin_order.py --
+# --odb ... --pins ... --output ...). OpenROAD writes a module file into the
+# working folder while it runs, so start it in a scratch folder and give
+# absolute paths.
+def main():
+    arguments = sys.argv[1:]
+    if arguments[:1] == ["--"]:
+        arguments = arguments[1:]
+    parser = argparse.ArgumentParser(description="east pin order from the final database")
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--pins", required=True, help="east_pins.tsv of the pin placement step")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--root", default=os.getcwd(), help="paths in the document are shown relative to this")
+    options = parser.parse_args(arguments)
+
+    database = odb.dbDatabase.create()
+    if odb.read_db(database, options.odb) is None:
+        sys.exit(f"pin_order: cannot read {options.odb}")
+    block = database.getChip().getBlock()
+    pins, die_width, die_height = read_east_pins(block)
+    if not pins:
+        sys.exit(f"pin_order: {options.odb} has no pin on its east edge")
+
+    faults = compare(pins, read_placed_order(options.pins), options.odb, options.pins)
+    if faults:
+        for fault in faults[:20]:
+            print(f"pin_order: {fault}")
+        sys.exit(f"pin_order: {len(faults)} differences, {options.output} not written")
+
+    text = write_document(pins, group_runs(pins), die_width, die_height,
+                          shown_path(options.odb, options.root), shown_path(options.pins, options.root))
+    with open(options.output, "w") as file:
+        file.write(text)
+    print(f"pin_order: {len(pins)} east pins, north to south, in {options.output}")
+
+
+main()
