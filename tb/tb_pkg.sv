@@ -34,6 +34,15 @@ package tb_pkg;
   localparam int SWEEP_FIRST = 72;
   localparam int SWEEP_GROUP = 23;
 
+  // Channels of the head-record cases; B shares the context word of A.
+  localparam int RECORD_A = 26;
+  localparam int RECORD_B = 27;
+
+  // Channels active at a time in the held-cell case, and the clk_core
+  // period while its calendar is written
+  localparam int HELD_GROUP = 8;
+  localparam real HELD_CORE_NS = 8.0;
+
   // BurstMin values whose cut-through threshold is not whole cells
   localparam int THRESHOLD_MINS[2] = '{80, 96};
 
@@ -261,6 +270,13 @@ package tb_pkg;
     int          slice;
     int          control_words;
 
+    // packets in progress at a BURST write, and the values before it
+    int     grace_from;
+    int     grace_to;
+    int     old_max;
+    int     old_min;
+    bit     burst_grace;
+
     // channels that must not start bursts
     bit     blocked[CHANNELS];
     longint block_mark[CHANNELS];
@@ -315,6 +331,11 @@ package tb_pkg;
       slice = 0;
       control_words = 0;
       burst_count = 0;
+      grace_from = 0;
+      grace_to = 0;
+      old_max = burst_max;
+      old_min = burst_min;
+      burst_grace = 0;
       transfer_time[0] = now;
       transfer_time[1] = now;
       for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -341,6 +362,19 @@ package tb_pkg;
 
     function void unblock(int ch);
       blocked[ch] = 0;
+    endfunction
+
+    function bit graced(int id);
+      return id >= grace_from && id < grace_to;
+    endfunction
+
+    function bit split_matches(int left, int bytes, bit eop, int max_cells, int min_bytes);
+      int expected_bytes;
+      expected_bytes = next_burst(left, max_cells, min_bytes);
+      if (expected_bytes == left) begin
+        return eop && bytes == left;
+      end
+      return !eop && bytes == expected_bytes;
     endfunction
 
     function void status_update(int index, logic [15:0] value, longint now);
@@ -407,7 +441,7 @@ package tb_pkg;
       if (burst_words % 8 == 0) begin
         count_cell();
       end
-      if (burst_words > 8 * burst_max) begin
+      if (burst_words > 8 * burst_max && !(burst_grace && burst_words <= 8 * old_max)) begin
         fail($sformatf("burst on channel %0d longer than BurstMax %0d cells", burst_chan, burst_max));
       end
       if (position >= head.length) begin
@@ -423,11 +457,28 @@ package tb_pkg;
       board.cells_out_channel[burst_chan]++;
     endfunction
 
+    function void check_split(packet_t head, int left, int bytes, bit eop);
+      int expected_bytes;
+      expected_bytes = next_burst(left, burst_max, burst_min);
+      if (expected_bytes == left) begin
+        if (!eop) begin
+          fail($sformatf("channel %0d packet %0d: final burst of %0d bytes has no EOP", burst_chan, head.id, left));
+        end else if (bytes != left) begin
+          fail($sformatf("channel %0d packet %0d: final burst carries %0d bytes, expected %0d", burst_chan, head.id, bytes, left));
+        end
+      end else begin
+        if (eop) begin
+          fail($sformatf("channel %0d packet %0d: EOP after %0d of %0d bytes", burst_chan, head.id, burst_offset + bytes, head.length));
+        end else if (bytes != expected_bytes) begin
+          fail($sformatf("channel %0d packet %0d: burst of %0d bytes at offset %0d, expected %0d (BurstMax %0d, BurstMin %0d)", burst_chan, head.id, bytes, burst_offset, expected_bytes, burst_max, burst_min));
+        end
+      end
+    endfunction
+
     function void close_burst(logic [3:0] eop_format);
       packet_t head;
       int bytes;
       int left;
-      int expected_bytes;
       bit eop;
       eop = eop_format[3];
       if (!burst_open) begin
@@ -456,23 +507,18 @@ package tb_pkg;
       if (!eop && bytes % 64 != 0) begin
         fail($sformatf("channel %0d packet %0d: burst of %0d bytes without EOP is not whole cells", burst_chan, head.id, bytes));
       end
+      // A packet in progress at a BURST write may follow the old values, and
+      // may end with one burst under the new BurstMin.
       if (burst_min > 0 && head.length >= burst_min && bytes < burst_min) begin
-        fail($sformatf("channel %0d packet %0d: burst of %0d bytes under BurstMin %0d", burst_chan, head.id, bytes, burst_min));
+        if (burst_grace && (eop || bytes >= old_min)) begin
+          note($sformatf("channel %0d packet %0d: burst of %0d bytes under the new BurstMin %0d, in progress at the BURST write", burst_chan, head.id, bytes, burst_min));
+        end else begin
+          fail($sformatf("channel %0d packet %0d: burst of %0d bytes under BurstMin %0d", burst_chan, head.id, bytes, burst_min));
+        end
       end
       left = head.length - burst_offset;
-      expected_bytes = next_burst(left, burst_max, burst_min);
-      if (expected_bytes == left) begin
-        if (!eop) begin
-          fail($sformatf("channel %0d packet %0d: final burst of %0d bytes has no EOP", burst_chan, head.id, left));
-        end else if (bytes != left) begin
-          fail($sformatf("channel %0d packet %0d: final burst carries %0d bytes, expected %0d", burst_chan, head.id, bytes, left));
-        end
-      end else begin
-        if (eop) begin
-          fail($sformatf("channel %0d packet %0d: EOP after %0d of %0d bytes", burst_chan, head.id, burst_offset + bytes, head.length));
-        end else if (bytes != expected_bytes) begin
-          fail($sformatf("channel %0d packet %0d: burst of %0d bytes at offset %0d, expected %0d (BurstMax %0d, BurstMin %0d)", burst_chan, head.id, bytes, burst_offset, expected_bytes, burst_max, burst_min));
-        end
+      if (!(burst_grace && split_matches(left, bytes, eop, old_max, old_min))) begin
+        check_split(head, left, bytes, eop);
       end
       if (burst_words % 8 != 0) begin
         count_cell();
@@ -567,6 +613,7 @@ package tb_pkg;
         burst_chan = ch;
         burst_words = 0;
         burst_offset = offset[ch];
+        burst_grace = board.expected[ch].size() > 0 && graced(board.expected[ch][0].id);
       end else begin
         idle_words++;
         if (word[61] !== 1'b0 || word[39:32] !== 8'h00) begin
@@ -610,6 +657,10 @@ package tb_pkg;
     int          hold_id;
     int          hold_cell;
 
+    // Segments to come, each idle (0) or carrying the next cell (1). The
+    // directed cases place their cells with it.
+    bit          segment_plan[$];
+
     // offer for the next clk_qtr edge
     bit          offer_valid[2];
     bit          offer_junk[2];
@@ -651,6 +702,7 @@ package tb_pkg;
         sent_cells[ch] = 0;
         source[ch].delete();
       end
+      segment_plan.delete();
       for (int s = 0; s < 2; s++) begin
         offer_valid[s] = 0;
         offer_junk[s] = 0;
@@ -730,6 +782,7 @@ package tb_pkg;
       int ahead;
       int length;
       bit found;
+      bit planned;
       packet_t packet;
       if (ready_next && !loaded) begin
         loaded = 1;
@@ -755,7 +808,14 @@ package tb_pkg;
           end
           continue;
         end
-        if (order.size() == 0 || !segment_mask[s] || $urandom_range(99, 0) >= rate) begin
+        planned = 0;
+        if (segment_plan.size() > 0) begin
+          planned = segment_plan.pop_front();
+          if (!planned) begin
+            continue;
+          end
+        end
+        if (order.size() == 0 || !segment_mask[s] || (!planned && $urandom_range(99, 0) >= rate)) begin
           continue;
         end
         found = 0;
@@ -792,6 +852,9 @@ package tb_pkg;
           if (frame_fault_rate > 0 && $urandom_range(99, 0) < frame_fault_rate) begin
             offer_sop[s] = !offer_sop[s];
           end
+        end
+        if (planned && !found) begin
+          fail($sformatf("bench fault: no cell for planned segment %0d", s));
         end
       end
     endfunction
@@ -1364,6 +1427,18 @@ package tb_pkg;
       repeat (cycles) @(ring_tick);
     endtask
 
+    // Returns just after a clk_qtr edge whose count is a multiple of the
+    // calendar length. The slot pointer moves one slot a clk_core cycle, so
+    // the calendar stands in the same place at every such edge.
+    task wait_qtr_phase(int length);
+      longint seen;
+      seen = qtr_edges;
+      while (qtr_edges == seen || qtr_edges % longint'(length) != 0) begin
+        seen = qtr_edges;
+        @(core_tick);
+      end
+    endtask
+
     task wait_ready();
       while (!(ready_seen && west.loaded)) begin
         @(core_tick);
@@ -1507,6 +1582,27 @@ package tb_pkg;
       east.burst_max = burst_max;
       east.burst_min = burst_min;
       east.burst_short = burst_short;
+    endtask
+
+    // A BURST write with packets in progress. Every packet sent before the
+    // write has returned may keep the old values.
+    task set_burst_live(int burst_max, int burst_min, int burst_short);
+      int first;
+      first = west.next_id;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (board.expected[ch].size() > 0 && board.expected[ch][0].id < first) begin
+          first = board.expected[ch][0].id;
+        end
+        if (west.source[ch].size() > 0 && west.source[ch][0].id < first) begin
+          first = west.source[ch][0].id;
+        end
+      end
+      east.old_max = east.burst_max;
+      east.old_min = east.burst_min;
+      east.grace_from = first;
+      east.grace_to = 32'h7FFF_FFFF;
+      set_burst(burst_max, burst_min, burst_short);
+      east.grace_to = west.next_id;
     endtask
 
     function logic [8:0] slot(int ch);
@@ -2013,6 +2109,72 @@ package tb_pkg;
       drain();
     endtask
 
+    // One directed case: the first planned segment is offered with the
+    // calendar at a fixed place, moved on by four slots for each position.
+    task record_case(int calendar_length, int position, bit plan[$], int lengths[$], string what);
+      wait_qtr_phase(calendar_length);
+      repeat (2 * position) begin
+        west.segment_plan.push_back(0);
+      end
+      foreach (plan[i]) begin
+        west.segment_plan.push_back(plan[i]);
+      end
+      foreach (lengths[i]) begin
+        void'(west.send(RECORD_A, lengths[i]));
+      end
+      expect_out(1000, what);
+      wait_core(24);
+    endtask
+
+    // Head-record cases of the pipeline model at the ports, at every place
+    // of the calendar and every segment alignment.
+    task head_record_phase();
+      bit plan[$];
+      int lengths[$];
+      set_burst(2, 0, 4);
+      ready_percent = 100;
+
+      // P2: calendar A, A, B and two one-cell packets on A
+      program_calendar('{slot(RECORD_A), slot(RECORD_A), slot(RECORD_B)});
+      use_channels('{RECORD_A}, '{8});
+      for (int position = 0; position < 3; position++) begin
+        for (int first = 0; first < 2; first++) begin
+          for (int distance = 1; distance <= 3; distance++) begin
+            plan.delete();
+            repeat (first) begin
+              plan.push_back(0);
+            end
+            plan.push_back(1);
+            repeat (distance - 1) begin
+              plan.push_back(0);
+            end
+            plan.push_back(1);
+            lengths = '{$urandom_range(64, 1), $urandom_range(64, 1)};
+            record_case(3, position, plan, lengths, $sformatf("P2 at calendar position %0d, segments %0d and %0d", position, first, first + distance));
+          end
+        end
+      end
+      drain();
+
+      // P3: calendar A, A, A, B, invalid and a 3-cell packet on A followed
+      // at once by a one-cell packet
+      program_calendar('{slot(RECORD_A), slot(RECORD_A), slot(RECORD_A), slot(RECORD_B), 9'h000});
+      for (int position = 0; position < 5; position++) begin
+        for (int first = 0; first < 2; first++) begin
+          plan.delete();
+          repeat (first) begin
+            plan.push_back(0);
+          end
+          repeat (4) begin
+            plan.push_back(1);
+          end
+          lengths = '{$urandom_range(192, 129), $urandom_range(64, 1)};
+          record_case(5, position, plan, lengths, $sformatf("P3 at calendar position %0d, first segment %0d", position, first));
+        end
+      end
+      drain();
+    endtask
+
     task test_forward();
       int calendar[$];
       start_up();
@@ -2030,6 +2192,7 @@ package tb_pkg;
       forward_phase(calendar, 24, 400);
       calendar = '{4, 9, 13, 5, 17, 21};
       forward_phase(calendar, 24, 400);
+      head_record_phase();
       expect_status(5'h0);
     endtask
 
@@ -2356,6 +2519,63 @@ package tb_pkg;
       end
     endtask
 
+    // M3: BurstMin raised from 0 to 64 in the middle of a packet. A channel
+    // with the 3 credits of the old threshold is left under the new one, so
+    // the switch core raises it to 4 and the packet must then go on.
+    task burst_change_phase();
+      int ch;
+      longint bursts;
+      longint start;
+      ch = 53;
+      note("BurstMin raised from 0 to 64 in the middle of a packet");
+      set_burst(2, 0, 4);
+      program_calendar('{slot(ch)});
+      use_channels('{ch}, '{3});
+      ready_percent = 100;
+
+      // one cell held, then two cells of a long packet buffered while XOFF
+      void'(west.send(ch, 64));
+      expect_out(2000, "BurstMin change, first packet");
+      set_xon(ch, 0);
+      wait_half(10);
+      east.block(ch, 0);
+      void'(west.send(ch, 640));
+      start = core_edges;
+      while (west.outstanding[ch] < 3 && core_edges - start < 2000) begin
+        wait_core(4);
+      end
+      if (west.outstanding[ch] != 3) begin
+        fail($sformatf("bench fault: channel %0d has %0d cells in the block, not 3", ch, west.outstanding[ch]));
+      end
+      wait_core(40);
+      set_burst_live(2, 64, 4);
+      east.unblock(ch);
+      set_xon(ch, 1);
+      bursts = east.bursts_channel[ch];
+      wait_half(150);
+      note($sformatf("channel %0d with 3 credits under the new threshold: %0d bursts in 300 clk_core cycles", ch, east.bursts_channel[ch] - bursts));
+      use_channels('{ch}, '{4});
+      expect_out(2000, "BurstMin change, credits raised to 4");
+      drain();
+
+      // a 160-byte packet whose first burst of two cells leaves under
+      // BurstMin 0 and whose last 32 bytes follow the write
+      set_burst(2, 0, 4);
+      west.hold_cell = 2;
+      west.hold_id = west.send(ch, 160);
+      start = core_edges;
+      while (east.offset[ch] != 128 && core_edges - start < 2000) begin
+        wait_core(4);
+      end
+      if (east.offset[ch] != 128) begin
+        fail($sformatf("channel %0d: no first burst of 128 bytes under BurstMin 0 (offset %0d)", ch, east.offset[ch]));
+      end
+      set_burst_live(2, 64, 4);
+      west.hold_id = 0;
+      expect_out(2000, "BurstMin change, last cell");
+      drain();
+    endtask
+
     task test_burstcfg();
       logic [31:0] value;
       logic [1:0] status;
@@ -2399,6 +2619,7 @@ package tb_pkg;
       threshold_phase();
       spacing_phase(4);
       spacing_phase(8);
+      burst_change_phase();
       expect_status(5'h0);
 
       // faults at the west are counted and the cells go through
@@ -2503,6 +2724,76 @@ package tb_pkg;
       drain();
       full_queue_phase();
       expect_status(5'h0);
+      held_cell_phase();
+    endtask
+
+    // Held cells after rst_n: one small packet on every channel in turn, a
+    // group of channels at a time with the credits of the rule. Traffic that
+    // obeys the rule at every moment is expected to keep flowing, so every
+    // packet must come out and FREE must read 256 once all has drained.
+    task held_cell_phase();
+      logic [8:0] slots[$];
+      int channels[$];
+      int credits[$];
+      int done;
+      logic [31:0] free;
+      logic [31:0] status;
+      longint start;
+      note("held cells: one packet on each of the 256 channels in turn");
+      core_reset(8);
+
+      // Group g sits in calendar block 13g mod 32, so its slots come round
+      // about 100 clk_core cycles after those of the group before.
+      for (int n = 0; n < CHANNELS; n++) begin
+        slots.push_back(slot(HELD_GROUP * ((5 * (n / HELD_GROUP)) % 32) + n % HELD_GROUP));
+      end
+
+      // clk_core runs at 125 MHz while the 256 slots are written. Each
+      // access waits on the ring either way, and the slow clock saves most
+      // of the simulation time.
+      core_slow_ns = HELD_CORE_NS;
+      program_calendar(slots);
+      core_slow_ns = 0.0;
+      wait_core(8);
+      wait_ready();
+
+      // Credits are set without use_channels, whose total counts the cells
+      // still held by the groups before, which a user would not count.
+      done = 0;
+      for (int group = 0; group < CHANNELS / HELD_GROUP; group++) begin
+        channels = list_range(HELD_GROUP * group, HELD_GROUP);
+        credits.delete();
+        foreach (channels[i]) begin
+          credits.push_back(threshold_cells(east.burst_max, east.burst_min) + 1);
+        end
+        west.set_channels(channels, credits);
+        foreach (channels[i]) begin
+          void'(west.send(channels[i], $urandom_range(128, 1)));
+        end
+        start = core_edges;
+        while ((west.queued() > 0 || board.pending() > 0) && core_edges - start < 1000) begin
+          wait_core(16);
+        end
+        if (west.queued() > 0 || board.pending() > 0) begin
+          reg_read(REG_FREE, free);
+          reg_read(REG_STATUS, status);
+          $display("FIGURE held_cell_channels %0d", done);
+          fail($sformatf("held cells: channels %0d to %0d, sent from clk_core cycle %0d, have %0d packets not out and %0d not taken after 1,000 cycles; FREE reads %0d, STATUS reads %08h", channels[0], channels[$], start, board.pending(), west.queued(), free, status));
+          report_missing();
+          return;
+        end
+        done += HELD_GROUP;
+      end
+      $display("FIGURE held_cell_channels %0d", done);
+      wait_core(64);
+      reg_read(REG_FREE, free);
+      reg_read(REG_STATUS, status);
+      if (free !== 32'(CELLS)) begin
+        fail($sformatf("held cells: FREE reads %0d after all 256 channels drained, expected 256", free));
+      end
+      if (status !== 32'h0) begin
+        fail($sformatf("held cells: STATUS reads %08h after all 256 channels drained", status));
+      end
     endtask
 
     // Channel 71 is XON only inside a pcs_ready stall, while the burst queue
