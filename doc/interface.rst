@@ -398,7 +398,11 @@ Collisions and order
    * - configuration write while the scheduler reads it
      - ``BURST`` is one register, so every decision uses the old or the new
        values as a whole. The new values apply from the first decision that
-       reaches S3 two clk_core cycles after the write.
+       reaches S3 two clk_core cycles after the write. A packet in progress
+       when ``BURST`` changes may end with one burst below the new BurstMin.
+       The switch core sizes every channel's credits for the largest T that
+       it will configure, since a channel whose credits fall below the new
+       T + 1 mid-packet can stall for good.
    * - XON/XOFF slice for the channel being decided
      - a decision uses the XON bit read in its S1. A slice taken on a clk_half
        edge applies to decisions whose S1 comes at least two clk_core cycles

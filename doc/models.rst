@@ -244,8 +244,9 @@ is then raised to 64, and the last burst carries 32 bytes, which breaks the
 BurstMin stream rule of the interface. Proposed rule: the switch core sizes
 every channel's credits for the largest T it will configure, and a packet
 in progress when ``BURST`` changes may end with one burst below the new
-BurstMin (to be added to the collision table). Tests: the two cases above
-at the ports, with the ``BURST`` write made mid-packet.
+BurstMin. The collision table of the interface now states this rule. Tests:
+the two cases above at the ports, with the ``BURST`` write made mid-packet,
+in the ``burstcfg`` run.
 
 **P1. Livelock with one channel in every slot.** "Head record" says that
 when the decision in S3 is on the same channel, record A is that decision's
@@ -267,7 +268,7 @@ outstanding. The decision right behind it sees the second packet's EOP and
 copies that stale record, so it schedules against the first packet's
 record: a burst of no bytes, or a wrong position once the cell is reused.
 Test: that calendar and traffic, repeated with the second packet shifted by
-one segment; every packet must come out whole.
+one segment; every packet must come out whole. The ``forward`` run holds it.
 
 **P3. A copied record A misses a link written one edge earlier.** Even when
 the copy is limited to decisions that saw an EOP, the copied data was read in
@@ -284,7 +285,7 @@ and clears ``rec_valid``. The queue reads the link set, so it neither sets
 ``empty`` nor writes the mailbox, and the one-cell packet can be reached only
 through a record the scheduler dropped. Test: BurstMax 2, BurstMin 0,
 calendar of length 5 (A, A, A, B, invalid), channel A sends a 3-cell packet
-followed at once by a one-cell packet, repeated over all segment alignments.
+followed at once by a one-cell packet, repeated over all segment alignments. The ``forward`` run holds it.
 
 **Fix for P1 to P3** (passes in CONFIG 1 to 5). Record A is always read in
 S2, at the head cell as it stands after the decision in S3. That is the
