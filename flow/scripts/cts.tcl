@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] views.tcl]
-source [file join [file dirname [info script]] corners.tcl]
 
-read_stage_corners place
+# The tree is built and balanced at the slow corner alone. With two corners
+# loaded, a divided clock takes the slow latency up to its divider at the fast
+# corner too, which would skew every balance made here.
+read_stage place
 
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
@@ -10,6 +12,55 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Clock wires are estimated on the layer that the tree is routed on, not at
 # the platform's default of 51 ohm/um.
 set_wire_rc -clock -layer $clock_wire_layer
+
+proc find_inst {name} {
+  # Flat names keep the hierarchy as escaped slashes in the database.
+  set inst [[ord::get_db_block] findInst [string map {/ \\/} $name]]
+  if {$inst eq "NULL"} {
+    error "cts: no instance $name"
+  }
+  return $inst
+}
+
+proc swap_master {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "cts: no master $master_name"
+  }
+  $inst swapMaster $master
+}
+
+# CLOCKING CELLS
+# The divider registers, their generated-clock buffers and the test clock
+# muxes get fast masters and are moved next to the clk_core pin, so that the
+# divided clocks start as early as possible. The tree builder later moves
+# each mux toward its own tree, and the strong generated-clock buffer drives
+# the wire to it.
+set clock_pin [$block findBTerm clk_core]
+set pin_box [$clock_pin getBBox]
+set core [$block getCoreArea]
+set cluster_x [expr {min(max([$pin_box xMin], [$core xMin] + [dbu 10]), [$core xMax] - [dbu 10])}]
+set cluster_y [expr {min(max([$pin_box yMin], [$core yMin] + [dbu 10]), [$core yMax] - [dbu 4])}]
+
+foreach {name master} $clocking_masters {
+  set inst [find_inst $name]
+  swap_master $inst $master
+  $inst setLocation $cluster_x $cluster_y
+  $inst setPlacementStatus PLACED
+}
+
+# CLOCK GATES
+# A stronger gate lets the gates whose registers are few and close drive them
+# without a subtree of their own, which saves two buffer levels there.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_original} {
+    swap_master $inst $clock_gate_master
+    lappend gates $inst
+  }
+}
+puts "cts: [llength $gates] clock gates set to $clock_gate_master"
+detailed_placement
 
 # PINS KEPT OFF THE TREE BUILDER
 # The tree builder would balance the macros on a tree of their own, and the
@@ -45,12 +96,7 @@ foreach {inst pin} {
   u_clocking/u_qtr_mux/u_mux B1
   u_clocking/u_ring_mux/u_mux B1
 } {
-  # Flat names keep the hierarchy as escaped slashes in the database.
-  set found [$block findInst [string map {/ \\/} $inst]]
-  if {$found eq "NULL"} {
-    error "cts: no instance $inst"
-  }
-  lappend early_pins [take_pin $found $pin]
+  lappend early_pins [take_pin [find_inst $inst] $pin]
 }
 puts "cts: [llength $macro_pins] macro clock pins and [llength $early_pins] early pins held off the tree"
 
@@ -70,40 +116,83 @@ foreach entry $macro_pins {
   dict set leaf_probe $net_name $sinks
 }
 
+# TREE NETS
+# The tree is built on the clk_core port net, the outputs of the test clock
+# muxes and the nets of the clock gates whose registers are too many or too
+# far apart for the gate alone. The other gates drive their registers
+# directly.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [microns [expr {$width + $height}]]
+}
+
+set names [list [[$clock_pin getNet] getName]]
+foreach name {u_clocking/u_half_mux/u_mux u_clocking/u_qtr_mux/u_mux u_clocking/u_ring_mux/u_mux} {
+  lappend names [[[[find_inst $name] findITerm Y] getNet] getName]
+}
+set direct 0
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  if {[llength [$net getITerms]] - 1 > $clock_gate_fanout || [net_span $net] > $clock_gate_span} {
+    lappend names [$net getName]
+  } else {
+    incr direct
+  }
+}
+puts "cts: [llength $names] tree nets, $direct clock gates drive their registers directly"
+
 # TREE
 clock_tree_synthesis \
+  -clk_nets [join $names] \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -balance_levels \
   -dont_use_dummy_load \
   -repair_clock_nets
 
-# EARLY BRANCH
-# The divider and the test inputs of the clock muxes take clk_core from the
-# root buffer's net, so that the divided clocks start early enough to meet
-# the leaves of clk_core.
-set root_loads [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]
-if {[llength $root_loads] != 1} {
-  error "cts: clk_core drives [llength $root_loads] pins, expected the root buffer alone"
+# PORT BUFFER
+# One buffer at the pin drives the whole clk_core tree, and the port itself
+# drives only that buffer and the early branch. It goes in after the tree,
+# because put in before it, it made the tree builder chain about thirty delay
+# buffers at the root.
+set port_net [$clock_pin getNet]
+set tree_pins {}
+foreach iterm [$port_net getITerms] {
+  lappend tree_pins [get_pins [$iterm getName]]
 }
-set root_buffer [$block findInst [get_full_name [get_cells -of_objects $root_loads]]]
-set early_net NULL
-foreach iterm [$root_buffer getITerms] {
+insert_buffer -buffer_cell $clock_port_buffer -net [get_nets [$port_net getName]] \
+  -load_pins $tree_pins -location [list [microns $cluster_x] [microns $cluster_y]] \
+  -buffer_name clkbuf_port -net_name clk_core_tree
+set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+foreach iterm [$port_buffer getITerms] {
   if {[$iterm isOutputSignal]} {
-    set early_net [$iterm getNet]
+    set tree_net [$iterm getNet]
   }
 }
-foreach entry $early_pins {
-  [lindex $entry 0] connect $early_net
+
+# EARLY BRANCH
+# The divider registers take clk_core from the port net, ahead of every tree
+# buffer. The test inputs of the muxes are connected after the balance.
+foreach entry [lrange $early_pins 0 1] {
+  [lindex $entry 0] connect $port_net
 }
-puts "cts: early pins on [$early_net getName] after [$root_buffer getName]"
 
 # MACRO CLOCK PINS
-# Each macro clock pin joins the nearest leaf net of its old clock net.
-proc nearest_leaf {sinks x y} {
+# Each macro clock pin gets a buffer of its own at the pin, fed from the
+# parent net of the nearest leaf of its old clock net. The leaf buffers are
+# sized for their registers, and a macro clock pin on one of them broke the
+# clock slew limit.
+proc nearest_leaf_driver {sinks x y} {
   set best NULL
   set best_distance inf
   foreach sink $sinks {
@@ -118,7 +207,7 @@ proc nearest_leaf {sinks x y} {
     set location [[$driver getInst] getLocation]
     set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best [$driver getInst]
       set best_distance $distance
     }
   }
@@ -128,20 +217,136 @@ proc nearest_leaf {sinks x y} {
 foreach entry $macro_pins {
   lassign $entry iterm net_name
   lassign [$iterm getAvgXY] found x y
-  set leaf [nearest_leaf [dict get $leaf_probe $net_name] $x $y]
+  set leaf [nearest_leaf_driver [dict get $leaf_probe $net_name] $x $y]
   if {$leaf eq "NULL"} {
     error "cts: no leaf found for [[$iterm getInst] getName]"
   }
-  $iterm connect $leaf
+  set parent NULL
+  foreach leaf_iterm [$leaf getITerms] {
+    if {[$leaf_iterm isInputSignal]} {
+      set parent [$leaf_iterm getNet]
+    }
+  }
+  $iterm connect $parent
+  insert_buffer -buffer_cell $clock_macro_buffer -net [get_nets [$parent getName]] \
+    -load_pins [get_pins [$iterm getName]] -location [list [microns $x] [microns $y]] \
+    -buffer_name clkbuf_macro -net_name clk_macro
 }
+
+detailed_placement
+
+# BALANCE CLK_CORE AGAINST THE DIVIDED CLOCKS
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+proc mean_latency {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {[lindex $means 1] * 1e12}]
+}
+
+foreach clock {clk_core clk_half clk_qtr} {
+  set mean($clock) [mean_latency $clock]
+  puts [format "cts: %s mean register latency %.0f ps before balancing" $clock $mean($clock)]
+}
+set lag [expr {max($mean(clk_half), $mean(clk_qtr)) - $mean(clk_core)}]
+
+# Whichever side is early gets delay buffers: the clk_core tree behind the
+# port buffer, or the two divider registers on the port net. The first buffer
+# is measured, and the rest are counted from its delay.
+proc delay_loads {pins count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set net [get_nets -of_objects [lindex $pins 0]]
+    insert_buffer -buffer_cell $::clock_delay_buffer -net $net -load_pins $pins \
+      -buffer_name clkdelay -net_name clk_delay
+  }
+}
+
+proc tree_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins [$iterm getName]]
+    }
+  }
+  return $pins
+}
+
+set divider_pins [get_pins {u_clocking/u_divider/u_half_reg/CLK u_clocking/u_divider/u_qtr_reg/CLK}]
+set added 0
+if {abs($lag) > $clock_delay_step / 2} {
+  if {$lag > 0} {
+    set side clk_core
+    set pins [tree_loads $tree_net]
+  } else {
+    set side divider
+    set pins $divider_pins
+  }
+  delay_loads $pins 1
+  estimate_parasitics -placement
+  set after [expr {max([mean_latency clk_half], [mean_latency clk_qtr]) - [mean_latency clk_core]}]
+  set step [expr {abs($after - $lag)}]
+  set more [expr {max(0, round(abs($lag) / $step) - 1)}]
+  delay_loads $pins $more
+  set added [expr {$more + 1}]
+  puts [format "cts: %d delay buffers of %.0f ps ahead of the %s side" $added $step $side]
+}
+
+# TEST CLOCK TAP
+# In shift, clk_core reaches the divided trees through the test inputs of the
+# muxes, which skips the divider register and its buffer. The test inputs
+# move along the delay chain to the net whose arrival is nearest that of the
+# generated clocks, so that shift keeps the balance of the functional mode.
+proc arrival_at {pin clock} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set found {}
+  dict for {key time} [::clock_arrival::edges $vertex rise max] {
+    if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
+      lappend found $time
+    }
+  }
+  return [expr {[tcl::mathfunc::max {*}$found] * 1e12}]
+}
+
+estimate_parasitics -placement
+set divided_start [arrival_at u_clocking/u_divider/u_half_buf/Y clk_half]
+set test_net $port_net
+set test_error [expr {abs([arrival_at u_clocking/u_divider/u_half_reg/CLK clk_core] - $divided_start)}]
+set net $tree_net
+while {1} {
+  set loads [tree_loads $net]
+  if {[llength $loads] != 1} {
+    break
+  }
+  set next [get_cells -of_objects [lindex $loads 0]]
+  if {![string match clkdelay* [get_full_name $next]]} {
+    break
+  }
+  set output [get_pins -of_objects $next -filter "direction == output"]
+  set error [expr {abs([arrival_at [get_full_name $output] clk_core] - $divided_start)}]
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $output]]]
+  if {$error < $test_error} {
+    set test_net $net
+    set test_error $error
+  }
+}
+foreach entry [lrange $early_pins 2 end] {
+  [lindex $entry 0] connect $test_net
+}
+
+# The tree builder moves each test clock mux toward its tree, which leaves a
+# long wire to its test input.
+estimate_parasitics -placement
+repair_clock_nets
+puts [format "cts: test clock inputs on %s, %.0f ps from the generated clocks" [$test_net getName] $test_error]
 
 detailed_placement
 estimate_parasitics -placement
 
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-estimate_parasitics -placement
-report_clock_latency -clocks {clk_core clk_half clk_qtr ring_clk}
-puts [format "cts: setup %.0f ps, hold %.0f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+foreach clock {clk_core clk_half clk_qtr ring_clk} {
+  puts [format "cts: %s mean register latency %.0f ps" $clock [mean_latency $clock]]
+}
+puts [format "cts: setup %.0f ps, hold %.0f ps at SS" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 write_stage 9_cts
