@@ -89,6 +89,7 @@ synth-units:
 # BACK END
 -include flow/backend.mk
 -include flow/handoff.mk
+-include flow/checks.mk
 
 # The design's file list follows the patterns above. This rewrites it in
 # design.json after a unit file is added or removed.
@@ -133,9 +134,21 @@ model:
 signoff-lock:
 	signoff run $(CONFIG) -j $(CORES) --only lock,design --out $(BUILD)/signoff_lock
 
+# The four-state reset simulation of the RTL under Icarus.
+.PHONY: reset-sim
+reset-sim:
+	tests/reset/run.sh
+
+# The whole sign-off: the layout to GDS, the command, and the project's own
+# checks. Every part runs to its end before the target fails.
 .PHONY: signoff
 signoff: final
-	signoff run $(CONFIG) -j $(CORES)
+	status=0; \
+	signoff run $(CONFIG) -j $(CORES) || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) floorplan_check || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # CI
 # The back end provides global_place, PLACED_ODB and floorplan_check.
