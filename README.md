@@ -7,9 +7,10 @@ egress packer sends eight 64-bit Interlaken words per clk_half cycle to the
 PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
 The design is **not signed off**. It has been taken through synthesis, scan
-insertion, floorplan, power grid and placement at full size; the clock tree,
-routing and the full sign-off run are still to come. See the table below and
-`signoff/pending`.
+insertion, floorplan, power grid, placement and a first clock tree at full
+size, and a first routed pass is under way. The RTL is **not frozen**: the
+placed clk_core timing and the held-cell weakness still call for RTL changes.
+See the table below and `signoff/pending`.
 
 ![placed layout](runs/layout.png)
 
@@ -17,21 +18,24 @@ routing and the full sign-off run are still to come. See the table below and
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| bench, all 12 runs | BENCH PASS | pass | 5183e45, `signoff --only lock,design,bench` |
-| throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 5183e45, same run |
+| bench, all 12 runs | BENCH PASS | 11 pass; `fill` fails in its held-cell phase (open) | 55f59be, `signoff --only design,bench,coverage,mutants` |
+| throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 55f59be, same run |
 | slot-to-pin latency | 16 clk_core cycles | at the bound (E+16 for segment 0) | 5183e45, `+test=latency` |
-| line and branch coverage | 90% | pass | 5183e45, `signoff --only mutants,coverage` |
-| mutants, all / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20) | this commit, `signoff --only mutants`, runs/mutants.rst |
+| line and branch coverage | 90% | not measured while `fill` fails; 99.71% / 99.23% without the held-cell phase | 55f59be |
+| mutants, all / control | 85% / 70% | not run while `fill` fails; 93.3% (28 of 30) / 95% (19 of 20) before | 95f4da5, runs/mutants.rst |
 | synthesized cells | at most 144,000 (1.5 x 96,000) | 82,901 at BURST_STARTS 1 | dad06d4, `make synth` |
 | placed cells (estimate 48,000) | ceiling 96,000 | 85,599 | d24e66e, runs/place-2.rst |
-| utilization at floorplan | 52% | 52.02% (53.5% placed) | d24e66e, `make floorplan_check` |
+| utilization at floorplan | 52% | 52.02% (53.5% placed, 56.8% with the first tree) | d24e66e, runs/own-checks.rst |
 | core aspect | 1.3 | 1.2999, 181.1 x 235.4 um | d24e66e, same |
 | placed setup WNS clk_core (SS, ideal clocks) | -44 ps at placement, 0 at sign-off | -118 ps, open | d24e66e, runs/place-2.rst |
 | placed setup WNS clk_half | -89 ps at placement | +47 ps | d24e66e, runs/place-2.rst |
 | placed setup WNS clk_qtr | -178 ps at placement | -229 ps (one scan_in path), open | d24e66e, runs/place-2.rst |
-| SLVT share | at most 25% of cells | 11.6% placed | d24e66e |
+| SLVT share | at most 25% of cells | 11.6% placed, 11.0% with the first tree | 06a93bc, runs/own-checks.rst |
+| insertion delay at SS, clk_core / divided clocks | 350 / 420 ps | 488 / 744 ps (first tree); 453 / 447 ps (balanced tree, not routed) | 06a93bc, runs/cts-1.rst; 1b95071, runs/cts-2.rst |
+| skew at crossing flops, SS | 80 ps | 340 ps (first tree); 134 ps (balanced tree) | same |
+| scan shift through all 16 chains | pass | pass on the placed and first-tree netlists | runs/own-checks.rst |
 | early sign-off on the placed database | pass | lock, placement, sdc, constrained, exceptions pass | d24e66e, `signoff --early` |
-| setup and hold at every corner, both modes; skew 80 ps; insertion 350 / 420 ps; IR drop 3%; DRC, LVS | sign-off | not run: no clock tree or routing yet | |
+| setup and hold at every corner, both modes; IR drop 3%; DRC, LVS | sign-off | routed pass `route-1` in progress | |
 
 Figures at the slow corner rest on the macros' typical-only views with the
 10% derate, so they are estimates. The block is flat, so there is no
@@ -67,6 +71,8 @@ Debian's `rumur`.
     make model        # Murphi models (needs Debian's rumur)
     make bench        # the testbench under Verilator
     make ci           # what CI runs
-    make signoff      # the full sign-off run (needs the routed database, not built yet)
+    make final        # clock tree, routing, fill, final database and GDS
+    make handoff      # LEF, Liberty, SPEF, netlists and SDCs for integration
+    make signoff      # GDS, then the sign-off command and the project's own checks
 
 The test command of CI is `make ci`.
