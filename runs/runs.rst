@@ -63,6 +63,35 @@ clock tree. Overflow is the global placer's routing estimate.
      - 0.44% of tiles
      - not run
      - 85,599 placed cells, 53.5% utilization
+   * - cts-1
+     - 06a93bc
+     - clock tree, no repair
+     - setup -1243 ps (all clocks), tree skew between clocks up to 370 ps
+     - not read
+     - -278 ps before repair; a trial repair put in 18,392 buffers and left -256 ps
+     - 
+     - not run
+     - 90,357 cells, 56.8% utilization
+   * - route-1
+     - 06a93bc
+     - detailed route, stopped in the second iteration
+     - global route: setup -390 ps
+     - -1,404 at global route
+     - -277 ps at global route
+     - 0 at global route
+     - 45,017 after the first iteration
+     - 1,071,487 um of global wire
+   * - cts-2
+     - 1b95071
+     - clock tree on a copy, no repair
+     - about -1.27 ns at SS
+     - not read
+     - -75 ps at FF on 3,136 endpoints before repair
+     - 
+     - not run
+     - 2,907 clock cells
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
-``place-2.rst`` (first placements).
+``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
+trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
+project's checks on the first tree) and ``mutants.rst``.

@@ -8,7 +8,8 @@ PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
 The design is **not signed off**. It has been taken through synthesis, scan
 insertion, floorplan, power grid, placement and a first clock tree at full
-size, and a first routed pass is under way. The RTL is **not frozen**: the
+size. A first routing pass was stopped in detailed routing (runs/route-1.rst),
+so there is no routed database, GDS or full sign-off run yet. The RTL is **not frozen**: the
 placed clk_core timing and the held-cell weakness still call for RTL changes.
 See the table below and `signoff/pending`.
 
@@ -35,7 +36,9 @@ See the table below and `signoff/pending`.
 | skew at crossing flops, SS | 80 ps | 340 ps (first tree); 134 ps (balanced tree) | same |
 | scan shift through all 16 chains | pass | pass on the placed and first-tree netlists | runs/own-checks.rst |
 | early sign-off on the placed database | pass | lock, placement, sdc, constrained, exceptions pass | d24e66e, `signoff --early` |
-| setup and hold at every corner, both modes; IR drop 3%; DRC, LVS | sign-off | routed pass `route-1` in progress | |
+| global route overflow | 0 | 0 (first tree) | 06a93bc, runs/route-1.rst |
+| detailed route violations | 0 | 45,017 after the first iteration; stopped | 06a93bc, runs/route-1.rst |
+| setup and hold at every corner, both modes; IR drop 3%; DRC, LVS | sign-off | not run: no routed database | |
 
 Figures at the slow corner rest on the macros' typical-only views with the
 10% derate, so they are estimates. The block is flat, so there is no
