@@ -26,10 +26,11 @@ Credits and counters
 --------------------
 
 - The eligibility threshold is T = ceil((64 x BurstMax + BurstMin) / 64)
-  cells. Each channel needs T + 1 credits. With 256 cells, the number of
-  channels that can be active at once is floor(256 / (T + 1)): 64 channels at
+  cells. Each channel needs T credits. With 256 cells, the number of
+  channels that can be active at once is floor(256 / T): 85 channels at
   BurstMax 2 and BurstMin 64 (T = 3), 51 at the reset values (BurstMax 4,
-  BurstMin 64, T = 5).
+  BurstMin 64, T = 5). A channel that stops returns all its credits, so the
+  active set can change at any time.
 - The byte counters are 14 bits. A channel holds at most 255 cells, so the
   difference between bytes in and bytes scheduled is at most 255 x 64 =
   16,320, below 2^14 = 16,384.

@@ -52,10 +52,11 @@ Credits
 -------
 
 The switch core gives each channel that it uses at least
-ceil((64 x BurstMax + BurstMin) / 64) + 1 credits, no channel more than 255,
-and all channels together at most 256. The last cell read out of each channel
-stays in the buffer until the channel's next cell is read, so after traffic
-stops each used channel has one credit outstanding.
+ceil((64 x BurstMax + BurstMin) / 64) credits, taken at the largest
+``BURST`` setting it will write, no channel more than 255, and all channels
+together at most 256. Every cell is freed once it has been read, so after
+traffic stops every credit comes back, and credits can be moved to other
+channels as they return.
 
 East pin order
 --------------

@@ -204,7 +204,9 @@ consistent:
 ``sw_crd_valid[s]`` returns one credit for channel ``sw_crd_chan[8s+7:8s]``
 on each clk_qtr edge where it is high. Up to two credits return per clk_qtr
 cycle, in the order the cells were freed, slot 0 first. Credits are returned
-regardless of ``sw_ready``. After ``rst_n`` all credits are void: the switch
+regardless of ``sw_ready``. A cell is freed once it has been read from the
+buffer, so a channel whose cells have all been sent on the east returns
+every credit it used, and ``FREE`` reads 256 when no cell is in the block. After ``rst_n`` all credits are void: the switch
 core reloads them when ``sw_ready`` rises.
 
 East: words to the PCS
@@ -381,7 +383,10 @@ Collisions and order
    * - enqueue and dequeue on one channel in one clk_half cycle
      - both happen. The dequeue reads only cells that the scheduler counted,
        which were enqueued at least five clk_core cycles earlier, so it never
-       reads a link being written.
+       reads a link being written. When the cell read is the last one of the
+       channel, it is freed and the new cell starts a new list, whether the
+       enqueue came in the same cycle or later. Every cell comes out once
+       and in order, and the credit of the cell read returns as usual.
    * - link table or context read of a word being written on the same edge
      - never made: the schedules put the read and write of ``ctx_queue`` and
        the link table on edges of opposite parity, and the scheduler

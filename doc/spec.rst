@@ -40,26 +40,30 @@ Credits
 ~~~~~~~
 
 The switch core holds one credit per cell for each channel. We return one
-credit per freed cell on ``sw_crd_*``. A cell is freed when the dequeue has
-read the link of that cell, which happens when the next cell of the same
-channel is read. The last cell read on a channel therefore stays allocated,
-and its credit returns with the next cell of that channel.
+credit per freed cell on ``sw_crd_*``. Every cell is freed on the rise edge
+after the dequeue reads it, including the last cell of a channel (see
+"Dequeue"). A channel whose cells have all been read therefore holds no cell
+of the buffer, and the switch core has all of its credits back.
 
 The credit rule for the switch core is:
 
-- every enabled channel holds at least T + 1 credits, where T is the
-  eligibility threshold in cells, ceil((64 x BurstMax + BurstMin) / 64);
+- every enabled channel holds at least T credits, where T is the
+  eligibility threshold in cells, ceil((64 x BurstMax + BurstMin) / 64),
+  at the largest ``BURST`` setting in force while the channel holds
+  credits;
 - no channel holds more than 255 credits;
-- the credits of all channels sum to at most 256.
+- the credits of all channels sum to at most 256, counting the credits of
+  channels no longer in use that have not come back yet.
 
-The extra cell is the one held after the channel's last read. Held cells
-add up over every channel used since ``rst_n``, so the rule guarantees
-progress only for a set of channels whose credits, held cells included, sum
-to at most 256. Traffic on all 256 channels in turn exhausts the buffer.
-This is an open weakness of the design. The limit of
-255 keeps the difference between bytes in and bytes scheduled below 2^14, so
-the 14-bit counters never wrap to zero (255 x 64 = 16,320). With this rule
-every channel can always progress, which the message model checks.
+We need no extra cell above T, because no cell of a channel stays in the
+buffer after it is read. A channel with T credits and no EOP buffered can
+always buffer T cells beyond what is scheduled, which makes it eligible.
+Credits may move from channel to channel at any time within these sums, so
+traffic on all 256 channels in turn keeps flowing. The limit of 255 keeps
+the difference between bytes in and bytes scheduled below 2^14 and the
+difference between EOPs in and EOPs passed below 2^8, so neither counter
+wraps to zero (255 x 64 = 16,320). With this rule every channel can always
+progress, which the message model checks.
 
 Clocks
 ------
@@ -287,9 +291,12 @@ Link table entry (cell c, word c / 4, slice c mod 4):
    * - 15
      - the next cell is an EOP cell
 
-The dequeue uses only the next-cell field to walk. The byte count and EOP
-flag are compared with the burst's own figures, and a mismatch sets the
-status bit ``LINK_ERR``.
+The dequeue uses only the next-cell field to walk. When the next cell
+belongs to the burst being read, or to the burst of the same channel that
+follows it at once, the byte count and EOP flag are compared with that
+burst's own figures, and a mismatch sets the status bit ``LINK_ERR``. The
+link of the last cell of a burst that hands over to a later burst is not
+checked.
 
 ``ctx_queue`` entry (channel ch, word ch / 2, half ch mod 2):
 
@@ -301,7 +308,7 @@ status bit ``LINK_ERR``.
    * - 7:0
      - tail: the last cell enqueued
    * - 8
-     - tail valid: a cell has been enqueued since reset
+     - spare, written as zero
    * - 16:9
      - last EOP cell of the channel
    * - 17
@@ -332,10 +339,18 @@ Flip-flop arrays
 
 Every field has exactly one writer unit. Where two units count the same
 thing, each keeps its own counter and the reader subtracts. Inside the queue
-the ``start`` entry of a channel holds the first cell until the dequeue has
-read it, then the last cell read. The enqueue writes it only on a rise edge
-while ``prev_valid`` is clear, and the dequeue only on a middle edge, so the
-two never meet.
+the list of cells of each channel has three arrays:
+
+- ``start``: the first cell of the channel that the dequeue has not read.
+  The enqueue writes it on a middle edge when it starts a new list, and the
+  dequeue on a rise edge when a burst ends on a linked cell, so the two
+  writers share one port.
+- ``queued``: the list holds cells that the dequeue has not read. The
+  enqueue sets it when it starts a list, and the dequeue clears it when it
+  reads the last cell. Both write on rise edges, and when they meet on one
+  channel the set wins (see "Hand-over of the last cell").
+- ``linked``: one flag per cell, set with the link write of the cell and
+  cleared when the cell is allocated.
 
 .. list-table::
    :header-rows: 1
@@ -364,10 +379,18 @@ two never meet.
      - 256 x (14 + 8 + 1)
      - enqueue
      - S2 (two read ports), queue pass logic
-   * - ``start``, ``prev_valid``
-     - 256 x 9
-     - enqueue (first cell, while ``prev_valid`` is clear), dequeue (last
+   * - ``start``
+     - 256 x 8
+     - enqueue (first cell of a new list), dequeue (cell after the last
        cell of a burst)
+     - dequeue
+   * - ``queued``
+     - 256 x 1
+     - enqueue (set), dequeue (clear)
+     - enqueue
+   * - ``linked``
+     - 256 x 1, per cell
+     - enqueue
      - dequeue
    * - ``xon``
      - 256 x 1
@@ -391,10 +414,12 @@ segment 1. For a cell c of channel ch with b bytes:
 
 1. c is the lowest free cell of the free map. It is marked allocated.
 2. The buffer writes the cell at address c on a rise edge.
-3. ``ctx_queue[ch]`` is read. If tail valid, ``link[tail]`` is written with
-   (c, b, EOP). Otherwise ``start[ch]`` is written with c.
-4. ``ctx_queue[ch]`` is written with tail c, tail valid, and the EOP and
-   in-packet fields.
+3. ``ctx_queue[ch]`` and ``queued[ch]`` are read. If the list is empty
+   (see "Hand-over of the last cell"), ``start[ch]`` is written with c and
+   ``queued[ch]`` is set. Otherwise ``link[tail]`` is written with
+   (c, b, EOP) and ``linked[tail]`` is set. ``linked[c]`` is cleared.
+4. ``ctx_queue[ch]`` is written with tail c and the EOP and in-packet
+   fields.
 5. The byte count of ``ctx_queue[ch]`` is increased by b, and the new value
    is written to ``bytes_in[ch]`` too. The flip-flop array is the scheduler's
    copy and has no other reader.
@@ -406,8 +431,9 @@ segment 1. For a cell c of channel ch with b bytes:
 
 Segment 0 of a clk_qtr cycle that begins on rise edge E is handled in
 phases 0 and 1: ``ctx_queue`` is read on the middle edge E + 1, and every
-write of steps 2 to 6 takes effect on the rise edge E + 2. Segment 1 is read
-on E + 3 and written on E + 4. A reader that sees the new count therefore
+write of steps 2 to 6 takes effect on the rise edge E + 2, except a new
+``start`` entry, which is written on E + 3. Segment 1 is read on E + 3 and
+written on E + 4 (its ``start`` entry on E + 5). A reader that sees the new count therefore
 also sees the link, the record and the buffer data. The read of each enqueue
 comes after the write of the one before, so no forwarding is needed between
 enqueues of one channel.
@@ -416,8 +442,8 @@ Records and the hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Packet records are keyed by the packet's EOP cell. That cell stays allocated
-until the scheduler has passed the EOP and the dequeue has read past it. The
-scheduler follows ``record.next`` from one head packet to the next. A channel
+until the dequeue reads it, which is always after the scheduler has passed
+the EOP. The scheduler follows ``record.next`` from one head packet to the next. A channel
 whose record list is empty gets its next head through ``mailbox``.
 
 When S3 passes an EOP (a final burst wins), it registers a *pass*
@@ -436,16 +462,74 @@ Dequeue
 -------
 
 The burst queue holds up to 8 bursts and 16 cells. Each entry is (channel,
-cells, bytes of the last cell, SOP, EOP). The dequeue takes one burst at a
-time and reads its cells, one per clk_half cycle, when the packer's
-``pk_ready`` allows it.
+cells, bytes of the last cell, SOP, EOP, start cell). The entry takes its
+start cell from ``start[ch]`` while the burst sits in S4. The dequeue takes
+one burst at a time and reads its cells, one per clk_half cycle, when the
+packer's ``pk_ready`` allows it.
 
-For the first cell of a burst on channel ch, the cell is ``start[ch]`` if
-``prev_valid[ch]`` is clear, and ``link[start[ch]].next`` otherwise. Each
-later cell is the next field of the link of the cell before it. When the
-link of cell x is read to find the next cell, x is released to the free map
-and a credit for its channel is returned. After the last cell of a burst is
-read, ``start[ch]`` is set to it and ``prev_valid[ch]`` is set.
+Every cell x is read on a middle edge together with ``link[x]`` and
+``linked[x]``, and x is released to the free map, with a credit for its
+channel, on the rise edge after. Within a burst the link gives the next
+cell. The first cell of a burst is its start cell, or the link of the last
+cell read when the burst follows a burst of the same channel without a gap.
+A burst looked up while the dequeue is idle has its first cell read one
+clk_half cycle after the lookup.
+
+When the last cell x of a burst is read on middle edge M:
+
+- if ``linked[x]`` is set, the next cell y of the channel comes with the
+  link. On M + 1 ``start[ch]`` and the start cell of every waiting burst of
+  ch are set to y, and so is a burst of ch pushed on M + 1, which took its
+  start cell before the entry was written;
+- if ``linked[x]`` is clear, x was the last cell of the channel and the list
+  is now empty. ``queued[ch]`` clears on M + 1, and the next cell of ch
+  starts a new list. No burst of ch can be waiting, since every burst
+  counts only cells that were linked when it was decided.
+
+Hand-over of the last cell
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hazard is an enqueue on the same channel that links a new cell c behind
+x while the dequeue decides that x ends the list. The enqueue of c reads
+``ctx_queue[ch]`` and ``queued[ch]`` on a middle edge E and writes on the
+rise edge E + 1. Both E and M are middle edges, so they are equal or at
+least two edges apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - alignment
+     - outcome
+   * - E <= M - 2
+     - the link to c was written on E + 1 <= M - 1, so ``linked[x]`` is set
+       when x is read. The dequeue hands c on as the next start cell.
+   * - E = M
+     - the dequeue finds no link and releases x on M + 1. The enqueue read
+       ``queued[ch]`` set, but in its odd phase it sees the dequeue's
+       register of the empty list for ch and starts a new list: it writes no
+       link into x, sets ``queued[ch]`` on M + 1 over the dequeue's clear,
+       and writes ``start[ch]`` on M + 2. The free map chose c before M, so
+       c is never x.
+   * - E >= M + 2
+     - ``queued[ch]`` was cleared on M + 1, and the enqueue starts a new list
+       from the array.
+
+In every case each cell is read once and in order, x is freed exactly once,
+and no link is written into a freed cell. A new start cell, written on
+E + 2, is in place before any burst can use it: a decision that counts c
+has an S1 that ends on E + 2 at the earliest, and its burst takes the start
+cell in S4, in the cycle that ends on E + 5.
+
+The last cell of a channel is often the EOP cell of its last packet, and so
+the key of that packet's record. Its final burst is pushed on the edge
+after the pass (decision edge D), so the cell is read on D + 4 at the
+earliest and released on D + 5. The queue has read the record link for the
+pass in the cycle that ends on D + 1 and has set ``empty[ch]`` on D + 2.
+After that no record write goes to the freed cell: the next EOP of the
+channel takes the mailbox, and ``last_eop`` in ``ctx_queue``, which may
+still name the freed cell, is used only while ``empty[ch]`` is clear. The
+mailbox of an empty channel may name a freed cell too, but no decision uses
+a record while no EOP is outstanding.
 
 The buffer read is sampled on a middle edge. On that same edge the queue
 loads the cell's tags (channel, SOP, EOP, burst start, burst end, bytes) and

@@ -5,8 +5,8 @@ MODEL_CC := cc
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_THREADS := 4
 
-MESSAGES_RUNS := 1 2 3 4 5 6
-PIPELINE_RUNS := 1 2 3 4 5 6 7 8
+MESSAGES_RUNS := 1 2 3 4 5 6 7
+PIPELINE_RUNS := 1 2 3 4 5 6 7 8 9 10 11 12
 MODEL_SOURCES := $(MESSAGES_RUNS:%=$(MODEL_BUILD)/messages_%) $(PIPELINE_RUNS:%=$(MODEL_BUILD)/pipeline_%)
 
 .PHONY: model model-messages model-pipeline
@@ -26,9 +26,10 @@ model-messages: $(MESSAGES_RUNS:%=$(MODEL_BUILD)/messages_%.verifier)
 	cd $(MODEL_BUILD) && $(call model_pass,messages_1)
 	cd $(MODEL_BUILD) && $(call model_pass,messages_2)
 	cd $(MODEL_BUILD) && $(call model_pass,messages_3)
-	cd $(MODEL_BUILD) && $(call model_fail,messages_4,progresses" violated)
+	cd $(MODEL_BUILD) && $(call model_pass,messages_4)
 	cd $(MODEL_BUILD) && $(call model_fail,messages_5,head packet of no bytes)
 	cd $(MODEL_BUILD) && $(call model_fail,messages_6,progresses" violated)
+	cd $(MODEL_BUILD) && $(call model_fail,messages_7,progresses" violated)
 
 model-pipeline: $(PIPELINE_RUNS:%=$(MODEL_BUILD)/pipeline_%.verifier)
 	cd $(MODEL_BUILD) && $(call model_pass,pipeline_1)
@@ -39,6 +40,10 @@ model-pipeline: $(PIPELINE_RUNS:%=$(MODEL_BUILD)/pipeline_%.verifier)
 	cd $(MODEL_BUILD) && $(call model_fail,pipeline_6,decision on a record that is not the head)
 	cd $(MODEL_BUILD) && $(call model_fail,pipeline_7,every cell sent is read out" violated)
 	cd $(MODEL_BUILD) && $(call model_fail,pipeline_8,successor and record link disagree)
+	cd $(MODEL_BUILD) && $(call model_pass,pipeline_9)
+	cd $(MODEL_BUILD) && $(call model_pass,pipeline_10)
+	cd $(MODEL_BUILD) && $(call model_fail,pipeline_11,link into a released cell)
+	cd $(MODEL_BUILD) && $(call model_fail,pipeline_12,burst starts at a stale cell)
 
 # One verifier per CONFIG, chosen by rewriting the constant.
 $(MODEL_BUILD)/messages_%.m: $(MODEL_DIR)/messages.m

@@ -17,9 +17,10 @@
 --   1        0        3 3    pass
 --   2       64        4 0    pass
 --   3        0        5 0    pass (one channel at the 255 limit)
---   4        0        2 2    deadlock (credits without the extra cell)
+--   4        0        2 2    pass (T credits)
 --   5        0        6 0    burst of no bytes (one channel at 256 credits)
---   6      0 to 64    3 3    deadlock (BurstMin raised in traffic)
+--   6      0 to 64    2 2    deadlock (BurstMin raised in traffic)
+--   7        0        1 0    deadlock (T - 1 credits)
 
 const
   CONFIG : 1;
@@ -30,8 +31,8 @@ const
   BURST_MAX : 2;                              -- cells
   BURST_MIN : (CONFIG = 2) ? 2 : 0;           -- units
   RAISED_MIN : 1;
-  QUOTA_0 : (CONFIG = 2) ? 4 : ((CONFIG = 3) ? 5 : ((CONFIG = 4) ? 2 : ((CONFIG = 5) ? 6 : 3)));
-  QUOTA_1 : (CONFIG = 2) ? 0 : ((CONFIG = 3) ? 0 : ((CONFIG = 4) ? 2 : ((CONFIG = 5) ? 0 : 3)));
+  QUOTA_0 : (CONFIG = 2) ? 4 : ((CONFIG = 3) ? 5 : ((CONFIG = 4 | CONFIG = 6) ? 2 : ((CONFIG = 5) ? 6 : ((CONFIG = 7) ? 1 : 3))));
+  QUOTA_1 : (CONFIG = 2 | CONFIG = 3 | CONFIG = 5 | CONFIG = 7) ? 0 : ((CONFIG = 4 | CONFIG = 6) ? 2 : 3);
   POS_MOD : CELLS * UNITS;
   EOP_MOD : CELLS;
   TAG_MOD : CELLS + 1;
@@ -96,7 +97,7 @@ var
   tail : array [channel] of cell;
   tail_valid : array [channel] of boolean;
   last_eop : array [channel] of cell;
-  first : array [channel] of cell;
+  first : array [channel] of cell;            -- first cell not read
   bytes_in : array [channel] of position;
   eops_in : array [channel] of eop_count;
   records : array [cell] of packet_record;
@@ -112,9 +113,6 @@ var
   bq : array [0..BQ_ENTRIES-1] of burst_message;
   bq_count : 0..BQ_ENTRIES;
   read_count : 0..BURST_MAX;                  -- cells of the head burst read
-  last_read : cell;
-  prev : array [channel] of cell;
-  prev_valid : array [channel] of boolean;
   released : array [channel] of credit_count;
   out_tag : array [channel] of tag;
   out_in_packet : array [channel] of boolean;
@@ -264,8 +262,6 @@ begin
     undefine ctx[ch].rec;
     ctx[ch].rec_valid := false;
     xon[ch] := true;
-    undefine prev[ch];
-    prev_valid[ch] := false;
     released[ch] := 0;
     out_tag[ch] := 0;
     out_in_packet[ch] := false;
@@ -277,7 +273,6 @@ begin
     undefine bq[i];
   end;
   read_count := 0;
-  undefine last_read;
 end;
 
 procedure load_switch();
@@ -498,6 +493,8 @@ begin
   undefine records[x];
 end;
 
+-- Every cell read is released at once. When no later cell is linked, the
+-- list is empty and the next enqueue starts a new one.
 rule "dequeue reads a cell"
   bq_count > 0
 ==>
@@ -507,21 +504,8 @@ var
   ch : channel;
 begin
   ch := bq[0].chan;
-  if read_count = 0 then
-    if prev_valid[ch] then
-      assert !isundefined(link_next[prev[ch]]) "link read before it is written";
-      x := link_next[prev[ch]];
-      release(prev[ch]);
-      undefine prev[ch];
-    else
-      x := first[ch];
-      undefine first[ch];
-    end;
-  else
-    assert !isundefined(link_next[last_read]) "link read before it is written";
-    x := link_next[last_read];
-    release(last_read);
-  end;
+  assert tail_valid[ch] & !isundefined(first[ch]) "read of an empty list";
+  x := first[ch];
 
   -- cell checks
   assert allocated[x] "free cell read";
@@ -539,18 +523,23 @@ begin
   out_tag[ch] := (out_tag[ch] + 1) % TAG_MOD;
   out_in_packet[ch] := !buffer[x].eop;
 
+  if isundefined(link_next[x]) then
+    tail_valid[ch] := false;
+    undefine tail[ch];
+    undefine first[ch];
+  else
+    first[ch] := link_next[x];
+  end;
+  release(x);
+
   if last then
-    prev[ch] := x;
-    prev_valid[ch] := true;
     read_count := 0;
-    undefine last_read;
     for i : 0..BQ_ENTRIES-2 do
       bq[i] := bq[i + 1];
     end;
     undefine bq[BQ_ENTRIES-1];
     bq_count := bq_count - 1;
   else
-    last_read := x;
     read_count := read_count + 1;
   end;
   normalize();
@@ -638,13 +627,7 @@ begin
   if !tail_valid[ch] then
     return owned_cells(ch) = 0;
   end;
-  if read_count > 0 & bq[0].chan = ch then
-    c := last_read;
-  elsif prev_valid[ch] then
-    c := prev[ch];
-  else
-    c := first[ch];
-  end;
+  c := first[ch];
   count := 0;
   walking := true;
   while walking do

@@ -8,12 +8,13 @@
 -- other), the packet buffer data, the read register and the packer (a read
 -- cell is delivered), the ingress checks, BurstMin (0 here, messages.m has
 -- it) and byte counts below 64 (every cell is full, so positions count
--- cells). The free map may hand out any free cell, and a credit returns to
--- the switch core on the edge of its release. Sizes: channels 0 and 1 share
--- context word 0, 5 cells, BurstMax 2 cells, a burst queue of 2 entries and 3
--- cells (6 cells in CONFIG 8). A channel with 2 credits, below the T + 1 = 3
--- of the credit rule, sends one-cell packets only. Progress is checked with a
--- fixed calendar only, because a free one can always break a livelock.
+-- cells). The free map may hand out any free cell. A cell read on a middle
+-- edge is released, and its credit returned, on the rise edge after. Sizes:
+-- channels 0 and 1 share context word 0, 5 cells, BurstMax 2 cells, a burst
+-- queue of 2 entries and 3 cells (6 cells in CONFIG 8). T is 2 cells. A
+-- channel with 2 credits sends one-cell packets only, except in CONFIG 9 and
+-- 10, which check that T credits carry long packets. Progress is checked with
+-- a fixed calendar only, because a free one can always break a livelock.
 --
 -- CONFIG  calendar              credits  record A in S2               expected
 --   1     free: none, 0, 1      3 0      read at the head             pass
@@ -25,6 +26,14 @@
 --   7     fixed: 0              3 0      from the S3 registers        livelock
 --   8     free: none, 0, 1      4 0      from the S3 registers when   successor missed
 --                                        S3 had an EOP, else read
+--   9     free: none, 0, 1      2 0      read at the head             pass
+--  10     fixed: 0              2 0      read at the head             pass, progress
+--  11     free: 0               2 0      read at the head; enqueue    link into a
+--                                        blind to a list emptied on   released cell
+--                                        its read edge
+--  12     fixed: 0              3 0      read at the head; a burst    burst starts at a
+--                                        pushed on the patch edge     stale cell
+--                                        is not patched
 
 const
   CONFIG : 1;
@@ -32,16 +41,19 @@ const
   RECORD_A_READ : 0;                          -- read at the head as it stands after S3
   RECORD_A_COPIED : 1;                        -- taken from the S3 registers
   RECORD_A_COPIED_WITH_EOP : 2;               -- taken from them when S3 saw an EOP
-  RECORD_A : (CONFIG <= 5) ? RECORD_A_READ : ((CONFIG = 8) ? RECORD_A_COPIED_WITH_EOP : RECORD_A_COPIED);
-  FIXED_CALENDAR : (CONFIG = 4 | CONFIG = 5 | CONFIG = 7);
+  RECORD_A : (CONFIG <= 5 | CONFIG >= 9) ? RECORD_A_READ : ((CONFIG = 8) ? RECORD_A_COPIED_WITH_EOP : RECORD_A_COPIED);
+  FIXED_CALENDAR : (CONFIG = 4 | CONFIG = 5 | CONFIG = 7 | CONFIG = 10 | CONFIG = 12);
+  DRAIN_BYPASS : (CONFIG != 11);              -- the enqueue sees a list emptied on its read edge
+  PATCH_PUSH : (CONFIG != 12);                -- a burst pushed on the patch edge is patched
+  LONG_AT_T : (CONFIG = 9 | CONFIG = 10);     -- a channel of T credits sends long packets
   CALENDAR_LENGTH : (CONFIG = 5) ? 3 : 1;
-  EMPTY_SLOTS : (CONFIG != 2);
+  EMPTY_SLOTS : (CONFIG != 2 & CONFIG != 11);
   COVERED : (CONFIG = 1 | CONFIG = 3);        -- covers hold here, every other CONFIG hits them trivially
 
   CHANNELS : 2;
   CELLS : (CONFIG = 8) ? 6 : 5;
   BURST_MAX : 2;                              -- cells
-  QUOTA_0 : (CONFIG = 3) ? 2 : ((CONFIG = 8) ? 4 : 3);
+  QUOTA_0 : (CONFIG = 3 | CONFIG = 9 | CONFIG = 10 | CONFIG = 11) ? 2 : ((CONFIG = 8) ? 4 : 3);
   QUOTA_1 : (CONFIG = 2 | CONFIG = 3 | CONFIG = 5) ? 2 : 0;
   POS_MOD : CELLS;
   EOP_MOD : CELLS;
@@ -94,12 +106,42 @@ type
     cells : burst_cells;
     sop : boolean;
     eop : boolean;
+    start : cell;                             -- first cell, set on the push
   end;
 
   link_write : record
     valid : boolean;
     cell : cell;
     next : cell;
+  end;
+
+  first_write : record                        -- start entry of a new list, for the middle edge
+    valid : boolean;
+    chan : channel;
+    cell : cell;
+  end;
+
+  close : record                              -- last read of a burst, for the rise edge
+    valid : boolean;
+    chan : channel;
+    linked : boolean;
+    next : cell;
+  end;
+
+  cell_release : record
+    valid : boolean;
+    cell : cell;
+  end;
+
+  list_events : record                        -- what one edge did to the lists, for covers
+    emptied : boolean;
+    linked : boolean;
+    fresh : boolean;
+    follows : boolean;
+    read_empty : boolean;
+    meets_read : boolean;
+    push_patched : boolean;
+    waiting_patched : boolean;
   end;
 
   pass : record
@@ -167,9 +209,11 @@ var
   buffer : array [cell] of segment;
   link_next : array [cell] of cell;
   tail : array [channel] of cell;
-  tail_valid : array [channel] of boolean;
+  queued : array [channel] of boolean;        -- the list holds cells not read
+  enq_queued : boolean;                       -- queued as the enqueue read it
+  start : array [channel] of cell;
+  first_reg : first_write;
   last_eop : array [channel] of cell;
-  first : array [channel] of cell;
   bytes_in : array [channel] of position;
   eops_in : array [channel] of eop_count;
   records : array [cell] of packet_record;
@@ -192,10 +236,11 @@ var
   bq_count : 0..BQ_ENTRIES;
   bq_free_entries : 0..BQ_ENTRIES;
   bq_free_cells : 0..BQ_CELLS;
-  deq_next : cell;
+  deq_next : cell;                            -- read_cell while a burst is pending
   deq_count : 0..BURST_MAX-1;
-  prev : array [channel] of cell;
-  prev_valid : array [channel] of boolean;
+  close_reg : close;
+  release_reg : cell_release;
+  fresh_link : cell;                          -- tail linked on the edge before (for a cover)
 
   -- CHECKER STATE
   eop_list : array [channel] of array [0..CELLS-1] of cell;   -- EOP cells not passed, oldest first
@@ -366,7 +411,7 @@ begin
     end;
     for c : cell do
       if allocated[c] then
-        if buffer[c].chan = ch then
+        if buffer[c].chan = ch & !isundefined(buffer[c].tag) then
           buffer[c].tag := (buffer[c].tag - tag_shift + TAG_MOD) % TAG_MOD;
           if !isundefined(records[c].pos) then
             records[c].pos := (records[c].pos - pos_shift + POS_MOD) % POS_MOD;
@@ -396,9 +441,9 @@ begin
     sending[ch] := false;
     sent_tag[ch] := 0;
     undefine tail[ch];
-    tail_valid[ch] := false;
+    queued[ch] := false;
+    undefine start[ch];
     undefine last_eop[ch];
-    undefine first[ch];
     bytes_in[ch] := 0;
     eops_in[ch] := 0;
     undefine mailbox[ch];
@@ -408,8 +453,6 @@ begin
     ctx_sched[ch].done := 0;
     undefine ctx_sched[ch].rec;
     ctx_sched[ch].rec_valid := false;
-    undefine prev[ch];
-    prev_valid[ch] := false;
     undefine eop_list[ch];
     eop_list_count[ch] := 0;
     out_tag[ch] := 0;
@@ -427,6 +470,14 @@ begin
     undefine records[c];
   end;
   undefine chosen;
+  undefine enq_queued;
+  undefine first_reg;
+  first_reg.valid := false;
+  undefine close_reg;
+  close_reg.valid := false;
+  undefine release_reg;
+  release_reg.valid := false;
+  undefine fresh_link;
   undefine rec_wr_copy;
   rec_wr_copy.valid := false;
   undefine pass_reg;
@@ -484,46 +535,33 @@ begin
   undefine records[x];
 end;
 
-procedure walk_link(x : cell);
+-- The start cell of a burst must be the next cell of its channel.
+procedure check_start(c : cell; ch : channel);
 begin
-  assert !isundefined(link_next[x]) "link read before it is written";
-  deq_next := link_next[x];
-  release(x);
+  assert !isundefined(c) "burst starts at a stale cell";
+  assert allocated[c] & buffer[c].chan = ch & buffer[c].tag = out_tag[ch]
+    "burst starts at a stale cell";
 end;
 
-procedure start_burst();
-var ch : channel;
+-- Once a burst is looked up, its start cell and the start entry of its
+-- channel are not used again before the burst ends and writes them, so they
+-- are dropped from the state.
+procedure lookup_done();
 begin
-  ch := bq[0].chan;
-  if prev_valid[ch] then
-    walk_link(prev[ch]);
-    undefine prev[ch];
-  else
-    assert !isundefined(first[ch]) "first cell unknown";
-    deq_next := first[ch];
-    undefine first[ch];
-  end;
+  undefine start[bq[0].chan];
+  undefine bq[0].start;
 end;
 
-procedure dequeue_step();
+-- Middle edge. A cell read here reads its own link too and is released on
+-- the rise edge after. A burst of another channel starts at the start cell
+-- taken on its push, one middle edge after its lookup.
+procedure dequeue_step(var events : list_events);
 var
   x : cell;
   ch : channel;
   last : boolean;
+  linked : boolean;
 begin
-  cover "walk started from the held cell"
-    !COVERED | bq_count > 0 & isundefined(deq_next) & deq_count = 0 & prev_valid[bq[0].chan];
-  cover "next burst started on the free link port"
-    !COVERED | bq_count > 1 & !isundefined(deq_next) & deq_count + 1 = bq[0].cells;
-  if bq_count > 0 & isundefined(deq_next) & deq_count = 0 then
-    -- a link-only cycle when the walk must start from the held cell
-    if prev_valid[bq[0].chan] then
-      start_burst();
-      return;
-    end;
-    start_burst();
-  end;
-
   if bq_count > 0 & !isundefined(deq_next) then
     x := deq_next;
     ch := bq[0].chan;
@@ -544,12 +582,27 @@ begin
     out_tag[ch] := (out_tag[ch] + 1) % TAG_MOD;
     out_in_packet[ch] := !buffer[x].eop;
 
+    linked := !isundefined(link_next[x]);
+    release_reg.valid := true;
+    release_reg.cell := x;
     if !last then
-      walk_link(x);
+      assert linked "link read before it is written";
+      deq_next := link_next[x];
       deq_count := deq_count + 1;
     else
-      prev[ch] := x;
-      prev_valid[ch] := true;
+      close_reg.valid := true;
+      close_reg.chan := ch;
+      close_reg.linked := linked;
+      if linked then
+        close_reg.next := link_next[x];
+      else
+        undefine close_reg.next;
+      end;
+      events.emptied := !linked;
+      events.linked := linked;
+      if linked & !isundefined(fresh_link) then
+        events.fresh := fresh_link = x;
+      end;
       deq_count := 0;
       undefine deq_next;
       for i : 0..BQ_ENTRIES-2 do
@@ -558,11 +611,30 @@ begin
       undefine bq[BQ_ENTRIES-1];
       bq_count := bq_count - 1;
 
-      -- the free link port starts the next burst
+      -- lookup of the next burst alongside the last cell
       if bq_count > 0 then
-        start_burst();
+        if bq[0].chan = ch then
+          assert linked "next burst of the channel not linked";
+          deq_next := link_next[x];
+        else
+          check_start(bq[0].start, bq[0].chan);
+          deq_next := bq[0].start;
+          lookup_done();
+        end;
+        events.follows := bq[0].chan = ch;
       end;
     end;
+
+    -- Until its release the cell keeps only its channel, since nothing
+    -- reads its data, link or record after this edge.
+    undefine buffer[x].tag;
+    undefine buffer[x].eop;
+    undefine link_next[x];
+    undefine records[x];
+  elsif bq_count > 0 then
+    check_start(bq[0].start, bq[0].chan);
+    deq_next := bq[0].start;
+    lookup_done();
   end;
 end;
 
@@ -602,8 +674,26 @@ var
   full : boolean;
   slot : 0..CHANNELS;
   older_saw_eop : boolean;
+  list_empty : boolean;
+  pushed : 0..BQ_ENTRIES;
+  events : list_events;
 begin
+  events.emptied := false;
+  events.linked := false;
+  events.fresh := false;
+  events.follows := false;
+  events.read_empty := false;
+  events.meets_read := false;
+  events.push_patched := false;
+  events.waiting_patched := false;
   slot := free_slot;
+
+  -- CONTEXT READ OF THE ENQUEUE, ON THE MIDDLE EDGE BEFORE ITS WRITE
+  if phase = 0 & seg0.valid then
+    enq_queued := queued[seg0.chan];
+  elsif phase = 2 & seg1.valid then
+    enq_queued := queued[seg1.chan];
+  end;
 
   -- PASS SEEN BY THE QUEUE
   pass_link := false;
@@ -903,11 +993,22 @@ begin
 
   -- WRITES ON THE EDGE
 
+  -- A push takes the start entry as it stood before this edge. Only the
+  -- oldest burst of a channel in the queue keeps a start cell. The RTL keeps
+  -- one in every entry, but it is rewritten before a later one is used.
+  pushed := BQ_ENTRIES;
   if s4.valid then
     ctx_sched := s4.data;
     if s4.win then
       assert bq_count < BQ_ENTRIES "burst queue overflow";
       bq[bq_count] := s4.burst;
+      if isundefined(start[s4.chan])
+         | exists i : 0..BQ_ENTRIES-1 do i < bq_count & bq[i].chan = s4.chan end then
+        undefine bq[bq_count].start;
+      else
+        bq[bq_count].start := start[s4.chan];
+      end;
+      pushed := bq_count;
       bq_count := bq_count + 1;
     end;
   end;
@@ -963,8 +1064,57 @@ begin
   if pass_reg.valid & !pass_link then
     empty[pass_reg.chan] := true;
     undefine last_eop[pass_reg.chan];
+    undefine mailbox[pass_reg.chan];
   end;
   pass_reg := new_pass;
+
+  -- RISE EDGE: RELEASE, END OF A BURST AND THE LIST OF THE ENQUEUE
+  if release_reg.valid then
+    release(release_reg.cell);
+    undefine release_reg;
+    release_reg.valid := false;
+  end;
+
+  if phase = 1 | phase = 3 then
+    undefine fresh_link;
+  end;
+  list_empty := false;
+  if enq_valid then
+    list_empty := !enq_queued;
+    if DRAIN_BYPASS & close_reg.valid then
+      if !close_reg.linked & close_reg.chan = seg.chan then
+        list_empty := true;
+      end;
+    end;
+    events.read_empty := !enq_queued;
+    events.meets_read := enq_queued & list_empty;
+  end;
+
+  if close_reg.valid then
+    ch := close_reg.chan;
+    if close_reg.linked then
+      start[ch] := close_reg.next;
+      -- the oldest waiting burst of the channel, if the one pushed on this
+      -- edge is left alone
+      for i : 0..BQ_ENTRIES-1 do
+        if i < bq_count & (PATCH_PUSH | i != pushed) then
+          if bq[i].chan = ch
+             & !exists j : 0..BQ_ENTRIES-1 do j < i & bq[j].chan = ch end then
+            bq[i].start := close_reg.next;
+          end;
+        end;
+      end;
+      events.push_patched := pushed < BQ_ENTRIES & bq[pushed].chan = ch;
+      events.waiting_patched := exists i : 0..BQ_ENTRIES-1 do
+        i < bq_count & i != pushed & bq[i].chan = ch end;
+    else
+      queued[ch] := false;
+      undefine start[ch];
+      undefine tail[ch];
+    end;
+    undefine close_reg;
+    close_reg.valid := false;
+  end;
 
   if enq_valid then
     ch := seg.chan;
@@ -972,13 +1122,23 @@ begin
     buffer[enq_cell] := seg;
     undefine link_next[enq_cell];
     undefine chosen;
-    if tail_valid[ch] then
-      link_next[tail[ch]] := enq_cell;
+    if list_empty then
+      queued[ch] := true;
+      first_reg.valid := true;
+      first_reg.chan := ch;
+      first_reg.cell := enq_cell;
     else
-      first[ch] := enq_cell;
+      if isundefined(tail[ch]) then
+        error "link into a released cell";
+      end;
+      assert allocated[tail[ch]] "link into a released cell";
+      link_next[tail[ch]] := enq_cell;
+      if COVERED then
+        fresh_link := tail[ch];
+      end;
     end;
     tail[ch] := enq_cell;
-    tail_valid[ch] := true;
+    undefine enq_queued;
     bytes_in[ch] := (bytes_in[ch] + 1) % POS_MOD;
     if seg.eop then
       records[enq_cell].pos := bytes_in[ch];
@@ -1005,10 +1165,24 @@ begin
   end;
   rec_wr_copy := rec_wr;
 
-  -- dequeue on middle edges
+  -- MIDDLE EDGE: START ENTRY OF A NEW LIST, DEQUEUE
   if phase = 0 | phase = 2 then
-    dequeue_step();
+    if first_reg.valid then
+      start[first_reg.chan] := first_reg.cell;
+      undefine first_reg;
+      first_reg.valid := false;
+    end;
+    dequeue_step(events);
   end;
+
+  cover "list emptied by its last read" !COVERED | events.emptied;
+  cover "last read finds a link" !COVERED | events.linked;
+  cover "last read finds a link written on the edge before" !COVERED | events.fresh;
+  cover "next burst of the same channel follows the link" !COVERED | events.follows;
+  cover "enqueue reads its list empty" !COVERED | events.read_empty;
+  cover "enqueue meets the last read of its list on its read edge" !COVERED | events.meets_read;
+  cover "burst pushed on the edge of its start update" !COVERED | events.push_patched;
+  cover "waiting burst takes the new start" !COVERED | events.waiting_patched;
 
   -- clk_qtr edge: two new segments
   if phase = 3 then
@@ -1043,8 +1217,8 @@ ruleset slot : 0..CHANNELS; in0 : 0..4; in1 : 0..4 do
     & (EMPTY_SLOTS | slot < NO_CHANNEL)
     & (phase = 3 | (in0 = 0 & in1 = 0))
     -- a segment needs a credit, and a channel of 2 credits sends one-cell packets
-    & (in0 = 0 | (in0 - 1) % 2 = 1 | quota((in0 - 1) / 2) > BURST_MAX)
-    & (in1 = 0 | (in1 - 1) % 2 = 1 | quota((in1 - 1) / 2) > BURST_MAX)
+    & (LONG_AT_T | in0 = 0 | (in0 - 1) % 2 = 1 | quota((in0 - 1) / 2) > BURST_MAX)
+    & (LONG_AT_T | in1 = 0 | (in1 - 1) % 2 = 1 | quota((in1 - 1) / 2) > BURST_MAX)
     & (in0 = 0 | credits[(in0 - 1) / 2] >= 1)
     & (in1 = 0 | credits[(in1 - 1) / 2] >= 1)
     & (in0 = 0 | in1 = 0 | (in0 - 1) / 2 != (in1 - 1) / 2 | credits[(in0 - 1) / 2] >= 2)
@@ -1056,6 +1230,8 @@ end;
 
 -- OWNERSHIP OF CELLS
 
+-- The list of a channel runs from its first cell not read to the tail. The
+-- cell read on the middle edge before is still allocated until its release.
 function chain_ok(ch : channel) : boolean;
 var
   c : cell;
@@ -1066,22 +1242,33 @@ begin
   owned := 0;
   for k : cell do
     if allocated[k] then
-      if buffer[k].chan = ch then
+      if buffer[k].chan = ch & !(release_reg.valid & release_reg.cell = k) then
         owned := owned + 1;
       end;
     end;
   end;
-  if !tail_valid[ch] then
+
+  if bq_count > 0 & !isundefined(deq_next) & bq[0].chan = ch then
+    c := deq_next;
+  elsif close_reg.valid & close_reg.chan = ch then
+    if !close_reg.linked then
+      return owned = 0;
+    end;
+    c := close_reg.next;
+  elsif first_reg.valid & first_reg.chan = ch then
+    c := first_reg.cell;
+  elsif queued[ch] then
+    if isundefined(start[ch]) then
+      return false;
+    end;
+    c := start[ch];
+  else
     return owned = 0;
   end;
-
-  if prev_valid[ch] & !isundefined(prev[ch]) then
-    c := prev[ch];
-  elsif bq_count > 0 & !isundefined(deq_next) & bq[0].chan = ch then
-    c := deq_next;
-  elsif !isundefined(first[ch]) then
-    c := first[ch];
-  else
+  if !allocated[c] then
+    return false;
+  end;
+  if buffer[c].tag != out_tag[ch] then
     return false;
   end;
 

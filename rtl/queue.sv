@@ -78,6 +78,9 @@ module queue
   // ENQUEUE
   logic                first_write;
   logic [7:0]          first_chan;
+  logic [7:0]          link_tail;
+  logic                drain_valid;
+  logic [7:0]          drain_chan;
   logic                link_wen;
   logic [5:0]          link_waddr;
   logic [63:0]         link_wdata;
@@ -114,6 +117,9 @@ module queue
     .pass_link    (pass_link),
     .first_write  (first_write),
     .first_chan   (first_chan),
+    .link_tail    (link_tail),
+    .drain_valid  (drain_valid),
+    .drain_chan   (drain_chan),
     .s1_chan      (s1_chan),
     .s1_bytes_in  (s1_bytes_in),
     .s1_eops_in   (s1_eops_in),
@@ -168,14 +174,12 @@ module queue
   logic       head_valid;
   burst_t     head;
   logic [7:0] head_start;
-  logic       head_via_link;
   logic       pop;
   logic       cell_read;
-  logic       close_valid;
-  logic [7:0] close_chan;
-  logic [7:0] close_cell;
+  logic       patch_valid;
+  logic [7:0] patch_chan;
+  logic [7:0] patch_cell;
   logic [7:0] push_start;
-  logic       push_via_link;
 
   queue_burst_fifo u_burst_fifo (
     .clk_core      (clk_core),
@@ -183,16 +187,14 @@ module queue
     .push          (burst_valid),
     .push_burst    (burst),
     .push_start    (push_start),
-    .push_via_link (push_via_link),
     .pop           (pop),
     .cell_read     (cell_read),
-    .close_valid   (close_valid),
-    .close_chan    (close_chan),
-    .close_cell    (close_cell),
+    .patch_valid   (patch_valid),
+    .patch_chan    (patch_chan),
+    .patch_cell    (patch_cell),
     .head_valid    (head_valid),
     .head          (head),
     .head_start    (head_start),
-    .head_via_link (head_via_link),
     .free_entries  (bq_free_entries),
     .free_cells    (bq_free_cells)
   );
@@ -204,37 +206,41 @@ module queue
   cell_tag_t  read_tag;
 
   queue_dequeue u_dequeue (
-    .clk_core      (clk_core),
-    .rst_core_n    (rst_core_n),
-    .odd_phase     (phase[0]),
-    .scan_en       (scan_en),
-    .pk_ready      (pk_ready),
-    .head_valid    (head_valid),
-    .head          (head),
-    .head_start    (head_start),
-    .head_via_link (head_via_link),
-    .pop           (pop),
-    .cell_read     (cell_read),
-    .close_valid   (close_valid),
-    .close_chan    (close_chan),
-    .close_cell    (close_cell),
-    .push_chan     (burst.chan),
-    .push_start    (push_start),
-    .push_via_link (push_via_link),
-    .first_write   (first_write),
-    .first_chan    (first_chan),
-    .first_cell    (alloc_cell),
-    .link_ren      (link_ren),
-    .link_raddr    (link_raddr),
-    .link_rdata    (link_rdata),
-    .read_enable   (read_enable),
-    .read_cell     (read_cell),
-    .read_done     (read_done),
-    .read_tag      (read_tag),
-    .release_valid (release_valid),
-    .release_cell  (release_cell),
-    .release_chan  (release_chan),
-    .link_err      (link_err)
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .odd_phase       (phase[0]),
+    .scan_en         (scan_en),
+    .pk_ready        (pk_ready),
+    .head_valid      (head_valid),
+    .head            (head),
+    .head_start      (head_start),
+    .pop             (pop),
+    .cell_read       (cell_read),
+    .patch_valid     (patch_valid),
+    .patch_chan      (patch_chan),
+    .patch_cell      (patch_cell),
+    .push_chan       (burst.chan),
+    .push_start      (push_start),
+    .first_write     (first_write),
+    .first_chan      (first_chan),
+    .first_cell      (alloc_cell),
+    .link_write      (link_wen),
+    .link_write_cell (link_tail),
+    .allocate        (store),
+    .alloc_cell      (alloc_cell),
+    .drain_valid     (drain_valid),
+    .drain_chan      (drain_chan),
+    .link_ren        (link_ren),
+    .link_raddr      (link_raddr),
+    .link_rdata      (link_rdata),
+    .read_enable     (read_enable),
+    .read_cell       (read_cell),
+    .read_done       (read_done),
+    .read_tag        (read_tag),
+    .release_valid   (release_valid),
+    .release_cell    (release_cell),
+    .release_chan    (release_chan),
+    .link_err        (link_err)
   );
 
   // PACKET BUFFER

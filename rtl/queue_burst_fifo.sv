@@ -8,19 +8,17 @@ module queue_burst_fifo
   // PUSH FROM S4
   input  logic       push,
   input  burst_t     push_burst,
-  input  logic [7:0] push_start,      // cell that leads to the first cell of the burst
-  input  logic       push_via_link,   // push_start is the previous cell, whose link is read
+  input  logic [7:0] push_start,      // first cell of the burst, as the start entry holds it
 
   // DEQUEUE
   input  logic       pop,
   input  logic       cell_read,       // one reserved cell left the buffer
-  input  logic       close_valid,     // a burst ended with close_cell
-  input  logic [7:0] close_chan,
-  input  logic [7:0] close_cell,
+  input  logic       patch_valid,     // bursts of patch_chan start at patch_cell, on this rise edge
+  input  logic [7:0] patch_chan,
+  input  logic [7:0] patch_cell,
   output logic       head_valid,
   output burst_t     head,
   output logic [7:0] head_start,
-  output logic       head_via_link,
 
   // SCHEDULER
   output logic [3:0] free_entries,
@@ -29,7 +27,6 @@ module queue_burst_fifo
 
   typedef struct packed {
     burst_t     burst;
-    logic       via_link;
     logic [7:0] start;
   } entry_t;
 
@@ -38,38 +35,22 @@ module queue_burst_fifo
   entry_t [BQ_ENTRIES-1:0] shifted;
   entry_t                  incoming;
   logic [3:0]              used;         // BQ_ENTRIES - free_entries
-  logic                    closed;
-  logic [7:0]              closed_chan;
-  logic [7:0]              closed_cell;
+  logic                    incoming_moves;
 
-  assign head_valid    = (used != 4'd0);
-  assign head          = entry[0].burst;
-  assign head_start    = entry[0].start;
-  assign head_via_link = entry[0].via_link;
+  assign head_valid = (used != 4'd0);
+  assign head       = entry[0].burst;
+  assign head_start = entry[0].start;
 
   // START CELLS
-  // A burst that ends moves the start of every waiting burst of its channel
-  // to its last cell. Bursts end on middle edges and the update lands on the
-  // rise edge after, which never pops, so the update stays off the pop path.
-  // It also corrects a burst pushed on the middle edge itself, before any
-  // lookup can read it.
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      closed <= 1'b0;
-    end else begin
-      closed <= close_valid;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    closed_chan <= close_chan;
-    closed_cell <= close_cell;
-  end
-
-  assign shifted           = {entry_t'('0), updated[BQ_ENTRIES-1:1]};
-  assign incoming.burst    = push_burst;
-  assign incoming.via_link = push_via_link;
-  assign incoming.start    = push_start;
+  // A burst that ends on a linked cell moves the start of every waiting
+  // burst of its channel to the cell after it. The update lands on a rise
+  // edge, which never pops, so it stays off the pop path. A burst pushed on
+  // that edge looked its start up before the start entry was written, so it
+  // is corrected too.
+  assign incoming_moves = patch_valid & (push_burst.chan == patch_chan);
+  assign shifted        = {entry_t'('0), updated[BQ_ENTRIES-1:1]};
+  assign incoming.burst = push_burst;
+  assign incoming.start = incoming_moves ? patch_cell : push_start;
 
   // ENTRIES
   // Entry 0 is always the head, so the dequeue sees it without a read mux.
@@ -77,11 +58,10 @@ module queue_burst_fifo
     entry_t current;
     logic   moves;
 
-    assign current             = entry[i];
-    assign moves               = closed & (current.burst.chan == closed_chan);
-    assign updated[i].burst    = current.burst;
-    assign updated[i].via_link = current.via_link | moves;
-    assign updated[i].start    = moves ? closed_cell : current.start;
+    assign current          = entry[i];
+    assign moves            = patch_valid & (current.burst.chan == patch_chan);
+    assign updated[i].burst = current.burst;
+    assign updated[i].start = moves ? patch_cell : current.start;
 
     always_ff @(posedge clk_core) begin
       if (push && (pop ? used == 4'(i + 1) : used == 4'(i))) begin
@@ -116,6 +96,6 @@ module queue_burst_fifo
     !pop || head_valid);
 
   update_without_pop : assert property (@(posedge clk_core) disable iff (!rst_core_n)
-    !(closed && (pop || close_valid)));
+    !(patch_valid && pop));
 
 endmodule

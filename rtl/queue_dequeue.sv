@@ -4,7 +4,7 @@ module queue_dequeue
 (
   input  logic        clk_core,
   input  logic        rst_core_n,
-  input  logic        odd_phase,      // this cycle ends on a rise edge
+  input  logic        odd_phase,       // this cycle ends on a rise edge
   input  logic        scan_en,
   input  logic        pk_ready,
 
@@ -12,22 +12,30 @@ module queue_dequeue
   input  logic        head_valid,
   input  burst_t      head,
   input  logic [7:0]  head_start,
-  input  logic        head_via_link,
   output logic        pop,
   output logic        cell_read,
-  output logic        close_valid,     // a burst ends with close_cell on this edge
-  output logic [7:0]  close_chan,
-  output logic [7:0]  close_cell,
+  output logic        patch_valid,     // waiting bursts of patch_chan start at patch_cell
+  output logic [7:0]  patch_chan,
+  output logic [7:0]  patch_cell,
 
   // START OF A PUSHED BURST
   input  logic [7:0]  push_chan,
   output logic [7:0]  push_start,
-  output logic        push_via_link,
 
-  // FIRST CELL OF A CHANNEL, ON A RISE EDGE
+  // FIRST CELL OF A NEW LIST, ON A MIDDLE EDGE
   input  logic        first_write,
   input  logic [7:0]  first_chan,
   input  logic [7:0]  first_cell,
+
+  // LINK WRITE AND ALLOCATION, ON A RISE EDGE
+  input  logic        link_write,
+  input  logic [7:0]  link_write_cell,
+  input  logic        allocate,
+  input  logic [7:0]  alloc_cell,
+
+  // LIST EMPTIED, ON A RISE EDGE
+  output logic        drain_valid,
+  output logic [7:0]  drain_chan,
 
   // LINK TABLE READ PORT
   output logic        link_ren,
@@ -59,28 +67,35 @@ module queue_dequeue
   logic       burst_start;
 
   // START CELL OF EACH CHANNEL
-  // The entry holds the channel's first cell until a burst of the channel
-  // closes, and from then on the last cell read (prev_valid set). The first
-  // cell is written once after reset, before any burst of the channel.
-  logic [CHANNELS-1:0]        prev_valid;
-  logic [CHANNELS-1:0][8:0]   start_entries;
+  // The entry holds the first cell of the channel that the dequeue has not
+  // read. The enqueue writes it when it starts a new list, and the dequeue
+  // when a burst ends on a linked cell.
+  logic [CHANNELS-1:0][7:0]   start_entries;
   logic                       start_write;
   logic [7:0]                 start_chan;
   logic [7:0]                 start_cell;
   logic [CHANNELS-1:0]        start_select;
 
+  // LINKED CELLS
+  logic [CELLS-1:0]           linked;       // the link of the cell is written
+  logic [CELLS-1:0]           link_select;
+  logic [CELLS-1:0]           alloc_select;
+  logic                       read_linked;
+
   logic        even;
   logic        lookup;
   logic        same_chan;
   logic        walk;
-  logic        follow_current;
-  logic        follow_prev;
-  logic        from_first;
-  logic [7:0]  link_cell;
+  logic        follow;
+  logic        from_start;
+  logic        close;
   logic        next_last;
   logic [6:0]  expect_bytes;
   logic        expect_eop;
-  logic        link_wait;
+  logic        follow_wait;
+  logic        closing;
+  logic        closing_linked;
+  logic [7:0]  closing_chan;
   logic [1:0]  link_slice;
   logic [6:0]  link_bytes;
   logic        link_eop;
@@ -89,10 +104,10 @@ module queue_dequeue
   // START OF A PUSHED BURST
   // The start cell of the channel is looked up while the burst sits in S4,
   // so the dequeue can start it in the first even phase after the push.
-  queue_read_port #(.WIDTH(9)) u_start_port (
+  queue_read_port #(.WIDTH(8)) u_start_port (
     .entries (start_entries),
     .index   (push_chan),
-    .value   ({push_via_link, push_start})
+    .value   (push_start)
   );
 
   // EVEN PHASE
@@ -103,21 +118,23 @@ module queue_dequeue
   assign lookup      = even & head_valid & (~pending | (read_enable & last_cell));
   assign same_chan   = pending & (head.chan == chan);
   assign walk        = read_enable & ~last_cell;
+  assign close       = read_enable & last_cell;
   assign pop         = lookup;
   assign cell_read   = read_enable;
-  assign close_valid = read_enable & last_cell;
-  assign close_chan  = chan;
-  assign close_cell  = read_cell;
 
   // LINK READ
-  // The link of a cell is read only to find the cell after it, and that
-  // read releases the cell.
-  assign follow_current = walk | (lookup & same_chan);
-  assign follow_prev    = lookup & ~same_chan & head_via_link;
-  assign from_first     = lookup & ~same_chan & ~head_via_link;
-  assign link_ren       = follow_current | follow_prev;
-  assign link_cell      = follow_current ? read_cell : head_start;
-  assign link_raddr     = link_cell[7:2];
+  // Every cell read also reads its own link and is released on the next
+  // edge. A burst of another channel starts from its start cell.
+  assign follow     = walk | (lookup & same_chan);
+  assign from_start = lookup & ~same_chan;
+  assign link_ren   = read_enable;
+  assign link_raddr = read_cell[7:2];
+
+  queue_read_port #(.WIDTH(1)) u_linked_port (
+    .entries (linked),
+    .index   (read_cell),
+    .value   (read_linked)
+  );
 
   // Byte count and EOP that the link must carry for the next cell.
   assign next_last    = walk ? (remaining == 4'd2) : (head.cells == 4'd1);
@@ -127,16 +144,18 @@ module queue_dequeue
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       pending       <= 1'b0;
-      link_wait     <= 1'b0;
+      follow_wait   <= 1'b0;
+      closing       <= 1'b0;
       read_done     <= 1'b0;
       release_valid <= 1'b0;
     end else begin
-      link_wait     <= link_ren;
+      follow_wait   <= follow;
+      closing       <= close;
       read_done     <= read_enable;
-      release_valid <= link_ren;
+      release_valid <= read_enable;
       if (lookup) begin
         pending <= 1'b1;
-      end else if (read_enable && last_cell) begin
+      end else if (close) begin
         pending <= 1'b0;
       end
     end
@@ -161,11 +180,13 @@ module queue_dequeue
   // These registers follow the even phase on every edge. Their users take
   // them only in the odd phase.
   always_ff @(posedge clk_core) begin
-    link_slice     <= link_cell[1:0];
+    link_slice     <= read_cell[1:0];
     link_bytes     <= expect_bytes;
     link_eop       <= expect_eop;
-    release_cell   <= link_cell;
-    release_chan   <= walk ? chan : head.chan;
+    closing_linked <= read_linked;
+    closing_chan   <= chan;
+    release_cell   <= read_cell;
+    release_chan   <= chan;
     read_tag.chan  <= chan;
     read_tag.sop   <= burst_start & packet_start;
     read_tag.eop   <= last_cell & packet_end;
@@ -178,9 +199,9 @@ module queue_dequeue
   assign link_entry = link_rdata[{link_slice, 4'd0} +: 16];
 
   always_ff @(posedge clk_core) begin
-    if (from_first) begin
+    if (from_start) begin
       read_cell <= head_start;
-    end else if (link_wait) begin
+    end else if (follow_wait) begin
       read_cell <= link_entry[7:0];
     end
   end
@@ -189,16 +210,28 @@ module queue_dequeue
     if (!rst_core_n) begin
       link_err <= 1'b0;
     end else begin
-      link_err <= link_wait & ((link_entry[14:8] != link_bytes) | (link_entry[15] != link_eop));
+      link_err <= follow_wait & ((link_entry[14:8] != link_bytes) | (link_entry[15] != link_eop));
     end
   end
 
+  // END OF A BURST
+  // A burst that ends on a linked cell hands its successor to the start
+  // entry and to the waiting bursts of the channel. One that ends on an
+  // unlinked cell has read the whole list, and the enqueue starts a new one.
+  // An enqueue that read the channel on the edge of the last read sees
+  // drain_valid in its odd phase, so it never links into the released cell.
+  assign patch_valid = closing & closing_linked;
+  assign patch_chan  = closing_chan;
+  assign patch_cell  = link_entry[7:0];
+  assign drain_valid = closing & ~closing_linked;
+  assign drain_chan  = closing_chan;
+
   // START CELLS
-  // A first cell is written on a rise edge and a burst closes on a middle
+  // A first cell is written on a middle edge and a successor on a rise
   // edge, so the two writers share one gate per entry.
-  assign start_write  = first_write | close_valid;
-  assign start_chan   = close_valid ? chan : first_chan;
-  assign start_cell   = close_valid ? read_cell : first_cell;
+  assign start_write = first_write | patch_valid;
+  assign start_chan  = patch_valid ? patch_chan : first_chan;
+  assign start_cell  = patch_valid ? patch_cell : first_cell;
 
   queue_decode u_start_decode (
     .enable (start_write),
@@ -221,27 +254,52 @@ module queue_dequeue
       start <= start_cell;
     end
 
+    assign start_entries[i] = start;
+  end
+
+  // LINK FLAGS
+  // The flag of a cell is cleared when the cell is allocated, so it needs no
+  // reset of its own. The tail that is linked is allocated and the cell that
+  // is allocated is free, so the two updates of one edge never meet on a bit.
+  queue_decode u_link_decode (
+    .enable (link_write),
+    .index  (link_write_cell),
+    .select (link_select)
+  );
+
+  queue_decode u_alloc_decode (
+    .enable (allocate),
+    .index  (alloc_cell),
+    .select (alloc_select)
+  );
+
+  for (genvar c = 0; c < CELLS; c++) begin : cells
     always_ff @(posedge clk_core) begin
-      if (!rst_core_n) begin
-        prev_valid[i] <= 1'b0;
-      end else if (close_valid && start_select[i]) begin
-        prev_valid[i] <= 1'b1;
+      if (link_select[c]) begin
+        linked[c] <= 1'b1;
+      end else if (alloc_select[c]) begin
+        linked[c] <= 1'b0;
       end
     end
-
-    assign start_entries[i] = {prev_valid[i], start};
   end
 
   // CHECKS
   lookup_with_cells : assert property (@(posedge clk_core) disable iff (!rst_core_n)
     !lookup || head.cells != 4'd0);
 
-  first_apart_from_close : assert property (@(posedge clk_core) disable iff (!rst_core_n)
-    !(first_write && close_valid));
+  first_apart_from_patch : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !(first_write && patch_valid));
 
-  // A start entry holds a first cell only while no burst of its channel has
-  // closed.
-  first_before_close : assert property (@(posedge clk_core) disable iff (!rst_core_n)
-    !first_write || !prev_valid[first_chan]);
+  // A link is followed only once it is written, and a burst of the channel
+  // that follows at once always has its first cell linked.
+  follow_linked : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !follow || read_linked);
+
+  link_apart_from_allocate : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !(link_write && allocate && link_write_cell == alloc_cell));
+
+  // The enqueue never links behind the cell released on the same edge.
+  link_apart_from_release : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !(link_write && release_valid && link_write_cell == release_cell));
 
 endmodule

@@ -38,9 +38,12 @@ module queue_enqueue
   input  logic [7:0]                pass_rec,
   input  logic                      pass_link,
 
-  // FIRST CELL OF A CHANNEL
-  output logic                      first_write,    // alloc_cell is the channel's first cell since reset
+  // LIST OF CELLS
+  output logic                      first_write,    // alloc_cell starts the channel's list, on this middle edge
   output logic [7:0]                first_chan,
+  output logic [7:0]                link_tail,      // cell whose link is written
+  input  logic                      drain_valid,    // the dequeue emptied the list of drain_chan
+  input  logic [7:0]                drain_chan,
 
   // S1 READ PORT
   input  logic [7:0]                s1_chan,
@@ -58,7 +61,7 @@ module queue_enqueue
     logic [POS_BITS-1:0] bytes_in;
     logic                in_packet;
     logic [7:0]          last_eop;
-    logic                tail_valid;
+    logic                spare;         // written as zero
     logic [7:0]          tail;
   } entry_t;
 
@@ -92,16 +95,22 @@ module queue_enqueue
   logic [POS_BITS-1:0]       bytes_after;
   logic [EOP_COUNT_BITS-1:0] eops_stored;
   logic [EOP_COUNT_BITS-1:0] eops_before;
+  logic                      queued_before;
+  logic                      list_empty;
+  logic                      list_start;
   logic                      to_mailbox;
   logic [COUNT_BITS-1:0]     count_data;
   logic [CHANNELS-1:0]       count_select;
   logic [CHANNELS-1:0]       mailbox_select;
   logic [CHANNELS-1:0]       held_select;
+  logic [CHANNELS-1:0]       start_select;
+  logic [CHANNELS-1:0]       drain_select;
 
   logic [CHANNELS-1:0][S1_BITS-1:0]  s1_entries;
-  logic [CHANNELS-1:0][8:0]          enqueue_entries;
+  logic [CHANNELS-1:0][9:0]          enqueue_entries;
   logic [CHANNELS-1:0]               empty;
-  logic [8:0]                        enqueue_read;
+  logic [CHANNELS-1:0]               queued;       // the channel has cells the dequeue has not read
+  logic [9:0]                        enqueue_read;
 
   // CURRENT SEGMENT
   // Segment 0 is handled in phases 0 and 1, segment 1 in phases 2 and 3.
@@ -117,7 +126,7 @@ module queue_enqueue
   // array one cycle late, through the held register, and an enqueue counts
   // both the held pass and a pass of its own cycle.
   assign pass_empties = pass_valid & ~pass_link;
-  assign chan_empty   = enqueue_read[8] | (held_valid & (held_chan == chan)) | (pass_empties & (pass_chan == chan));
+  assign chan_empty   = enqueue_read[9] | (held_valid & (held_chan == chan)) | (pass_empties & (pass_chan == chan));
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -140,18 +149,21 @@ module queue_enqueue
       store_eop    <= 1'b0;
       rec_wr_valid <= 1'b0;
       overflow_err <= 1'b0;
+      first_write  <= 1'b0;
     end else begin
       store        <= ~odd & cell_valid & free_any;
       store_eop    <= ~odd & cell_valid & free_any & eop;
       rec_wr_valid <= ~odd & cell_valid & free_any & eop & ~chan_empty;
       overflow_err <= ~odd & cell_valid & ~free_any;
+      first_write  <= list_start;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!odd) begin
-      write_chan  <= chan;
-      eops_before <= enqueue_read[7:0];
+      write_chan    <= chan;
+      eops_before   <= enqueue_read[7:0];
+      queued_before <= enqueue_read[8];
     end
   end
 
@@ -174,7 +186,7 @@ module queue_enqueue
     new_entry            = old_entry;
     new_entry.bytes_in   = bytes_after;
     new_entry.in_packet  = ~eop;
-    new_entry.tail_valid = 1'b1;
+    new_entry.spare      = 1'b0;
     new_entry.tail       = alloc_cell;
     if (eop) begin
       new_entry.last_eop = alloc_cell;
@@ -206,15 +218,23 @@ module queue_enqueue
   assign rec_wr_cell = old_entry.last_eop;
   assign race        = pass_valid & (pass_rec == rec_wr_cell);
   assign to_mailbox  = store_eop & (~rec_wr_valid | race);
-  assign first_write = store & ~old_entry.tail_valid;
   assign first_chan  = write_chan;
   assign bytes_after = old_entry.bytes_in + POS_BITS'(bytes);
   assign eops_stored = eops_before + EOP_COUNT_BITS'(store_eop);
   assign record_new  = store_eop;
   assign record_pos  = bytes_after;
 
-  // Link of the previous tail, at slice tail mod 4.
-  assign link_wen   = store & old_entry.tail_valid;
+  // LIST OF CELLS
+  // The list is empty when the dequeue has read every cell of it, and then
+  // the tail is a released cell. A list emptied on the edge that read the
+  // context comes only through drain_valid. Otherwise the new cell is linked
+  // behind the tail, at slice tail mod 4. The start entry is written on the
+  // middle edge after the store, which is still before any burst can count
+  // the cell.
+  assign list_empty = ~queued_before | (drain_valid & (drain_chan == write_chan));
+  assign list_start = odd & store & list_empty;
+  assign link_tail  = old_entry.tail;
+  assign link_wen   = store & ~list_empty;
   assign link_waddr = old_entry.tail[7:2];
   assign link_wdata = {4{eop, bytes, alloc_cell}};
   assign link_wmask = 64'hFFFF << {old_entry.tail[1:0], 4'd0};
@@ -241,6 +261,18 @@ module queue_enqueue
     .enable (held_valid),
     .index  (held_chan),
     .select (held_select)
+  );
+
+  queue_decode u_start_decode (
+    .enable (list_start),
+    .index  (write_chan),
+    .select (start_select)
+  );
+
+  queue_decode u_drain_decode (
+    .enable (drain_valid),
+    .index  (drain_chan),
+    .select (drain_select)
   );
 
   for (genvar i = 0; i < CHANNELS; i++) begin : channels
@@ -282,8 +314,19 @@ module queue_enqueue
       end
     end
 
+    // A list started on the edge where the dequeue empties it stays started.
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        queued[i] <= 1'b0;
+      end else if (start_select[i]) begin
+        queued[i] <= 1'b1;
+      end else if (drain_select[i]) begin
+        queued[i] <= 1'b0;
+      end
+    end
+
     assign s1_entries[i]      = {count, mailbox_cell};
-    assign enqueue_entries[i] = {empty[i], count[EOP_COUNT_BITS-1:0]};
+    assign enqueue_entries[i] = {empty[i], queued[i], count[EOP_COUNT_BITS-1:0]};
   end
 
   // READ PORTS
@@ -293,7 +336,7 @@ module queue_enqueue
     .value   ({s1_bytes_in, s1_eops_in, s1_mailbox})
   );
 
-  queue_read_port #(.WIDTH(9)) u_enqueue_port (
+  queue_read_port #(.WIDTH(10)) u_enqueue_port (
     .entries (enqueue_entries),
     .index   (chan),
     .value   (enqueue_read)
@@ -312,5 +355,9 @@ module queue_enqueue
   // Only the odd phase of a cell may carry a record link.
   link_in_odd_phase : assert property (@(posedge clk_core) disable iff (!rst_core_n)
     !rec_wr_valid || (odd && store));
+
+  // The dequeue empties only a list that holds cells.
+  drain_of_queued : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !drain_valid || queued[drain_chan]);
 
 endmodule
