@@ -64,3 +64,30 @@ long wire from each mux to its tree root (110 ps against 60). Splitting
 clock wires over 60 um brought the slew to 85 to 93 ps but broke the
 balance, so neither variant was kept. Shift-mode hold at FF was -124 ps on
 140 endpoints (-112 ps on 243 before). Nothing of this tree has been routed.
+
+Global route
+------------
+
+The stage script of this commit, run in the flow on the ``place-2``
+database (8 threads, 4 minutes), gave the same balance (clk_core 415 ps,
+clk_half 393 ps, clk_qtr 390 ps mean register latency at SS after five delay
+buffers). Global routing then passed with no overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - cts-1 tree
+     - cts-2 tree
+   * - setup WNS / TNS (func, SS)
+     - -390 ps / -1,404 ns
+     - -312 ps / -329 ns
+   * - hold WNS (SS and FF loaded together)
+     - -277 ps
+     - -98 ps
+   * - wire length
+     - 1,071,487 um
+     - 1,052,752 um
+   * - M2 / M3 usage
+     - 36.3% / 46.7%
+     - 35.9% / 46.1%

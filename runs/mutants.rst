@@ -55,3 +55,41 @@ passes. Mutants 6 (a tag bit of the read register) and 28 (the ring request
 synchronizer's second stage on the falling edge) still survive; the second
 shifts a synchronizer by half a clk_core cycle, which a zero-delay simulation
 at these clock ratios cannot see at the ports.
+
+After the held-cell fix
+-----------------------
+
+The queue change of commit 9ad6606 (every cell freed on its read) moved
+the draw, since the mutants are drawn from each expression's own text. On
+that commit the benches caught 26 of 30 over all modules and 18 of 20 in
+control logic, in 332 s, with every bench run passing and coverage at its
+bar. Six mutants survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - change
+   * - 0
+     - ``queue_records.sv:83``
+     - the clear of a record's link stuck at 1
+   * - 5
+     - ``queue_buffer.sv:63``
+     - bit 13 of the read tag inverted
+   * - 6
+     - ``queue_dequeue.sv:281``
+     - the allocation clear of ``linked`` for cell 127 stuck at 0
+   * - 28
+     - ``sync_2ff.sv:17``
+     - the ring request synchronizer's second stage on the falling edge
+   * - 95 (control)
+     - ``queue_burst_fifo.sv:64``
+     - the start patch of burst-queue slot 7 stuck off
+   * - 103 (control)
+     - ``sched_calendar.sv:82``
+     - the clk_core reset term of ``access_taken`` stuck at 0
+
+These are open for better tests (signoff/pending). Mutant 95 needs eight
+bursts of one channel waiting when its start is handed over, and mutant 6 a
+reuse of cell 127 whose stale link flag would be read.

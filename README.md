@@ -10,7 +10,7 @@ The design is **not signed off**. It has been taken through synthesis, scan
 insertion, floorplan, power grid, placement and a first clock tree at full
 size. A first routing pass was stopped in detailed routing (runs/route-1.rst),
 so there is no routed database, GDS or full sign-off run yet. The RTL is **not frozen**: the
-placed clk_core timing and the held-cell weakness still call for RTL changes.
+placed clk_core timing still calls for an RTL change, and the layout so far is of the netlist before the held-cell fix of 9ad6606.
 See the table below and `signoff/pending`.
 
 ![placed layout](runs/layout.png)
@@ -19,12 +19,12 @@ See the table below and `signoff/pending`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| bench, all 12 runs | BENCH PASS | 11 pass; `fill` fails in its held-cell phase (open) | 55f59be, `signoff --only design,bench,coverage,mutants` |
-| throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 55f59be, same run |
+| bench, all 12 runs | BENCH PASS | pass, the held-cell phase of `fill` included (256 channels in turn) | 9ad6606, `signoff --only design,bench,coverage,mutants` |
+| throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 9ad6606, same run |
 | slot-to-pin latency | 16 clk_core cycles | at the bound (E+16 for segment 0) | 5183e45, `+test=latency` |
-| line and branch coverage | 90% | not measured while `fill` fails; 99.71% / 99.23% without the held-cell phase | 55f59be |
-| mutants, all / control | 85% / 70% | not run while `fill` fails; 93.3% (28 of 30) / 95% (19 of 20) before | 95f4da5, runs/mutants.rst |
-| synthesized cells | at most 144,000 (1.5 x 96,000) | 82,901 at BURST_STARTS 1 | dad06d4, `make synth` |
+| line and branch coverage | 90% | pass | 9ad6606, same run |
+| mutants, all / control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20), six survivors open | 9ad6606, same run, runs/mutants.rst |
+| synthesized cells | at most 144,000 (1.5 x 96,000) | 83,919 at BURST_STARTS 1 (82,901 before the held-cell fix) | 9ad6606, `make synth` in a scratch build |
 | placed cells (estimate 48,000) | ceiling 96,000 | 85,599 | d24e66e, runs/place-2.rst |
 | utilization at floorplan | 52% | 52.02% (53.5% placed, 56.8% with the first tree) | d24e66e, runs/own-checks.rst |
 | core aspect | 1.3 | 1.2999, 181.1 x 235.4 um | d24e66e, same |
