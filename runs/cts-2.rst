@@ -91,3 +91,18 @@ buffers). Global routing then passed with no overflow:
    * - M2 / M3 usage
      - 36.3% / 46.7%
      - 35.9% / 46.1%
+
+A hold repair trial on that global-route database (SS and FF loaded, a
+5 ps margin, at most 10% more buffers, ``scan_en`` free) took hold from
+-98 ps to -22 ps with 8,676 buffers (+3.7% area):
+
+::
+
+    final |       9 |    8676 |            0 |    +3.7% | -22.300 | -205.470 | u_packer/u_cell/running[7]$_DFFE_PP_/SE
+    trial: hold after -22 ps, setup -1309 ps
+
+That would take the block to about 99,000 cells, over the 96,000 ceiling,
+and setup read 1 ns worse afterwards with ``scan_en`` free. The worst
+endpoints are scan enable and shift inputs and the macros' write-data pins,
+so the next step is to see how much of it the shift paths and the
+``scan_en`` input budget take before hold repair joins the flow.
