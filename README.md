@@ -7,10 +7,12 @@ egress packer sends eight 64-bit Interlaken words per clk_half cycle to the
 PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
 The design is **not signed off**. It has been taken through synthesis, scan
-insertion, floorplan, power grid, placement and a first clock tree at full
-size. A first routing pass was stopped in detailed routing (runs/route-1.rst),
-so there is no routed database, GDS or full sign-off run yet. The RTL is **not frozen**: the
-placed clk_core timing still calls for an RTL change, and the layout so far is of the netlist before the held-cell fix of 9ad6606.
+insertion, floorplan, power grid, placement, a clock tree and global routing
+at full size. A first routing pass was stopped in detailed routing
+(runs/route-1.rst), so there is no routed database, GDS or full sign-off run
+yet. The RTL is **not frozen**: the placed clk_core timing still calls for an
+RTL change, and the layout so far is of the netlist before the queue's
+held-cell fix (commit 9ad6606).
 See the table below and `signoff/pending`.
 
 ![placed layout](runs/layout.png)
@@ -35,8 +37,9 @@ See the table below and `signoff/pending`.
 | insertion delay at SS, clk_core / divided clocks | 350 / 420 ps | 488 / 744 ps (first tree); 453 / 447 ps (balanced tree, not routed) | 06a93bc, runs/cts-1.rst; 1b95071, runs/cts-2.rst |
 | skew at crossing flops, SS | 80 ps | 340 ps (first tree); 134 ps (balanced tree) | same |
 | scan shift through all 16 chains | pass | pass on the placed and first-tree netlists | runs/own-checks.rst |
-| early sign-off on the placed database | pass | lock, placement, sdc, constrained, exceptions pass | d24e66e, `signoff --early` |
-| global route overflow | 0 | 0 (first tree) | 06a93bc, runs/route-1.rst |
+| early sign-off on the placed database | pass | lock, placement, sdc, constrained, exceptions pass | 740294c, `signoff --early` on a clean build |
+| global route overflow | 0 | 0 (first and balanced trees) | 06a93bc and 1b95071, runs/route-1.rst, runs/cts-2.rst |
+| hold before repair at global route | 0 | -98 ps (balanced tree); a repair trial needed 8,676 buffers | 1b95071, runs/cts-2.rst |
 | detailed route violations | 0 | 45,017 after the first iteration; stopped | 06a93bc, runs/route-1.rst |
 | setup and hold at every corner, both modes; IR drop 3%; DRC, LVS | sign-off | not run: no routed database | |
 
