@@ -90,8 +90,27 @@ clock tree. Overflow is the global placer's routing estimate.
      - 
      - not run
      - 2,907 clock cells
+   * - cts-2 in the flow
+     - 1b95071
+     - clock tree and global route, no repair
+     - global route: setup -312 ps
+     - -329 at global route
+     - -98 ps at global route; a repair trial put in 8,676 buffers and left -22 ps
+     - 0 at global route
+     - not run
+     - 1,052,752 um of global wire
+   * - s2-trial
+     - scratch, not landed
+     - detailed placement with setup repair
+     - -2.3 ps worst over all clocks
+     - -0.008
+     - not judged
+     - 
+     - not run
+     - 
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
 trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
-project's checks on the first tree) and ``mutants.rst``.
+project's checks on the first tree), ``s2-timing.rst`` (a trial RTL of the
+S2 record read) and ``mutants.rst``.
