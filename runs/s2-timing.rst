@@ -33,9 +33,8 @@ low:
      - -143.6 ns
      - -7.7 ps
 
-The project bench passed on the trial RTL in the same scratch tree. The
-trial has not been merged with the held-cell fix, which changes the same
-queue files, nor run through coverage and mutants there, so it is not part
-of the RTL yet (signoff/pending ``place_wns_clk_core``). The worst remaining
+The trial has not been merged with the held-cell fix, which changes the
+same queue files, and the bench, coverage and mutants have not been run on
+such a merge, so it is not part of the RTL yet (signoff/pending ``place_wns_clk_core``). The worst remaining
 path starts at ``s3_keep_a`` and fans out through about 60 ps of buffers to
 the record-array select.
