@@ -38,3 +38,37 @@ same queue files, and the bench, coverage and mutants have not been run on
 such a merge, so it is not part of the RTL yet (signoff/pending ``place_wns_clk_core``). The worst remaining
 path starts at ``s3_keep_a`` and fans out through about 60 ps of buffers to
 the record-array select.
+
+Merged with the held-cell fix
+-----------------------------
+
+The trial was then merged with commit 9ad6606 and extended (a registered
+calendar stage ahead of S1, both head candidates formed in S1 and picked in
+S2 by one mux, duplicated select registers, and the enqueue counts and
+record positions written to the arrays one edge later). Placed by the same
+flow in a scratch build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at placement (SS, ideal clocks)
+     - 9ad6606
+     - merged trial
+   * - clk_core WNS / TNS
+     - -93.8 ps / -62.6 ns
+     - -1.4 ps / -2.2 ps
+   * - clk_half / clk_qtr WNS
+     - +43.2 / +81.1 ps
+     - +57.6 / +78.5 ps
+   * - synthesized / placed cells
+     - 83,919 / 85,846
+     - 84,584 / 87,259
+
+On the merged tree ``signoff run --only lock,design,bench,coverage,mutants``
+passed lock, design, bench (all 12 runs) and coverage, and failed mutants:
+25 of 30 caught over all modules (bar 26), 18 of 20 in control logic. The
+new survivor is a bit of the new entry-select read port
+(``queue_read_port.sv:35``). The pipeline model does not yet describe the
+new calendar stage or the deeper forwarding. For these reasons the change
+is not part of the RTL yet; the slot-to-pin count from the slot pointer is
+now exactly the 16-cycle limit at the worst phase.
