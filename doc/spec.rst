@@ -431,12 +431,21 @@ segment 1. For a cell c of channel ch with b bytes:
 
 Segment 0 of a clk_qtr cycle that begins on rise edge E is handled in
 phases 0 and 1: ``ctx_queue`` is read on the middle edge E + 1, and every
-write of steps 2 to 6 takes effect on the rise edge E + 2, except a new
-``start`` entry, which is written on E + 3. Segment 1 is read on E + 3 and
-written on E + 4 (its ``start`` entry on E + 5). A reader that sees the new count therefore
-also sees the link, the record and the buffer data. The read of each enqueue
-comes after the write of the one before, so no forwarding is needed between
-enqueues of one channel.
+write of steps 2 to 6 takes effect on the rise edge E + 2, with two
+exceptions. A new ``start`` entry is written on E + 3. The new counts of
+step 5 and 6 and the record ``pos`` are first registered on E + 2 and written
+into the flip-flop arrays on the middle edge E + 3, so the adder after the
+``ctx_queue`` read drives a register and not every entry. In the cycle
+between, the S1 read port and the enqueue's own read port take the
+registered counts when they read that channel, so every reader sees the new
+counts from E + 2 on. Segment 1 is read on E + 3 and written on E + 4 (its
+``start`` entry, counts and record on E + 5).
+
+A reader that sees the new count therefore also sees the link and the buffer
+data. The scheduler reads a record only in the S2 that follows an S1 which
+counted its EOP, one edge after the count at the earliest, so it sees the
+record too. The read of each enqueue comes after the write of the one before,
+and the count forwarding covers the one cycle in which the array lags.
 
 Records and the hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -549,11 +558,15 @@ Scheduler pipeline
      - work
    * - S0
      - slot pointer to the active calendar
+   * - C
+     - slot from the calendar; ``ctx_sched`` read address
    * - S1
-     - slot registered; ``ctx_sched`` read address; ``bytes_in``,
-       ``eops_in``, ``mailbox`` and ``xon`` read by channel
+     - slot registered; ``bytes_in``, ``eops_in``, ``mailbox`` and ``xon``
+       read by channel; context merged with the writebacks of S4 and S5;
+       both candidate heads of record A formed
    * - S2
-     - context and array data registered; the head record read
+     - context, array data and candidate heads registered; the head records
+       read
    * - S3
      - bypass select on the registered context, 14-bit subtracts, compares
        with BurstMin and BurstMax, no-win when the burst queue is full, new
@@ -561,21 +574,30 @@ Scheduler pipeline
    * - S4
      - writeback of the whole context word; the burst into the burst queue
 
-One decision enters S0 on every clk_core edge. The slot pointer runs from 0
-to the active length minus one. At the wrap, if a swap is armed, the active
-and shadow calendars change places, the shadow length becomes the active
-length, and the armed flag clears. A slot whose valid bit is clear, or any
-slot before the first swap after reset, makes no decision.
+One decision enters S0 on every clk_core edge. Stage C registers the slot
+before S1, so that the array reads of S1 start from a flip-flop and not from
+the calendar macro, and so that the ``ctx_sched`` data arrives one cycle
+before S2 needs it. The slot pointer runs from 0 to the active length minus
+one. At the wrap, if a swap is armed, the active and shadow calendars change
+places, the shadow length becomes the active length, and the armed flag
+clears. A slot whose valid bit is clear, or any slot before the first swap
+after reset, makes no decision.
 
 Context forwarding
 ~~~~~~~~~~~~~~~~~~
 
-A read at the end of S1 meets the writebacks of the three decisions ahead of
+The read at the end of C meets the writebacks of the four decisions ahead of
 it, one of them on the same edge. The pipeline carries whole 64-bit words and
-forwards by word address from all three, newest first: the S4 register, and
-two delayed copies (S5, S6). The partner channel of a word is covered too.
-The address compares are made in S2, so S3 has only the select in front of
-its arithmetic.
+forwards by word address from all four, newest first, so the partner channel
+of a word is covered too:
+
+- in S1, the words of the two oldest, then in S4 and S5, are final and
+  replace the read word before it is registered;
+- in S2, the word of the next one, then in S4, replaces the registered word;
+- in S3, the newest one, then in S4 with its outcome just registered, is
+  merged by the select in front of the arithmetic.
+
+Every address compare is made one stage before its select, from registers.
 
 Head record
 ~~~~~~~~~~~
@@ -584,12 +606,21 @@ S2 reads two records. Record A is read at the head cell as it stands after
 the decision in S3: the ``rec`` of the bypassed context when ``rec_valid``
 is set, and otherwise the mailbox that the decision read in its own S1. When
 the decision in S3 is on the same channel, record B is read at the successor
-that S3 will take if it passes: its record's ``next`` if the link was set
-when read, else ``rec_wr_next`` of the copy or of the current ``rec_wr``
-when its cell matches. S3 picks B when the older decision passed. With this
-rule a decision that sees an EOP always has its record. The pipeline model
-found the earlier form of this rule, which copied record A from the S3
-registers, wrong in three cases (``models.rst``, P1 to P3).
+that S3 will take if it passes, which is its record's ``next``. S3 picks B
+when the older decision passed. If that older decision took its successor
+from ``rec_wr`` (the copy or the current one) because the link was not set
+when it read its record, B was not read at the successor, and the younger
+decision makes no win. The pipeline model found the earlier form of this
+rule, which copied record A from the S3 registers, wrong in three cases
+(``models.rst``, P1 to P3).
+
+The head that record A needs depends on whether the decision two ahead,
+which is in S3 while this one is in S1, passes its EOP. S1 therefore forms
+both heads, the one if it does not pass and its successor if it does, and
+registers them. In S2 a copy of ``pass_valid`` selects one, so each record
+index has a single mux on a registered select in front of the read ports. After a pass
+without a successor the younger decision has counted no further EOP, so its
+record is not used, and the successor field stands in for the mailbox.
 
 Decision (S3)
 ~~~~~~~~~~~~~
@@ -648,15 +679,16 @@ Latency
 ~~~~~~~
 
 A calendar slot reaches its control word at the east pins in at most 16
-clk_core cycles with ``pcs_ready`` high and the packer empty: 5 cycles for S0
-to S4, at most 4 for the burst queue, the dequeue and the buffer read, and 6
-for the clk_half stage that holds alignment, the CRC24 trees and
-control-word insertion, and the output register. That is 15 at the worst
-phase.
+clk_core cycles with ``pcs_ready`` high and the packer empty: 6 cycles for S0
+to S4 with C, at most 4 for the burst queue, the dequeue and the buffer read,
+and 6 for the clk_half stage that holds alignment, the CRC24 trees and
+control-word insertion, and the output register. That is 16 at the worst
+phase. Stage C lies before the array reads, so the bound below, which runs
+from the cell at the west pins, does not change with it.
 
 Seen from the ports: with the calendar naming one channel in every slot,
 ``pcs_ready`` high and the block idle, a one-cell packet taken as segment 0
-on clk_qtr edge E is written on E + 2, the decision that sees it has S0 in
+on clk_qtr edge E is written on E + 2, the decision that sees it has C in
 the cycle that ends on E + 2, and its burst control word is at the pins from
 the clk_half edge E + 16 at the latest (E + 18 for segment 1). The testbench
 asserts this bound.

@@ -86,6 +86,7 @@ module queue
   logic [63:0]         link_wdata;
   logic [63:0]         link_wmask;
   logic                record_new;
+  logic [7:0]          record_cell;
   logic [POS_BITS-1:0] record_pos;
   logic                pass_link;
 
@@ -108,6 +109,7 @@ module queue
     .link_wdata   (link_wdata),
     .link_wmask   (link_wmask),
     .record_new   (record_new),
+    .record_cell  (record_cell),
     .record_pos   (record_pos),
     .rec_wr_valid (rec_wr_valid),
     .rec_wr_cell  (rec_wr_cell),
@@ -137,7 +139,7 @@ module queue
     .rst_core_n (rst_core_n),
     .scan_en    (scan_en),
     .new_valid  (record_new),
-    .new_cell   (alloc_cell),
+    .new_cell   (record_cell),
     .new_pos    (record_pos),
     .link_valid (rec_wr_valid),
     .link_cell  (rec_wr_cell),

@@ -28,6 +28,7 @@ module queue_enqueue
 
   // RECORDS
   output logic                      record_new,
+  output logic [7:0]                record_cell,
   output logic [POS_BITS-1:0]       record_pos,
   output logic                      rec_wr_valid,
   output logic [7:0]                rec_wr_cell,
@@ -71,6 +72,7 @@ module queue_enqueue
   localparam int S1_BITS    = COUNT_BITS + 8;
 
   logic                      odd;
+  logic                      second;        // copy of phase[1]
   logic                      cell_valid;
   logic [7:0]                chan;
   logic [7:0]                write_chan;    // chan, held for the odd phase
@@ -95,6 +97,7 @@ module queue_enqueue
   logic [POS_BITS-1:0]       bytes_after;
   logic [EOP_COUNT_BITS-1:0] eops_stored;
   logic [EOP_COUNT_BITS-1:0] eops_before;
+  logic                      eops_forward;  // eops_before is older than the commit of the cell before
   logic                      queued_before;
   logic                      list_empty;
   logic                      list_start;
@@ -103,6 +106,13 @@ module queue_enqueue
   logic [CHANNELS-1:0]       count_select;
   logic [CHANNELS-1:0]       mailbox_select;
   logic [CHANNELS-1:0]       held_select;
+  logic                      commit;        // the counts and record of the last store are written
+  logic                      commit_eop;
+  logic [7:0]                commit_cell;
+  logic [COUNT_BITS-1:0]     commit_count;
+  logic                      s1_forward;
+  logic                      enqueue_forward;
+  logic [COUNT_BITS-1:0]     s1_count;
   logic [CHANNELS-1:0]       start_select;
   logic [CHANNELS-1:0]       drain_select;
 
@@ -114,12 +124,24 @@ module queue_enqueue
 
   // CURRENT SEGMENT
   // Segment 0 is handled in phases 0 and 1, segment 1 in phases 2 and 3.
+  // The segment select is a register of this unit, loaded with the next
+  // phase[1], because the phase register fans out over the whole block and
+  // the channel select leads into the enqueue read port. The divider restarts
+  // at phase 3 on the edge where the reset is released, hence the reset value.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      second <= 1'b1;
+    end else begin
+      second <= phase[1] ^ phase[0];
+    end
+  end
+
   assign odd        = phase[0];
-  assign cell_valid = seg_valid[phase[1]] & enq_ready;
-  assign chan       = phase[1] ? seg_chan[15:8] : seg_chan[7:0];
-  assign sop        = seg_sop[phase[1]];
-  assign eop        = seg_eop[phase[1]];
-  assign bytes      = phase[1] ? seg_bytes[13:7] : seg_bytes[6:0];
+  assign cell_valid = seg_valid[second] & enq_ready;
+  assign chan       = second ? seg_chan[15:8] : seg_chan[7:0];
+  assign sop        = seg_sop[second];
+  assign eop        = seg_eop[second];
+  assign bytes      = second ? seg_bytes[13:7] : seg_bytes[6:0];
 
   // EMPTY RECORD LIST
   // A pass that finds no later EOP empties the channel. It reaches the empty
@@ -163,6 +185,7 @@ module queue_enqueue
     if (!odd) begin
       write_chan    <= chan;
       eops_before   <= enqueue_read[7:0];
+      eops_forward  <= enqueue_forward;
       queued_before <= enqueue_read[8];
     end
   end
@@ -220,9 +243,37 @@ module queue_enqueue
   assign to_mailbox  = store_eop & (~rec_wr_valid | race);
   assign first_chan  = write_chan;
   assign bytes_after = old_entry.bytes_in + POS_BITS'(bytes);
-  assign eops_stored = eops_before + EOP_COUNT_BITS'(store_eop);
-  assign record_new  = store_eop;
-  assign record_pos  = bytes_after;
+  assign eops_stored = (eops_forward ? commit_count[EOP_COUNT_BITS-1:0] : eops_before) + EOP_COUNT_BITS'(store_eop);
+
+  // COMMIT
+  // The new counts and the record position are registered on the rise edge
+  // and written into the flip-flop arrays on the middle edge after it, so the
+  // adder after the ctx_queue macro drives a register and not every entry.
+  // In the cycle between, both read ports of the count array take the
+  // registered value for write_chan, which holds that channel until the
+  // middle edge. The enqueue's own read takes it in the odd phase after, so
+  // the forward select stays out of the read path. The scheduler reads a
+  // record only in the S2 after an S1 that counted its EOP, so the record
+  // written one edge later is in time.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      commit <= 1'b0;
+    end else begin
+      commit <= store;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (store) begin
+      commit_eop   <= store_eop;
+      commit_cell  <= alloc_cell;
+      commit_count <= {bytes_after, eops_stored};
+    end
+  end
+
+  assign record_new  = commit & commit_eop;
+  assign record_cell = commit_cell;
+  assign record_pos  = commit_count[COUNT_BITS-1:EOP_COUNT_BITS];
 
   // LIST OF CELLS
   // The list is empty when the dequeue has read every cell of it, and then
@@ -243,10 +294,10 @@ module queue_enqueue
   // Every entry is written through its own clock gate from one broadcast
   // value. Reset opens every count gate and drives the broadcast to zero,
   // so the entries need no reset logic of their own.
-  assign count_data = rst_core_n ? {bytes_after, eops_stored} : '0;
+  assign count_data = rst_core_n ? commit_count : '0;
 
   queue_decode u_count_decode (
-    .enable (store),
+    .enable (commit),
     .index  (write_chan),
     .select (count_select)
   );
@@ -330,10 +381,10 @@ module queue_enqueue
   end
 
   // READ PORTS
-  queue_read_port #(.WIDTH(S1_BITS)) u_s1_port (
+  queue_read_port #(.WIDTH(S1_BITS), .ENTRY_SELECT(1'b1)) u_s1_port (
     .entries (s1_entries),
     .index   (s1_chan),
-    .value   ({s1_bytes_in, s1_eops_in, s1_mailbox})
+    .value   ({s1_count, s1_mailbox})
   );
 
   queue_read_port #(.WIDTH(10)) u_enqueue_port (
@@ -341,6 +392,11 @@ module queue_enqueue
     .index   (chan),
     .value   (enqueue_read)
   );
+
+  // COUNT FORWARDING
+  assign s1_forward      = commit & (s1_chan == write_chan);
+  assign enqueue_forward = commit & (chan == write_chan);
+  assign {s1_bytes_in, s1_eops_in} = s1_forward ? commit_count : s1_count;
 
   // STATUS
   always_ff @(posedge clk_core) begin
@@ -352,6 +408,12 @@ module queue_enqueue
   end
 
   // CHECKS
+  // The segment select follows the divider.
+  second_is_phase : assert property (@(posedge clk_core) disable iff (!rst_core_n) second == phase[1]);
+
+  // A commit always falls in the even phase after its store.
+  commit_in_even_phase : assert property (@(posedge clk_core) disable iff (!rst_core_n) !commit || !odd);
+
   // Only the odd phase of a cell may carry a record link.
   link_in_odd_phase : assert property (@(posedge clk_core) disable iff (!rst_core_n)
     !rec_wr_valid || (odd && store));

@@ -33,7 +33,7 @@ module sched
   output logic [8:0]  cal_rdata,
 
   // QUEUE ARRAYS
-  output logic [7:0]  s1_chan,
+  output logic [7:0]  s1_chan,           // registered slot
   input  logic [13:0] s1_bytes_in,
   input  logic [7:0]  s1_eops_in,
   input  logic [7:0]  s1_mailbox,
@@ -72,14 +72,27 @@ module sched
   logic [6:0]  clear_address;
   logic        clear_done;
 
-  // S1
+  // C
   logic        slot_valid;
   logic [7:0]  slot_chan;
-  logic [15:0] slot_xon;             // XON slice of the channel
+  logic        c_written_word;       // same word as the decision in S4, written on the read edge
+
+  // S1
+  logic        s1_valid;
+  logic [15:0] s1_xon_slice;         // XON slice of the channel
   logic [63:0] ctx_rdata;
+  logic        s1_written_word;
   logic        s1_near_word;         // same word as the decision in S2
   logic        s1_mid_word;          // same word as the decision in S3
+  logic        s1_mid_chan;
   logic        s1_far_word;          // same word as the decision in S4
+  logic [63:0] s1_read;
+  logic [63:0] s1_base;
+  logic [8:0]  s1_base_rec;          // rec_valid and rec of the channel
+  logic [8:0]  s1_mid_rec;
+  logic [8:0]  s1_kept_rec;
+  logic [7:0]  s1_head_kept;
+  logic [7:0]  s1_head_passed;
 
   // S2
   logic        s2_valid;
@@ -87,20 +100,18 @@ module sched
   logic [15:0] s2_xon_slice;
   logic [13:0] s2_bytes_in;
   logic [7:0]  s2_eops_in;
-  logic [7:0]  s2_mailbox;
   logic        s2_near_word;         // same word as the decision in S3
   logic        s2_near_high;         // that decision is on the odd channel
   logic        s2_near_chan;
   logic        s2_near_partner;
   logic        s2_mid_word;          // same word as the decision in S4
-  logic        s2_far_word;          // same word as the decision in S5
+  logic [63:0] s2_context;
   logic [63:0] s2_base;
   logic [31:0] s2_base_own;
   logic [31:0] s2_base_partner;
-  logic [8:0]  s2_s4_rec;            // rec_valid and rec of the channel, per source
-  logic [8:0]  s2_s5_rec;
-  logic [8:0]  s2_ram_rec;
-  logic [8:0]  s2_head;
+  logic [7:0]  s2_head_kept;         // head record if the decision in S4 did not pass
+  logic [7:0]  s2_head_passed;       // head record if it passed
+  logic        s2_keep_head;         // complement of pass_valid
 
   // S3
   logic        s3_valid;
@@ -123,9 +134,11 @@ module sched
   logic [7:0]  link_prior_cell;
   logic [7:0]  link_prior_next;
   logic        s3_take_won;
+  logic        s3_keep_base;         // complement of s3_take_won
   logic [31:0] s3_own;
   logic [31:0] s3_partner;
   logic        s3_use_b;
+  logic        s3_keep_a;            // complement of s3_use_b
   logic        s3_record_known;
   logic [7:0]  s3_record_cell;
   logic [13:0] s3_record_pos;
@@ -137,6 +150,7 @@ module sched
   logic        s3_win;
   logic        s3_pass;
   logic        s3_successor_read;
+  logic [7:0]  s3_successor_cell;
   logic [3:0]  s3_cells;
   logic [6:0]  s3_last_bytes;
   logic        s3_sop;
@@ -202,7 +216,21 @@ module sched
     .slot_chan      (slot_chan)
   );
 
-  assign s1_chan = slot_chan;
+  // S1 REGISTERS
+  // The slot is registered after the calendar, so that the array reads of S1
+  // start from a flop and not from the calendar macro.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= slot_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    s1_chan <= slot_chan;
+    s1_written_word <= c_written_word;
+  end
 
   // XON STATE (S1)
   sched_xon u_xon (
@@ -213,15 +241,15 @@ module sched
     .rx_fc_valid (rx_fc_valid),
     .rx_fc_slice (rx_fc_slice),
     .rx_fc_xon   (rx_fc_xon),
-    .read_slice  (slot_chan[7:4]),
-    .read_xon    (slot_xon)
+    .read_slice  (s1_chan[7:4]),
+    .read_xon    (s1_xon_slice)
   );
 
   // CONTEXT MACRO
-  // Read at the end of S1 and written from S4. The whole word is written, so
-  // the partner channel's entry is carried through the pipeline and forwarded
-  // too. The read runs in every cycle, so the record addresses that S2 derives
-  // from it are known from the end of the clear on.
+  // Read at the end of C, one cycle ahead of S1, and written from S4. The
+  // whole word is written, so the partner channel's entry is carried through
+  // the pipeline and forwarded too. The read runs in every cycle, so the
+  // record addresses derived from it are known from the end of the clear on.
   ctx_rf u_ctx (
     .clk   (clk_core),
     .wen   (~clear_done | s4_valid),
@@ -233,57 +261,76 @@ module sched
     .rdata (ctx_rdata)
   );
 
+  // The decision in S4 writes its word on the edge that ends C, and the read
+  // returns unknown bits for that word.
+  assign c_written_word = s4_valid & (s4_word_address == slot_chan[7:1]);
+
   // WORD ADDRESS COMPARES (S1)
-  // Each decision is compared with the three ahead of it one stage early, so
-  // that S2 starts from registered match flags. The record address that S2
-  // sends to the queue then has the time for the record read ports.
-  assign s1_near_word = s2_valid & (s2_chan[7:1] == slot_chan[7:1]);
-  assign s1_mid_word = s3_valid & (s3_chan[7:1] == slot_chan[7:1]);
-  assign s1_far_word = s4_valid & (s4_word_address == slot_chan[7:1]);
+  assign s1_near_word = s2_valid & (s2_chan[7:1] == s1_chan[7:1]);
+  assign s1_mid_word = s3_valid & (s3_chan[7:1] == s1_chan[7:1]);
+  assign s1_mid_chan = s1_mid_word & (s3_chan[0] == s1_chan[0]);
+  assign s1_far_word = s4_valid & (s4_word_address == s1_chan[7:1]);
+
+  // S1 FORWARDING
+  // The read misses the writes of the decisions now in S5 and S4. Both are
+  // final, so they are merged here. The decisions in S3 and S2 are merged in
+  // S2 and S3.
+  assign s1_read = s1_written_word ? s5_word : ctx_rdata;
+  assign s1_base = s1_far_word ? s4_word : s1_read;
+
+  // HEAD RECORD ADDRESS (S1)
+  // Record A is read in S2 at the head that S3 will see if the decision then
+  // in S3 does not pass. That head depends on whether the decision now in S3
+  // passes, which is known only at the end of this cycle, so both heads are
+  // registered and the pass picks one in S2. A pass without a successor
+  // leaves no EOP that this decision has counted, so its record is not used
+  // and the successor cell stands in for the mailbox.
+  assign s1_base_rec = s1_chan[0] ? s1_base[63:55] : s1_base[31:23];
+  assign s1_mid_rec = (s3_chan[0] == s1_chan[0]) ? s3_own[31:23] : s3_partner[31:23];
+  assign s1_kept_rec = s1_mid_word ? s1_mid_rec : s1_base_rec;
+  assign s1_head_kept = s1_kept_rec[8] ? s1_kept_rec[7:0] : s1_mailbox;
+  assign s1_head_passed = s1_mid_chan ? s3_successor_cell : s1_head_kept;
 
   // S2 REGISTERS
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       s2_valid <= 1'b0;
     end else begin
-      s2_valid <= slot_valid;
+      s2_valid <= s1_valid;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    s2_chan <= slot_chan;
+    s2_chan <= s1_chan;
     s2_near_word <= s1_near_word;
     s2_near_high <= s2_chan[0];
     s2_mid_word <= s1_mid_word;
-    s2_far_word <= s1_far_word;
-    s2_xon_slice <= slot_xon;
+    s2_xon_slice <= s1_xon_slice;
     s2_bytes_in <= s1_bytes_in;
     s2_eops_in <= s1_eops_in;
-    s2_mailbox <= s1_mailbox;
+    s2_context <= s1_base;
+    s2_head_kept <= s1_head_kept;
+    s2_head_passed <= s1_head_passed;
+    s2_keep_head <= ~s3_pass;
   end
 
   // S2 FORWARDING
-  // The read of S1 missed the writes of the decisions now in S4 and S5 (the
-  // one in S5 was written on the read edge itself and reads as unknown). The
-  // decision now in S3 is merged in S3, where its outcome is known.
+  // The decision now in S4 is final and replaces the word. The decision now
+  // in S3 is merged in S3, where its outcome is known.
   assign s2_near_chan = s2_near_word & (s2_near_high == s2_chan[0]);
   assign s2_near_partner = s2_near_word & (s2_near_high != s2_chan[0]);
-  assign s2_base = s2_mid_word ? s4_word : (s2_far_word ? s5_word : ctx_rdata);
+  assign s2_base = s2_mid_word ? s4_word : s2_context;
   assign s2_base_own = s2_chan[0] ? s2_base[63:32] : s2_base[31:0];
   assign s2_base_partner = s2_chan[0] ? s2_base[31:0] : s2_base[63:32];
 
   // HEAD RECORD READS (S2)
-  // Record A is the head of the context as S3 will see it if the decision now
-  // in S3 does not pass. Record B is the successor of that decision's head,
-  // for the case that it passes. The address repeats the merge above for rec
-  // alone, with pass_valid as the S4 select because only a pass changes rec.
-  // This keeps the late win out of the path into the record read ports.
-  assign s2_s4_rec = (s4_high != s2_chan[0]) ? s4_partner[31:23] : (pass_valid ? s4_won[31:23] : s4_kept[31:23]);
-  assign s2_s5_rec = s2_chan[0] ? s5_word[63:55] : s5_word[31:23];
-  assign s2_ram_rec = s2_chan[0] ? ctx_rdata[63:55] : ctx_rdata[31:23];
-  assign s2_head = s2_mid_word ? s2_s4_rec : (s2_far_word ? s2_s5_rec : s2_ram_rec);
-  assign s2_rec_a = s2_head[8] ? s2_head[7:0] : s2_mailbox;
-  assign s2_rec_b = s3_record_next;
+  // Record B is the successor of the head of the decision now in S3, for the
+  // case that it passes. Each index has a single mux on a registered select
+  // in front of the record read ports. The select of record A is a copy of
+  // pass_valid, which also drives the queue, so that the index does not wait
+  // for that fanout.
+  assign s2_rec_a = s2_keep_head ? s2_head_kept : s2_head_passed;
+  assign s2_rec_b = s3_keep_a ? s3_a_next : s3_b_next;
 
   // S3 REGISTERS
   always_ff @(posedge clk_core) begin
@@ -296,13 +343,18 @@ module sched
     end
   end
 
+  // Each select of S3 is kept twice, as a flop and its complement, and the
+  // position fields take one of them. This halves the fanout in front of the
+  // arithmetic.
   always_ff @(posedge clk_core) begin
     s3_chan <= s2_chan;
     s3_xon <= s2_xon_slice[s2_chan[3:0]];
     s3_bytes_in <= s2_bytes_in;
     s3_eops_in <= s2_eops_in;
     s3_take_won <= s2_near_chan & s3_win;
+    s3_keep_base <= ~(s2_near_chan & s3_win);
     s3_use_b <= s2_near_chan & s3_pass;
+    s3_keep_a <= ~(s2_near_chan & s3_pass);
     s3_near_partner <= s2_near_partner;
     s3_base_own <= s2_base_own;
     s3_base_partner <= s2_base_partner;
@@ -321,7 +373,8 @@ module sched
   // S3 CONTEXT SELECT
   // Only the win of the decision in S4 is resolved here, and its own register
   // selects, so a single mux stands in front of the arithmetic.
-  assign s3_own = s3_take_won ? s4_won : s3_base_own;
+  assign s3_own[13:0] = s3_keep_base ? s3_base_own[13:0] : s4_won[13:0];
+  assign s3_own[31:14] = s3_take_won ? s4_won[31:14] : s3_base_own[31:14];
   assign s3_partner = s3_near_partner ? s4_own : s3_base_partner;
 
   // S3 RECORD SELECT
@@ -330,7 +383,7 @@ module sched
   // decision read its record, B was not read and this decision has no record.
   assign s3_record_known = ~s3_use_b | s4_successor_read;
   assign s3_record_cell = s3_use_b ? s3_b_cell : s3_a_cell;
-  assign s3_record_pos = s3_use_b ? s3_b_pos : s3_a_pos;
+  assign s3_record_pos = s3_keep_a ? s3_a_pos : s3_b_pos;
   assign s3_record_next = s3_use_b ? s3_b_next : s3_a_next;
   assign s3_record_link = s3_use_b ? s3_b_link : s3_a_link;
 
@@ -374,6 +427,7 @@ module sched
     .win              (s3_win),
     .pass             (s3_pass),
     .successor_read   (s3_successor_read),
+    .successor_cell   (s3_successor_cell),
     .cells            (s3_cells),
     .last_bytes       (s3_last_bytes),
     .sop              (s3_sop),
@@ -445,6 +499,10 @@ module sched
   // A burst that leaves its packet unfinished leaves at least BurstMin bytes.
   assert property (@(posedge clk_core) disable iff (!rst_core_n)
     !(s3_win && !s3_eop && s3_eops_in != s3_own[22:15]) || s3_record_pos - s3_won_pos >= {5'd0, burst_min});
+
+  // The copies of the selects stay the complements of their originals.
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    s2_keep_head == !pass_valid && s3_keep_a == !s3_use_b && s3_keep_base == !s3_take_won);
 
   // The clear is done before the first decision.
   assert property (@(posedge clk_core) disable iff (!rst_core_n) !slot_valid || clear_done);

@@ -43,6 +43,7 @@ module sched_decide (
   output logic        win,
   output logic        pass,
   output logic        successor_read,
+  output logic [7:0]  successor_cell,      // successor of the head record, if it passes
   output logic [3:0]  cells,
   output logic [6:0]  last_bytes,
   output logic        sop,
@@ -87,7 +88,6 @@ module sched_decide (
   logic        prior_hit;
   logic        current_hit;
   logic        successor_valid;
-  logic [7:0]  successor_cell;
 
   // EOPS BUFFERED PAST THE SCHEDULED POSITION
   assign eop_buffered = eops_in != done;
