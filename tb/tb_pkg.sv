@@ -43,6 +43,15 @@ package tb_pkg;
   localparam int HELD_GROUP = 8;
   localparam real HELD_CORE_NS = 8.0;
 
+  // Channels of the cell reuse case: one holds the cells below those under
+  // test, and eight share the cells above it.
+  localparam int REUSE_HOLDER = 77;
+  localparam int REUSE_FIRST = 128;
+  localparam int REUSE_USERS = 8;
+
+  // Channel of the hand-over cases
+  localparam int HANDOVER_CHAN = 29;
+
   // BurstMin values whose cut-through threshold is not whole cells
   localparam int THRESHOLD_MINS[2] = '{80, 96};
 
@@ -938,7 +947,7 @@ package tb_pkg;
 
     function void check_drained();
       for (int ch = 0; ch < CHANNELS; ch++) begin
-        if (outstanding[ch] > 1) begin
+        if (outstanding[ch] != 0) begin
           fail($sformatf("channel %0d has %0d credits outstanding after the drain", ch, outstanding[ch]));
         end
       end
@@ -1061,6 +1070,7 @@ package tb_pkg;
     int     ring_since_assert = 0;
     int     core_resets = 0;
     int     ring_resets = 0;
+    logic [8:0] running_calendar[$];  // last calendar swapped in since rst_n
 
     logic         last_half = 1'b0;
     logic         last_qtr = 1'b0;
@@ -1133,6 +1143,7 @@ package tb_pkg;
     function void core_reset_asserted();
       core_resets++;
       active_calendar = 0;
+      running_calendar.delete();
       qtr_since_assert = 0;
       half_since_assert = 0;
       ready_seen = 0;
@@ -1644,13 +1655,21 @@ package tb_pkg;
       write_calendar(slots);
       arm_swap();
       wait_swap(control);
+      running_calendar = slots;
+    endtask
+
+    // The same, unless the calendar already runs.
+    task keep_calendar(logic [8:0] slots[$]);
+      if (slots != running_calendar) begin
+        program_calendar(slots);
+      end
     endtask
 
     // Credits of the switch model; the rule of the credit section is held here.
     task use_channels(int channels[$], int credits[$]);
       int total;
       int need;
-      need = threshold_cells(east.burst_max, east.burst_min) + 1;
+      need = threshold_cells(east.burst_max, east.burst_min);
       total = 0;
       for (int ch = 0; ch < CHANNELS; ch++) begin
         total += west.outstanding[ch];
@@ -1805,7 +1824,7 @@ package tb_pkg;
       longint start;
       start = core_edges;
       while ((west.queued() > 0 || board.pending() > 0) && core_edges - start < limit_cycles) begin
-        wait_core(16);
+        wait_core(4);
       end
       if (west.queued() == 0 && board.pending() == 0) begin
         return;
@@ -1935,7 +1954,7 @@ package tb_pkg;
       burst_short = $urandom_range(8, 4);
       note($sformatf("seed %0d: BurstMax %0d, BurstMin %0d, BurstShort %0d", seed, burst_max, burst_min, burst_short));
       set_burst(burst_max, burst_min, burst_short);
-      need = threshold_cells(burst_max, burst_min) + 1;
+      need = threshold_cells(burst_max, burst_min);
       count = $urandom_range((CELLS / need > 16) ? 16 : CELLS / need, 1);
       while (channels.size() < count) begin
         ch = $urandom_range(255, 0);
@@ -2050,7 +2069,7 @@ package tb_pkg;
       slots.delete();
       foreach (channels[i]) begin
         slots.push_back(slot(channels[i]));
-        credits.push_back(threshold_cells(4, 64) + 1);
+        credits.push_back(threshold_cells(4, 64));
       end
       program_calendar(slots);
       use_channels(channels, credits);
@@ -2193,7 +2212,49 @@ package tb_pkg;
       calendar = '{4, 9, 13, 5, 17, 21};
       forward_phase(calendar, 24, 400);
       head_record_phase();
+      handover_phase();
       expect_status(5'h0);
+    endtask
+
+    // Hand-over of the last cell. The channel is in every slot, and a
+    // one-cell packet follows a packet of one, two or three cells (two
+    // bursts at BurstMax 2) by one to eight segments. Its context read then
+    // falls from six clk_core cycles before the read of the last cell
+    // before it to eight after, the same edge included, and the first
+    // packet starts in either segment, so the read meets both middle edges
+    // of the clk_qtr cycle.
+    task handover_phase();
+      bit plan[$];
+      int lengths[$];
+      set_burst(2, 0, 4);
+      program_calendar('{slot(HANDOVER_CHAN)});
+      use_channels('{HANDOVER_CHAN}, '{8});
+      ready_percent = 100;
+      for (int cells = 1; cells <= 3; cells++) begin
+        for (int first = 0; first < 2; first++) begin
+          for (int gap = 1; gap <= 8; gap++) begin
+            plan.delete();
+            repeat (first) begin
+              plan.push_back(0);
+            end
+            repeat (cells) begin
+              plan.push_back(1);
+            end
+            repeat (gap - 1) begin
+              plan.push_back(0);
+            end
+            plan.push_back(1);
+            lengths = '{64 * (cells - 1) + $urandom_range(64, 1), $urandom_range(64, 1)};
+            west.segment_plan = plan;
+            foreach (lengths[i]) begin
+              void'(west.send(HANDOVER_CHAN, lengths[i]));
+            end
+            expect_out(1000, $sformatf("hand-over after a %0d-cell packet in segment %0d, %0d segments later", cells, first, gap));
+            wait_core(8);
+          end
+        end
+      end
+      drain();
     endtask
 
     // TEST: AFTERRESET
@@ -2301,7 +2362,13 @@ package tb_pkg;
       for (int ch = 22; ch <= 25; ch++) begin
         east.block(ch, 0);
       end
+
+      // clk_core runs at 125 MHz while the 192 slots are written, as in the
+      // held-cell case.
+      core_slow_ns = HELD_CORE_NS;
       write_calendar(long_calendar);
+      core_slow_ns = 0.0;
+      wait_core(8);
       reg_expect(REG_CAL + 16'(4 * (SWAP_SLOTS / 2)), {23'h0, slot(21)});
       reg_expect(REG_CAL + 16'(4 * (SWAP_SLOTS / 4)), 32'(25));
       if (east.data_words != 0 || east.idle_words < 8 * 1000) begin
@@ -2385,8 +2452,7 @@ package tb_pkg;
 
     // The long calendar, whose idle slots name channels 72 to 255, runs
     // again after two swaps (the short one comes first) and every one of
-    // those channels sends a packet. A channel keeps its last cell until
-    // its next one is read, so the groups shrink the credits left.
+    // those channels sends a packet, a group at a time.
     task channel_sweep();
       logic [31:0] control;
       int channels[$];
@@ -2441,7 +2507,7 @@ package tb_pkg;
       foreach (channels[i]) begin
         slots.push_back(slot(channels[i]));
       end
-      program_calendar(slots);
+      keep_calendar(slots);
       share_credits(channels);
       ready_percent = 85;
 
@@ -2701,7 +2767,7 @@ package tb_pkg;
       while (west.outstanding[69] < MAX_CREDITS) begin
         wait_core(16);
       end
-      wait_half(400);
+      wait_half(40);
       reg_read(REG_FREE, free);
       if (free !== 32'd1) begin
         fail($sformatf("FREE reads %0d with 255 cells held", free));
@@ -2716,30 +2782,135 @@ package tb_pkg;
       end
       ready_percent = 90;
       for (int i = 0; i < 3; i++) begin
-        wait_half($urandom_range(600, 200));
+        wait_half($urandom_range(300, 100));
         set_xon(69, 0);
-        wait_half($urandom_range(400, 100));
+        wait_half($urandom_range(200, 50));
         set_xon(69, 1);
       end
       drain();
       full_queue_phase();
+      reuse_phase();
       expect_status(5'h0);
       held_cell_phase();
     endtask
 
-    // Held cells after rst_n: one small packet on every channel in turn, a
-    // group of channels at a time with the credits of the rule. Traffic that
-    // obeys the rule at every moment is expected to keep flowing, so every
-    // packet must come out and FREE must read 256 once all has drained.
+    // Waits until the channels have sent everything and have every credit
+    // back, so their cells are free again.
+    task settle(int channels[$], int limit_cycles, string what);
+      longint start;
+      bit busy;
+      start = core_edges;
+      busy = 1;
+      while (busy && core_edges - start < limit_cycles) begin
+        wait_core(2);
+        busy = 0;
+        foreach (channels[i]) begin
+          if (west.queued_channel(channels[i]) > 0 || board.expected[channels[i]].size() > 0 || west.outstanding[channels[i]] > 0) begin
+            busy = 1;
+          end
+        end
+      end
+      if (busy) begin
+        fail($sformatf("%s: not out with every credit back after %0d clk_core cycles", what, limit_cycles));
+        report_missing();
+        finish_run();
+      end
+    endtask
+
+    // M1: a channel at exactly T = 2 credits sends a one-cell packet and
+    // then a 20-cell packet, which stalls for good if the cell of the first
+    // packet stays in the buffer.
+    //
+    // Then every buffer cell in turn is linked, then ends the list of its
+    // channel with a packet record that is passed with no successor, and is
+    // then used again. The free map hands out the lowest free cell, so an
+    // XOFF channel holds the cells below those under test, eight more at
+    // each step, and eight channels take the cells above it. Their order
+    // turns by one at each step, so no channel gets the same cells twice in
+    // a row.
+    task reuse_phase();
+      int users[$];
+      int channels[$];
+      int credits[$];
+      logic [8:0] slots[$];
+      longint start;
+      users = list_range(REUSE_FIRST, REUSE_USERS);
+      foreach (users[i]) begin
+        slots.push_back(slot(users[i]));
+      end
+      slots.push_back(slot(REUSE_HOLDER));
+      set_burst(2, 0, 4);
+      program_calendar(slots);
+      ready_percent = 100;
+      note("M1: a one-cell and a 20-cell packet on a channel at T = 2 credits");
+      use_channels('{users[0]}, '{2});
+      void'(west.send(users[0], $urandom_range(64, 1)));
+      void'(west.send(users[0], 64 * 20 - $urandom_range(63, 0)));
+      expect_out(2000, "M1 at T credits");
+      settle('{users[0]}, 200, "M1 at T credits");
+
+      note("cell reuse: every cell linked, then the last of its list, then used again");
+      set_xon(REUSE_HOLDER, 0);
+      wait_half(10);
+      east.block(REUSE_HOLDER, 0);
+      west.hold_id = west.send(REUSE_HOLDER, 64 * 250);
+      for (int held = 0; held <= CELLS - 2 * REUSE_USERS; held += REUSE_USERS) begin
+        channels.delete();
+        credits.delete();
+        for (int i = 0; i < REUSE_USERS; i++) begin
+          channels.push_back(users[(i + held / REUSE_USERS) % REUSE_USERS]);
+          credits.push_back(2);
+        end
+        channels.push_back(REUSE_HOLDER);
+        credits.push_back(CELLS - 2 * REUSE_USERS);
+        use_channels(channels, credits);
+        west.hold_cell = held;
+        start = core_edges;
+        while (west.sent_cells[REUSE_HOLDER] != held && core_edges - start < 200) begin
+          wait_core(2);
+        end
+        wait_core(8);
+
+        // two-cell packets, whose first cells are linked
+        west.pointer = 0;
+        foreach (users[i]) begin
+          void'(west.send(users[i], $urandom_range(128, 65)));
+        end
+        settle(users, 600, $sformatf("cell reuse above %0d held cells, two-cell packets", held));
+
+        // one-cell packets on the same cells, each the last of its list
+        west.pointer = 0;
+        foreach (users[i]) begin
+          void'(west.send(users[i], $urandom_range(64, 1)));
+        end
+        settle(users, 600, $sformatf("cell reuse above %0d held cells, one-cell packets", held));
+      end
+      west.pointer = 0;
+      foreach (users[i]) begin
+        void'(west.send(users[i], $urandom_range(128, 65)));
+      end
+      settle(users, 600, "cell reuse, last packets");
+      west.hold_id = 0;
+      east.unblock(REUSE_HOLDER);
+      set_xon(REUSE_HOLDER, 1);
+      drain();
+    endtask
+
+    // Held cells after rst_n: one packet of up to two cells on every channel
+    // in turn, a group of channels at a time, each at exactly T credits
+    // (BurstMax 2 and BurstMin 0 give T = 2). A cell kept in the buffer
+    // after its read would add up over the channels, so every packet must
+    // come out and FREE must read 256 at the end.
     task held_cell_phase();
       logic [8:0] slots[$];
       int channels[$];
       int credits[$];
       int done;
+      int least;
       logic [31:0] free;
       logic [31:0] status;
       longint start;
-      note("held cells: one packet on each of the 256 channels in turn");
+      note("held cells: one packet on each of the 256 channels in turn, at T credits");
       core_reset(8);
 
       // Group g sits in calendar block 13g mod 32, so its slots come round
@@ -2752,21 +2923,20 @@ package tb_pkg;
       // access waits on the ring either way, and the slow clock saves most
       // of the simulation time.
       core_slow_ns = HELD_CORE_NS;
+      set_burst(2, 0, 4);
       program_calendar(slots);
       core_slow_ns = 0.0;
       wait_core(8);
       wait_ready();
-
-      // Credits are set without use_channels, whose total counts the cells
-      // still held by the groups before, which a user would not count.
+      least = threshold_cells(east.burst_max, east.burst_min);
       done = 0;
       for (int group = 0; group < CHANNELS / HELD_GROUP; group++) begin
         channels = list_range(HELD_GROUP * group, HELD_GROUP);
         credits.delete();
         foreach (channels[i]) begin
-          credits.push_back(threshold_cells(east.burst_max, east.burst_min) + 1);
+          credits.push_back(least);
         end
-        west.set_channels(channels, credits);
+        use_channels(channels, credits);
         foreach (channels[i]) begin
           void'(west.send(channels[i], $urandom_range(128, 1)));
         end
@@ -2782,10 +2952,12 @@ package tb_pkg;
           report_missing();
           return;
         end
+        settle(channels, 200, $sformatf("held cells, channels %0d to %0d", channels[0], channels[$]));
         done += HELD_GROUP;
       end
       $display("FIGURE held_cell_channels %0d", done);
       wait_core(64);
+      west.check_drained();
       reg_read(REG_FREE, free);
       reg_read(REG_STATUS, status);
       if (free !== 32'(CELLS)) begin
