@@ -4,9 +4,13 @@ Design review
 The plan was reviewed before design work by reviewers who took only the
 requirements and the plan, worked concrete cases through it and recomputed
 its budgets. A second round of cases was worked against the plan later. Each
-fault below has its failing case, the fix now in ``spec.rst`` and the test or
-run that covers it. The last column names the testbench run (``+test=``) or
-flow run, and says where a cover is still missing.
+fault below has its failing case, the fix now in the specification and the
+test or run that covers it. The last column names the testbench run
+(``+test=``) or flow run, and says where a cover is still missing.
+
+The pipeline model still describes the scheduler as it was before stage C
+(the calendar register ahead of S1 and the forwarding from four writebacks),
+so where it is named below it covers that earlier pipeline.
 
 First round
 -----------
@@ -27,9 +31,10 @@ First round
      - serious
      - Cut-through at burst granularity: a channel is eligible with BurstMax
        + BurstMin bytes buffered beyond what is scheduled, or its EOP. Credits
-       of at least the threshold plus one cell per channel, summing to at
-       most 256.
-     - message model (progress); ``long``
+       of at least the threshold T per channel, summing to at most 256 (T + 1
+       until the change of F1).
+     - message model (progress); ``long`` at T credits; ``fill`` (a 20-cell
+       packet on a channel at exactly T credits)
    * - R2
      - A 512-byte packet keeps its descriptor at its first cell. Its first
        burst frees that cell, another channel reuses it and overwrites the
@@ -37,15 +42,19 @@ First round
      - serious
      - Records are keyed by the packet's EOP cell, which stays allocated
        until the scheduler has passed the EOP.
-     - pipeline model (ownership); ``long``
+     - pipeline model (ownership); ``long``; ``fill`` (cell reuse case, in
+       which cells 0 to 247 each hold a record that is passed without a
+       successor and are then used again)
    * - R3
      - The ``ctx_sched`` read of decision n is latched on the edge that writes
        decision n-3. With channels 0, 2, 4 repeating every read returns X, and
        with channels 4 and 5 three slots apart the partner entry is X.
      - serious
      - Whole 64-bit words are carried and forwarded by word address from all
-       three decisions in flight, newest first.
-     - pipeline model (distances 1 to 3); ``forward``
+       decisions in flight, newest first. Since stage C these are four.
+     - pipeline model (distances 1 to 3, before stage C); ``forward`` (its
+       calendars bring the same channel and the partner channel back at
+       distances 1 to 4)
    * - R4
      - Free-list pop and push, enqueue link and dequeue walk need two reads
        and two writes of the link table every clk_half cycle, and four cells
@@ -53,7 +62,9 @@ First round
      - serious
      - A 256-bit free map with a priority encoder. The link table keeps one
        write and one read per clk_half cycle on edges of opposite parity.
-     - ``afterreset`` (multi-cell packets right after reset, long stall)
+     - ``afterreset`` (multi-cell packets right after reset, long stall);
+       ``fill`` (cell reuse case, in which the lowest free cell moves up
+       the buffer eight cells at a time)
    * - R5
      - In the 56-byte workload nearly every packet arrives to an empty list,
        and the head lives in ``ctx_sched``, whose ports are busy every cycle.
@@ -61,7 +72,9 @@ First round
      - An empty record list is handed over through the ``mailbox`` array,
        which the queue writes and S1 reads. Counts shared by two units are
        kept as counter pairs.
-     - pipeline model (hand-over); ``workload``
+     - pipeline model (hand-over); ``workload``; ``fill`` (cell reuse case,
+       in which every record list is emptied by a pass and refilled through
+       the mailbox)
    * - R6
      - With long packets on 64 channels every slot wins a 4-cell burst each
        clk_core cycle against one buffer read per clk_half cycle, and
@@ -129,7 +142,9 @@ First round
      - minor
      - Alignment, the CRC24 trees and insertion sit in one clk_half stage
        before the output register.
-     - ``latency`` (bound at the ports)
+     - ``latency`` (bound at the ports, from the cell at the west pins). The
+       count from the calendar slot, exactly 16 cycles at the worst phase
+       since stage C, is not checked by a run.
    * - R15
      - Loaded on a middle edge the read register has 888.9 ps and misses by
        about 160 ps.
@@ -178,7 +193,8 @@ Second round
      - S2 reads record A from the newest older decision of the channel, and
        if that decision is in S3 also record B, its successor. S3 chooses by
        the older decision's EOP.
-     - pipeline model; ``forward``; ``single``
+     - pipeline model; ``forward`` (also the last-cell hand-over with one
+       channel in every slot); ``single``
    * - C4
      - After a stall two 8-byte packets start in one clk_half cycle, so their
        burst control words are 16 bytes apart, under the smallest legal
@@ -194,3 +210,46 @@ Second round
      - BurstMin at most 64 x floor(BurstMax / 128 bytes), enforced on write
        (status 10 and ``CFG_ERR``).
      - ``burstcfg`` (odd-cell BurstMax at the limit)
+
+Held-cell change
+----------------
+
+Commit 9ad6606 frees every cell on its read, the last cell of a channel
+too. This lowers the credit rule from T + 1 to T credits, which changes the
+architecture. The change has had no review of its own by reviewers outside
+the design work. The row below gives the failing case that it answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - BurstMax 2 and BurstMin 0 give T = 2. A channel at 2 credits sends a
+       one-cell packet and then a 20-cell packet. The dequeue keeps the last
+       cell read of a channel until the channel's next cell is read, so the
+       cell of the one-cell packet stays allocated after it has gone out and
+       its credit does not return. One cell of the
+       long packet is buffered, 64 bytes against the 128-byte threshold, and
+       the channel stalls for good. The earlier rule of T + 1 credits saves
+       that channel, but every channel used since ``rst_n`` keeps one such
+       cell. One small packet on each of the 256 channels in turn leaves
+       ``FREE`` at 0, and further cells are dropped with ``OVERFLOW_ERR``.
+     - serious
+     - Every cell is freed on the rise edge after its read (commit 9ad6606).
+       A list whose last cell is read is marked empty, and the next enqueue
+       starts a new list, also when its read meets that last read on one
+       edge. When the last cell of a burst has a successor, that cell
+       becomes the channel's start cell and the start cell of its waiting
+       bursts, one pushed on that edge included. Every channel in use holds
+       at least T credits.
+     - ``fill`` (the case above at exactly T credits; the held-cell phase
+       at T credits over all 256 channels, with every credit back and
+       ``FREE`` at 256 at the end; the cell reuse case); ``forward``
+       (last-cell hand-over, with a one-cell packet 1 to 8 segments after
+       the packet before it, which starts in either segment);
+       message model (CONFIG 4 passes at T, CONFIG 7 deadlocks at T - 1)

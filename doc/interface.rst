@@ -2,8 +2,8 @@ Interface of ilkn_tx
 ====================
 
 This is what the neighbours of ``ilkn_tx`` see at its ports and registers.
-A testbench can be written from it alone. Timing budgets of the ports are in
-``budgets.rst``.
+A testbench can be written from it alone. The timing budgets of the ports
+are derived with the other sizes and budgets of the block.
 
 Ports
 -----
@@ -204,10 +204,22 @@ consistent:
 ``sw_crd_valid[s]`` returns one credit for channel ``sw_crd_chan[8s+7:8s]``
 on each clk_qtr edge where it is high. Up to two credits return per clk_qtr
 cycle, in the order the cells were freed, slot 0 first. Credits are returned
-regardless of ``sw_ready``. A cell is freed once it has been read from the
-buffer, so a channel whose cells have all been sent on the east returns
-every credit it used, and ``FREE`` reads 256 when no cell is in the block. After ``rst_n`` all credits are void: the switch
+regardless of ``sw_ready``. Every cell is freed once it has been read from
+the buffer, the last cell of a channel too, so a channel whose cells have
+all been sent on the east has every credit back, and ``FREE`` reads 256 when
+no cell is in the block. After ``rst_n`` all credits are void: the switch
 core reloads them when ``sw_ready`` rises.
+
+The switch core must hold its credits by this rule, with T =
+ceil((64 x BurstMax + BurstMin) / 64) cells, the eligibility threshold:
+
+- every channel in use holds at least T credits, at the largest ``BURST``
+  setting in force while it holds credits;
+- no channel holds more than 255 credits;
+- all channels together hold at most 256 credits, counting those of
+  channels no longer in use that have not come back yet.
+
+Within these sums credits may move from channel to channel at any time.
 
 East: words to the PCS
 ----------------------
@@ -276,6 +288,13 @@ resets to all XON.
 
 ``rx_fc_*`` updates the XON state of our channels 16 at a time. The state
 resets to all XON.
+
+With the calendar naming one channel in every slot, ``pcs_ready`` high and
+the block idle, a one-cell packet taken as segment 0 on clk_qtr edge E has
+its burst control word at the pins from the clk_half edge 16 clk_core
+periods after E at the latest, or 18 periods after E when it is taken as
+segment 1. Counted from the calendar slot, the path takes 16 clk_core cycles
+at the worst phase, which is the most allowed.
 
 North: register ring
 --------------------
@@ -388,12 +407,15 @@ Collisions and order
        enqueue came in the same cycle or later. Every cell comes out once
        and in order, and the credit of the cell read returns as usual.
    * - link table or context read of a word being written on the same edge
-     - never made: the schedules put the read and write of ``ctx_queue`` and
-       the link table on edges of opposite parity, and the scheduler
-       forwards ``ctx_sched`` from all three writebacks in flight.
+     - the read data is never used. Reads and writes of ``ctx_queue`` and
+       the link table fall on edges of opposite parity, so they never meet.
+       A ``ctx_sched`` read can meet a writeback on its own edge, and the
+       scheduler then takes the word from the newest of the four writebacks
+       in flight to that word.
    * - two segments of one channel in one clk_qtr cycle
-     - segment 0 is enqueued first, and its writes are done before the
-       second enqueue reads the channel's context.
+     - segment 0 is enqueued first, and the enqueue of segment 1 sees the
+       context and counts that segment 0 left, so the two cells keep their
+       order.
    * - ring write to the shadow calendar while a swap is armed
      - the write waits until the swap is done, and then goes to the new
        shadow (the calendar that was active). Reads of ``CAL[n]`` wait the
@@ -407,7 +429,7 @@ Collisions and order
        when ``BURST`` changes may end with one burst below the new BurstMin.
        The switch core sizes every channel's credits for the largest T that
        it will configure, since a channel whose credits fall below the new
-       T + 1 mid-packet can stall for good.
+       T mid-packet can stall for good.
    * - XON/XOFF slice for the channel being decided
      - a decision uses the XON bit read in its S1. A slice taken on a clk_half
        edge applies to decisions whose S1 comes at least two clk_core cycles
