@@ -216,8 +216,7 @@ Held-cell change
 
 Commit 9ad6606 frees every cell on its read, the last cell of a channel
 too. This lowers the credit rule from T + 1 to T credits, which changes the
-architecture. The change has had no review of its own by reviewers outside
-the design work. The row below gives the failing case that it answers.
+architecture. The change has had no design review of its own. The row below gives the failing case that it answers.
 
 .. list-table::
    :header-rows: 1

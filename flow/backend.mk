@@ -9,7 +9,7 @@ PLACED_ODB := $(PNR_DIR)/place.odb
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) NUM_CORES=$(CORES) \
   VT_FLAVORS='$(patsubst %VT,%,$(ASAP7_USE_VT))' \
   MACRO_LEFS='$(MACRO_LEFS)' MACRO_LIBS='$(MACRO_LIBS)' \
-  SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC)
+  SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 OPENROAD_RUN := openroad -no_splash -exit -threads $(CORES)
 
 # A stage's log stays under build/pnr/logs. Its own summary lines, which
@@ -68,9 +68,12 @@ pnr-script:
 # BACK END FROM THE CLOCK TREE TO GDS
 # These stages read both corners.
 ROUTE_COMMON := $(PNR_COMMON) $(PNR_SCRIPTS)/corners.tcl
+REPAIR_COMMON := $(ROUTE_COMMON) $(PNR_SCRIPTS)/route_settings.tcl
 
 $(eval $(call pnr_stage,cts,cts,$(place_STAMP),$(ROUTE_COMMON)))
-$(eval $(call pnr_stage,grt,global_route,$(cts_STAMP),$(ROUTE_COMMON)))
+$(eval $(call pnr_stage,cts_repair,cts_repair,$(cts_STAMP),$(REPAIR_COMMON)))
+$(eval $(call pnr_stage,shift_repair,shift_repair,$(cts_repair_STAMP),$(REPAIR_COMMON)))
+$(eval $(call pnr_stage,grt,global_route,$(shift_repair_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,drt,detail_route,$(grt_STAMP),$(ROUTE_COMMON)))
 $(eval $(call pnr_stage,finish,finish,$(drt_STAMP),$(ROUTE_COMMON)))
 
@@ -97,8 +100,10 @@ $(GDS_STAMP): $(finish_STAMP)
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
 	@touch $@
 
-.PHONY: cts route final
+.PHONY: cts repair global_route route final
 cts: $(cts_STAMP)
+repair: $(shift_repair_STAMP)
+global_route: $(grt_STAMP)
 route: $(drt_STAMP)
 final: $(GDS_STAMP)
 

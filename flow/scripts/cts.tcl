@@ -49,6 +49,62 @@ foreach {name master} $clocking_masters {
   $inst setPlacementStatus PLACED
 }
 
+# The logic in front of the divider registers and the registers that feed
+# it (the count and the restart) follow them. These stay on the tree, about
+# 400 ps later than the divider, so the path must be short: left where the
+# placer put them, it missed setup by 475 ps. The placement buffers on the
+# way go first, since they also drive the far loads of the count.
+proc divider_cone {pins} {
+  set cone {}
+  set todo {}
+  foreach pin $pins {
+    lappend todo [[find_inst [file dirname $pin]] findITerm [file tail $pin]]
+  }
+  while {[llength $todo] > 0} {
+    set iterm [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[lsearch -exact $cone $inst] >= 0} {
+      continue
+    }
+    lappend cone $inst
+    if {[$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend todo $input
+      }
+    }
+  }
+  return $cone
+}
+
+set divider_inputs {u_clocking/u_divider/u_half_reg/D u_clocking/u_divider/u_qtr_reg/D}
+set cone_buffers {}
+foreach inst [divider_cone $divider_inputs] {
+  if {[string match place* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend cone_buffers [$inst getName]
+  }
+}
+if {[llength $cone_buffers] > 0} {
+  remove_buffers {*}$cone_buffers
+}
+set cone [divider_cone $divider_inputs]
+foreach inst $cone {
+  $inst setLocation $cluster_x $cluster_y
+  $inst setPlacementStatus PLACED
+}
+puts "cts: [llength $cone] cells in front of the divider moved to it, [llength $cone_buffers] buffers removed"
+
 # CLOCK GATES
 # A stronger gate lets the gates whose registers are few and close drive them
 # without a subtree of their own, which saves two buffer levels there.
@@ -214,6 +270,37 @@ proc nearest_leaf_driver {sinks x y} {
   return $best
 }
 
+# The macros are clocked some levels above their nearest leaf. A macro
+# input needs 50 ps of hold and its output launches the longest paths, so
+# an early macro clock serves both; the input setup paths are short.
+set macro_clock_levels 2
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A CLK}} {
+      return [$iterm getNet]
+    }
+  }
+  error "cts: [$inst getName] has no clock input"
+}
+
+# The climb passes only tree buffers, so a gated macro stays behind its gate.
+proc tree_parent {inst levels} {
+  set parent [clock_input $inst]
+  for {set level 1} {$level < $levels} {incr level} {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set above [$driver getInst]
+    if {![string match BUF* [[$above getMaster] getName]] || [$above getName] eq "clkbuf_port"} {
+      break
+    }
+    set parent [clock_input $above]
+  }
+  return $parent
+}
+
 foreach entry $macro_pins {
   lassign $entry iterm net_name
   lassign [$iterm getAvgXY] found x y
@@ -221,12 +308,7 @@ foreach entry $macro_pins {
   if {$leaf eq "NULL"} {
     error "cts: no leaf found for [[$iterm getInst] getName]"
   }
-  set parent NULL
-  foreach leaf_iterm [$leaf getITerms] {
-    if {[$leaf_iterm isInputSignal]} {
-      set parent [$leaf_iterm getNet]
-    }
-  }
+  set parent [tree_parent $leaf $macro_clock_levels]
   $iterm connect $parent
   insert_buffer -buffer_cell $clock_macro_buffer -net [get_nets [$parent getName]] \
     -load_pins [get_pins [$iterm getName]] -location [list [microns $x] [microns $y]] \
@@ -252,14 +334,13 @@ foreach clock {clk_core clk_half clk_qtr} {
 set lag [expr {max($mean(clk_half), $mean(clk_qtr)) - $mean(clk_core)}]
 
 # Whichever side is early gets delay buffers: the clk_core tree behind the
-# port buffer, or the two divider registers on the port net. The first buffer
-# is measured, and the rest are counted from its delay.
-proc delay_loads {pins count} {
-  for {set index 0} {$index < $count} {incr index} {
-    set net [get_nets -of_objects [lindex $pins 0]]
-    insert_buffer -buffer_cell $::clock_delay_buffer -net $net -load_pins $pins \
-      -buffer_name clkdelay -net_name clk_delay
-  }
+# port buffer, or the two divider registers on the port net. They go in one
+# at a time, measured after each, since the first buffer's delay was no
+# guide to the next ones.
+proc delay_loads {pins} {
+  set net [get_nets -of_objects [lindex $pins 0]]
+  insert_buffer -buffer_cell $::clock_delay_buffer -net $net -load_pins $pins \
+    -buffer_name clkdelay -net_name clk_delay
 }
 
 proc tree_loads {net} {
@@ -272,25 +353,29 @@ proc tree_loads {net} {
   return $pins
 }
 
-set divider_pins [get_pins {u_clocking/u_divider/u_half_reg/CLK u_clocking/u_divider/u_qtr_reg/CLK}]
-set added 0
-if {abs($lag) > $clock_delay_step / 2} {
-  if {$lag > 0} {
-    set side clk_core
-    set pins [tree_loads $tree_net]
-  } else {
-    set side divider
-    set pins $divider_pins
-  }
-  delay_loads $pins 1
-  estimate_parasitics -placement
-  set after [expr {max([mean_latency clk_half], [mean_latency clk_qtr]) - [mean_latency clk_core]}]
-  set step [expr {abs($after - $lag)}]
-  set more [expr {max(0, round(abs($lag) / $step) - 1)}]
-  delay_loads $pins $more
-  set added [expr {$more + 1}]
-  puts [format "cts: %d delay buffers of %.0f ps ahead of the %s side" $added $step $side]
+proc divided_lag {} {
+  return [expr {max([mean_latency clk_half], [mean_latency clk_qtr]) - [mean_latency clk_core]}]
 }
+
+set divider_pins [get_pins {u_clocking/u_divider/u_half_reg/CLK u_clocking/u_divider/u_qtr_reg/CLK}]
+if {$lag > 0} {
+  set side clk_core
+  set sign 1
+  set pins [tree_loads $tree_net]
+} else {
+  set side divider
+  set sign -1
+  set pins $divider_pins
+}
+set clock_delay_limit 12
+set added 0
+while {$sign * $lag > $clock_delay_step / 2 && $added < $clock_delay_limit} {
+  delay_loads $pins
+  incr added
+  estimate_parasitics -placement
+  set lag [divided_lag]
+}
+puts [format "cts: %d delay buffers ahead of the %s side, %.0f ps left" $added $side $lag]
 
 # TEST CLOCK TAP
 # In shift, clk_core reaches the divided trees through the test inputs of the
@@ -331,9 +416,19 @@ while {1} {
     set test_error $error
   }
 }
+# The muxes hang on the chain behind a buffer of their own, since their
+# long wire on a chain net delayed every clk_core register behind it.
+set test_pins {}
 foreach entry [lrange $early_pins 2 end] {
   [lindex $entry 0] connect $test_net
+  lappend test_pins [get_pins [[lindex $entry 0] getName]]
 }
+set tap_driver [[$test_net getFirstOutput] getInst]
+lassign [$tap_driver getLocation] tap_x tap_y
+estimate_parasitics -placement
+insert_buffer -buffer_cell $clock_macro_buffer -net [get_nets [$test_net getName]] \
+  -load_pins $test_pins -location [list [microns $tap_x] [microns $tap_y]] \
+  -buffer_name clkbuf_test -net_name clk_test
 
 # The tree builder moves each test clock mux toward its tree, which leaves a
 # long wire to its test input.

@@ -1,26 +1,54 @@
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
 
-read_stage_corners 9_cts
+set ::clock_tree_built 1
+read_stage_corners 9_2_shift_repair
 
+set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route \
   -congestion_iterations 50 \
   -congestion_report_file $pnr_dir/logs/congestion.rpt \
   -verbose
 
+proc report_route {label} {
+  estimate_parasitics -global_routing
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  set hold [sta::worst_slack -min]
+  unset_case_analysis [get_ports scan_en]
+  puts [format "global_route: %s: func setup %.0f ps, TNS %.0f ps, hold %.0f ps, %d cells" \
+    $label $setup $tns $hold [llength [[ord::get_db_block] getInsts]]]
+}
+
+report_route "before repair"
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# In the functional mode, with scan_en held low as sign-off holds it. The
+# changed nets are routed again incrementally.
+global_route -start_incremental
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $pnr_dir/logs/congestion_incremental.rpt
+
+report_route "after repair"
+
 # ANTENNAS
 repair_antennas -ratio_margin $antenna_margin
 check_antennas
-
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
-puts [format "global_route: func setup %.0f ps, TNS %.0f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
-unset_case_analysis [get_ports scan_en]
-puts [format "global_route: hold %.0f ps" [sta::worst_slack -min]]
 
 write_stage 10_global_route
