@@ -8,10 +8,6 @@ fault below has its failing case, the fix now in the specification and the
 test or run that covers it. The last column names the testbench run
 (``+test=``) or flow run, and says where a cover is still missing.
 
-The pipeline model still describes the scheduler as it was before stage C
-(the calendar register ahead of S1 and the forwarding from four writebacks),
-so where it is named below it covers that earlier pipeline.
-
 First round
 -----------
 
@@ -52,7 +48,7 @@ First round
      - serious
      - Whole 64-bit words are carried and forwarded by word address from all
        decisions in flight, newest first. Since stage C these are four.
-     - pipeline model (distances 1 to 3, before stage C); ``forward`` (its
+     - pipeline model (distances 1 to 4, same and partner channel); ``forward`` (its
        calendars bring the same channel and the partner channel back at
        distances 1 to 4)
    * - R4

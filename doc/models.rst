@@ -8,7 +8,9 @@ threads. It runs outside CI. The message model (``model/messages.m``) treats
 every message as one atomic step. The pipeline model (``model/pipeline.m``)
 steps the queue and the scheduler one clk_core edge at a time, with the
 tables, the forwarding and the stalls that this specification states and no
-others.
+others. It follows the pipeline with stage C, the forwarding from four
+decisions ahead, both candidate heads of record A formed in S1, and the
+counts and record positions that reach the arrays one edge after the store.
 
 Each model has a ``CONFIG`` constant. The Makefile builds one verifier per
 value. A passing value must finish without error. A failing value stands for
@@ -30,10 +32,17 @@ What they check
 - Ownership of records. A record is used only while its EOP cell is
   allocated and not yet passed. The ``rec`` of the context always names the
   oldest record not passed on its own channel, and when ``rec_valid`` is
-  clear the mailbox holds it.
+  clear the mailbox holds it. A decision that counts an EOP always has the
+  record of its head packet, as record A or as record B, and never one that
+  is still unwritten.
+- Forwarding. Both entries of the context word reach S3 known and current.
+  The ``ctx_sched`` read returns X for a word that S4 writes on the read
+  edge, so a missing merge shows up as an X or as a wrong decision.
 - Agreement. At every pass the scheduler's ``rec_valid`` equals the link
   that the queue reads in the next cycle, and ``empty`` is set only with no
-  record outstanding.
+  record outstanding. This includes the held pass that sets ``empty`` one
+  cycle late, and a pass that lands in the odd phase of a link write, when
+  the queue writes the link and the mailbox both.
 - Data and order. Each final burst ends at the EOP position that the enqueue
   wrote, no burst runs past an EOP, SOP matches the packet, cells come out in
   order per channel, and a final burst after an earlier one carries at least
@@ -109,122 +118,165 @@ and stops the state from growing with traffic.
    * - 1
      - free: invalid, 0, 1
      - 3, 0
-     - proposed
-     - 550,278
-     - 21 s
+     - as specified
+     - 426,456
+     - 16 s
      - pass
    * - 2
      - free: 0, 1
      - 3, 2
-     - proposed
-     - 1,519,261
-     - 38 s
+     - as specified
+     - 1,838,839
+     - 49 s
      - pass
    * - 3
      - free: invalid, 0, 1
      - 2, 2
-     - proposed
-     - 1,606,218
-     - 51 s
+     - as specified
+     - 1,594,116
+     - 57 s
      - pass
    * - 4
      - fixed: 0
      - 3, 0
-     - proposed
+     - as specified
      - 1,585
-     - 1 s
+     - 0 s
      - pass with progress
    * - 5
      - fixed: 0, 1, invalid
      - 3, 2
-     - proposed
-     - 49,631
-     - 3 s
+     - as specified
+     - 53,464
+     - 5 s
      - pass with progress
    * - 6
      - free: invalid, 0, 1
      - 3, 0
-     - as specified
-     - 146,253
-     - 4 s
+     - copied from S3
+     - 106,494
+     - 3 s
      - wrong record, P2
    * - 7
      - fixed: 0
      - 3, 0
-     - as specified
+     - copied from S3
      - 961
      - 0 s
      - livelock, P1
    * - 8
      - free: invalid, 0, 1 (6 cells)
      - 4, 0
-     - as specified, read when S3 saw no EOP
-     - 600,520
-     - 23 s
+     - copied from S3, read when S3 saw no EOP
+     - 124,884
+     - 5 s
      - successor missed, P3
    * - 9
      - free: invalid, 0, 1
      - 2, 0 (long packets)
-     - proposed
-     - 107,670
+     - as specified
+     - 81,966
      - 4 s
      - pass
    * - 10
      - fixed: 0
      - 2, 0 (long packets)
-     - proposed
+     - as specified
      - 463
      - 0 s
      - pass with progress
    * - 11
      - free: 0, 1
      - 2, 0
-     - proposed, enqueue blind to a list emptied on its read edge
-     - 1,543
+     - as specified, enqueue blind to a list emptied on its read edge
+     - 1,743
      - 0 s
      - link into a released cell, H1
    * - 12
      - fixed: 0
      - 3, 0
-     - proposed, burst pushed on the edge of its new start not corrected
-     - 429
+     - as specified, burst pushed on the edge of its new start not corrected
+     - 385
      - 0 s
      - stale start cell, H2
+   * - 13
+     - free: 0, 1 (burst queue of 3 entries)
+     - 2, 1
+     - as specified
+     - 25,359
+     - 1 s
+     - pass
 
 T is 2 cells at these sizes. A channel with 2 credits sends one-cell packets
 only, except in CONFIG 9 and 10, which carry long packets on T credits. The
-limit keeps the two-channel runs small. In CONFIG 1 and 3 the model also
-counts covers, and all of them are hit: forwarding from S4, S5 and S6 on the
-same and on the partner channel, context from ``ctx_sched``, record B after
-a pass one decision ahead, head record from the mailbox, no win for a full
-burst queue, a successor linked before S2, on the edge that ended S2 and on
-the decision edge, a pass without successor, an EOP enqueued in the cycle
-of that pass, a list emptied by its last read, a last read that finds a
-link (also one written on the edge before), a burst that follows a burst of
-its channel through the link, an enqueue that reads its list empty, an
-enqueue that meets the last read of its list on its read edge, a burst
-pushed on the edge of its new start cell, and a waiting burst that takes
-the new start cell. Every run takes under 4 minutes on 4 threads, and
-``make model`` takes about 9.5 minutes with compiling.
+limit keeps the two-channel runs small. CONFIG 13 is the smallest size at
+which a burst waits behind a burst of another channel for its new start
+cell, which needs a third entry in the burst queue.
 
-We also broke the proposed design on purpose to see that the models notice.
-Each fault below was found within seconds.
+In CONFIG 1 and 3 the model also counts covers, and all of them are hit:
+
+- the newest decision that wrote the own entry, and the one that wrote the
+  partner entry, at distance 1, 2, 3 and 4 (merged in S3, in S2, from S4 in
+  S1 and from S5 in S1), and a word from ``ctx_sched`` alone;
+- counts taken from the commit register by S1 and by the enqueue, and
+  record A read in the cycle after its record write;
+- record A at the successor of a pass two decisions ahead, a pass two
+  decisions ahead without successor, record B after a pass one decision
+  ahead, and the head record from the mailbox;
+- no win for a full burst queue;
+- a successor linked before S2, on the edge that ended S2 and on the
+  decision edge, and a pass without successor;
+- a pass and a record link in one cycle, and an EOP enqueued while a pass
+  without successor is on its way to ``empty``;
+- a list emptied by its last read, a last read that finds a link (also one
+  written on the edge before), a burst that follows a burst of its channel
+  through the link, an enqueue that reads its list empty, an enqueue that
+  meets the last read of its list on its read edge, and a burst pushed on
+  the edge of its new start cell.
+
+CONFIG 1 also hits a cut-through win right behind a pass whose successor was
+not read, and CONFIG 13 a burst waiting behind another channel that takes
+the new start cell. Every pipeline run takes under a minute on 4 threads,
+and the 13 runs take 140 s in all. ``make model`` took 10 min 4 s for both
+models, of which 3 min 6 s went on generating and compiling the 13 pipeline
+verifiers. ``make -j4 model-pipeline`` took 2 min 58 s and 3 min 16 s in
+two runs, because the verifiers then compile in parallel. The two models
+never run at the same time.
+
+We also broke the design on purpose to see that the models notice. Each
+pipeline fault below was put into a scratch copy of the model and run in
+CONFIG 1 (the waiting burst in CONFIG 13), and each was found within six
+seconds. The message-model faults were run when that model was written.
 
 .. list-table::
    :header-rows: 1
 
    * - fault put in
      - reported as
-   * - no forwarding from S6
+   * - no forwarding from S5 in S1 (distance 4)
      - context read returned X
-   * - partner half of the word not forwarded
-     - context read returned X
+   * - no forwarding from S4 in S1 (distance 3)
+     - more EOPs seen than enqueued
+   * - no S4 word in S2 (distance 2)
+     - more EOPs seen than enqueued
+   * - partner entry not taken from S4 in S3 (distance 1)
+     - mailbox holds the head when rec is not valid
+   * - record A at the head for no pass, whatever the pass two ahead
+     - decision on a record that is not the head
+   * - S1 takes the new counts in the store cycle, one edge early
+     - no record data with an EOP buffered
+   * - enqueue EOP count not taken from the commit register
+     - more EOPs seen than enqueued
    * - S3 without the ``rec_wr`` copy, or without the current ``rec_wr``
      - successor and record link disagree
-   * - enqueue ignores a pass in its cycle
+   * - even phase of the enqueue blind to a pass in its cycle
      - link to a record that was passed
-   * - pass sets ``empty`` over an enqueue on the same edge
-     - empty only with no record outstanding
+   * - enqueue blind to the held pass
+     - link to a record that was passed
+   * - pass in the odd phase of a link write not sent to the mailbox
+     - mailbox holds the head when rec is not valid
+   * - held pass sets ``empty`` over a mailbox write on the same edge
+     - mailbox holds the head when rec is not valid
    * - burst queue check without the burst in S4
      - burst queue overflow
    * - enqueue blind to a list emptied on its read edge (CONFIG 11)
@@ -233,7 +285,7 @@ Each fault below was found within seconds.
      - burst starts at a stale cell
    * - the dequeue's clear of ``queued`` wins over a new list on one edge
      - every allocated cell on one channel chain, in order
-   * - waiting bursts not given the new start cell
+   * - waiting bursts not given the new start cell (CONFIG 13)
      - burst starts at a stale cell
    * - pass that always empties the list (message model)
      - head record not live
@@ -241,6 +293,20 @@ Each fault below was found within seconds.
      - credits conserved
    * - threshold without BurstMin (message model)
      - burst below BurstMin
+
+Two changes go unnoticed, and both are limits of what the model can see:
+
+- Without the S1 count forwarding the scheduler sees a new count one cycle
+  late. No rule breaks, and only the cover of record A read in the cycle
+  after its write is missed. The latency bound of the testbench covers it.
+- Without the gate that makes the younger decision win nothing when record
+  B was not read, CONFIG 1 explores the same 426,456 states, because that
+  decision never has an EOP counted then (see "Other faults in the text").
+  Only the cover of a cut-through win behind such a pass goes unhit.
+
+The waiting-burst fault is not seen with 2 burst queue entries, since a
+burst of a channel can then never wait behind a burst of another one. That
+is why CONFIG 13 was added.
 
 What they leave out
 ~~~~~~~~~~~~~~~~~~~
@@ -253,18 +319,34 @@ What they leave out
   there. One reset is modelled, since the block returns to its start state.
 - Pipeline model: ``rst_n`` and the context clear, XON/XOFF (a no-win for
   XOFF behaves as a no-win for a full burst queue), ``pk_ready`` (always
-  high, the burst queue still fills), BurstMin and byte counts below 64 (all
-  cells are full). Of the words in S4 to S6 only the newest is kept, since
-  only it is ever forwarded. Values that the RTL keeps but never reads again
-  are dropped from the state: the start cell of every burst but the oldest
-  of its channel in the burst queue (the end of the burst ahead rewrites it),
-  the start entry while a burst of the channel is being read, the tail and
-  the mailbox of an empty channel, and the data, link and record of a cell
-  from its read to its release. A read of a dropped value is an error, so
-  none of this hides a use. ``linked`` is the model's link entry being
-  written. The two-channel runs split the traffic: long
-  packets with a partner that only takes slots (CONFIG 1), partner traffic
-  without invalid slots (CONFIG 2), and one-cell packets on both (CONFIG 3).
+  high, the burst queue still fills), BurstMin, so no burst is shortened,
+  and byte counts below 64 (all cells are full).
+- Pipeline model: stage C holds no state of its own. Its only work is the
+  ``ctx_sched`` read address, so the slot is chosen on the edge that ends C
+  and the read is made there. Both channels share context word 0, so every
+  decision ahead is on the same word, the word compares reduce to the valid
+  bits of the stages, and a decision ahead on another word is not modelled.
+  The ``ctx_queue`` byte count equals the ``bytes_in`` entry in every odd
+  phase, when the enqueue adds to it, so only the entry is kept.
+- Pipeline model: values that no later step reads are dropped from the
+  state. A word is kept in a stage only while a select can still take it,
+  and S3 keeps only the entry that the decision in S4 does not replace.
+  Record A is dropped when S3 will take record B, record B when it will
+  not, and both, with the head of S1, for a decision that will count no EOP
+  outstanding. The RTL keeps more that it never reads again: the start cell
+  of every burst but the oldest of its channel in the burst queue (the end
+  of the burst ahead rewrites it), the start entry while a burst of the
+  channel is being read, the tail, last EOP and mailbox of an empty channel,
+  and the data, link and record of a cell from its read to its release. A
+  read of a dropped value is an error, so none of this hides a use.
+  ``linked`` is the model's link entry being written. The record-A forms of
+  CONFIG 6 to 8 drop no record, since a copied record is taken as it was
+  read.
+- Pipeline model: the two-channel runs split the traffic: long packets with
+  a partner that only takes slots (CONFIG 1), partner traffic without
+  invalid slots (CONFIG 2), and one-cell packets on both (CONFIG 3). Only
+  CONFIG 13 has a third burst queue entry, with one-cell packets on 2 and 1
+  credits.
 - Both: the free map hands out any free cell, which covers the priority
   encoder, and a credit is usable on the edge of its release. The message
   model releases a cell in the step that reads it.
@@ -352,20 +434,23 @@ through a record the scheduler dropped. Test: BurstMax 2, BurstMin 0,
 calendar of length 5 (A, A, A, B, invalid), channel A sends a 3-cell packet
 followed at once by a one-cell packet, repeated over all segment alignments. The ``forward`` run holds it.
 
-**Fix for P1 to P3** (passes in CONFIG 1 to 5, 9 and 10). Record A is always read in
-S2, at the head cell as it stands after the decision in S3. That is the
-``rec`` of the bypassed context when ``rec_valid`` is set, and otherwise the
-mailbox that the younger decision read in its own S1. When the decision in S3
-is on the same channel, record B is read at the successor that S3 will take
-if it passes: its record's ``next`` if the link was set when read, else
-``rec_wr_next`` of the copy or of the current ``rec_wr`` when its cell
-matches. S3 then picks B when the older decision passed, as now. With this
-rule a decision that sees an EOP always has its record, so the clause "the
-younger decision has no record data and makes no win if an EOP is buffered"
-never applies and can become an assertion (the model asserts it). The read
-address now depends on the S3 bypass select, a mux of the ``rec`` fields of
-S4 to S6 on registered compare flags, in front of the 256-entry record read.
-Placed timing of S2 must show that this fits.
+**Fix for P1 to P3** (passes in CONFIG 1 to 5, 9, 10 and 13). Record A is
+always read in S2, at the head cell as it stands before the decision in S3.
+That is the ``rec`` of the context with every older decision merged when
+``rec_valid`` is set, and otherwise the mailbox that the younger decision
+read in its own S1. When the decision in S3 is on the same channel, record B
+is read at the successor that S3 will take if it passes, and S3 picks B when
+the older decision passed. With this rule a decision that sees an EOP always
+has its record, so the clause "the younger decision has no record data and
+makes no win if an EOP is buffered" never applies, and the model asserts
+that. In the first form of the fix the ``ctx_sched`` output selected the
+head-record pointer in S2, in front of the 256-entry record read, and the
+clk_core misses at placement ended there. In the RTL now checked, stage C
+moves the ``ctx_sched`` read one cycle earlier, S1 forms both candidate heads, the head if the decision two
+ahead does not pass and its successor if it does, and a registered copy of
+``pass_valid`` picks one in S2. Record B is read only at the ``next`` of
+the record that the decision ahead read, not at a successor that it took
+from ``rec_wr``.
 
 **H1. An enqueue that misses the last read of its list links into a freed
 cell** (CONFIG 11, kept as a check of the rule). The calendar names channel
@@ -398,13 +483,14 @@ Decisions the specification left open
 
 We chose the following, and the models check the protocol with them.
 
-- An enqueue that writes the mailbox on the edge where the pass logic sets
+- An enqueue that writes the mailbox on the edge where the held pass sets
   ``empty`` wins, and ``empty`` stays clear. The other order fails.
-- ``rec_wr_valid`` is high only for a link write that really happens, after
-  the rule that an EOP enqueued in a pass cycle takes the mailbox. Because it
-  is registered, the queue must know one cycle ahead whether S3 is
-  registering a pass on that channel. Whether an unmasked register (high for
-  a write that then goes to the mailbox) is harmless was not checked.
+- ``rec_wr_valid`` is registered in the even phase of the enqueue, from
+  ``empty``, the held pass and a pass of that cycle. A pass registered on
+  the edge that ends the even phase is not in it, so the link is written
+  into the record just passed and the mailbox takes the new EOP too. The
+  model checks the RTL in this form, and the scheduler still finds the new
+  head in the mailbox.
 - A burst queue entry leaves when its last cell is read, and its cells are
   freed with it. The free counts include the push of the edge and see pops
   one edge late.
@@ -422,7 +508,26 @@ We chose the following, and the models check the protocol with them.
 Other faults in the text
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The collision table says that the second of two segments of one channel
-  forwards the tail from the first, while "Enqueue" says that segment 1 reads
-  ``ctx_queue`` after segment 0 has written it, so no forwarding is needed.
-  The model follows "Enqueue". One of the two should go.
+None of these changes what the RTL does.
+
+- "Head record" says that when the older decision took its successor from
+  ``rec_wr``, the younger decision makes no win. That decision then never
+  has an EOP counted past the pass, because the link, and with it the count,
+  arrived no earlier than the edge that ended its S1. The model asserts this
+  in every passing run. The gate on record B therefore only ever meets
+  decisions with no EOP outstanding, and these can still win a cut-through
+  burst. Trace (CONFIG 1 with 6 cells and 4 credits, scratch copy): channel
+  A sends a one-cell packet as segment 0 and a 3-cell packet from segment 1
+  of the same clk_qtr cycle on. The decision that passes the one-cell packet
+  takes its successor from the current ``rec_wr``, and the A decision right
+  behind it makes a 2-cell cut-through burst of the next packet. The
+  sentence should say that the younger decision uses no record.
+- The same section reads record A at the head "as it stands after the
+  decision in S3". It is the head before that decision, after every older
+  one. Record B covers the decision in S3.
+- The collision table of the interface still says that the scheduler
+  forwards ``ctx_sched`` from three writebacks in flight. There are four.
+- The same table says that the writes of segment 0 are done before segment
+  1 of the same channel reads its context. That holds for ``ctx_queue``,
+  but the counts of segment 0 reach their array on the edge of that read
+  and come to segment 1 through the commit register, as "Enqueue" states.

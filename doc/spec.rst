@@ -602,7 +602,7 @@ Every address compare is made one stage before its select, from registers.
 Head record
 ~~~~~~~~~~~
 
-S2 reads two records. Record A is read at the head cell as it stands after
+S2 reads two records. Record A is read at the head cell as it stands before
 the decision in S3: the ``rec`` of the bypassed context when ``rec_valid``
 is set, and otherwise the mailbox that the decision read in its own S1. When
 the decision in S3 is on the same channel, record B is read at the successor
@@ -610,7 +610,9 @@ that S3 will take if it passes, which is its record's ``next``. S3 picks B
 when the older decision passed. If that older decision took its successor
 from ``rec_wr`` (the copy or the current one) because the link was not set
 when it read its record, B was not read at the successor, and the younger
-decision makes no win. The pipeline model found the earlier form of this
+decision uses no record. It has then counted no EOP beyond the one passed,
+so it can still win a cut-through burst, and the pipeline model checks that
+no such decision reads a record. The pipeline model found the earlier form of this
 rule, which copied record A from the S3 registers, wrong in three cases
 (``models.rst``, P1 to P3).
 

@@ -1,18 +1,30 @@
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_BUILD := $(patsubst ./%,%,$(MODEL_DIR)/../build/model)
+MODEL_STANDALONE := $(filter $(firstword $(MAKEFILE_LIST)),$(lastword $(MAKEFILE_LIST)))
+ifneq ($(filter /%,$(BUILD)),)
+MODEL_BUILD := $(BUILD)/model
+else
+MODEL_BUILD := $(patsubst ./%,%,$(MODEL_DIR)/../$(or $(BUILD),build)/model)
+endif
 RUMUR := rumur
 MODEL_CC := cc
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_THREADS := 4
 
 MESSAGES_RUNS := 1 2 3 4 5 6 7
-PIPELINE_RUNS := 1 2 3 4 5 6 7 8 9 10 11 12
+PIPELINE_RUNS := 1 2 3 4 5 6 7 8 9 10 11 12 13
 MODEL_SOURCES := $(MESSAGES_RUNS:%=$(MODEL_BUILD)/messages_%) $(PIPELINE_RUNS:%=$(MODEL_BUILD)/pipeline_%)
 
 .PHONY: model model-messages model-pipeline
 .SECONDARY: $(MODEL_SOURCES:%=%.m) $(MODEL_SOURCES:%=%.c)
 
+# The top Makefile runs this one with -C for its own model target, so the
+# runs are tied to that target only here, where they are made once.
+# With -j the verifiers compile in parallel, while the two models still run
+# one after the other, each on MODEL_THREADS threads.
+ifneq ($(MODEL_STANDALONE),)
 model: model-messages model-pipeline
+.NOTPARALLEL: model
+endif
 
 # A passing CONFIG must end with no error. A failing one stands for a
 # counterexample, and must still fail with it.
@@ -44,6 +56,7 @@ model-pipeline: $(PIPELINE_RUNS:%=$(MODEL_BUILD)/pipeline_%.verifier)
 	cd $(MODEL_BUILD) && $(call model_pass,pipeline_10)
 	cd $(MODEL_BUILD) && $(call model_fail,pipeline_11,link into a released cell)
 	cd $(MODEL_BUILD) && $(call model_fail,pipeline_12,burst starts at a stale cell)
+	cd $(MODEL_BUILD) && $(call model_pass,pipeline_13)
 
 # One verifier per CONFIG, chosen by rewriting the constant.
 $(MODEL_BUILD)/messages_%.m: $(MODEL_DIR)/messages.m

@@ -2,43 +2,59 @@
 -- One rule firing is one clk_core edge. Left out: rst_n and the context
 -- clear after it (messages.m has rst_n), XON/XOFF (a decision that does not
 -- win for XOFF behaves as one that does not win for a full burst queue), the
--- calendar macros and the swap (the slot of each edge is a free choice among
--- the slots of the table below), pk_ready (always high, the burst queue still
+-- calendar macros and the swap, pk_ready (always high, the burst queue still
 -- fills because a decision is made on every edge and a cell is read on every
 -- other), the packet buffer data, the read register and the packer (a read
 -- cell is delivered), the ingress checks, BurstMin (0 here, messages.m has
--- it) and byte counts below 64 (every cell is full, so positions count
--- cells). The free map may hand out any free cell. A cell read on a middle
--- edge is released, and its credit returned, on the rise edge after. Sizes:
--- channels 0 and 1 share context word 0, 5 cells, BurstMax 2 cells, a burst
--- queue of 2 entries and 3 cells (6 cells in CONFIG 8). T is 2 cells. A
--- channel with 2 credits sends one-cell packets only, except in CONFIG 9 and
--- 10, which check that T credits carry long packets. Progress is checked with
--- a fixed calendar only, because a free one can always break a livelock.
+-- it, so no burst is shortened) and byte counts below 64 (every cell is
+-- full, so positions count cells). The free map may hand out any free cell.
+-- A cell read on a middle edge is released, and its credit returned, on the
+-- rise edge after.
 --
--- CONFIG  calendar              credits  record A in S2               expected
---   1     free: none, 0, 1      3 0      read at the head             pass
---   2     free: 0, 1            3 2      read at the head             pass
---   3     free: none, 0, 1      2 2      read at the head             pass
---   4     fixed: 0              3 0      read at the head             pass, progress
---   5     fixed: 0, 1, none     3 2      read at the head             pass, progress
---   6     free: none, 0, 1      3 0      from the S3 registers        wrong record
---   7     fixed: 0              3 0      from the S3 registers        livelock
---   8     free: none, 0, 1      4 0      from the S3 registers when   successor missed
---                                        S3 had an EOP, else read
---   9     free: none, 0, 1      2 0      read at the head             pass
---  10     fixed: 0              2 0      read at the head             pass, progress
---  11     free: 0               2 0      read at the head; enqueue    link into a
---                                        blind to a list emptied on   released cell
---                                        its read edge
---  12     fixed: 0              3 0      read at the head; a burst    burst starts at a
---                                        pushed on the patch edge     stale cell
---                                        is not patched
+-- Stage C holds no state here. Its only work is the ctx_sched read address,
+-- so the slot is chosen on the edge that ends C and the read is made on that
+-- edge. Both channels sit in context word 0, so every decision ahead is on
+-- the word of the one behind it, the word compares of the RTL reduce to the
+-- valid bits of the stages, and a decision ahead on another word is not
+-- modelled. The ctx_queue byte count equals the bytes_in entry in every odd
+-- phase, when the enqueue adds to it, so only the array is kept. A value
+-- that no later select reads is dropped from the state (a word that a newer
+-- one replaces, the record that the S3 select does not take, the records of
+-- a decision that will count no EOP), and a read of a dropped value is an
+-- error, so none of this hides a use.
+--
+-- Sizes: channels 0 and 1, 5 cells (6 in CONFIG 8), BurstMax 2 cells, a
+-- burst queue of 2 entries (3 in CONFIG 13) and 3 cells. T is 2 cells. A
+-- channel with 2 credits sends one-cell packets only, except in CONFIG 9 and
+-- 10, which check that T credits carry long packets. Progress is checked
+-- with a fixed calendar only, because a free one can always break a
+-- livelock.
 
 const
   CONFIG : 1;
 
-  RECORD_A_READ : 0;                          -- read at the head as it stands after S3
+  -- CONFIG  calendar              credits  record A in S2               expected
+  --   1     free: none, 0, 1      3 0      read at the head             pass
+  --   2     free: 0, 1            3 2      read at the head             pass
+  --   3     free: none, 0, 1      2 2      read at the head             pass
+  --   4     fixed: 0              3 0      read at the head             pass, progress
+  --   5     fixed: 0, 1, none     3 2      read at the head             pass, progress
+  --   6     free: none, 0, 1      3 0      from the S3 registers        wrong record
+  --   7     fixed: 0              3 0      from the S3 registers        livelock
+  --   8     free: none, 0, 1      4 0      from the S3 registers when   successor missed
+  --                                        S3 had an EOP, else read
+  --   9     free: none, 0, 1      2 0      read at the head             pass
+  --  10     fixed: 0              2 0      read at the head             pass, progress
+  --  11     free: 0               2 0      read at the head; enqueue    link into a
+  --                                        blind to a list emptied on   released cell
+  --                                        its read edge
+  --  12     fixed: 0              3 0      read at the head; a burst    burst starts at a
+  --                                        pushed on the patch edge     stale cell
+  --                                        is not patched
+  --  13     free: 0, 1            2 1      read at the head; burst      pass
+  --                                        queue of 3 entries
+
+  RECORD_A_READ : 0;                          -- read at the head registered in S1
   RECORD_A_COPIED : 1;                        -- taken from the S3 registers
   RECORD_A_COPIED_WITH_EOP : 2;               -- taken from them when S3 saw an EOP
   RECORD_A : (CONFIG <= 5 | CONFIG >= 9) ? RECORD_A_READ : ((CONFIG = 8) ? RECORD_A_COPIED_WITH_EOP : RECORD_A_COPIED);
@@ -47,18 +63,20 @@ const
   PATCH_PUSH : (CONFIG != 12);                -- a burst pushed on the patch edge is patched
   LONG_AT_T : (CONFIG = 9 | CONFIG = 10);     -- a channel of T credits sends long packets
   CALENDAR_LENGTH : (CONFIG = 5) ? 3 : 1;
-  EMPTY_SLOTS : (CONFIG != 2 & CONFIG != 11);
+  EMPTY_SLOTS : (CONFIG != 2 & CONFIG != 11 & CONFIG != 13);
   COVERED : (CONFIG = 1 | CONFIG = 3);        -- covers hold here, every other CONFIG hits them trivially
+  COVERED_LONG : (CONFIG = 1);                -- covers that need a packet of more than one cell
+  COVERED_QUEUE : (CONFIG = 13);              -- covers that need a third burst queue entry
 
   CHANNELS : 2;
   CELLS : (CONFIG = 8) ? 6 : 5;
   BURST_MAX : 2;                              -- cells
-  QUOTA_0 : (CONFIG = 3 | CONFIG = 9 | CONFIG = 10 | CONFIG = 11) ? 2 : ((CONFIG = 8) ? 4 : 3);
-  QUOTA_1 : (CONFIG = 2 | CONFIG = 3 | CONFIG = 5) ? 2 : 0;
+  QUOTA_0 : (CONFIG = 3 | CONFIG = 9 | CONFIG = 10 | CONFIG = 11 | CONFIG = 13) ? 2 : ((CONFIG = 8) ? 4 : 3);
+  QUOTA_1 : (CONFIG = 2 | CONFIG = 3 | CONFIG = 5) ? 2 : ((CONFIG = 13) ? 1 : 0);
   POS_MOD : CELLS;
   EOP_MOD : CELLS;
   TAG_MOD : CELLS + 1;
-  BQ_ENTRIES : 2;
+  BQ_ENTRIES : (CONFIG = 13) ? 3 : 2;
   BQ_CELLS : 3;
   NO_CHANNEL : CHANNELS;
 
@@ -70,6 +88,7 @@ type
   tag : 0..TAG_MOD-1;
   credit_count : 0..CELLS;
   burst_cells : 1..BURST_MAX;
+  distance : 0..4;
 
   entry : record                              -- ctx_sched entry
     pos : position;
@@ -115,6 +134,20 @@ type
     next : cell;
   end;
 
+  count_commit : record                       -- counts and record pos of the last store
+    valid : boolean;                          -- written into the arrays on this middle edge
+    chan : channel;
+    cell : cell;
+    eop : boolean;
+    bytes : position;
+    eops : eop_count;
+  end;
+
+  held_pass : record                          -- a pass without successor, one cycle late
+    valid : boolean;
+    chan : channel;
+  end;
+
   first_write : record                        -- start entry of a new list, for the middle edge
     valid : boolean;
     chan : channel;
@@ -154,25 +187,26 @@ type
   stage1 : record
     valid : boolean;
     chan : channel;
+    written : boolean;                        -- S4 wrote the word on the read edge
+    data : word;                              -- ctx_sched read at the end of C
   end;
 
   stage2 : record
     valid : boolean;
     chan : channel;
-    data : word;                              -- ctx_sched read, X when written on the same edge
+    context : word;
     bytes_in : position;
     eops_in : eop_count;
-    mailbox : cell;
+    head : cell;                              -- index of record A
   end;
 
   stage3 : record
     valid : boolean;
     chan : channel;
-    data : word;
     bytes_in : position;
     eops_in : eop_count;
-    mailbox : cell;
-    older_same : boolean;                     -- the decision ahead is on the same channel
+    base_own : entry;
+    base_partner : entry;
     rec_a : record_read;
     rec_b : record_read;
   end;
@@ -180,16 +214,11 @@ type
   stage4 : record
     valid : boolean;
     chan : channel;
-    data : word;
+    data : word;                              -- the word as written back
     win : boolean;
     burst : burst;
     passed : boolean;
-  end;
-
-  stage_late : record
-    valid : boolean;
-    chan : channel;
-    data : word;
+    successor_read : boolean;                 -- the record link was set when S2 read it
   end;
 
 var
@@ -210,7 +239,6 @@ var
   link_next : array [cell] of cell;
   tail : array [channel] of cell;
   queued : array [channel] of boolean;        -- the list holds cells not read
-  enq_queued : boolean;                       -- queued as the enqueue read it
   start : array [channel] of cell;
   first_reg : first_write;
   last_eop : array [channel] of cell;
@@ -219,8 +247,16 @@ var
   records : array [cell] of packet_record;
   mailbox : array [channel] of cell;
   empty : array [channel] of boolean;
-  rec_wr_copy : link_write;
+  held : held_pass;
   pass_reg : pass;
+
+  -- ENQUEUE REGISTERS OF THE ODD PHASE
+  enq_queued : boolean;                       -- queued as the enqueue read it
+  enq_link : boolean;                         -- rec_wr_valid
+  enq_forward : boolean;                      -- the EOP count comes from the commit register
+  enq_eops : eop_count;                       -- the EOP count read from the array
+  commit : count_commit;
+  rec_wr_copy : link_write;                   -- link_prior of S3
 
   -- SCHEDULER
   ctx_sched : word;
@@ -228,8 +264,7 @@ var
   s2 : stage2;
   s3 : stage3;
   s4 : stage4;
-  s5 : stage_late;
-  s6 : stage_late;
+  s5_word : word;
 
   -- BURST QUEUE AND DEQUEUE
   bq : array [0..BQ_ENTRIES-1] of burst;
@@ -241,6 +276,7 @@ var
   close_reg : close;
   release_reg : cell_release;
   fresh_link : cell;                          -- tail linked on the edge before (for a cover)
+  fresh_record : cell;                        -- record written on the edge before (for a cover)
 
   -- CHECKER STATE
   eop_list : array [channel] of array [0..CELLS-1] of cell;   -- EOP cells not passed, oldest first
@@ -263,16 +299,13 @@ begin
   return (phase = 1 & seg0.valid) | (phase = 3 & seg1.valid);
 end;
 
-function bypass(macro_data : word) : word;
+-- Segment 0 is handled in phases 0 and 1, segment 1 in phases 2 and 3.
+function current_segment() : segment;
 begin
-  if s4.valid then
-    return s4.data;
-  elsif s5.valid then
-    return s5.data;
-  elsif s6.valid then
-    return s6.data;
+  if phase <= 1 then
+    return seg0;
   end;
-  return macro_data;
+  return seg1;
 end;
 
 function read_record(address : cell) : record_read;
@@ -315,6 +348,41 @@ begin
   return eop_list[ch][0];
 end;
 
+-- EOP position of a listed cell, also in the cycle before its record write
+function eop_position(c : cell) : position;
+begin
+  if isundefined(records[c].pos) then
+    assert commit.valid & commit.cell = c "EOP listed without its record";
+    return commit.bytes;
+  end;
+  return records[c].pos;
+end;
+
+-- The context after every decision past S3, as the next read will see it.
+function committed() : word;
+begin
+  if s4.valid then
+    return s4.data;
+  end;
+  return ctx_sched;
+end;
+
+-- Distance to the newest decision ahead on the channel, or on its partner,
+-- seen from the ctx_sched read at the end of C (0 if none of the four).
+function nearest(ch : channel; same : boolean) : distance;
+begin
+  if s1.valid & ((s1.chan = ch) = same) then
+    return 1;
+  elsif s2.valid & ((s2.chan = ch) = same) then
+    return 2;
+  elsif s3.valid & ((s3.chan = ch) = same) then
+    return 3;
+  elsif s4.valid & ((s4.chan = ch) = same) then
+    return 4;
+  end;
+  return 0;
+end;
+
 -- LIST OF EOP CELLS NOT YET PASSED
 
 procedure list_append(ch : channel; c : cell);
@@ -355,11 +423,13 @@ end;
 -- the committed ctx_sched entry reads zero, and tags so that the next tag out
 -- is zero. Only differences are used, so the counters still wrap.
 
-procedure shift_word(var data : word; ch : channel; pos_shift : position; eop_shift : eop_count);
+procedure shift_entry(var e : entry; pos_shift : position; eop_shift : eop_count);
 begin
-  if !isundefined(data[ch].pos) then
-    data[ch].pos := (data[ch].pos - pos_shift + POS_MOD) % POS_MOD;
-    data[ch].done := (data[ch].done - eop_shift + EOP_MOD) % EOP_MOD;
+  if !isundefined(e.pos) then
+    e.pos := (e.pos - pos_shift + POS_MOD) % POS_MOD;
+  end;
+  if !isundefined(e.done) then
+    e.done := (e.done - eop_shift + EOP_MOD) % EOP_MOD;
   end;
 end;
 
@@ -375,7 +445,9 @@ var
   pos_shift : position;
   eop_shift : eop_count;
   tag_shift : tag;
+  seg : segment;
 begin
+  seg := current_segment();
   for ch : channel do
     pos_shift := ctx_sched[ch].pos;
     eop_shift := ctx_sched[ch].done;
@@ -383,31 +455,42 @@ begin
 
     bytes_in[ch] := (bytes_in[ch] - pos_shift + POS_MOD) % POS_MOD;
     eops_in[ch] := (eops_in[ch] - eop_shift + EOP_MOD) % EOP_MOD;
-    shift_word(ctx_sched, ch, pos_shift, eop_shift);
+    shift_entry(ctx_sched[ch], pos_shift, eop_shift);
+    shift_entry(s5_word[ch], pos_shift, eop_shift);
+    if s1.valid then
+      shift_entry(s1.data[ch], pos_shift, eop_shift);
+    end;
     if s2.valid then
-      shift_word(s2.data, ch, pos_shift, eop_shift);
+      shift_entry(s2.context[ch], pos_shift, eop_shift);
       if s2.chan = ch then
         s2.bytes_in := (s2.bytes_in - pos_shift + POS_MOD) % POS_MOD;
         s2.eops_in := (s2.eops_in - eop_shift + EOP_MOD) % EOP_MOD;
       end;
     end;
     if s3.valid then
-      shift_word(s3.data, ch, pos_shift, eop_shift);
       if s3.chan = ch then
+        shift_entry(s3.base_own, pos_shift, eop_shift);
         s3.bytes_in := (s3.bytes_in - pos_shift + POS_MOD) % POS_MOD;
         s3.eops_in := (s3.eops_in - eop_shift + EOP_MOD) % EOP_MOD;
         shift_read(s3.rec_a, pos_shift);
         shift_read(s3.rec_b, pos_shift);
+      else
+        shift_entry(s3.base_partner, pos_shift, eop_shift);
       end;
     end;
     if s4.valid then
-      shift_word(s4.data, ch, pos_shift, eop_shift);
+      shift_entry(s4.data[ch], pos_shift, eop_shift);
     end;
-    if s5.valid then
-      shift_word(s5.data, ch, pos_shift, eop_shift);
+    if !isundefined(commit.chan) then
+      if commit.chan = ch then
+        commit.bytes := (commit.bytes - pos_shift + POS_MOD) % POS_MOD;
+        commit.eops := (commit.eops - eop_shift + EOP_MOD) % EOP_MOD;
+      end;
     end;
-    if s6.valid then
-      shift_word(s6.data, ch, pos_shift, eop_shift);
+    if !isundefined(enq_eops) then
+      if seg.chan = ch then
+        enq_eops := (enq_eops - eop_shift + EOP_MOD) % EOP_MOD;
+      end;
     end;
     for c : cell do
       if allocated[c] then
@@ -470,7 +553,6 @@ begin
     undefine records[c];
   end;
   undefine chosen;
-  undefine enq_queued;
   undefine first_reg;
   first_reg.valid := false;
   undefine close_reg;
@@ -478,10 +560,20 @@ begin
   undefine release_reg;
   release_reg.valid := false;
   undefine fresh_link;
-  undefine rec_wr_copy;
-  rec_wr_copy.valid := false;
+  undefine fresh_record;
+  undefine held;
+  held.valid := false;
   undefine pass_reg;
   pass_reg.valid := false;
+
+  undefine enq_queued;
+  undefine enq_link;
+  undefine enq_forward;
+  undefine enq_eops;
+  undefine commit;
+  commit.valid := false;
+  undefine rec_wr_copy;
+  rec_wr_copy.valid := false;
 
   undefine s1;
   s1.valid := false;
@@ -491,10 +583,7 @@ begin
   s3.valid := false;
   undefine s4;
   s4.valid := false;
-  undefine s5;
-  s5.valid := false;
-  undefine s6;
-  s6.valid := false;
+  undefine s5_word;
 
   undefine bq;
   bq_count := 0;
@@ -642,41 +731,67 @@ end;
 
 procedure clock_edge(free_slot : 0..CHANNELS; in0 : 0..4; in1 : 0..4);
 var
+  odd : boolean;
   seg : segment;
+  ch : channel;
+  other : channel;
+  slot : 0..CHANNELS;
+  events : list_events;
+
+  -- queue
+  pass_link : boolean;
+  pass_empties : boolean;
+  chan_empty : boolean;
+  next_link : boolean;
+  next_forward : boolean;
+  next_queued : boolean;
+  next_eops : eop_count;
   enq_valid : boolean;
   enq_cell : cell;
-  enq_empty : boolean;
+  race : boolean;
+  to_mailbox : boolean;
   rec_wr : link_write;
-  pass_link : boolean;
-  ctx : word;
-  e : entry;
+  new_commit : count_commit;
+  next_held : held_pass;
+  list_empty : boolean;
+  pushed : 0..BQ_ENTRIES;
+
+  -- S3
+  own : entry;
+  partner : entry;
+  take_won : boolean;
+  near_partner : boolean;
+  use_b : boolean;
+  record_known : boolean;
+  used : record_read;
   avail : position;
   outstanding : eop_count;
-  used : record_read;
   left : position;
   win : boolean;
   final : boolean;
+  full : boolean;
   cells : 0..POS_MOD;
+  push_cells : 0..BURST_MAX;
+  span : position;
   linked : boolean;
   successor : cell;
   new4 : stage4;
   new_pass : pass;
+
+  -- S2 and S1
+  base : word;
+  view : entry;
+  next_take : boolean;
+  next_partner : boolean;
+  next_use_b : boolean;
+  copy_a : boolean;
+  fresh_read : boolean;
   new3 : stage3;
+  mid : entry;
+  head_kept : cell;
+  head_passed : cell;
   new2 : stage2;
-  older_used : record_read;
-  head_ctx : word;
-  b_address : cell;
-  b_known : boolean;
-  push_cells : 0..BURST_MAX;
-  ch : channel;
-  distance : position;
-  pending : boolean;
-  full : boolean;
-  slot : 0..CHANNELS;
-  older_saw_eop : boolean;
-  list_empty : boolean;
-  pushed : 0..BQ_ENTRIES;
-  events : list_events;
+  new1 : stage1;
 begin
   events.emptied := false;
   events.linked := false;
@@ -686,13 +801,11 @@ begin
   events.meets_read := false;
   events.push_patched := false;
   events.waiting_patched := false;
+  odd := phase = 1 | phase = 3;
+  seg := current_segment();
   slot := free_slot;
-
-  -- CONTEXT READ OF THE ENQUEUE, ON THE MIDDLE EDGE BEFORE ITS WRITE
-  if phase = 0 & seg0.valid then
-    enq_queued := queued[seg0.chan];
-  elsif phase = 2 & seg1.valid then
-    enq_queued := queued[seg1.chan];
+  if FIXED_CALENDAR then
+    slot := calendar_slot(slot_index);
   end;
 
   -- PASS SEEN BY THE QUEUE
@@ -702,38 +815,75 @@ begin
     pass_link := records[pass_reg.rec].link;
     assert pass_link = pass_reg.linked "queue and scheduler disagree on the successor";
   end;
+  pass_empties := pass_reg.valid & !pass_link;
 
-  -- ENQUEUE DUE ON THIS EDGE
-  enq_valid := false;
-  undefine seg;
-  if phase = 1 & seg0.valid then
-    seg := seg0;
-    enq_valid := true;
-  elsif phase = 3 & seg1.valid then
-    seg := seg1;
-    enq_valid := true;
+  -- ENQUEUE, EVEN PHASE
+  -- The record link is decided before the ctx_queue read and registered, so
+  -- a pass registered on that read edge is not in it.
+  undefine next_link;
+  undefine next_forward;
+  undefine next_queued;
+  undefine next_eops;
+  if !odd & seg.valid then
+    ch := seg.chan;
+    chan_empty := empty[ch] | (held.valid & held.chan = ch) | (pass_empties & pass_reg.chan = ch);
+    next_link := seg.eop & !chan_empty;
+    next_queued := queued[ch];
+    next_forward := commit.valid & commit.chan = ch;
+    if !next_forward then
+      next_eops := eops_in[ch];
+    end;
   end;
+
+  -- ENQUEUE, ODD PHASE
+  -- A pass in this cycle of the record being linked empties the channel all
+  -- the same, so the new cell goes to the mailbox as well as to the link.
+  enq_valid := odd & seg.valid;
   undefine rec_wr;
   rec_wr.valid := false;
-  enq_empty := false;
+  undefine new_commit;
+  new_commit.valid := false;
+  to_mailbox := false;
+  race := false;
   if enq_valid then
+    ch := seg.chan;
     enq_cell := chosen;
-    if seg.eop then
-      -- a pass in this cycle whose record has no link already empties the list
-      enq_empty := empty[seg.chan];
-      if pass_reg.valid & pass_reg.chan = seg.chan then
-        if !records[pass_reg.rec].link then
-          enq_empty := true;
-        end;
-      end;
-      if !enq_empty then
-        assert allocated[last_eop[seg.chan]] & listed(last_eop[seg.chan])
-          "link to a record that was passed";
-        rec_wr.valid := true;
-        rec_wr.cell := last_eop[seg.chan];
-        rec_wr.next := enq_cell;
+    if enq_link then
+      assert !isundefined(last_eop[ch]) "link to a record that was passed";
+      rec_wr.valid := true;
+      rec_wr.cell := last_eop[ch];
+      rec_wr.next := enq_cell;
+      race := pass_reg.valid & pass_reg.rec = last_eop[ch];
+      if race then
+        assert pass_reg.chan = ch "pass of another channel's last record";
+        assert allocated[rec_wr.cell] "record link into a released cell";
+      else
+        assert allocated[rec_wr.cell] & listed(rec_wr.cell) "link to a record that was passed";
       end;
     end;
+    to_mailbox := seg.eop & (!enq_link | race);
+
+    new_commit.valid := true;
+    new_commit.chan := ch;
+    new_commit.cell := enq_cell;
+    new_commit.eop := seg.eop;
+    new_commit.bytes := (bytes_in[ch] + 1) % POS_MOD;
+    if enq_forward then
+      new_commit.eops := commit.eops;
+    else
+      new_commit.eops := enq_eops;
+    end;
+    if seg.eop then
+      new_commit.eops := (new_commit.eops + 1) % EOP_MOD;
+    end;
+    cover "enqueue takes its EOP count from the commit register" !COVERED | enq_forward;
+    cover "pass and record link in one cycle" !COVERED | race;
+  end;
+
+  undefine next_held;
+  next_held.valid := pass_empties & !(enq_valid & seg.eop & pass_reg.chan = seg.chan);
+  if next_held.valid then
+    next_held.chan := pass_reg.chan;
   end;
 
   -- S3 DECISION
@@ -741,49 +891,66 @@ begin
   new4.valid := false;
   undefine new_pass;
   new_pass.valid := false;
+  undefine own;
+  undefine partner;
+  undefine used;
+  undefine successor;
+  final := false;
   if s3.valid then
     ch := s3.chan;
-    ctx := bypass(s3.data);
-    assert !isundefined(ctx[ch].pos) & !isundefined(ctx[1 - ch].pos) "context read returned X";
-    e := ctx[ch];
-    cover "context forwarded from S4, same channel" !COVERED | s4.valid & s4.chan = ch;
-    cover "context forwarded from S4, partner channel" !COVERED | s4.valid & s4.chan != ch;
-    cover "context forwarded from S5, same channel" !COVERED | !s4.valid & s5.valid & s5.chan = ch;
-    cover "context forwarded from S5, partner channel" !COVERED | !s4.valid & s5.valid & s5.chan != ch;
-    cover "context forwarded from S6, same channel" !COVERED | !s4.valid & !s5.valid & s6.valid & s6.chan = ch;
-    cover "context forwarded from S6, partner channel" !COVERED | !s4.valid & !s5.valid & s6.valid & s6.chan != ch;
-    cover "context from ctx_sched" !COVERED | !s4.valid & !s5.valid & !s6.valid;
-    avail := (s3.bytes_in - e.pos + POS_MOD) % POS_MOD;
-    outstanding := (s3.eops_in - e.done + EOP_MOD) % EOP_MOD;
-    assert outstanding <= eop_list_count[ch] "more EOPs seen than enqueued";
+    other := 1 - ch;
 
-    if s3.older_same & s4.valid & s4.passed then
+    -- select of the word from the decision in S4 on its registered outcome
+    take_won := s4.valid & s4.chan = ch & s4.win;
+    near_partner := s4.valid & s4.chan != ch;
+    use_b := s4.valid & s4.chan = ch & s4.passed;
+    if take_won then
+      own := s4.data[ch];
+    else
+      own := s3.base_own;
+    end;
+    if near_partner then
+      partner := s4.data[other];
+    else
+      partner := s3.base_partner;
+    end;
+    assert !isundefined(own.pos) & !isundefined(own.done) & !isundefined(own.rec_valid)
+      & !isundefined(partner.pos) & !isundefined(partner.done) & !isundefined(partner.rec_valid)
+      "context read returned X";
+
+    record_known := !use_b | s4.successor_read;
+    if use_b then
       used := s3.rec_b;
     else
       used := s3.rec_a;
     end;
+    avail := (s3.bytes_in - own.pos + POS_MOD) % POS_MOD;
+    outstanding := (s3.eops_in - own.done + EOP_MOD) % EOP_MOD;
+    assert outstanding <= eop_list_count[ch] "more EOPs seen than enqueued";
 
     win := false;
-    final := false;
-    linked := false;
     cells := 0;
     if outstanding = 0 then
       if avail >= BURST_MAX then
         win := true;
         cells := BURST_MAX;
         if eop_list_count[ch] > 0 then
-          distance := (records[front_of(ch)].pos - e.pos + POS_MOD) % POS_MOD;
-          assert distance > BURST_MAX "cut-through burst runs past an EOP";
+          span := (eop_position(front_of(ch)) - own.pos + POS_MOD) % POS_MOD;
+          assert span > BURST_MAX "cut-through burst runs past an EOP";
         end;
       end;
+    elsif !record_known then
+      -- The decision ahead passed without a successor read from its record.
+      -- A later EOP was linked no earlier than the edge that ended this
+      -- decision's S1, so this decision has not counted it.
+      assert RECORD_A != RECORD_A_READ "EOP counted past a successor that the decision ahead did not read";
     elsif !used.known then
-      -- with record A read at the head, an EOP always has its record
       assert RECORD_A != RECORD_A_READ "no record data with an EOP buffered";
     else
       -- the record must be the head packet, as enqueued
       assert used.cell = front_of(ch) "decision on a record that is not the head";
       assert used.pos = records[used.cell].pos "record data of an earlier use of the cell";
-      left := (used.pos - e.pos + POS_MOD) % POS_MOD;
+      left := (used.pos - own.pos + POS_MOD) % POS_MOD;
       assert left > 0 "head packet of no cells";
       win := true;
       if left <= BURST_MAX then
@@ -793,7 +960,6 @@ begin
         cells := BURST_MAX;
       end;
     end;
-
 
     -- burst queue stall
     full := false;
@@ -810,24 +976,9 @@ begin
       end;
     end;
 
-    new4.valid := true;
-    new4.chan := ch;
-    new4.data := ctx;
-    new4.win := win;
-    new4.passed := final;
-    if win then
-      new4.burst.chan := ch;
-      new4.burst.cells := cells;
-      new4.burst.sop := !e.mid;
-      new4.burst.eop := final;
-      new4.data[ch].pos := (e.pos + cells) % POS_MOD;
-      new4.data[ch].mid := !final;
-    end;
-
-    if final then
-      -- successor from the record, or from the link writes of the last two edges
-      linked := false;
-      undefine successor;
+    -- successor from the record, or from the link writes of the last two edges
+    linked := false;
+    if used.known then
       if used.link then
         linked := true;
         successor := used.next;
@@ -838,7 +989,26 @@ begin
         linked := true;
         successor := rec_wr.next;
       end;
-      new4.data[ch].done := (e.done + 1) % EOP_MOD;
+    end;
+
+    new4.valid := true;
+    new4.chan := ch;
+    new4.data[ch] := own;
+    new4.data[other] := partner;
+    new4.win := win;
+    new4.passed := final;
+    new4.successor_read := used.known & used.link;
+    if win then
+      new4.burst.chan := ch;
+      new4.burst.cells := cells;
+      new4.burst.sop := !own.mid;
+      new4.burst.eop := final;
+      new4.data[ch].pos := (own.pos + cells) % POS_MOD;
+      new4.data[ch].mid := !final;
+    end;
+
+    if final then
+      new4.data[ch].done := (own.done + 1) % EOP_MOD;
       new4.data[ch].rec_valid := linked;
       if linked then
         new4.data[ch].rec := successor;
@@ -853,8 +1023,8 @@ begin
 
       -- the scheduler and the queue must agree on record link or mailbox
       list_pop(ch);
-      pending := enq_valid & seg.eop & seg.chan = ch;
-      assert linked = (eop_list_count[ch] > 0 | pending) "successor and record link disagree";
+      assert linked = (eop_list_count[ch] > 0 | (enq_valid & seg.eop & seg.chan = ch))
+        "successor and record link disagree";
       if linked then
         if eop_list_count[ch] > 0 then
           assert successor = front_of(ch) "successor is not the next packet";
@@ -866,8 +1036,10 @@ begin
 
     -- COVERS
     cover "head record B after a pass one decision ahead"
-      !COVERED | outstanding > 0 & used.known & s3.older_same & s4.valid & s4.passed;
-    cover "head record from the mailbox" !COVERED | outstanding > 0 & used.known & !e.rec_valid;
+      !COVERED | outstanding > 0 & record_known & use_b;
+    cover "cut-through win behind a pass whose successor was not read"
+      !COVERED_LONG | win & !record_known;
+    cover "head record from the mailbox" !COVERED | outstanding > 0 & used.known & !own.rec_valid;
     cover "no win for a full burst queue" !COVERED | full;
     cover "successor linked when S2 read the record" !COVERED | final & used.link;
     cover "successor linked on the edge that ended S2"
@@ -876,119 +1048,190 @@ begin
       !COVERED | final & !used.link & rec_wr.valid & rec_wr.cell = used.cell;
     cover "pass with no successor" !COVERED | final & !linked;
   end;
-  cover "EOP enqueued in the cycle of a pass without successor"
-    !COVERED | enq_valid & enq_empty & !empty[seg.chan];
+  cover "EOP enqueued while a pass without successor is on its way to empty"
+    !COVERED | enq_valid & to_mailbox & !empty[seg.chan];
 
   -- S2 TO S3, RECORD READS
+  -- Record A is read at the head registered in S1, record B at the successor
+  -- that the decision now in S3 read with its record.
   undefine new3;
   new3.valid := false;
+  fresh_read := false;
   if s2.valid then
     ch := s2.chan;
+    other := 1 - ch;
+    if s4.valid then
+      base := s4.data;
+    else
+      base := s2.context;
+    end;
     new3.valid := true;
     new3.chan := ch;
-    -- the macro data is needed in S3 only if no decision ahead forwards
-    if s3.valid | s4.valid | s5.valid then
-      undefine new3.data;
-    else
-      new3.data := s2.data;
-    end;
     new3.bytes_in := s2.bytes_in;
     new3.eops_in := s2.eops_in;
-    if !isundefined(s2.mailbox) then
-      new3.mailbox := s2.mailbox;
+
+    -- the S3 selects of this decision, registered on this edge
+    next_take := new4.valid & new4.chan = ch & new4.win;
+    next_partner := new4.valid & new4.chan != ch;
+    next_use_b := new4.valid & new4.chan = ch & new4.passed;
+    if !next_take then
+      new3.base_own := base[ch];
     end;
-    new3.older_same := s3.valid & s3.chan = ch;
-    new3.rec_b := unknown_record();
+    if !next_partner then
+      new3.base_partner := base[other];
+    end;
 
-    if new3.older_same then
-      if s3.older_same & s4.valid & s4.passed then
-        older_used := s3.rec_b;
-      else
-        older_used := s3.rec_a;
-      end;
-
-      head_ctx := bypass(s3.data);
-      older_saw_eop := s3.eops_in != head_ctx[ch].done;
-      if RECORD_A = RECORD_A_READ | (RECORD_A = RECORD_A_COPIED_WITH_EOP & !older_saw_eop) then
-        -- A at the head as it stands after S3, B at the successor S3 would take
-        head_ctx := bypass(s3.data);
-        if head_ctx[ch].rec_valid then
-          new3.rec_a := read_record(head_ctx[ch].rec);
-        elsif !isundefined(s2.mailbox) then
-          new3.rec_a := read_record(s2.mailbox);
-        else
-          new3.rec_a := unknown_record();
-        end;
-        b_known := false;
-        undefine b_address;
-        if older_used.known then
-          if older_used.link then
-            b_known := true;
-            b_address := older_used.next;
-          elsif rec_wr_copy.valid & rec_wr_copy.cell = older_used.cell then
-            b_known := true;
-            b_address := rec_wr_copy.next;
-          elsif rec_wr.valid & rec_wr.cell = older_used.cell then
-            b_known := true;
-            b_address := rec_wr.next;
-          end;
-        end;
-        if b_known then
-          new3.rec_b := read_record(b_address);
-        end;
-      else
-        new3.rec_a := older_used;
-        if older_used.known then
-          if older_used.link then
-            new3.rec_b := read_record(older_used.next);
-          end;
-        end;
-      end;
+    copy_a := false;
+    if RECORD_A != RECORD_A_READ & s3.valid & s3.chan = ch then
+      copy_a := RECORD_A = RECORD_A_COPIED | outstanding > 0;
+    end;
+    if copy_a then
+      new3.rec_a := used;
+    elsif isundefined(s2.head) then
+      new3.rec_a := unknown_record();
     else
-      head_ctx := bypass(s2.data);
-      if isundefined(head_ctx[ch].pos) then
-        new3.rec_a := unknown_record();
-      elsif head_ctx[ch].rec_valid then
-        new3.rec_a := read_record(head_ctx[ch].rec);
-      elsif !isundefined(s2.mailbox) then
-        new3.rec_a := read_record(s2.mailbox);
-      else
-        new3.rec_a := unknown_record();
+      new3.rec_a := read_record(s2.head);
+      if !isundefined(fresh_record) then
+        fresh_read := s2.head = fresh_record & new3.rec_a.known;
       end;
     end;
-  end;
+    new3.rec_b := unknown_record();
+    if s3.valid then
+      if used.known then
+        if used.link then
+          new3.rec_b := read_record(used.next);
+        end;
+      end;
+    end;
 
-  -- A decision that will see no EOP outstanding never uses its records.
-  if RECORD_A = RECORD_A_READ & new3.valid then
-    head_ctx := bypass(s2.data);
-    if !isundefined(head_ctx[new3.chan].done) then
-      if new3.eops_in = head_ctx[new3.chan].done then
+    -- Records that S3 will not select are dropped. A copied record A is
+    -- taken as it was read, so nothing is dropped for it.
+    if next_take then
+      view := new4.data[ch];
+    else
+      view := base[ch];
+    end;
+    if RECORD_A = RECORD_A_READ & !isundefined(view.done) then
+      if new3.eops_in = view.done then
         new3.rec_a := unknown_record();
         new3.rec_b := unknown_record();
-        undefine new3.mailbox;
+      elsif next_use_b then
+        new3.rec_a := unknown_record();
+        if !new4.successor_read then
+          new3.rec_b := unknown_record();
+        end;
+      else
+        new3.rec_b := unknown_record();
       end;
     end;
   end;
 
-  -- S1 TO S2, CTX_SCHED AND ARRAY READS
+  cover "record A read in the cycle after its write" !COVERED | fresh_read;
+
+  -- S1 TO S2, ARRAY READS AND THE TWO HEADS OF RECORD A
   undefine new2;
   new2.valid := false;
   if s1.valid then
     ch := s1.chan;
+    other := 1 - ch;
+
+    -- the words of the decisions in S5 and S4 are final
+    if s4.valid then
+      base := s4.data;
+    elsif s1.written then
+      base := s5_word;
+    else
+      base := s1.data;
+    end;
+
     new2.valid := true;
     new2.chan := ch;
-    if s4.valid then
-      undefine new2.data;
-    else
-      new2.data := ctx_sched;
+    if !s3.valid then
+      new2.context := base;
     end;
-    new2.bytes_in := bytes_in[ch];
-    new2.eops_in := eops_in[ch];
-    if isundefined(mailbox[ch]) then
-      undefine new2.mailbox;
+    if commit.valid & commit.chan = ch then
+      new2.bytes_in := commit.bytes;
+      new2.eops_in := commit.eops;
     else
-      new2.mailbox := mailbox[ch];
+      new2.bytes_in := bytes_in[ch];
+      new2.eops_in := eops_in[ch];
     end;
+    cover "S1 takes the counts from the commit register"
+      !COVERED | commit.valid & commit.chan = ch;
+
+    -- The head if the decision in S3 does not pass, and its successor if it
+    -- does. The pass registered on this edge selects one in S2, so only
+    -- that one is kept.
+    if s3.valid then
+      if s3.chan = ch then
+        mid := own;
+      else
+        mid := partner;
+      end;
+    else
+      mid := base[ch];
+    end;
+    undefine head_kept;
+    if !isundefined(mid.rec_valid) then
+      if mid.rec_valid then
+        head_kept := mid.rec;
+      elsif !isundefined(mailbox[ch]) then
+        head_kept := mailbox[ch];
+      end;
+    end;
+    undefine head_passed;
+    if s3.valid & s3.chan = ch then
+      if !isundefined(successor) then
+        head_passed := successor;
+      end;
+    elsif !isundefined(head_kept) then
+      head_passed := head_kept;
+    end;
+    if final then
+      if !isundefined(head_passed) then
+        new2.head := head_passed;
+      end;
+    elsif !isundefined(head_kept) then
+      new2.head := head_kept;
+    end;
+
+    -- A decision that will see no EOP outstanding uses no record.
+    if s3.valid then
+      view := new4.data[ch];
+    else
+      view := base[ch];
+    end;
+    if RECORD_A = RECORD_A_READ & !isundefined(view.done) then
+      if new2.eops_in = view.done then
+        undefine new2.head;
+      end;
+    end;
+    cover "record A at the successor of a pass two decisions ahead"
+      !COVERED | final & s3.chan = ch & !isundefined(new2.head);
+    cover "pass two decisions ahead without successor" !COVERED | final & s3.chan = ch & !linked;
+  end;
+
+  -- END OF C, CTX_SCHED READ
+  -- The read misses the write of S4 on the same edge and returns X for it.
+  -- The word is kept only if no newer one will replace it in S1.
+  undefine new1;
+  new1.valid := false;
+  if slot < NO_CHANNEL then
+    new1.valid := true;
+    new1.chan := slot;
+    new1.written := s4.valid;
+    if !s4.valid & !s3.valid then
+      new1.data := ctx_sched;
+    end;
+    cover "own entry forwarded from distance 1" !COVERED | nearest(slot, true) = 1;
+    cover "own entry forwarded from distance 2" !COVERED | nearest(slot, true) = 2;
+    cover "own entry forwarded from distance 3" !COVERED | nearest(slot, true) = 3;
+    cover "own entry forwarded from distance 4" !COVERED | nearest(slot, true) = 4;
+    cover "partner entry forwarded from distance 1" !COVERED | nearest(slot, false) = 1;
+    cover "partner entry forwarded from distance 2" !COVERED | nearest(slot, false) = 2;
+    cover "partner entry forwarded from distance 3" !COVERED | nearest(slot, false) = 3;
+    cover "partner entry forwarded from distance 4" !COVERED | nearest(slot, false) = 4;
+    cover "word from ctx_sched alone" !COVERED | !s1.valid & !s2.valid & !s3.valid & !s4.valid;
   end;
 
   -- WRITES ON THE EDGE
@@ -1013,10 +1256,6 @@ begin
     end;
   end;
   -- free counts include the push of this edge, and pops one edge late
-  push_cells := 0;
-  if s4.valid & s4.win then
-    push_cells := s4.burst.cells;
-  end;
   bq_free_entries := BQ_ENTRIES - bq_count;
   bq_free_cells := BQ_CELLS;
   for i : 0..BQ_ENTRIES-1 do
@@ -1025,59 +1264,41 @@ begin
     end;
   end;
 
-  -- Only the newest word in S4 to S6 is ever forwarded, so older ones are
-  -- dropped to keep the state small.
-  s6 := s5;
-  s5.valid := s4.valid;
-  if s4.valid then
-    s5.chan := s4.chan;
-    s5.data := s4.data;
+  -- the S5 copy only for a read that missed its write and has nothing newer
+  if new1.valid & s4.valid & !s3.valid then
+    s5_word := s4.data;
   else
-    undefine s5.chan;
-    undefine s5.data;
+    undefine s5_word;
   end;
   s4 := new4;
-  if s4.valid | s5.valid then
-    undefine s6;
-    s6.valid := false;
-  end;
-  if s4.valid then
-    undefine s5;
-    s5.valid := false;
-  end;
   s3 := new3;
   s2 := new2;
-
+  s1 := new1;
   if FIXED_CALENDAR then
-    slot := calendar_slot(slot_index);
     slot_index := (slot_index + 1) % CALENDAR_LENGTH;
   end;
-  if slot < NO_CHANNEL then
-    s1.valid := true;
-    s1.chan := slot;
-  else
-    undefine s1;
-    s1.valid := false;
-  end;
 
-  -- pass: empty set unless an enqueue on this edge already took the mailbox
-  if pass_reg.valid & !pass_link then
-    empty[pass_reg.chan] := true;
-    undefine last_eop[pass_reg.chan];
-    undefine mailbox[pass_reg.chan];
+  -- pass without successor: empty set a cycle late, unless the mailbox is
+  -- written on this edge
+  if held.valid & !(to_mailbox & seg.chan = held.chan) then
+    empty[held.chan] := true;
+    undefine last_eop[held.chan];
+    undefine mailbox[held.chan];
   end;
+  held := next_held;
   pass_reg := new_pass;
 
-  -- RISE EDGE: RELEASE, END OF A BURST AND THE LIST OF THE ENQUEUE
+  -- RISE EDGE: RELEASE, END OF A BURST AND THE STORE
   if release_reg.valid then
     release(release_reg.cell);
     undefine release_reg;
     release_reg.valid := false;
   end;
 
-  if phase = 1 | phase = 3 then
+  if odd then
     undefine fresh_link;
   end;
+  undefine fresh_record;
   list_empty := false;
   if enq_valid then
     list_empty := !enq_queued;
@@ -1106,7 +1327,7 @@ begin
       end;
       events.push_patched := pushed < BQ_ENTRIES & bq[pushed].chan = ch;
       events.waiting_patched := exists i : 0..BQ_ENTRIES-1 do
-        i < bq_count & i != pushed & bq[i].chan = ch end;
+        i < bq_count & i != pushed & bq[i].chan = ch & bq[0].chan != ch end;
     else
       queued[ch] := false;
       undefine start[ch];
@@ -1138,19 +1359,14 @@ begin
       end;
     end;
     tail[ch] := enq_cell;
-    undefine enq_queued;
-    bytes_in[ch] := (bytes_in[ch] + 1) % POS_MOD;
     if seg.eop then
-      records[enq_cell].pos := bytes_in[ch];
-      records[enq_cell].link := false;
-      undefine records[enq_cell].next;
-      eops_in[ch] := (eops_in[ch] + 1) % EOP_MOD;
-      if enq_empty then
+      if to_mailbox then
         mailbox[ch] := enq_cell;
         empty[ch] := false;
-      else
-        records[last_eop[ch]].next := enq_cell;
-        records[last_eop[ch]].link := true;
+      end;
+      if rec_wr.valid then
+        records[rec_wr.cell].next := enq_cell;
+        records[rec_wr.cell].link := true;
       end;
       last_eop[ch] := enq_cell;
       list_append(ch, enq_cell);
@@ -1162,11 +1378,48 @@ begin
       undefine seg1;
       seg1.valid := false;
     end;
+    undefine enq_queued;
+    undefine enq_link;
+    undefine enq_forward;
+    undefine enq_eops;
+  end;
+  if odd then
+    commit := new_commit;
   end;
   rec_wr_copy := rec_wr;
 
-  -- MIDDLE EDGE: START ENTRY OF A NEW LIST, DEQUEUE
-  if phase = 0 | phase = 2 then
+  -- MIDDLE EDGE: COUNTS AND RECORD OF THE LAST STORE, THE ENQUEUE READ,
+  -- START ENTRY OF A NEW LIST, DEQUEUE
+  if !odd then
+    if commit.valid then
+      ch := commit.chan;
+      bytes_in[ch] := commit.bytes;
+      eops_in[ch] := commit.eops;
+      if commit.eop then
+        assert allocated[commit.cell] "record of a released cell";
+        records[commit.cell].pos := commit.bytes;
+        records[commit.cell].link := false;
+        undefine records[commit.cell].next;
+        if COVERED then
+          fresh_record := commit.cell;
+        end;
+      end;
+    end;
+
+    -- the commit register is read once more only for an EOP count it forwards
+    if seg.valid then
+      enq_queued := next_queued;
+      enq_link := next_link;
+      enq_forward := next_forward;
+      if !next_forward then
+        enq_eops := next_eops;
+      end;
+    end;
+    if !(seg.valid & next_forward) then
+      undefine commit;
+    end;
+    commit.valid := false;
+
     if first_reg.valid then
       start[first_reg.chan] := first_reg.cell;
       undefine first_reg;
@@ -1182,7 +1435,7 @@ begin
   cover "enqueue reads its list empty" !COVERED | events.read_empty;
   cover "enqueue meets the last read of its list on its read edge" !COVERED | events.meets_read;
   cover "burst pushed on the edge of its start update" !COVERED | events.push_patched;
-  cover "waiting burst takes the new start" !COVERED | events.waiting_patched;
+  cover "burst waiting behind another channel takes the new start" !COVERED_QUEUE | events.waiting_patched;
 
   -- clk_qtr edge: two new segments
   if phase = 3 then
@@ -1302,19 +1555,17 @@ invariant "every allocated cell on one channel chain, in order"
 
 -- RECORDS, MAILBOX AND EMPTY
 
--- The context as the next read would see it, after every decision past S3.
-
 function head_known(ch : channel) : boolean;
 var data : word;
 begin
-  data := bypass(ctx_sched);
+  data := committed();
   return data[ch].rec_valid;
 end;
 
 function head_is(ch : channel; c : cell) : boolean;
 var data : word;
 begin
-  data := bypass(ctx_sched);
+  data := committed();
   return data[ch].rec = c;
 end;
 
@@ -1334,7 +1585,8 @@ invariant "empty only with no record outstanding"
   forall ch : channel do
     (!empty[ch] | eop_list_count[ch] = 0)
     & (eop_list_count[ch] > 0 | empty[ch]
-       | (pass_reg.valid & pass_reg.chan = ch & !pass_reg.linked))
+       | (pass_reg.valid & pass_reg.chan = ch & !pass_reg.linked)
+       | (held.valid & held.chan = ch))
   end;
 
 -- CREDITS

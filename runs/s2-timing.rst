@@ -72,3 +72,22 @@ new survivor is a bit of the new entry-select read port
 new calendar stage or the deeper forwarding. For these reasons the change
 is not part of the RTL yet; the slot-to-pin count from the slot pointer is
 now exactly the 16-cycle limit at the worst phase.
+
+Landed
+------
+
+The merged trial is commit f19c607. The bench change of commit b330fc0
+catches the new survivor (bit 9 of the S1 byte count port), so mutants are
+28 of 30 and 18 of 20 (``runs/mutants.rst``), and the pipeline model now
+describes stage C, the four-deep forwarding and the delayed count writes
+(``doc/models.rst``). Placed by ``make global_place`` at 8 threads, with
+``scan_en`` held low and ideal clocks at SS:
+
+::
+
+    placed_wns: clk_core WNS -1.35 ps TNS -2.2 ps
+    placed_wns: clk_half WNS 57.6 ps TNS 0.0 ps
+    placed_wns: clk_qtr WNS 78.5 ps TNS 0.0 ps
+    placed_wns: cells 94315
+
+The count includes 7,043 tap cells.
