@@ -88,12 +88,14 @@ report_stage "after setup repair"
 # HOLD IN THE FUNCTIONAL MODE
 # The platform bars every *xp* cell, the hold buffers among them, and they
 # give about twice the delay of a BUFx2 for the area.
-set_case_analysis 0 [get_ports scan_en]
-unset_dont_use [get_lib_cells $hold_delay_cells]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
-unset_case_analysis [get_ports scan_en]
-detailed_placement
-report_stage "after functional hold repair"
+if {$functional_hold_repair} {
+  set_case_analysis 0 [get_ports scan_en]
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+  unset_case_analysis [get_ports scan_en]
+  detailed_placement
+  report_stage "after functional hold repair"
+}
 
 write_stage 9_1_func_repair

@@ -12,6 +12,24 @@ foreach {layer adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# CLOCK NET RULES
+# The tree builder gives every tree net that it was handed a double-spacing
+# rule, the subtrees behind the clock gates too. The 256 count gates of the
+# enqueue have subtrees whose nets cross in one dense area, and with their
+# rules global routing overflowed there for 70 rounds. The rules stay on
+# the trees of the four clocks.
+set freed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  if {![regexp {clk_(core|half|qtr|ring)} [$net getName]] || [string match *u_* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr freed
+  }
+}
+puts "global_route: rule taken off $freed gated clock nets"
+
 global_route \
   -congestion_iterations 50 \
   -congestion_report_file $pnr_dir/logs/congestion.rpt \
@@ -38,9 +56,11 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
-set_dont_use $dont_use_cells
+if {$functional_hold_repair} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+  set_dont_use $dont_use_cells
+}
 unset_case_analysis [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $pnr_dir/logs/congestion_incremental.rpt

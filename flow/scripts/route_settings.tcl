@@ -3,6 +3,9 @@ set port_buffer_cell BUFx4_ASAP7_75t_L
 set setup_margin 5                    ;# ps
 set hold_margin 5                     ;# ps
 set hold_buffer_percent 20
+# Functional hold repair is off for now: its 10,242 buffers made global
+# routing overflow. Shift hold is repaired.
+set functional_hold_repair 0
 set hold_delay_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
 # GLOBAL ROUTE
