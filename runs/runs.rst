@@ -108,9 +108,27 @@ clock tree. Overflow is the global placer's routing estimate.
      - 
      - not run
      - 
+   * - place-3
+     - f19c607
+     - detailed placement with setup repair
+     - -1.35 / +57.6 / +78.5
+     - -0.002
+     - not judged
+     - 
+     - not run
+     - 94,315 cells with 7,043 taps, 53.4% utilization
+   * - route-2
+     - 0f30092
+     - clock tree, repair, global route, detailed route (see the record)
+     - global route: setup -6 ps over all clocks
+     - -0.012 at global route
+     - -107 ps at global route, functional hold not repaired
+     - 0 at global route
+     - see the record
+     - 98,134 cells, 1,254,351 um of global wire
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
 trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
-project's checks on the first tree), ``s2-timing.rst`` (a trial RTL of the
-S2 record read) and ``mutants.rst``.
+project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
+``route-2.rst`` (the pass on the landed RTL) and ``mutants.rst``.

@@ -6,13 +6,12 @@ scheduler on clk_core interleaves the channels' packets at BurstMax, and the
 egress packer sends eight 64-bit Interlaken words per clk_half cycle to the
 PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
-The design is **not signed off**. It has been taken through synthesis, scan
-insertion, floorplan, power grid, placement, a clock tree and global routing
-at full size. A first routing pass was stopped in detailed routing
-(runs/route-1.rst), so there is no routed database, GDS or full sign-off run
-yet. The RTL is **not frozen**: the placed clk_core timing still calls for an
-RTL change, and the layout so far is of the netlist before the queue's
-held-cell fix (commit 9ad6606).
+The design is **not signed off**. The RTL of commit f19c607 (the scheduler's
+S2 record read moved behind registers) has been taken through synthesis,
+scan insertion, floorplan, power grid, placement, a clock tree, repair in
+both modes and global routing at full size, and its detailed route is the
+pass recorded in runs/route-2.rst. Functional hold is not repaired in this
+pass. The RTL is **not frozen**.
 See the table below and `signoff/pending`.
 
 ![placed layout](runs/layout.png)
@@ -21,25 +20,25 @@ See the table below and `signoff/pending`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| bench, all 12 runs | BENCH PASS | pass, the held-cell phase of `fill` included (256 channels in turn) | 9ad6606, `signoff --only design,bench,coverage,mutants` |
-| throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 9ad6606, same run |
+| bench, all 12 runs | BENCH PASS | pass, with the cell reuse, hand-over and held-cell cases at exactly T credits | 0f30092, `signoff --only lock,design,bench,coverage,mutants,size` |
+| throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 0f30092, same run |
 | slot-to-pin latency | 16 clk_core cycles | at the bound (E+16 for segment 0) | 5183e45, `+test=latency` |
-| line and branch coverage | 90% | pass | 9ad6606, same run |
-| mutants, all / control | 85% / 70% | 86.7% (26 of 30) / 90% (18 of 20), six survivors open | 9ad6606, same run, runs/mutants.rst |
-| synthesized cells | at most 144,000 (1.5 x 96,000) | 83,919 at BURST_STARTS 1 (82,901 before the held-cell fix) | 9ad6606, `make synth` in a scratch build |
-| placed cells (estimate 48,000) | ceiling 96,000 | 85,599 | d24e66e, runs/place-2.rst |
+| line and branch coverage | 90% | pass | 0f30092, same run |
+| mutants, all / control | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20), survivors 5, 28, 96, 104 | 0f30092, same run, runs/mutants.rst |
+| synthesized cells | at most 144,000 (1.5 x 96,000) | 84,571 at BURST_STARTS 1 | 0f30092, same run (`size`) |
+| placed cells (estimate 48,000) | ceiling 96,000 | 94,315 with 7,043 taps; 98,134 after the tree and repair | f19c607, runs/s2-timing.rst; 0f30092, runs/route-2.rst |
 | utilization at floorplan | 52% | 52.02% (53.5% placed, 56.8% with the first tree) | d24e66e, runs/own-checks.rst |
 | core aspect | 1.3 | 1.2999, 181.1 x 235.4 um | d24e66e, same |
-| placed setup WNS clk_core (SS, ideal clocks) | -44 ps at placement, 0 at sign-off | -118 ps, open | d24e66e, runs/place-2.rst |
-| placed setup WNS clk_half | -89 ps at placement | +47 ps | d24e66e, runs/place-2.rst |
-| placed setup WNS clk_qtr | -178 ps at placement | -229 ps (one scan_in path), open | d24e66e, runs/place-2.rst |
+| placed setup WNS clk_core (SS, ideal clocks) | -44 ps at placement, 0 at sign-off | -1.35 ps | f19c607, runs/s2-timing.rst |
+| placed setup WNS clk_half | -89 ps at placement | +57.6 ps | f19c607, same |
+| placed setup WNS clk_qtr | -178 ps at placement | +78.5 ps | f19c607, same |
 | SLVT share | at most 25% of cells | 11.6% placed, 11.0% with the first tree | 06a93bc, runs/own-checks.rst |
 | insertion delay at SS, clk_core / divided clocks | 350 / 420 ps | 488 / 744 ps (first tree); 453 / 447 ps (balanced tree, not routed) | 06a93bc, runs/cts-1.rst; 1b95071, runs/cts-2.rst |
 | skew at crossing flops, SS | 80 ps | 340 ps (first tree); 134 ps (balanced tree) | same |
 | scan shift through all 16 chains | pass | pass on the placed and first-tree netlists | runs/own-checks.rst |
 | early sign-off on the placed database | pass | lock, placement, sdc, constrained, exceptions pass | 740294c, `signoff --early` on a clean build |
-| global route overflow | 0 | 0 (first and balanced trees) | 06a93bc and 1b95071, runs/route-1.rst, runs/cts-2.rst |
-| hold before repair at global route | 0 | -98 ps (balanced tree); a repair trial needed 8,676 buffers | 1b95071, runs/cts-2.rst |
+| global route overflow | 0 | 0 | 0f30092, runs/route-2.rst |
+| setup and hold at global route (SS and FF loaded) | 0 | setup -6 ps, TNS -12 ps; hold -107 ps, functional hold not repaired (10,242 buffers made routing overflow) | 0f30092, runs/route-2.rst |
 | detailed route violations | 0 | 45,017 after the first iteration; stopped | 06a93bc, runs/route-1.rst |
 | setup and hold at every corner, both modes; IR drop 3%; DRC, LVS | sign-off | not run: no routed database | |
 
