@@ -82,3 +82,50 @@ scan simulation in two states, so an open scan input shows as mismatches and
 not as unknowns; the Icarus run (about 12 minutes) covers that. Run times:
 scan shift about 4 minutes, clock figures about 6 minutes (six sessions, one
 for each corner and mode), cells 4 seconds.
+
+On the final layout
+-------------------
+
+``make checks CORES=4`` on ``build/pnr/final.odb`` of ``route-2`` (commit
+0f30092), with parasitics extracted from the routing by the platform's
+rules. The scan shift simulation loaded and unloaded every chain of the
+final netlist (23,341 flops in 16 chains) with no mismatch and no unknown
+bit, in 207 s. The clock check failed, so ``make checks`` ended with an
+error, as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS, func unless noted)
+     - final.odb
+     - limit
+   * - insertion clk_core / clk_half / clk_qtr
+     - 514.2 / 414.1 / 403.9 ps
+     - 350 / 420 / 420
+   * - skew within clk_core / clk_half / clk_qtr / ring_clk
+     - 222.0 / 75.6 / 107.2 / 5.3 ps
+     - 80
+   * - crossing skew core to half / core to qtr / half to core / qtr to core
+     - 70.2 / 93.5 / 97.0 / 127.1 ps
+     - 80
+   * - skew over all clk_core registers in shift
+     - 286.5 ps
+     - 80
+   * - east output column latency (521 registers)
+     - 370.0 ps
+     - 360
+   * - SLVT share
+     - 11.35% (10,336 of 91,078 cells)
+     - 25%
+   * - utilization
+     - 55.96%
+     - floorplan 52%, reported
+   * - scan shift, 16 chains
+     - pass
+     - pass
+
+The clk_core figures take in the macro clock pins, which the tree reaches
+from 180.5 ps (``u_queue/u_link_table/u_macro/rclk``) at FF, ahead of the
+registers, and the enqueue count registers behind their gate subtrees,
+which are the latest (357.7 ps at FF). Macro latencies rest on the
+typical-only views.

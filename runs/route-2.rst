@@ -153,3 +153,43 @@ off M3 and left M4 and M5 near where they were.
 
 The wire grew by a fifth with the S2 read ports and the moved registers;
 it has not been broken down further.
+
+Detailed route and final views
+------------------------------
+
+Detailed routing at 12 threads on an otherwise quiet machine ended clean
+in 62 minutes, at a peak of 40.7 GB:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 37175.     (first iteration)
+    [INFO DRT-0199]   Number of violations = 5906.      (second)
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO DRT-0267] cpu time = 09:40:45, elapsed time = 00:57:05, memory = 33983.84 (MB), peak = 40664.27 (MB)
+
+The first iteration left 37,175 violations against 45,017 in ``route-1``
+and took 14 minutes against 92. ``make final`` then placed 134,341 fill and
+decap cells, wrote the final database, DEF and netlists, and streamed the
+GDS with the kit's cells as instances (40 s). The routed picture is
+``runs/route-2.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-1
+     - route-2
+   * - violations after the first iteration
+     - 45,017
+     - 37,175
+   * - detailed route
+     - stopped in the second iteration
+     - 0 violations in 62 minutes
+   * - wire length after detailed route
+     - 
+     - 1,046,129 um
+
+The sign-off run on this layout is ``runs/signoff-1.rst``, and the
+project's checks on it are in ``runs/own-checks.rst``.

@@ -119,16 +119,17 @@ clock tree. Overflow is the global placer's routing estimate.
      - 94,315 cells with 7,043 taps, 53.4% utilization
    * - route-2
      - 0f30092
-     - clock tree, repair, global route, detailed route (see the record)
-     - global route: setup -6 ps over all clocks
-     - -0.012 at global route
-     - -107 ps at global route, functional hold not repaired
+     - GDS and a full sign-off run (signoff-1.rst)
+     - sign-off SS: -176.9 ps (a scan link), functional paths -32.4 ps
+     - -0.866 at sign-off, SS
+     - -130.6 ps at sign-off, functional hold not repaired
      - 0 at global route
-     - see the record
-     - 98,134 cells, 1,254,351 um of global wire
+     - 0 (router and kit deck)
+     - 98,134 cells, 44,958 um2 die, 1,046,129 um of wire
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
 trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
-``route-2.rst`` (the pass on the landed RTL) and ``mutants.rst``.
+``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
+sign-off run) and ``mutants.rst``.

@@ -1,6 +1,9 @@
 include = "signoff/ilkn_tx.limits.toml"
 design = "design.json"
 
+# About 100,000 cells and 134,000 fill cells, flat.
+patience = 4
+
 # The database can be pointed at an earlier stage (-D database=...) to judge
 # the crossings and structure before routing.
 [vars]

@@ -6,15 +6,24 @@ scheduler on clk_core interleaves the channels' packets at BurstMax, and the
 egress packer sends eight 64-bit Interlaken words per clk_half cycle to the
 PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
-The design is **not signed off**. The RTL of commit f19c607 (the scheduler's
-S2 record read moved behind registers) has been taken through synthesis,
-scan insertion, floorplan, power grid, placement, a clock tree, repair in
-both modes and global routing at full size, and its detailed route is the
-pass recorded in runs/route-2.rst. Functional hold is not repaired in this
-pass. The RTL is **not frozen**.
-See the table below and `signoff/pending`.
+The design is **not signed off**. The RTL of commit f19c607 has been taken
+at full size through synthesis, scan insertion, floorplan, power grid,
+placement, clock tree, repair, routing, fill and GDS, and a full sign-off
+run in both modes at SS, TT and FF ended `SIGNOFF FAIL` with 25 checks
+passed and three failed: slack, clocks and electrical (runs/signoff-1.rst).
+Function, logic, layout and deck checks all pass, DRC and LVS among them.
+The misses are functional and shift hold, which the flow has not yet
+repaired, a scan link across ring_clk, data and clock slew around the
+enqueue's count arrays, and the clock tree's insertion and skew. Every miss
+is listed in `signoff/pending`.
 
-![placed layout](runs/layout.png)
+**RTL freeze: commit f19c607.** No miss of the first full sign-off run
+calls for an RTL change: the bench, gate-level simulation, equivalence,
+RTL match, structure and crossings pass, and what fails is in the clock
+tree, repair, constraints and port buffers. From here an RTL change needs
+a reason from a report, a review finding or a failing test.
+
+![routed layout](runs/route-2.png)
 
 ## Targets and results
 
@@ -27,20 +36,26 @@ See the table below and `signoff/pending`.
 | mutants, all / control | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20), survivors 5, 28, 96, 104 | 0f30092, same run, runs/mutants.rst |
 | synthesized cells | at most 144,000 (1.5 x 96,000) | 84,571 at BURST_STARTS 1 | 0f30092, same run (`size`) |
 | placed cells (estimate 48,000) | ceiling 96,000 | 94,315 with 7,043 taps; 98,134 after the tree and repair | f19c607, runs/s2-timing.rst; 0f30092, runs/route-2.rst |
-| utilization at floorplan | 52% | 52.02% (53.5% placed, 56.8% with the first tree) | d24e66e, runs/own-checks.rst |
+| utilization at floorplan | 52% | 52.02% at floorplan, 55.96% on the final layout | d24e66e, runs/own-checks.rst; 0f30092, same |
 | core aspect | 1.3 | 1.2999, 181.1 x 235.4 um | d24e66e, same |
 | placed setup WNS clk_core (SS, ideal clocks) | -44 ps at placement, 0 at sign-off | -1.35 ps | f19c607, runs/s2-timing.rst |
 | placed setup WNS clk_half | -89 ps at placement | +57.6 ps | f19c607, same |
 | placed setup WNS clk_qtr | -178 ps at placement | +78.5 ps | f19c607, same |
-| SLVT share | at most 25% of cells | 11.6% placed, 11.0% with the first tree | 06a93bc, runs/own-checks.rst |
-| insertion delay at SS, clk_core / divided clocks | 350 / 420 ps | 488 / 744 ps (first tree); 453 / 447 ps (balanced tree, not routed) | 06a93bc, runs/cts-1.rst; 1b95071, runs/cts-2.rst |
-| skew at crossing flops, SS | 80 ps | 340 ps (first tree); 134 ps (balanced tree) | same |
-| scan shift through all 16 chains | pass | pass on the placed and first-tree netlists | runs/own-checks.rst |
+| SLVT share | at most 25% of cells | 11.35% on the final layout | 0f30092, runs/own-checks.rst |
+| insertion delay at SS, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | 514.2 / 414.1 / 403.9 ps, clk_core open | 0f30092, runs/own-checks.rst (final layout) |
+| skew within a clock and at crossing flops, SS | 80 ps | within clk_core 222.0 ps, clk_qtr 107.2 ps; crossing up to 127.1 ps (clk_qtr to clk_core); open | 0f30092, same |
+| scan shift through all 16 chains | pass | pass on the final netlist | 0f30092, runs/own-checks.rst |
 | early sign-off on the placed database | pass | lock, placement, sdc, constrained, exceptions pass | 740294c, `signoff --early` on a clean build |
 | global route overflow | 0 | 0 | 0f30092, runs/route-2.rst |
 | setup and hold at global route (SS and FF loaded) | 0 | setup -6 ps, TNS -12 ps; hold -107 ps, functional hold not repaired (10,242 buffers made routing overflow) | 0f30092, runs/route-2.rst |
-| detailed route violations | 0 | 45,017 after the first iteration; stopped | 06a93bc, runs/route-1.rst |
-| setup and hold at every corner, both modes; IR drop 3%; DRC, LVS | sign-off | not run: no routed database | |
+| detailed route violations | 0 | 0 after 62 minutes at 12 threads | 0f30092, runs/route-2.rst |
+| setup WNS / TNS, func SS, TT, FF | 0 | -176.9 ps / -0.866 ns (a scan link; functional paths -32.4 ps), -59.5 ps / -0.060 ns, +7.5 ps; open | 0f30092, `signoff run` in full, runs/signoff-1.rst |
+| hold WNS / TNS, func SS, TT, FF | 0 | -130.6 ps / -64.6 ns, -126.1 ps / -87.4 ns, -124.3 ps / -114.7 ns; not repaired, open | same |
+| setup / hold WNS, shift SS, TT, FF | 0 | setup +4.35 ns or more; hold -130.6, -126.1, -124.3 ps; open | same |
+| data slew, clock-pin slew at TT | 320 ps, 60 ps | 518 ps on 382 pins; 285 ps on 1,118 clock pins; open | same |
+| IR drop, static, VDD / VSS | 3% | 2.39% / 2.68% (estimate) | same |
+| DRC, LVS, routing | 0 | 0 violations; 0 shorts, 0 opens; 0 router violations | same |
+| die area, power at TT | | 44,958 um2; 103.7 mW (estimate) | same |
 
 Figures at the slow corner rest on the macros' typical-only views with the
 10% derate, so they are estimates. The block is flat, so there is no
@@ -81,3 +96,7 @@ Debian's `rumur`.
     make signoff      # GDS, then the sign-off command and the project's own checks
 
 The test command of CI is `make ci`.
+
+The stages repeat exactly at a fixed thread count (`CORES`, 4 by default).
+The layout of runs/route-2.rst was built with `make cts CORES=8`, then
+`make final CORES=12`; detailed routing then needs about 41 GB.
