@@ -36,8 +36,8 @@ a reason from a report, a review finding or a failing test.
 | mutants, all / control | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20), survivors 5, 28, 96, 104 | 0f30092, same run, runs/mutants.rst |
 | synthesized cells | at most 144,000 (1.5 x 96,000) | 84,571 at BURST_STARTS 1 | 0f30092, same run (`size`) |
 | placed cells (estimate 48,000) | ceiling 96,000 | 94,315 with 7,043 taps; 98,134 after the tree and repair | f19c607, runs/s2-timing.rst; 0f30092, runs/route-2.rst |
-| utilization at floorplan | 52% | 52.02% at floorplan, 55.96% on the final layout | d24e66e, runs/own-checks.rst; 0f30092, same |
-| core aspect | 1.3 | 1.2999, 181.1 x 235.4 um | d24e66e, same |
+| utilization at floorplan | 52% | 52.00% at floorplan, 55.96% on the final layout | f19c607, floorplan log of route-2; 0f30092, runs/own-checks.rst |
+| core aspect | 1.3 | 1.3000, 182.1 x 236.8 um core, 186.5 x 241.1 um die | f19c607, `make floorplan` log of route-2 |
 | placed setup WNS clk_core (SS, ideal clocks) | -44 ps at placement, 0 at sign-off | -1.35 ps | f19c607, runs/s2-timing.rst |
 | placed setup WNS clk_half | -89 ps at placement | +57.6 ps | f19c607, same |
 | placed setup WNS clk_qtr | -178 ps at placement | +78.5 ps | f19c607, same |
