@@ -193,3 +193,31 @@ GDS with the kit's cells as instances (40 s). The routed picture is
 
 The sign-off run on this layout is ``runs/signoff-1.rst``, and the
 project's checks on it are in ``runs/own-checks.rst``.
+
+What this leaves
+----------------
+
+Most hold misses are scan links. A trial tree on the same placed database,
+with gates driving up to 40 registers within 30 um directly (585 of 1,288
+gates, against 401), changed the violating endpoints at placement
+parasitics (SS and FF loaded, ``scan_en`` low) only a little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints below 0 ps
+     - route-2 tree
+     - trial tree
+   * - scan input (SI)
+     - 5,727
+     - 5,559
+   * - data input (D)
+     - 984
+     - 984
+   * - macro input
+     - 444
+     - 444
+
+So hold needs buffers on the scan links, or chains ordered along the tree's
+leaves, and room for them at global route. The trial was run in a scratch
+folder and is not part of the flow.
