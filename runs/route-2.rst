@@ -62,9 +62,10 @@ the 16 ``scan_in`` ports.
 
 Functional hold repair, with the HB delay cells freed, found 11,222
 endpoints and put in 10,242 buffers (+4.9% area), left -62 ps at a buffer
-macro's ``wd_in`` and cost 78 ps of setup. The violating endpoints before
-it, by kind (both corners loaded, so the divided clocks carry the slow
-latency up to the divider at FF too):
+macro's ``wd_in`` and cost 78 ps of setup. The violating endpoints, by
+kind, read on the first tree of this pass, before the divider change (both
+corners loaded, so the divided clocks carry the slow latency up to the
+divider at FF too):
 
 .. list-table::
    :header-rows: 1
