@@ -31,7 +31,7 @@ a reason from a report, a review finding or a failing test.
 |---|---|---|---|
 | bench, all 12 runs | BENCH PASS | pass, with the cell reuse, hand-over and held-cell cases at exactly T credits | 0f30092, `signoff --only lock,design,bench,coverage,mutants,size` |
 | throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 0f30092, same run |
-| slot-to-pin latency | 16 clk_core cycles | at the bound (E+16 for segment 0) | 5183e45, `+test=latency` |
+| slot-to-pin latency | 16 clk_core cycles | 16 at the worst phase by the spec's stage count (f19c607), asserted by no run; the bench bounds cell-to-pin at 18 + 2 x segment cycles and measured 18 to 20 | 0f30092, `+test=latency` in the run above |
 | line and branch coverage | 90% | pass | 0f30092, same run |
 | mutants, all / control | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20), survivors 5, 28, 96, 104 | 0f30092, same run, runs/mutants.rst |
 | synthesized cells | at most 144,000 (1.5 x 96,000) | 84,571 at BURST_STARTS 1 | 0f30092, same run (`size`) |
