@@ -248,3 +248,82 @@ architecture. The change has had no design review of its own. The row below give
        (last-cell hand-over, with a one-cell packet 1 to 8 segments after
        the packet before it, which starts in either segment);
        message model (CONFIG 4 passes at T, CONFIG 7 deadlocks at T - 1)
+
+Changes after freeze
+--------------------
+
+The changes made after the plan (the credit rule of F1, calendar stage C,
+the phase outputs and BurstShort) had a review of their own, by reading,
+which gave A1 to A3. A4 and A5 are two points of the same changes that
+needed a decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - BurstMax 4, ``pcs_ready`` high, block idle, a calendar of length 3
+       that names channel A once. A's burst is pushed on a middle edge, the
+       dequeue looks up only in the even phase and waits one cycle, and the
+       control word reaches the output register 17 clk_core cycles after
+       the slot's S0. The ``latency`` run names one channel in every slot,
+       so its pushes all land on rise edges.
+     - serious
+     - An idle dequeue looks up in either phase. A lookup on a rise edge
+       takes its start cell from the link when the burst before, of the same
+       channel, closed on the edge before, and takes its tags from the head.
+       The slot-to-pin budget is 6 + 4 + 6 = 16 for a push on a rise edge
+       and 6 + 3 + 6 = 15 for one on a middle edge.
+     - slot-to-pin assertion on every run; ``slotlat`` (odd-length
+       calendar, pushes on both phases: 16 after a rise edge, 15 after a
+       middle edge)
+   * - A2
+     - Our clk_qtr and ``sw_qtr_phase`` rise on edge k, and the switch core
+       captures the 1 on k + 1. Following the integration notes it makes its
+       clk_qtr rise on k + 2, two clk_core periods from ours, and a credit
+       launched on k is captured on k + 2, with 1.78 ns of a 3.56 ns path.
+     - serious
+     - The integration notes give the rule by edge: the neighbour's clock
+       rises on k + N (N = 2 for clk_half, 4 for clk_qtr), N - 1 edges after
+       its capture edge k + 1, and it keeps aligning until ``sw_ready`` or
+       ``pcs_valid`` rises.
+     - ``neighbour`` (a neighbour that aligns by the notes after each
+       ``rst_n``)
+   * - A3
+     - BurstMax 15, BurstMin 0, calendar (L, S). L needs a 15-cell
+       cut-through burst, and S wins a one-cell burst in each of its slots.
+       With 16 cells in the burst queue at most 15 are free at every L
+       decision, so L never wins while S sends. With eight waiting one-cell
+       bursts the same happens from BurstMax 8.
+     - serious
+     - A room hold in S3. The first decision refused for room holds it, and
+       other channels win only with room left for a BurstMax burst and an
+       entry. The holder wins at its first decision after the dequeue has
+       read the at most 31 cells queued when it took the hold, which is 66
+       clk_core cycles with ``pk_ready`` high. The burst queue holds 31
+       cells.
+     - ``starve15`` and ``starve8`` (the holder's burst within the bound);
+       RTL assertion on every run that no win during a hold takes the
+       holder's room; message model CONFIG 10 and 13
+   * - A4
+     - The link of a burst's last cell that hands over to a later burst of
+       the channel is never compared with that burst's figures, so a wrong
+       byte count or EOP flag there does not set ``LINK_ERR``.
+     - minor
+     - None. The check would need the byte count and EOP of every start
+       entry (2,048 flip-flops). The specification states the weaker check.
+     - none; a wrong next-cell field shows at the east pins in every run
+   * - A5
+     - The gate that stops a decision from using record B when B was not
+       read never acts. Such a decision has no EOP counted, and the pipeline
+       model explores the same 426,456 states in CONFIG 1 without the gate.
+     - minor
+     - The gate is removed. An RTL assertion checks on every decision
+       without record B that ``eops_in`` equals ``done``.
+     - pipeline model CONFIG 1 (the same check as an assertion); the RTL
+       assertion on every run

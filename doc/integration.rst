@@ -24,13 +24,49 @@ period from one reset to the next. Two outputs carry the phase:
 - ``pcs_half_phase`` (east) is high while our clk_half is high, timed as
   clk_core data.
 
-Each neighbour samples the phase output of its side on ``clk_core`` and
-restarts its own divider so that its divided clock rises on the clk_core edge
-after the one where it sees the phase output rise. This must be done after
-every ``rst_n`` and before the first transfer. Transfers cannot start earlier
-anyway: ``sw_ready`` rises only after the context clear (about 256 clk_core
-cycles after the release), and ``pcs_valid`` rises one clk_half cycle after
-the clk_half domain leaves reset.
+Each neighbour samples the phase output of its side with a flop on
+``clk_core``. Number the clk_core edges so that our divided clock rises on
+edge k. The phase output is launched high from a clk_core flop on the same
+edge k, so the neighbour's flop captures it low on edge k and high on edge
+k + 1. The neighbour's divided clock must then rise on edge k + N, which is
+N - 1 edges after that capture edge, and every N edges from there. Our own
+clock rises on k + N too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - phase output
+     - N
+     - captured low, then high
+     - neighbour clock rises on
+   * - switch core (clk_qtr)
+     - ``sw_qtr_phase``, high 2 of every 4 cycles
+     - 4
+     - k, k + 1
+     - k + 4, k + 8, ...
+   * - PCS (clk_half)
+     - ``pcs_half_phase``, high 1 of every 2 cycles
+     - 2
+     - k, k + 1
+     - k + 2, k + 4, ...
+
+A clock that rises on the capture edge k + 1 itself, or on k + 2 for
+clk_qtr, is off by one or two clk_core periods, and block timing cannot see
+it.
+
+Our divider restarts on the edge where ``rst_n`` is released inside the
+block, which the neighbour cannot see. The neighbour therefore keeps
+aligning on every low-to-high capture from the assertion of ``rst_n`` until
+``sw_ready`` (switch core) or ``pcs_valid`` (PCS) rises. Both rise only after
+the restart, so the phase is final by then, and both stay low until then, so
+no transfer is missed: ``sw_ready`` rises after the context clear (about 256
+clk_core cycles after the release), and ``pcs_valid`` one clk_half cycle
+after the clk_half domain leaves reset.
+
+The Liberty views count every arc of a port on clk_half or clk_qtr from
+edge k at the ``clk_core`` pin, so a top that times the block by them
+applies the multicycles given under Hand-off views.
 
 ``ring_clk`` is asynchronous to everything else. In scan shift
 (``test_mode`` = 1) every internal clock is ``clk_core``.
@@ -73,18 +109,112 @@ Hand-off views
 database: the GDS, a LEF abstract, the netlist with and without the physical
 cells, one SPEF (ASAP7 has one extraction rule set, so the SS, TT and FF
 names are links to it), Liberty models at SS, TT and FF, and the SDC of each
-mode.
+mode. Each view is made in an OpenROAD session of its own, and so is each
+Liberty corner, because a session with several corners loaded gives the fast
+view the slow delays.
 
-- The mode SDCs (``sdc/func.sdc`` and ``sdc/shift.sdc``) source
-  ``flow/sdc/common.tcl`` and the sign-off command's ``sdc.tcl``, so they are
-  read from the root of this repository in OpenSTA or OpenROAD. Read the SPEF
-  before the SDC, and set ``::clock_tree_built`` to 1 (and ``::SIGNOFF_MODE``
-  in the functional mode, which holds ``scan_en`` low).
-- ``ilkn_tx_func.sdc`` and ``ilkn_tx_shift.sdc`` are the same constraints
-  written out by the timer with the port budgets resolved. They stand alone,
-  but name the final netlist's instances, and their values are in ps and fF.
-- The Liberty models carry the block's 5% and 10% derates and cover the
-  functional mode only. ``write_timing_model`` gives arcs only to ports whose
-  clock enters at a port, so the ports on clk_half and clk_qtr (``pcs_*``,
-  ``rx_*``, ``sw_*``) have no arcs. Until that is solved those interfaces are
-  timed flat, with the netlist, the SPEF and the resolved SDC.
+Constraints
+~~~~~~~~~~~
+
+- ``ilkn_tx_func.sdc`` and ``ilkn_tx_shift.sdc`` are the mode constraints
+  written out by the timer at SS, with every procedure and port budget
+  resolved. They source nothing, but they name the final netlist's instances,
+  and their values are in ps and fF. The hand-off target reads each one alone
+  onto ``ilkn_tx.v`` with the SPEF, from the hand-off folder, and keeps it
+  only if it reads without a warning and gives the worst and total slacks of
+  the mode SDC on the database.
+- ``sdc/func.sdc``, ``sdc/shift.sdc`` and ``sdc/common.tcl`` are the mode
+  SDCs as the flow reads them. They source ``flow/sdc/common.tcl`` by a path
+  from the root of this repository, and the port budget procedures from
+  ``/opt/signoff/sdc.tcl``, where the sign-off command documents them. They
+  therefore read only from a checkout on a machine with that command. Read
+  the SPEF before the SDC, and set ``::clock_tree_built`` to 1 (and
+  ``::SIGNOFF_MODE`` in the functional mode, which holds ``scan_en`` low).
+
+Liberty models
+~~~~~~~~~~~~~~
+
+The models describe the functional mode. ``write_timing_model`` makes each
+corner's model from the extracted SPEF, but it relates arcs only to clocks
+that are defined on a port. It models the ports on ``clk_core`` and
+``ring_clk`` and leaves every port on clk_half and clk_qtr bare, so we add
+those arcs in the same session from the timer. Each added arc is related to
+the ``clk_core`` pin and counts from the clk_core edge on which our divided
+clock rises (edge k above):
+
+- an input's ``setup_rising`` and ``hold_rising`` constraints are its data
+  delay to the capturing register against the clock latency from the
+  ``clk_core`` pin through the divider to that register, plus the register's
+  setup or hold time;
+- an output's ``rising_edge`` delay is the arrival at the port from the
+  ``clk_core`` pin through the divider and the launching register, in a
+  table over the load on the port (template ``port_load``, 1.44 to 92.16 fF).
+
+A comment in each such pin group names the clock and its multicycle. The same
+steps are run on the ports that ``write_timing_model`` models, and the target
+fails unless they give its constraints within 1 ps. Every signal port must
+then have an arc in all three views (``scripts/check_liberty_arcs.tcl``), and
+``make liberty-arcs-test`` shows that check failing on a view with one
+port's arcs removed.
+
+A top that times the block by these models gives each port on a divided
+clock the edge relation of that clock: N clk_core cycles for setup and
+N - 1 for hold, counted on the clk_core side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - N
+     - multicycle at the top
+   * - ``sw_valid``, ``sw_data``, ``sw_chan``, ``sw_sop``, ``sw_eop``,
+       ``sw_bytes``
+     - clk_qtr
+     - 4
+     - ``-setup 4 -end``, ``-hold 3 -end``, to the pins
+   * - ``sw_ready``, ``sw_crd_valid``, ``sw_crd_chan``
+     - clk_qtr
+     - 4
+     - ``-setup 4 -start``, ``-hold 3 -start``, through the pins
+   * - ``pcs_ready``, ``rx_*``
+     - clk_half
+     - 2
+     - ``-setup 2 -end``, ``-hold 1 -end``, to the pins
+   * - ``pcs_data``, ``pcs_ctrl``, ``pcs_valid``
+     - clk_half
+     - 2
+     - ``-setup 2 -start``, ``-hold 1 -start``, through the pins
+   * - ``sw_qtr_phase``, ``pcs_half_phase``, ``rst_n``
+     - clk_core
+     - 1
+     - none
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
+     - ring_clk
+     - 1
+     - none, related to ``ring_clk``
+
+For the east words, for example::
+
+    set_multicycle_path -setup 2 -start -through [get_pins u_tx/pcs_data*]
+    set_multicycle_path -hold 1 -start -through [get_pins u_tx/pcs_data*]
+
+The relation holds only while the neighbour's divided clock rises on the same
+clk_core edges as ours, which the phase outputs set up after every reset.
+Note the following about the models:
+
+- The scan ports are timed as the functional mode sees them. A chain that
+  starts or ends on a clk_half or clk_qtr register gives its ``scan_in`` or
+  ``scan_out`` bit an arc of that clock, and the others have clk_core arcs.
+  Shift is not modelled, and is timed with ``ilkn_tx_shift.sdc`` on the
+  netlist and the SPEF.
+- ``scan_en`` and ``test_mode`` have no arcs, since the functional mode holds
+  both low.
+- The models carry no derate. ``write_timing_model`` leaves the block's 5%
+  and 10% derates out of its arcs, and the added arcs are timed without them
+  to match. A top's derate scales the delays, but not the setup and hold
+  constraints, so those leave out the block's own variation on its clock
+  latency.
+- Each output has one delay, the latest arrival, as ``write_timing_model``
+  writes it. A hold check on the outputs at the top reads that late delay at
+  FF.

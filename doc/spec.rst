@@ -296,7 +296,11 @@ belongs to the burst being read, or to the burst of the same channel that
 follows it at once, the byte count and EOP flag are compared with that
 burst's own figures, and a mismatch sets the status bit ``LINK_ERR``. The
 link of the last cell of a burst that hands over to a later burst is not
-checked.
+checked. Its expected figures belong to a burst that the dequeue has not
+looked up yet, so a check would have to keep the byte count and EOP flag of
+every start entry (2,048 more flip-flops). The next-cell field of that link
+is still used, and a wrong one shows as a wrong channel or order at the
+east pins.
 
 ``ctx_queue`` entry (channel ch, word ch / 2, half ch mod 2):
 
@@ -470,7 +474,7 @@ always agree whether the next EOP went to ``record.next`` or to
 Dequeue
 -------
 
-The burst queue holds up to 8 bursts and 16 cells. Each entry is (channel,
+The burst queue holds up to 8 bursts and 31 cells. Each entry is (channel,
 cells, bytes of the last cell, SOP, EOP, start cell). The entry takes its
 start cell from ``start[ch]`` while the burst sits in S4. The dequeue takes
 one burst at a time and reads its cells, one per clk_half cycle, when the
@@ -481,15 +485,21 @@ Every cell x is read on a middle edge together with ``link[x]`` and
 channel, on the rise edge after. Within a burst the link gives the next
 cell. The first cell of a burst is its start cell, or the link of the last
 cell read when the burst follows a burst of the same channel without a gap.
-A burst looked up while the dequeue is idle has its first cell read one
-clk_half cycle after the lookup.
+
+An idle dequeue looks up the head burst in the cycle after its push, in
+either phase. A busy one looks it up together with the read of the last cell
+of the burst before. Cells are read on middle edges only, so an idle lookup
+in a cycle that ends on a rise edge R has its first cell read on R + 1, and
+one in a cycle that ends on a middle edge M on M + 2.
 
 When the last cell x of a burst is read on middle edge M:
 
 - if ``linked[x]`` is set, the next cell y of the channel comes with the
   link. On M + 1 ``start[ch]`` and the start cell of every waiting burst of
   ch are set to y, and so is a burst of ch pushed on M + 1, which took its
-  start cell before the entry was written;
+  start cell before the entry was written. A burst of ch that an idle
+  dequeue looks up on M + 1 still holds the old start cell, and the dequeue
+  takes y from the link instead;
 - if ``linked[x]`` is clear, x was the last cell of the channel and the list
   is now empty. ``queued[ch]`` clears on M + 1, and the next cell of ch
   starts a new list. No burst of ch can be waiting, since every burst
@@ -612,7 +622,11 @@ from ``rec_wr`` (the copy or the current one) because the link was not set
 when it read its record, B was not read at the successor, and the younger
 decision uses no record. It has then counted no EOP beyond the one passed,
 so it can still win a cut-through burst, and the pipeline model checks that
-no such decision reads a record. The pipeline model found the earlier form of this
+no such decision reads a record. The decision therefore has no gate of its
+own for this case. An earlier gate that blocked the record tests there never
+acted in the pipeline model, and it was removed. An RTL assertion checks on
+every decision without record B that ``eops_in`` equals ``done``. The
+pipeline model found the earlier form of this
 rule, which copied record A from the S3 registers, wrong in three cases
 (``models.rst``, P1 to P3).
 
@@ -631,7 +645,8 @@ With ``avail`` = ``bytes_in`` - ``pos`` and ``outstanding`` = ``eops_in`` -
 ``done``:
 
 - no win if the slot is empty, the channel is XOFF, or the burst queue
-  cannot take the burst together with the one in S4;
+  cannot take the burst together with the one in S4, or another channel
+  holds the room (see "Burst queue stall");
 - if ``outstanding`` is 0: a burst of BurstMax cells if ``avail`` >=
   64 x BurstMax + BurstMin, else no win;
 - if ``outstanding`` >= 1 and the head record is known, with ``left`` =
@@ -656,7 +671,37 @@ Burst queue stall
 The burst queue exports its free entries and free cells, counting all bursts
 pushed up to the previous edge. S3 wins only if its burst fits together with
 the burst in S4. ``pcs_ready`` low stops the packer, and the packer's skid
-buffer lowers ``pk_ready``, which stops the buffer reads.
+buffer lowers ``pk_ready``, which stops the buffer reads. The 31 cells of the
+queue are read in at most 62 clk_core cycles with ``pk_ready`` high, which
+bounds the time from a channel going XOFF to its last burst leaving.
+
+First come is not enough on its own. A channel that needs a BurstMax burst
+can wait for ever behind one-cell bursts of other channels that take every
+cell as it is freed (BurstMax 15 against one such channel, BurstMax 8 against
+eight waiting one-cell bursts). S3 therefore keeps a room hold:
+
+- a decision that asks for a burst (XON, and an EOP buffered or enough
+  bytes for cut-through) and is refused only for room takes the hold as it
+  leaves S4, when no channel holds it. The decision behind it is not yet
+  held back, so that nothing follows the win in the S3 cycle;
+- while channel H holds it, a decision of another channel wins only if
+  after its burst, counted as BurstMax cells, one entry and BurstMax cells
+  are still free. The test uses the free figures and the burst in S4 only,
+  so it stays off the S3 loop;
+- the decisions of H follow the normal rules. The first one that wins, or
+  that asks for nothing, drops the hold;
+- after a swap the hold is dropped on the edge where the last slot of the
+  old calendar leaves S4, since H may not be in the new calendar.
+
+From the edge on which H takes the hold, other channels fill the queue only
+as far as leaves room for H. H therefore wins at its first decision whose S3
+begins after the dequeue has read every cell that was in the queue or in S4
+on that edge, at most 31 cells. With ``pk_ready`` high throughout that is
+at most 2 x 31 + 4 = 66 clk_core cycles after the edge, and the testbench
+requires it. The
+queue holds 31 cells, the most that its 5-bit free count can hold, so that
+at BurstMax 15 a BurstMax burst of another channel still goes in beside the
+held room once at most one cell is queued.
 
 Packer
 ------
@@ -681,12 +726,35 @@ Latency
 ~~~~~~~
 
 A calendar slot reaches its control word at the east pins in at most 16
-clk_core cycles with ``pcs_ready`` high and the packer empty: 6 cycles for S0
-to S4 with C, at most 4 for the burst queue, the dequeue and the buffer read,
-and 6 for the clk_half stage that holds alignment, the CRC24 trees and
-control-word insertion, and the output register. That is 16 at the worst
-phase. Stage C lies before the array reads, so the bound below, which runs
-from the cell at the west pins, does not change with it.
+clk_core cycles with ``pcs_ready`` high, the dequeue idle and the packer
+empty. S0 to S4 with C take 6 cycles and end with the push on edge P. The
+clk_half stage that holds alignment, the CRC24 trees and control-word
+insertion, with the output register, takes 6 cycles from the read register.
+The step between depends on the kind of edge P:
+
+.. list-table::
+   :header-rows: 1
+
+   * - push edge P
+     - lookup cycle ends on
+     - first cell read on
+     - read register loads on
+     - slot to pins
+   * - rise edge
+     - P + 1 (middle)
+     - P + 3
+     - P + 4
+     - 6 + 4 + 6 = 16
+   * - middle edge
+     - P + 1 (rise)
+     - P + 2
+     - P + 3
+     - 6 + 3 + 6 = 15
+
+A push on a middle edge needs the lookup in the odd phase. With lookups in
+the even phase only it would wait one more cycle and take 17. Stage C lies
+before the array reads, so the bound below, which runs from the cell at the
+west pins, does not change with it.
 
 Seen from the ports: with the calendar naming one channel in every slot,
 ``pcs_ready`` high and the block idle, a one-cell packet taken as segment 0

@@ -9,7 +9,7 @@ package ilkn_pkg;
   localparam int POS_BITS = 14;
   localparam int EOP_COUNT_BITS = 8;
   localparam int BQ_ENTRIES = 8;
-  localparam int BQ_CELLS = 16;
+  localparam int BQ_CELLS = 31;       // largest count of the 5-bit free figure
 
   // BURST QUEUE ENTRY
   typedef struct packed {

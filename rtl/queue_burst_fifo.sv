@@ -43,10 +43,10 @@ module queue_burst_fifo
 
   // START CELLS
   // A burst that ends on a linked cell moves the start of every waiting
-  // burst of its channel to the cell after it. The update lands on a rise
-  // edge, which never pops, so it stays off the pop path. A burst pushed on
-  // that edge looked its start up before the start entry was written, so it
-  // is corrected too.
+  // burst of its channel to the cell after it, on a rise edge. A burst pushed
+  // on that edge looked its start up before the start entry was written, so
+  // it is corrected too. A head popped on that edge keeps its old start, and
+  // the dequeue takes the new one from the link.
   assign incoming_moves = patch_valid & (push_burst.chan == patch_chan);
   assign shifted        = {entry_t'('0), updated[BQ_ENTRIES-1:1]};
   assign incoming.burst = push_burst;
@@ -94,8 +94,5 @@ module queue_burst_fifo
 
   pop_valid : assert property (@(posedge clk_core) disable iff (!rst_core_n)
     !pop || head_valid);
-
-  update_without_pop : assert property (@(posedge clk_core) disable iff (!rst_core_n)
-    !(patch_valid && pop));
 
 endmodule

@@ -88,6 +88,8 @@ module queue_dequeue
   logic        walk;
   logic        follow;
   logic        from_start;
+  logic        start_in_link;
+  logic        take_link;
   logic        close;
   logic        next_last;
   logic [6:0]  expect_bytes;
@@ -103,22 +105,24 @@ module queue_dequeue
 
   // START OF A PUSHED BURST
   // The start cell of the channel is looked up while the burst sits in S4,
-  // so the dequeue can start it in the first even phase after the push.
+  // so the dequeue can take the burst in the cycle after the push.
   queue_read_port #(.WIDTH(8)) u_start_port (
     .entries (start_entries),
     .index   (push_chan),
     .value   (push_start)
   );
 
-  // EVEN PHASE
-  // A burst is looked up when nothing is pending, or alongside the last cell
-  // of the burst before, so back-to-back bursts lose no cycle.
+  // LOOKUP
+  // Cells are read in the even phase only. An idle dequeue looks a burst up
+  // in either phase, so its first cell is read on the second or third edge
+  // after the push. A busy one looks up alongside the last cell of the burst
+  // before, so back-to-back bursts lose no cycle.
   assign even        = ~odd_phase;
   assign read_enable = even & pending & pk_ready;
-  assign lookup      = even & head_valid & (~pending | (read_enable & last_cell));
-  assign same_chan   = pending & (head.chan == chan);
   assign walk        = read_enable & ~last_cell;
   assign close       = read_enable & last_cell;
+  assign lookup      = head_valid & (~pending | close);
+  assign same_chan   = pending & (head.chan == chan);
   assign pop         = lookup;
   assign cell_read   = read_enable;
 
@@ -129,6 +133,12 @@ module queue_dequeue
   assign from_start = lookup & ~same_chan;
   assign link_ren   = read_enable;
   assign link_raddr = read_cell[7:2];
+
+  // An idle lookup in the odd phase after a close of its own channel finds
+  // the old start cell in the head, since the new one is written on the
+  // edge that ends this cycle. It takes the new one from the link.
+  assign start_in_link = patch_valid & (head.chan == patch_chan);
+  assign take_link     = follow_wait | (from_start & start_in_link);
 
   queue_read_port #(.WIDTH(1)) u_linked_port (
     .entries (linked),
@@ -187,22 +197,38 @@ module queue_dequeue
     closing_chan   <= chan;
     release_cell   <= read_cell;
     release_chan   <= chan;
-    read_tag.chan  <= chan;
-    read_tag.sop   <= burst_start & packet_start;
-    read_tag.eop   <= last_cell & packet_end;
-    read_tag.first <= burst_start;
-    read_tag.last  <= last_cell;
-    read_tag.bytes <= last_cell ? last_bytes : 7'(CELL_BYTES);
+  end
+
+  // TAGS
+  // The buffer takes the tags from this register on the read edge, so they
+  // must be in place one edge earlier. A lookup in the odd phase loads its
+  // burst on that edge, so its tags are taken from the head.
+  always_ff @(posedge clk_core) begin
+    if (lookup && odd_phase) begin
+      read_tag.chan  <= head.chan;
+      read_tag.sop   <= head.sop;
+      read_tag.eop   <= (head.cells == 4'd1) & head.eop;
+      read_tag.first <= 1'b1;
+      read_tag.last  <= head.cells == 4'd1;
+      read_tag.bytes <= (head.cells == 4'd1) ? head.last_bytes : 7'(CELL_BYTES);
+    end else begin
+      read_tag.chan  <= chan;
+      read_tag.sop   <= burst_start & packet_start;
+      read_tag.eop   <= last_cell & packet_end;
+      read_tag.first <= burst_start;
+      read_tag.last  <= last_cell;
+      read_tag.bytes <= last_cell ? last_bytes : 7'(CELL_BYTES);
+    end
   end
 
   // ODD PHASE
   assign link_entry = link_rdata[{link_slice, 4'd0} +: 16];
 
   always_ff @(posedge clk_core) begin
-    if (from_start) begin
-      read_cell <= head_start;
-    end else if (follow_wait) begin
+    if (take_link) begin
       read_cell <= link_entry[7:0];
+    end else if (from_start) begin
+      read_cell <= head_start;
     end
   end
 
@@ -286,6 +312,9 @@ module queue_dequeue
   // CHECKS
   lookup_with_cells : assert property (@(posedge clk_core) disable iff (!rst_core_n)
     !lookup || head.cells != 4'd0);
+
+  odd_lookup_idle : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !(lookup && odd_phase) || !pending);
 
   first_apart_from_patch : assert property (@(posedge clk_core) disable iff (!rst_core_n)
     !(first_write && patch_valid));

@@ -147,6 +147,11 @@ module sched
   logic [3:0]  s3_queued_cells;
   logic        s3_room_entry;
   logic        s3_room_full;
+  logic        s3_room_spare;        // a BurstMax burst and an entry still fit after a BurstMax burst
+  logic        s3_hold_own;
+  logic        s3_reserve;
+  logic        s3_room_given;
+  logic        s3_asks;
   logic        s3_win;
   logic        s3_pass;
   logic        s3_successor_read;
@@ -172,7 +177,14 @@ module sched
   logic [31:0] s4_own;
   logic [63:0] s4_word;
   logic        s4_successor_read;
+  logic        s4_asks;
   logic [63:0] s5_word;
+
+  // ROOM HOLD
+  logic        swapping;
+  logic [4:0]  swap_stages;          // bit 4: the last slot of the old calendar is in S4
+  logic        hold_valid;
+  logic [7:0]  hold_chan;
 
   // CONFIGURATION REGISTERS
   // Every limit of a decision comes from this one register set, so a decision
@@ -212,6 +224,7 @@ module sched
     .cal_wdata      (cal_wdata),
     .cal_ack        (cal_ack),
     .cal_rdata      (cal_rdata),
+    .swapping       (swapping),
     .slot_valid     (slot_valid),
     .slot_chan      (slot_chan)
   );
@@ -380,7 +393,9 @@ module sched
   // S3 RECORD SELECT
   // When the older decision on this channel passed its EOP (s3_use_b), its
   // successor is record B. If that successor was linked only after the older
-  // decision read its record, B was not read and this decision has no record.
+  // decision read its record, B was not read, but then this decision has
+  // counted no EOP past the pass and uses no record. The check below keeps
+  // that in view, since the decision has no gate of its own for it.
   assign s3_record_known = ~s3_use_b | s4_successor_read;
   assign s3_record_cell = s3_use_b ? s3_b_cell : s3_a_cell;
   assign s3_record_pos = s3_keep_a ? s3_a_pos : s3_b_pos;
@@ -394,6 +409,15 @@ module sched
   assign s3_room_entry = burst_valid ? bq_free_entries > 4'd1 : bq_free_entries != 4'd0;
   assign s3_room_full = bq_free_cells >= {1'b0, burst_max} + {1'b0, s3_queued_cells};
 
+  // While a hold stands, another channel wins only if the holder's burst
+  // would still fit after it. Its own size is taken as BurstMax, so the test
+  // needs no result of the decision and stays off the S3 loop.
+  assign s3_room_spare = (burst_valid ? bq_free_entries > 4'd2 : bq_free_entries > 4'd1)
+                       & ({1'b0, bq_free_cells} >= {1'b0, burst_max, 1'b0} + {2'b00, s3_queued_cells});
+  assign s3_hold_own = s3_chan == hold_chan;
+  assign s3_reserve = hold_valid & ~s3_hold_own;
+  assign s3_room_given = s3_room_entry & (~s3_reserve | s3_room_spare);
+
   // S3 DECISION
   sched_decide u_decide (
     .valid            (s3_valid),
@@ -405,7 +429,6 @@ module sched
     .rec_valid        (s3_own[31]),
     .bytes_in         (s3_bytes_in),
     .eops_in          (s3_eops_in),
-    .record_known     (s3_record_known),
     .record_cell      (s3_record_cell),
     .record_pos       (s3_record_pos),
     .record_next      (s3_record_next),
@@ -420,10 +443,11 @@ module sched
     .burst_min        (burst_min),
     .burst_min_cell   (burst_min_cell),
     .full_limit       (full_limit),
-    .room_entry       (s3_room_entry),
+    .room_entry       (s3_room_given),
     .room_full        (s3_room_full),
     .free_cells       (bq_free_cells),
     .queued_cells     (s3_queued_cells),
+    .asks             (s3_asks),
     .win              (s3_win),
     .pass             (s3_pass),
     .successor_read   (s3_successor_read),
@@ -469,6 +493,7 @@ module sched
     s4_won <= {s3_won_rec_valid, s3_won_rec, s3_won_done, s3_won_mid, s3_won_pos};
     s4_partner <= s3_partner;
     s4_successor_read <= s3_successor_read;
+    s4_asks <= s3_asks;
   end
 
   // S4 WORD
@@ -478,6 +503,32 @@ module sched
   // S5 REGISTER
   always_ff @(posedge clk_core) begin
     s5_word <= s4_word;
+  end
+
+  // ROOM HOLD
+  // The first decision refused for room takes the hold as it leaves S4, and
+  // the holder's own decisions keep it while they are refused. It is updated
+  // from S4 so that nothing follows the win inside the S3 cycle. The hold is
+  // dropped on the edge where the last slot of the old calendar leaves S4,
+  // since the holder may not be in the new one.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      swap_stages <= 5'd0;
+      hold_valid <= 1'b0;
+    end else begin
+      swap_stages <= {swap_stages[3:0], swapping};
+      if (swap_stages[4]) begin
+        hold_valid <= 1'b0;
+      end else if (!hold_valid || (s4_valid && burst.chan == hold_chan)) begin
+        hold_valid <= s4_asks & ~burst_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!hold_valid) begin
+      hold_chan <= burst.chan;
+    end
   end
 
   // CHECKS
@@ -503,6 +554,15 @@ module sched
   // The copies of the selects stay the complements of their originals.
   assert property (@(posedge clk_core) disable iff (!rst_core_n)
     s2_keep_head == !pass_valid && s3_keep_a == !s3_use_b && s3_keep_base == !s3_take_won);
+
+  // A decision that passed without reading its successor has no EOP counted
+  // past the pass.
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !(s3_valid && !s3_record_known) || s3_eops_in == s3_own[22:15]);
+
+  // A win of another channel during a hold leaves room for a BurstMax burst.
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !(s3_win && s3_reserve) || {1'b0, s3_cells} + {1'b0, s3_queued_cells} + {1'b0, burst_max} <= {1'b0, bq_free_cells});
 
   // The clear is done before the first decision.
   assert property (@(posedge clk_core) disable iff (!rst_core_n) !slot_valid || clear_done);

@@ -15,7 +15,6 @@ module sched_decide (
   input  logic [7:0]  eops_in,
 
   // HEAD RECORD
-  input  logic        record_known,
   input  logic [7:0]  record_cell,
   input  logic [13:0] record_pos,
   input  logic [7:0]  record_next,
@@ -40,6 +39,7 @@ module sched_decide (
   input  logic [3:0]  queued_cells,        // cells of the burst in S4
 
   // DECISION
+  output logic        asks,                // a burst is due if the burst queue takes it
   output logic        win,
   output logic        pass,
   output logic        successor_read,
@@ -147,7 +147,8 @@ module sched_decide (
   );
 
   // WIN
-  assign record_ready = valid & xon & room_entry & eop_buffered & record_known;
+  assign asks = valid & xon & (eop_buffered | avail_full);
+  assign record_ready = valid & xon & room_entry & eop_buffered;
   assign cut_win = valid & xon & room_entry & ~eop_buffered & avail_full & room_full;
   assign final_win = record_ready & ~left_over_max & fits_final;
   assign full_win = record_ready & left_full & room_full;
