@@ -17,7 +17,7 @@ RTL_FILES := $(RTL_PACKAGES) $(sort $(wildcard rtl/cells/*.sv)) $(sort $(wildcar
   $(RTL_UNITS) rtl/ilkn_tx.sv
 MODEL_FILES := $(sort $(wildcard models/*.sv))
 CELL_MODELS := $(sort $(wildcard tb/cells/*.v))
-BENCH_FILES := tb/tb_pkg.sv tb/ilkn_tx_tb.sv
+BENCH_FILES := tb/tb_pkg.sv tb/tb_reset_tests.sv tb/ilkn_tx_tb.sv
 
 # MACROS
 MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64
@@ -90,6 +90,7 @@ synth-units:
 -include flow/backend.mk
 -include flow/handoff.mk
 -include flow/checks.mk
+-include flow/proofs.mk
 
 # The design's file list follows the patterns above. This rewrites it in
 # design.json after a unit file is added or removed.

@@ -72,6 +72,7 @@
     "top": "ilkn_tx_tb",
     "files": [
       "tb/tb_pkg.sv",
+      "tb/tb_reset_tests.sv",
       "tb/ilkn_tx_tb.sv"
     ],
     "inc": [],
@@ -79,16 +80,16 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=single",
+      "+test=resetsweep,ringlatency,single",
       "+test=long",
       "+test=forward",
-      "+test=afterreset",
+      "+test=resetfirst,afterreset",
       "+test=swap",
       "+test=burstcfg",
       "+test=fill",
-      "+test=reset",
-      "+test=ringreset",
-      "+test=latency"
+      "+test=reset,neighbour",
+      "+test=resetmin,resetmid,ringreset",
+      "+test=latency,slotlat,starve15,starve8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -329,6 +329,30 @@ A frame is seven bytes on consecutive ring_clk edges with valid high:
   ignored. An access in flight is abandoned and answers nothing. Its write
   is carried out completely or not at all.
 
+Response time
+~~~~~~~~~~~~~
+
+The request crosses into clk_core through two flip-flops on clk_core, and
+the acknowledge comes back through two flip-flops on ring_clk. Let L be the
+ring_clk edge that takes the last byte of a request for this node. The
+request to clk_core rises on edge L + 2, and for every register but
+``CAL[n]`` the acknowledge rises on the fourth clk_core edge after it. The
+first byte of the response is on ``ring_out_data`` from ring_clk edge a + 3,
+where a is the first ring_clk edge after that clk_core edge.
+
+At 1.125 GHz and 250 MHz the four clk_core edges fall within one ring_clk
+period, so the response starts on edge L + 6. With a slower clk_core it
+starts later, on edge L + 7 for a clk_core period of 1.6 ns, for example. In
+a simulation without delays every synchronizer takes the first edge after
+its input changes. In silicon each of the two may take one edge more of its
+clock, so a response can start up to two ring_clk edges later than this
+rule gives. An access to ``CAL[n]`` adds the calendar access, which waits
+while a swap is armed.
+
+The request falls on edge a + 2 and the acknowledge on the third clk_core
+edge after that. The slave takes no new frame until it has sent the response
+and sees the acknowledge low.
+
 Registers
 ---------
 

@@ -150,6 +150,8 @@ module ilkn_tx_tb;
     env = new();
     void'($value$plusargs("test=%s", env.test_name));
     void'($value$plusargs("seed=%d", env.seed));
+    void'($value$plusargs("slot_bound=%d", env.slot_bound));
+    env.old_alignment = $test$plusargs("old_alignment");
     void'($urandom(env.seed));
     drive_pins();
     ring_in_valid = 1'b0;
@@ -158,7 +160,7 @@ module ilkn_tx_tb;
     fork
       env.feeder();
     join_none
-    env.run();
+    tb_reset_tests::run(env);
   end
 
 endmodule

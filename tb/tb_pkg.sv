@@ -52,6 +52,25 @@ package tb_pkg;
   // Channel of the hand-over cases
   localparam int HANDOVER_CHAN = 29;
 
+  // Channel of the slot latency case
+  localparam int SLOT_CHAN = 34;
+
+  // Starvation cases: L waits for a full burst, S sends one-cell packets.
+  // L takes the room hold at the end of the S3 of its first decision after
+  // the XON slice, at most 6 clk_core cycles after the slice edge. It must
+  // win within STARVE_HOLD_CYCLES of that edge, 2 x 31 + 4 with pk_ready
+  // high, longer by 9/8 when every cell of S needs nine words. Its control
+  // word is then at the pins 12 cycles after the S3 of the win, and with the
+  // PCS one clk_half cycle later. The margin covers words of S that the
+  // packer still holds.
+  localparam int STARVE_LONG = 90;
+  localparam int STARVE_SHORT = 91;
+  localparam int STARVE_SHORT_CREDITS = 20;
+  localparam int STARVE_PACKET = 1500;
+  localparam int STARVE_HOLD_CYCLES = 66;
+  localparam int STARVE_MARGIN = 8;
+  localparam int STARVE_WATCH = 3000;
+
   // BurstMin values whose cut-through threshold is not whole cells
   localparam int THRESHOLD_MINS[2] = '{80, 96};
 
@@ -212,6 +231,8 @@ package tb_pkg;
     int     length;
     longint taken;    // clk_core edge where the first cell was taken
     int     segment;  // west segment of the first cell
+    longint last_taken;
+    int     last_segment;
   } packet_t;
 
   // REFERENCE MODEL
@@ -296,6 +317,13 @@ package tb_pkg;
     logic [15:0] status_value[16][4];
     longint      status_since[16][4];
     longint      transfer_time[2];
+
+    // burst control words of the last beat, for the slot-to-pin monitor
+    int      opened_chan[$];
+    packet_t opened_packet[$];
+    bit      opened_whole[$];    // the burst carries the whole packet
+    bit      opened_clear[$];    // no data word before it in the beat
+    bit      beat_data;
 
     // latency bound
     bit     latency_on;
@@ -413,6 +441,11 @@ package tb_pkg;
       int starts;
       starts = 0;
       beats++;
+      beat_data = 0;
+      opened_chan.delete();
+      opened_packet.delete();
+      opened_whole.delete();
+      opened_clear.delete();
       for (int i = 0; i < 8; i++) begin
         if (ctrl[i]) begin
           if (data[64 * i + 62]) begin
@@ -435,6 +468,7 @@ package tb_pkg;
       packet_t head;
       int position;
       data_words++;
+      beat_data = 1;
       crc = crc24_word(crc, word);
       after_control = 0;
       if (!burst_open) begin
@@ -603,6 +637,10 @@ package tb_pkg;
           fail($sformatf("burst on channel %0d, which has nothing to send", ch));
         end else begin
           head = board.expected[ch][0];
+          opened_chan.push_back(ch);
+          opened_packet.push_back(head);
+          opened_whole.push_back(offset[ch] == 0 && head.length <= 64 * burst_max && !graced(head.id));
+          opened_clear.push_back(!beat_data);
           if (word[61] !== (offset[ch] == 0)) begin
             fail($sformatf("channel %0d packet %0d: SOP %0b at offset %0d", ch, head.id, word[61], offset[ch]));
           end
@@ -735,6 +773,8 @@ package tb_pkg;
       packet.length = length;
       packet.taken = 0;
       packet.segment = 0;
+      packet.last_taken = -1;
+      packet.last_segment = 0;
       next_id++;
       source[ch].push_back(packet);
       return packet.id;
@@ -915,6 +955,10 @@ package tb_pkg;
           board.add(ch, packet);
         end
         if (offer_eop[s]) begin
+          if (board.expected[ch].size() > 0 && board.expected[ch][$].id == packet.id) begin
+            board.expected[ch][$].last_taken = now;
+            board.expected[ch][$].last_segment = s;
+          end
           void'(source[ch].pop_front());
           sent_cells[ch] = 0;
         end else begin
@@ -1082,6 +1126,55 @@ package tb_pkg;
     logic [511:0] last_pcs_data = '0;
     logic [7:0]   last_pcs_ctrl = '0;
 
+    // NEIGHBOUR CLOCKS
+    // The switch core and the PCS divide clk_core themselves. After rst_n
+    // each one restarts its divider from the phase output of its side, and
+    // keeps doing so until sw_ready or pcs_valid rises. The bench takes and
+    // drives the west and east ports on the edges of these two clocks.
+    bit     old_alignment = 0;        // the rule of one edge after the capture, for both clocks
+    longint switch_next;              // clk_core edge of the next switch clk_qtr rise
+    longint pcs_next;                 // clk_core edge of the next PCS clk_half rise
+    bit     switch_aligning;
+    bit     pcs_aligning;
+    logic   switch_seen = 1'b0;       // sw_qtr_phase as the switch captured it last
+    logic   pcs_seen = 1'b0;
+    logic   switch_ready_seen = 1'b1; // sw_ready as the switch captured it last
+    logic   pcs_valid_seen = 1'b1;
+    bit     switch_rose = 0;
+    bit     pcs_rose = 0;
+    longint cell_launch = -1;
+    longint credit_launch = -1;
+    longint ready_launch = -1;
+    longint words_launch = -1;
+    longint checked_cells = 0;
+    longint checked_credits = 0;
+    longint checked_words = 0;
+    longint checked_ready = 0;
+    int     switch_restarts = 0;
+    int     pcs_restarts = 0;
+
+    // SLOT TO PIN
+    // The slot pointer is not a port, so every phase of the pointer in the
+    // running calendar is kept as a candidate. A burst is measured from the
+    // first slot of its channel that can see its EOP cell, and the bound is
+    // broken only when it is broken under every candidate.
+    int          slot_bound = 16;
+    bit          slot_epoch_on = 0;
+    longint      slot_epoch_from = 0;
+    logic [8:0]  slot_calendar[$];
+    longint      slot_rise_max[$];    // per candidate, slots whose S0 is a rise edge
+    longint      slot_middle_max[$];
+    bit          slot_residue[$];     // EOP edges seen, modulo the calendar length
+    bit          slot_failed = 0;
+    longint      slot_bursts = 0;
+    longint      slot_worst = -1;
+    longint      pins_since = 0;      // edge on which the words at the pins were loaded
+    longint      pins_ready_low = -1; // last edge with pcs_ready low before that
+    longint      ready_low_last = -1;
+    longint      data_appeared = -1;  // load edge of the last data word sent
+    longint      xon_changed[CHANNELS];
+    longint      config_edge = -1;
+
     // EAST INPUT POLICY
     int ready_percent = 100;          // chance of pcs_ready in each clk_half cycle
     int status_rate = 0;              // chance per cycle of a new rx_st slice
@@ -1125,10 +1218,13 @@ package tb_pkg;
       for (int ch = 0; ch < CHANNELS; ch++) begin
         xon_target[ch] = 1;
         xon_block[ch] = 0;
+        xon_changed[ch] = -1;
       end
       for (int s = 0; s < 16; s++) begin
         status_target[s] = 16'hFFFF;
       end
+      switch_next = $urandom_range(4, 1);
+      pcs_next = $urandom_range(2, 1);
       core_reset_asserted();
     endfunction
 
@@ -1142,6 +1238,17 @@ package tb_pkg;
 
     function void core_reset_asserted();
       core_resets++;
+      switch_aligning = 1;
+      pcs_aligning = 1;
+      switch_ready_seen = 1'b1;
+      pcs_valid_seen = 1'b1;
+      cell_launch = -1;
+      credit_launch = -1;
+      ready_launch = -1;
+      words_launch = -1;
+      slot_epoch_close();
+      data_appeared = -1;
+      config_edge = core_edges;
       active_calendar = 0;
       running_calendar.delete();
       qtr_since_assert = 0;
@@ -1166,14 +1273,25 @@ package tb_pkg;
 
     function void east_edge(longint edge_index, logic [511:0] data_now, logic [7:0] ctrl_now, logic valid_now);
       longint words_before;
-      half_edges++;
       if (pin_rst_n !== 1'b1) begin
-        half_since_assert++;
         return;
+      end
+      if (pin_pcs_ready !== 1'b1) begin
+        ready_low_last = edge_index;
       end
       if (last_pcs_valid === 1'b1 && pin_pcs_ready === 1'b1) begin
         words_before = east.data_words;
         east.beat(last_pcs_data, last_pcs_ctrl, edge_index);
+        foreach (east.opened_chan[i]) begin
+          if (east.opened_whole[i] && east.opened_clear[i]) begin
+            slot_check(east.opened_chan[i], east.opened_packet[i], pins_since);
+          end
+        end
+        if (east.beat_data) begin
+          data_appeared = pins_since;
+        end
+        pins_since = edge_index;
+        pins_ready_low = ready_low_last;
         if (east.data_words != words_before || board.pending() == 0) begin
           last_progress = edge_index;
         end
@@ -1190,11 +1308,13 @@ package tb_pkg;
           ch = 16 * int'(pin_rx_fc_slice) + j;
           if (pin_rx_fc_xon[j] === 1'b0) begin
             if (!xon_block[ch]) begin
+              xon_changed[ch] = edge_index;
               xon_block[ch] = 1;
               xoff_channel.push_back(ch);
               xoff_due.push_back(edge_index + 5);
             end
           end else if (xon_block[ch]) begin
+            xon_changed[ch] = edge_index;
             xon_block[ch] = 0;
             east.unblock(ch);
           end
@@ -1244,9 +1364,7 @@ package tb_pkg;
     endfunction
 
     function void west_edge(longint edge_index);
-      qtr_edges++;
       if (pin_rst_n !== 1'b1) begin
-        qtr_since_assert++;
         return;
       end
       west.accept(last_sw_ready === 1'b1, edge_index);
@@ -1333,11 +1451,26 @@ package tb_pkg;
         end
       end
 
-      // handshakes on the edge that just passed
+      // edges of the block's divided clocks
       if (half_rose) begin
-        east_edge(core_edges, pcs_data, pcs_ctrl, pcs_valid);
+        half_edges++;
+        if (pin_rst_n !== 1'b1) begin
+          half_since_assert++;
+        end
       end
       if (qtr_rose) begin
+        qtr_edges++;
+        if (pin_rst_n !== 1'b1) begin
+          qtr_since_assert++;
+        end
+      end
+
+      // handshakes on the edge that just passed, at the neighbours
+      neighbour_edge(half_rose, qtr_rose, crd_valid);
+      if (pcs_rose) begin
+        east_edge(core_edges, pcs_data, pcs_ctrl, pcs_valid);
+      end
+      if (switch_rose) begin
         west_edge(core_edges);
       end
 
@@ -1352,11 +1485,17 @@ package tb_pkg;
       end
 
       // inputs for the next edges
-      if (half_rose) begin
+      if (pcs_rose) begin
         east_drive();
+        if (!pcs_aligning && pin_rst_n === 1'b1) begin
+          ready_launch = core_edges;
+        end
       end
-      if (qtr_rose) begin
+      if (switch_rose) begin
         west_drive(sw_ready);
+        if (west.loaded && (west.offer_valid[0] || west.offer_valid[1])) begin
+          cell_launch = core_edges;
+        end
       end
 
       last_half = half_now;
@@ -1390,6 +1529,211 @@ package tb_pkg;
         fail($sformatf("watchdog: %0d clk_core cycles", core_edges));
         finish_run();
       end
+    endfunction
+
+    // NEIGHBOUR EDGES
+    // A transfer launched on an edge of one side must be captured on the next
+    // edge of the other side one divided period later: four clk_core periods
+    // on the west and two on the east.
+    function void neighbour_edge(bit half_rose, bit qtr_rose, logic [1:0] crd_valid);
+      longint now;
+      int lag;
+      now = core_edges;
+      switch_rose = (now == switch_next);
+      if (switch_rose) begin
+        switch_next = now + 4;
+      end
+      pcs_rose = (now == pcs_next);
+      if (pcs_rose) begin
+        pcs_next = now + 2;
+      end
+
+      // captures on this edge
+      if (pcs_rose && words_launch >= 0 && last_pcs_valid === 1'b1 && pin_pcs_ready === 1'b1) begin
+        checked_words++;
+        if (now != words_launch + 2) begin
+          fail($sformatf("east words loaded on clk_core edge %0d were taken by the PCS on edge %0d, expected %0d", words_launch, now, words_launch + 2));
+        end
+      end
+      if (switch_rose && credit_launch >= 0) begin
+        checked_credits++;
+        if (now != credit_launch + 4) begin
+          fail($sformatf("credits sent on clk_core edge %0d were taken by the switch on edge %0d, expected %0d", credit_launch, now, credit_launch + 4));
+        end
+        credit_launch = -1;
+      end
+      if (qtr_rose && cell_launch >= 0) begin
+        checked_cells++;
+        if (now != cell_launch + 4) begin
+          fail($sformatf("cells sent on switch clk_qtr edge %0d were taken by the block on clk_core edge %0d, expected %0d", cell_launch, now, cell_launch + 4));
+        end
+        cell_launch = -1;
+      end
+      if (half_rose && ready_launch >= 0) begin
+        checked_ready++;
+        if (now != ready_launch + 2) begin
+          fail($sformatf("pcs_ready sent on PCS clk_half edge %0d was taken by the block on clk_core edge %0d, expected %0d", ready_launch, now, ready_launch + 2));
+        end
+        ready_launch = -1;
+      end
+
+      // launches of the block on this edge
+      if (half_rose && !pcs_aligning && pin_rst_n === 1'b1) begin
+        words_launch = now;
+      end
+      if (qtr_rose && crd_valid != 2'b00 && pin_rst_n === 1'b1) begin
+        credit_launch = now;
+      end
+
+      // Each neighbour captures the phase output on this edge. The divided
+      // clock rises N clk_core edges after ours (N = 4 for clk_qtr, 2 for
+      // clk_half), which is N - 1 edges after the capture.
+      lag = old_alignment ? 1 : 3;
+      if (switch_aligning && last_qtr === 1'b1 && switch_seen !== 1'b1) begin
+        if (switch_next != now + lag) begin
+          switch_restarts++;
+        end
+        switch_next = now + lag;
+      end
+      if (pcs_aligning && last_half === 1'b1 && pcs_seen !== 1'b1) begin
+        if (pcs_next != now + 1) begin
+          pcs_restarts++;
+        end
+        pcs_next = now + 1;
+      end
+      switch_seen = last_qtr;
+      pcs_seen = last_half;
+
+      // Aligning ends when sw_ready or pcs_valid rises, not while either is
+      // still high from before rst_n.
+      if (last_sw_ready === 1'b1 && switch_ready_seen !== 1'b1) begin
+        switch_aligning = 0;
+      end
+      if (last_pcs_valid === 1'b1 && pcs_valid_seen !== 1'b1) begin
+        pcs_aligning = 0;
+      end
+      switch_ready_seen = last_sw_ready;
+      pcs_valid_seen = last_pcs_valid;
+    endfunction
+
+    // SLOT TO PIN MONITOR
+    function void slot_epoch_start(logic [8:0] slots[$]);
+      slot_epoch_close();
+      slot_calendar = slots;
+      slot_epoch_on = 1;
+      slot_epoch_from = core_edges;
+      slot_failed = 0;
+      slot_rise_max.delete();
+      slot_middle_max.delete();
+      slot_residue.delete();
+      foreach (slots[k]) begin
+        slot_rise_max.push_back(-1);
+        slot_middle_max.push_back(-1);
+        slot_residue.push_back(0);
+      end
+    endfunction
+
+    // The worst case under the pointer phase that suits the block best.
+    function longint slot_consistent(output int best);
+      longint least;
+      longint worst;
+      least = -1;
+      best = 0;
+      foreach (slot_rise_max[p]) begin
+        worst = (slot_rise_max[p] > slot_middle_max[p]) ? slot_rise_max[p] : slot_middle_max[p];
+        if (p == 0 || worst < least) begin
+          least = worst;
+          best = p;
+        end
+      end
+      return least;
+    endfunction
+
+    function void slot_epoch_close();
+      int best;
+      longint worst;
+      if (!slot_epoch_on) begin
+        return;
+      end
+      slot_epoch_on = 0;
+      worst = slot_consistent(best);
+      if (worst > slot_worst) begin
+        slot_worst = worst;
+      end
+    endfunction
+
+    // A burst counts when it carries a whole packet, its channel stayed XON
+    // and BURST unchanged, pcs_ready was high at every clk_half edge from the
+    // EOP cell's first slot to the control word, and no data word left the
+    // pins in that time before it, so the queue and the packer were empty.
+    function void slot_check(int ch, packet_t packet, longint appeared);
+      longint earliest;
+      longint start;
+      longint latency;
+      int length;
+      int index;
+      int best;
+      int distance[$];
+      if (!slot_epoch_on || packet.last_taken < 0) begin
+        return;
+      end
+
+      // A cell taken as segment s on clk_qtr edge E is first seen by the
+      // decision whose S0 begins on edge E + 2s.
+      earliest = packet.last_taken + 2 * packet.last_segment;
+      if (earliest < slot_epoch_from || appeared < earliest) begin
+        return;
+      end
+      if (data_appeared >= earliest || pins_ready_low >= earliest) begin
+        return;
+      end
+      if (xon_block[ch] || xon_changed[ch] + 8 > earliest || config_edge + 8 > earliest) begin
+        return;
+      end
+
+      // distance from each slot to the next slot of the channel
+      length = slot_calendar.size();
+      for (int k = 0; k < length; k++) begin
+        distance.push_back(-1);
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = length - 1; k >= 0; k--) begin
+          if (slot_calendar[k] == slot(ch)) begin
+            distance[k] = 0;
+          end else if (distance[(k + 1) % length] >= 0) begin
+            distance[k] = distance[(k + 1) % length] + 1;
+          end
+        end
+      end
+      if (distance[0] < 0) begin
+        return;
+      end
+
+      // Candidate p has the pointer at slot 0 on the edges p modulo the length.
+      slot_bursts++;
+      index = int'(earliest % length);
+      slot_residue[index] = 1;
+      for (int p = 0; p < length; p++) begin
+        index = int'(((earliest - p) % length + length) % length);
+        start = earliest + distance[index];
+        latency = appeared - start;
+        if (rise_edge(start)) begin
+          if (latency > slot_rise_max[p]) begin
+            slot_rise_max[p] = latency;
+          end
+        end else if (latency > slot_middle_max[p]) begin
+          slot_middle_max[p] = latency;
+        end
+      end
+      latency = slot_consistent(best);
+      if (latency > slot_bound && !slot_failed) begin
+        slot_failed = 1;
+        fail($sformatf("channel %0d packet %0d: control word at the pins %0d clk_core cycles after the slot's S0 at the least, bound %0d", ch, packet.id, latency, slot_bound));
+      end
+    endfunction
+
+    function bit rise_edge(longint edge_index);
+      return (edge_index - restart_edge) % 2 == 1;
     endfunction
 
     // RING MONITOR
@@ -1590,6 +1934,7 @@ package tb_pkg;
         fail("bench fault: an illegal BURST setting written as legal");
       end
       reg_write(REG_BURST, burst_value(burst_max, burst_min, burst_short));
+      config_edge = core_edges;
       east.burst_max = burst_max;
       east.burst_min = burst_min;
       east.burst_short = burst_short;
@@ -1628,6 +1973,7 @@ package tb_pkg;
     endtask
 
     task arm_swap();
+      slot_epoch_close();
       east.bursts_allowed = 1;
       reg_write(REG_CAL_CTRL, 32'h1);
     endtask
@@ -1656,6 +2002,7 @@ package tb_pkg;
       arm_swap();
       wait_swap(control);
       running_calendar = slots;
+      slot_epoch_start(slots);
     endtask
 
     // The same, unless the calendar already runs.
@@ -3328,8 +3675,196 @@ package tb_pkg;
       expect_status(5'h0);
     endtask
 
+    // TEST: SLOTLAT
+    // Channel A in one slot of three, so its slots fall on rise and middle
+    // edges in turn. A packet of one to four cells is placed at each calendar
+    // position in each segment, into an idle block.
+    task test_slotlat();
+      int best;
+      int ties;
+      longint worst;
+      longint bursts_before;
+      start_up();
+      program_calendar('{slot(SLOT_CHAN), 9'h000, 9'h000});
+      wait_ready();
+      use_channels('{SLOT_CHAN}, '{MAX_CREDITS});
+      bursts_before = slot_bursts;
+      for (int round = 0; round < 4; round++) begin
+        for (int position = 0; position < 3; position++) begin
+          for (int segment = 0; segment < 2; segment++) begin
+            wait_qtr_phase(3);
+            repeat (2 * position + segment) begin
+              west.segment_plan.push_back(0);
+            end
+            west.segment_plan.push_back(1);
+            void'(west.send(SLOT_CHAN, (round < 2) ? $urandom_range(64, 1) : $urandom_range(256, 65)));
+            expect_out(1000, $sformatf("slot latency at calendar position %0d, segment %0d", position, segment));
+            wait_core(24);
+          end
+        end
+      end
+
+      // the pointer phase that suits the block best, and its worst case at each phase
+      worst = slot_consistent(best);
+      ties = 0;
+      foreach (slot_rise_max[p]) begin
+        if (((slot_rise_max[p] > slot_middle_max[p]) ? slot_rise_max[p] : slot_middle_max[p]) == worst) begin
+          ties++;
+        end
+      end
+      $display("FIGURE slotlat_cycles %0d", worst);
+      $display("FIGURE slotlat_rise_cycles %0d", slot_rise_max[best]);
+      $display("FIGURE slotlat_middle_cycles %0d", slot_middle_max[best]);
+      $display("FIGURE slotlat_bursts %0d", slot_bursts - bursts_before);
+      if (ties > 1) begin
+        note($sformatf("%0d pointer phases give the same worst case", ties));
+      end
+      foreach (slot_residue[k]) begin
+        if (!slot_residue[k]) begin
+          fail($sformatf("slot latency: no EOP cell was seen at calendar position %0d", k));
+        end
+      end
+      if (slot_rise_max[best] < 0 || slot_middle_max[best] < 0) begin
+        fail("slot latency: the slots of channel A did not fall on both clk_core phases");
+      end
+      drain();
+      expect_status(5'h0);
+    endtask
+
+    // TEST: NEIGHBOUR
+    // rst_n pulses of every length from 8 to 15 clk_core cycles move the
+    // release against the neighbours' free-running dividers, which must
+    // restart and then exchange cells, credits and words on the right edges.
+    task test_neighbour();
+      int moves;
+      start_up();
+      reset_channels = '{14, 15, 78, 79};
+      reset_slots = '{slot(14), slot(78), slot(15), slot(79)};
+      ready_percent = 90;
+      restart_traffic(30);
+      drain();
+      moves = switch_restarts;
+      for (int pulse = 0; pulse < 8; pulse++) begin
+        core_reset(8 + pulse);
+        restart_traffic(20);
+        drain();
+      end
+      $display("FIGURE neighbour_switch_restarts %0d", switch_restarts);
+      $display("FIGURE neighbour_pcs_restarts %0d", pcs_restarts);
+      $display("FIGURE neighbour_cells %0d", checked_cells);
+      $display("FIGURE neighbour_credits %0d", checked_credits);
+      $display("FIGURE neighbour_words %0d", checked_words);
+      $display("FIGURE neighbour_ready %0d", checked_ready);
+      if (switch_restarts - moves < 3 || pcs_restarts == 0) begin
+        fail($sformatf("neighbour: the resets moved the switch divider %0d times and the PCS divider %0d times", switch_restarts - moves, pcs_restarts));
+      end
+      if (checked_cells == 0 || checked_credits == 0 || checked_words == 0 || checked_ready == 0) begin
+        fail("neighbour: a transfer kind was never checked");
+      end
+      expect_status(5'h0);
+    endtask
+
+    // TEST: STARVE
+    // Channel L holds exactly T cells of a long packet without its EOP while
+    // S wins a one-cell burst in every slot of its own. L is held XOFF until
+    // S runs steadily, and must send its cut-through burst within the bound.
+    task test_starve(int burst_max, int short_bytes);
+      int need;
+      longint start;
+      longint xon_at;
+      longint bound;
+      longint bursts_short;
+      longint waited;
+      start_up();
+      set_burst(burst_max, 0, 4);
+      program_calendar('{slot(STARVE_LONG), slot(STARVE_SHORT)});
+      wait_ready();
+      need = threshold_cells(burst_max, 0);
+      use_channels('{STARVE_LONG, STARVE_SHORT}, '{need, STARVE_SHORT_CREDITS});
+      set_xon(STARVE_LONG, 0);
+      wait_half(10);
+      feed('{STARVE_SHORT}, 1000000, 4, short_bytes, short_bytes);
+      wait_half(100);
+      void'(west.send(STARVE_LONG, STARVE_PACKET));
+      start = core_edges;
+      while (west.outstanding[STARVE_LONG] < need && core_edges - start < 4000) begin
+        wait_core(4);
+      end
+      if (west.outstanding[STARVE_LONG] != need) begin
+        fail($sformatf("bench fault: channel %0d holds %0d cells, not %0d", STARVE_LONG, west.outstanding[STARVE_LONG], need));
+      end
+      wait_half(100);
+
+      // XON, then the long burst within the bound
+      bursts_short = east.bursts_channel[STARVE_SHORT];
+      start = xon_changed[STARVE_LONG];
+      set_xon(STARVE_LONG, 1);
+      while (xon_changed[STARVE_LONG] == start) begin
+        @(core_tick);
+      end
+      xon_at = xon_changed[STARVE_LONG];
+      bound = 6 + STARVE_HOLD_CYCLES + 12 + 2 + STARVE_MARGIN;
+      if (short_bytes > 56) begin
+        bound = 6 + (STARVE_HOLD_CYCLES * 9 + 7) / 8 + 12 + 2 + STARVE_MARGIN;
+      end
+      while (east.bursts_channel[STARVE_LONG] == 0 && core_edges - xon_at < STARVE_WATCH) begin
+        @(core_tick);
+      end
+      waited = (east.bursts_channel[STARVE_LONG] == 0) ? -1 : east.last_burst_time[STARVE_LONG] - xon_at;
+      $display("FIGURE starve%0d_cycles %0d", burst_max, waited);
+      $display("FIGURE starve%0d_short_bursts %0d", burst_max, east.bursts_channel[STARVE_SHORT] - bursts_short);
+      if (waited < 0 || waited > bound) begin
+        fail($sformatf("BurstMax %0d: channel %0d with %0d cells sent no burst within %0d clk_core cycles of its XON (%0d bursts of channel %0d meanwhile)", burst_max, STARVE_LONG, need, bound, east.bursts_channel[STARVE_SHORT] - bursts_short, STARVE_SHORT));
+      end
+      feed_left = 0;
+      drain();
+      expect_status(5'h0);
+    endtask
+
     // RUN
+    // A run may name several tests, separated by commas, and each one starts
+    // from its own reset with the bench settings at their defaults. The
+    // caller ends the run.
     task run();
+      string list;
+      string names[$];
+      int from;
+      list = test_name;
+      from = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list[i] == ",") begin
+          names.push_back(list.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        restore_defaults();
+        watchdog_cycles = core_edges + 100000;
+        test_name = names[i];
+        dispatch();
+      end
+    endtask
+
+    function void restore_defaults();
+      ready_percent = 100;
+      status_rate = 0;
+      refresh_rate = 0;
+      feed_left = 0;
+      core_slow_ns = 0.0;
+      west.segment_mask = 2'b11;
+      west.segment_plan.delete();
+      west.junk = 0;
+      west.rate = 100;
+      west.bytes_fault_rate = 0;
+      west.frame_fault_rate = 0;
+      west.faults = '0;
+      west.drop_total = -1;
+      west.hold_id = 0;
+      west.hold_cell = 0;
+      east.latency_on = 0;
+    endfunction
+
+    task dispatch();
       case (test_name)
         "workload": test_workload();
         "random": test_random();
@@ -3343,12 +3878,19 @@ package tb_pkg;
         "reset": test_reset();
         "ringreset": test_ringreset();
         "latency": test_latency();
+        "slotlat": test_slotlat();
+        "neighbour": test_neighbour();
+        "starve15": test_starve(15, 8);
+        "starve8": test_starve(8, 64);
         default: fail($sformatf("unknown test %s", test_name));
       endcase
-      finish_run();
     endtask
 
     function void finish_run();
+      slot_epoch_close();
+      $display("FIGURE slot_to_pin_cycles %0d", slot_worst);
+      $display("FIGURE slot_to_pin_bursts %0d", slot_bursts);
+      $display("FIGURE neighbour_transfers %0d", checked_cells + checked_credits + checked_words + checked_ready);
       $display("FIGURE cycles %0d", core_edges);
       $display("FIGURE resets %0d", core_resets);
       $display("FIGURE sw_ready_rise_cycles %0d", ready_rise_max);
