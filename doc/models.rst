@@ -55,6 +55,13 @@ What they check
 - Progress. From every state every channel can deliver every cell it sent
   (Rumur liveness). In the pipeline model this is checked with a fixed
   calendar, because a free calendar can always break a livelock.
+- Bounded wait for room (message model, CONFIG 8 to 13). Channel 0 holds a
+  burst of BurstMax cells (a cut-through or a final burst) while channel 1
+  keeps winning one-cell bursts. A decision of channel 0 that has its burst
+  due but finds no room in the burst queue counts one wait, and a win clears
+  the count. More than BQ_CELLS + 2 waits in a row is an error. Rumur
+  liveness cannot state this, because free traffic can always stop channel
+  1 and let channel 0 through.
 
 Sizes are the smallest at which requests collide. Byte and EOP counters wrap
 at the buffer size, as the 14-bit and 8-bit counters wrap at 256 cells.
@@ -104,6 +111,36 @@ and stops the state from growing with traffic.
      - 53
      - 0 s
      - deadlock, M1
+   * - 8
+     - clocked, credits 2 and 3, 2 entries, BurstMax + 1 cells
+     - 132,897
+     - 2 s
+     - full burst starved, M4
+   * - 9
+     - as 8 with BurstMax + 3 cells
+     - 364,968
+     - 5 s
+     - full burst starved, M4
+   * - 10
+     - as 8 with the room hold
+     - 603,664
+     - 8 s
+     - pass
+   * - 11
+     - clocked, credits 2 and 2, 3 entries, BurstMax + 1 cells
+     - 2,827
+     - 0 s
+     - full burst starved, M4
+   * - 12
+     - as 11 with BurstMax + 4 cells
+     - 164,548
+     - 2 s
+     - pass
+   * - 13
+     - as 9 with the room hold
+     - 595,492
+     - 7 s
+     - pass
 
 .. list-table:: Pipeline model runs (5 cells, BurstMax 2, burst queue of 2 entries and 3 cells)
    :header-rows: 1
@@ -302,7 +339,10 @@ Two changes go unnoticed, and both are limits of what the model can see:
 - Without the gate that makes the younger decision win nothing when record
   B was not read, CONFIG 1 explores the same 426,456 states, because that
   decision never has an EOP counted then (see "Other faults in the text").
-  Only the cover of a cut-through win behind such a pass goes unhit.
+  Only the cover of a cut-through win behind such a pass goes unhit. On
+  this result the gate was taken out of the RTL, which asserts instead that
+  such a decision has no EOP counted. The model keeps the gate and its
+  assertion.
 
 The waiting-burst fault is not seen with 2 burst queue entries, since a
 burst of a channel can then never wait behind a burst of another one. That
@@ -314,9 +354,19 @@ What they leave out
 - Both: the ingress checks and their errors, the packer, the east edge and
   the packet data (a cell that is read counts as delivered), the ring, the
   calendar macros and the swap.
-- Message model: clock cycles. The scheduler visits channels in any order,
+- Message model, clocked runs (CONFIG 8 to 13): the calendar is the two
+  channels in turn, ``pk_ready`` is always high, and there is no XOFF,
+  ``rst_n`` or calendar swap, so the hold is never dropped. The run starts
+  in either phase of the divided clock. Traffic, enqueue and credit
+  returns stay free between edges, so the arrival rate is not limited.
+- Message model: clock cycles, outside CONFIG 8 to 13. The scheduler visits channels in any order,
   which covers every calendar and a passing XOFF, so XOFF is kept for good
   there. One reset is modelled, since the block returns to its start state.
+- Pipeline model: the dequeue looks up a burst on middle edges only. The
+  RTL also looks up on a rise edge when it is idle, and then takes the start
+  cell from the link when the burst before, of the same channel, closed on
+  the edge before. Only the testbench covers that lookup.
+- Pipeline model: the room hold of S3 and the burst queue's 31 cells.
 - Pipeline model: ``rst_n`` and the context clear, XON/XOFF (a no-win for
   XOFF behaves as a no-win for a full burst queue), ``pk_ready`` (always
   high, the burst queue still fills), BurstMin, so no burst is shortened,
@@ -394,6 +444,46 @@ collision table of the interface lets a packet in progress when ``BURST``
 changes end with one burst below the new BurstMin. Tests: the two cases
 above at the ports, with the ``BURST`` write made mid-packet, in the
 ``burstcfg`` run.
+
+**M4. A full burst starves behind one-cell bursts, first for cells and then
+for entries.** CONFIG 8 to 13 replace the free scheduler and dequeue by a
+clocked one. Channels 0 and 1 decide on alternate clk_core edges, the
+winning burst sits in S4 for one edge before its push, a cell is read in
+every even phase and the next burst is looked up alongside the last cell.
+The room test takes the queue registers of the last edge with the S4 burst
+counted, and a looked-up burst keeps its cells until each is read. BurstMax
+is 2 cells and channel 0 holds T = 2 credits, so each of its bursts is a
+full one.
+
+- Cells (CONFIG 8 and 11). With BurstMax + 1 cells, the burst in S4 and one
+  queued one-cell burst of channel 1 leave too few free cells at every
+  decision of channel 0. With 3 entries, in which channel 1 can never fill
+  the entries, BurstMax + 2 cells already pass, and CONFIG 12 passes with
+  BurstMax + 4. Scaled up, the cell count must cover BurstMax plus every
+  one-cell burst that can be counted ahead of the decision.
+- Entries (CONFIG 9). A larger cell count does not help once channel 1 has
+  a backlog that fills the entries. Channel 1 builds it while a longer burst
+  ahead is read, and afterwards wins one burst for each one read. In the
+  phase where channel 1 decides on the edge after the lookup, it always
+  takes the entry just freed, and channel 0 sees the queue full. By the
+  same rule we expect this at any ``BQ_CELLS`` with 8 entries: while the
+  first 15-cell burst of a 24-cell packet on L is read, S can queue 8
+  one-cell bursts, and L's final burst of 9 cells then waits for as long as
+  S sends. This case has not been run on the RTL.
+- Room hold (CONFIG 10 and 13). The first decision refused for room takes
+  the hold, and the holder's own decisions keep it while they are refused.
+  While it stands another channel wins only if a burst of BurstMax cells and
+  an entry would still be free after its own burst, taken as BurstMax. Both
+  runs pass, at BurstMax + 1 cells and at BurstMax + 3.
+
+A failing run stops at its first error, so its state count changes from run
+to run. CONFIG 8 to 13 add about 25 s to ``make model``.
+
+Test: BurstMax 15, BurstMin 0, calendar L, S. L sends a 1,500-byte packet
+and S one-cell packets on 20 credits at the full ingress rate, with the
+calendar in both phases of clk_half. L's bursts must reach the pins within
+the bound of the bench, and the same with BurstMax 8 and eight one-cell
+bursts queued ahead of L.
 
 **P1. Livelock with one channel in every slot.** "Head record" says that
 when the decision in S3 is on the same channel, record A is that decision's

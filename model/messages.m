@@ -21,23 +21,41 @@
 --   5        0        6 0    burst of no bytes (one channel at 256 credits)
 --   6      0 to 64    2 2    deadlock (BurstMin raised in traffic)
 --   7        0        1 0    deadlock (T - 1 credits)
+--   8        0        2 3    full burst starved (BurstMax + 1 cells)
+--   9        0        2 3    full burst starved (BurstMax + entries + 1 cells)
+--  10        0        2 3    pass (BurstMax + 1 cells, room hold)
+--  11        0        2 2    full burst starved (3 entries, BurstMax + 1 cells)
+--  12        0        2 2    pass (3 entries, BurstMax + entries + 1 cells)
+--  13        0        2 3    pass (BurstMax + entries + 1 cells, room hold)
+--
+-- CONFIG 8 to 10 replace the free scheduler and dequeue by a clocked one:
+-- a calendar of the two channels in turn, one decision per clk_core edge
+-- with its burst held in S4 for one edge, and one cell read in every even
+-- phase with pk_ready high. Traffic stays free.
 
 const
   CONFIG : 1;
 
   CHANNELS : 2;
-  CELLS : 6;
+  TIMED : CONFIG >= 8;
   UNITS : (CONFIG = 2) ? 2 : 1;               -- units in a full cell
   BURST_MAX : 2;                              -- cells
   BURST_MIN : (CONFIG = 2) ? 2 : 0;           -- units
   RAISED_MIN : 1;
-  QUOTA_0 : (CONFIG = 2) ? 4 : ((CONFIG = 3) ? 5 : ((CONFIG = 4 | CONFIG = 6) ? 2 : ((CONFIG = 5) ? 6 : ((CONFIG = 7) ? 1 : 3))));
-  QUOTA_1 : (CONFIG = 2 | CONFIG = 3 | CONFIG = 5 | CONFIG = 7) ? 0 : ((CONFIG = 4 | CONFIG = 6) ? 2 : 3);
+  QUOTA_0 : (CONFIG = 2) ? 4 : ((CONFIG = 3) ? 5 : ((CONFIG = 4 | CONFIG = 6 | TIMED) ? 2 : ((CONFIG = 5) ? 6 : ((CONFIG = 7) ? 1 : 3))));
+  QUOTA_1 : (CONFIG = 2 | CONFIG = 3 | CONFIG = 5 | CONFIG = 7) ? 0 : ((CONFIG = 4 | CONFIG = 6) ? 2 : ((CONFIG = 11 | CONFIG = 12) ? 2 : 3));
+  CELLS : TIMED ? QUOTA_0 + QUOTA_1 : 6;
   POS_MOD : CELLS * UNITS;
   EOP_MOD : CELLS;
   TAG_MOD : CELLS + 1;
-  BQ_ENTRIES : 2;
-  BQ_CELLS : 3;
+  BQ_ENTRIES : (CONFIG = 11 | CONFIG = 12) ? 3 : 2;
+  BQ_CELLS : (CONFIG = 9 | CONFIG = 12 | CONFIG = 13) ? BURST_MAX + BQ_ENTRIES + 1 : BURST_MAX + 1;
+  BQ_SLOTS : TIMED ? BQ_ENTRIES + 1 : BQ_ENTRIES;   -- the clocked dequeue holds its looked-up burst apart
+  HOLD_BACK : CONFIG = 10 | CONFIG = 13;
+
+  -- Channel 0 may wait while the cells ahead of it are read, one for each
+  -- of its decisions, and no longer.
+  WAIT_BOUND : BQ_CELLS + 2;
 
 type
   channel : 0..CHANNELS-1;
@@ -110,12 +128,22 @@ var
   burst_min : 0..2;
 
   -- BURST QUEUE AND DEQUEUE
-  bq : array [0..BQ_ENTRIES-1] of burst_message;
-  bq_count : 0..BQ_ENTRIES;
+  bq : array [0..BQ_SLOTS-1] of burst_message;
+  bq_count : 0..BQ_SLOTS;
   read_count : 0..BURST_MAX;                  -- cells of the head burst read
   released : array [channel] of credit_count;
   out_tag : array [channel] of tag;
   out_in_packet : array [channel] of boolean;
+
+  -- CLOCKED SCHEDULER AND DEQUEUE
+  slot : channel;                             -- calendar of the two channels in turn
+  even : boolean;                             -- this edge may read and look up
+  s4 : burst_message;
+  s4_valid : boolean;
+  looked_up : boolean;                        -- bq[0] has left the queue for the dequeue
+  hold_valid : boolean;                       -- room is kept for the holder's burst
+  hold_chan : channel;
+  full_waits : 0..WAIT_BOUND;                 -- channel 0 decisions refused a full burst
 
   -- CHECKER STATE
   record_live : array [cell] of boolean;
@@ -136,11 +164,11 @@ begin
   return BURST_MAX * UNITS + burst_min;
 end;
 
-function bq_cells_used() : 0..BQ_ENTRIES * BURST_MAX;
-var total : 0..BQ_ENTRIES * BURST_MAX;
+function bq_cells_used() : 0..BQ_SLOTS * BURST_MAX;
+var total : 0..BQ_SLOTS * BURST_MAX;
 begin
   total := 0;
-  for i : 0..BQ_ENTRIES-1 do
+  for i : 0..BQ_SLOTS-1 do
     if i < bq_count then
       total := total + bq[i].cells;
     end;
@@ -174,7 +202,7 @@ end;
 
 function queued_bursts(ch : channel) : boolean;
 begin
-  for i : 0..BQ_ENTRIES-1 do
+  for i : 0..BQ_SLOTS-1 do
     if i < bq_count then
       if bq[i].chan = ch then
         return true;
@@ -187,7 +215,31 @@ end;
 function drained(ch : channel) : boolean;
 begin
   return !in_reset & switch_loaded & !sending[ch] & west_cells(ch) = 0
-       & bytes_in[ch] = ctx[ch].pos & !queued_bursts(ch);
+       & bytes_in[ch] = ctx[ch].pos & !queued_bursts(ch)
+       & !(s4_valid & s4.chan = ch);
+end;
+
+-- Room as the clocked S3 sees it: the queue registers of the last edge,
+-- with the burst in S4 counted and the cells of the looked-up burst held
+-- until each is read.
+function room(cells : 0..POS_MOD; spare : boolean) : boolean;
+var
+  entries : 0..BQ_SLOTS + 2;
+  used : 0..BQ_SLOTS * BURST_MAX + 2 * BURST_MAX;
+begin
+  entries := bq_count;
+  used := bq_cells_used() - read_count;
+  if looked_up then
+    entries := entries - 1;
+  end;
+  if s4_valid then
+    entries := entries + 1;
+    used := used + s4.cells;
+  end;
+  if spare then
+    return entries + 1 < BQ_ENTRIES & used + 2 * BURST_MAX <= BQ_CELLS;
+  end;
+  return entries < BQ_ENTRIES & used + cells <= BQ_CELLS;
 end;
 
 -- RELATIVE COUNTERS
@@ -269,10 +321,18 @@ begin
 
   burst_min := BURST_MIN;
   bq_count := 0;
-  for i : 0..BQ_ENTRIES-1 do
+  for i : 0..BQ_SLOTS-1 do
     undefine bq[i];
   end;
   read_count := 0;
+
+  slot := 0;
+  undefine s4;
+  s4_valid := false;
+  looked_up := false;
+  hold_valid := false;
+  undefine hold_chan;
+  full_waits := 0;
 end;
 
 procedure load_switch();
@@ -290,15 +350,19 @@ begin
   clear_block();
   in_reset := false;
   load_switch();
-  resets_left := 1;
+  resets_left := TIMED ? 0 : 1;
+  even := true;
 end;
 
+-- The clocked runs start in either phase, so channel 0 decides right after
+-- a lookup in one and right before it in the other.
 startstate "after the last reset"
 begin
   clear_block();
   in_reset := false;
   load_switch();
   resets_left := 0;
+  even := !TIMED;
 end;
 
 -- SWITCH CORE SENDS A CELL
@@ -378,104 +442,154 @@ ruleset c : cell do
 end;
 
 -- SCHEDULER DECISION
+-- The free scheduler pushes a win into the burst queue at once, the clocked
+-- one into S4.
+
+procedure decide(ch : channel; var next : burst_message; var next_valid : boolean);
+var
+  avail : position;
+  outstanding : eop_count;
+  head : cell;
+  left : position;
+  distance : position;
+  units : 0..POS_MOD;
+  cells : 0..POS_MOD;
+  final : boolean;
+  win : boolean;
+  asks : boolean;
+begin
+  avail := (bytes_in[ch] - ctx[ch].pos + POS_MOD) % POS_MOD;
+  outstanding := (eops_in[ch] - ctx[ch].done + EOP_MOD) % EOP_MOD;
+  win := false;
+  final := false;
+  units := 0;
+  next_valid := false;
+
+  if outstanding = 0 then
+    if avail >= threshold_units() then
+      win := true;
+      units := BURST_MAX * UNITS;
+    end;
+  else
+    if ctx[ch].rec_valid then
+      head := ctx[ch].rec;
+    else
+      head := mailbox[ch];
+    end;
+
+    -- head record checks
+    assert allocated[head] & record_live[head] "head record not live";
+    assert buffer[head].chan = ch & buffer[head].eop "head record of another channel";
+    left := (records[head].pos - ctx[ch].pos + POS_MOD) % POS_MOD;
+    assert left > 0 "head packet of no bytes";
+    for c : cell do
+      if record_live[c] then
+        if buffer[c].chan = ch then
+          distance := (records[c].pos - ctx[ch].pos + POS_MOD) % POS_MOD;
+          assert distance = 0 | distance >= left "head record is not the oldest";
+        end;
+      end;
+    end;
+
+    win := true;
+    if left <= BURST_MAX * UNITS then
+      final := true;
+      units := left;
+    elsif left >= threshold_units() then
+      units := BURST_MAX * UNITS;
+    else
+      units := ((left - burst_min) / UNITS) * UNITS;
+      assert units > 0 "shortened burst of no cells";
+    end;
+  end;
+  cells := (units + UNITS - 1) / UNITS;
+
+  if !xon[ch] then
+    win := false;
+  end;
+
+  -- room, and the full-burst wait of channel 0
+  -- While a hold stands, another channel wins only if a BurstMax burst of
+  -- the holder would still fit after its own, taken as BurstMax too.
+  asks := win;
+  if win then
+    if TIMED then
+      if !room(cells, false) | (HOLD_BACK & hold_valid & hold_chan != ch & !room(cells, true)) then
+        win := false;
+        if ch = 0 & cells = BURST_MAX then
+          if full_waits = WAIT_BOUND then
+            error "full burst of channel 0 starved";
+          end;
+          full_waits := full_waits + 1;
+        end;
+      end;
+    elsif bq_count = BQ_ENTRIES | bq_cells_used() + cells > BQ_CELLS then
+      win := false;
+    end;
+  end;
+
+  if HOLD_BACK then
+    if !hold_valid | hold_chan = ch then
+      hold_valid := asks & !win;
+      if hold_valid then
+        hold_chan := ch;
+      else
+        undefine hold_chan;
+      end;
+    end;
+  end;
+
+  if win then
+    assert !final | !ctx[ch].mid | units >= burst_min "burst below BurstMin";
+    next.chan := ch;
+    next.cells := cells;
+    next.last_units := units - UNITS * (cells - 1);
+    next.sop := !ctx[ch].mid;
+    next.eop := final;
+    next_valid := true;
+    if ch = 0 then
+      full_waits := 0;
+    end;
+
+    ctx[ch].pos := (ctx[ch].pos + units) % POS_MOD;
+    ctx[ch].mid := !final;
+
+    -- pass of the head EOP, and the hand-over when no successor is linked
+    if final then
+      ctx[ch].done := (ctx[ch].done + 1) % EOP_MOD;
+      record_live[head] := false;
+      if records[head].link then
+        ctx[ch].rec := records[head].next;
+        ctx[ch].rec_valid := true;
+        undefine mailbox[ch];
+      else
+        undefine ctx[ch].rec;
+        ctx[ch].rec_valid := false;
+        empty[ch] := true;
+        undefine last_eop[ch];
+      end;
+      undefine records[head];
+    end;
+  end;
+end;
+
+procedure push(burst : burst_message);
+begin
+  bq[bq_count] := burst;
+  bq_count := bq_count + 1;
+end;
 
 ruleset ch : channel do
   rule "scheduler decision"
-    !in_reset
+    !TIMED & !in_reset
   ==>
   var
-    avail : position;
-    outstanding : eop_count;
-    head : cell;
-    left : position;
-    distance : position;
-    units : 0..POS_MOD;
-    cells : 0..POS_MOD;
-    final : boolean;
-    win : boolean;
+    next : burst_message;
+    next_valid : boolean;
   begin
-    avail := (bytes_in[ch] - ctx[ch].pos + POS_MOD) % POS_MOD;
-    outstanding := (eops_in[ch] - ctx[ch].done + EOP_MOD) % EOP_MOD;
-    win := false;
-    final := false;
-    units := 0;
-
-    if outstanding = 0 then
-      if avail >= threshold_units() then
-        win := true;
-        units := BURST_MAX * UNITS;
-      end;
-    else
-      if ctx[ch].rec_valid then
-        head := ctx[ch].rec;
-      else
-        head := mailbox[ch];
-      end;
-
-      -- head record checks
-      assert allocated[head] & record_live[head] "head record not live";
-      assert buffer[head].chan = ch & buffer[head].eop "head record of another channel";
-      left := (records[head].pos - ctx[ch].pos + POS_MOD) % POS_MOD;
-      assert left > 0 "head packet of no bytes";
-      for c : cell do
-        if record_live[c] then
-          if buffer[c].chan = ch then
-            distance := (records[c].pos - ctx[ch].pos + POS_MOD) % POS_MOD;
-            assert distance = 0 | distance >= left "head record is not the oldest";
-          end;
-        end;
-      end;
-
-      win := true;
-      if left <= BURST_MAX * UNITS then
-        final := true;
-        units := left;
-      elsif left >= threshold_units() then
-        units := BURST_MAX * UNITS;
-      else
-        units := ((left - burst_min) / UNITS) * UNITS;
-        assert units > 0 "shortened burst of no cells";
-      end;
-    end;
-    cells := (units + UNITS - 1) / UNITS;
-
-    if !xon[ch] then
-      win := false;
-    end;
-    if win then
-      if bq_count = BQ_ENTRIES | bq_cells_used() + cells > BQ_CELLS then
-        win := false;
-      end;
-    end;
-
-    if win then
-      assert !final | !ctx[ch].mid | units >= burst_min "burst below BurstMin";
-      bq[bq_count].chan := ch;
-      bq[bq_count].cells := cells;
-      bq[bq_count].last_units := units - UNITS * (cells - 1);
-      bq[bq_count].sop := !ctx[ch].mid;
-      bq[bq_count].eop := final;
-      bq_count := bq_count + 1;
-
-      ctx[ch].pos := (ctx[ch].pos + units) % POS_MOD;
-      ctx[ch].mid := !final;
-
-      -- pass of the head EOP, and the hand-over when no successor is linked
-      if final then
-        ctx[ch].done := (ctx[ch].done + 1) % EOP_MOD;
-        record_live[head] := false;
-        if records[head].link then
-          ctx[ch].rec := records[head].next;
-          ctx[ch].rec_valid := true;
-          undefine mailbox[ch];
-        else
-          undefine ctx[ch].rec;
-          ctx[ch].rec_valid := false;
-          empty[ch] := true;
-          undefine last_eop[ch];
-        end;
-        undefine records[head];
-      end;
+    decide(ch, next, next_valid);
+    if next_valid then
+      push(next);
     end;
     normalize();
   end;
@@ -495,12 +609,9 @@ end;
 
 -- Every cell read is released at once. When no later cell is linked, the
 -- list is empty and the next enqueue starts a new one.
-rule "dequeue reads a cell"
-  bq_count > 0
-==>
+procedure read_head_cell(var last : boolean);
 var
   x : cell;
-  last : boolean;
   ch : channel;
 begin
   ch := bq[0].chan;
@@ -534,14 +645,63 @@ begin
 
   if last then
     read_count := 0;
-    for i : 0..BQ_ENTRIES-2 do
+    for i : 0..BQ_SLOTS-2 do
       bq[i] := bq[i + 1];
     end;
-    undefine bq[BQ_ENTRIES-1];
+    undefine bq[BQ_SLOTS-1];
     bq_count := bq_count - 1;
   else
     read_count := read_count + 1;
   end;
+end;
+
+rule "dequeue reads a cell"
+  !TIMED & bq_count > 0
+==>
+var
+  last : boolean;
+begin
+  read_head_cell(last);
+  normalize();
+end;
+
+-- CLK_CORE EDGE
+-- The decision uses the queue as the last edge left it. In an even phase
+-- the dequeue reads a cell of the looked-up burst, and looks up the next
+-- burst alongside the last cell or when idle. The burst in S4 is pushed on
+-- the same edge and is not seen by that lookup.
+
+rule "clk_core edge"
+  TIMED
+==>
+var
+  next : burst_message;
+  next_valid : boolean;
+  last : boolean;
+begin
+  decide(slot, next, next_valid);
+
+  if even then
+    if looked_up then
+      read_head_cell(last);
+      looked_up := !last | bq_count > 0;
+    else
+      looked_up := bq_count > 0;
+    end;
+  end;
+
+  if s4_valid then
+    push(s4);
+  end;
+  if next_valid then
+    s4 := next;
+  else
+    undefine s4;
+  end;
+  s4_valid := next_valid;
+
+  slot := 1 - slot;
+  even := !even;
   normalize();
 end;
 
@@ -566,7 +726,7 @@ end;
 
 ruleset ch : channel do
   rule "xoff"
-    !in_reset & forall other : channel do xon[other] end
+    !TIMED & !in_reset & forall other : channel do xon[other] end
     & exists other : channel do other != ch & quota(other) > 0 end
   ==>
   begin
@@ -659,12 +819,12 @@ invariant "credits conserved"
   end;
 
 invariant "burst queue within its cells"
-  bq_cells_used() <= BQ_CELLS;
+  (TIMED ? bq_cells_used() - read_count + (s4_valid ? s4.cells : 0) : bq_cells_used()) <= BQ_CELLS;
 
 -- PROGRESS
 
 liveness "channel 0 progresses"
-  QUOTA_0 = 0 | resets_left > 0 | !xon[0] | drained(0);
+  QUOTA_0 = 0 | TIMED | resets_left > 0 | !xon[0] | drained(0);
 
 liveness "channel 1 progresses"
-  QUOTA_1 = 0 | resets_left > 0 | !xon[1] | drained(1);
+  QUOTA_1 = 0 | TIMED | resets_left > 0 | !xon[1] | drained(1);
