@@ -70,12 +70,14 @@ pnr-script:
 ROUTE_COMMON := $(PNR_COMMON) $(PNR_SCRIPTS)/corners.tcl
 REPAIR_COMMON := $(ROUTE_COMMON) $(PNR_SCRIPTS)/route_settings.tcl
 
-$(eval $(call pnr_stage,cts,cts,$(place_STAMP),$(ROUTE_COMMON)))
-$(eval $(call pnr_stage,cts_repair,cts_repair,$(cts_STAMP),$(REPAIR_COMMON)))
+$(eval $(call pnr_stage,cts,cts,$(place_STAMP),$(ROUTE_COMMON) $(PNR_SCRIPTS)/cts_settings.tcl))
+$(eval $(call pnr_stage,scan_order,scan_order,$(cts_STAMP),$(ROUTE_COMMON) $(PNR_SCRIPTS)/scan_stitch.tcl))
+$(eval $(call pnr_stage,cts_repair,cts_repair,$(scan_order_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,shift_repair,shift_repair,$(cts_repair_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,grt,global_route,$(shift_repair_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,drt,detail_route,$(grt_STAMP),$(ROUTE_COMMON)))
-$(eval $(call pnr_stage,finish,finish,$(drt_STAMP),$(ROUTE_COMMON)))
+$(eval $(call pnr_stage,eco,eco,$(drt_STAMP),$(REPAIR_COMMON)))
+$(eval $(call pnr_stage,finish,finish,$(eco_STAMP),$(ROUTE_COMMON)))
 
 # GDS
 # The cells come in as instances of the kit's libraries. The macros have no
@@ -100,11 +102,12 @@ $(GDS_STAMP): $(finish_STAMP)
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
 	@touch $@
 
-.PHONY: cts repair global_route route final
-cts: $(cts_STAMP)
+.PHONY: cts repair global_route route eco final
+cts: $(scan_order_STAMP)
 repair: $(shift_repair_STAMP)
 global_route: $(grt_STAMP)
 route: $(drt_STAMP)
+eco: $(eco_STAMP)
 final: $(GDS_STAMP)
 
 # A small picture of the routed block for the README.

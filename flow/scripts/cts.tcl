@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] cts_settings.tcl]
 
 # The tree is built and balanced at the slow corner alone. With two corners
 # loaded, a divided clock takes the slow latency up to its divider at the fast
@@ -106,16 +107,22 @@ foreach inst $cone {
 puts "cts: [llength $cone] cells in front of the divider moved to it, [llength $cone_buffers] buffers removed"
 
 # CLOCK GATES
-# A stronger gate lets the gates whose registers are few and close drive them
+# Each gate is sized for its registers, so that most gates drive them
 # without a subtree of their own, which saves two buffer levels there.
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_original} {
-    swap_master $inst $clock_gate_master
+    set registers [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    foreach {limit master} $clock_gate_masters {
+      if {$registers <= $limit} {
+        swap_master $inst $master
+        break
+      }
+    }
     lappend gates $inst
   }
 }
-puts "cts: [llength $gates] clock gates set to $clock_gate_master"
+puts "cts: [llength $gates] clock gates sized for their registers"
 detailed_placement
 
 # PINS KEPT OFF THE TREE BUILDER
@@ -236,12 +243,28 @@ foreach iterm [$port_buffer getITerms] {
   }
 }
 
+proc tree_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins [$iterm getName]]
+    }
+  }
+  return $pins
+}
+
 # EARLY BRANCH
-# The divider registers take clk_core from the port net, ahead of every tree
-# buffer. The test inputs of the muxes are connected after the balance.
+# The divider registers take clk_core from a buffer of their own on the port
+# net, ahead of every tree buffer. The test inputs of the muxes are
+# connected after the balance.
+set divider_pins {}
 foreach entry [lrange $early_pins 0 1] {
   [lindex $entry 0] connect $port_net
+  lappend divider_pins [get_pins [[lindex $entry 0] getName]]
 }
+insert_buffer -buffer_cell $clock_divider_buffer -net [get_nets [$port_net getName]] \
+  -load_pins $divider_pins -location [list [microns $cluster_x] [microns $cluster_y]] \
+  -buffer_name clkbuf_divider -net_name clk_divider
 
 # MACRO CLOCK PINS
 # Each macro clock pin gets a buffer of its own at the pin, fed from the
@@ -343,21 +366,11 @@ proc delay_loads {pins} {
     -buffer_name clkdelay -net_name clk_delay
 }
 
-proc tree_loads {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pins [get_pins [$iterm getName]]
-    }
-  }
-  return $pins
-}
-
 proc divided_lag {} {
   return [expr {max([mean_latency clk_half], [mean_latency clk_qtr]) - [mean_latency clk_core]}]
 }
 
-set divider_pins [get_pins {u_clocking/u_divider/u_half_reg/CLK u_clocking/u_divider/u_qtr_reg/CLK}]
+set divider_pins [get_pins clkbuf_divider*/A]
 if {$lag > 0} {
   set side clk_core
   set sign 1
@@ -438,6 +451,116 @@ puts [format "cts: test clock inputs on %s, %.0f ps from the generated clocks" [
 
 detailed_placement
 estimate_parasitics -placement
+
+# LEAF BALANCE
+# The tree builder balances each tree net on its own, so the registers behind
+# the clock gates and the leaves of the three synchronous trees spread over
+# about 160 ps. Each leaf driver whose registers arrive early gets delay
+# buffers at its clock input, up to a target common to the three clocks.
+proc leaf_latencies {} {
+  set groups {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ni {clk_core clk_half clk_qtr}} {
+      continue
+    }
+    dict for {pin corners} $pins {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      dict lappend groups [[$driver getInst] getName] [expr {[lindex [dict values $corners] 0] * 1e12}]
+    }
+  }
+  return $groups
+}
+
+proc clock_input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The buffers go in by the database, since insert_buffer took about a second
+# each here.
+set leaf_index 0
+proc balance_leaves {target} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set added 0
+  dict for {name times} [leaf_latencies] {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set deficit [expr {$target - $mean}]
+    set inst [$block findInst $name]
+    set input [clock_input_pin $inst]
+    if {$deficit < $::clock_leaf_resolution || $input eq "NULL"} {
+      continue
+    }
+    # A driver that also feeds other tree cells, or the divider, is no leaf.
+    set loads 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+          }
+        }
+      }
+    }
+    if {$loads != [llength $times] || [string match u_clocking* $name] || [string match clkbuf_divider* $name]} {
+      continue
+    }
+    # The largest delay cell that does not overshoot goes first.
+    set chain {}
+    while {$deficit >= $::clock_leaf_resolution} {
+      foreach {cell delay} $::clock_leaf_cells {
+        if {$delay <= $deficit + $::clock_leaf_resolution} {
+          lappend chain $cell
+          set deficit [expr {$deficit - $delay}]
+          break
+        }
+      }
+    }
+    lassign [$inst getLocation] x y
+    foreach cell $chain {
+      set net [$input getNet]
+      set buffer [odb::dbInst_create $block [$db findMaster $cell] "clkleaf_$::leaf_index"]
+      set leaf_net [odb::dbNet_create $block "clk_leaf_$::leaf_index"]
+      $leaf_net setSigType CLOCK
+      $input disconnect
+      $input connect $leaf_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr ::leaf_index
+      incr added
+    }
+  }
+  return $added
+}
+
+proc leaf_spread {label} {
+  set all {}
+  dict for {name times} [leaf_latencies] {
+    lappend all {*}$times
+  }
+  set all [lsort -real $all]
+  set count [llength $all]
+  puts [format "cts: %s: register latency of the synchronous clocks %.0f to %.0f ps, 5%% %.0f, 95%% %.0f" \
+    $label [lindex $all 0] [lindex $all end] [lindex $all [expr {$count / 20}]] [lindex $all [expr {$count * 19 / 20}]]]
+  return [lindex $all [expr {int($count * $::clock_leaf_target)}]]
+}
+
+set leaf_target [leaf_spread "before the leaf balance"]
+foreach pass {1 2} {
+  set added [balance_leaves $leaf_target]
+  detailed_placement
+  estimate_parasitics -placement
+  leaf_spread "after pass $pass, $added delay buffers"
+}
 
 foreach clock {clk_core clk_half clk_qtr ring_clk} {
   puts [format "cts: %s mean register latency %.0f ps" $clock [mean_latency $clock]]

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] route_settings.tcl]
 
 # Setup is repaired at SS and hold at FF, with both corners loaded so that
 # neither repair breaks the other.
-read_stage_corners 9_cts
+read_stage_corners 9_0_scan_order
 
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells

@@ -110,8 +110,7 @@ foreach pin $east_placed {
 close $order
 
 # NORTH: REGISTER RING, CLOCKS AND RESETS
-# The ring lies over the calendar row, near the ring slave. The core clock
-# and reset lie over the east strip, at the clocking unit.
+# The ring lies over the calendar row, near the ring slave.
 set north_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] > [dbu [expr {$core_uy - 2 * $macro_halo}]]} {
@@ -124,8 +123,14 @@ set north_pitch 1.92
 set ring_half [expr {$north_pitch * ([llength $ring] - 1) / 2.0}]
 place_side north $ring [expr {$ring_centre - $ring_half}] [expr {$ring_centre + $ring_half}]
 
-set clock_centre [expr {$core_ux - $east_strip / 2.0}]
-place_side north {rst_n clk_core} [expr {$clock_centre - $north_pitch}] $clock_centre
+# The clock pin sits beside the ring, near the middle of the edge, so that
+# the trunk to the far corners of the core stays short.
+if {$ring_centre > ($core_lx + $core_ux) / 2.0} {
+  set clock_start [expr {$ring_centre - $ring_half - 3 * $north_pitch}]
+} else {
+  set clock_start [expr {$ring_centre + $ring_half + 2 * $north_pitch}]
+}
+place_side north {clk_core rst_n} $clock_start [expr {$clock_start + $north_pitch}]
 
 # SOUTH: TEST AND SCAN
 # East of the packet buffer columns, which stand on the south edge.

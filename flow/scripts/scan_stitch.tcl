@@ -1,6 +1,21 @@
 source [file join [file dirname [info script]] views.tcl]
 
-read_stage 7_global_place
+# The chains are stitched by location after global placement, and stitched
+# again after the clock tree so that each link joins registers of one leaf
+# of the tree where it can. scan_order.tcl sets scan_after_tree.
+if {![info exists scan_after_tree]} {
+  set scan_after_tree 0
+}
+if {$scan_after_tree} {
+  read_stage 9_cts
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+  estimate_parasitics -placement
+  set script_name scan_order
+} else {
+  read_stage 7_global_place
+  set script_name scan_stitch
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -118,7 +133,17 @@ set follower_names [lmap inst $followers {$inst getName}]
 # ORDER
 # Each domain is swept in horizontal bands, alternating direction. The band
 # height sqrt(3 / density) balances the x step against the y jitter within a
-# band.
+# band. After the tree the unit of the sweep is a leaf: the registers on one
+# clock net stay together, ordered by the same sweep inside the leaf, so
+# that only the links between leaves see the skew of the tree.
+proc clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return unclocked
+  }
+  return [$net getName]
+}
+
 set units {}
 foreach inst $flops {
   if {$inst in $followers} {
@@ -134,7 +159,50 @@ foreach inst $flops {
     set clock [dict get $domain $name]
   }
   set location [$inst getLocation]
-  dict lappend units $clock [list [microns [lindex $location 0]] [microns [lindex $location 1]] $members]
+  set unit [list [microns [lindex $location 0]] [microns [lindex $location 1]] $members]
+  if {$scan_after_tree} {
+    dict lappend leaves [list $clock [clock_leaf $inst]] $unit
+  } else {
+    dict lappend units $clock $unit
+  }
+}
+
+proc band_sweep {list} {
+  set xs {}
+  set ys {}
+  foreach unit $list {
+    lappend xs [lindex $unit 0]
+    lappend ys [lindex $unit 1]
+  }
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set area [expr {max(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * ([tcl::mathfunc::max {*}$ys] - $y_min), 1.0)}]
+  set band [expr {sqrt(3.0 * $area / [llength $list])}]
+  set keyed {}
+  foreach unit $list {
+    lassign $unit x y members
+    set row [expr {int(($y - $y_min) / $band)}]
+    set along [expr {($row % 2) ? -$x : $x}]
+    lappend keyed [list $row $along $members]
+  }
+  set members {}
+  foreach unit [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend members {*}[lindex $unit 2]
+  }
+  return $members
+}
+
+if {$scan_after_tree} {
+  dict for {key list} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach unit $list {
+      set x [expr {$x + [lindex $unit 0]}]
+      set y [expr {$y + [lindex $unit 1]}]
+    }
+    set count [llength $list]
+    dict lappend units [lindex $key 0] [list [expr {$x / $count}] [expr {$y / $count}] [band_sweep $list]]
+  }
+  puts "$script_name: [dict size $leaves] leaves"
 }
 
 # The sequence starts and ends on synchronous domains, so that no scan port
@@ -154,27 +222,8 @@ foreach clock [lsort [dict keys $units]] {
 
 set sequence {}
 foreach clock $domain_order {
-  set list [dict get $units $clock]
-  set xs {}
-  set ys {}
-  foreach unit $list {
-    lappend xs [lindex $unit 0]
-    lappend ys [lindex $unit 1]
-  }
-  set y_min [tcl::mathfunc::min {*}$ys]
-  set area [expr {max(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * ([tcl::mathfunc::max {*}$ys] - $y_min), 1.0)}]
-  set band [expr {sqrt(3.0 * $area / [llength $list])}]
-  set keyed {}
-  foreach unit $list {
-    lassign $unit x y members
-    set row [expr {int(($y - $y_min) / $band)}]
-    set along [expr {($row % 2) ? -$x : $x}]
-    lappend keyed [list $row $along $members]
-  }
-  foreach unit [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    foreach inst [lindex $unit 2] {
-      lappend sequence [list $inst $clock]
-    }
+  foreach inst [band_sweep [dict get $units $clock]] {
+    lappend sequence [list $inst $clock]
   }
 }
 
@@ -193,10 +242,43 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set start $end
 }
 
+# UNSTITCH
+# After the tree the first stitch is taken apart: every scan input is
+# disconnected and the lockup latches go. A flop output that fed only the
+# chain is left unconnected.
+if {$scan_after_tree} {
+  set freed {}
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    lappend freed [[$si getNet] getName]
+    $si disconnect
+  }
+  foreach inst [$block getInsts] {
+    if {[string match u_scan_lockup_* [$inst getName]]} {
+      lappend freed [[[$inst findITerm D] getNet] getName]
+      set q_net [[$inst findITerm Q] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $q_net
+    }
+  }
+  foreach name [lsort -unique $freed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      remove_if_unloaded $net
+    }
+  }
+}
+
 # STITCH
 set scan_en [logic_net [$block findBTerm scan_en]]
-set tie_net [$block findNet scan_tie_low]
-$tie_net setDoNotTouch 0
+if {!$scan_after_tree} {
+  set tie_net [$block findNet scan_tie_low]
+  $tie_net setDoNotTouch 0
+}
 set latch_master [$db findMaster DLLx1_ASAP7_75t_$primary_vt]
 set lockups 0
 set lengths {}
@@ -247,9 +329,17 @@ foreach chain_flops $chains {
     $buffer_input disconnect
     $buffer_input connect $net
   } else {
+    # A port left without a buffer by the placement gets one at its pin.
     set old [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    $scan_out connect $port_net
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_$primary_vt] "port_scan_out_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    lassign [$scan_out getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
   remove_if_unloaded $old
   lappend lengths $count
@@ -271,15 +361,22 @@ foreach inst [$block getInsts] {
 }
 
 # TIE
-set tie [$block findInst u_scan_tie]
-if {[llength [$tie_net getITerms]] != 1} {
-  error "scan_stitch: [expr {[llength [$tie_net getITerms]] - 1}] pins still on the scan tie"
+if {!$scan_after_tree} {
+  set tie [$block findInst u_scan_tie]
+  if {[llength [$tie_net getITerms]] != 1} {
+    error "scan_stitch: [expr {[llength [$tie_net getITerms]] - 1}] pins still on the scan tie"
+  }
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $tie_net
 }
-odb::dbInst_destroy $tie
-odb::dbNet_destroy $tie_net
 
-puts "scan_stitch: $total scan flops in [llength $chains] chains, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
-puts "scan_stitch: domains in order: [lmap clock $domain_order {format "%s %d" $clock [llength [dict get $units $clock]]}]"
-puts "scan_stitch: $lockups lockup latches, $gates clock gates moved to scan_en"
+puts "$script_name: $total scan flops in [llength $chains] chains, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+puts "$script_name: domains in order: [lmap clock $domain_order {format "%s %d" $clock [llength [dict get $units $clock]]}]"
+puts "$script_name: $lockups lockup latches, $gates clock gates moved to scan_en"
 
-write_stage 8_scan_stitch
+if {$scan_after_tree} {
+  detailed_placement
+  write_stage 9_0_scan_order
+} else {
+  write_stage 8_scan_stitch
+}

@@ -38,27 +38,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set scan_chains 16
 
 # CLOCK TREE
+# The tree's own settings are in cts_settings.tcl.
 set clock_wire_layer M5
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
-set clock_port_buffer BUFx16f_ASAP7_75t_L
-set clock_macro_buffer BUFx8_ASAP7_75t_L
-set clock_delay_buffer BUFx12f_ASAP7_75t_L
-set clock_delay_step 25               ;# ps, about one delay buffer at SS
-set clock_gate_original ICGx1_ASAP7_75t_R
-set clock_gate_master ICGx2_ASAP7_75t_L
-set clock_gate_fanout 24              ;# registers a gate drives without a subtree
-set clock_gate_span 20                ;# um, half perimeter of the registers a gate drives alone
-set clocking_masters {
-  u_clocking/u_divider/u_half_reg DFFHQNx2_ASAP7_75t_SL
-  u_clocking/u_divider/u_qtr_reg  DFFHQNx2_ASAP7_75t_SL
-  u_clocking/u_divider/u_half_buf BUFx12f_ASAP7_75t_SL
-  u_clocking/u_divider/u_qtr_buf  BUFx12f_ASAP7_75t_SL
-  u_clocking/u_half_mux/u_mux     AO22x2_ASAP7_75t_SL
-  u_clocking/u_qtr_mux/u_mux      AO22x2_ASAP7_75t_SL
-}
 
 # GLOBAL ROUTE
 set antenna_margin 10

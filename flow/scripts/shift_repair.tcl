@@ -10,6 +10,11 @@ source [file join [file dirname [info script]] route_settings.tcl]
 set ::clock_tree_built 1
 read_stage_corners 9_1_func_repair $::env(SHIFT_SDC)
 
+# The timer passes no edge through a clock gate whose SE is held at 1, so
+# the registers behind the gates would go untimed. scan_en is left free
+# here, which times them and the functional paths as well.
+unset_case_analysis [get_ports scan_en]
+
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_delay_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
