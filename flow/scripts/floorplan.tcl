@@ -18,8 +18,8 @@ foreach inst [$block getInsts] {
 }
 
 # CORE
-# The width is a whole number of sites and the height a whole number of rows,
-# so the utilization lands within a row of the target.
+# The outline is held at the one that 52% utilization gave the frozen RTL,
+# so that the die stays within its area goal whatever later changes add.
 foreach library [[ord::get_db] getLibs] {
   set site [$library findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -29,9 +29,8 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_target / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
