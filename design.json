@@ -89,7 +89,7 @@
       "+test=fill",
       "+test=reset,neighbour",
       "+test=resetmin,resetmid,ringreset",
-      "+test=latency,slotlat,starve15,starve8"
+      "+test=latency,slotlat,starve15,starve8,starvewide"
     ]
   },
   "spec": "doc/spec.rst",

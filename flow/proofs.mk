@@ -5,9 +5,9 @@ PROOF_BUILD := $(or $(BUILD),build)/proofs
 PROOF_SLOT ?= 7
 PROOF_TIMEOUT := 1200
 
-.PHONY: proofs proof-burst-fifo
+.PHONY: proofs proof-burst-fifo proof-calendar-ack
 
-proofs: proof-burst-fifo
+proofs: proof-burst-fifo proof-calendar-ack
 
 # Mutant 96: the start patch of one burst queue slot stuck off.
 proof-burst-fifo:
@@ -20,3 +20,20 @@ proof-burst-fifo:
 	test "$$(grep -c 'module queue_burst_fifo_mutant\|i != $(PROOF_SLOT))' $(PROOF_BUILD)/burst_fifo_src/queue_burst_fifo_mutant.sv)" = 2
 	cd $(PROOF_BUILD)/burst_fifo_src && timeout $(PROOF_TIMEOUT) sby -f -d ../burst_fifo burst_fifo.sby
 	grep -q '^PASS' $(PROOF_BUILD)/burst_fifo/status
+
+# Mutant 104: the reset term of access_taken stuck, so the register stays clear.
+# Both calendars get the same cut of their macros, and only the mutant loses
+# the register's load.
+proof-calendar-ack:
+	rm -rf $(PROOF_BUILD)/calendar_ack $(PROOF_BUILD)/calendar_ack_src
+	mkdir -p $(PROOF_BUILD)/calendar_ack_src
+	cp rtl/ilkn_pkg.sv rtl/regs.sv rtl/cells/sync_2ff.sv proofs/calendar_cells.sv proofs/calendar_ack_miter.sv proofs/calendar_ack.sby $(PROOF_BUILD)/calendar_ack_src/
+	sed -e 's/cal_ram u_cal (/cal_ram_cut #(.INDEX(index)) u_cal (/' \
+	    rtl/sched_calendar.sv > $(PROOF_BUILD)/calendar_ack_src/sched_calendar_original.sv
+	sed -e 's/^module sched_calendar ($$/module sched_calendar_mutant (/' \
+	    -e "s/access_taken <= cal_req & (access_taken | access_start);/access_taken <= 1'b0;/" \
+	    $(PROOF_BUILD)/calendar_ack_src/sched_calendar_original.sv > $(PROOF_BUILD)/calendar_ack_src/sched_calendar_mutant.sv
+	test "$$(grep -c 'cal_ram_cut #(.INDEX(index))' $(PROOF_BUILD)/calendar_ack_src/sched_calendar_original.sv)" = 1
+	test "$$(grep -c 'module sched_calendar_mutant\|access_taken <= 1.b0;' $(PROOF_BUILD)/calendar_ack_src/sched_calendar_mutant.sv)" = 3
+	cd $(PROOF_BUILD)/calendar_ack_src && timeout $(PROOF_TIMEOUT) sby -f -d ../calendar_ack calendar_ack.sby
+	grep -q '^PASS' $(PROOF_BUILD)/calendar_ack/status

@@ -181,3 +181,128 @@ and the two in control logic are believed equivalent, without a proof:
        the edge after ``cal_ack``, so the extra access repeats the same
        write or read, and its acknowledge comes while ``cal_req`` is low.
        This is not proved.
+
+After the room hold
+-------------------
+
+Commit 8194512 (the idle lookup in either phase, the room hold and the
+31-cell burst queue) moved the draw again. ``signoff run
+signoff/ilkn_tx.toml -j 4 --only lock,design,bench,coverage,mutants`` on
+commit 1780825 caught 27 of 30 over all modules and 18 of 20 in control
+logic. Five mutants survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - change
+   * - 0
+     - ``queue_records.sv:83``
+     - the link flag of cell 223 stuck at 1
+   * - 5
+     - ``queue_buffer.sv:63``
+     - ``rd_tag[13]`` inverted at its register
+   * - 23
+     - ``sched_decide.sv:150``
+     - ``valid & xon`` stuck at 0 in ``asks``, so the room hold is never
+       taken
+   * - 96 (control)
+     - ``queue_burst_fifo.sv:64``
+     - the start patch of burst-queue slot 7 stuck off
+   * - 104 (control)
+     - ``sched_calendar.sv:84``
+     - the reset term of ``access_taken`` stuck, so the register stays
+       clear
+
+Mutant 0 had been caught by ``fill`` on an earlier draw. The reuse phase of
+``fill`` is meant to end a record list on every buffer cell, but the
+packets of a round were read while the round was still being sent. A freed
+cell was then handed out again in the same round, and the top cell of the
+round was skipped. From the all-ones start of the mutant runs, cell 223
+never held a record in that phase. The users of a round are now XOFF until
+every cell of the round is taken, and a round that is not taken within 200
+clk_core cycles fails as a bench fault. Holding pcs_ready low instead was
+not enough (238 and 234 cells), since the buffer reads go on until the
+packer's skid buffer is full. We
+counted the cells that get a record in the phase with a display on every
+record write, in a copy of the RTL outside the repository. Before the
+change 234 of 256 cells got one from either start, with cell 223 among the
+missing ones from the all-ones start. After it all 256 did from both starts
+(seed 1 only).
+
+Mutant 23 needed a run where 31 cells are not enough on their own. In
+``starvewide`` channel S sends four-cell packets (256 bytes) at BurstMax 15
+and BurstMin 0 with 96 credits. A pcs_ready stall of 120 clk_half cycles
+before L's XON leaves S a backlog, so that S wins a burst whenever four
+cells and an entry are free. Channel L holds the 15 cells of its cut-through
+burst and must send it within the bound of ``starve8`` (103 clk_core cycles
+from its XON). With the hold L's burst came after 82 cycles. Without it L
+sent nothing in 3,000 cycles while S sent 364 bursts. The run is chained
+onto the last entry of the run list and adds about 2 us of simulated time.
+
+Mutant 104 is proved equivalent by ``make proofs`` (``proof-calendar-ack``,
+abc pdr, 3 s). The proof runs ``regs`` and ``sched_calendar`` twice, the
+original and the mutant, on shared inputs and compares every output of the
+pair that leaves it: ``ack``, ``ack_rdata``, ``ack_status``, ``cfg``,
+``cal_len_shadow``, ``swap_armed``, ``cal_active``, ``cal_ready``,
+``cal_len_active``, ``swapping``, ``slot_valid`` and ``slot_chan``. It rests
+on these assumptions:
+
+- both copies start in reset, and the registers without a reset (the
+  command copy, ``ack_rdata``, ``ack_status``, the request synchronizer and
+  ``ack_macro``) start equal;
+- the calendar macros are cut out, and both copies read the same free data
+  from the same macro. The proof also shows that each macro sees the same
+  accesses in both copies, except that the mutant may repeat on the next
+  edge the access that both made on the edge before. A repeated read or
+  write leaves the array and the output of the macro as they were, which
+  is taken from the macro model and not proved;
+- the RTL assertions of both modules are left out, since the mutant's
+  second ``cal_ack`` fires the ``regs`` assertion by design.
+
+The proof fails as it should when the mutant also loses ``~swap_armed``
+from ``access_start`` (abc pdr, counterexample at step 6 on the macro
+access check), and a bounded run with an added check that no repeat
+happens fails, so the repeat is reached.
+
+Mutant 5 is a real fault that no zero-delay simulation can see. The tag
+register loads on middle edges only, and Yosys builds its hold path from
+its own output, so the inverted bit 13 (``chan[2]``) is reloaded and
+inverted back on every rise edge. The packer's read register is clocked by
+clk_half, which rises on that rise edge. In the simulation clk_half comes
+from the divider register and rises a delta cycle after clk_core, after the
+tag register has been updated, so the packer takes the corrected bit. In
+silicon the packer takes the bit from before the edge, which is inverted,
+and the burst control word names the wrong channel. The gate-level
+simulation has no delays either and behaves the same. A proof of port
+equivalence is therefore not possible, because the ports differ in any
+model where a register takes the value from before its clock edge. Only the
+RTL assertion ``tag_before_read`` sees the fault. With ``test_mode`` high
+clk_half is clk_core and the fault would reach the packer, but traffic in
+test mode has no specified result to check against.
+
+With these changes, ``signoff run signoff/ilkn_tx.toml -j 4 --only
+lock,design,bench,coverage,mutants`` on commit 6f9e342 with the bench and
+run list above caught 29 of 30 over all modules and 18 of 20 in control
+logic, in 434 s. The bench runs took 51 s in all on a loaded machine, and
+``make proofs`` passes both proofs in 12 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result
+   * - 0
+     - caught by ``fill``: ``credit for channel 129, which has none
+       outstanding``
+   * - 5
+     - survives, seen only with clock delays
+   * - 23
+     - caught by ``starvewide``: ``channel 90 with 15 cells sent no burst
+       within 103 clk_core cycles of its XON (364 bursts of channel 91
+       meanwhile)``
+   * - 96 (control)
+     - survives, proved equivalent (``proof-burst-fifo``)
+   * - 104 (control)
+     - survives, proved equivalent (``proof-calendar-ack``)

@@ -55,7 +55,8 @@ package tb_pkg;
   // Channel of the slot latency case
   localparam int SLOT_CHAN = 34;
 
-  // Starvation cases: L waits for a full burst, S sends one-cell packets.
+  // Starvation cases: L waits for a full burst, S sends one-cell packets,
+  // or four-cell packets that keep the 31-cell burst queue full on their own.
   // L takes the room hold at the end of the S3 of its first decision after
   // the XON slice, at most 6 clk_core cycles after the slice edge. It must
   // win within STARVE_HOLD_CYCLES of that edge, 2 x 31 + 4 with pk_ready
@@ -66,6 +67,9 @@ package tb_pkg;
   localparam int STARVE_LONG = 90;
   localparam int STARVE_SHORT = 91;
   localparam int STARVE_SHORT_CREDITS = 20;
+  localparam int STARVE_WIDE_CREDITS = 96;
+  localparam int STARVE_BACKLOG_HALVES = 120;
+  localparam int STARVE_SETTLE_HALVES = 8;
   localparam int STARVE_PACKET = 1500;
   localparam int STARVE_HOLD_CYCLES = 66;
   localparam int STARVE_MARGIN = 8;
@@ -3219,17 +3223,11 @@ package tb_pkg;
         wait_core(8);
 
         // two-cell packets, whose first cells are linked
-        west.pointer = 0;
-        foreach (users[i]) begin
-          void'(west.send(users[i], $urandom_range(128, 65)));
-        end
+        place_packets(users, 65, 128);
         settle(users, 600, $sformatf("cell reuse above %0d held cells, two-cell packets", held));
 
         // one-cell packets on the same cells, each the last of its list
-        west.pointer = 0;
-        foreach (users[i]) begin
-          void'(west.send(users[i], $urandom_range(64, 1)));
-        end
+        place_packets(users, 1, 64);
         settle(users, 600, $sformatf("cell reuse above %0d held cells, one-cell packets", held));
       end
       west.pointer = 0;
@@ -3241,6 +3239,40 @@ package tb_pkg;
       east.unblock(REUSE_HOLDER);
       set_xon(REUSE_HOLDER, 1);
       drain();
+    endtask
+
+    // One packet on each channel, which stays XOFF until every cell is taken.
+    // Otherwise a cell read early is freed and handed out again in the same
+    // round, and the cells at the top of the round are never used.
+    task place_packets(int channels[$], int length_min, int length_max);
+      longint start;
+      bit waiting;
+      foreach (channels[i]) begin
+        set_xon(channels[i], 0);
+      end
+      wait_half(4);
+      west.pointer = 0;
+      foreach (channels[i]) begin
+        void'(west.send(channels[i], $urandom_range(length_max, length_min)));
+      end
+      start = core_edges;
+      waiting = 1;
+      while (waiting && core_edges - start < 200) begin
+        wait_core(2);
+        waiting = 0;
+        foreach (channels[i]) begin
+          if (west.queued_channel(channels[i]) > 0) begin
+            waiting = 1;
+          end
+        end
+      end
+      if (waiting) begin
+        fail($sformatf("bench fault: packets of channels %0d to %0d not taken within 200 clk_core cycles", channels[0], channels[$]));
+      end
+      wait_core(8);
+      foreach (channels[i]) begin
+        set_xon(channels[i], 1);
+      end
     endtask
 
     // Held cells after rst_n: one packet of up to two cells on every channel
@@ -3768,7 +3800,9 @@ package tb_pkg;
     // Channel L holds exactly T cells of a long packet without its EOP while
     // S wins a one-cell burst in every slot of its own. L is held XOFF until
     // S runs steadily, and must send its cut-through burst within the bound.
-    task test_starve(int burst_max, int short_bytes);
+    // In starvewide S sends four-cell packets from a backlog, and without the
+    // room hold its bursts alone keep the burst queue too full for L.
+    task test_starve(string label, int burst_max, int short_bytes, int short_credits, int backlog_halves);
       int need;
       longint start;
       longint xon_at;
@@ -3780,7 +3814,7 @@ package tb_pkg;
       program_calendar('{slot(STARVE_LONG), slot(STARVE_SHORT)});
       wait_ready();
       need = threshold_cells(burst_max, 0);
-      use_channels('{STARVE_LONG, STARVE_SHORT}, '{need, STARVE_SHORT_CREDITS});
+      use_channels('{STARVE_LONG, STARVE_SHORT}, '{need, short_credits});
       set_xon(STARVE_LONG, 0);
       wait_half(10);
       feed('{STARVE_SHORT}, 1000000, 4, short_bytes, short_bytes);
@@ -3794,6 +3828,15 @@ package tb_pkg;
         fail($sformatf("bench fault: channel %0d holds %0d cells, not %0d", STARVE_LONG, west.outstanding[STARVE_LONG], need));
       end
       wait_half(100);
+
+      // A pcs_ready stall leaves S a backlog, which keeps the burst queue
+      // full once the PCS takes every word again.
+      if (backlog_halves > 0) begin
+        ready_percent = 0;
+        wait_half(backlog_halves);
+        ready_percent = 100;
+        wait_half(STARVE_SETTLE_HALVES);
+      end
 
       // XON, then the long burst within the bound
       bursts_short = east.bursts_channel[STARVE_SHORT];
@@ -3811,8 +3854,8 @@ package tb_pkg;
         @(core_tick);
       end
       waited = (east.bursts_channel[STARVE_LONG] == 0) ? -1 : east.last_burst_time[STARVE_LONG] - xon_at;
-      $display("FIGURE starve%0d_cycles %0d", burst_max, waited);
-      $display("FIGURE starve%0d_short_bursts %0d", burst_max, east.bursts_channel[STARVE_SHORT] - bursts_short);
+      $display("FIGURE %s_cycles %0d", label, waited);
+      $display("FIGURE %s_short_bursts %0d", label, east.bursts_channel[STARVE_SHORT] - bursts_short);
       if (waited < 0 || waited > bound) begin
         fail($sformatf("BurstMax %0d: channel %0d with %0d cells sent no burst within %0d clk_core cycles of its XON (%0d bursts of channel %0d meanwhile)", burst_max, STARVE_LONG, need, bound, east.bursts_channel[STARVE_SHORT] - bursts_short, STARVE_SHORT));
       end
@@ -3880,8 +3923,9 @@ package tb_pkg;
         "latency": test_latency();
         "slotlat": test_slotlat();
         "neighbour": test_neighbour();
-        "starve15": test_starve(15, 8);
-        "starve8": test_starve(8, 64);
+        "starve15": test_starve("starve15", 15, 8, STARVE_SHORT_CREDITS, 0);
+        "starve8": test_starve("starve8", 8, 64, STARVE_SHORT_CREDITS, 0);
+        "starvewide": test_starve("starvewide", 15, 256, STARVE_WIDE_CREDITS, STARVE_BACKLOG_HALVES);
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
