@@ -307,7 +307,8 @@ needed a decision.
        read the at most 31 cells queued when it took the hold, which is 66
        clk_core cycles with ``pk_ready`` high. The burst queue holds 31
        cells.
-     - ``starve15`` and ``starve8`` (the holder's burst within the bound);
+     - ``starve15``, ``starve8`` and ``starvewide`` (the holder's burst
+       within the bound; ``starvewide`` fails without the hold);
        RTL assertion on every run that no win during a hold takes the
        holder's room; message model CONFIG 10 and 13
    * - A4

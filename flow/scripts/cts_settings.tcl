@@ -1,8 +1,8 @@
 # CLOCK TREE
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+set clock_cluster_size 16
+set clock_cluster_diameter 25
 set clock_port_buffer BUFx16f_ASAP7_75t_L
 set clock_macro_buffer BUFx8_ASAP7_75t_L
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
