@@ -201,7 +201,9 @@ For the east words, for example::
 
 The relation holds only while the neighbour's divided clock rises on the same
 clk_core edges as ours, which the phase outputs set up after every reset.
-Note the following about the models:
+Without the multicycles, setup is checked one clk_core cycle apart, which is
+pessimistic, and hold is checked as above. Note the following about the
+models:
 
 - The scan ports are timed as the functional mode sees them. A chain that
   starts or ends on a clk_half or clk_qtr register gives its ``scan_in`` or
@@ -210,6 +212,11 @@ Note the following about the models:
   netlist and the SPEF.
 - ``scan_en`` and ``test_mode`` have no arcs, since the functional mode holds
   both low.
+- The clock pins carry no ``min_clock_tree_path`` or ``max_clock_tree_path``
+  group. OpenSTA takes those off the clock arrival at every setup and hold
+  check of the cell, while the constraints already count from the clock pin,
+  so a top would see hold about one insertion delay too early. The insertion
+  delays that ``write_timing_model`` gave are in the table below.
 - The models carry no derate. ``write_timing_model`` leaves the block's 5%
   and 10% derates out of its arcs, and the added arcs are timed without them
   to match. A top's derate scales the delays, but not the setup and hold
@@ -218,3 +225,48 @@ Note the following about the models:
 - Each output has one delay, the latest arrival, as ``write_timing_model``
   writes it. A hold check on the outputs at the top reads that late delay at
   FF.
+- The added output delays are the timer's arrivals with the load on the
+  port, so they include the wire inside the block. The delays that
+  ``write_timing_model`` writes for the clk_core and ring_clk outputs take
+  the load on the driver alone. At SS they lie 9 ps above the timer on
+  ``pcs_half_phase`` at small loads, and 363 ps below it on the long
+  ``scan_out[10]`` net at 92 fF.
+
+The figures below are from ``make handoff`` on the route-2 database (RTL
+f19c607). They will move with the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` insertion left out (``max_clock_tree_path``, rise)
+     - 499.7
+     - 403.7
+     - 351.2
+   * - ``ring_clk`` insertion left out (``max_clock_tree_path``, rise)
+     - 95.0
+     - 70.9
+     - 57.6
+   * - ``pcs_ready`` setup, hold
+     - 136.9, 190.8
+     - 100.1, 157.3
+     - 85.0, 136.8
+   * - ``rx_*`` setup, hold, worst bit
+     - -130.3, 269.5
+     - -101.9, 216.5
+     - -86.8, 189.3
+   * - west inputs setup, hold, worst bit
+     - 136.3, 380.6
+     - 76.9, 294.9
+     - 57.9, 247.0
+   * - east outputs, latest delay at 5.76 fF
+     - 606.5
+     - 450.4
+     - 368.6
+   * - west outputs, latest delay at 5.76 fF
+     - 529.8
+     - 382.5
+     - 300.3

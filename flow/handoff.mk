@@ -65,15 +65,35 @@ $(HANDOFF_DIR)/ilkn_tx_%.spef: $(HANDOFF_DIR)/ilkn_tx.spef
 	ln -f $< $@
 
 # LIBERTY
-# One session per corner, from the functional SDC without its driving cells.
+# One session per corner, from the functional SDC without its driving cells,
+# since with several corners loaded every view gets the slow delays. Ports on
+# clk_half and clk_qtr get arcs against clk_core from the timer.
 $(HANDOFF_DIR)/ilkn_tx_%.lib: $(HANDOFF_AFTER) $(FINAL_ODB) $(HANDOFF_SPEF) \
     $(PNR_SCRIPTS)/handoff_liberty.tcl $(HANDOFF_SCRIPTS) $(SDC_FILES) /opt/signoff/sdc.tcl
 	$(call handoff_run,liberty_$*,handoff_liberty,HANDOFF_CORNER=$*)
 
+# Every signal port must have an arc in every view. The functional mode holds
+# scan_en and test_mode low, so neither has a path.
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ilkn_tx_$(corner).lib)
+HANDOFF_CONSTANT_PORTS := scan_en test_mode
+ARCS_CHECK := tclsh scripts/check_liberty_arcs.tcl -constant '$(HANDOFF_CONSTANT_PORTS)'
+
+$(HANDOFF_DIR)/logs/liberty_arcs.pass: $(HANDOFF_LIBS) scripts/check_liberty_arcs.tcl
+	$(ARCS_CHECK) $(HANDOFF_LIBS) | tee $(HANDOFF_DIR)/logs/liberty_arcs.log
+	touch $@
+
+# The check must fail on small cases of its own and on a copy of the SS view
+# with the arcs of one port removed.
+.PHONY: liberty-arcs-test
+liberty-arcs-test: $(HANDOFF_DIR)/ilkn_tx_ss.lib
+	ARCS_OUT=$(BUILD)/checks/liberty_arcs ARCS_CONSTANT='$(HANDOFF_CONSTANT_PORTS)' \
+	  ARCS_VIEW=$(HANDOFF_DIR)/ilkn_tx_ss.lib tests/liberty_arcs/run.sh
+
 # SDC
 # The mode SDCs are copied as they are, with the common part they source.
-# They need the checkout's root as the working folder, /opt/signoff/sdc.tcl
-# and an OpenSTA timer. ilkn_tx_MODE.sdc is each mode written out from the
+# They need the checkout's root as the working folder, an OpenSTA timer and
+# /opt/signoff/sdc.tcl, where the sign-off command documents its port budget
+# procedures. ilkn_tx_MODE.sdc is each mode written out from the
 # timer at SS, with the port budgets resolved on the built tree. It is kept
 # only if it reads without a warning, from the hand-off folder, onto
 # ilkn_tx.v and gives the same worst and total slacks.
@@ -94,21 +114,25 @@ $(HANDOFF_DIR)/ilkn_tx_%.sdc: $(HANDOFF_AFTER) $(FINAL_ODB) $(HANDOFF_SPEF) $(HA
 	fi
 
 # EAST PIN ORDER
-# The document is generated into doc/ from the final database. OpenROAD's
+# The document is generated into doc/ from the final database. PIN_ORDER
+# moves it elsewhere when the views are made from another database. OpenROAD's
 # Python leaves a module file in its working folder, hence the scratch one.
-doc/pin_order.rst: $(HANDOFF_AFTER) $(FINAL_ODB) $(HANDOFF_EAST_PINS) scripts/pin_order.py
+PIN_ORDER ?= doc/pin_order.rst
+
+$(PIN_ORDER): $(HANDOFF_AFTER) $(FINAL_ODB) $(HANDOFF_EAST_PINS) scripts/pin_order.py
 	@mkdir -p $(HANDOFF_DIR)/logs/pin_order
 	cd $(HANDOFF_DIR)/logs/pin_order && openroad -python -no_splash -exit $(CURDIR)/scripts/pin_order.py -- \
 	  --odb $(abspath $(FINAL_ODB)) --pins $(abspath $(HANDOFF_EAST_PINS)) \
-	  --output $(CURDIR)/$@ --root $(CURDIR)
+	  --output $(abspath $@) --root $(CURDIR)
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/ilkn_tx.gds $(HANDOFF_DIR)/ilkn_tx.lef \
   $(HANDOFF_DIR)/ilkn_tx.v $(HANDOFF_DIR)/ilkn_tx_physical.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ilkn_tx_$(corner).spef $(HANDOFF_DIR)/ilkn_tx_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ilkn_tx_$(corner).spef) \
+  $(HANDOFF_LIBS) $(HANDOFF_DIR)/logs/liberty_arcs.pass \
   $(foreach file,func.sdc shift.sdc common.tcl,$(HANDOFF_DIR)/sdc/$(file)) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ilkn_tx_$(mode).sdc) \
-  doc/pin_order.rst
+  $(PIN_ORDER)
 
 .PHONY: handoff pin-order
 handoff: $(HANDOFF_VIEWS)
-pin-order: doc/pin_order.rst
+pin-order: $(PIN_ORDER)
