@@ -40,32 +40,44 @@ Credits and counters
 Burst queue
 -----------
 
-The burst queue holds 8 bursts and 16 cells. At one cell per clk_half cycle
-16 cells are 32 clk_core cycles of work, which covers a stall of the dequeue
-behind the packer while the scheduler keeps deciding for other channels. It
-is small enough that a burst waits at most 32 clk_core cycles behind others,
-which bounds the time between a channel going XOFF and its last burst
-leaving.
+The burst queue holds 8 bursts and 31 cells (``BQ_ENTRIES`` and
+``BQ_CELLS``). 31 is the largest count of the 5-bit free figure, and it is
+2 x 15 + 1, so at BurstMax 15 a BurstMax burst of another channel still fits
+beside the room held for a waiting channel once at most one cell is queued.
+
+At one cell per clk_half cycle the 31 cells are 62 clk_core cycles of work.
+That covers a stall of the dequeue behind the packer while the scheduler
+keeps deciding for other channels, and with ``pk_ready`` high it bounds the
+time from a channel going XOFF to its last burst leaving at 62 clk_core
+cycles.
 
 Latency
 -------
 
-From the S0 cycle of a slot to its control word at the east pins, with
-``pcs_ready`` high and the packer empty:
+The table counts from the S0 cycle of a slot to its control word at the
+east pins, with ``pcs_ready`` high, the dequeue idle and the packer empty.
+The middle step
+depends on the clk_core edge of the push into the burst queue, since cells
+are read on middle edges only:
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - clk_core cycles
-   * - S0 to S4
-     - 5
-   * - burst queue, dequeue, buffer read, read register
+     - push on a rise edge
+     - push on a middle edge
+   * - S0 to S4 with C, ending with the push
+     - 6
+     - 6
+   * - lookup, buffer read, read register
      - 4
+     - 3
    * - packer stage and output register
      - 6
-   * - total at the worst phase
-     - 15 (limit 16)
+     - 6
+   * - total (limit 16)
+     - 16
+     - 15
 
 Clock-path budgets
 ------------------
@@ -79,10 +91,20 @@ ps:
 - with 5% late derate, a 360 ps output-column latency is 378 ps, an LVT
   scan flop's clock to output about 80 ps and a BUFx4 port buffer about 45
   ps, which leaves about 69 ps;
-- the chain ahead of the clk_half tree (pin, root buffer, divider register,
-  generated-clock buffer, test mux) takes about 300 ps of the 360, so the
-  divider hangs on an early clk_core branch and the clocking unit sits
-  between the clk_core pin and the east strip.
+- the chain ahead of the clk_half tree (pin, divider buffer, divider
+  register, generated-clock buffer, test mux) takes about 300 ps of the 360,
+  so the divider registers take clk_core from a buffer of their own ahead of
+  every tree buffer, and the clocking cells are placed at the clk_core pin
+  on SLVT masters.
+
+The leaf balance of the clock tree delays every leaf whose registers arrive
+early up to the 95th percentile of the three synchronous clocks. In the trial
+that led to it (variant v7 in ``runs/cts-3.rst``, on the route-2 placement at
+RTL f19c607) that percentile was 449 ps at SS with the SDC's derates, against
+the 378 ps above, and on the first tree of the current netlist the east
+outputs missed setup by 130 ps with placement parasitics. The registers that
+drive the east outputs are therefore left out of the leaf balance and keep
+the latency that the tree builder gives them.
 
 ``pcs_ready`` arrives 1,156 ps into the clk_half cycle against the mean
 register arrival. It leaves 1,777.8 - 1,156 - 50 = 571.8 ps, less the flop
@@ -105,8 +127,33 @@ Floorplan
 
 The macros take 7,116 um2: eight 16.72 x 42 um buffer macros, two 8.36 x 42
 um calendars, one 8.36 x 28 um link table and two 8.36 x 33.6 um context
-macros. The core is sized as (cell area + macro area) / 0.52, 1.3 times as
-high as it is wide.
+macros.
+
+The outline was sized on the frozen RTL as (cell area + macro area) / 0.52,
+1.3 times as high as it is wide, in whole sites and rows. It has been held
+at that size since then, so that later netlist changes leave the die within
+its area goal of 45,000 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 3,373 sites by 877 rows, 182.142 x 236.790 um (43,129 um2)
+   * - margin
+     - 2.16 um on each side (eight rows, forty sites)
+   * - die
+     - 186.462 x 241.110 um (44,958 um2)
+   * - utilization at floorplan, current netlist
+     - 52.13% (15,368 um2 of cells, 7,116 um2 of macros)
+
+The utilization is from the floorplan stage (``flow/scripts/floorplan.tcl``)
+run at commit fc7bd2e on the synthesized netlist of RTL 8194512. Sized by
+utilization, that netlist would need a core of about 43,240 um2 and a die
+of about 45,060 um2, over the goal. The floorplan check allows 0.5 points
+of utilization either side of 52%, which leaves about 160 um2 of cell area
+for later changes before the outline must be revisited.
 
 Power grid
 ----------

@@ -8,9 +8,11 @@ core, the PCS and the receive block. Ports and registers are in
 Clocks and phase
 ----------------
 
-``clk_core`` comes from the port PLL on the north edge. We divide it by two
-and by four inside the block, and the switch core (clk_qtr) and the PCS
-(clk_half) run their own dividers from the same ``clk_core``. The divided
+``clk_core`` comes from the port PLL. The ``clk_core`` and ``rst_n`` pins sit
+beside the ring pins near the middle of the north edge, and our divider is
+placed at the ``clk_core`` pin. We divide ``clk_core`` by two and by four
+inside the block, and the switch core (clk_qtr) and the PCS (clk_half) run
+their own dividers from the same ``clk_core``. The divided
 clocks of the two sides must rise on the same clk_core edge, because the
 port budgets assume it and static timing cannot see a phase slip.
 
@@ -69,7 +71,10 @@ edge k at the ``clk_core`` pin, so a top that times the block by them
 applies the multicycles given under Hand-off views.
 
 ``ring_clk`` is asynchronous to everything else. In scan shift
-(``test_mode`` = 1) every internal clock is ``clk_core``.
+(``test_mode`` = 1) every internal clock is ``clk_core``. It reaches the
+divided and ring trees from a point on the clk_core root delay chain whose
+arrival matches the generated clocks, so the trees keep their functional
+balance in shift.
 
 Resets
 ------
@@ -233,7 +238,8 @@ models:
   ``scan_out[10]`` net at 92 fF.
 
 The figures below are from ``make handoff`` on the route-2 database (RTL
-f19c607). They will move with the final layout.
+f19c607), whose clock tree had no leaf balance and had the ``clk_core`` pin
+over the east strip. They will move with the final layout.
 
 .. list-table::
    :header-rows: 1

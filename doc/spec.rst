@@ -127,7 +127,8 @@ Test mode
 Modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` selects
 clk_core in the clock muxes of clk_half, clk_qtr and ring_clk, so every
 chain is clocked from the clk_core pin at 100 MHz. ``scan_en`` opens every
-clock gate. The scan chains (16, balanced) are stitched by the flow.
+clock gate. The flow stitches 16 balanced scan chains, first by location
+after placement and again after the clock tree (see "Clock tree").
 
 Paths among the three synchronous clocks are timed at their true edge
 relation, with no false paths and no multicycle path.
@@ -781,8 +782,10 @@ acknowledge is up.
 Floorplan
 ---------
 
-The core is a rectangle 1.3 times as high as it is wide, sized for 52%
-utilization from the first synthesis. Data flows west to east.
+The core is a rectangle 1.3 times as high as it is wide. Its outline is the
+one that 52% utilization gave the frozen RTL, and it is held there so that
+later netlist changes do not move the die past its area goal. Data flows
+west to east.
 
 - West strip: ingress registers beside their pins.
 - Packet buffer: two columns of four macros, flush with the south edge, close
@@ -795,13 +798,106 @@ utilization from the first synthesis. Data flows west to east.
 - Calendars and contexts in a row along the north edge, pins facing the
   scheduler logic, near the ring slave.
 - East strip: packer, CRC trees and the output register in a column along the
-  east edge. The clocking unit sits at its north end, between the clk_core pin
-  and the east strip.
+  east edge.
 - Channels beside macros are at least 14 um wide, so their rows get taps, or
   blocked.
 - Signal routing on M1 to M7; the grid uses M8 and M9 above it.
 
+The ring pins lie over the calendar row. ``clk_core`` and ``rst_n`` sit
+beside them, on the side nearer the middle of the north edge, so that the
+clock trunk to the far corners of the core stays short. The divider
+registers, their generated-clock buffers, the clk_half and clk_qtr test
+clock muxes and the logic in front of the divider are placed at the
+``clk_core`` pin before the tree is built. The tree builder then moves each
+mux toward its own tree.
+
 The sizes and margins are derived in ``budgets.rst``.
+
+Clock tree
+----------
+
+The tree is built and balanced at the slow corner alone, on placement
+parasitics, with clock wires on M4 to M7. With two corners loaded the timer
+gives a divided clock the slow latency up to its divider at the fast corner
+too, which would skew every balance made there.
+
+- One BUFx16f at the ``clk_core`` pin drives the whole clk_core tree. The
+  port net also feeds a buffer of its own for the two divider registers,
+  ahead of every tree buffer. The divider registers, the generated-clock
+  buffers and the clk_half and clk_qtr muxes use SLVT masters.
+- Each clock gate is sized by the registers it drives: ICGx2 up to 4,
+  ICGx3 up to 8, ICGx5 above. A gate drives its registers directly when
+  they are at most 20 within a half perimeter of 35 um, and otherwise gets a
+  subtree of its own.
+- The tree builder works on the ``clk_core`` port net, the outputs of the
+  three test clock muxes and the nets of the gates that need a subtree. Its
+  leaves hold at most 16 registers within 25 um.
+- Each macro clock pin gets a BUFx8 of its own, hung two tree levels above
+  the nearest leaf of its old clock net. The climb passes only tree buffers,
+  so a gated macro stays behind its gate. A macro input needs 50 ps of hold
+  and the macro outputs launch the longest paths, so an early macro clock
+  serves both.
+- clk_core is delayed at its root, behind the port buffer, until its mean
+  register latency is within half a delay buffer of the later of the two
+  divided clocks' means. If the divided clocks are the early side, the
+  delay goes ahead of the divider buffer instead.
+- In shift, clk_core reaches the divided and ring trees through the test
+  inputs of the muxes, which skip the divider. Those inputs hang, behind a
+  buffer of their own, on the net of the root delay chain whose arrival is
+  nearest that of the generated clocks, so shift keeps the balance of the
+  functional mode.
+
+The tree builder balances each tree net on its own, so the registers behind
+the gates and the three synchronous trees arrive over a wide spread. A leaf
+balance follows. Each leaf driver that drives registers only, and whose
+registers arrive early on average, gets delay cells at its clock input up to
+the 95th percentile of register latency over clk_core, clk_half and clk_qtr.
+The cells are HB4xp67, HB3xp67, HB2xp67 and BUFx2, at 63, 48, 35 and 16 ps
+as measured in place at SS, largest first, each overshooting by at most
+8 ps. The balance runs twice. The clocking cells and the divider buffer are
+never balanced as leaves. The trials behind this structure are in
+``runs/cts-3.rst``.
+
+After the tree the scan chains are stitched again. The registers of each
+leaf stay together in the sweep, so only the links between leaves see the
+skew of the tree. A lockup latch, clocked by the launching register's leaf,
+goes where a chain changes clock, and a ``scan_out`` port without a buffer
+gets one.
+
+Timing repair
+~~~~~~~~~~~~~
+
+Every repair of functional timing holds ``scan_en`` low, as sign-off does.
+Hold is repaired with the HB1xp67 to HB4xp67 delay cells, which are taken
+off the dont-use list for the hold repairs only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - repair
+   * - after the tree
+     - test port buffers, design rules, setup, functional hold
+   * - shift repair
+     - shift hold under the shift constraints, at FF with SS loaded, with
+       ``scan_en`` left free
+   * - global route
+     - design rules, setup and functional hold on global-route parasitics,
+       then antennas
+   * - ECO after detailed routing
+     - on extracted parasitics, design rules with a 10% slew margin, setup,
+       functional hold, then hold with ``scan_en`` free. Existing cells stay
+       in place, and the touched nets are routed again.
+
+The shift repair leaves ``scan_en`` free because the timer passes no clock
+edge through a clock gate whose enable is held at 1, so with it held the
+registers behind the gates would go untimed.
+
+Where a chain passes between ring_clk and a core clock, the functional
+constraints give its lockup latch the 800 ps bound of the ring handshake
+and no hold check, in the flow and at sign-off. The link carries data only
+in shift, but the timer still times the next scan input with ``scan_en``
+low. In the shift constraints clk_core is the only clock.
 
 Unit interfaces
 ---------------

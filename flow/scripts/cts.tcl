@@ -468,6 +468,10 @@ proc leaf_latencies {} {
       if {$driver eq "NULL"} {
         continue
       }
+      set register [[sta::sta_to_db_pin $pin] getInst]
+      if {[dict exists $::east_registers [$register getName]]} {
+        continue
+      }
       dict lappend groups [[$driver getInst] getName] [expr {[lindex [dict values $corners] 0] * 1e12}]
     }
   }
@@ -482,6 +486,31 @@ proc clock_input_pin {inst} {
   }
   return NULL
 }
+
+# The east output registers are left out, since the word outputs count
+# their budget from the clk_half pin and every picosecond of their clock
+# latency comes off it.
+set east_registers {}
+foreach port [get_ports {pcs_data* pcs_ctrl* pcs_valid}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      dict set east_registers [$inst getName] 1
+      break
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+puts "cts: [dict size $east_registers] east output registers left out of the leaf balance"
 
 # The buffers go in by the database, since insert_buffer took about a second
 # each here.
