@@ -100,9 +100,10 @@ First round
        output and the port buffer. A 420 ps clk_half latency with RVT flops
        leaves -25 ps.
      - serious
-     - Divider on an early clk_core branch, clocking unit between the pin and
-       the east strip, LVT or SLVT on the divider, mux, clk_half tree, output
-       flops and port buffers, and 360 ps of latency for the output column.
+     - Divider on an early clk_core branch behind a buffer of its own, the
+       clocking unit at the clk_core pin (now near the middle of the north
+       edge), SLVT on the divider and mux, the output registers left out of
+       the leaf balance, and 360 ps of latency for the output column.
      - placed and routed timing of the east outputs; insertion-delay script
        (after the clock tree)
    * - R10
