@@ -77,7 +77,17 @@ $(eval $(call pnr_stage,shift_repair,shift_repair,$(cts_repair_STAMP),$(REPAIR_C
 $(eval $(call pnr_stage,grt,global_route,$(shift_repair_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,drt,detail_route,$(grt_STAMP),$(ROUTE_COMMON)))
 $(eval $(call pnr_stage,eco,eco,$(drt_STAMP),$(REPAIR_COMMON)))
-$(eval $(call pnr_stage,finish,finish,$(eco_STAMP),$(ROUTE_COMMON)))
+
+# ECO=0 finishes the routed database as it is, without the ECO stage.
+ECO ?= 1
+ifeq ($(ECO),0)
+FINISH_AFTER := $(drt_STAMP)
+export FINISH_INPUT := 11_detail_route
+else
+FINISH_AFTER := $(eco_STAMP)
+export FINISH_INPUT := 11_1_eco
+endif
+$(eval $(call pnr_stage,finish,finish,$(FINISH_AFTER),$(ROUTE_COMMON)))
 
 # GDS
 # The cells come in as instances of the kit's libraries. The macros have no

@@ -126,10 +126,37 @@ clock tree. Overflow is the global placer's routing estimate.
      - 0 at global route
      - 0 (router and kit deck)
      - 98,134 cells, 44,958 um2 die, 1,046,129 um of wire
+   * - cts-3 trials
+     - scratch on route-2's placement, a1c85ce
+     - clock tree, six variants, no repair
+     - not judged
+     - not read
+     - at SS -79 ps (route-2 tree) to -56 ps (leaf balance)
+     - 
+     - not run
+     - leaf balance: 5-95% register latency 425-449 ps with 4,384 BUFx2
+   * - place-4
+     - 6f9e342
+     - detailed placement with setup repair, outline held
+     - -8.4 / +40.4 / +69.2
+     - not read
+     - not judged
+     - 
+     - not run
+     - 95,230 cells, 52.13% at floorplan, 44,958 um2 die
+   * - cts-4
+     - 9ef370b
+     - clock tree with leaf balance and scan order
+     - not judged
+     - not read
+     - -56 ps at SS before repair
+     - 
+     - not run
+     - 5-95% register latency 420-447 ps, 3,092 leaf delay cells, 2,434 scan leaves
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
 trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
-sign-off run) and ``mutants.rst``.
+sign-off run), ``cts-3.rst`` (tree trials) and ``mutants.rst``.

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] views.tcl]
 
-read_stage 11_1_eco
+read_stage $::env(FINISH_INPUT)
 
 # FILL
 # Decap cells first, then plain fillers in the gaps that remain.

@@ -192,17 +192,27 @@ proc band_sweep {list} {
 }
 
 if {$scan_after_tree} {
+  # A leaf whose registers lie far apart, as in the bit-sliced arrays where
+  # one gate clocks a register of every slice, is not kept together: its
+  # links would cross the array, and on the first pass they added half of
+  # the global wire length.
+  set kept 0
   dict for {key list} $leaves {
-    set x 0.0
-    set y 0.0
-    foreach unit $list {
-      set x [expr {$x + [lindex $unit 0]}]
-      set y [expr {$y + [lindex $unit 1]}]
+    set xs [lmap unit $list {lindex $unit 0}]
+    set ys [lmap unit $list {lindex $unit 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $scan_leaf_span} {
+      foreach unit $list {
+        dict lappend units [lindex $key 0] $unit
+      }
+      continue
     }
     set count [llength $list]
-    dict lappend units [lindex $key 0] [list [expr {$x / $count}] [expr {$y / $count}] [band_sweep $list]]
+    dict lappend units [lindex $key 0] [list [expr {[tcl::mathop::+ {*}$xs] / $count}] \
+      [expr {[tcl::mathop::+ {*}$ys] / $count}] [band_sweep $list]]
+    incr kept
   }
-  puts "$script_name: [dict size $leaves] leaves"
+  puts "$script_name: [dict size $leaves] leaves, $kept kept together"
 }
 
 # The sequence starts and ends on synchronous domains, so that no scan port
