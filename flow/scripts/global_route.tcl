@@ -14,18 +14,21 @@ foreach {layer adjustment} $routing_layer_adjustments {
 
 # CLOCK NET RULES
 # The tree builder gives every tree net that it was handed a double-spacing
-# rule. With the rules on the gate subtrees, global routing overflowed for 70
-# rounds in the dense count arrays of the enqueue; with them on the main
-# trees only, it still had overflow after 12 rounds once the clk_core pin and
-# the trunk sat over the north channel. The rules come off every net.
+# rule, the subtrees behind the clock gates too. The 256 count gates of the
+# enqueue have subtrees whose nets cross in one dense area, and with their
+# rules global routing overflowed there for 70 rounds. The rules stay on
+# the trees of the four clocks.
 set freed 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  if {![regexp {clk_(core|half|qtr|ring)} [$net getName]] || [string match *u_* [$net getName]]} {
     $net setNonDefaultRule NULL
     incr freed
   }
 }
-puts "global_route: rule taken off $freed clock nets"
+puts "global_route: rule taken off $freed gated clock nets"
 
 global_route \
   -congestion_iterations 50 \
