@@ -204,7 +204,8 @@ foreach name {u_clocking/u_half_mux/u_mux u_clocking/u_qtr_mux/u_mux u_clocking/
 set direct 0
 foreach gate $gates {
   set net [[$gate findITerm GCLK] getNet]
-  if {[llength [$net getITerms]] - 1 > $clock_gate_fanout || [net_span $net] > $clock_gate_span} {
+  set registers [expr {[llength [$net getITerms]] - 1}]
+  if {$registers > $clock_gate_fanout || ($registers > $clock_gate_small && [net_span $net] > $clock_gate_span)} {
     lappend names [$net getName]
   } else {
     incr direct

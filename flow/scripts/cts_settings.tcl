@@ -14,6 +14,11 @@ set clock_gate_original ICGx1_ASAP7_75t_R
 set clock_gate_masters {4 ICGx2_ASAP7_75t_L 8 ICGx3_ASAP7_75t_L 1000 ICGx5_ASAP7_75t_L}  ;# by register count
 set clock_gate_fanout 20              ;# registers a gate drives without a subtree
 set clock_gate_span 35                ;# um, half perimeter of the registers a gate drives alone
+# A gate of the bit-sliced arrays clocks one register in every slice. A
+# subtree there puts three clock nets across the array for each gate, and
+# global routing overflowed over the enqueue's count arrays, so a gate of at
+# most this many registers drives them directly however far apart they are.
+set clock_gate_small 16
 set clock_divider_buffer BUFx6f_ASAP7_75t_SL
 set clocking_masters {
   u_clocking/u_divider/u_half_reg DFFHQNx2_ASAP7_75t_SL

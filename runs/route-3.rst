@@ -1,0 +1,80 @@
+Closure pass on the RTL after review
+====================================
+
+This pass took the RTL of commit 8194512 (idle dequeue lookup in either
+phase, room hold, 31-cell burst queue) through the flow of this session:
+the outline held at the frozen RTL's 52% outline, the clk_core pin beside
+the ring pins, gates sized by their registers, the leaf balance, the scan
+chains stitched again after the tree, functional and shift hold repair, and
+the global route repair. It was built stage by stage in build/ with the
+make targets (``global_place`` and ``cts`` at ``CORES=8``, ``repair`` and
+later stages at ``CORES=12``), and two stages were restarted at their cause
+on the way, as below.
+
+Placement
+---------
+
+Synthesis gave 85,368 cells. ``make global_place CORES=8`` first sized the
+core by utilization, which gave a 45,061 um2 die against the 45,000 um2
+goal, so the outline is now held at 3,373 sites by 877 rows (commit
+6f9e342). On the held outline, with placement parasitics, ideal clocks and
+``scan_en`` low:
+
+::
+
+    placed clk_core WNS -8.4 ps
+    placed clk_half WNS 40.4 ps
+    placed clk_qtr WNS 69.2 ps
+
+That is 95,230 cells at 52.13% utilization at floorplan, and
+``make floorplan_check`` passed.
+
+Clock tree
+----------
+
+The first tree (commit a1c85ce settings) left 903 register clock pins over
+70 ps of slew at SS, behind leaf buffers of gate subtrees that drive 13 or 14
+registers over up to 40 um, so the leaves were limited to 16 registers within
+25 um (d4b5393). The leaf balance raised the east output registers with every
+other early leaf, and the east outputs then missed setup by 130 ps at SS with
+placement parasitics, since their budget counts from the clk_half pin; they
+are now left out of the balance (9ef370b), which left -63 ps before repair.
+
+The tree of this pass, at SS with placement parasitics:
+
+::
+
+    cts: clk_core mean register latency 287 ps before balancing
+    cts: clk_half mean register latency 383 ps before balancing
+    cts: clk_qtr mean register latency 371 ps before balancing
+    cts: 6 delay buffers ahead of the clk_core side, 2 ps left
+    cts: 521 east output registers left out of the leaf balance
+    cts: before the leaf balance: register latency of the synchronous clocks 28 to 454 ps, 5% 335, 95% 427
+    cts: after pass 2, 107 delay buffers: register latency of the synchronous clocks 28 to 480 ps, 5% 420, 95% 447
+    cts: setup -1149 ps, hold -56 ps at SS
+
+The 28 ps registers are the two divider registers, which the balance leaves
+out.
+
+Scan order and global route
+---------------------------
+
+With every leaf kept together in the chains, functional hold after the tree
+needed only 422 buffers on 1,953 endpoints, but global routing did not
+converge: after 12 rounds it still had overflow, and a two-round check on the
+same database gave 1.57 million um of wire and 24,097 overflow, against
+about 1.05 million um on route-2. The overflow sat over the enqueue's count
+and mailbox arrays, which are bit-sliced, so that one gate clocks a register
+of every slice, and chain links kept within such a leaf crossed the array.
+With only leaves within 20 um kept together (a480e68; 1,174 of 2,434) the same
+check gave 1.34 million um and 1,621 overflow.
+
+That order brought hold back to a spatial chain's figures:
+
+::
+
+    cts_repair: after setup repair: func setup -4 ps, TNS -7 ps, hold -88 ps, 101739 cells
+    [INFO RSZ-0046] Found 9525 endpoints with hold violations.
+    cts_repair: after functional hold repair: func setup -102 ps, TNS -861 ps, hold -11 ps, 111350 cells
+    shift_repair: shift hold -134 ps before repair
+    shift_repair: shift hold 4 ps, setup 665 ps, 721 buffers added

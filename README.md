@@ -6,56 +6,52 @@ scheduler on clk_core interleaves the channels' packets at BurstMax, and the
 egress packer sends eight 64-bit Interlaken words per clk_half cycle to the
 PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
-The design is **not signed off**. The RTL of commit f19c607 has been taken
-at full size through synthesis, scan insertion, floorplan, power grid,
-placement, clock tree, repair, routing, fill and GDS, and a full sign-off
-run in both modes at SS, TT and FF ended `SIGNOFF FAIL` with 25 checks
-passed and three failed: slack, clocks and electrical (runs/signoff-1.rst).
-Function, logic, layout and deck checks all pass, DRC and LVS among them.
-The misses are functional and shift hold, which the flow has not yet
-repaired, a scan link across ring_clk, data and clock slew around the
-enqueue's count arrays, and the clock tree's insertion and skew. Every miss
-is listed in `signoff/pending`.
+The design is **not signed off**. The last full sign-off run is that of
+route-2, on the RTL of commit f19c607 (runs/signoff-1.rst): `SIGNOFF FAIL`
+with 25 checks passed and slack, clocks and electrical failed. Since then
+the RTL has taken the fixes of the review after freeze (8194512: an idle
+dequeue looks up in either phase, a room hold with a 31-cell burst queue),
+the bench, models and proofs cover them, the hand-off Liberty views have an
+arc on every signal port, and the flow has a new clock tree, scan order,
+hold repair and a post-route ECO stage. The current RTL has been placed and
+given its tree, and its first two global routes overflowed over the
+enqueue's bit-sliced count arrays (runs/route-3.rst), so it has no routed
+database yet. The layout rows below that name route-2 are of the older RTL.
+Every miss is listed in `signoff/pending`.
 
-**RTL freeze: commit f19c607.** No miss of the first full sign-off run
-calls for an RTL change: the bench, gate-level simulation, equivalence,
-RTL match, structure and crossings pass, and what fails is in the clock
-tree, repair, constraints and port buffers. From here an RTL change needs
-a reason from a report, a review finding or a failing test.
+**RTL freeze: commit f19c607**, reopened once for the review findings A1
+and A3 (8194512, doc/design_review.rst). From here an RTL change needs a
+reason from a report, a review finding or a failing test.
 
-![routed layout](runs/route-2.png)
+![routed layout of route-2](runs/route-2.png)
 
 ## Targets and results
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| bench, all 12 runs | BENCH PASS | pass, with the cell reuse, hand-over and held-cell cases at exactly T credits | 0f30092, `signoff --only lock,design,bench,coverage,mutants,size` |
-| throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 0f30092, same run |
-| slot-to-pin latency | 16 clk_core cycles | 16 at the worst phase by the spec's stage count (f19c607), asserted by no run; the bench bounds cell-to-pin at 18 + 2 x segment cycles and measured 18 to 20 | 0f30092, `+test=latency` in the run above |
-| line and branch coverage | 90% | pass | 0f30092, same run |
-| mutants, all / control | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20), survivors 5, 28, 96, 104 | 0f30092, same run, runs/mutants.rst |
-| synthesized cells | at most 144,000 (1.5 x 96,000) | 84,571 at BURST_STARTS 1 | 0f30092, same run (`size`) |
-| placed cells (estimate 48,000) | ceiling 96,000 | 94,315 with 7,043 taps; 98,134 after the tree and repair | f19c607, runs/s2-timing.rst; 0f30092, runs/route-2.rst |
-| utilization at floorplan | 52% | 52.00% at floorplan, 55.96% on the final layout | f19c607, floorplan log of route-2; 0f30092, runs/own-checks.rst |
-| core aspect | 1.3 | 1.3000, 182.1 x 236.8 um core, 186.5 x 241.1 um die | f19c607, `make floorplan` log of route-2 |
-| placed setup WNS clk_core (SS, ideal clocks) | -44 ps at placement, 0 at sign-off | -1.35 ps | f19c607, runs/s2-timing.rst |
-| placed setup WNS clk_half | -89 ps at placement | +57.6 ps | f19c607, same |
-| placed setup WNS clk_qtr | -178 ps at placement | +78.5 ps | f19c607, same |
-| SLVT share | at most 25% of cells | 11.35% on the final layout | 0f30092, runs/own-checks.rst |
-| insertion delay at SS, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | 514.2 / 414.1 / 403.9 ps, clk_core open | 0f30092, runs/own-checks.rst (final layout) |
-| skew within a clock and at crossing flops, SS | 80 ps | within clk_core 222.0 ps, clk_qtr 107.2 ps; crossing up to 127.1 ps (clk_qtr to clk_core); open | 0f30092, same |
-| scan shift through all 16 chains | pass | pass on the final netlist | 0f30092, runs/own-checks.rst |
-| early sign-off on the placed database | pass | lock, placement, sdc, constrained, exceptions pass | 740294c, `signoff --early` on a clean build |
-| global route overflow | 0 | 0 | 0f30092, runs/route-2.rst |
-| setup and hold at global route (SS and FF loaded) | 0 | setup -6 ps, TNS -12 ps; hold -107 ps, functional hold not repaired (10,242 buffers made routing overflow) | 0f30092, runs/route-2.rst |
-| detailed route violations | 0 | 0 after 62 minutes at 12 threads | 0f30092, runs/route-2.rst |
-| setup WNS / TNS, func SS, TT, FF | 0 | -176.9 ps / -0.866 ns (a scan link; functional paths -32.4 ps), -59.5 ps / -0.060 ns, +7.5 ps; open | 0f30092, `signoff run` in full, runs/signoff-1.rst |
-| hold WNS / TNS, func SS, TT, FF | 0 | -130.6 ps / -64.6 ns, -126.1 ps / -87.4 ns, -124.3 ps / -114.7 ns; not repaired, open | same |
-| setup / hold WNS, shift SS, TT, FF | 0 | setup +4.35 ns or more; hold -130.6, -126.1, -124.3 ps; open | same |
-| data slew, clock-pin slew at TT | 320 ps, 60 ps | 518 ps on 382 pins; 285 ps on 1,118 clock pins; open | same |
-| IR drop, static, VDD / VSS | 3% | 2.39% / 2.68% (estimate) | same |
-| DRC, LVS, routing | 0 | 0 violations; 0 shorts, 0 opens; 0 router violations | same |
-| die area, power at TT | | 44,958 um2; 103.7 mW (estimate) | same |
+| bench, all 12 runs | BENCH PASS | pass, 16 items, with slotlat, neighbour, starve15, starve8, starvewide and the reset runs | da72e0d, `signoff --only lock,design,bench,coverage,mutants` |
+| throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 4ca0508, same checks |
+| slot-to-pin latency | 16 clk_core cycles | 16 after a rise-edge push, 15 after a middle-edge push (slotlat); 17 on the RTL before 8194512; the monitor on every run sees only idle whole-packet bursts | 4ca0508, `+test=latency,slotlat,...` |
+| full burst behind one-cell bursts | within the room-hold bound | starve15 18, starve8 38, starvewide 82 cycles (bounds 94, 103, 103); none within 3,000 cycles before 8194512 | da72e0d, same checks |
+| line and branch coverage | 90% | 100% of lines, 99.76% of branches | 4ca0508 working tree, `signoff --only ...,coverage` |
+| mutants, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); survivor 5 seen only by an RTL assertion, 96 and 104 proved equivalent (`make proofs`) | da72e0d, runs/mutants.rst |
+| synthesized cells | at most 144,000 (1.5 x 96,000) | 85,368 | 8194512, `make synth` |
+| die area (goal) | at most 45,000 um2 | 44,958 um2, 186.462 x 241.110 um, held | 6f9e342, floorplan log |
+| utilization at floorplan | 52% | 52.13% | 6f9e342, `make floorplan_check` |
+| placed setup WNS, SS, ideal clocks, clk_core / clk_half / clk_qtr | -44 / -89 / -178 ps at placement | -8.4 / +40.4 / +69.2 ps | 6f9e342, runs/route-3.rst |
+| placed cells (estimate 48,000) | ceiling 96,000 | 95,230 with taps; 111,350 after the tree and hold repair | 6f9e342; a480e68, runs/route-3.rst |
+| register clock latency after the tree, SS, placement parasitics | skew 80 ps | 5% to 95% of the synchronous clocks 420 to 447 ps, 28 to 480 ps over all | 9ef370b, runs/route-3.rst |
+| Liberty arcs on signal ports | every signal port | 1,699 of 1,701 on the route-2 database; scan_en and test_mode held constant | f284ebd, `make handoff` on route-2 |
+| SLVT share | at most 25% of cells | 11.35% on the final layout | 0f30092 (route-2), runs/own-checks.rst |
+| insertion delay at SS, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | 514.2 / 414.1 / 403.9 ps on route-2; about 430 ps mean for all three after the new tree, before routing | 0f30092, runs/own-checks.rst; 9ef370b, runs/route-3.rst |
+| skew within a clock and at crossing flops, SS | 80 ps | route-2: within clk_core 222.0 ps, crossing up to 127.1 ps | 0f30092, runs/own-checks.rst |
+| scan shift through all 16 chains | pass | pass on the route-2 netlist | 0f30092, runs/own-checks.rst |
+| global route overflow | 0 | 0 on route-2; the current RTL overflowed (1,824 after ten rounds on the second try), open | 0f30092, runs/route-2.rst; a480e68, runs/route-3.rst |
+| setup / hold WNS, func and shift, SS, TT, FF | 0 | route-2: setup -176.9 ps (a scan link), hold -130.6 ps; open | 0f30092, runs/signoff-1.rst |
+| data slew, clock-pin slew at TT | 320 ps, 60 ps | route-2: 518 ps on 382 pins; 285 ps on 1,118 clock pins; open | same |
+| IR drop, static, VDD / VSS | 3% | route-2: 2.39% / 2.68% (estimate) | same |
+| DRC, LVS, routing | 0 | route-2: 0 violations; 0 shorts, 0 opens; 0 router violations | same |
+| power at TT | | route-2: 103.7 mW (estimate) | same |
 
 Figures at the slow corner rest on the macros' typical-only views with the
 10% derate, so they are estimates. The block is flat, so there is no
@@ -81,7 +77,7 @@ The project needs the installed OpenROAD-flow-scripts with the ASAP7
 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
 KLayout and the `signoff` command, which is the project's sign-off. Only a
 `SIGNOFF PASS` from `signoff` counts as signed off. `make model` also needs
-Debian's `rumur`.
+Debian's `rumur`, and `make proofs` SymbiYosys with abc.
 
 ## Use
 
@@ -93,10 +89,12 @@ Debian's `rumur`.
     make ci           # what CI runs
     make final        # clock tree, routing, fill, final database and GDS
     make handoff      # LEF, Liberty, SPEF, netlists and SDCs for integration
+    make proofs       # equivalence proofs of mutants 96 and 104
     make signoff      # GDS, then the sign-off command and the project's own checks
 
 The test command of CI is `make ci`.
 
 The stages repeat exactly at a fixed thread count (`CORES`, 4 by default).
 The layout of runs/route-2.rst was built with `make cts CORES=8`, then
-`make final CORES=12`; detailed routing then needs about 41 GB.
+`make final CORES=12`; detailed routing then needs about 41 GB. `ECO=0`
+finishes the routed database without the ECO stage.
