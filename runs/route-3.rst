@@ -78,3 +78,30 @@ That order brought hold back to a spatial chain's figures:
     cts_repair: after functional hold repair: func setup -102 ps, TNS -861 ps, hold -11 ps, 111350 cells
     shift_repair: shift hold -134 ps before repair
     shift_repair: shift hold 4 ps, setup 665 ps, 721 buffers added
+
+Global routing of that database did not converge either. The flow's stage
+ran 13 rounds in 13 minutes and was stopped, and three scratch copies of the
+stage on the same database were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - result
+   * - g5
+     - M2 0.4 and M3 0.3 in place of 0.5 and 0.35
+     - still in overflow after 22 rounds, stopped
+   * - g6
+     - M2 0.35, M3 0.25, M4 and M5 0.2
+     - still in overflow after 24 rounds, stopped
+   * - g7
+     - as g5, ten rounds and then route with the congestion left
+     - 1,824 overflow (M4 719, M6 508), 1,500,657 um; at global-route
+       parasitics setup -483 ps and hold -287 ps; the repair then stopped
+       on EST-0005
+
+The overflow stayed over the count and mailbox arrays, where each gate's
+subtree put a root net and two leaf nets across the array. The tree is now
+built with every gate of at most 16 registers driving them directly
+(fa48ca0): 1,024 of the 1,288 gates, and 268 tree nets in place of 633.
