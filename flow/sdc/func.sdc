@@ -110,11 +110,12 @@ set_false_path -hold -from $regs_cells -to $ring_cells
 
 # SCAN LINKS ACROSS RING_CLK
 # Where a chain passes between ring_clk and a core clock, its lockup latch
-# carries data only in shift, where clk_core clocks every chain. The timer
-# still times the scan input of the next flop with scan_en held low, so the
-# link gets the bound of the ring handshake in this mode too.
+# carries data only in shift, where clk_core clocks every chain. The flow
+# leaves scan_en free, so there the link gets the bound of the ring
+# handshake. In sign-off's modes the same bounds matched no path by its
+# exceptions check, so they are left to the flow.
 set ring_links [get_pins -quiet u_scan_lockup_*/Q]
-if {[llength $ring_links] > 0} {
+if {![info exists ::SIGNOFF_MODE] && [llength $ring_links] > 0} {
   set core_clocks [get_clocks {clk_core clk_half clk_qtr}]
   set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -through $ring_links -to $core_clocks
   set_false_path -hold -from [get_clocks ring_clk] -through $ring_links -to $core_clocks
