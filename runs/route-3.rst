@@ -105,3 +105,22 @@ The overflow stayed over the count and mailbox arrays, where each gate's
 subtree put a root net and two leaf nets across the array. The tree is now
 built with every gate of at most 16 registers driving them directly
 (fa48ca0): 1,024 of the 1,288 gates, and 268 tree nets in place of 633.
+
+The third database, with that rule, was repaired as before:
+
+::
+
+    cts_repair: after setup repair: func setup -1 ps, TNS -1 ps, hold -97 ps, 100476 cells
+    [INFO RSZ-0046] Found 9910 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 8438 hold buffers.
+    cts_repair: after functional hold repair: func setup -73 ps, TNS -277 ps, hold -15 ps, 110425 cells
+    shift_repair: shift hold -154 ps before repair
+    shift_repair: shift hold 4 ps, setup 665 ps, 1022 buffers added
+
+Its global route was stopped after 20 rounds, still in overflow. A
+two-round check on it gave 2,814 overflow and 1,337,961 um, again over the
+count arrays (x 60 to 100 um, y 100 to 180 um), and the count gates still
+had subtrees: they clock more than 16 registers, so the rule did not reach
+them. The next tree splits every gate whose registers lie more than 35 um
+apart into clones, one at the middle of each compact part, so that each
+clone drives its part directly and the tree reaches the clones as sinks.
