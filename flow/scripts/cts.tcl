@@ -106,6 +106,77 @@ foreach inst $cone {
 }
 puts "cts: [llength $cone] cells in front of the divider moved to it, [llength $cone_buffers] buffers removed"
 
+# GATE CLONES
+# In the bit-sliced arrays a gate clocks one register in every slice, and a
+# subtree below it puts clock nets across the array for each gate; global
+# routing overflowed there. Such a gate is split into clones, each at the
+# middle of a compact part of its registers, so that the tree reaches every
+# clone as a sink and each clone drives its part directly.
+proc register_parts {sinks} {
+  set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
+  set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 4 || [microns [expr {$width + $height}]] <= $::clock_gate_span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [register_parts [lrange $sorted 0 [expr {$half - 1}]]] [register_parts [lrange $sorted $half end]]]
+}
+
+set clones 0
+set split 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_original} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set parts [register_parts $sinks]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  incr split
+  foreach part [lrange $parts 1 end] {
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$clones"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gclk getName]_clone$clones"]
+    [$clone findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach sink $part {
+      $sink disconnect
+      $sink connect $net
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    $clone setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  set x 0
+  set y 0
+  foreach sink [lindex $parts 0] {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $inst setLocation [expr {$x / [llength [lindex $parts 0]]}] [expr {$y / [llength [lindex $parts 0]]}]
+}
+puts "cts: $split clock gates split, $clones clones added"
+
 # CLOCK GATES
 # Each gate is sized for its registers, so that most gates drive them
 # without a subtree of their own, which saves two buffer levels there.
