@@ -825,10 +825,14 @@ too, which would skew every balance made there.
   port net also feeds a buffer of its own for the two divider registers,
   ahead of every tree buffer. The divider registers, the generated-clock
   buffers and the clk_half and clk_qtr muxes use SLVT masters.
+- A gate whose registers lie more than 35 um apart (half perimeter) is
+  split into clones, one at the middle of each compact part, with the same
+  enable. In the bit-sliced enqueue arrays a gate clocks a register in every
+  slice, and a subtree per gate there made global routing overflow.
 - Each clock gate is sized by the registers it drives: ICGx2 up to 4,
   ICGx3 up to 8, ICGx5 above. A gate drives its registers directly when
-  they are at most 20 within a half perimeter of 35 um, and otherwise gets a
-  subtree of its own.
+  they are at most 20 within a half perimeter of 35 um, or at most 16
+  anywhere, and otherwise gets a subtree of its own.
 - The tree builder works on the ``clk_core`` port net, the outputs of the
   three test clock muxes and the nets of the gates that need a subtree. Its
   leaves hold at most 16 registers within 25 um.
