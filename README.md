@@ -14,10 +14,17 @@ dequeue looks up in either phase, a room hold with a 31-cell burst queue),
 the bench, models and proofs cover them, the hand-off Liberty views have an
 arc on every signal port, and the flow has a new clock tree, scan order,
 hold repair and a post-route ECO stage. The current RTL has been placed and
-given its tree, and its first two global routes overflowed over the
-enqueue's bit-sliced count arrays (runs/route-3.rst), so it has no routed
-database yet. The layout rows below that name route-2 are of the older RTL.
-Every miss is listed in `signoff/pending`.
+given its tree and hold repair, and three global routes overflowed over the
+enqueue's bit-sliced count arrays, where one clock gate clocks a register in
+every slice (runs/route-3.rst). The tree now splits such gates into local
+clones; no routed database of the current RTL exists yet. The layout rows
+below that name route-2 are of the older RTL. Every miss is listed in
+`signoff/pending`.
+
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 25f7dda
+with an empty HOME in about 25 minutes at 4 threads: design, bench,
+coverage, mutants, the flow through placement, the early sign-off run
+(placement, exceptions, constrained, sdc) and the floorplan check.
 
 **RTL freeze: commit f19c607**, reopened once for the review findings A1
 and A3 (8194512, doc/design_review.rst). From here an RTL change needs a
@@ -40,13 +47,13 @@ reason from a report, a review finding or a failing test.
 | utilization at floorplan | 52% | 52.13% | 6f9e342, `make floorplan_check` |
 | placed setup WNS, SS, ideal clocks, clk_core / clk_half / clk_qtr | -44 / -89 / -178 ps at placement | -8.4 / +40.4 / +69.2 ps | 6f9e342, runs/route-3.rst |
 | placed cells (estimate 48,000) | ceiling 96,000 | 95,230 with taps; 111,350 after the tree and hold repair | 6f9e342; a480e68, runs/route-3.rst |
-| register clock latency after the tree, SS, placement parasitics | skew 80 ps | 5% to 95% of the synchronous clocks 420 to 447 ps, 28 to 480 ps over all | 9ef370b, runs/route-3.rst |
+| register clock latency after the tree, SS, placement parasitics | skew 80 ps | 5% to 95% of the synchronous clocks 417 to 436 ps, up to 465 ps (the divider registers at 28 ps left out) | f900c03, runs/route-3.rst |
 | Liberty arcs on signal ports | every signal port | 1,699 of 1,701 on the route-2 database; scan_en and test_mode held constant | f284ebd, `make handoff` on route-2 |
 | SLVT share | at most 25% of cells | 11.35% on the final layout | 0f30092 (route-2), runs/own-checks.rst |
 | insertion delay at SS, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | 514.2 / 414.1 / 403.9 ps on route-2; about 430 ps mean for all three after the new tree, before routing | 0f30092, runs/own-checks.rst; 9ef370b, runs/route-3.rst |
 | skew within a clock and at crossing flops, SS | 80 ps | route-2: within clk_core 222.0 ps, crossing up to 127.1 ps | 0f30092, runs/own-checks.rst |
 | scan shift through all 16 chains | pass | pass on the route-2 netlist | 0f30092, runs/own-checks.rst |
-| global route overflow | 0 | 0 on route-2; the current RTL overflowed (1,824 after ten rounds on the second try), open | 0f30092, runs/route-2.rst; a480e68, runs/route-3.rst |
+| global route overflow | 0 | 0 on route-2; the current RTL overflowed on three databases (1,824 after ten rounds on the second), open | 0f30092, runs/route-2.rst; a480e68 and fa48ca0, runs/route-3.rst |
 | setup / hold WNS, func and shift, SS, TT, FF | 0 | route-2: setup -176.9 ps (a scan link), hold -130.6 ps; open | 0f30092, runs/signoff-1.rst |
 | data slew, clock-pin slew at TT | 320 ps, 60 ps | route-2: 518 ps on 382 pins; 285 ps on 1,118 clock pins; open | same |
 | IR drop, static, VDD / VSS | 3% | route-2: 2.39% / 2.68% (estimate) | same |
