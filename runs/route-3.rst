@@ -124,3 +124,56 @@ had subtrees: they clock more than 16 registers, so the rule did not reach
 them. The next tree splits every gate whose registers lie more than 35 um
 apart into clones, one at the middle of each compact part, so that each
 clone drives its part directly and the tree reaches the clones as sinks.
+
+The fourth database, with the clones (f900c03):
+
+::
+
+    cts: 542 clock gates split, 2041 clones added
+    cts: 75 tree nets, 3258 clock gates drive their registers directly
+    cts: after pass 2, 162 delay buffers: register latency of the synchronous clocks 28 to 465 ps, 5% 417, 95% 436
+    scan_order: 4013 leaves, 1802 kept together
+    cts_repair: after setup repair: func setup 4 ps, TNS 0 ps, hold -67 ps, 104089 cells
+    [INFO RSZ-0046] Found 4936 endpoints with hold violations.
+    cts_repair: after functional hold repair: func setup -20 ps, TNS -26 ps, hold 0 ps, 109679 cells
+    shift_repair: shift hold -150 ps before repair
+    shift_repair: shift hold 4 ps, setup 665 ps, 846 buffers added
+
+The tree stage of this database ran as a scratch copy of the stage script at
+8 threads and its database was taken into the flow, since the script is the
+same. The two-round check before repair gave 170 overflow and 1,333,276 um
+(1,621 and 1,341,537 um on the second database), and the flow's global route
+of the repaired database was started at 07:43.
+
+.. list-table:: Databases of this pass
+   :header-rows: 1
+
+   * - database
+     - tree
+     - hold endpoints after the tree
+     - cells after repair
+     - global route
+   * - 1
+     - whole leaves in the chains
+     - 1,953
+     - 103,817
+     - overflow after 12 rounds, stopped
+   * - 2
+     - leaves within 20 um kept together
+     - 9,525
+     - 111,350
+     - overflow after 13 to 24 rounds, stopped
+   * - 3
+     - gates of at most 16 registers drive them directly
+     - 9,910
+     - 110,425
+     - overflow after 20 rounds, stopped
+   * - 4
+     - gates split into clones
+     - 4,936
+     - 109,679
+     - in progress
+
+Not run on any database of this pass: detailed routing, the ECO stage,
+extraction, the sign-off command and the project's checks of the final
+layout.

@@ -153,10 +153,20 @@ clock tree. Overflow is the global placer's routing estimate.
      - 
      - not run
      - 5-95% register latency 420-447 ps, 3,092 leaf delay cells, 2,434 scan leaves
+   * - route-3
+     - f900c03
+     - clock tree, repair and global route of the current RTL, four databases
+     - after repair, placement parasitics: setup -20 ps
+     - -0.026 after repair
+     - 0 ps at FF and SS loaded after repair; 4,936 endpoints repaired
+     - databases 1 to 3 overflowed; 170 before repair on database 4
+     - not run
+     - 109,679 cells after repair, 44,958 um2 die
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
 trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
-sign-off run), ``cts-3.rst`` (tree trials) and ``mutants.rst``.
+sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL)
+and ``mutants.rst``.
