@@ -142,8 +142,20 @@ The fourth database, with the clones (f900c03):
 The tree stage of this database ran as a scratch copy of the stage script at
 8 threads and its database was taken into the flow, since the script is the
 same. The two-round check before repair gave 170 overflow and 1,333,276 um
-(1,621 and 1,341,537 um on the second database), and the flow's global route
-of the repaired database was started at 07:43.
+(1,621 and 1,341,537 um on the second database). The flow's global route of
+the repaired database (``make global_route CORES=12``, 832 s) converged:
+
+::
+
+    [INFO GRT-0018] Total wirelength: 1406234 um
+    Total          5654030       2009664           35.54%             0 /  0 /  0
+    global_route: before repair: func setup -253 ps, TNS -82025 ps, hold -55 ps, 110525 cells
+    [INFO RSZ-0046] Found 507 endpoints with hold violations.
+    global_route: after repair: func setup -93 ps, TNS -1370 ps, hold 1 ps, 111135 cells
+    [INFO ANT-0002] Found 0 net violations.
+
+Setup at global-route parasitics is 93 ps short; detailed routing was
+started on it at 12 threads, with the post-route ECO stage to follow.
 
 .. list-table:: Databases of this pass
    :header-rows: 1
@@ -172,8 +184,8 @@ of the repaired database was started at 07:43.
      - gates split into clones
      - 4,936
      - 109,679
-     - in progress
+     - 0 overflow after 12 rounds; setup -93 ps, hold +1 ps after repair
 
-Not run on any database of this pass: detailed routing, the ECO stage,
-extraction, the sign-off command and the project's checks of the final
-layout.
+Not finished on any database of this pass when this record was written:
+detailed routing, the ECO stage, extraction, the sign-off command and the
+project's checks of the final layout.

@@ -159,7 +159,7 @@ clock tree. Overflow is the global placer's routing estimate.
      - after repair, placement parasitics: setup -20 ps
      - -0.026 after repair
      - 0 ps at FF and SS loaded after repair; 4,936 endpoints repaired
-     - databases 1 to 3 overflowed; 170 before repair on database 4
+     - databases 1 to 3 overflowed; database 4 0, setup -93 ps and hold +1 ps at global route
      - not run
      - 109,679 cells after repair, 44,958 um2 die
 

@@ -17,7 +17,10 @@ hold repair and a post-route ECO stage. The current RTL has been placed and
 given its tree and hold repair, and three global routes overflowed over the
 enqueue's bit-sliced count arrays, where one clock gate clocks a register in
 every slice (runs/route-3.rst). The tree now splits such gates into local
-clones; no routed database of the current RTL exists yet. The layout rows
+clones, and the fourth database routed globally with no overflow (setup
+-93 ps, hold +1 ps at global-route parasitics); its detailed routing had not
+ended when this was written, so no routed database of the current RTL exists
+yet. The layout rows
 below that name route-2 are of the older RTL. Every miss is listed in
 `signoff/pending`.
 
@@ -53,7 +56,8 @@ reason from a report, a review finding or a failing test.
 | insertion delay at SS, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | 514.2 / 414.1 / 403.9 ps on route-2; about 430 ps mean for all three after the new tree, before routing | 0f30092, runs/own-checks.rst; 9ef370b, runs/route-3.rst |
 | skew within a clock and at crossing flops, SS | 80 ps | route-2: within clk_core 222.0 ps, crossing up to 127.1 ps | 0f30092, runs/own-checks.rst |
 | scan shift through all 16 chains | pass | pass on the route-2 netlist | 0f30092, runs/own-checks.rst |
-| global route overflow | 0 | 0 on route-2; the current RTL overflowed on three databases (1,824 after ten rounds on the second), open | 0f30092, runs/route-2.rst; a480e68 and fa48ca0, runs/route-3.rst |
+| global route overflow | 0 | 0 after 12 rounds on the fourth database of the current RTL (1,406,234 um), after three that overflowed | f900c03, runs/route-3.rst |
+| setup / hold at global route, func, SS and FF loaded | 0 | setup -93 ps, TNS -1.37 ns; hold +1 ps | f900c03, runs/route-3.rst |
 | setup / hold WNS, func and shift, SS, TT, FF | 0 | route-2: setup -176.9 ps (a scan link), hold -130.6 ps; open | 0f30092, runs/signoff-1.rst |
 | data slew, clock-pin slew at TT | 320 ps, 60 ps | route-2: 518 ps on 382 pins; 285 ps on 1,118 clock pins; open | same |
 | IR drop, static, VDD / VSS | 3% | route-2: 2.39% / 2.68% (estimate) | same |
