@@ -189,3 +189,32 @@ started on it at 12 threads, with the post-route ECO stage to follow.
 Not finished on any database of this pass when this record was written:
 detailed routing, the ECO stage, extraction, the sign-off command and the
 project's checks of the final layout.
+
+Detailed route and finish
+-------------------------
+
+``make route CORES=12`` on the fourth database routed clean in 4,628 s
+(77 minutes; 47,850 violations after the first iteration, 0 after the 14th),
+with 43.2 GB peak memory, 1,174,832 um of wire and 1,401,714 vias, and
+check_antennas found no violation. ``make final CORES=8 ECO=0`` then added
+131,939 fill and decap cells and wrote the GDS; the ECO stage was not run on
+this database, for lack of time in the session.
+
+The flow's own timing of the routed database (``11_detail_route.odb``,
+extracted with the platform's rules, SS and FF loaded, ``scan_en`` held
+low; a scratch script, not the sign-off command):
+
+::
+
+    routed func: setup -152.4 ps, TNS -5,762 ps, hold -8.9 ps
+    routed, scan_en free: hold -58.6 ps
+
+The worst setup paths end in the enqueue (``eops_before``) and in S2
+(``s2_eops_in``), 134 to 152 ps short on clk_core; clk_half misses by 5 ps at
+``pcs_data[270]`` and clk_qtr meets. The worst hold ends are a count
+register's scan input and the packet buffer's write data, 7.5 to 8.9 ps
+short. These are the violations that the ECO stage is for.
+
+.. image:: route-3.png
+
+No sign-off run of this layout had ended when this record was written.

@@ -17,10 +17,10 @@ hold repair and a post-route ECO stage. The current RTL has been placed and
 given its tree and hold repair, and three global routes overflowed over the
 enqueue's bit-sliced count arrays, where one clock gate clocks a register in
 every slice (runs/route-3.rst). The tree now splits such gates into local
-clones, and the fourth database routed globally with no overflow (setup
--93 ps, hold +1 ps at global-route parasitics); its detailed routing had not
-ended when this was written, so no routed database of the current RTL exists
-yet. The layout rows
+clones, and the fourth database routed globally with no overflow and in
+detail with no violation, and has a GDS (runs/route-3.rst). Its own timing
+check after routing, before any ECO, reads setup -152.4 ps and hold -8.9 ps
+in the functional mode; no sign-off run of it has ended yet. The layout rows
 below that name route-2 are of the older RTL. Every miss is listed in
 `signoff/pending`.
 
@@ -33,7 +33,7 @@ coverage, mutants, the flow through placement, the early sign-off run
 and A3 (8194512, doc/design_review.rst). From here an RTL change needs a
 reason from a report, a review finding or a failing test.
 
-![routed layout of route-2](runs/route-2.png)
+![routed layout of route-3, RTL 8194512](runs/route-3.png)
 
 ## Targets and results
 
@@ -58,6 +58,8 @@ reason from a report, a review finding or a failing test.
 | scan shift through all 16 chains | pass | pass on the route-2 netlist | 0f30092, runs/own-checks.rst |
 | global route overflow | 0 | 0 after 12 rounds on the fourth database of the current RTL (1,406,234 um), after three that overflowed | f900c03, runs/route-3.rst |
 | setup / hold at global route, func, SS and FF loaded | 0 | setup -93 ps, TNS -1.37 ns; hold +1 ps | f900c03, runs/route-3.rst |
+| detailed route violations | 0 | 0 after 77 minutes at 12 threads, 1,174,832 um, 0 antenna violations | f900c03, runs/route-3.rst |
+| setup / hold after routing, func, flow's own extraction, no ECO | 0 | setup -152.4 ps, TNS -5.76 ns; hold -8.9 ps (-58.6 ps with scan_en free); open | f900c03, runs/route-3.rst |
 | setup / hold WNS, func and shift, SS, TT, FF | 0 | route-2: setup -176.9 ps (a scan link), hold -130.6 ps; open | 0f30092, runs/signoff-1.rst |
 | data slew, clock-pin slew at TT | 320 ps, 60 ps | route-2: 518 ps on 382 pins; 285 ps on 1,118 clock pins; open | same |
 | IR drop, static, VDD / VSS | 3% | route-2: 2.39% / 2.68% (estimate) | same |
