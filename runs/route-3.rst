@@ -218,3 +218,32 @@ short. These are the violations that the ECO stage is for.
 .. image:: route-3.png
 
 No sign-off run of this layout had ended when this record was written.
+
+Sign-off run (partial results)
+------------------------------
+
+``signoff run signoff/ilkn_tx.toml -j 12`` on this layout (commit 2f56455
+files, GDS of ``make final ECO=0``). The checks that had ended when this was
+written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, placement, grid, design, bench, crossings, coverage, lvs, macros, parasitics, corners, equiv, power
+     - pass
+   * - slack
+     - fail: setup func SS -240.1 ps (230 endpoints, worst the ring_clk scan link), TT -97.8 ps and FF -18.7 ps (the same link alone); hold func SS -8.9 ps (4 endpoints), TT -4.9 ps (3), FF -14.1 ps (46); shift SS -20.7 ps (22), TT -4.9 ps (4), FF -12.0 ps (34); shift setup passes
+   * - electrical
+     - fail: data slew, 850 / 681 / 905 pins over 320 ps at SS / TT / FF, worst 584 ps at the SE pins of the count gate clones; port buffers now pass
+   * - structure
+     - fail: two clock wire buffers (wire22670, wire22679) with undriven inputs
+   * - gatesim
+     - fail: every run of the final netlist fails from the second seed, the bench seeing a cell taken one clk_core edge early
+   * - antenna, frozen, rebuilt
+     - not applicable
+
+Hold went from -130.6 ps on thousands of endpoints (route-2) to at most
+-20.7 ps on at most 46, and the clock port skew, tree and slew items are
+in the clocks check, which had not ended.
