@@ -231,7 +231,7 @@ written:
 
    * - check
      - result
-   * - lock, size, placement, grid, design, bench, crossings, coverage, lvs, macros, parasitics, corners, equiv, power
+   * - lock, size, placement, grid, design, bench, crossings, coverage, lvs, macros, parasitics, corners, equiv, power, drc, ir, mutants, rtl, routing
      - pass
    * - slack
      - fail: setup func SS -240.1 ps (230 endpoints, worst the ring_clk scan link), TT -97.8 ps and FF -18.7 ps (the same link alone); hold func SS -8.9 ps (4 endpoints), TT -4.9 ps (3), FF -14.1 ps (46); shift SS -20.7 ps (22), TT -4.9 ps (4), FF -12.0 ps (34); shift setup passes
@@ -246,4 +246,5 @@ written:
 
 Hold went from -130.6 ps on thousands of endpoints (route-2) to at most
 -20.7 ps on at most 46, and the clock port skew, tree and slew items are
-in the clocks check, which had not ended.
+in the clocks check, which had not ended with sdc, constrained, exceptions
+and goals when this was written.
