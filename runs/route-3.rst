@@ -219,8 +219,8 @@ short. These are the violations that the ECO stage is for.
 
 No sign-off run of this layout had ended when this record was written.
 
-Sign-off run (partial results)
-------------------------------
+Sign-off run
+------------
 
 ``signoff run signoff/ilkn_tx.toml -j 12`` on this layout (commit 2f56455
 files, GDS of ``make final ECO=0``). The checks that had ended when this was
@@ -244,7 +244,10 @@ written:
    * - antenna, frozen, rebuilt
      - not applicable
 
-Hold went from -130.6 ps on thousands of endpoints (route-2) to at most
--20.7 ps on at most 46, and the clock port skew, tree and slew items are
-in the clocks check, which had not ended with sdc, constrained, exceptions
-and goals when this was written.
+The run ended ``SIGNOFF FAIL``, 23 checks passed (sdc, constrained,
+exceptions and goals among them); failed gatesim, structure, slack, clocks,
+electrical and record. In clocks the tree and the clk_core port skew now
+pass, and register clock-pin slew is 233.7 ps at TT on 615 of 23,381 pins
+(285 ps on 1,118 on route-2). record fails because runs/signoff.csv holds
+route-2's figures. Hold went from -130.6 ps on thousands of endpoints
+(route-2) to at most -20.7 ps on at most 46.

@@ -18,9 +18,9 @@ given its tree and hold repair, and three global routes overflowed over the
 enqueue's bit-sliced count arrays, where one clock gate clocks a register in
 every slice (runs/route-3.rst). The tree now splits such gates into local
 clones, and the fourth database routed globally with no overflow and in
-detail with no violation, and has a GDS (runs/route-3.rst). Its own timing
-check after routing, before any ECO, reads setup -152.4 ps and hold -8.9 ps
-in the functional mode; no sign-off run of it has ended yet. The layout rows
+detail with no violation, and has a GDS (runs/route-3.rst). Its sign-off run
+(no ECO) ended `SIGNOFF FAIL` with 23 checks passed and gatesim, structure,
+slack, clocks, electrical and record failed (runs/route-3.rst). The layout rows
 below that name route-2 are of the older RTL. Every miss is listed in
 `signoff/pending`.
 
