@@ -60,11 +60,15 @@ it.
 Our divider restarts on the edge where ``rst_n`` is released inside the
 block, which the neighbour cannot see. The neighbour therefore keeps
 aligning on every low-to-high capture from the assertion of ``rst_n`` until
-``sw_ready`` (switch core) or ``pcs_valid`` (PCS) rises. Both rise only after
-the restart, so the phase is final by then, and both stay low until then, so
-no transfer is missed: ``sw_ready`` rises after the context clear (about 256
+``sw_ready`` (switch core) or ``pcs_valid`` (PCS) rises after the release.
+Both rise only after the restart, so the phase is final by then, and no
+transfer is missed: ``sw_ready`` rises after the context clear (about 256
 clk_core cycles after the release), and ``pcs_valid`` one clk_half cycle
 after the clk_half domain leaves reset.
+
+Both flops have a synchronous reset, so after power-up they hold an
+arbitrary value until the first clk_qtr or clk_half edge in ``rst_n``. The
+neighbour must ignore them while ``rst_n`` is asserted.
 
 The Liberty views count every arc of a port on clk_half or clk_qtr from
 edge k at the ``clk_core`` pin, so a top that times the block by them

@@ -1608,12 +1608,13 @@ package tb_pkg;
       switch_seen = last_qtr;
       pcs_seen = last_half;
 
-      // Aligning ends when sw_ready or pcs_valid rises, not while either is
-      // still high from before rst_n.
-      if (last_sw_ready === 1'b1 && switch_ready_seen !== 1'b1) begin
+      // Aligning ends when sw_ready or pcs_valid rises after the release of
+      // rst_n. During rst_n a port can still hold its power-up value, and the
+      // first sample is compared with the bench start value, not a capture.
+      if (pin_rst_n === 1'b1 && last_sw_ready === 1'b1 && switch_ready_seen !== 1'b1) begin
         switch_aligning = 0;
       end
-      if (last_pcs_valid === 1'b1 && pcs_valid_seen !== 1'b1) begin
+      if (pin_rst_n === 1'b1 && last_pcs_valid === 1'b1 && pcs_valid_seen !== 1'b1) begin
         pcs_aligning = 0;
       end
       switch_ready_seen = last_sw_ready;
