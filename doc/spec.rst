@@ -888,20 +888,28 @@ off the dont-use list for the hold repairs only.
    * - global route
      - design rules, setup and functional hold on global-route parasitics,
        then antennas
-   * - ECO after detailed routing
-     - on extracted parasitics, design rules with a 10% slew margin, setup,
-       functional hold, then hold with ``scan_en`` free. Existing cells stay
-       in place, and the touched nets are routed again.
+   * - ECO after detailed routing, first session
+     - under the shift constraints on extracted parasitics: buffers left
+       without a driver by the tree are removed, clock nets whose register
+       pins exceed 60 ps at SS get a buffer per group of sinks within 10 um,
+       then shift hold with ``scan_en`` free
+   * - ECO after detailed routing, second session
+     - under the functional constraints: design rules with ``scan_en`` free
+       and a 20% slew margin, setup with a 5 ps margin, functional hold, then
+       hold with ``scan_en`` free. Unchanged cells stay in place, and every
+       net that touches a new or resized cell is routed again.
 
 The shift repair leaves ``scan_en`` free because the timer passes no clock
 edge through a clock gate whose enable is held at 1, so with it held the
 registers behind the gates would go untimed.
 
 Where a chain passes between ring_clk and a core clock, the functional
-constraints give its lockup latch the 800 ps bound of the ring handshake
-and no hold check, in the flow and at sign-off. The link carries data only
-in shift, but the timer still times the next scan input with ``scan_en``
-low. In the shift constraints clk_core is the only clock.
+constraints give the link the 800 ps bound of the ring handshake and no
+hold check, in the flow and at sign-off. The link carries data only in
+shift, but the timer still times the next scan input with ``scan_en`` low.
+The bound is set from the launching clock to the scan inputs of the other
+domain's registers, since a ``-through`` on the lockup latch's output
+matches no path. In the shift constraints clk_core is the only clock.
 
 Unit interfaces
 ---------------

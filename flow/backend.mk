@@ -76,7 +76,8 @@ $(eval $(call pnr_stage,cts_repair,cts_repair,$(scan_order_STAMP),$(REPAIR_COMMO
 $(eval $(call pnr_stage,shift_repair,shift_repair,$(cts_repair_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,grt,global_route,$(shift_repair_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,drt,detail_route,$(grt_STAMP),$(ROUTE_COMMON)))
-$(eval $(call pnr_stage,eco,eco,$(drt_STAMP),$(REPAIR_COMMON)))
+$(eval $(call pnr_stage,eco_prepare,eco_prepare,$(drt_STAMP),$(REPAIR_COMMON)))
+$(eval $(call pnr_stage,eco,eco,$(eco_prepare_STAMP),$(REPAIR_COMMON)))
 
 # ECO=0 finishes the routed database as it is, without the ECO stage.
 ECO ?= 1
@@ -85,7 +86,7 @@ FINISH_AFTER := $(drt_STAMP)
 export FINISH_INPUT := 11_detail_route
 else
 FINISH_AFTER := $(eco_STAMP)
-export FINISH_INPUT := 11_1_eco
+export FINISH_INPUT := 11_2_eco
 endif
 $(eval $(call pnr_stage,finish,finish,$(FINISH_AFTER),$(ROUTE_COMMON)))
 

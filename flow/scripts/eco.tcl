@@ -2,8 +2,15 @@ source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
 
+# ECO ON THE ROUTED DATABASE, SECOND SESSION
+# The functional mode's design rules, setup and hold are repaired on the
+# extracted wires, and every net that touches a new or resized cell is routed
+# again, those of the first session too.
+set eco_setup_margin 5                ;# ps
+set eco_design_slew_margin 20         ;# percent
+
 set ::clock_tree_built 1
-read_stage_corners 11_detail_route
+read_stage_corners 11_1_eco_prepare
 
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
@@ -16,7 +23,8 @@ foreach {layer adjustment} $routing_layer_adjustments {
 
 # PARASITICS
 # The routed wires are extracted with the platform's rules, and both corners
-# read the same SPEF, since ASAP7 has one rule set.
+# read the same SPEF, since ASAP7 has one rule set. Nets of the first
+# session's new cells have no wires yet and count their pins only.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $pnr_dir/logs/eco_before.spef
@@ -37,57 +45,88 @@ proc report_eco {label} {
 
 report_eco "routed"
 
-# REPAIR
-# Cells that exist now stay where they are. New buffers and resized cells
-# are legalized around them.
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend fixed $inst
-    set master_of([$inst getName]) [[$inst getMaster] getName]
-  }
+# CELLS OF THE ROUTED DATABASE
+set master_of {}
+set routed [open $pnr_dir/logs/eco_routed_cells.tsv]
+while {[gets $routed line] >= 0} {
+  lassign [split $line \t] name master
+  dict set master_of $name $master
 }
-set before [llength [$block getInsts]]
+close $routed
 
+proc unchanged {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::master_of $name] && [dict get $::master_of $name] eq [[$inst getMaster] getName]}]
+}
+
+proc changed_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![unchanged [$iterm getInst]]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# The global router routes again only the nets that change while it is in
+# incremental mode. The first session's nets are touched here for that.
 global_route -start_incremental
+set touched_first 0
+foreach net [changed_nets] {
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  incr touched_first
+}
 
-# Design rules and setup with scan_en held low, as sign-off times the
-# functional mode. Hold first with scan_en low, then with it free, which
-# opens the clock gates and the scan inputs of the shift mode.
+# REPAIR
+# Design rules with scan_en free, so that the scan enable nets are timed.
+# Setup and hold with scan_en held low, as sign-off times the functional
+# mode, and hold again with it free, which opens the clock gates and the
+# scan inputs.
+repair_design -slew_margin $eco_design_slew_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 
-foreach inst $fixed {
-  $inst setPlacementStatus LOCKED
+# Unchanged cells of the routed database stay where they are. New and
+# resized cells are legalized around them.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
-foreach inst $fixed {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# ROUTING
 # Nets with a pin on a new or resized cell lose their wires, so that the
 # router connects them again.
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
+set rerouted 0
+foreach net [changed_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    if {![info exists master_of($name)] || $master_of($name) ne [[$inst getMaster] getName]} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-      break
-    }
-  }
+  incr rerouted
 }
-global_route -end_incremental -congestion_report_file $pnr_dir/logs/congestion_eco.rpt
-puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added, $touched nets to route again"
+# The global router would otherwise widen the set of nets to route again
+# round by round while any overflow is left near the changed cells, which
+# did not end within an hour. The detailed router resolves what is left.
+global_route -end_incremental -allow_congestion -congestion_report_file $pnr_dir/logs/congestion_eco.rpt
+puts "eco: $touched_first nets of the first session, $rerouted nets to route again"
 
 detailed_route \
   -or_seed 1 \
@@ -104,4 +143,4 @@ foreach corner {slow fast} {
 }
 report_eco "after the eco"
 
-write_stage 11_1_eco
+write_stage 11_2_eco

@@ -109,16 +109,17 @@ set_false_path -hold -from $regs_cells -to $ring_cells
 
 
 # SCAN LINKS ACROSS RING_CLK
-# Where a chain passes between ring_clk and a core clock, its lockup latch
-# carries data only in shift, where clk_core clocks every chain. The flow
-# leaves scan_en free, so there the link gets the bound of the ring
-# handshake. In sign-off's modes the same bounds matched no path by its
-# exceptions check, so they are left to the flow.
-set ring_links [get_pins -quiet u_scan_lockup_*/Q]
-if {![info exists ::SIGNOFF_MODE] && [llength $ring_links] > 0} {
-  set core_clocks [get_clocks {clk_core clk_half clk_qtr}]
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -through $ring_links -to $core_clocks
-  set_false_path -hold -from [get_clocks ring_clk] -through $ring_links -to $core_clocks
-  set_max_delay 800 -ignore_clock_latency -from $core_clocks -through $ring_links -to [get_clocks ring_clk]
-  set_false_path -hold -from $core_clocks -through $ring_links -to [get_clocks ring_clk]
+# Where a chain passes between ring_clk and a core clock, the link carries
+# data only in shift, where clk_core clocks every chain. In this mode it is
+# a crossing like the ring handshake and gets the same bound. The bounds end
+# at scan inputs, which no functional path reaches. A -through on the lockup
+# latch's output matches no path, since the latch starts the path.
+set core_clocks [get_clocks {clk_core clk_half clk_qtr}]
+set ring_scan_inputs [get_pins -quiet -of_objects [all_registers -edge_triggered -clock [get_clocks ring_clk]] -filter "lib_pin_name==SI"]
+set core_scan_inputs [get_pins -quiet -of_objects [all_registers -edge_triggered -clock $core_clocks] -filter "lib_pin_name==SI"]
+if {[llength $ring_scan_inputs] > 0} {
+  set_max_delay 800 -ignore_clock_latency -from $core_clocks -to $ring_scan_inputs
+  set_false_path -hold -from $core_clocks -to $ring_scan_inputs
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_scan_inputs
+  set_false_path -hold -from [get_clocks ring_clk] -to $core_scan_inputs
 }
