@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] route_settings.tcl]
 
 # ECO ON THE ROUTED DATABASE, SECOND SESSION
 # The functional mode's design rules, setup and hold are repaired on the
-# extracted wires, and every net that touches a new or resized cell is routed
-# again, those of the first session too.
+# extracted wires. The next stage routes every net that touches a new or
+# resized cell.
 set eco_setup_margin 5                ;# ps
 set eco_design_slew_margin 20         ;# percent
 
@@ -59,33 +59,6 @@ proc unchanged {inst} {
   return [expr {[dict exists $::master_of $name] && [dict get $::master_of $name] eq [[$inst getMaster] getName]}]
 }
 
-proc changed_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![unchanged [$iterm getInst]]} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
-
-# The global router routes again only the nets that change while it is in
-# incremental mode. The first session's nets are touched here for that.
-global_route -start_incremental
-set touched_first 0
-foreach net [changed_nets] {
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
-  incr touched_first
-}
-
 # REPAIR
 # Design rules with scan_en free, so that the scan enable nets are timed.
 # Setup and hold with scan_en held low, as sign-off times the functional
@@ -112,35 +85,5 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# ROUTING
-# Nets with a pin on a new or resized cell lose their wires, so that the
-# router connects them again.
-set rerouted 0
-foreach net [changed_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-# The global router would otherwise widen the set of nets to route again
-# round by round while any overflow is left near the changed cells, which
-# did not end within an hour. The detailed router resolves what is left.
-global_route -end_incremental -allow_congestion -congestion_report_file $pnr_dir/logs/congestion_eco.rpt
-puts "eco: $touched_first nets of the first session, $rerouted nets to route again"
-
-detailed_route \
-  -or_seed 1 \
-  -output_drc $pnr_dir/logs/eco_drc.rpt \
-  -verbose 1
-
-check_antennas
-
-# The same figures on the new wires.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/logs/eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $pnr_dir/logs/eco_after.spef
-}
-report_eco "after the eco"
-
+report_eco "repaired, unrouted nets at their pins only"
 write_stage 11_2_eco
