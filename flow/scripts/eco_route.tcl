@@ -3,8 +3,11 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
 
 # ECO ROUTING
-# Every net that touches a cell added or resized by the two ECO sessions
-# loses its wires and is routed again, the rest keep theirs.
+# Every net that touches a cell added or resized by the two ECO sessions is
+# routed again globally. The detailed router then routes every signal net
+# from its guide: on top of the old wires it needed 38 GB at a fifth of its
+# first round and ran out of memory, where a route from the guides alone
+# peaked at 43 GB.
 set eco_congestion_rounds 10
 
 set ::clock_tree_built 1
@@ -47,9 +50,6 @@ foreach net [$block getNets] {
 # those limits, was still in its overflow rounds after 45 minutes.
 global_route -start_incremental
 foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
   set iterm [lindex [$net getITerms] 0]
   $iterm disconnect
   $iterm connect $net
@@ -60,6 +60,14 @@ global_route -end_incremental -allow_congestion -congestion_iterations $eco_cong
 puts "eco_route: global route done"
 
 # DETAILED ROUTE
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco_route: wires of $cleared nets cleared"
 detailed_route \
   -or_seed 1 \
   -output_drc $pnr_dir/logs/eco_drc.rpt \
