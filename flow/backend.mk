@@ -79,15 +79,16 @@ $(eval $(call pnr_stage,drt,detail_route,$(grt_STAMP),$(ROUTE_COMMON)))
 $(eval $(call pnr_stage,eco_prepare,eco_prepare,$(drt_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,eco,eco,$(eco_prepare_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,eco_route,eco_route,$(eco_STAMP),$(REPAIR_COMMON)))
+$(eval $(call pnr_stage,eco_vt,eco_vt,$(eco_route_STAMP),$(REPAIR_COMMON)))
 
-# ECO=0 finishes the routed database as it is, without the ECO stage.
+# ECO=0 finishes the routed database as it is, without the ECO stages.
 ECO ?= 1
 ifeq ($(ECO),0)
 FINISH_AFTER := $(drt_STAMP)
 export FINISH_INPUT := 11_detail_route
 else
-FINISH_AFTER := $(eco_route_STAMP)
-export FINISH_INPUT := 11_3_eco_route
+FINISH_AFTER := $(eco_vt_STAMP)
+export FINISH_INPUT := 11_4_eco_vt
 endif
 $(eval $(call pnr_stage,finish,finish,$(FINISH_AFTER),$(ROUTE_COMMON)))
 
@@ -119,7 +120,7 @@ cts: $(scan_order_STAMP)
 repair: $(shift_repair_STAMP)
 global_route: $(grt_STAMP)
 route: $(drt_STAMP)
-eco: $(eco_route_STAMP)
+eco: $(eco_vt_STAMP)
 final: $(GDS_STAMP)
 
 # A small picture of the routed block for the README.
