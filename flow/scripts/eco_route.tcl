@@ -3,13 +3,13 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
 
 # ECO ROUTING
-# Every net that touches a cell added or resized by the two ECO sessions is
-# routed again globally. The detailed router then routes every signal net
-# from its guide: on top of the old wires it needed 38 GB at a fifth of its
-# first round and ran out of memory, where a route from the guides alone
-# peaked at 43 GB.
-set eco_congestion_rounds 10
-
+# After the two ECO sessions every signal net is routed again from a new
+# global route. The incremental global router gave no guide to the nets
+# that the sessions had created (3,812 of them, the split clock nets and
+# most hold buffers), and the detailed router then left them unrouted
+# without a violation. On top of the old wires the detailed router ran out
+# of memory (49 GB at 10 threads), where a route from guides alone peaked
+# at 46 GB at 12 threads.
 set ::clock_tree_built 1
 read_stage_corners 11_2_eco
 
@@ -20,46 +20,6 @@ foreach {layer adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-set master_of {}
-set routed [open $pnr_dir/logs/eco_routed_cells.tsv]
-while {[gets $routed line] >= 0} {
-  lassign [split $line \t] name master
-  dict set master_of $name $master
-}
-close $routed
-
-set changed {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set name [[$iterm getInst] getName]
-    if {![dict exists $master_of $name] || [dict get $master_of $name] ne [[[$iterm getInst] getMaster] getName]} {
-      lappend changed $net
-      break
-    }
-  }
-}
-
-# GLOBAL ROUTE
-# The router routes again only the nets that change while it is in
-# incremental mode, so each changed net is taken off one pin and put back.
-# With congestion allowed and a few rounds, it leaves the last overflow
-# near the new cells to the detailed router; the first ECO run, without
-# those limits, was still in its overflow rounds after 45 minutes.
-global_route -start_incremental
-foreach net $changed {
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
-}
-puts "eco_route: [llength $changed] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_rounds \
-  -congestion_report_file $pnr_dir/logs/congestion_eco.rpt
-puts "eco_route: global route done"
-
-# DETAILED ROUTE
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -68,6 +28,14 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_route: wires of $cleared nets cleared"
+
+# GLOBAL ROUTE
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $pnr_dir/logs/congestion_eco.rpt \
+  -verbose
+
+# DETAILED ROUTE
 detailed_route \
   -or_seed 1 \
   -output_drc $pnr_dir/logs/eco_drc.rpt \
@@ -75,6 +43,21 @@ detailed_route \
   -verbose 1
 
 check_antennas
+
+# ROUTING CHECK
+# The detailed router counts no violation on a net that it never routed.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "eco_route: [llength $unrouted] signal nets have no wires, such as [lrange $unrouted 0 4]"
+}
 
 # FIGURES ON THE NEW WIRES
 define_process_corner -ext_model_index 0 X

@@ -1,0 +1,105 @@
+ECO of the routed route-3 database
+==================================
+
+This pass starts from route-3's routed database (``11_detail_route``, RTL
+8194512, flow f900c03) and repairs on the extracted wires what its sign-off
+run failed on (runs/route-3.rst). The stages are under make: ``eco_prepare``
+and ``eco`` at ``CORES=10``, ``eco_route`` at ``CORES=12``, then
+``make final``.
+
+What the sign-off run of route-3 showed
+---------------------------------------
+
+- Two chains of three clock wire buffers with undriven inputs and no loads,
+  left by the tree stage where it moved their driver (structure).
+- 615 register clock pins over 60 ps at TT, up to 233.7 ps. A probe at TT
+  on sign-off's SPEF put 481 of the drivers on ICGx2 gate clones and 123 on
+  ICGx3 gates, each with two to nine registers spread over 50 to 105 um
+  (half perimeter), with up to 36 fF of wire. The input slew of those gates
+  was 16 to 30 ps, so the wire is the cause and a larger gate would not
+  help.
+- 850 data pins over 320 ps at SS, the SE pins of the count gate clones:
+  each scan enable net of an original gate reaches up to 77 clones across
+  the array. The flow had repaired design rules with ``scan_en`` held low,
+  which leaves those nets unrepaired.
+- The ring_clk scan link at -240.1 ps at SS: the functional constraints'
+  bound went ``-through`` the lockup latch's output, which matches no path
+  once ``scan_en`` is held low, since the latch starts the path. A bound
+  from the launching clock to the other domain's scan inputs matches both
+  links with ``scan_en`` low (flow timer on the same database).
+- Functional setup -152.4 ps on the enqueue's ``eops_before`` (a BUFx5 on a
+  31-load net, 270 ps) and the scheduler's ``s2_eops_in``.
+- The gate-level simulation failure from one random start was the bench's
+  switch model, which took a power-up ``sw_ready`` for a rise during
+  ``rst_n`` (commit ad2d4c4); the netlist was not at fault.
+
+ECO stages
+----------
+
+``eco_prepare`` (shift constraints, ``scan_en`` free):
+
+::
+
+    eco_prepare: routed: shift hold -34 ps, 3357 clock pins over 60 ps at SS
+    eco_prepare: 6 buffers without a driver removed
+    eco_prepare: 992 clock nets split, 2606 buffers
+    eco_prepare: shift hold 3 ps, 114502 cells
+
+``eco`` (functional constraints), with the parasitics of the new nets left
+at their pins until routing:
+
+::
+
+    eco: routed: func setup -152 ps, TNS -22862 ps, hold -8 ps, hold with scan_en free -84 ps, 114502 cells
+    eco: repaired, unrouted nets at their pins only: func setup 5 ps, TNS 0 ps, hold 1 ps, hold with scan_en free -84 ps, 114941 cells
+
+Design rules found 314 slew violations and took 216 buffers; setup
+repair resized 601 cells (422 of them by threshold flavour) and cloned 7;
+functional hold took 216 buffers. The -84 ps with ``scan_en`` free are hold
+checks from the ``scan_en`` port to SE pins, which no sign-off mode has,
+since each holds ``scan_en`` constant.
+
+Routing the changes took three tries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - global route
+     - detailed route
+   * - incremental, changed nets only
+     - stopped after 45 minutes still in the overflow rounds
+     - not reached
+   * - incremental, congestion allowed
+     - stopped after 20 minutes in the maze rounds
+     - not reached
+   * - incremental, congestion allowed, 10 rounds; 7,255 nets
+     - a few minutes
+     - on top of the old wires: 38 GB at 20% of the first round, killed
+       by the kernel at 49 GB (10 threads)
+   * - the same global route, then every signal net from its guide
+     - a few minutes
+     - see below
+
+The last try routed the changed nets globally in a few minutes and then
+every signal net from its guide in detail: 0 violations after the router's
+iterations (49,012 after the first), 0 antenna violations, 89 minutes at 12
+threads in all, with a peak near 43 GB. On the new wires the flow reads:
+
+::
+
+    eco_route: func setup -104 ps, TNS -2259 ps, hold -35 ps, hold with scan_en free -91 ps, 114941 cells
+
+Setup and hold moved from the repair's figures because the first
+session's split clock nets and buffers had been timed with no wire, and
+every net now has a new route.
+
+Threshold swaps
+---------------
+
+``eco_vt`` changes no wire: cells on the paths under 3 ps of setup take
+the SLVT flavour of the same cell, and cells on paths that miss hold (the
+capturing register aside) the next slower flavour, one step a round; a
+swap that breaks the other check goes back. ASAP7's flavours of a cell
+share their pin shapes, so the routed wires stay valid. The kit's Liberty
+has no footprints, so the resizer could not be held to such swaps.
