@@ -896,8 +896,15 @@ off the dont-use list for the hold repairs only.
    * - ECO after detailed routing, second session
      - under the functional constraints: design rules with ``scan_en`` free
        and a 20% slew margin, setup with a 5 ps margin, functional hold, then
-       hold with ``scan_en`` free. Unchanged cells stay in place, and every
-       net that touches a new or resized cell is routed again.
+       hold with ``scan_en`` free. Unchanged cells stay in place.
+   * - ECO routing
+     - every signal net is routed again from a new global route, and the
+       stage fails if a net of two or more pins is left without wires
+   * - threshold swaps on the routed wires
+     - cells on paths under 3 ps of setup take the SLVT flavour, cells on
+       paths that miss hold (the capturing register aside) the next slower
+       flavour; a swap that breaks the other check goes back. The flavours
+       of a cell share their pin shapes, so no wire changes.
 
 The shift repair leaves ``scan_en`` free because the timer passes no clock
 edge through a clock gate whose enable is held at 1, so with it held the

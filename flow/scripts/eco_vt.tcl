@@ -26,28 +26,38 @@ foreach corner {slow fast} {
 # the scan_en port to SE pins.
 proc hold_slack {} {
   set worst [sta::worst_slack -min]
-  foreach end [hold_ends] {
-    set worst [expr {min($worst, [get_property $end slack])}]
+  foreach miss [hold_misses] {
+    set worst [expr {min($worst, [lindex $miss 0])}]
   }
   return $worst
 }
 
-proc path_cells {ends} {
+# The pins of a path run from its endpoint back through the launching
+# register into the clock tree, which is left out. Path end properties
+# crashed the timer here, so the path's own methods are used. Cells are
+# kept as objects, since their names hold brackets.
+proc path_cells {ends {skip_end 0}} {
   set cells {}
   foreach end $ends {
-    foreach point [get_property $end points] {
-      set pin [get_property $point pin]
+    set pins [[$end path] pins]
+    if {$skip_end} {
+      set pins [lrange $pins 1 end]
+    }
+    foreach pin $pins {
       if {[get_property $pin is_port]} {
         continue
       }
-      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+      dict set cells [get_cells -of_objects $pin] 1
+      if {[string match */CLK [get_full_name $pin]] || [string match */clk [get_full_name $pin]]} {
+        break
+      }
     }
   }
   return [dict keys $cells]
 }
 
 proc fast_flavour {cell} {
-  set master [get_property [get_cells $cell] ref_name]
+  set master [get_property $cell ref_name]
   if {[regexp {^(HB|ICG|DLL)} $master]} {
     return ""
   }
@@ -62,7 +72,7 @@ proc fast_flavour {cell} {
 }
 
 proc slow_flavour {cell} {
-  set master [get_property [get_cells $cell] ref_name]
+  set master [get_property $cell ref_name]
   if {[regexp {^(HB|ICG|DLL)} $master]} {
     return ""
   }
@@ -77,21 +87,33 @@ proc slow_flavour {cell} {
 }
 
 # Hold paths from the scan_en port to SE pins exist only while scan_en is
-# free, and no sign-off mode has them.
-proc hold_ends {} {
-  set ends {}
+# free, and no sign-off mode has them. A path end is read before the timing
+# changes again, since it does not outlive an update. The capturing
+# register is left out, since a slower one needs more hold.
+proc hold_misses {} {
+  set misses {}
   foreach state {low free} {
     if {$state eq "free"} {
       unset_case_analysis [get_ports scan_en]
     }
     foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-      if {![string match */SE [get_full_name [get_property $end endpoint]]]} {
-        lappend ends $end
+      if {![string match */SE [get_full_name [[$end path] pin]]]} {
+        lappend misses [list [expr {1e12 * [$end slack]}] [path_cells [list $end] 1]]
       }
     }
     set_case_analysis 0 [get_ports scan_en]
   }
-  return $ends
+  return $misses
+}
+
+proc miss_cells {misses} {
+  set cells {}
+  foreach miss $misses {
+    foreach cell [lindex $miss 1] {
+      dict set cells $cell 1
+    }
+  }
+  return [dict keys $cells]
 }
 
 set_case_analysis 0 [get_ports scan_en]
@@ -112,7 +134,7 @@ for {set round 0} {$round < $eco_vt_rounds} {incr round} {
     if {$fast eq ""} {
       continue
     }
-    dict set swapped $cell [get_property [get_cells $cell] ref_name]
+    dict set swapped $cell [get_property $cell ref_name]
     replace_cell $cell $fast
     incr count
   }
@@ -125,7 +147,7 @@ for {set round 0} {$round < $eco_vt_rounds} {incr round} {
 
 # A swapped cell on a path that misses hold goes back.
 set restored 0
-foreach cell [path_cells [hold_ends]] {
+foreach cell [miss_cells [hold_misses]] {
   if {[dict exists $swapped $cell]} {
     replace_cell $cell [dict get $swapped $cell]
     dict unset swapped $cell
@@ -141,12 +163,12 @@ set setup_floor [expr {min([sta::worst_slack -max], 0)}]
 set slowed {}
 set kept {}
 for {set round 0} {$round < $eco_vt_rounds} {incr round} {
-  set ends [hold_ends]
-  if {[llength $ends] == 0} {
+  set misses [hold_misses]
+  if {[llength $misses] == 0} {
     break
   }
   set count 0
-  foreach cell [path_cells $ends] {
+  foreach cell [miss_cells $misses] {
     if {[dict exists $kept $cell]} {
       continue
     }
@@ -155,27 +177,39 @@ for {set round 0} {$round < $eco_vt_rounds} {incr round} {
       continue
     }
     if {![dict exists $slowed $cell]} {
-      dict set slowed $cell [get_property [get_cells $cell] ref_name]
+      dict set slowed $cell [get_property $cell ref_name]
     }
     replace_cell $cell $slow
     incr count
   }
   set back 0
-  foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-                 -slack_max [expr {$setup_floor - 0.5}]] {
-    foreach cell [path_cells [list $end]] {
-      if {[dict exists $slowed $cell] && ![dict exists $kept $cell]} {
-        replace_cell $cell [dict get $slowed $cell]
-        dict set kept $cell 1
-        incr back
-      }
+  set late [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+              -slack_max [expr {$setup_floor - 0.5}]]
+  foreach cell [path_cells $late] {
+    if {[dict exists $slowed $cell] && ![dict exists $kept $cell]} {
+      replace_cell $cell [dict get $slowed $cell]
+      dict set kept $cell 1
+      incr back
     }
   }
   puts [format "eco_vt: hold round %d: %d endpoints under 0 ps, %d cells slowed, %d back for setup, hold %.0f ps, setup %.0f ps" \
-    $round [llength $ends] $count $back [hold_slack] [sta::worst_slack -max]]
+    $round [llength $misses] $count $back [hold_slack] [sta::worst_slack -max]]
   if {$count == 0} {
     break
   }
+}
+
+# If the slower cells left hold worse than before, they all go back.
+set hold_after [hold_slack]
+if {$hold_after < $hold_before} {
+  dict for {cell master} $slowed {
+    if {![dict exists $kept $cell]} {
+      replace_cell $cell $master
+    }
+  }
+  puts [format "eco_vt: hold %.0f ps after the slower cells against %.0f ps before, so they go back" $hold_after $hold_before]
+  set slowed {}
+  set kept {}
 }
 
 set slvt 0
