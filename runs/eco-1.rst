@@ -103,3 +103,37 @@ capturing register aside) the next slower flavour, one step a round; a
 swap that breaks the other check goes back. ASAP7's flavours of a cell
 share their pin shapes, so the routed wires stay valid. The kit's Liberty
 has no footprints, so the resizer could not be held to such swaps.
+
+On the ECO database (``make final CORES=8``, flow of 902cb93 with the
+``eco_route`` of 62ffbd8):
+
+::
+
+    eco_vt: routed: func setup -104 ps, TNS -2259 ps, hold -35 ps
+    eco_vt: round 0: 136 endpoints under 3 ps, 545 cells swapped, setup -20 ps
+    eco_vt: round 1: 2 endpoints under 3 ps, 12 cells swapped, setup 2 ps
+    eco_vt: hold round 0: 390 endpoints under 0 ps, 196 cells slowed, 0 back for setup, hold -14 ps, setup 2 ps
+    eco_vt: 558 cells faster, 0 taken back for hold, 196 slower: func setup 2 ps, TNS 0 ps, hold -14 ps, SLVT 9.39% of cells
+    finish: 129792 fill and decap cells
+
+The 70 hold endpoints left have every cell of their paths at RVT already.
+The pin shapes of all 212 cells are the same in the L, R and SL LEFs
+(a comparison of the three files' PIN and SIZE statements).
+
+Unrouted nets
+-------------
+
+``make handoff`` stopped at its SPEF check: 3,812 of 109,416 signal nets
+had no wires in the final database. They are the nets that the two ECO
+sessions created (2,531 split clock nets from a BUFx4f to registers, hold
+buffer nets, the new scan enable buffers). The incremental global router
+had given them no guide, and the detailed router does not count a net that
+it never routes, so it reported 0 violations. ``eco_route`` now clears
+every signal net, routes globally from scratch with the settings of the
+global route stage, then in detail, and fails if a net of two or more
+pins has no wire; run on this database, that check stops with 3,812 nets
+(8f85978). The new route has not been run.
+
+The layout picture is runs/eco-1.png (``build/pnr/final.png`` of ``make
+final``, drawn by flow/scripts/route_picture.tcl and reduced with
+``convert -strip -colors 48``).

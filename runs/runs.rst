@@ -162,11 +162,20 @@ clock tree. Overflow is the global placer's routing estimate.
      - databases 1 to 3 overflowed; database 4 0, setup -93 ps and hold +1 ps at global route
      - not run
      - 109,679 cells after repair, 44,958 um2 die
+   * - eco-1
+     - 902cb93
+     - ECO on route-3's routed database, ECO route, threshold swaps, GDS
+     - sign-off: setup met in every mode and corner
+     - 0
+     - sign-off: -14.3 ps at FF on 35 endpoints
+     - 0 router violations, but 3,812 new nets never routed
+     - lvs 3,812 opens; drc fails (runs/eco-1.rst)
+     - 114,941 cells, 129,792 fill, SLVT 9.39%
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
 trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
-sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL)
-and ``mutants.rst``.
+sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL),
+``eco-1.rst`` (the ECO of route-3) and ``mutants.rst``.

@@ -6,23 +6,23 @@ scheduler on clk_core interleaves the channels' packets at BurstMax, and the
 egress packer sends eight 64-bit Interlaken words per clk_half cycle to the
 PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
-The design is **not signed off**. The last full sign-off run is that of
-route-2, on the RTL of commit f19c607 (runs/signoff-1.rst): `SIGNOFF FAIL`
-with 25 checks passed and slack, clocks and electrical failed. Since then
-the RTL has taken the fixes of the review after freeze (8194512: an idle
-dequeue looks up in either phase, a room hold with a 31-cell burst queue),
-the bench, models and proofs cover them, the hand-off Liberty views have an
-arc on every signal port, and the flow has a new clock tree, scan order,
-hold repair and a post-route ECO stage. The current RTL has been placed and
-given its tree and hold repair, and three global routes overflowed over the
-enqueue's bit-sliced count arrays, where one clock gate clocks a register in
-every slice (runs/route-3.rst). The tree now splits such gates into local
-clones, and the fourth database routed globally with no overflow and in
-detail with no violation, and has a GDS (runs/route-3.rst). Its sign-off run
-(no ECO) ended `SIGNOFF FAIL` with 23 checks passed and gatesim, structure,
-slack, clocks, electrical and record failed (runs/route-3.rst). The layout rows
-below that name route-2 are of the older RTL. Every miss is listed in
-`signoff/pending`.
+The design is **not signed off**. The last layout that routed clean is
+route-3 (RTL 8194512, runs/route-3.rst), whose sign-off run ended `SIGNOFF
+FAIL` on gatesim, structure, slack, clocks, electrical and record. An ECO
+pass on its routed database (runs/eco-1.rst) then fixed the causes found in
+that run: the gate-level failure from one random start was the bench's
+switch model (ad2d4c4), the tree's undriven wire buffers are removed, the
+ring_clk scan link has a bound that matches in sign-off's modes, long clock
+wires behind the gate clones get a buffer per group of registers, the
+clones' scan enable nets are repaired with `scan_en` free, and setup is
+repaired and then closed by threshold swaps on the routed wires. On that
+layout sign-off's gatesim, structure and setup pass in every mode and
+corner, and hold misses by at most 14.3 ps on 35 endpoints. The ECO routing,
+however, left 3,812 new nets without wires (the incremental global router
+gave them no guide), so lvs, parasitics and drc fail and the slack and
+slew figures of those nets rest on pin loads only. The ECO routing stage now
+routes every net from a full global route and fails on any unrouted net;
+that route has not been run. Every miss is listed in `signoff/pending`.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 25f7dda
 with an empty HOME in about 25 minutes at 4 threads: design, bench,
@@ -34,6 +34,8 @@ and A3 (8194512, doc/design_review.rst). From here an RTL change needs a
 reason from a report, a review finding or a failing test.
 
 ![routed layout of route-3, RTL 8194512](runs/route-3.png)
+
+The ECO layout of runs/eco-1.rst, with 3,812 nets unrouted, is in runs/eco-1.png.
 
 ## Targets and results
 
