@@ -64,7 +64,15 @@ proc unchanged {inst} {
 # Setup and hold with scan_en held low, as sign-off times the functional
 # mode, and hold again with it free, which opens the clock gates and the
 # scan inputs.
+# On extracted parasitics alone the resizer warned that it had no estimated
+# ones (EST-0027) and left the clones' scan enable nets at 600 ps of slew
+# (eco-1). Design rules are repaired on placement estimates, and the
+# extracted parasitics are read again for the timing repairs.
+estimate_parasitics -placement
 repair_design -slew_margin $eco_design_slew_margin
+foreach corner {slow fast} {
+  read_spef -corner $corner $pnr_dir/logs/eco_before.spef
+}
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
