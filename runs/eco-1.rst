@@ -137,3 +137,49 @@ pins has no wire; run on this database, that check stops with 3,812 nets
 The layout picture is runs/eco-1.png (``build/pnr/final.png`` of ``make
 final``, drawn by flow/scripts/route_picture.tcl and reduced with
 ``convert -strip -colors 48``).
+
+Sign-off run
+------------
+
+``signoff run signoff/ilkn_tx.toml -j 10 --record`` on the ECO layout
+(tree of 4b4bd79, the layout above), while ``make handoff CORES=4`` ran
+beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - gatesim
+     - every run passes on both netlists from three random starts and all
+       ones (the bench fix of ad2d4c4)
+   * - structure
+     - the undriven wire buffers are gone
+   * - slack
+     - setup met in both modes at SS, TT and FF, the ring_clk scan link
+       included; hold -5.6 / -10.8 / -14.3 ps at SS / TT / FF on 2 / 7 /
+       35 endpoints in both modes, count registers into scan inputs;
+       output hold -1.1 ps on ``ring_out_valid`` in shift at FF
+   * - clocks
+     - clock-pin slew passes at TT, but the split clock nets have no wires;
+       clk_core port skew 53.9 ps (at most 44.4), a count register behind
+       a split buffer
+   * - electrical
+     - 247 to 394 pins over 320 ps, the gate clones' SE pins at up to 634
+       ps: the ECO's design repair did not see their wires (EST-0027)
+   * - parasitics, lvs
+     - 3,812 nets without parasitics and open, the unrouted ECO nets; 21
+       database shapes missing from the GDS
+   * - drc
+     - rule misses in the sampled windows, most of them V1.M2.EN.2 (25,109)
+       and M3.S.6 (2,547) in the enqueue array near x 63 to 69 um, y 184 to
+       197 um; not explained
+   * - exceptions, constrained, sdc, crossings, corners, equiv, ir, power,
+       macros, mutants, coverage, bench, rtl, placement, size, grid
+     - pass
+
+The run's figures were written to runs/signoff.csv by ``--record`` and
+that file was put back to route-2's, since these figures rest on the
+unrouted nets. What the layout still needs, in order: the full ECO route
+(8f85978), the design repair on placement estimates (ca6350a), then the
+DRC misses and the hold misses that the threshold swaps could not reach.

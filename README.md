@@ -62,10 +62,11 @@ The ECO layout of runs/eco-1.rst, with 3,812 nets unrouted, is in runs/eco-1.png
 | setup / hold at global route, func, SS and FF loaded | 0 | setup -93 ps, TNS -1.37 ns; hold +1 ps | f900c03, runs/route-3.rst |
 | detailed route violations | 0 | 0 after 77 minutes at 12 threads, 1,174,832 um, 0 antenna violations | f900c03, runs/route-3.rst |
 | setup / hold after routing, func, flow's own extraction, no ECO | 0 | setup -152.4 ps, TNS -5.76 ns; hold -8.9 ps (-58.6 ps with scan_en free); open | f900c03, runs/route-3.rst |
-| setup / hold WNS, func and shift, SS, TT, FF | 0 | route-2: setup -176.9 ps (a scan link), hold -130.6 ps; open | 0f30092, runs/signoff-1.rst |
-| data slew, clock-pin slew at TT | 320 ps, 60 ps | route-2: 518 ps on 382 pins; 285 ps on 1,118 clock pins; open | same |
+| setup / hold WNS, func and shift, SS, TT, FF | 0 | eco-1: setup met everywhere; hold -5.6 / -10.8 / -14.3 ps at SS / TT / FF on 2 / 7 / 35 endpoints, output hold -1.1 ps in shift at FF; 3,812 nets timed on pin loads; open | 902cb93, runs/eco-1.rst |
+| gate-level simulation, synthesized and final netlists, three random starts and all ones | pass | pass, every run (failed from one random start on route-3, a bench fault) | 902cb93, runs/eco-1.rst |
+| data slew, clock-pin slew at TT | 320 ps, 60 ps | eco-1: 247 pins over 320 ps at TT, worst 613 ps at the gate clones' SE pins; clock-pin slew passed, with the split clock nets unrouted; clk_core port skew 53.9 ps (at most 44.4); open | 902cb93, runs/eco-1.rst |
 | IR drop, static, VDD / VSS | 3% | route-2: 2.39% / 2.68% (estimate) | same |
-| DRC, LVS, routing | 0 | route-2: 0 violations; 0 shorts, 0 opens; 0 router violations | same |
+| DRC, LVS, routing | 0 | route-2: 0 violations; 0 shorts, 0 opens. eco-1: 3,812 opens, DRC rule misses in the enqueue array; open | 0f30092, runs/signoff-1.rst; 902cb93, runs/eco-1.rst |
 | power at TT | | route-2: 103.7 mW (estimate) | same |
 
 Figures at the slow corner rest on the macros' typical-only views with the
@@ -111,5 +112,8 @@ The test command of CI is `make ci`.
 
 The stages repeat exactly at a fixed thread count (`CORES`, 4 by default).
 The layout of runs/route-2.rst was built with `make cts CORES=8`, then
-`make final CORES=12`; detailed routing then needs about 41 GB. `ECO=0`
-finishes the routed database without the ECO stage.
+`make final CORES=12`; detailed routing then needs about 41 GB.
+After detailed routing, `make final` runs the ECO stages (`eco_prepare`,
+`eco`, `eco_route`, `eco_vt`, runs/eco-1.rst); `ECO=0` finishes the routed
+database without them. `eco_route` routes the whole block again and needs
+about 46 GB at 12 threads.
