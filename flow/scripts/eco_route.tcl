@@ -59,6 +59,11 @@ if {[llength $unrouted] > 0} {
   error "eco_route: [llength $unrouted] signal nets have no wires, such as [lrange $unrouted 0 4]"
 }
 
+# The database is written before extraction, which drops the router's
+# patch wires: written after it, eco-1 had 22,547 M2 minimum-area and
+# 8,849 M3 corner-spacing misses at sign-off's router check.
+write_stage 11_3_eco_route
+
 # FIGURES ON THE NEW WIRES
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -73,5 +78,3 @@ set hold [sta::worst_slack -min]
 unset_case_analysis [get_ports scan_en]
 puts [format "eco_route: func setup %.0f ps, TNS %.0f ps, hold %.0f ps, hold with scan_en free %.0f ps, %d cells" \
   $setup $tns $hold [sta::worst_slack -min] [llength [$block getInsts]]]
-
-write_stage 11_3_eco_route

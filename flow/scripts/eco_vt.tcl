@@ -15,11 +15,11 @@ set ::clock_tree_built 1
 read_stage_corners 11_3_eco_route
 set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/logs/eco_vt.spef
+# The wires are those of eco_route, whose extraction is read here. An
+# extraction in this session would drop the router's patch wires from the
+# database that it writes.
 foreach corner {slow fast} {
-  read_spef -corner $corner $pnr_dir/logs/eco_vt.spef
+  read_spef -corner $corner $pnr_dir/logs/eco_after.spef
 }
 
 # Worst hold with scan_en low, and with it free apart from the paths from
