@@ -170,16 +170,27 @@ beside it:
    * - parasitics, lvs
      - 3,812 nets without parasitics and open, the unrouted ECO nets; 21
        database shapes missing from the GDS
+   * - routing
+     - the 3,812 opens, and the router check's misses on every layer (M2
+       minimum area 22,547, M3 corner spacing 8,849 and others): eco_route
+       and eco_vt wrote their databases after ``extract_parasitics``,
+       which drops the router's patch wires
    * - drc
      - rule misses in the sampled windows, most of them V1.M2.EN.2 (25,109)
        and M3.S.6 (2,547) in the enqueue array near x 63 to 69 um, y 184 to
-       197 um; not explained
+       197 um, likely the same dropped patches
    * - exceptions, constrained, sdc, crossings, corners, equiv, ir, power,
-       macros, mutants, coverage, bench, rtl, placement, size, grid
+       macros, mutants, coverage, bench, design, rtl, placement, size,
+       grid, goals, lock
      - pass
+
+The run ended ``SIGNOFF FAIL`` with 19 checks passed; failed gatesim
+(only on pending rows that no longer fail), structure (likewise),
+routing, drc, lvs, parasitics, slack, clocks and record; electrical open.
 
 The run's figures were written to runs/signoff.csv by ``--record`` and
 that file was put back to route-2's, since these figures rest on the
 unrouted nets. What the layout still needs, in order: the full ECO route
-(8f85978), the design repair on placement estimates (ca6350a), then the
-DRC misses and the hold misses that the threshold swaps could not reach.
+(8f85978), the design repair on placement estimates (ca6350a), the
+databases written before extraction (f4d6a7d), then the hold misses that
+the threshold swaps could not reach.

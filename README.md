@@ -9,20 +9,24 @@ PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 The design is **not signed off**. The last layout that routed clean is
 route-3 (RTL 8194512, runs/route-3.rst), whose sign-off run ended `SIGNOFF
 FAIL` on gatesim, structure, slack, clocks, electrical and record. An ECO
-pass on its routed database (runs/eco-1.rst) then fixed the causes found in
-that run: the gate-level failure from one random start was the bench's
-switch model (ad2d4c4), the tree's undriven wire buffers are removed, the
-ring_clk scan link has a bound that matches in sign-off's modes, long clock
-wires behind the gate clones get a buffer per group of registers, the
-clones' scan enable nets are repaired with `scan_en` free, and setup is
-repaired and then closed by threshold swaps on the routed wires. On that
-layout sign-off's gatesim, structure and setup pass in every mode and
-corner, and hold misses by at most 14.3 ps on 35 endpoints. The ECO routing,
-however, left 3,812 new nets without wires (the incremental global router
-gave them no guide), so lvs, parasitics and drc fail and the slack and
-slew figures of those nets rest on pin loads only. The ECO routing stage now
-routes every net from a full global route and fails on any unrouted net;
-that route has not been run. Every miss is listed in `signoff/pending`.
+pass on its routed database (runs/eco-1.rst) went after the causes found
+in that run. The gate-level failure from one random start was the bench's
+switch model (ad2d4c4). The ECO removes the tree's undriven wire buffers,
+bounds the ring_clk scan link in a form that matches in sign-off's modes,
+gives long clock wires behind the gate clones a buffer per group of
+registers, repairs setup and closes it by threshold swaps on the routed
+wires. On that layout sign-off's gatesim, structure and setup pass in every
+mode and corner, and hold misses by at most 14.3 ps on 35 endpoints.
+
+The ECO layout itself is not valid. Its routing left 3,812 new nets
+without wires (the incremental global router gave them no guide), so lvs,
+parasitics and routing fail and the slack and slew figures of those nets
+rest on pin loads only. The ECO stages also wrote their databases after
+extraction, which drops the router's patch wires, so the router check and
+drc found spacing and minimum-area misses. The design repair did not see
+the wires of the clones' scan enable nets, which stay at up to 634 ps.
+Each of these has a fix in the flow (8f85978, ca6350a, f4d6a7d) that has
+not been run. Every miss is listed in `signoff/pending`.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 25f7dda
 with an empty HOME in about 25 minutes at 4 threads: design, bench,
