@@ -96,6 +96,36 @@ puts "eco_prepare: $removed buffers without a driver removed"
 # grouped by place, and each group gets a buffer of its own at its centroid,
 # so that the long wire drives only buffer inputs. Every group of a net gets
 # one, so that the net's registers stay level with each other.
+# Port registers, those that capture from a data input or launch to a data
+# output, are held within 5% of the period of each other, and a split buffer
+# would add its delay to a few of them only (eco-1: an enqueue count register
+# behind a split buffer ran 53.9 ps above the clk_core port registers' mean at
+# SS). They stay on the net's driver, which the split leaves lightly loaded.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk_core|ring_clk|rst_n|ring_rst_n|test_mode|scan_en|scan_in.*)$} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![regexp {^scan_out.*$} [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+               [get_fanin -to $data_outputs -startpoints_only -flat]] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  dict set port_registers [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+}
+if {[dict size $port_registers] == 0} {
+  error "eco_prepare: no port registers found"
+}
+puts "eco_prepare: [dict size $port_registers] port registers stay on their clock nets' drivers"
+
 set split_nets {}
 foreach pin [clock_pins_over $eco_clock_slew] {
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -103,10 +133,15 @@ foreach pin [clock_pins_over $eco_clock_slew] {
 }
 
 set split_buffers 0
+set kept_port_registers 0
 dict for {name net} $split_nets {
   set groups {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+      incr kept_port_registers
       continue
     }
     set box [[$iterm getInst] getBBox]
@@ -149,7 +184,7 @@ dict for {name net} $split_nets {
     incr split_buffers
   }
 }
-puts "eco_prepare: [dict size $split_nets] clock nets split, $split_buffers buffers"
+puts "eco_prepare: [dict size $split_nets] clock nets split, $split_buffers buffers, $kept_port_registers port registers left on their nets"
 
 # HOLD IN SHIFT
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

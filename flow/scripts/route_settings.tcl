@@ -12,5 +12,7 @@ set hold_delay_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP
 set routing_layer_adjustments {M2 0.5 M3 0.35 M6 0.1 M7 0.1}
 
 # ECO AFTER DETAILED ROUTING
-set eco_hold_margin 3                 ;# ps
+# eco-1 repaired hold to +1 ps at this stage with a 3 ps margin and read
+# -35 ps after its route, -14 ps after the threshold swaps.
+set eco_hold_margin 10                ;# ps
 set eco_slew_margin 10                ;# percent
