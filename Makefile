@@ -17,7 +17,7 @@ RTL_FILES := $(RTL_PACKAGES) $(sort $(wildcard rtl/cells/*.sv)) $(sort $(wildcar
   $(RTL_UNITS) rtl/ilkn_tx.sv
 MODEL_FILES := $(sort $(wildcard models/*.sv))
 CELL_MODELS := $(sort $(wildcard tb/cells/*.v))
-BENCH_FILES := tb/tb_pkg.sv tb/tb_reset_tests.sv tb/ilkn_tx_tb.sv
+BENCH_FILES := tb/tb_pkg.sv tb/tb_reset_tests.sv tb/tb_ring_room_tests.sv tb/ilkn_tx_tb.sv
 
 # MACROS
 MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64
@@ -125,6 +125,26 @@ $(BENCH_STAMP):
 	[ $$failed = 0 ]
 	touch $@
 
+# The bench runs again from random register states and from all ones. The
+# start options go last, after each run's own plusargs, and stay out of
+# design.json, since sign-off's gate-level runs set their own starts.
+BENCH_STARTS := '+verilator+rand+reset+2 +verilator+seed+11' '+verilator+rand+reset+2 +verilator+seed+12' \
+  '+verilator+rand+reset+2 +verilator+seed+13' '+verilator+rand+reset+1'
+
+.PHONY: bench-random
+bench-random: $(BENCH_STAMP)
+	failed=0; \
+	for start in $(BENCH_STARTS); do \
+	  while read -r plusargs; do \
+	    log=$(BENCH_BUILD)/random_$$(echo "$$plusargs $$start" | tr -d '+' | tr ' ' ',').log; \
+	    timeout 300 $(BENCH_BUILD)/ilkn_tx_tb $$plusargs +period_ns=0.88889 $$start > $$log 2>&1 || true; \
+	    result=$$(grep -v -e '^- ' -e '^\$$finish' $$log | tail -n 1); \
+	    echo "bench $$plusargs $$start: $$result"; \
+	    [ "$$result" = "BENCH PASS" ] || failed=1; \
+	  done < $(BENCH_BUILD)/runs; \
+	done; \
+	[ $$failed = 0 ]
+
 # PROTOCOL MODELS
 .PHONY: model
 model:
@@ -146,6 +166,7 @@ reset-sim:
 signoff: final
 	status=0; \
 	signoff run $(CONFIG) -j $(CORES) || status=1; \
+	$(MAKE) bench-random || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) floorplan_check || status=1; \
 	$(MAKE) checks || status=1; \

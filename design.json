@@ -73,6 +73,7 @@
     "files": [
       "tb/tb_pkg.sv",
       "tb/tb_reset_tests.sv",
+      "tb/tb_ring_room_tests.sv",
       "tb/ilkn_tx_tb.sv"
     ],
     "inc": [],
@@ -83,7 +84,7 @@
       "+test=resetsweep,ringlatency,single",
       "+test=long",
       "+test=forward",
-      "+test=resetfirst,afterreset",
+      "+test=resetfirst,afterreset,ringfirst",
       "+test=swap",
       "+test=burstcfg",
       "+test=fill",

@@ -329,3 +329,20 @@ needed a decision.
        without record B that ``eops_in`` equals ``done``.
      - pipeline model CONFIG 1 (the same check as an assertion); the RTL
        assertion on every run
+   * - A6
+     - BurstMax 13 to 15, a 256-slot calendar with holder H in slot 0 and
+       eight busy channels in the rest, long packets everywhere. The busy
+       channels are refused for room in turn and pass the hold among
+       themselves, so at H's slot the hold usually belongs to one of them.
+       H is refused without taking it and waits for a round in which its
+       slot finds the hold free. The 66-cycle bound starts only when H holds
+       the room, and H waited up to 96 rounds (about 24,600 clk_core
+       cycles).
+     - serious
+     - None in the frozen RTL. The hold rule must also bound the time to
+       take the hold (for example a claim that passes to a refused channel
+       in calendar order), and that change needs its own review and a new
+       layout. Open.
+     - ``roomhold`` (measures the holder's wait and the other channels'
+       throughput, asserts no bound, runs/room-hold.rst); not in the bench's
+       run list

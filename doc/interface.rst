@@ -353,6 +353,39 @@ The request falls on edge a + 2 and the acknowledge on the third clk_core
 edge after that. The slave takes no new frame until it has sent the response
 and sees the acknowledge low.
 
+First frame after ``ring_rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We number the ring_clk edges from the first one that samples ``ring_rst_n``
+high (edge 1), and call F the first ring_clk edge that samples it low. The
+reset synchronizer releases the slave after edge 2. The slave then ignores
+its input until ``ring_in_valid`` is low and it sees the acknowledge of the
+clk_core handshake low. A frame whose first byte is sampled on edge N is
+taken when both of these hold:
+
+- N is 3 or more;
+- if the reset abandoned an access, edge N - 2 comes after the third clk_core
+  edge after F.
+
+An access is abandoned when ``ring_rst_n`` falls after the last byte of a
+request for this node and before the node could take a new frame. The reset
+drops the request on edge F, and the acknowledge then falls by the third
+clk_core edge after F. The rule is exact when the acknowledge is up at the
+second clk_core edge after F, and it errs on the safe side otherwise. A frame
+that starts before the edge that the rule allows may be dropped whole, and
+then answers nothing.
+
+At 1.125 GHz the three clk_core edges take 2.7 ns, well within a reset of
+the minimum length, so the first frame can start on edge 3 in every case.
+With clk_core at 16 ns they take up to 48 ns, and after a minimum-length
+reset that abandoned an access the rule allows edge 8 to 11, depending on
+the phase of the two clocks.
+
+In a simulation without delays every synchronizer takes the first edge after
+its input changes. In silicon each of the three (reset, request and
+acknowledge) may take one edge more of its clock, so N must then be at least
+4, and edge N - 3 must come after the fourth clk_core edge after F.
+
 Registers
 ---------
 
@@ -469,6 +502,6 @@ Collisions and order
        write is done completely or not at all.
    * - access in the first cycle after a reset ends
      - ``sw_ready`` is low until the context clear is done, so no cell is
-       lost; ``pcs_ready`` may be high from the first cycle; a ring frame is
-       taken from the third ring_clk edge after ``ring_rst_n`` rises, when
-       the reset synchronizer has released.
+       lost; ``pcs_ready`` may be high from the first cycle; the first ring frame
+       after ``ring_rst_n`` is taken as "First frame after ``ring_rst_n``"
+       states.

@@ -98,6 +98,37 @@ module ilkn_tx_tb;
     end
   end
 
+  // ASSERTIONS FROM A RANDOM START
+  // The RTL checks are disabled by domain resets that are flop outputs and can
+  // start high, so from a random start they fire before rst_n has acted. All
+  // assertions are held off until rst_n and ring_rst_n have each been
+  // asserted and released. Verilator ignores the scope argument of
+  // $assertoff, so none is given.
+  bit assertions_live = 1'b0;
+
+  initial begin
+    $assertoff;
+    fork
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+      end
+      begin
+        wait (ring_rst_n === 1'b0);
+        wait (ring_rst_n === 1'b1);
+      end
+    join
+    $asserton;
+    assertions_live = 1'b1;
+  end
+
+  final begin
+    if (!assertions_live) begin
+      $display("RTL assertions were never switched on, since a reset was not released");
+      $display("BENCH FAIL");
+    end
+  end
+
   // EDGES FOR THE TESTS
   always @(posedge clk_core) begin
     if (env != null) begin
@@ -160,7 +191,7 @@ module ilkn_tx_tb;
     fork
       env.feeder();
     join_none
-    tb_reset_tests::run(env);
+    tb_ring_room_tests::run(env);
   end
 
 endmodule

@@ -1,0 +1,108 @@
+Room hold with long packets
+===========================
+
+We measured the cell throughput of the other channels while one channel
+holds the room of the burst queue, at BurstMax 13, 14 and 15. The
+specification gives the holder a bound (its burst within 66 clk_core cycles
+of taking the hold) but promises no figure for the other channels, so the run
+measures and reports and asserts no bound. It is not one of the bench runs in
+``design.json``, and it fails only when it sees no round with the hold
+standing.
+
+Setup
+-----
+
+- Calendar of 256 slots: slot 0 is channel 100 (the holder), slots 1 to 255
+  go to channels 101 to 108 in turn. One calendar round is 256 clk_core
+  cycles, so a refusal of the holder leaves its hold standing for a round.
+- BurstMin 0, BurstShort 4 words, credits shared equally (28 per channel).
+- Packets of 2,048 to 9,600 bytes on every channel, two queued per channel,
+  ``pcs_ready`` high throughout.
+- 4,000 clk_core cycles of warm-up, then 200 rounds measured at the east
+  pins, then a drain with the usual end checks.
+
+The hold is not visible at the ports. A refused holder wins one round later,
+so the round before each holder burst that follows a round without one is
+taken as a round with the hold standing. We count the cells of the other
+channels at the pins in the 256 clk_core cycles before that burst control
+word. This is exact to the spread of the burst latency, a few cycles a
+round. The last column leaves out the first 80 cycles of each such round,
+while the queue still drains the cells that were in it when the hold was
+taken.
+
+Run: ``make bench``, then ``build/bench/ilkn_tx_tb +test=roomhold
++period_ns=0.88889``, on commit cd034f3 with the bench change that adds the
+``roomhold`` test. It takes about 30 s.
+
+Results
+-------
+
+Rates are cells of the other channels per 1,000 clk_half cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BurstMax
+     - holder bursts
+     - longest holder wait (rounds)
+     - hold rounds
+     - all 200 rounds
+     - hold rounds
+     - hold rounds, after 80 cycles
+   * - 13
+     - 5
+     - 96
+     - 4
+     - 990
+     - 994
+     - 994
+   * - 14
+     - 10
+     - 39
+     - 9
+     - 988
+     - 995
+     - 994
+   * - 15
+     - 5
+     - 54
+     - 4
+     - 990
+     - 984
+     - 985
+
+The run prints these as ``FIGURE roomhold13_others_held_per_kcycle 994`` and
+so on. While the hold stands, another channel wins only when the queue keeps
+room for two BurstMax bursts, which leaves 5, 3 and 1 cells of the 31 at
+BurstMax 13, 14 and 15. At 13 and 14 that covers the time from a win to its
+first read, and the other channels lose nothing. At 15 a gap of about one
+cell follows many of their bursts, and they keep 98.4% of the cell rate.
+
+The holder starves
+------------------
+
+The holder sent only 5 to 10 bursts in 200 rounds, and waited up to 96
+rounds (about 24,600 clk_core cycles) between two of them. The other eight
+channels are refused for room in turn and pass the hold among themselves, so
+at the holder's slot the hold usually belongs to one of them. The holder is
+then refused without taking the hold, and it waits for a round in which its
+slot finds the hold free. The bound of the specification ("Burst queue
+stall") runs from the edge on which the holder takes the hold, and nothing bounds the time until it
+does. The clocked runs of the message model have two channels, so they
+cannot show this case.
+
+To confirm the cause we built a copy of the testbench top, outside the
+repository, that reads the scheduler's hold register. In the same run every
+hold of channel 100 lasted exactly one round (256 cycles), and the other
+channels held the room in about 61% of all cycles. The RTL was not changed.
+This stays open: it needs a change to the hold rule, and that change needs a
+design review.
+
+Not covered
+-----------
+
+- One seed and one calendar length. Shorter calendars, a holder with more
+  than one slot, BurstMin above 0, ``pcs_ready`` stalls and XOFF of the
+  holder were not run.
+- The hold rounds are inferred from the holder's bursts at the pins, and
+  the count of hold rounds (4 to 9 a setting) is small.
