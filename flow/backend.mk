@@ -12,6 +12,11 @@ PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) NUM_CORES=$(CORES) \
   SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 OPENROAD_RUN := openroad -no_splash -exit -threads $(CORES)
 
+# glibc gives each router thread an arena of its own, and the detailed
+# router of the ECO was killed at 49 GB with 12 threads. Four arenas hold
+# what the threads free for reuse by the others.
+PNR_ENV += MALLOC_ARENA_MAX=4
+
 # A stage's log stays under build/pnr/logs. Its own summary lines, which
 # start with the script's name, go to the terminal. Each stage leaves a stamp
 # named by the hash of its scripts and of the stamp before it, so a stage
@@ -78,7 +83,8 @@ $(eval $(call pnr_stage,grt,global_route,$(shift_repair_STAMP),$(REPAIR_COMMON))
 $(eval $(call pnr_stage,drt,detail_route,$(grt_STAMP),$(ROUTE_COMMON)))
 $(eval $(call pnr_stage,eco_prepare,eco_prepare,$(drt_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,eco,eco,$(eco_prepare_STAMP),$(REPAIR_COMMON)))
-$(eval $(call pnr_stage,eco_route,eco_route,$(eco_STAMP),$(REPAIR_COMMON)))
+$(eval $(call pnr_stage,eco_grt,eco_grt,$(eco_STAMP),$(REPAIR_COMMON)))
+$(eval $(call pnr_stage,eco_route,eco_route,$(eco_grt_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,eco_vt,eco_vt,$(eco_route_STAMP),$(REPAIR_COMMON)))
 
 # ECO=0 finishes the routed database as it is, without the ECO stages.
