@@ -12,11 +12,6 @@ PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) NUM_CORES=$(CORES) \
   SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 OPENROAD_RUN := openroad -no_splash -exit -threads $(CORES)
 
-# glibc gives each router thread an arena of its own, and the detailed
-# router of the ECO was killed at 49 GB with 12 threads. Four arenas hold
-# what the threads free for reuse by the others.
-PNR_ENV += MALLOC_ARENA_MAX=4
-
 # A stage's log stays under build/pnr/logs. Its own summary lines, which
 # start with the script's name, go to the terminal. Each stage leaves a stamp
 # named by the hash of its scripts and of the stamp before it, so a stage

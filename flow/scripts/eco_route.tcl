@@ -3,9 +3,10 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
 
 # ECO DETAILED ROUTE
-# Every signal net is routed from the guides of eco_grt. At 12 threads
-# this router was killed by the kernel at 49 GB in its second round, so the
-# ECO routes at 8 threads with four malloc arenas (flow/backend.mk).
+# Every signal net is routed from the guides of eco_grt. At 12 threads the
+# router passes 49 GB in its second round, more than the machine's memory,
+# and the kernel stops it unless there is swap. Eight threads with four
+# malloc arenas saved a tenth of the memory and ran 2.4 times slower.
 set ::clock_tree_built 1
 read_stage_corners 11_3_eco_grt
 
