@@ -1,0 +1,104 @@
+Second ECO of the routed route-3 database
+=========================================
+
+This pass repeats the ECO of runs/eco-1.rst on route-3's routed database
+(``11_detail_route``, RTL 8194512) with the flow changes that eco-1 called
+for: every signal net routed again from a full global route (8f85978), the
+design repair on placement estimates (ca6350a), the databases written
+before extraction (f4d6a7d), the port registers left on their clock nets'
+drivers and a hold margin of 10 ps (cd034f3), and the global route as a
+stage of its own (95ed440). The stages ran under ``make final`` at
+``CORES=12``, ``eco_grt`` at ``CORES=8``.
+
+ECO stages
+----------
+
+``eco_prepare`` (shift constraints, ``scan_en`` free):
+
+::
+
+    eco_prepare: routed: shift hold -34 ps, 3357 clock pins over 60 ps at SS
+    eco_prepare: 6 buffers without a driver removed
+    eco_prepare: 1746 port registers stay on their clock nets' drivers
+    eco_prepare: 992 clock nets split, 2605 buffers, 12 port registers left on their nets
+    eco_prepare: shift hold 10 ps, 117268 cells
+
+With the 10 ps margin the shift hold repair took 3,534 buffers, where
+eco-1 took 767 at 3 ps.
+
+``eco`` (functional constraints):
+
+::
+
+    eco: routed: func setup -152 ps, TNS -22856 ps, hold -8 ps, hold with scan_en free -84 ps, 117268 cells
+    eco: repaired, unrouted nets at their pins only: func setup 5 ps, TNS 0 ps, hold 4 ps, hold with scan_en free -84 ps, 117581 cells
+
+On placement estimates the design repair found 14 slew violations and
+took 22 buffers. Setup repair resized 268 cells (201 by threshold
+flavour), removed 9 buffers, inserted 4 and cloned 1. Functional hold took
+294 buffers and stopped at +3.6 ps, short of the 10 ps margin
+(RSZ-0064), where more delay would have cost setup.
+
+``eco_grt``: every signal wire cleared (105,593 nets), 112,056 nets
+routed globally with 0 overflow, 1,532,421 um, 15 minutes at 8 threads.
+
+Detailed route
+--------------
+
+The first ``eco_route`` at 12 threads was killed by the kernel in the
+router's second round, at 49 GB of anonymous memory on a machine of 47 GB
+with no swap (56,190 violations after the first round). A second try at
+8 threads with ``MALLOC_ARENA_MAX=4`` held 30 GB where the first had held
+33 GB at the same point, but ran 2.4 times slower, and was stopped. The
+third ran at 12 threads with a 24 GB swap file on the machine. It peaked at
+46.2 GB in the second round and used no swap.
+
+Violations after each round of the third try:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - violations
+     - 57,582
+     - 15,548
+     - 14,631
+     - 2,146
+     - 986
+     - 818
+     - 615
+     - 493
+     - 452
+     - 435
+     - 285
+     - 257
+     - 221
+     - 136
+
+From the fifth round on nearly all of them lie in one window of the
+enqueue array, x 60 to 80 um and y 180 to 200 um (273 of 285 in the
+report after round 10), mostly end-of-line keep-out, shorts and spacing on
+M2 to M4. That is the area where eco-1's drc misses clustered, and the
+area of the count registers whose scan links took most of the new hold
+buffers. The rounds there took 3 to 12 minutes each on one or two
+threads.
+
+The cells of that window on the ``eco`` database (``11_2_eco.odb``, cell
+boxes by centre) cover 371.9 of its 400 um2: 402 scan flip-flops, 223 of the
+ECO's HB4 hold buffers, 211 clock split buffers, 175 gate clones (ICGx2) and
+the enqueue's count logic. The ECO filled the count array to about 93%, and
+the router has to reach every pin of it on M2 and M3.

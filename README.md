@@ -8,28 +8,20 @@ PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
 The design is **not signed off**. The last layout that routed clean is
 route-3 (RTL 8194512, runs/route-3.rst), whose sign-off run ended `SIGNOFF
-FAIL` on gatesim, structure, slack, clocks, electrical and record. An ECO
-pass on its routed database (runs/eco-1.rst) went after the causes found
-in that run. The gate-level failure from one random start was the bench's
-switch model (ad2d4c4). The ECO removes the tree's undriven wire buffers,
-bounds the ring_clk scan link in a form that matches in sign-off's modes,
-gives long clock wires behind the gate clones a buffer per group of
-registers, repairs setup and closes it by threshold swaps on the routed
-wires. On that layout sign-off's gatesim, structure and setup pass in every
-mode and corner, and hold misses by at most 14.3 ps on 35 endpoints.
+FAIL` on gatesim, structure, slack, clocks, electrical and record. A first
+ECO pass on its routed database (eco-1, runs/eco-1.rst) passed gatesim,
+structure and setup in every mode and corner at sign-off, but left 3,812
+new nets unrouted, so that layout is not valid. The second pass (eco-2,
+runs/eco-2.rst) routes every net again from a full global route, repairs
+design rules on placement estimates, keeps the port registers on their
+clock nets' drivers and repairs hold with a 10 ps margin. Its global route
+has no overflow. Its detailed route converges slowly in one window of the
+enqueue count array, which the ECO's clock split and hold buffers filled to
+about 93%; the state of that route is in runs/eco-2.rst. Every miss is
+listed in `signoff/pending`.
 
-The ECO layout itself is not valid. Its routing left 3,812 new nets
-without wires (the incremental global router gave them no guide), so lvs,
-parasitics and routing fail and the slack and slew figures of those nets
-rest on pin loads only. The ECO stages also wrote their databases after
-extraction, which drops the router's patch wires, so the router check and
-drc found spacing and minimum-area misses. The design repair did not see
-the wires of the clones' scan enable nets, which stay at up to 634 ps.
-Each of these has a fix in the flow (8f85978, ca6350a, f4d6a7d) that has
-not been run. Every miss is listed in `signoff/pending`.
-
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 25f7dda
-with an empty HOME in about 25 minutes at 4 threads: design, bench,
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 6ecd7f2
+with an empty HOME in about 22 minutes at 4 threads: design, bench,
 coverage, mutants, the flow through placement, the early sign-off run
 (placement, exceptions, constrained, sdc) and the floorplan check.
 
@@ -45,7 +37,10 @@ The ECO layout of runs/eco-1.rst, with 3,812 nets unrouted, is in runs/eco-1.png
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| bench, all 12 runs | BENCH PASS | pass, 16 items, with slotlat, neighbour, starve15, starve8, starvewide and the reset runs | da72e0d, `signoff --only lock,design,bench,coverage,mutants` |
+| bench, all 12 runs | BENCH PASS | pass, 16 items, with slotlat, neighbour, starve15, starve8, starvewide, ringfirst and the reset runs | 6ecd7f2, CI (`make ci` on a clean clone) |
+| bench from random register states | BENCH PASS | all 12 runs from three random starts and all ones pass (48 of 48); the RTL assertions are held off until rst_n and ring_rst_n have each been applied, so the core-side checks start a few cycles late when ring_rst_n is released last | 4083f4b, `make bench-random` |
+| first ring frame after ring_rst_n | the edge of doc/interface.rst | answered on that edge and dropped one edge earlier, at 1.125 GHz and at 16, 10.3 and 5.9 ns, with and without an abandoned access | 4083f4b, ringfirst |
+| other channels during a room hold, BurstMax 13 / 14 / 15 | not specified | 994 / 995 / 984 cells per kcycle; the holder waited up to 96 calendar rounds to take the hold with eight busy channels (open, doc/design_review.rst A6) | 4083f4b, runs/room-hold.rst |
 | throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 4ca0508, same checks |
 | slot-to-pin latency | 16 clk_core cycles | 16 after a rise-edge push, 15 after a middle-edge push (slotlat); 17 on the RTL before 8194512; the monitor on every run sees only idle whole-packet bursts | 4ca0508, `+test=latency,slotlat,...` |
 | full burst behind one-cell bursts | within the room-hold bound | starve15 18, starve8 38, starvewide 82 cycles (bounds 94, 103, 103); none within 3,000 cycles before 8194512 | da72e0d, same checks |
@@ -106,6 +101,7 @@ Debian's `rumur`, and `make proofs` SymbiYosys with abc.
     make floorplan_check
     make model        # Murphi models (needs Debian's rumur)
     make bench        # the testbench under Verilator
+    make bench-random # every bench run again from three random starts and all ones
     make ci           # what CI runs
     make final        # clock tree, routing, fill, final database and GDS
     make handoff      # LEF, Liberty, SPEF, netlists and SDCs for integration
@@ -118,6 +114,9 @@ The stages repeat exactly at a fixed thread count (`CORES`, 4 by default).
 The layout of runs/route-2.rst was built with `make cts CORES=8`, then
 `make final CORES=12`; detailed routing then needs about 41 GB.
 After detailed routing, `make final` runs the ECO stages (`eco_prepare`,
-`eco`, `eco_route`, `eco_vt`, runs/eco-1.rst); `ECO=0` finishes the routed
-database without them. `eco_route` routes the whole block again and needs
-about 46 GB at 12 threads.
+`eco`, `eco_grt`, `eco_route`, `eco_vt`, runs/eco-2.rst); `ECO=0` finishes
+the routed database without them. `eco_route` routes the whole block again
+in about 90 minutes at 12 threads. It peaked at 46 GB in the run of
+runs/eco-2.rst and passed 49 GB in an earlier one, where the kernel stopped
+it, so a machine of 48 GB needs swap for it (a 24 GB swap file on this
+one).
