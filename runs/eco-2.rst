@@ -102,3 +102,27 @@ boxes by centre) cover 371.9 of its 400 um2: 402 scan flip-flops, 223 of the
 ECO's HB4 hold buffers, 211 clock split buffers, 175 gate clones (ICGx2) and
 the enqueue's count logic. The ECO filled the count array to about 93%, and
 the router has to reach every pin of it on M2 and M3.
+
+The rounds after the thirteenth did not converge:
+
+::
+
+    round 13: 133 violations, 12 minutes
+    round 14: 134 violations, 9 minutes
+
+That run was stopped. ``eco_route`` now ends the router after twelve
+rounds, so that the stage writes a complete layout with its remaining
+violations, and the ECO's timing, slew and clock figures can be read with
+every net routed. The layout from it is not clean: its violations in the
+count array stay open until the array has room again.
+
+What the array needs, for the next pass:
+
+- room before the ECO, by placement padding or a density limit in the
+  count array, since route-3 routed it clean at about 80% before the ECO's
+  434 cells went in;
+- hold on the count registers' scan links fixed in the chain order (links
+  that join registers of one gate clone, which share their clock), rather
+  than by a delay buffer per link;
+- clock split buffers only where a group's registers lie outside the
+  array.

@@ -14,7 +14,14 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # DETAILED ROUTE
+# The router stops after twelve rounds. On eco-2 it went from 57,582
+# violations to 257 in them, and rounds 13 to 16 took 5 to 12 minutes each
+# on one thread and left 133 to 136, nearly all in one window of the
+# enqueue count array (runs/eco-2.rst).
+set eco_route_rounds 12
+
 detailed_route \
+  -droute_end_iter $eco_route_rounds \
   -or_seed 1 \
   -output_drc $pnr_dir/logs/eco_drc.rpt \
   -drc_report_iter_step 5 \
