@@ -119,8 +119,10 @@ count array stay open until the array has room again.
 What the array needs, for the next pass:
 
 - room before the ECO, by placement padding or a density limit in the
-  count array, since route-3 routed it clean at about 80% before the ECO's
-  434 cells went in;
+  count array. On route-3's routed database the same window held 342.5
+  um2 of cells (86%, with 176 hold buffers of the tree stage's repair),
+  and the router cleared it; the ECO's 211 split buffers and 47 more hold
+  buffers took it to 93%;
 - hold on the count registers' scan links fixed in the chain order (links
   that join registers of one gate clone, which share their clock), rather
   than by a delay buffer per link;
