@@ -171,6 +171,18 @@ clock tree. Overflow is the global placer's routing estimate.
      - 0 router violations, but 3,812 new nets never routed
      - lvs 3,812 opens; drc fails (runs/eco-1.rst)
      - 114,941 cells, 129,792 fill, SLVT 9.39%
+   * - eco-2
+     - 64ebd86
+     - second ECO on route-3's routed database, full global and detailed
+       route of every net
+     - before routing: setup +5 ps, hold +4 ps (func), shift hold +10 ps
+     - 0
+     - before routing: +4 ps
+     - 0 overflow, 1,532,421 um; detailed route stalled at 133 to 136
+       violations in the enqueue count array (93% cells) and now ends
+       after twelve rounds
+     - not run (runs/eco-2.rst)
+     - 117,581 cells
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
@@ -178,4 +190,5 @@ trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
 sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL),
-``eco-1.rst`` (the ECO of route-3) and ``mutants.rst``.
+``eco-1.rst`` and ``eco-2.rst`` (the ECOs of route-3), ``room-hold.rst``
+(the other channels during a room hold) and ``mutants.rst``.
