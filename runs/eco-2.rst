@@ -128,3 +128,21 @@ What the array needs, for the next pass:
   than by a delay buffer per link;
 - clock split buffers only where a group's registers lie outside the
   array.
+
+Twelve-round route
+------------------
+
+With the round limit (64ebd86) the route repeats the third try exactly up
+to round 12 and ends there with 221 violations, 0 antenna violations and
+every net wired, in 94 minutes at 12 threads. On the flow's extraction:
+
+::
+
+    eco_route: func setup -549 ps, TNS -80922 ps, hold -151 ps, hold with scan_en free -151 ps, 117581 cells
+
+The worst setup path (``u_sched/s1_chan[5]`` to ``s2_eops_in[0]``) spends
+694 ps in one hop of 44 um, from a BUFx8 at (97.8, 154.2) um to a BUFx3 at
+(53.9, 154.7) um on a 105 fF net. Wires of that length took about 40 ps
+before the ECO, so the route of that net is far from its guide. Until
+the count array routes clean these figures say nothing about the ECO's
+repairs, and this layout is not a candidate for sign-off.
