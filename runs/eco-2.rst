@@ -142,7 +142,7 @@ every net wired, in 94 minutes at 12 threads. On the flow's extraction:
 
 The worst setup path (``u_sched/s1_chan[5]`` to ``s2_eops_in[0]``) spends
 694 ps in one hop of 44 um, from a BUFx8 at (97.8, 154.2) um to a BUFx3 at
-(53.9, 154.7) um on a 105 fF net. Wires of that length took about 40 ps
-before the ECO, so the route of that net is far from its guide. Until
-the count array routes clean these figures say nothing about the ECO's
-repairs, and this layout is not a candidate for sign-off.
+(53.9, 154.7) um on a 105 fF net, which is more than the path's miss.
+The route of that net was not read in this session. With 221 violations
+left these figures do not judge the ECO's repairs, and this layout is not
+a candidate for sign-off.
