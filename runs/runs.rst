@@ -179,8 +179,9 @@ clock tree. Overflow is the global placer's routing estimate.
      - 0
      - before routing: +4 ps
      - 0 overflow, 1,532,421 um; detailed route stalled at 133 to 136
-       violations in the enqueue count array (93% cells) and now ends
-       after twelve rounds
+       violations in the enqueue count array (93% cells); ended after
+       twelve rounds with 221, setup -549 ps and hold -151 ps on the
+       flow's extraction
      - not run (runs/eco-2.rst)
      - 117,581 cells
 

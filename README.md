@@ -15,10 +15,12 @@ new nets unrouted, so that layout is not valid. The second pass (eco-2,
 runs/eco-2.rst) routes every net again from a full global route, repairs
 design rules on placement estimates, keeps the port registers on their
 clock nets' drivers and repairs hold with a 10 ps margin. Its global route
-has no overflow. Its detailed route converges slowly in one window of the
-enqueue count array, which the ECO's clock split and hold buffers filled to
-about 93%; the state of that route is in runs/eco-2.rst. Every miss is
-listed in `signoff/pending`.
+has no overflow. Its detailed route stalls at about 135 violations in one window of
+the enqueue count array, which the ECO's clock split and hold buffers
+filled to about 93% (86% on route-3). Ended after twelve rounds, it leaves
+221 violations, and the flow reads setup -549 ps and hold -151 ps on it,
+so it is not a sign-off candidate (runs/eco-2.rst). Every miss is listed
+in `signoff/pending`.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 6ecd7f2
 with an empty HOME in about 22 minutes at 4 threads: design, bench,
@@ -60,6 +62,7 @@ The ECO layout of runs/eco-1.rst, with 3,812 nets unrouted, is in runs/eco-1.png
 | global route overflow | 0 | 0 after 12 rounds on the fourth database of the current RTL (1,406,234 um), after three that overflowed | f900c03, runs/route-3.rst |
 | setup / hold at global route, func, SS and FF loaded | 0 | setup -93 ps, TNS -1.37 ns; hold +1 ps | f900c03, runs/route-3.rst |
 | detailed route violations | 0 | 0 after 77 minutes at 12 threads, 1,174,832 um, 0 antenna violations | f900c03, runs/route-3.rst |
+| ECO route violations (eco-2) | 0 | 221 after twelve rounds, 133 to 136 from round 13 to 15, in the enqueue count array; 0 antenna violations; global route 0 overflow | 64ebd86, runs/eco-2.rst |
 | setup / hold after routing, func, flow's own extraction, no ECO | 0 | setup -152.4 ps, TNS -5.76 ns; hold -8.9 ps (-58.6 ps with scan_en free); open | f900c03, runs/route-3.rst |
 | setup / hold WNS, func and shift, SS, TT, FF | 0 | eco-1: setup met everywhere; hold -5.6 / -10.8 / -14.3 ps at SS / TT / FF on 2 / 7 / 35 endpoints, output hold -1.1 ps in shift at FF; 3,812 nets timed on pin loads; open | 902cb93, runs/eco-1.rst |
 | gate-level simulation, synthesized and final netlists, three random starts and all ones | pass | pass, every run (failed from one random start on route-3, a bench fault) | 902cb93, runs/eco-1.rst |
