@@ -146,3 +146,17 @@ The worst setup path (``u_sched/s1_chan[5]`` to ``s2_eops_in[0]``) spends
 The route of that net was not read in this session. With 221 violations
 left these figures do not judge the ECO's repairs, and this layout is not
 a candidate for sign-off.
+
+Threshold swaps and finish on that route (``make final CORES=12``):
+
+::
+
+    eco_vt: routed: func setup -549 ps, TNS -80922 ps, hold -151 ps
+    eco_vt: round 7: 71 endpoints under 3 ps, 0 cells swapped, setup -420 ps
+    eco_vt: hold round 2: 442 endpoints under 0 ps, 0 cells slowed, 0 back for setup, hold -127 ps, setup -420 ps
+    eco_vt: 3233 cells faster, 17 taken back for hold, 214 slower: func setup -420 ps, TNS -4242 ps, hold -127 ps, SLVT 11.29% of cells
+    finish: 129497 fill and decap cells
+
+The swaps took TNS from -80.9 to -4.2 ns, and 71 setup endpoints are left.
+The layout picture is runs/eco-2.png (``build/pnr/final.png``, reduced
+with ``convert -strip -colors 48``).
