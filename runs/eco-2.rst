@@ -160,3 +160,53 @@ Threshold swaps and finish on that route (``make final CORES=12``):
 The swaps took TNS from -80.9 to -4.2 ns, and 71 setup endpoints are left.
 The layout picture is runs/eco-2.png (``build/pnr/final.png``, reduced
 with ``convert -strip -colors 48``).
+
+Sign-off run
+------------
+
+``signoff run signoff/ilkn_tx.toml -j 12`` on this layout (tree of
+0e9c509, the eco-2 databases above, without ``--record``), to read what the
+full route changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - parasitics
+     - pass: every net has parasitics (eco-1: 3,812 without)
+   * - lvs
+     - 0 opens and no database shape missing from the GDS (eco-1: 3,812
+       opens and 21 shapes); 23 shorts, the router's unresolved
+       violations
+   * - drc
+     - the rule misses of eco-1 (V1.M2.EN.2, M2.S.6, M3.S.6 and others)
+       are gone, so they were the dropped patch wires; what is left is M4,
+       M6, M7, V4 and V6 spacing at x 62 to 67 um and y 183 to 193 um, in
+       the count array window
+   * - slack
+     - setup -419.7 ps at SS on 111 endpoints (TNS -4.24 ns), -234.0 ps at
+       TT and -126.2 ps at FF on one, all through the long hop of
+       ``s1_chan`` to ``s2_eops_in``; hold -126.6 / -104.1 / -101.9 ps at
+       SS / TT / FF on 155 / 51 / 87 endpoints in the functional mode and
+       539 / 220 / 322 in shift, the worst count register scan links
+       (``channels[155].count[18]`` into ``channels[111].count[13]``);
+       output hold now passes
+   * - electrical
+     - 1,952 / 1,652 / 1,835 pins over 320 ps at SS / TT / FF, worst
+       1.568 ns at the BUFx3 of the long hop
+   * - clocks
+     - clock-pin slew 80.4 ps at TT on 25 pins (limit 60) with the split
+       nets routed; clk_core port skew 58.3 ps (at most 44.4), an enqueue
+       count register at 479.6 ps against a mean of 421.3 ps, now without
+       a split buffer, so its latency comes from the gate and its wire
+       and not from the split
+   * - gatesim, structure, size, bench, placement, grid, design,
+       coverage, equiv, crossings, power, mutants, rtl, corners, ir,
+       macros, sdc, constrained, exceptions, lock
+     - pass
+
+The project's clock check on the same layout (``make check-clocks
+CORES=3``) reads clk_core insertion 709.9 ps at SS (514.2 on route-2),
+skew within clk_core 385.9 ps, and the east column at 433.8 ps. These rest
+on the same unfinished route.

@@ -19,8 +19,13 @@ has no overflow. Its detailed route stalls at about 135 violations in one window
 the enqueue count array, which the ECO's clock split and hold buffers
 filled to about 93% (86% on route-3). Ended after twelve rounds, it leaves
 221 violations, and the flow reads setup -549 ps and hold -151 ps on it,
-so it is not a sign-off candidate (runs/eco-2.rst). Every miss is listed
-in `signoff/pending`.
+so it is not a sign-off candidate (runs/eco-2.rst). A sign-off run on it
+shows what the full route fixed: every net has parasitics, there are no
+opens and no shapes missing from the GDS, and eco-1's drc misses are gone.
+Its shorts, spacing misses, slew and timing misses come from the count
+array. The clk_core port skew (58.3 ps) stays with the count registers'
+gate clones, not with the split buffers. Every miss is listed in
+`signoff/pending`.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 6ecd7f2
 with an empty HOME in about 22 minutes at 4 threads: design, bench,
@@ -33,7 +38,8 @@ reason from a report, a review finding or a failing test.
 
 ![routed layout of route-3, RTL 8194512](runs/route-3.png)
 
-The ECO layout of runs/eco-1.rst, with 3,812 nets unrouted, is in runs/eco-1.png.
+The ECO layouts are in runs/eco-1.png (3,812 nets unrouted) and
+runs/eco-2.png (221 router violations left in the count array).
 
 ## Targets and results
 
@@ -57,18 +63,18 @@ The ECO layout of runs/eco-1.rst, with 3,812 nets unrouted, is in runs/eco-1.png
 | Liberty arcs on signal ports | every signal port | 1,699 of 1,701 on the route-2 database; scan_en and test_mode held constant | f284ebd, `make handoff` on route-2 |
 | SLVT share | at most 25% of cells | 11.35% on the final layout | 0f30092 (route-2), runs/own-checks.rst |
 | insertion delay at SS, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | 514.2 / 414.1 / 403.9 ps on route-2; about 430 ps mean for all three after the new tree, before routing | 0f30092, runs/own-checks.rst; 9ef370b, runs/route-3.rst |
-| skew within a clock and at crossing flops, SS | 80 ps | route-2: within clk_core 222.0 ps, crossing up to 127.1 ps | 0f30092, runs/own-checks.rst |
+| skew within a clock and at crossing flops, SS | 80 ps | route-2: within clk_core 222.0 ps, crossing up to 127.1 ps; eco-2 (unfinished route): clk_core insertion 709.9 ps, skew within clk_core 385.9 ps | 0f30092, runs/own-checks.rst; 0e9c509, runs/eco-2.rst |
 | scan shift through all 16 chains | pass | pass on the route-2 netlist | 0f30092, runs/own-checks.rst |
 | global route overflow | 0 | 0 after 12 rounds on the fourth database of the current RTL (1,406,234 um), after three that overflowed | f900c03, runs/route-3.rst |
 | setup / hold at global route, func, SS and FF loaded | 0 | setup -93 ps, TNS -1.37 ns; hold +1 ps | f900c03, runs/route-3.rst |
 | detailed route violations | 0 | 0 after 77 minutes at 12 threads, 1,174,832 um, 0 antenna violations | f900c03, runs/route-3.rst |
 | ECO route violations (eco-2) | 0 | 221 after twelve rounds, 133 to 136 from round 13 to 15, in the enqueue count array; 0 antenna violations; global route 0 overflow | 64ebd86, runs/eco-2.rst |
 | setup / hold after routing, func, flow's own extraction, no ECO | 0 | setup -152.4 ps, TNS -5.76 ns; hold -8.9 ps (-58.6 ps with scan_en free); open | f900c03, runs/route-3.rst |
-| setup / hold WNS, func and shift, SS, TT, FF | 0 | eco-1: setup met everywhere; hold -5.6 / -10.8 / -14.3 ps at SS / TT / FF on 2 / 7 / 35 endpoints, output hold -1.1 ps in shift at FF; 3,812 nets timed on pin loads; open | 902cb93, runs/eco-1.rst |
+| setup / hold WNS, func and shift, SS, TT, FF | 0 | eco-2: setup -419.7 / -234.0 / -126.2 ps at SS / TT / FF through one 694 ps hop of the unfinished route; hold -126.6 / -104.1 / -101.9 ps on count register scan links; output hold passes; open. eco-1 (3,812 nets unrouted): setup met, hold -14.3 ps at FF | 0e9c509, runs/eco-2.rst; 902cb93, runs/eco-1.rst |
 | gate-level simulation, synthesized and final netlists, three random starts and all ones | pass | pass, every run (failed from one random start on route-3, a bench fault) | 902cb93, runs/eco-1.rst |
-| data slew, clock-pin slew at TT | 320 ps, 60 ps | eco-1: 247 pins over 320 ps at TT, worst 613 ps at the gate clones' SE pins; clock-pin slew passed, with the split clock nets unrouted; clk_core port skew 53.9 ps (at most 44.4); open | 902cb93, runs/eco-1.rst |
+| data slew, clock-pin slew at TT | 320 ps, 60 ps | eco-2: 1,652 pins over 320 ps at TT, worst 1.549 ns at the long hop; clock-pin slew 80.4 ps on 25 pins with every split net routed; clk_core port skew 58.3 ps (at most 44.4) at a count register without a split buffer; open | 0e9c509, runs/eco-2.rst |
 | IR drop, static, VDD / VSS | 3% | route-2: 2.39% / 2.68% (estimate) | same |
-| DRC, LVS, routing | 0 | route-2: 0 violations; 0 shorts, 0 opens. eco-1: 3,812 opens, DRC rule misses in the enqueue array; open | 0f30092, runs/signoff-1.rst; 902cb93, runs/eco-1.rst |
+| DRC, LVS, routing | 0 | route-2: 0 violations, 0 shorts, 0 opens. eco-2: 0 opens and every net with parasitics; 23 shorts and spacing misses in the count array, 221 router violations; open | 0f30092, runs/signoff-1.rst; 0e9c509, runs/eco-2.rst |
 | power at TT | | route-2: 103.7 mW (estimate) | same |
 
 Figures at the slow corner rest on the macros' typical-only views with the
