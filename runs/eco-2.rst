@@ -201,10 +201,22 @@ full route changed:
        count register at 479.6 ps against a mean of 421.3 ps, now without
        a split buffer, so its latency comes from the gate and its wire
        and not from the split
+   * - routing
+     - 0 opens (eco-1: 3,812); 33 shorts and 24 other rule items
+       (end-of-line, cut spacing, metal spacing on M2 to M7), every listed
+       one in the count array window; eco-1's minimum-area and corner
+       spacing misses are gone
+   * - record
+     - open: runs/signoff.csv keeps route-2's figures, since this layout
+       is not a candidate
    * - gatesim, structure, size, bench, placement, grid, design,
        coverage, equiv, crossings, power, mutants, rtl, corners, ir,
-       macros, sdc, constrained, exceptions, lock
+       macros, sdc, constrained, exceptions, goals, lock
      - pass
+
+The run ended ``SIGNOFF FAIL`` with 21 checks passed; failed routing, drc,
+lvs, parasitics (only on pending rows that no longer fail), slack and
+clocks; electrical and record open.
 
 The project's clock check on the same layout (``make check-clocks
 CORES=3``) reads clk_core insertion 709.9 ps at SS (514.2 on route-2),
