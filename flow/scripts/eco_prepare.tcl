@@ -28,7 +28,7 @@ set routed [open $pnr_dir/logs/eco_routed_cells.tsv w]
 set routed_names {}
 foreach inst [$block getInsts] {
   puts $routed "[$inst getName]\t[[$inst getMaster] getName]"
-  dict set routed_names [$inst getName] 1
+  dict set routed_names [$inst getName] [[$inst getMaster] getName]
 }
 close $routed
 
@@ -126,11 +126,45 @@ if {[dict size $port_registers] == 0} {
 }
 puts "eco_prepare: [dict size $port_registers] port registers stay on their clock nets' drivers"
 
-set split_nets {}
-foreach pin [clock_pins_over $eco_clock_slew] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  dict set split_nets [$net getName] $net
+# Most of these nets (838 of 992 on route-3) come from an ICGx2 gate clone
+# that clocks about three registers of a bit-sliced array across some 46 um.
+# A split buffer per group put one buffer beside nearly every such register,
+# 211 of them in one 20 by 20 um window of the enqueue count array, which the
+# ECO's route then could not finish (eco-2). A stronger gate of the same
+# family fixed 2,536 of the 3,357 pins in a trial on route-3's routed
+# database for 3 sites a gate, so each gate whose net breaks the limit is
+# first sized up, one step at a time, and only the nets that the largest
+# gate can't drive are split.
+proc nets_over {limit} {
+  set nets {}
+  foreach pin [clock_pins_over $limit] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set nets [$net getName] $net
+  }
+  return $nets
 }
+
+set gate_steps {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set sized_gates 0
+for {set step 1} {$step < [llength $gate_steps]} {incr step} {
+  set sized 0
+  dict for {name net} [nets_over $eco_clock_slew] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set index [lsearch -exact $gate_steps [[$inst getMaster] getName]]
+    if {$index >= 0 && $index < $step} {
+      replace_cell [get_cells [$inst getName]] [lindex $gate_steps $step]
+      incr sized
+    }
+  }
+  puts "eco_prepare: $sized clock gates sized to [lindex $gate_steps $step]"
+  incr sized_gates $sized
+}
+
+set split_nets [nets_over $eco_clock_slew]
 
 set split_buffers 0
 set kept_port_registers 0
@@ -184,17 +218,19 @@ dict for {name net} $split_nets {
     incr split_buffers
   }
 }
-puts "eco_prepare: [dict size $split_nets] clock nets split, $split_buffers buffers, $kept_port_registers port registers left on their nets"
+puts "eco_prepare: [dict size $split_nets] clock nets split after $sized_gates gates were sized, $split_buffers buffers, $kept_port_registers port registers left on their nets"
 
 # HOLD IN SHIFT
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 
-# Cells of the routed database stay where they are, and the new ones are
-# legalized around them.
+# Unchanged cells of the routed database stay where they are, and the new
+# and resized ones are legalized around them.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_names [$inst getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_names $name]
+      && [dict get $routed_names $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -14,11 +14,12 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # DETAILED ROUTE
-# The router stops after twelve rounds. On eco-2 it went from 57,582
-# violations to 257 in them, and rounds 13 to 16 took 5 to 12 minutes each
-# on one thread and left 133 to 136, nearly all in one window of the
-# enqueue count array (runs/eco-2.rst).
-set eco_route_rounds 12
+# The router stops after sixteen rounds. On eco-2 it went from 57,582
+# violations to 257 in twelve, and rounds 13 to 16 took 5 to 12 minutes
+# each on one thread and left 133 to 136, nearly all in one window of the
+# enqueue count array that the ECO had filled with split buffers
+# (runs/eco-2.rst). route-3's own route reached 0 in its fourteenth.
+set eco_route_rounds 16
 
 detailed_route \
   -droute_end_iter $eco_route_rounds \
