@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
+source [file join [file dirname [info script]] eco_place.tcl]
 
 # ECO ON THE ROUTED DATABASE, FIRST SESSION
 # This session works under the shift mode's constraints, since the port
@@ -224,21 +225,12 @@ puts "eco_prepare: [dict size $split_nets] clock nets split after $sized_gates g
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 
-# Unchanged cells of the routed database stay where they are, and the new
-# and resized ones are legalized around them.
-set locked {}
-foreach inst [$block getInsts] {
+# New and resized cells are legalized among their free neighbours.
+proc unchanged {inst} {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_names $name]
-      && [dict get $routed_names $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  return [expr {[dict exists $::routed_names $name] && [dict get $::routed_names $name] eq [[$inst getMaster] getName]}]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+puts "eco_prepare: legalized: [eco_legalize unchanged]"
 
 puts [format "eco_prepare: shift hold %.0f ps, %d cells" [sta::worst_slack -min] [llength [$block getInsts]]]
 write_stage 11_1_eco_prepare
