@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
-source [file join [file dirname [info script]] eco_place.tcl]
 
 # ECO ON THE ROUTED DATABASE, SECOND SESSION
 # The functional mode's design rules, setup and hold are repaired on the
@@ -80,8 +79,19 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_pe
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 
-# New and resized cells are legalized among their free neighbours.
-puts "eco: legalized: [eco_legalize unchanged]"
+# Unchanged cells of the routed database stay where they are. New and
+# resized cells are legalized around them.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 report_eco "repaired, unrouted nets at their pins only"
 write_stage 11_2_eco

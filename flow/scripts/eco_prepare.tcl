@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
-source [file join [file dirname [info script]] eco_place.tcl]
 
 # ECO ON THE ROUTED DATABASE, FIRST SESSION
 # This session works under the shift mode's constraints, since the port
@@ -225,12 +224,21 @@ puts "eco_prepare: [dict size $split_nets] clock nets split after $sized_gates g
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 
-# New and resized cells are legalized among their free neighbours.
-proc unchanged {inst} {
+# Unchanged cells of the routed database stay where they are, and the new
+# and resized ones are legalized around them.
+set locked {}
+foreach inst [$block getInsts] {
   set name [$inst getName]
-  return [expr {[dict exists $::routed_names $name] && [dict get $::routed_names $name] eq [[$inst getMaster] getName]}]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_names $name]
+      && [dict get $routed_names $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
-puts "eco_prepare: legalized: [eco_legalize unchanged]"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 puts [format "eco_prepare: shift hold %.0f ps, %d cells" [sta::worst_slack -min] [llength [$block getInsts]]]
 write_stage 11_1_eco_prepare
