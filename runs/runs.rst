@@ -184,6 +184,32 @@ clock tree. Overflow is the global placer's routing estimate.
        flow's extraction
      - not run (runs/eco-2.rst)
      - 117,581 cells
+   * - eco-3a
+     - 7476bd7
+     - third ECO on route-3's routed database: clock gates sized up
+       before any split, full global and detailed route, threshold
+       swaps, GDS
+     - sign-off: setup met in every mode and corner
+     - 0
+     - sign-off: -47.8 / -49.2 / -56.5 ps at SS / TT / FF on 10 / 14 / 23
+       count register scan links, behind gates that the legalizer moved
+       up to 29 um
+     - 0 overflow, 1,431,513 um; detailed route clean in eleven rounds,
+       0 antenna violations
+     - sign-off: lvs and drc clean but for stale pending rows
+       (runs/eco-3.rst)
+     - 115,296 cells; SLVT 10.56%; utilization 60.15%
+   * - eco-3b
+     - 5bcb541
+     - as eco-3a, new and resized cells legalized with their neighbours
+       within 3 um free
+     - before routing: setup +5 ps
+     - 0
+     - before routing: +10 ps (func and shift)
+     - 0 overflow, 1,434,574 um; detailed route at 350 violations after
+       eight rounds (eco-3a: 36), stopped
+     - not run (runs/eco-3.rst)
+     - 115,295 cells
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
@@ -191,5 +217,5 @@ trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
 sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL),
-``eco-1.rst`` and ``eco-2.rst`` (the ECOs of route-3), ``room-hold.rst``
+``eco-1.rst``, ``eco-2.rst`` and ``eco-3.rst`` (the ECOs of route-3), ``room-hold.rst``
 (the other channels during a room hold) and ``mutants.rst``.

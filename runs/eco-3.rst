@@ -1,0 +1,243 @@
+Third ECO of the routed route-3 database
+========================================
+
+This pass repeats the ECO of runs/eco-2.rst on route-3's routed database
+(``11_detail_route``, RTL 8194512) with the two changes that eco-2 called
+for in the enqueue count array: the clock-pin slew is fixed by sizing the
+clock gates up rather than by a split buffer beside nearly every count
+register, and new and resized cells are legalized with their neighbours
+free. It took two tries, eco-3a and eco-3b. Both ran under ``make final
+CORES=12`` in build/ from the stage ``eco_prepare`` on.
+
+What the count array held
+-------------------------
+
+The cells of the database by their centres, in 10 um bins, in percent of
+the bin's area (x 60 to 80 um, y 180 to 200 um is the window where eco-2's
+route stalled; read with a scratch script from the databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - x 60-70, y 180-190
+     - x 70-80, y 180-190
+     - x 60-70, y 190-200
+     - x 70-80, y 190-200
+   * - route-3, ``11_detail_route``
+     - 93
+     - 86
+     - 86
+     - 77
+   * - eco-2, ``11_2_eco``
+     - 94
+     - 93
+     - 92
+     - 93
+   * - eco-3a, ``11_2_eco``
+     - 92
+     - 91
+     - 88
+     - 85
+
+The whole count array (x 60 to 120 um, y 80 to 200 um) lies at 80 to 97%
+on route-3 as well, which routed clean. In eco-2's window the ECO had put
+211 clock split buffers (BUFx4f, 24.6 um2) and 47 more hold buffers.
+
+Why the split buffers were there
+--------------------------------
+
+A trial on route-3's routed database with its extracted wires (shift
+constraints, SS and FF loaded) read the nets whose register clock pins
+break 60 ps at SS:
+
+::
+
+    3,357 pins over 60 ps; 2,238 over 65; 1,757 over 70; 1,057 over 80
+    driver ICGx2    838 nets, mean 3.0 registers, mean half perimeter 45.9 um
+    driver ICGx3     32 nets, mean 7.7 registers, 28.1 um
+    driver ICGx5     73 nets, mean 14.0 registers, 29.9 um
+    driver HB2xp67   45 nets, one register each
+
+The gate clones of the bit-sliced arrays clock about three registers over
+some 46 um, so grouping the sinks within 10 um gave nearly every register
+its own split buffer. With every one of those 870 gates set to ICGx5 on the
+same wires, 821 pins stayed over 60 ps. ICGx5 is 3 sites wider than ICGx2;
+a BUFx4f is 8 sites.
+
+eco-3a: gates sized up, everything else locked (7476bd7)
+--------------------------------------------------------
+
+``eco_prepare`` sizes each gate whose net breaks 60 ps one step at a time
+(ICGx2, ICGx3, ICGx4, ICGx5) and splits only what the largest gate can't
+drive:
+
+::
+
+    eco_prepare: 838 clock gates sized to ICGx3_ASAP7_75t_L
+    eco_prepare: 254 clock gates sized to ICGx4_ASAP7_75t_L
+    eco_prepare: 73 clock gates sized to ICGx5_ASAP7_75t_L
+    eco_prepare: 166 clock nets split after 1165 gates were sized, 409 buffers, 12 port registers left on their nets
+    eco_prepare: shift hold 10 ps, 115061 cells
+    eco: repaired, unrouted nets at their pins only: func setup 5 ps, TNS 0 ps, hold 10 ps, hold with scan_en free -67 ps, 115296 cells
+
+That is 409 split buffers where eco-2 took 2,605, and 870 gates resized.
+The shift hold repair took 3,523 buffers at the 10 ps margin. Functional
+hold reached the margin (+10 ps; +3.6 ps on eco-2).
+
+``eco_grt``: 0 overflow, 1,431,513 um (eco-2: 1,532,421 um), 203 s.
+
+``eco_route`` (sixteen rounds allowed, 1,186,561 um, 1,429,360 vias,
+0 antenna violations, 4,523 s, peak 45.5 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - violations
+     - 48,936
+     - 10,622
+     - 9,624
+     - 945
+     - 252
+     - 137
+     - 120
+     - 117
+     - 36
+     - 10
+     - 3
+     - 0
+
+The route finished clean in eleven rounds. After round 5, 134 of the 137
+violations were still in the window x 60 to 70 um, y 180 to 200 um.
+On the flow's extraction:
+
+::
+
+    eco_route: func setup -154 ps, TNS -10349 ps, hold -74 ps, hold with scan_en free -85 ps, 115296 cells
+    eco_vt: 1358 cells faster, 0 taken back for hold, 49 slower: func setup -11 ps, TNS -11 ps, hold -56 ps, SLVT 9.91% of cells
+
+Hold had fallen from +10 ps to -74 ps. The worst path, read at SS,
+is a count register scan link, ``channels[202].count[21]`` into
+``channels[51].count[21]``, with the capture clock 140 ps later than the
+launch clock: the capture register's gate clone
+(``channels[51].u_count_gate/u_icg_clone1592``, ICGx3) drives 41 fF with
+181 ps of slew and 57 ps of wire delay. The clone stood at (79.5, 165.2) um
+on route-3 and at (75.3, 185.5) um after the ECO. With every unchanged cell
+locked, the legalizer found room for the larger gates only in gaps of the
+dense array: the 870 resized gates moved 6.4 um on average, 201 of them
+more than 10 um and the farthest 28.9 um, and took their clock nets with
+them. The worst setup paths end at the enables of such moved clones
+(``channels[21].u_count_gate``, -154 ps).
+
+eco-3b: neighbours within 3 um free (5bcb541)
+---------------------------------------------
+
+A trial of the legalization alone on route-3's database, the same 870
+gates resized:
+
+.. list-table::
+   :header-rows: 1
+
+   * - free around each resized gate
+     - gates moved, mean / max
+     - gates over 10 um
+     - other cells moved
+   * - none (eco-3a)
+     - 6.36 / 28.9 um
+     - 201
+     - none
+   * - 3 um
+     - 0.09 / 2.4 um
+     - 0
+     - 2,562, mean 0.9 um, at most 7.6 um
+   * - 6 um
+     - 0.09 / 2.4 um
+     - 0
+     - 2,603, mean 0.9 um, at most 7.6 um
+
+Both ECO sessions now legalize with the unchanged cells within 3 um of a new
+or resized cell free (flow/scripts/eco_place.tcl). Every wire is routed
+again after the ECO, so the shifted neighbours need no patching.
+
+::
+
+    eco_prepare: legalized: 4802 new or resized cells, 69335 neighbours free, 7379 of them moved, at most 13.28 um
+    eco_prepare: shift hold 10 ps, 115061 cells
+
+The resized gates now stand 0.09 um from their place on average (at most
+2.4 um), and 88 registers moved, by at most 2.3 um.
+
+``eco``:
+
+::
+
+    eco: legalized: 5336 new or resized cells, 74614 neighbours free, 816 of them moved, at most 4.64 um
+    eco: repaired, unrouted nets at their pins only: func setup 5 ps, TNS 0 ps, hold 10 ps, hold with scan_en free -67 ps, 115295 cells
+
+``eco_grt``: 0 overflow, 1,434,574 um, 258 s.
+
+The detailed route converged more slowly than eco-3a's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - eco-3b
+     - 50,853
+     - 11,951
+     - 10,865
+     - 1,755
+     - 823
+     - 592
+     - 470
+     - 422
+     - 350
+   * - eco-3a
+     - 48,936
+     - 10,622
+     - 9,624
+     - 945
+     - 252
+     - 137
+     - 120
+     - 117
+     - 36
+
+Of the 592 markers in its report after round 5, 434 lay in the window x 60
+to 70 um, y 180 to 200 um and 158 at x 80 to 90 um, y 150 to 180 um. That
+is the course of eco-2's route, which stalled at about 135, so the route
+was stopped after round 8 to leave time for a sign-off run of eco-3a. The
+freed neighbours let the legalizer pack the array's own cells where the
+resized gates had been pushed out before; the cause was not read further.
+The flow went back to eco-3a's legalization (cad0502), so ``make final``
+builds eco-3a.
+
+What the next pass needs: the gates kept in place without packing the
+window, for instance neighbours freed only around the resized gates and
+not around the 3,900 hold and split buffers, or room made in the array
+before the ECO; and the count registers' scan-link hold fixed in the chain
+order.
+
+SIGNOFF_RESULTS
