@@ -240,4 +240,86 @@ not around the 3,900 hold and split buffers, or room made in the array
 before the ECO; and the count registers' scan-link hold fixed in the chain
 order.
 
-SIGNOFF_RESULTS
+Sign-off run on eco-3a
+----------------------
+
+The eco-3a layout (``final.odb`` and ``final.gds`` of ``make final
+CORES=12`` with the flow of 7476bd7) was copied back into build/pnr after
+eco-3b was stopped, and ``signoff run signoff/ilkn_tx.toml -j 12 --out
+build/signoff_eco3a`` read it from the checkout of 5bcb541, whose RTL,
+bench and sign-off configuration are those of 7476bd7. No ``--record``.
+53 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - routing
+     - clean: 0 router violations, 1,186,561 um, 1,429,360 vias; fails
+       only on eco-2's 25 pending rows, which nothing fails now
+   * - lvs
+     - clean, 0 shorts and 0 opens; fails only on eco-2's pending row of
+       shorts
+   * - drc
+     - 0 violations in the 95 sampled windows of 475; 79,090 markers lie
+       in the 16 rules that stock blocks break too, which are not judged;
+       fails only on eco-2's five pending rule rows
+   * - slack
+     - setup met in every mode and corner: func +4.2 / +85.8 / +115.0 ps
+       at SS / TT / FF, shift +683 ps or more (eco-2's three setup rows
+       no longer fail); hold -47.8 / -49.2 / -56.5 ps at SS / TT / FF on
+       10 / 14 / 23 of 51,060 endpoints in func, the same in shift, the
+       worst ``channels[202].count[21]`` into ``channels[51].count[21]``
+       (SS, TT) and ``channels[58].count[3]`` into ``channels[55].count[3]``
+       (FF): count register scan links whose capture gate clones the ECO
+       moved
+   * - clocks
+     - the clk_core port skew passes (eco-2's row no longer fails);
+       register clock-pin slew 213.5 ps at TT on 69 of 23,381 pins, worst
+       ``channels[195].count[0]``
+   * - electrical
+     - data slew: 1,153 / 938 / 1,246 pins over 320 ps at SS / TT / FF,
+       worst 0.82 ns at ``load_slew23529/A`` and the scan enable pin of
+       ``channels[16].u_count_gate/u_icg_clone657``; the other pins were
+       not read
+   * - record
+     - open: runs/signoff.csv keeps route-2's figures
+   * - gatesim (24 of 24), structure, size, placement, grid, design,
+       bench, coverage, equiv, crossings, mutants, parasitics, corners,
+       rtl, power, macros, ir, exceptions, constrained, sdc, goals, lock
+     - pass
+
+Verdict: ``SIGNOFF FAIL ilkn_tx (not signed off): 22 passed; failed:
+routing, drc, lvs, slack, clocks; open: electrical, record``. Figures of
+the run: static IR drop 2.70% (18.9 mV), power at TT 117.5 mW of which
+81.8 mW the macros (both estimates, since the macros have typical views
+and no power of their own), utilization 60.15%, 108,240 placed cells.
+
+The project's checks on the same layout (``make checks CORES=3``,
+with the back end's stamps bypassed so that the copied layout was read):
+
+::
+
+    check_clocks: ss func clk_core insertion 607.4 ps, limit 350: FAIL
+    check_clocks: ss func clk_core skew 253.8 ps, limit 80: FAIL
+    check_clocks: ss func clk_half insertion 487.6 ps, limit 420: FAIL
+    check_clocks: ss func clk_half skew 122.5 ps, limit 80: FAIL
+    check_clocks: ss func clk_qtr insertion 432.0 ps, limit 420: FAIL
+    check_clocks: ss func clk_qtr skew 36.7 ps, limit 80: ok
+    check_clocks: ss func clk_core to clk_half skew 107.2 ps, limit 80: FAIL
+    check_clocks: ss func east column latency 392.3 ps, limit 360: FAIL
+    check_clocks: ss shift clk_core skew 357.5 ps, limit 80: FAIL
+    scan_shift: PASS
+    check_cells: SLVT 11426 of 108240 cells, 10.56%
+    check_cells: utilization 60.15% (floorplan target 52%, +8.15 points), standard cells over the area left by macros 52.28%
+    check_cells: PASS
+
+The clk_core maximum (607.4 ps) is ``channels[126].count[3]``; that
+channel's clone ``u_icg_clone300`` is the gate that the legalization moved
+farthest (28.9 um).
+
+.. image:: eco-3.png
+
+The picture is ``build/pnr/final.png`` of eco-3a, reduced with ``convert
+-strip -colors 48``.

@@ -6,26 +6,22 @@ scheduler on clk_core interleaves the channels' packets at BurstMax, and the
 egress packer sends eight 64-bit Interlaken words per clk_half cycle to the
 PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
-The design is **not signed off**. The last layout that routed clean is
-route-3 (RTL 8194512, runs/route-3.rst), whose sign-off run ended `SIGNOFF
-FAIL` on gatesim, structure, slack, clocks, electrical and record. A first
-ECO pass on its routed database (eco-1, runs/eco-1.rst) passed gatesim,
-structure and setup in every mode and corner at sign-off, but left 3,812
-new nets unrouted, so that layout is not valid. The second pass (eco-2,
-runs/eco-2.rst) routes every net again from a full global route, repairs
-design rules on placement estimates, keeps the port registers on their
-clock nets' drivers and repairs hold with a 10 ps margin. Its global route
-has no overflow. Its detailed route stalls at about 135 violations in one window of
-the enqueue count array, which the ECO's clock split and hold buffers
-filled to about 93% (86% on route-3). Ended after twelve rounds, it leaves
-221 violations, and the flow reads setup -549 ps and hold -151 ps on it,
-so it is not a sign-off candidate (runs/eco-2.rst). A sign-off run on it
-shows what the full route fixed: every net has parasitics, there are no
-opens and no shapes missing from the GDS, and eco-1's drc misses are gone.
-Its shorts, spacing misses, slew and timing misses come from the count
-array. The clk_core port skew (58.3 ps) stays with the count registers'
-gate clones, not with the split buffers. Every miss is listed in
-`signoff/pending`.
+The design is **not signed off**. The current layout is eco-3a
+(runs/eco-3.rst): the third ECO pass on route-3's routed database (RTL
+8194512), which sizes the clock gates up before it splits any clock net
+and then routes every net again. Its route is clean, and its sign-off run
+ended `SIGNOFF FAIL` with 22 checks passed: lvs, drc and routing are clean
+and fail only on pending rows of eco-2 that no longer fail (removed now),
+setup is met in every mode and corner (+4.2 ps at SS), and the clk_core
+port skew passes. Left are hold (-47.8 / -49.2 / -56.5 ps at SS / TT / FF
+on 10 / 14 / 23 enqueue count register scan links), clock-pin slew
+(213.5 ps at TT on 69 count register pins), data slew (938 to 1,246 pins,
+worst 0.82 ns at the scan enables of the count gate clones) and the
+record. The hold and clock misses sit behind gate clones that the ECO's
+legalization moved up to 29 um. A try that kept them in place (eco-3b)
+did not finish its route. The project's clock targets (insertion, skew,
+crossing skew, east column) are missed on eco-3a too. Every miss is
+listed in `signoff/pending`.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 6ecd7f2
 with an empty HOME in about 22 minutes at 4 threads: design, bench,
@@ -36,10 +32,11 @@ coverage, mutants, the flow through placement, the early sign-off run
 and A3 (8194512, doc/design_review.rst). From here an RTL change needs a
 reason from a report, a review finding or a failing test.
 
-![routed layout of route-3, RTL 8194512](runs/route-3.png)
+![routed layout of eco-3a, RTL 8194512](runs/eco-3.png)
 
-The ECO layouts are in runs/eco-1.png (3,812 nets unrouted) and
-runs/eco-2.png (221 router violations left in the count array).
+The earlier layouts are in runs/route-3.png (route-3 before its ECO),
+runs/eco-1.png (3,812 nets unrouted) and runs/eco-2.png (221 router
+violations left in the count array).
 
 ## Targets and results
 
@@ -60,22 +57,22 @@ runs/eco-2.png (221 router violations left in the count array).
 | placed setup WNS, SS, ideal clocks, clk_core / clk_half / clk_qtr | -44 / -89 / -178 ps at placement | -8.4 / +40.4 / +69.2 ps | 6f9e342, runs/route-3.rst |
 | placed cells (estimate 48,000) | ceiling 96,000 | 95,230 with taps; 111,350 after the tree and hold repair | 6f9e342; a480e68, runs/route-3.rst |
 | register clock latency after the tree, SS, placement parasitics | skew 80 ps | 5% to 95% of the synchronous clocks 417 to 436 ps, up to 465 ps (the divider registers at 28 ps left out) | f900c03, runs/route-3.rst |
-| Liberty arcs on signal ports | every signal port | 1,699 of 1,701 on the route-2 database; scan_en and test_mode held constant | f284ebd, `make handoff` on route-2 |
-| SLVT share | at most 25% of cells | 11.35% on the final layout | 0f30092 (route-2), runs/own-checks.rst |
-| insertion delay at SS, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | 514.2 / 414.1 / 403.9 ps on route-2; about 430 ps mean for all three after the new tree, before routing | 0f30092, runs/own-checks.rst; 9ef370b, runs/route-3.rst |
-| skew within a clock and at crossing flops, SS | 80 ps | route-2: within clk_core 222.0 ps, crossing up to 127.1 ps; eco-2 (unfinished route): clk_core insertion 709.9 ps, skew within clk_core 385.9 ps | 0f30092, runs/own-checks.rst; 0e9c509, runs/eco-2.rst |
-| scan shift through all 16 chains | pass | pass on the route-2 netlist | 0f30092, runs/own-checks.rst |
+| Liberty arcs on signal ports | every signal port | 1,699 of 1,701 in each of the SS, TT and FF views of eco-3a; scan_en and test_mode held constant | 7476bd7 layout, runs/eco-3.rst (`make handoff`) |
+| SLVT share | at most 25% of cells | 10.56% (11,426 of 108,240) on eco-3a | 7476bd7 layout, runs/eco-3.rst (`make checks`) |
+| insertion delay at SS, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | eco-3a: 607.4 / 487.6 / 432.0 ps; open | 7476bd7 layout, runs/eco-3.rst (`make checks`) |
+| skew within a clock and at crossing flops, SS | 80 ps | eco-3a: within clk_core 253.8, clk_half 122.5, clk_qtr 36.7 ps; crossing up to 107.2 ps (clk_core to clk_half); shift 357.5 ps; east column 392.3 ps (limit 360); open | 7476bd7 layout, runs/eco-3.rst (`make checks`) |
+| scan shift through all 16 chains | pass | pass on the eco-3a netlist (23,363 scan flops) | 7476bd7 layout, runs/eco-3.rst (`make checks`) |
 | global route overflow | 0 | 0 after 12 rounds on the fourth database of the current RTL (1,406,234 um), after three that overflowed | f900c03, runs/route-3.rst |
 | setup / hold at global route, func, SS and FF loaded | 0 | setup -93 ps, TNS -1.37 ns; hold +1 ps | f900c03, runs/route-3.rst |
 | detailed route violations | 0 | 0 after 77 minutes at 12 threads, 1,174,832 um, 0 antenna violations | f900c03, runs/route-3.rst |
-| ECO route violations (eco-2) | 0 | 221 after twelve rounds, 133 to 136 from round 13 to 15, in the enqueue count array; 0 antenna violations; global route 0 overflow | 64ebd86, runs/eco-2.rst |
+| ECO route violations | 0 | eco-3a: 0 after eleven rounds, 1,186,561 um, 0 antenna violations, global route 0 overflow (eco-2: 221 after twelve; eco-3b: 350 after eight, stopped) | 7476bd7 layout, runs/eco-3.rst |
 | setup / hold after routing, func, flow's own extraction, no ECO | 0 | setup -152.4 ps, TNS -5.76 ns; hold -8.9 ps (-58.6 ps with scan_en free); open | f900c03, runs/route-3.rst |
-| setup / hold WNS, func and shift, SS, TT, FF | 0 | eco-2: setup -419.7 / -234.0 / -126.2 ps at SS / TT / FF through one 694 ps hop of the unfinished route; hold -126.6 / -104.1 / -101.9 ps on count register scan links; output hold passes; open. eco-1 (3,812 nets unrouted): setup met, hold -14.3 ps at FF | 0e9c509, runs/eco-2.rst; 902cb93, runs/eco-1.rst |
-| gate-level simulation, synthesized and final netlists, three random starts and all ones | pass | pass, every run (failed from one random start on route-3, a bench fault) | 902cb93, runs/eco-1.rst |
-| data slew, clock-pin slew at TT | 320 ps, 60 ps | eco-2: 1,652 pins over 320 ps at TT, worst 1.549 ns at the long hop; clock-pin slew 80.4 ps on 25 pins with every split net routed; clk_core port skew 58.3 ps (at most 44.4) at a count register without a split buffer; open | 0e9c509, runs/eco-2.rst |
-| IR drop, static, VDD / VSS | 3% | route-2: 2.39% / 2.68% (estimate) | same |
-| DRC, LVS, routing | 0 | route-2: 0 violations, 0 shorts, 0 opens. eco-2: 0 opens and every net with parasitics; 23 shorts and spacing misses in the count array, 221 router violations; open | 0f30092, runs/signoff-1.rst; 0e9c509, runs/eco-2.rst |
-| power at TT | | route-2: 103.7 mW (estimate) | same |
+| setup / hold WNS, func and shift, SS, TT, FF | 0 | eco-3a: setup +4.2 / +85.8 / +115.0 ps (func), +683 ps or more (shift); hold -47.8 / -49.2 / -56.5 ps on 10 / 14 / 23 count register scan links; open | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
+| gate-level simulation, synthesized and final netlists, three random starts and all ones | pass | pass, 24 of 24 on eco-3a | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
+| data slew, clock-pin slew at TT | 320 ps, 60 ps | eco-3a: 938 pins over 320 ps at TT (1,246 at FF), worst 0.82 ns at count gate scan enables; clock-pin slew 213.5 ps on 69 pins; clk_core port skew within 44.4 ps (passes); open | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
+| IR drop, static | 3% | eco-3a: 2.70% (18.9 mV, estimate) | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
+| DRC, LVS, routing | 0 | eco-3a: 0 DRC violations in the sampled windows (79,090 markers in the 16 rules that stock blocks break, not judged), 0 shorts, 0 opens, 0 router violations | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
+| power at TT | | eco-3a: 117.5 mW, 81.8 mW of it the macros (estimate) | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
 
 Figures at the slow corner rest on the macros' typical-only views with the
 10% derate, so they are estimates. The block is flat, so there is no
@@ -123,9 +120,9 @@ The stages repeat exactly at a fixed thread count (`CORES`, 4 by default).
 The layout of runs/route-2.rst was built with `make cts CORES=8`, then
 `make final CORES=12`; detailed routing then needs about 41 GB.
 After detailed routing, `make final` runs the ECO stages (`eco_prepare`,
-`eco`, `eco_grt`, `eco_route`, `eco_vt`, runs/eco-2.rst); `ECO=0` finishes
+`eco`, `eco_grt`, `eco_route`, `eco_vt`, runs/eco-3.rst); `ECO=0` finishes
 the routed database without them. `eco_route` routes the whole block again
-in about 90 minutes at 12 threads. It peaked at 46 GB in the run of
-runs/eco-2.rst and passed 49 GB in an earlier one, where the kernel stopped
-it, so a machine of 48 GB needs swap for it (a 24 GB swap file on this
-one).
+in 75 to 95 minutes at 12 threads. It peaked at 45.5 GB on eco-3a and
+46 GB on eco-2, and passed 49 GB in an earlier run, where the kernel
+stopped it, so a machine of 48 GB needs swap for it (a 24 GB swap file on
+this one).
