@@ -229,16 +229,34 @@ Of the 592 markers in its report after round 5, 434 lay in the window x 60
 to 70 um, y 180 to 200 um and 158 at x 80 to 90 um, y 150 to 180 um. That
 is the course of eco-2's route, which stalled at about 135, so the route
 was stopped after round 8 to leave time for a sign-off run of eco-3a. The
-freed neighbours let the legalizer pack the array's own cells where the
-resized gates had been pushed out before; the cause was not read further.
+cell area by bin on eco-3b's ``11_2_eco`` (same scratch script) shows why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bin
+     - eco-3a
+     - eco-3b
+   * - x 60-70, y 180-190
+     - 92
+     - 95
+   * - x 80-90, y 170-180
+     - 89
+     - 94
+   * - x 80-90, y 160-170
+     - 93
+     - 95
+
+On eco-3a the larger gates left the densest bins for gaps elsewhere; kept
+in place, their growth stays in those bins, which are the two places where
+eco-3b's route stuck.
 The flow went back to eco-3a's legalization (cad0502), so ``make final``
 builds eco-3a.
 
-What the next pass needs: the gates kept in place without packing the
-window, for instance neighbours freed only around the resized gates and
-not around the 3,900 hold and split buffers, or room made in the array
-before the ECO; and the count registers' scan-link hold fixed in the chain
-order.
+What the next pass needs: room in the count array for the larger gates
+before the ECO (a density limit or padding there at placement, or the
+gates sized at the tree stage, before routing), so that they can stay in
+place; and the count registers' scan-link hold fixed in the chain order.
 
 Sign-off run on eco-3a
 ----------------------
