@@ -241,9 +241,30 @@ models:
   ``pcs_half_phase`` at small loads, and 363 ps below it on the long
   ``scan_out[10]`` net at 92 fF.
 
-The figures below are from ``make handoff`` on the route-2 database (RTL
-f19c607), whose clock tree had no leaf balance and had the ``clk_core`` pin
-over the east strip. They will move with the final layout.
+``make handoff`` on the eco-3a layout (RTL 8194512, runs/eco-3.rst), which
+is not signed off, left out these insertion delays
+(``max_clock_tree_path``, rise):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` insertion left out
+     - 591.3
+     - 442.4
+     - 365.7
+   * - ``ring_clk`` insertion left out
+     - 93.8
+     - 69.7
+     - 56.4
+
+The port figures below were read from ``make handoff`` on the route-2
+database (RTL f19c607), whose clock tree had no leaf balance and had the
+``clk_core`` pin over the east strip. They were not read again on eco-3a,
+and will move with the final layout.
 
 .. list-table::
    :header-rows: 1
