@@ -218,7 +218,12 @@ models:
   starts or ends on a clk_half or clk_qtr register gives its ``scan_in`` or
   ``scan_out`` bit an arc of that clock, and the others have clk_core arcs.
   Shift is not modelled, and is timed with ``ilkn_tx_shift.sdc`` on the
-  netlist and the SPEF.
+  netlist and the SPEF. That SDC holds ``scan_en`` at 1, and OpenSTA passes
+  no clock edge through an ICG cell whose SE is held at 1, so OpenSTA
+  leaves every register behind a clock gate untimed in it. On eco-3a it
+  read shift hold +22.7 ps at SS where the sign-off command, which times
+  those registers, read -47.8 ps on count register scan links. Time shift
+  with ``scan_en`` free, or with a tool that passes the gated clock.
 - ``scan_en`` and ``test_mode`` have no arcs, since the functional mode holds
   both low.
 - The clock pins carry no ``min_clock_tree_path`` or ``max_clock_tree_path``
