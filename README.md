@@ -21,7 +21,8 @@ record. The hold and clock misses sit behind gate clones that the ECO's
 legalization moved up to 29 um. A try that kept them in place (eco-3b)
 did not finish its route. The project's clock targets (insertion, skew,
 crossing skew, east column) are missed on eco-3a too. Every miss is
-listed in `signoff/pending`.
+listed in `signoff/pending`. The hand-off views (`make handoff`) were
+built from eco-3a, and there is no release.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 6ecd7f2
 with an empty HOME in about 22 minutes at 4 threads: design, bench,
