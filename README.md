@@ -24,8 +24,8 @@ crossing skew, east column) are missed on eco-3a too. Every miss is
 listed in `signoff/pending`. The hand-off views (`make handoff`) were
 built from eco-3a, and there is no release.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 6ecd7f2
-with an empty HOME in about 22 minutes at 4 threads: design, bench,
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 5fe0888
+with an empty HOME in 25 minutes at 4 threads: design, bench,
 coverage, mutants, the flow through placement, the early sign-off run
 (placement, exceptions, constrained, sdc) and the floorplan check.
 
