@@ -96,8 +96,10 @@ liberty-arcs-test: $(HANDOFF_DIR)/ilkn_tx_ss.lib
 # procedures. ilkn_tx_MODE.sdc is each mode written out from the
 # timer at SS, with the port budgets resolved on the built tree. It is kept
 # only if it reads without a warning, from the hand-off folder, onto
-# ilkn_tx.v and gives the same worst and total slacks.
-HANDOFF_MODES := func shift
+# ilkn_tx.v and gives the same worst and total slacks. ilkn_tx_shift_gates.sdc
+# is the shift mode with scan_en left free, for a timer that passes no clock
+# edge through a gate whose SE is held at 1 (handoff_sdc.tcl).
+HANDOFF_MODES := func shift shift_gates
 
 $(HANDOFF_DIR)/sdc/%: flow/sdc/%
 	@mkdir -p $(HANDOFF_DIR)/sdc

@@ -8,8 +8,13 @@ source [file join [file dirname [info script]] route_settings.tcl]
 # that the sessions had created (3,812 of them, the split clock nets and
 # most hold buffers), and the detailed router then left them unrouted
 # without a violation. The guides are kept in the database for the next
-# stage.
-read_stage 11_2_eco
+# stage. eco_fix_grt runs this script again on the database of eco_fix.
+if {![info exists grt_stage]} {
+  set grt_stage eco_grt
+  set grt_input 11_2_eco
+  set grt_output 11_3_eco_grt
+}
+read_stage $grt_input
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -25,12 +30,12 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
-puts "eco_grt: wires of $cleared nets cleared"
+puts "$grt_stage: wires of $cleared nets cleared"
 
 # GLOBAL ROUTE
 global_route \
   -congestion_iterations 50 \
-  -congestion_report_file $pnr_dir/logs/congestion_eco.rpt \
+  -congestion_report_file $pnr_dir/logs/congestion_$grt_stage.rpt \
   -verbose
 
-write_stage 11_3_eco_grt
+write_stage $grt_output

@@ -7,8 +7,15 @@ source [file join [file dirname [info script]] route_settings.tcl]
 # router passes 49 GB in its second round, more than the machine's memory,
 # and the kernel stops it unless there is swap. Eight threads with four
 # malloc arenas saved a tenth of the memory and ran 2.4 times slower.
+# eco_fix_route runs this script again on the database of eco_fix_grt.
+if {![info exists route_stage]} {
+  set route_stage eco_route
+  set route_input 11_3_eco_grt
+  set route_output 11_3_eco_route
+  set route_spef eco_after.spef
+}
 set ::clock_tree_built 1
-read_stage_corners 11_3_eco_grt
+read_stage_corners $route_input
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -24,7 +31,7 @@ set eco_route_rounds 16
 detailed_route \
   -droute_end_iter $eco_route_rounds \
   -or_seed 1 \
-  -output_drc $pnr_dir/logs/eco_drc.rpt \
+  -output_drc $pnr_dir/logs/${route_stage}_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
 
@@ -42,25 +49,25 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $unrouted] > 0} {
-  error "eco_route: [llength $unrouted] signal nets have no wires, such as [lrange $unrouted 0 4]"
+  error "$route_stage: [llength $unrouted] signal nets have no wires, such as [lrange $unrouted 0 4]"
 }
 
 # The database is written before extraction, which drops the router's
 # patch wires: written after it, eco-1 had 22,547 M2 minimum-area and
 # 8,849 M3 corner-spacing misses at sign-off's router check.
-write_stage 11_3_eco_route
+write_stage $route_output
 
 # FIGURES ON THE NEW WIRES
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/logs/eco_after.spef
+write_spef $pnr_dir/logs/$route_spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $pnr_dir/logs/eco_after.spef
+  read_spef -corner $corner $pnr_dir/logs/$route_spef
 }
 set_case_analysis 0 [get_ports scan_en]
 set setup [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 set hold [sta::worst_slack -min]
 unset_case_analysis [get_ports scan_en]
-puts [format "eco_route: func setup %.0f ps, TNS %.0f ps, hold %.0f ps, hold with scan_en free %.0f ps, %d cells" \
+puts [format "$route_stage: func setup %.0f ps, TNS %.0f ps, hold %.0f ps, hold with scan_en free %.0f ps, %d cells" \
   $setup $tns $hold [sta::worst_slack -min] [llength [$block getInsts]]]

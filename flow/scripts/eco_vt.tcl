@@ -11,15 +11,24 @@ source [file join [file dirname [info script]] route_settings.tcl]
 set eco_vt_setup_margin 3             ;# ps
 set eco_vt_rounds 8
 
+# eco_fix_vt runs this script again on the database of eco_fix, with its
+# own input, extraction and output.
+if {![info exists vt_stage]} {
+  set vt_stage eco_vt
+  set vt_input 11_3_eco_route
+  set vt_spef eco_after.spef
+  set vt_output 11_4_eco_vt
+}
+
 set ::clock_tree_built 1
-read_stage_corners 11_3_eco_route
+read_stage_corners $vt_input
 set block [ord::get_db_block]
 
-# The wires are those of eco_route, whose extraction is read here. An
-# extraction in this session would drop the router's patch wires from the
-# database that it writes.
+# The wires are those of the routing stage before, whose extraction is read
+# here. An extraction in this session would drop the router's patch wires
+# from the database that it writes.
 foreach corner {slow fast} {
-  read_spef -corner $corner $pnr_dir/logs/eco_after.spef
+  read_spef -corner $corner $pnr_dir/logs/$vt_spef
 }
 
 # Worst hold with scan_en low, and with it free apart from the paths from
@@ -118,7 +127,7 @@ proc miss_cells {misses} {
 
 set_case_analysis 0 [get_ports scan_en]
 set hold_before [hold_slack]
-puts [format "eco_vt: routed: func setup %.0f ps, TNS %.0f ps, hold %.0f ps" \
+puts [format "$vt_stage: routed: func setup %.0f ps, TNS %.0f ps, hold %.0f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] $hold_before]
 
 set swapped {}
@@ -138,7 +147,7 @@ for {set round 0} {$round < $eco_vt_rounds} {incr round} {
     replace_cell $cell $fast
     incr count
   }
-  puts [format "eco_vt: round %d: %d endpoints under %d ps, %d cells swapped, setup %.0f ps" \
+  puts [format "$vt_stage: round %d: %d endpoints under %d ps, %d cells swapped, setup %.0f ps" \
     $round [llength $ends] $eco_vt_setup_margin $count [sta::worst_slack -max]]
   if {$count == 0} {
     break
@@ -192,7 +201,7 @@ for {set round 0} {$round < $eco_vt_rounds} {incr round} {
       incr back
     }
   }
-  puts [format "eco_vt: hold round %d: %d endpoints under 0 ps, %d cells slowed, %d back for setup, hold %.0f ps, setup %.0f ps" \
+  puts [format "$vt_stage: hold round %d: %d endpoints under 0 ps, %d cells slowed, %d back for setup, hold %.0f ps, setup %.0f ps" \
     $round [llength $misses] $count $back [hold_slack] [sta::worst_slack -max]]
   if {$count == 0} {
     break
@@ -207,7 +216,7 @@ if {$hold_after < $hold_before} {
       replace_cell $cell $master
     }
   }
-  puts [format "eco_vt: hold %.0f ps after the slower cells against %.0f ps before, so they go back" $hold_after $hold_before]
+  puts [format "$vt_stage: hold %.0f ps after the slower cells against %.0f ps before, so they go back" $hold_after $hold_before]
   set slowed {}
   set kept {}
 }
@@ -218,9 +227,9 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-puts [format "eco_vt: %d cells faster, %d taken back for hold, %d slower: func setup %.0f ps, TNS %.0f ps, hold %.0f ps, SLVT %.2f%% of cells" \
+puts [format "$vt_stage: %d cells faster, %d taken back for hold, %d slower: func setup %.0f ps, TNS %.0f ps, hold %.0f ps, SLVT %.2f%% of cells" \
   [dict size $swapped] $restored [expr {[dict size $slowed] - [dict size $kept]}] [sta::worst_slack -max] [sta::total_negative_slack -max] [hold_slack] \
   [expr {100.0 * $slvt / [llength [$block getInsts]]}]]
 unset_case_analysis [get_ports scan_en]
 
-write_stage 11_4_eco_vt
+write_stage $vt_output

@@ -1,0 +1,300 @@
+source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
+
+# ECO ON THE ROUTED DATABASE, LAST ROUND
+# The earlier ECO stages repair on placement estimates and then route every
+# signal net again. What they leave is found here on the extracted wires of
+# eco_route and mended with new cells only; eco_fix_grt and eco_fix_route
+# then route the block again as eco_grt and eco_route do. On eco-3a
+# sign-off found 69 register clock pins over 60 ps of slew at TT behind
+# gate clones that the ECO's legalization had moved up to 29 um from their
+# registers, 1,153 data pins over 320 ps at SS, most on the scan enable
+# tree of the enqueue's count gates, and hold misses of up to 56.5 ps on
+# count register scan links (runs/eco-3.rst).
+# Routing only the touched nets among the kept wires, in this session, was
+# tried twice on eco-3a (runs/eco-4.rst): the detailed router stopped in
+# its first round with DRT-1231 (a count register's SE pin without an
+# access point), and with every wire cleared and the guides of the
+# incremental global router it stood at 9,529 violations after four rounds,
+# against 945 on eco-3a's own route.
+set fix_clock_slew 68                 ;# ps at SS; sign-off's limit is 60 ps at TT (eco-3a: 262 ps at SS where sign-off read 213.5 ps at TT)
+set fix_clock_radius 20               ;# um; a clock net's registers share a buffer within this distance
+set fix_data_slew 300                 ;# ps at SS and FF; the library limit is 320 ps
+set fix_group_radius 15               ;# um from a group's centre
+set fix_group_size 32                 ;# loads a new buffer drives
+set fix_fanout_split 16               ;# loads above which a buffer's net is split by place
+set fix_hold_margin 5                 ;# ps
+set fix_clock_buffer BUFx4f_ASAP7_75t_L
+set fix_buffer BUFx4f_ASAP7_75t_L
+set fix_buffer_large BUFx6f_ASAP7_75t_L
+
+set ::clock_tree_built 1
+read_stage_corners 11_4_eco_vt
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_delay_cells]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The wires are those of eco_route; eco_vt swapped flavours only, on the
+# same pins.
+foreach corner {slow fast} {
+  read_spef -corner $corner $pnr_dir/logs/eco_after.spef
+}
+
+# Every cell as routed, to find the ones this stage adds, resizes or moves.
+set routed_as {}
+foreach inst [$block getInsts] {
+  dict set routed_as [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+proc clock_pins_over {limit} {
+  set over {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+
+# Pins over a slew limit, as the timer's design rule report gives them.
+proc data_pins_over {limit} {
+  set_max_transition $limit [current_design]
+  set report $::pnr_dir/logs/eco_fix_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set_max_transition 320 [current_design]
+  set file [open $report]
+  set pins {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name slew]} {
+      dict set pins $name $slew
+    }
+  }
+  close $file
+  return $pins
+}
+
+proc report_fix {label} {
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  set hold [sta::worst_slack -min]
+  unset_case_analysis [get_ports scan_en]
+  set shift_hold [sta::worst_slack -min]
+  puts [format "eco_fix: %s: func setup %.0f ps, TNS %.0f ps, hold %.0f ps, hold with scan_en free %.0f ps, %d clock pins over %d ps, %d data pins over %d ps, %d cells" \
+    $label $setup $tns $hold $shift_hold [llength [clock_pins_over $::fix_clock_slew]] $::fix_clock_slew \
+    [dict size [data_pins_over $::fix_data_slew]] $::fix_data_slew [llength [[ord::get_db_block] getInsts]]]
+}
+
+unset_case_analysis [get_ports scan_en]
+report_fix "routed"
+
+proc centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Loads grouped by place: a load joins the first group whose centre lies
+# within the radius and that has room.
+proc place_groups {iterms radius size} {
+  set groups {}
+  foreach iterm $iterms {
+    lassign [centre $iterm] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y members
+      set count [llength $members]
+      if {$count < $size && abs($x - $group_x) + abs($y - $group_y) <= [dbu $radius]} {
+        lappend members $iterm
+        set group_x [expr {($group_x * $count + $x) / ($count + 1)}]
+        set group_y [expr {($group_y * $count + $y) / ($count + 1)}]
+        lset groups $index [list $group_x $group_y $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  return $groups
+}
+
+set new_cells 0
+proc add_buffer {master_name net loads x y sig_type} {
+  set name "ecofix_$::new_cells"
+  set buffer [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+  set leaf [odb::dbNet_create $::block "ecofix_net_$::new_cells"]
+  $leaf setSigType $sig_type
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr ::new_cells
+  return $buffer
+}
+
+# CLOCK PINS
+# Each net with a register clock pin over the limit gets a buffer per group
+# of its registers, at the group's centre, so the long wire from a moved
+# gate drives buffer inputs only. Port registers stay on the driver, as in
+# eco_prepare, since the port budgets hold them within 5% of the period.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk_core|ring_clk|rst_n|ring_rst_n|test_mode|scan_en|scan_in.*)$} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![regexp {^scan_out.*$} [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+               [get_fanin -to $data_outputs -startpoints_only -flat]] {
+  if {![get_property $pin is_port]} {
+    dict set port_registers [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+  }
+}
+if {[dict size $port_registers] == 0} {
+  error "eco_fix: no port registers found"
+}
+
+set clock_nets {}
+foreach pin [clock_pins_over $fix_clock_slew] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  dict set clock_nets [$net getName] $net
+}
+set clock_buffers 0
+dict for {name net} $clock_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $port_registers [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  foreach group [place_groups $loads $fix_clock_radius 1000] {
+    lassign $group x y members
+    add_buffer $fix_clock_buffer $net $members $x $y CLOCK
+    incr clock_buffers
+  }
+}
+puts "eco_fix: [dict size $clock_nets] clock nets with a register pin over $fix_clock_slew ps, $clock_buffers buffers"
+
+# DATA PINS
+# A buffer that drives many loads has its net split by place, like the
+# clock nets. Any other driver gets one strong buffer beside it, which then
+# drives the wire.
+set slow_nets {}
+dict for {name slew} [data_pins_over $fix_data_slew] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  dict set slow_nets [$net getName] $net
+}
+set data_buffers 0
+set split_nets 0
+dict for {name net} $slow_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set driver_master [[$driver getInst] getMaster]
+  if {[string match BUF* [$driver_master getName]] && [llength $loads] > $fix_fanout_split} {
+    foreach group [place_groups $loads $fix_group_radius $fix_group_size] {
+      lassign $group x y members
+      add_buffer [expr {[llength $members] > 8 ? $fix_buffer_large : $fix_buffer}] $net $members $x $y SIGNAL
+      incr data_buffers
+    }
+    incr split_nets
+  } else {
+    lassign [centre $driver] x y
+    add_buffer $fix_buffer_large $net $loads $x $y SIGNAL
+    incr data_buffers
+  }
+}
+puts "eco_fix: [dict size $slow_nets] nets with a data pin over $fix_data_slew ps, $split_nets split by place, $data_buffers buffers"
+
+# HOLD
+# Repaired on the extracted wires with scan_en held low, as sign-off times
+# the functional mode, and then free, which opens the scan inputs and the
+# clock gates as in shift. The new nets have no wires yet and count their
+# pins only.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $fix_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $fix_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+
+# PLACEMENT
+# Cells as routed stay where they are; new and resized cells are legalized
+# around them.
+proc as_routed {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::routed_as $name]
+                && [lindex [dict get $::routed_as $name] 0] eq [[$inst getMaster] getName]}]
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [as_routed $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Cell area by the cells' centres in 10 um bins, in percent of the bin: the
+# route of eco-3b stalled where bins of the count array held 94 to 95%, and
+# eco-3a's routed with them at 85 to 92% (runs/eco-3.rst).
+proc bin_fill {} {
+  set bins {}
+  set bin [dbu 10]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]]
+    dict incr bins $key [expr {[$master getWidth] * [$master getHeight]}]
+  }
+  set fills [lsort -real -decreasing [lmap {key area} $bins {expr {100.0 * $area / $bin / $bin}}]]
+  set over 0
+  foreach fill $fills {
+    if {$fill > 92} {
+      incr over
+    }
+  }
+  return [list [lindex $fills 0] $over]
+}
+lassign [bin_fill] fullest over
+puts [format "eco_fix: fullest 10 um bin %.1f%% of its area, %d bins over 92%%" $fullest $over]
+
+report_fix "repaired, new nets at their pins only"
+write_stage 11_5_eco_fix
