@@ -53,15 +53,30 @@ foreach inst [$block getInsts] {
   dict set routed_as [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Register clock pins only: the clock gates' own CLK pins are tree loads.
+# eco-4 counted them too, and then split tree nets above the gates: one
+# count register's clock went through three new buffers and arrived 778 ps
+# after the edge at SS (runs/eco-4.rst).
 proc clock_pins_over {limit} {
   set over {}
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $limit} {
+    if {$slew ne "" && $slew > $limit && ![is_clock_gate [[sta::sta_to_db_pin $pin] getInst]]} {
       lappend over $pin
     }
   }
   return $over
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# A load that a split buffer may take: a register's clock pin.
+proc register_clock_pin {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate $inst]
+                && ![[$inst getMaster] isBlock]}]
 }
 
 # Pins over a slew limit, as the timer's design rule report gives them.
@@ -148,7 +163,8 @@ proc add_buffer {master_name net loads x y sig_type} {
 # CLOCK PINS
 # Each net with a register clock pin over the limit gets a buffer per group
 # of its registers, at the group's centre, so the long wire from a moved
-# gate drives buffer inputs only. Port registers stay on the driver, as in
+# gate drives buffer inputs only. Tree buffers and gates on the same net
+# stay on the driver, so that no tree net above a gate gets a level more. Port registers stay on the driver, as in
 # eco_prepare, since the port budgets hold them within 5% of the period.
 set data_inputs {}
 foreach port [all_inputs] {
@@ -182,7 +198,8 @@ set clock_buffers 0
 dict for {name net} $clock_nets {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![dict exists $port_registers [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && [register_clock_pin $iterm]
+        && ![dict exists $port_registers [[$iterm getInst] getName]]} {
       lappend loads $iterm
     }
   }
