@@ -210,6 +210,20 @@ clock tree. Overflow is the global placer's routing estimate.
        eight rounds (eco-3a: 36), stopped
      - not run (runs/eco-3.rst)
      - 115,295 cells
+   * - eco-4
+     - 7ae17a7
+     - fourth ECO, on eco-3a's routed database: buffers on the clock nets
+       and slow data nets that eco-3a's extraction showed, hold buffers,
+       full global and detailed route, threshold swaps, GDS
+     - flow's extraction after the swaps: setup -3 ps
+     - 0
+     - flow's extraction: -95 ps, behind split buffers that the stage put on
+       tree nets above the gates
+     - 0 overflow, 1,445,794 um; detailed route clean in fourteen rounds,
+       0 antenna violations
+     - not run; 346 data pins over 320 ps and 594 register clock pins over
+       60 ps at SS on the flow's extraction (runs/eco-4.rst)
+     - 116,050 cells; SLVT 10.13%
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
@@ -217,5 +231,5 @@ trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
 sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL),
-``eco-1.rst``, ``eco-2.rst`` and ``eco-3.rst`` (the ECOs of route-3), ``room-hold.rst``
+``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst`` and ``eco-4.rst`` (the ECOs of route-3), ``room-hold.rst``
 (the other channels during a room hold) and ``mutants.rst``.

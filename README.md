@@ -24,6 +24,14 @@ crossing skew, east column) are missed on eco-3a too. Every miss is
 listed in `signoff/pending`. The hand-off views (`make handoff`) were
 built from eco-3a, and there is no release.
 
+A fourth ECO pass, eco-4 (runs/eco-4.rst), mended eco-3a on its own
+extracted wires (the new `eco_fix` stages: split buffers on the slow clock
+and data nets, hold buffers, a full route again). Its route is clean, but
+on the flow's extraction hold fell to -95 ps, since the stage also split
+tree nets above the clock gates, and 346 data pins stayed over 320 ps; it
+was not taken to sign-off. The stage now moves register clock pins only
+(7ca81c4); that pass (eco-5) had not finished when this was written.
+
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 5fe0888
 with an empty HOME in 25 minutes at 4 threads: design, bench,
 coverage, mutants, the flow through placement, the early sign-off run
@@ -121,9 +129,12 @@ The stages repeat exactly at a fixed thread count (`CORES`, 4 by default).
 The layout of runs/route-2.rst was built with `make cts CORES=8`, then
 `make final CORES=12`; detailed routing then needs about 41 GB.
 After detailed routing, `make final` runs the ECO stages (`eco_prepare`,
-`eco`, `eco_grt`, `eco_route`, `eco_vt`, runs/eco-3.rst); `ECO=0` finishes
-the routed database without them. `eco_route` routes the whole block again
-in 75 to 95 minutes at 12 threads. It peaked at 45.5 GB on eco-3a and
+`eco`, `eco_grt`, `eco_route`, `eco_vt`, runs/eco-3.rst, then `eco_fix`,
+`eco_fix_grt`, `eco_fix_route` and `eco_fix_vt`, runs/eco-4.rst); `ECO=0`
+finishes the routed database without them. `eco_route` and `eco_fix_route`
+each route the whole block again in 75 to 95 minutes at 12 threads, so
+from a clean checkout the flow routes the block three times and takes
+longer than seven hours at 12 threads. It peaked at 45.5 GB on eco-3a and
 46 GB on eco-2, and passed 49 GB in an earlier run, where the kernel
 stopped it, so a machine of 48 GB needs swap for it (a 24 GB swap file on
 this one).
