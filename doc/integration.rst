@@ -132,6 +132,11 @@ Constraints
   onto ``ilkn_tx.v`` with the SPEF, from the hand-off folder, and keeps it
   only if it reads without a warning and gives the worst and total slacks of
   the mode SDC on the database.
+- ``ilkn_tx_shift_gates.sdc`` is the shift mode with ``scan_en`` left free,
+  written and checked the same way. Time shift with it in a timer that, like
+  OpenSTA, passes no clock edge through a clock gate whose SE is held at 1
+  (see below). The functional paths are then timed at the shift period too,
+  which is harmless at 10 ns.
 - ``sdc/func.sdc``, ``sdc/shift.sdc`` and ``sdc/common.tcl`` are the mode
   SDCs as the flow reads them. They source ``flow/sdc/common.tcl`` by a path
   from the root of this repository, and the port budget procedures from
@@ -217,13 +222,15 @@ models:
 - The scan ports are timed as the functional mode sees them. A chain that
   starts or ends on a clk_half or clk_qtr register gives its ``scan_in`` or
   ``scan_out`` bit an arc of that clock, and the others have clk_core arcs.
-  Shift is not modelled, and is timed with ``ilkn_tx_shift.sdc`` on the
-  netlist and the SPEF. That SDC holds ``scan_en`` at 1, and OpenSTA passes
-  no clock edge through an ICG cell whose SE is held at 1, so OpenSTA
-  leaves every register behind a clock gate untimed in it. On eco-3a it
-  read shift hold +22.7 ps at SS where the sign-off command, which times
-  those registers, read -47.8 ps on count register scan links. Time shift
-  with ``scan_en`` free, or with a tool that passes the gated clock.
+  Shift is not modelled, and is timed with the netlist and the SPEF.
+  ``ilkn_tx_shift.sdc`` holds ``scan_en`` at 1, and OpenSTA passes no clock
+  edge through an ICG cell whose SE is held at 1, so OpenSTA leaves every
+  register behind a clock gate untimed with it: on eco-3a it read shift
+  hold +22.7 ps at SS where the sign-off command, which times those
+  registers, read -47.8 ps on count register scan links. With
+  ``ilkn_tx_shift_gates.sdc`` OpenSTA read -47.8 ps on 10 endpoints, TNS
+  -229.8 ps, at SS on eco-3a, which is the sign-off command's shift figure
+  at SS. Use that file with such a timer.
 - ``scan_en`` and ``test_mode`` have no arcs, since the functional mode holds
   both low.
 - The clock pins carry no ``min_clock_tree_path`` or ``max_clock_tree_path``

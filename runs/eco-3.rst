@@ -341,3 +341,24 @@ farthest (28.9 um).
 
 The picture is ``build/pnr/final.png`` of eco-3a, reduced with ``convert
 -strip -colors 48``.
+
+Shift SDC with scan_en free
+---------------------------
+
+The hand-off's resolved shift SDC holds ``scan_en`` at 1, and OpenSTA
+passes no clock edge through an ICG whose SE is held at 1, so it read shift
+hold +22.7 ps at SS on eco-3a where sign-off read -47.8 ps. ``make
+handoff`` now also writes ``ilkn_tx_shift_gates.sdc``, the shift mode with
+``scan_en`` left free (commit 7ae17a7). Made from eco-3a's ``final.odb``
+and the hand-off SPEF of eco-3a (``make
+build/handoff/ilkn_tx_shift_gates.sdc HANDOFF_AFTER= HANDOFF_GDS_AFTER=
+FINAL_ODB=<copy of eco-3a's final.odb> CORES=2``):
+
+::
+
+    handoff sdc shift_gates: setup WNS 683.2 ps TNS 0.0 ps (0 endpoints), hold WNS -47.8 ps TNS -229.8 ps (10 endpoints) at SS
+    handoff sdc check shift_gates: read alone, setup WNS 683.2 TNS 0.0 ps, hold WNS -47.8 TNS -229.8 ps as with the original SDC
+
+That is sign-off's shift hold at SS on the same layout (-47.8 ps, 10
+endpoints, TNS -0.23 ns), read by OpenSTA from the written file onto the
+hand-off netlist.
