@@ -207,3 +207,51 @@ eco-4 is not a sign-off candidate, and no sign-off run was made of it.
 
 The picture is the route picture of eco-4's ``final.odb``, reduced with
 ``convert -strip -colors 48``.
+
+eco-5: register clock pins only (7ca81c4)
+-----------------------------------------
+
+The same stages with ``eco_fix`` counting and moving register clock pins
+only (``make final CORES=12`` from ``eco_fix`` on, on eco-3a's
+``11_4_eco_vt`` again):
+
+::
+
+    eco_fix: routed: func setup -11 ps, TNS -11 ps, hold -56 ps, hold with scan_en free -85 ps, 156 clock pins over 68 ps, 2302 data pins over 300 ps, 115296 cells
+    eco_fix: 64 clock nets with a register pin over 68 ps, 139 buffers
+    eco_fix: 149 nets with a data pin over 300 ps, 82 split by place, 475 buffers
+    [INFO RSZ-0032] Inserted 141 hold buffers.
+    eco_fix: fullest 10 um bin 97.2% of its area, 24 bins over 92%
+    eco_fix: repaired, new nets at their pins only: func setup -11 ps, TNS -11 ps, hold 1 ps, hold with scan_en free -85 ps, 0 clock pins over 68 ps, 27 data pins over 300 ps, 116051 cells
+
+``eco_fix_grt``: 0 overflow, 1,449,010 um. ``eco_fix_route``: clean in
+thirteen rounds (49,232 / 11,012 / 10,120 / 1,083 / 294 / 97 / 58 / 27 /
+15 / 15 / 10 / 9 / 9 / 0), 1,200,834 um, 1,444,826 vias, 0 antenna
+violations, 4,737 s, peak 45.1 GB. ``finish`` added 131,071 fill and decap
+cells.
+
+::
+
+    eco_fix_route: func setup -73 ps, TNS -1297 ps, hold -50 ps, hold with scan_en free -81 ps, 116051 cells
+    eco_fix_vt: 283 cells faster, 0 taken back for hold, 28 slower: func setup 3 ps, TNS 0 ps, hold -50 ps, SLVT 10.09% of cells
+
+Hold before the route was +1 ps and after it -50 ps. The worst path is
+again ``commit_count[3]`` into ``channels[126].count[3]/D``: that count
+register's clock arrives 725 ps after the edge at SS, against 418 ps at the
+launch (the clock path of this run was not read stage by stage; the
+channel's gate clone ``u_icg_clone300`` is the one that eco-3a's
+legalization moved farthest, 28.9 um). The other misses are count register
+scan links, as on eco-3a. The reading, not yet checked net by net: each
+new route of the whole block draws the long wires of the moved gate clones
+again, and the hold repair before it read the new nets without wires, so
+the repair and the route do not meet. The misses then need the gates back
+beside their registers (at the tree stage, before the first route) or hold
+buffers routed among the kept wires.
+
+A sign-off run of eco-5 (``signoff run -j 11 --out build/signoff_eco5``,
+no ``--record``) and the project's checks were started on this layout.
+
+.. image:: eco-5.png
+
+The picture is the route picture of eco-5's ``final.odb``, reduced the same
+way.

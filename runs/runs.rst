@@ -224,6 +224,17 @@ clock tree. Overflow is the global placer's routing estimate.
      - not run; 346 data pins over 320 ps and 594 register clock pins over
        60 ps at SS on the flow's extraction (runs/eco-4.rst)
      - 116,050 cells; SLVT 10.13%
+   * - eco-5
+     - 7ca81c4
+     - as eco-4, with only register clock pins split
+     - flow's extraction after the swaps: setup +3 ps
+     - 0
+     - flow's extraction: -50 ps on count register D and scan links (+1 ps
+       before the route)
+     - 0 overflow, 1,449,010 um; detailed route clean in thirteen rounds,
+       0 antenna violations
+     - see runs/eco-4.rst
+     - 116,051 cells; SLVT 10.09%
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock

@@ -30,7 +30,9 @@ and data nets, hold buffers, a full route again). Its route is clean, but
 on the flow's extraction hold fell to -95 ps, since the stage also split
 tree nets above the clock gates, and 346 data pins stayed over 320 ps; it
 was not taken to sign-off. The stage now moves register clock pins only
-(7ca81c4); that pass (eco-5) had not finished when this was written.
+(7ca81c4). That pass, eco-5, routed clean too and meets setup on the
+flow's extraction (+3 ps), but hold is -50 ps there (+1 ps before the
+route), again behind the gate clones that eco-3a's legalization moved.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 5fe0888
 with an empty HOME in 25 minutes at 4 threads: design, bench,
