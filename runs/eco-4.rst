@@ -248,8 +248,65 @@ the repair and the route do not meet. The misses then need the gates back
 beside their registers (at the tree stage, before the first route) or hold
 buffers routed among the kept wires.
 
-A sign-off run of eco-5 (``signoff run -j 11 --out build/signoff_eco5``,
-no ``--record``) and the project's checks were started on this layout.
+Sign-off run on eco-5
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ilkn_tx.toml -j 11 --out build/signoff_eco5`` on
+this layout (checkout of e7d6160, no ``--record``), 65 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - eco-5
+     - eco-3a
+   * - slack, setup
+     - met in every mode and corner, func +1.5 ps at SS
+     - met, func +4.2 ps at SS
+   * - slack, hold func SS / TT / FF
+     - -45.8 / -44.9 / -50.3 ps on 2 / 8 / 18 endpoints, count register
+       scan links (``channels[72].count[16]`` into
+       ``channels[207].count[19]``)
+     - -47.8 / -49.2 / -56.5 ps on 10 / 14 / 23
+   * - slack, hold shift SS / TT / FF
+     - -76.6 / -61.3 / -71.7 ps on 691 / 1,098 / 1,235 endpoints, worst a
+       packet buffer macro into the packer's ``read_data`` (SS) and
+       ``sw_bytes[3]`` into the ingress (TT, FF); output hold
+       ``ring_out_valid`` -5.5 ps at FF
+     - -47.8 / -49.2 / -56.5 ps, as in func
+   * - electrical, data slew SS / TT / FF
+     - 258 / 189 / 258 pins over 320 ps, worst 0.59 ns at count gate
+       clones' scan enables
+     - 1,153 / 938 / 1,246, worst 0.82 ns
+   * - clocks, register clock-pin slew at TT
+     - 182.5 ps on 22 of 23,381 pins (``channels[78].count[15]``)
+     - 213.5 ps on 69
+   * - routing, drc, lvs
+     - pass: 0 router violations, 0 shorts, 0 opens, 0 DRC violations in
+       the 95 sampled windows
+     - clean
+   * - ir, power
+     - 2.70% (estimate), 117.5 mW at TT (estimate)
+     - the same
+
+Verdict: ``SIGNOFF FAIL ilkn_tx (not signed off): 25 passed; failed:
+slack; open: clocks, electrical, record``. The shift hold misses are new:
+``eco_fix`` repaired hold only under the functional SDC, with scan_en low
+and free, while ``eco_prepare`` repairs shift hold under the shift SDC,
+whose clocks differ (every tree on clk_core through the test muxes). The
+stage needs the shift repair too.
+
+The project's checks (``make checks CORES=3``): scan shift through all 16
+chains passes; check_cells passes (SLVT 10.74%, utilization 60.37%);
+check_clocks fails at SS: clk_core insertion 665.0 ps and skew 347.9 ps
+(eco-3a: 607.4 and 253.8), clk_half 502.1 and 132.2 ps, clk_qtr 438.1 and
+37.5 ps, crossing clk_core to clk_half 157.4 ps, east column 396.4 ps, shift
+skew 430.5 ps. The split buffers add their delay to the registers behind
+them, which raises the latest register.
+
+eco-5 has fewer sign-off misses in the functional mode than eco-3a and
+more in shift, and misses the clock targets by more, so eco-3a stays the
+layout of record. ``make final`` at this commit builds eco-5.
 
 .. image:: eco-5.png
 

@@ -233,8 +233,10 @@ clock tree. Overflow is the global placer's routing estimate.
        before the route)
      - 0 overflow, 1,449,010 um; detailed route clean in thirteen rounds,
        0 antenna violations
-     - see runs/eco-4.rst
-     - 116,051 cells; SLVT 10.09%
+     - sign-off: routing, drc and lvs clean; hold -50.3 ps (func FF),
+       -76.6 ps on 1,235 endpoints in shift; 258 data pins and 22 clock
+       pins over their slew limits (runs/eco-4.rst)
+     - 116,051 cells; SLVT 10.74%; utilization 60.37%
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock

@@ -30,9 +30,15 @@ and data nets, hold buffers, a full route again). Its route is clean, but
 on the flow's extraction hold fell to -95 ps, since the stage also split
 tree nets above the clock gates, and 346 data pins stayed over 320 ps; it
 was not taken to sign-off. The stage now moves register clock pins only
-(7ca81c4). That pass, eco-5, routed clean too and meets setup on the
-flow's extraction (+3 ps), but hold is -50 ps there (+1 ps before the
-route), again behind the gate clones that eco-3a's legalization moved.
+(7ca81c4). That pass, eco-5, routed clean too, and its sign-off run
+ended `SIGNOFF FAIL` with 25 checks passed: routing, drc and lvs clean,
+setup met everywhere (+1.5 ps at SS), data slew down to 189 to 258 pins
+and clock-pin slew to 22 pins (182.5 ps at TT), functional hold -50.3 ps
+on 18 endpoints at FF; but shift hold fell to -76.6 ps on up to 1,235
+endpoints, since `eco_fix` repairs hold under the functional constraints
+only, and the clock targets are missed by more (clk_core insertion
+665.0 ps). eco-3a stays the layout of record; `make final` at this commit
+builds eco-5.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 5fe0888
 with an empty HOME in 25 minutes at 4 threads: design, bench,
@@ -80,6 +86,8 @@ violations left in the count array).
 | setup / hold after routing, func, flow's own extraction, no ECO | 0 | setup -152.4 ps, TNS -5.76 ns; hold -8.9 ps (-58.6 ps with scan_en free); open | f900c03, runs/route-3.rst |
 | setup / hold WNS, func and shift, SS, TT, FF | 0 | eco-3a: setup +4.2 / +85.8 / +115.0 ps (func), +683 ps or more (shift); hold -47.8 / -49.2 / -56.5 ps on 10 / 14 / 23 count register scan links; open | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
 | gate-level simulation, synthesized and final netlists, three random starts and all ones | pass | pass, 24 of 24 on eco-3a | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
+| data slew, clock-pin slew at TT, eco-5 | 320 ps, 60 ps | 258 / 189 / 258 pins over 320 ps at SS / TT / FF, worst 0.59 ns at count gate scan enables; clock-pin slew 182.5 ps on 22 pins; open | 7ca81c4 layout, runs/eco-4.rst (sign-off run) |
+| setup / hold WNS, eco-5 | 0 | setup met in every mode and corner (+1.5 ps func SS); hold func -45.8 / -44.9 / -50.3 ps on 2 / 8 / 18 endpoints, shift -76.6 / -61.3 / -71.7 ps on 691 / 1,098 / 1,235; open | 7ca81c4 layout, runs/eco-4.rst (sign-off run) |
 | data slew, clock-pin slew at TT | 320 ps, 60 ps | eco-3a: 938 pins over 320 ps at TT (1,246 at FF), worst 0.82 ns at count gate scan enables; clock-pin slew 213.5 ps on 69 pins; clk_core port skew within 44.4 ps (passes); open | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
 | IR drop, static | 3% | eco-3a: 2.70% (18.9 mV, estimate) | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
 | DRC, LVS, routing | 0 | eco-3a: 0 DRC violations in the sampled windows (79,090 markers in the 16 rules that stock blocks break, not judged), 0 shorts, 0 opens, 0 router violations | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
