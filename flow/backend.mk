@@ -82,9 +82,13 @@ $(eval $(call pnr_stage,eco_grt,eco_grt,$(eco_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,eco_route,eco_route,$(eco_grt_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,eco_vt,eco_vt,$(eco_route_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,eco_fix,eco_fix,$(eco_vt_STAMP),$(REPAIR_COMMON)))
-$(eval $(call pnr_stage,eco_fix_grt,eco_fix_grt,$(eco_fix_STAMP),$(REPAIR_COMMON) $(PNR_SCRIPTS)/eco_grt.tcl))
+$(eval $(call pnr_stage,eco_fix_shift,eco_fix_shift,$(eco_fix_STAMP),$(REPAIR_COMMON)))
+$(eval $(call pnr_stage,eco_fix_grt,eco_fix_grt,$(eco_fix_shift_STAMP),$(REPAIR_COMMON) $(PNR_SCRIPTS)/eco_grt.tcl))
 $(eval $(call pnr_stage,eco_fix_route,eco_fix_route,$(eco_fix_grt_STAMP),$(REPAIR_COMMON) $(PNR_SCRIPTS)/eco_route.tcl))
 $(eval $(call pnr_stage,eco_fix_vt,eco_fix_vt,$(eco_fix_route_STAMP),$(REPAIR_COMMON) $(PNR_SCRIPTS)/eco_vt.tcl))
+$(eval $(call pnr_stage,eco_slew,eco_slew,$(eco_fix_vt_STAMP),$(REPAIR_COMMON)))
+$(eval $(call pnr_stage,eco_slew_vt,eco_slew_vt,$(eco_slew_STAMP),$(REPAIR_COMMON) $(PNR_SCRIPTS)/eco_vt.tcl))
+$(eval $(call pnr_stage,eco_shift_vt,eco_shift_vt,$(eco_slew_vt_STAMP),$(REPAIR_COMMON)))
 
 # ECO=0 finishes the routed database as it is, without the ECO stages.
 ECO ?= 1
@@ -92,8 +96,8 @@ ifeq ($(ECO),0)
 FINISH_AFTER := $(drt_STAMP)
 export FINISH_INPUT := 11_detail_route
 else
-FINISH_AFTER := $(eco_fix_vt_STAMP)
-export FINISH_INPUT := 11_6_eco_fix_vt
+FINISH_AFTER := $(eco_shift_vt_STAMP)
+export FINISH_INPUT := 11_8_eco_shift_vt
 endif
 $(eval $(call pnr_stage,finish,finish,$(FINISH_AFTER),$(ROUTE_COMMON)))
 
@@ -125,7 +129,7 @@ cts: $(scan_order_STAMP)
 repair: $(shift_repair_STAMP)
 global_route: $(grt_STAMP)
 route: $(drt_STAMP)
-eco: $(eco_fix_vt_STAMP)
+eco: $(eco_shift_vt_STAMP)
 final: $(GDS_STAMP)
 
 # A small picture of the routed block for the README.

@@ -140,8 +140,10 @@ The layout of runs/route-2.rst was built with `make cts CORES=8`, then
 `make final CORES=12`; detailed routing then needs about 41 GB.
 After detailed routing, `make final` runs the ECO stages (`eco_prepare`,
 `eco`, `eco_grt`, `eco_route`, `eco_vt`, runs/eco-3.rst, then `eco_fix`,
-`eco_fix_grt`, `eco_fix_route` and `eco_fix_vt`, runs/eco-4.rst); `ECO=0`
-finishes the routed database without them. `eco_route` and `eco_fix_route`
+`eco_fix_shift`, `eco_fix_grt`, `eco_fix_route` and `eco_fix_vt`,
+runs/eco-4.rst and runs/eco-6.rst, and last the threshold swaps on the
+routed wires `eco_slew`, `eco_slew_vt` and `eco_shift_vt`, runs/eco-6.rst);
+`ECO=0` finishes the routed database without them. `eco_route` and `eco_fix_route`
 each route the whole block again in 75 to 95 minutes at 12 threads, so
 from a clean checkout the flow routes the block three times and takes
 longer than seven hours at 12 threads. It peaked at 45.5 GB on eco-3a and
