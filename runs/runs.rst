@@ -237,6 +237,20 @@ clock tree. Overflow is the global placer's routing estimate.
        -76.6 ps on 1,235 endpoints in shift; 258 data pins and 22 clock
        pins over their slew limits (runs/eco-4.rst)
      - 116,051 cells; SLVT 10.74%; utilization 60.37%
+   * - eco-6
+     - 194d267
+     - as eco-5, with ``eco_fix_shift`` (shift hold, a 45 ps margin on scan
+       links across clock nets) before the route and the swap stages
+       ``eco_slew``, ``eco_slew_vt`` and ``eco_shift_vt`` after it
+     - flow's extraction after the swaps: setup -29 ps
+     - 0
+     - flow's extraction: func -29 ps; shift -78.9 ps on 1,586 endpoints,
+       the test clock net drawn long again (71.1 fF)
+     - 0 overflow, 1,463,231 um; detailed route 1 violation after sixteen
+       rounds (M3 spacing to VDD in the count array window)
+     - not run; 670 data pins over 300 ps and 22 register clock pins over
+       70 ps at SS on the flow's extraction (runs/eco-6.rst)
+     - 117,359 cells; SLVT 10.08%
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
@@ -244,5 +258,5 @@ trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
 sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL),
-``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst`` and ``eco-4.rst`` (the ECOs of route-3), ``room-hold.rst``
+``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst`` and ``eco-6.rst`` (the ECOs of route-3), ``room-hold.rst``
 (the other channels during a room hold) and ``mutants.rst``.

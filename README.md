@@ -37,8 +37,20 @@ and clock-pin slew to 22 pins (182.5 ps at TT), functional hold -50.3 ps
 on 18 endpoints at FF; but shift hold fell to -76.6 ps on up to 1,235
 endpoints, since `eco_fix` repairs hold under the functional constraints
 only, and the clock targets are missed by more (clk_core insertion
-665.0 ps). eco-3a stays the layout of record; `make final` at this commit
-builds eco-5.
+665.0 ps).
+
+A sixth pass, eco-6 (runs/eco-6.rst), added a shift hold stage before the
+last route and flavour swaps on the routed wires after it. On the flow's
+extraction it is worse than eco-5 (setup -29 ps, functional hold -29 ps,
+shift hold -78.9 ps on 1,586 endpoints, 670 data pins over 300 ps, one
+router violation left), so it was not taken to sign-off. The record shows
+why repairs before a full route don't hold: each route of the whole block
+draws the long nets again, and the test clock net to the clock muxes came
+out at 46.5, 62.7 and 71.1 fF on eco-3a, eco-5 and eco-6, which moved every
+clk_half and clk_qtr register by up to 100 ps in shift. Routing only the
+touched nets among kept wires stopped on a missing pin access point in
+each of five tries. eco-3a stays the layout of record; `make final` at
+this commit builds eco-6.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 5fe0888
 with an empty HOME in 25 minutes at 4 threads: design, bench,
@@ -88,6 +100,7 @@ violations left in the count array).
 | gate-level simulation, synthesized and final netlists, three random starts and all ones | pass | pass, 24 of 24 on eco-3a | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
 | data slew, clock-pin slew at TT, eco-5 | 320 ps, 60 ps | 258 / 189 / 258 pins over 320 ps at SS / TT / FF, worst 0.59 ns at count gate scan enables; clock-pin slew 182.5 ps on 22 pins; open | 7ca81c4 layout, runs/eco-4.rst (sign-off run) |
 | setup / hold WNS, eco-5 | 0 | setup met in every mode and corner (+1.5 ps func SS); hold func -45.8 / -44.9 / -50.3 ps on 2 / 8 / 18 endpoints, shift -76.6 / -61.3 / -71.7 ps on 691 / 1,098 / 1,235; open | 7ca81c4 layout, runs/eco-4.rst (sign-off run) |
+| setup / hold / slew, eco-6, flow's extraction (SS and FF) | 0, 320 ps | setup -29 ps; hold func -29 ps, shift -78.9 ps on 1,586 endpoints; 670 data pins over 300 ps; 22 register clock pins over 70 ps at SS; 1 router violation; not taken to sign-off | 194d267, runs/eco-6.rst |
 | data slew, clock-pin slew at TT | 320 ps, 60 ps | eco-3a: 938 pins over 320 ps at TT (1,246 at FF), worst 0.82 ns at count gate scan enables; clock-pin slew 213.5 ps on 69 pins; clk_core port skew within 44.4 ps (passes); open | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
 | IR drop, static | 3% | eco-3a: 2.70% (18.9 mV, estimate) | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
 | DRC, LVS, routing | 0 | eco-3a: 0 DRC violations in the sampled windows (79,090 markers in the 16 rules that stock blocks break, not judged), 0 shorts, 0 opens, 0 router violations | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
