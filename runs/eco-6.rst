@@ -263,7 +263,46 @@ eco-5 and eco-6:
 
 So the router of this installation can't route among wires that it did not
 draw in the same session: a pin of a kept net loses its access point, and
-the router stops when it needs that net. Whether a second route in the same
-session as the first (as the flow scripts' antenna repair runs it) routes
-only the changed nets was being tried when this record was written; see
-below.
+the router stops when it needs that net. 
+
+A second route in the same session
+----------------------------------
+
+The flow scripts of the installation repair antennas by routing a second
+time in the session of the first route. A scratch script did the same on
+eco-6 (12 threads): the detailed route of ``eco_fix_grt``'s database as
+``eco_fix_route`` runs it, then, in the same session, eco-6's extraction
+read back, ``global_route -start_incremental``, ``repair_timing -hold``
+(5 ps margin, scan_en low), the new cells legalized with the others locked,
+``global_route -end_incremental`` and ``detailed_route`` again.
+
+- The first route repeated eco-6's exactly: 50,371 violations after round
+  0, the same one left after sixteen, and functional hold -71.7 ps on
+  eco-6's extraction. 5,257 s.
+- The repair added 46 hold buffers; hold read -17.1 ps with the new nets
+  at their pins only.
+- The second route passed 4,434 / 390 / 232 / 32 / 5 / 4 / 4 / 1
+  violations after rounds 0 to 7 and kept the one left by the first route
+  to round 16, with every net wired. 2,147 s; peak 47.7 GB over the
+  session, with 24 GB of swap on the machine.
+
+- Read on the extraction of the result (SS and FF, scan_en low): setup
+  -86.4 ps and TNS -1,415.4 ps (eco-6's route: -86 ps and -1,416 ps), hold
+  -17.1 ps, the figure that the repair read with the new nets at their
+  pins only. Every clk_core hold endpoint is at +5.03 ps or more, the
+  repair's margin; the two left are ``u_skid`` entry scan links on
+  clk_half at -17.1 and -16.7 ps, which the repair did not reach
+  (``RSZ-0064``).
+
+So in one session the router routes the changed nets and mends what they
+disturb, in 36 minutes against 88 for the whole block, and the wires it
+kept keep their timing: the repair's figure held through the route, where
+each new session's full route had moved hold by 50 to 100 ps, and a route
+among kept wires in a new session stops on ``DRT-1231``. This is the ECO
+route that the flow lacked. The next pass puts its repairs (hold in both
+modes, the slow scan enable and clock nets) into the session of the last
+full route, and repeats repair and route there until they hold. The shift
+constraints can't be loaded in the same session as the functional ones,
+so the shift repairs need to be chosen in a session of their own on the
+same route's extraction (which the route repeats exactly at 12 threads)
+and applied in the route's session.

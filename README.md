@@ -49,8 +49,11 @@ draws the long nets again, and the test clock net to the clock muxes came
 out at 46.5, 62.7 and 71.1 fF on eco-3a, eco-5 and eco-6, which moved every
 clk_half and clk_qtr register by up to 100 ps in shift. Routing only the
 touched nets among kept wires stopped on a missing pin access point in
-each of five tries. eco-3a stays the layout of record; `make final` at
-this commit builds eco-6.
+each of five tries in a new session; but a second route in the session of
+the first routed 46 hold buffers in 36 minutes and kept the timing of the
+other wires (setup unchanged at -86.4 ps, hold at the repair's own
+-17.1 ps), which gives the next pass its ECO route. eco-3a stays the
+layout of record; `make final` at this commit builds eco-6.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 5fe0888
 with an empty HOME in 25 minutes at 4 threads: design, bench,
