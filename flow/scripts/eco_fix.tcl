@@ -24,13 +24,25 @@ set fix_data_slew 300                 ;# ps at SS and FF; the library limit is 3
 set fix_group_radius 15               ;# um from a group's centre
 set fix_group_size 32                 ;# loads a new buffer drives
 set fix_fanout_split 16               ;# loads above which a buffer's net is split by place
-set fix_hold_margin 5                 ;# ps
+if {![info exists fix_hold_margin]} {
+  set fix_hold_margin 5               ;# ps
+}
 set fix_clock_buffer BUFx4f_ASAP7_75t_L
 set fix_buffer BUFx4f_ASAP7_75t_L
 set fix_buffer_large BUFx6f_ASAP7_75t_L
 
+# eco_round runs this script again in each ECO round of eco_fix_route, on
+# the routed database of that session, with its own input, extraction and
+# output.
+if {![info exists fix_stage]} {
+  set fix_stage eco_fix
+  set fix_input 11_4_eco_vt
+  set fix_spef $pnr_dir/logs/eco_after.spef
+  set fix_output 11_5_eco_fix
+}
+
 set ::clock_tree_built 1
-read_stage_corners 11_4_eco_vt
+read_stage_corners $fix_input
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_dont_use $dont_use_cells
@@ -44,7 +56,7 @@ foreach {layer adjustment} $routing_layer_adjustments {
 # The wires are those of eco_route; eco_vt swapped flavours only, on the
 # same pins.
 foreach corner {slow fast} {
-  read_spef -corner $corner $pnr_dir/logs/eco_after.spef
+  read_spef -corner $corner $fix_spef
 }
 
 # Every cell as routed, to find the ones this stage adds, resizes or moves.
@@ -82,7 +94,7 @@ proc register_clock_pin {iterm} {
 # Pins over a slew limit, as the timer's design rule report gives them.
 proc data_pins_over {limit} {
   set_max_transition $limit [current_design]
-  set report $::pnr_dir/logs/eco_fix_slew.rpt
+  set report $::pnr_dir/logs/${::fix_stage}_slew.rpt
   report_check_types -max_slew -violators > $report
   set_max_transition 320 [current_design]
   set file [open $report]
@@ -103,7 +115,7 @@ proc report_fix {label} {
   set hold [sta::worst_slack -min]
   unset_case_analysis [get_ports scan_en]
   set shift_hold [sta::worst_slack -min]
-  puts [format "eco_fix: %s: func setup %.0f ps, TNS %.0f ps, hold %.0f ps, hold with scan_en free %.0f ps, %d clock pins over %d ps, %d data pins over %d ps, %d cells" \
+  puts [format "$::fix_stage: %s: func setup %.0f ps, TNS %.0f ps, hold %.0f ps, hold with scan_en free %.0f ps, %d clock pins over %d ps, %d data pins over %d ps, %d cells" \
     $label $setup $tns $hold $shift_hold [llength [clock_pins_over $::fix_clock_slew]] $::fix_clock_slew \
     [dict size [data_pins_over $::fix_data_slew]] $::fix_data_slew [llength [[ord::get_db_block] getInsts]]]
 }
@@ -142,11 +154,18 @@ proc place_groups {iterms radius size} {
   return $groups
 }
 
+# Names of new cells and nets; an ECO round gives its own prefix.
+if {![info exists fix_prefix]} {
+  set fix_prefix ecofix
+}
 set new_cells 0
 proc add_buffer {master_name net loads x y sig_type} {
-  set name "ecofix_$::new_cells"
+  set name "${::fix_prefix}_$::new_cells"
   set buffer [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
-  set leaf [odb::dbNet_create $::block "ecofix_net_$::new_cells"]
+  set leaf [odb::dbNet_create $::block "${::fix_prefix}_net_$::new_cells"]
+  if {$buffer eq "NULL" || $leaf eq "NULL"} {
+    error "$::fix_stage: $name or its net exists already"
+  }
   $leaf setSigType $sig_type
   foreach iterm $loads {
     $iterm disconnect
@@ -186,7 +205,7 @@ foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
   }
 }
 if {[dict size $port_registers] == 0} {
-  error "eco_fix: no port registers found"
+  error "$fix_stage: no port registers found"
 }
 
 set clock_nets {}
@@ -209,7 +228,7 @@ dict for {name net} $clock_nets {
     incr clock_buffers
   }
 }
-puts "eco_fix: [dict size $clock_nets] clock nets with a register pin over $fix_clock_slew ps, $clock_buffers buffers"
+puts "$fix_stage: [dict size $clock_nets] clock nets with a register pin over $fix_clock_slew ps, $clock_buffers buffers"
 
 # DATA PINS
 # A buffer that drives many loads has its net split by place, like the
@@ -254,7 +273,7 @@ dict for {name net} $slow_nets {
     incr data_buffers
   }
 }
-puts "eco_fix: [dict size $slow_nets] nets with a data pin over $fix_data_slew ps, $split_nets split by place, $data_buffers buffers"
+puts "$fix_stage: [dict size $slow_nets] nets with a data pin over $fix_data_slew ps, $split_nets split by place, $data_buffers buffers"
 
 # HOLD
 # Repaired on the extracted wires with scan_en held low, as sign-off times
@@ -265,6 +284,57 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $fix_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $fix_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+
+# Scan inputs that the repair leaves under the margin with scan_en low
+# (RSZ-0064; on eco-5's route two u_skid links on clk_half at -17 to -19
+# ps) get hold cells in front of the pin, one at a time, up to four, as
+# long as the pin keeps its setup margin: on eco-5's route three such pins
+# took eight cells and setup fell to -57 ps, so a cell that leaves the pin
+# under the setup margin is taken out again.
+if {![info exists fix_si_cells]} {
+  set fix_si_cells 0
+}
+if {$fix_si_cells} {
+  set_case_analysis 0 [get_ports scan_en]
+  set si_master [$db findMaster HB2xp67_ASAP7_75t_R]
+  set si_cells 0
+  set si_pins 0
+  foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack >= $fix_hold_margin} {
+      continue
+    }
+    incr si_pins
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    for {set count 0} {$count < 4 && [get_property $pin slack_min] < $fix_hold_margin} {incr count} {
+      set net [$iterm getNet]
+      set cell [odb::dbInst_create $block $si_master "${fix_prefix}_si_$si_cells"]
+      set leaf [odb::dbNet_create $block "${fix_prefix}_si_net_$si_cells"]
+      if {$cell eq "NULL" || $leaf eq "NULL"} {
+        error "$fix_stage: ${fix_prefix}_si_$si_cells or its net exists already"
+      }
+      $iterm disconnect
+      $iterm connect $leaf
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $leaf
+      lassign [$inst getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set setup [get_property $pin slack_max]
+      if {$setup ne "" && $setup < $setup_margin} {
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $leaf
+        break
+      }
+      incr si_cells
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  puts "$fix_stage: $si_pins scan inputs under $fix_hold_margin ps with scan_en low, $si_cells hold cells in front of them"
+}
 
 # PLACEMENT
 # Cells as routed stay where they are; new and resized cells are legalized
@@ -311,7 +381,7 @@ proc bin_fill {} {
   return [list [lindex $fills 0] $over]
 }
 lassign [bin_fill] fullest over
-puts [format "eco_fix: fullest 10 um bin %.1f%% of its area, %d bins over 92%%" $fullest $over]
+puts [format "$fix_stage: fullest 10 um bin %.1f%% of its area, %d bins over 92%%" $fullest $over]
 
 report_fix "repaired, new nets at their pins only"
-write_stage 11_5_eco_fix
+write_stage $fix_output
