@@ -232,8 +232,17 @@ puts "$fix_stage: [dict size $clock_nets] clock nets with a register pin over $f
 
 # DATA PINS
 # A buffer that drives many loads has its net split by place, like the
-# clock nets. Any other driver gets one strong buffer beside it, which then
-# drives the wire.
+# clock nets. A logic cell or a weaker buffer gets one strong buffer
+# (BUFx6f) beside it, which then drives the wire. A buffer of that strength
+# or more with fewer loads is left to the flavour swaps of eco_slew: there
+# the slow pin comes from the wire, and a buffer beside the driver in front
+# of the same wire only adds its delay. On eco-7's route two such
+# buffers, a BUFx6f behind the BUFx6f ecofix_187 (eco_round1_fix_78,
+# 46 fF) and one behind a BUFx24 (eco_round1_fix_104, 80 fF), lay on 390
+# and 8 of the 403 functional setup paths under -20 ps, the worst at
+# -228 ps, with over 300 ps in the next gate from the slew of the wire
+# (runs/eco-7.rst). A long wire of that kind needs a repeater along it,
+# which this stage does not place.
 set slow_nets {}
 dict for {name slew} [data_pins_over $fix_data_slew] {
   set pin [get_pins -quiet $name]
@@ -248,6 +257,7 @@ dict for {name slew} [data_pins_over $fix_data_slew] {
 }
 set data_buffers 0
 set split_nets 0
+set left_to_swaps 0
 dict for {name net} $slow_nets {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -260,6 +270,11 @@ dict for {name net} $slow_nets {
     }
   }
   set driver_master [[$driver getInst] getMaster]
+  if {[regexp {^BUFx([0-9]+)} [$driver_master getName] -> strength] && $strength >= 6
+      && [llength $loads] <= $fix_fanout_split} {
+    incr left_to_swaps
+    continue
+  }
   if {[string match BUF* [$driver_master getName]] && [llength $loads] > $fix_fanout_split} {
     foreach group [place_groups $loads $fix_group_radius $fix_group_size] {
       lassign $group x y members
@@ -273,7 +288,7 @@ dict for {name net} $slow_nets {
     incr data_buffers
   }
 }
-puts "$fix_stage: [dict size $slow_nets] nets with a data pin over $fix_data_slew ps, $split_nets split by place, $data_buffers buffers"
+puts "$fix_stage: [dict size $slow_nets] nets with a data pin over $fix_data_slew ps, $split_nets split by place, $data_buffers buffers, $left_to_swaps driven by a BUFx6 or stronger with $fix_fanout_split loads or fewer left to the swaps"
 
 # HOLD
 # Repaired on the extracted wires with scan_en held low, as sign-off times
