@@ -251,6 +251,24 @@ clock tree. Overflow is the global placer's routing estimate.
      - not run; 670 data pins over 300 ps and 22 register clock pins over
        70 ps at SS on the flow's extraction (runs/eco-6.rst)
      - 117,359 cells; SLVT 10.08%
+   * - eco-7
+     - cf887cf
+     - as eco-5 up to its full route; then, in the route's session, one
+       ECO round chosen on that route's extraction (``eco_fix`` and
+       ``eco_fix_shift`` in sessions of their own, the test clock taken
+       from the clk_core port, 1,392 cells) and an incremental route;
+       swap stages after it
+     - sign-off: func SS -112.7 ps on 53 endpoints, behind two of the
+       round's data buffers; met elsewhere
+     - -1.084 (sign-off, func SS)
+     - sign-off: met in func at every corner and in shift at SS and TT;
+       shift FF -4.4 ps on 7 macro data inputs
+     - first route as eco-5's (clean in thirteen rounds); second route 30
+       violations after sixteen rounds, all in the count array window
+     - sign-off: SIGNOFF FAIL; lvs 5 shorts and drc 2 markers from those
+       violations; clock-pin slew 63.6 ps on 9 pins; 59 / 83 / 137 data
+       pins over 320 ps (runs/eco-7.rst)
+     - 117,443 cells; SLVT 11.17%; utilization 60.71%
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
@@ -258,5 +276,5 @@ trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
 sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL),
-``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst`` and ``eco-6.rst`` (the ECOs of route-3), ``room-hold.rst``
+``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst`` and ``eco-7.rst`` (the ECOs of route-3), ``room-hold.rst``
 (the other channels during a room hold) and ``mutants.rst``.

@@ -52,8 +52,27 @@ touched nets among kept wires stopped on a missing pin access point in
 each of five tries in a new session; but a second route in the session of
 the first routed 46 hold buffers in 36 minutes and kept the timing of the
 other wires (setup unchanged at -86.4 ps, hold at the repair's own
--17.1 ps), which gives the next pass its ECO route. eco-3a stays the
-layout of record; `make final` at this commit builds eco-6.
+-17.1 ps), which gives the next pass its ECO route.
+
+The seventh pass, eco-7 (runs/eco-7.rst), makes that the flow's last
+route: after its full route, `eco_fix_route` extracts the route, chooses
+the functional and the shift repairs on it in sessions of their own, and
+routes them in the route's own session. The shift repair first takes the
+test clock buffer's input from the clk_core port and sizes it, since the
+test path to the clock muxes had been late by more than its whole delay
+chain. Its sign-off run ended `SIGNOFF FAIL`: hold is met in the
+functional mode at every corner and in shift at SS and TT for the first
+time on the current RTL (shift FF -4.4 ps on 7 macro data inputs),
+clock-pin slew is down to 63.6 ps on 9 pins and data slew to 59 to 137
+pins; but setup fails at SS (-112.7 ps on 53 endpoints, behind two of the
+round's data buffers placed beside strong drivers in front of long
+wires), and the second route left 30 violations in the count array
+window, which sign-off reads as 5 shorts and 2 M6 spacing markers. The
+clock targets are missed by more than on eco-3a. eco-3a stays the layout
+of record, the only one with a clean route and setup met; eco-7 is the
+best in hold and slew (runs/eco-7.png). `eco_fix` no longer puts a
+buffer beside a strong buffer (after eco-7, not yet run), so `make final`
+at this commit builds neither eco-7 nor eco-3a.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 5fe0888
 with an empty HOME in 25 minutes at 4 threads: design, bench,
@@ -103,6 +122,9 @@ violations left in the count array).
 | gate-level simulation, synthesized and final netlists, three random starts and all ones | pass | pass, 24 of 24 on eco-3a | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
 | data slew, clock-pin slew at TT, eco-5 | 320 ps, 60 ps | 258 / 189 / 258 pins over 320 ps at SS / TT / FF, worst 0.59 ns at count gate scan enables; clock-pin slew 182.5 ps on 22 pins; open | 7ca81c4 layout, runs/eco-4.rst (sign-off run) |
 | setup / hold WNS, eco-5 | 0 | setup met in every mode and corner (+1.5 ps func SS); hold func -45.8 / -44.9 / -50.3 ps on 2 / 8 / 18 endpoints, shift -76.6 / -61.3 / -71.7 ps on 691 / 1,098 / 1,235; open | 7ca81c4 layout, runs/eco-4.rst (sign-off run) |
+| setup / hold WNS, eco-7 | 0 | setup func -112.7 ps at SS on 53 endpoints (TNS -1.08 ns), met at TT and FF and in shift; hold met in func at SS / TT / FF (+8.1 / +4.4 / +0.5 ps) and in shift at SS and TT, shift FF -4.4 ps on 7 endpoints; open | cf887cf layout, runs/eco-7.rst (sign-off run) |
+| slew, routing, eco-7 | 320 ps, 60 ps, 0 | data slew 59 / 83 / 137 pins over 320 ps at SS / TT / FF, worst 0.70 ns; clock-pin slew 63.6 ps at TT on 9 pins; 30 router violations in the count array window, read by sign-off as 5 shorts (lvs) and 2 M6.S.2 markers (drc); open | cf887cf layout, runs/eco-7.rst (sign-off run) |
+| clock targets, eco-7, SS | 350 / 420 / 80 / 360 ps | clk_core insertion 717.3 ps, skew 335.8 ps; clk_half 525.8 / 131.9 ps; clk_qtr 461.7 / 37.8 ps; crossing 127.2 ps; east column 420.8 ps; shift 505.2 ps; SLVT 11.17%, utilization 60.71%, scan shift pass; open | cf887cf layout, runs/eco-7.rst (`make checks`) |
 | setup / hold / slew, eco-6, flow's extraction (SS and FF) | 0, 320 ps | setup -29 ps; hold func -29 ps, shift -78.9 ps on 1,586 endpoints; 670 data pins over 300 ps; 22 register clock pins over 70 ps at SS; 1 router violation; not taken to sign-off | 194d267, runs/eco-6.rst |
 | data slew, clock-pin slew at TT | 320 ps, 60 ps | eco-3a: 938 pins over 320 ps at TT (1,246 at FF), worst 0.82 ns at count gate scan enables; clock-pin slew 213.5 ps on 69 pins; clk_core port skew within 44.4 ps (passes); open | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
 | IR drop, static | 3% | eco-3a: 2.70% (18.9 mV, estimate) | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
@@ -156,11 +178,15 @@ The layout of runs/route-2.rst was built with `make cts CORES=8`, then
 `make final CORES=12`; detailed routing then needs about 41 GB.
 After detailed routing, `make final` runs the ECO stages (`eco_prepare`,
 `eco`, `eco_grt`, `eco_route`, `eco_vt`, runs/eco-3.rst, then `eco_fix`,
-`eco_fix_shift`, `eco_fix_grt`, `eco_fix_route` and `eco_fix_vt`,
-runs/eco-4.rst and runs/eco-6.rst, and last the threshold swaps on the
-routed wires `eco_slew`, `eco_slew_vt` and `eco_shift_vt`, runs/eco-6.rst);
+`eco_fix_grt`, `eco_fix_route` and `eco_fix_vt`, runs/eco-4.rst; in
+`eco_fix_route` the full route is followed by an ECO round in the same
+session, which runs `eco_fix` and `eco_fix_shift` again on that route's
+extraction in sessions of their own and routes their cells,
+runs/eco-7.rst; and last the threshold swaps on the routed wires
+`eco_slew`, `eco_slew_vt` and `eco_shift_vt`, runs/eco-6.rst);
 `ECO=0` finishes the routed database without them. `eco_route` and `eco_fix_route`
-each route the whole block again in 75 to 95 minutes at 12 threads, so
+each route the whole block again in 75 to 95 minutes at 12 threads, and
+the ECO round of `eco_fix_route` takes about 80 minutes more (eco-7), so
 from a clean checkout the flow routes the block three times and takes
 longer than seven hours at 12 threads. It peaked at 45.5 GB on eco-3a and
 46 GB on eco-2, and passed 49 GB in an earlier run, where the kernel
