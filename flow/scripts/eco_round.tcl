@@ -23,6 +23,8 @@
 #      detailed_route.
 # Needs: pnr_dir, block, eco_rounds, the route settings.
 
+set eco_round_route_rounds 24
+
 source [file join [file dirname [info script]] eco_state.tcl]
 
 set eco_round_scripts [file dirname [file normalize [info script]]]
@@ -84,9 +86,12 @@ for {set eco_round $eco_round_first} {$eco_round <= $eco_rounds} {incr eco_round
   global_route -end_incremental
   puts "eco_round $eco_round: [llength $touched] nets touched, $cleared wires cleared"
 
+  # The round's route may take more rounds than the full one: on eco-7 it
+  # stood at 77, 56, 32 and 30 violations after rounds 13 to 16, all in
+  # one window of the count array (runs/eco-7.rst).
   set t0 [clock seconds]
   detailed_route \
-    -droute_end_iter $eco_route_rounds \
+    -droute_end_iter $eco_round_route_rounds \
     -or_seed 1 \
     -output_drc $round_dir/logs/route_drc.rpt \
     -verbose 1
