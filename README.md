@@ -71,8 +71,9 @@ window, which sign-off reads as 5 shorts and 2 M6 spacing markers. The
 clock targets are missed by more than on eco-3a. eco-3a stays the layout
 of record, the only one with a clean route and setup met; eco-7 is the
 best in hold and slew (runs/eco-7.png). `eco_fix` no longer puts a
-buffer beside a strong buffer (after eco-7, not yet run), so `make final`
-at this commit builds neither eco-7 nor eco-3a.
+buffer beside a strong buffer, and the round's route may take 24 rounds
+(both after eco-7, not yet run), so `make final` at this commit builds
+neither eco-7 nor eco-3a.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 5fe0888
 with an empty HOME in 25 minutes at 4 threads: design, bench,
