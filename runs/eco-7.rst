@@ -358,8 +358,41 @@ check_clocks fails at SS:
      - 505.2 ps
 
 The clock targets are further off than on eco-3a. clk_core's latest
-register is the same (``channels[126].count[3]``, from 381.5 to 717.3 ps
-at SS); why it is 110 ps later than on eco-3a was not read. In shift the
+register is the same (``channels[126].count[3]``, 717.3 ps at SS). Its
+clock path on the flow's extraction at SS (functional constraints, eco-3a
+against eco-7's route before the swaps, scratch reading):
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - eco-3a
+     - eco-7
+   * - ``clk_core`` port net (load, slew, arrival)
+     - 3.5 fF, 23.5 ps, 7.4 ps
+     - 15.4 fF, 71.0 ps, 25.5 ps
+   * - ``clkbuf_port22798`` output
+     - 30.1 ps
+     - 56.5 ps
+   * - ``clkbuf_leaf_24_clk_core`` output
+     - 420.5 ps
+     - 446.7 ps
+   * - ``u_icg_clone300`` output (load, slew)
+     - 622.2 ps (19.2 fF, 89.8 ps)
+     - 631.6 ps (45.4 fF, 203.3 ps)
+   * - ``ecofix_21`` output
+     - (none)
+     - 753.0 ps
+   * - ``channels[126].count[3]`` clock pin
+     - 637.8 ps
+     - 753.2 ps
+
+Two causes: the test clock buffer, now on the port net, adds 12 fF of
+wire there, which delays every register of the block by about 26 ps; and
+eco-5's ``eco_fix`` put a clock split buffer (``ecofix_21``) behind the
+gate clone that eco-3a's legalization moved 28.9 um, at the centre of its
+registers, so the gate now drives a 45 fF wire to that buffer and the
+buffer adds 121 ps. In shift the
 test clock from the port brings the ring_clk tree in at 212 ps, before
 clk_core's earliest registers (381.5 ps), which widens the spread that the
 own check reads while hold improves.
