@@ -388,7 +388,7 @@ against eco-7's route before the swaps, scratch reading):
      - 753.2 ps
 
 Two causes: the test clock buffer, now on the port net, adds 12 fF of
-wire there, which delays every register of the block by about 26 ps; and
+wire there, which delays every clk_core register by about 26 ps; and
 eco-5's ``eco_fix`` put a clock split buffer (``ecofix_21``) behind the
 gate clone that eco-3a's legalization moved 28.9 um, at the centre of its
 registers, so the gate now drives a 45 fF wire to that buffer and the
@@ -425,3 +425,8 @@ The picture is the route picture of eco-7's ``final.odb``, reduced with
 
 Scratch scripts for the readings above (the setup paths, the trials on
 eco-5's database, the state list check) are not part of the repository.
+
+For the next pass (reasoned, not tried): the test clock buffer placed
+beside the clk_core port, so that the port net keeps a short stub and the
+buffer drives the long net to the muxes; and the gate clones placed
+beside their registers before any split buffer is drawn behind them.
