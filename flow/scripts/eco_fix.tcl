@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
+source [file join [file dirname [info script]] corners_typ.tcl]
 
 # ECO ON THE ROUTED DATABASE, LAST ROUND
 # The earlier ECO stages repair on placement estimates and then route every
@@ -18,7 +19,8 @@ source [file join [file dirname [info script]] route_settings.tcl]
 # access point), and with every wire cleared and the guides of the
 # incremental global router it stood at 9,529 violations after four rounds,
 # against 945 on eco-3a's own route.
-set fix_clock_slew 68                 ;# ps at SS; sign-off's limit is 60 ps at TT (eco-3a: 262 ps at SS where sign-off read 213.5 ps at TT)
+set fix_clock_slew 57                 ;# ps at TT, where sign-off's limit is 60 ps (corners_typ.tcl)
+set fix_leaf_distance 20              ;# um from a leaf driver to its registers' centre
 set fix_clock_radius 20               ;# um; a clock net's registers share a buffer within this distance
 set fix_data_slew 300                 ;# ps at SS and FF; the library limit is 320 ps
 set fix_group_radius 15               ;# um from a group's centre
@@ -42,7 +44,7 @@ if {![info exists fix_stage]} {
 }
 
 set ::clock_tree_built 1
-read_stage_corners $fix_input
+read_stage_three_corners $fix_input
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_dont_use $dont_use_cells
@@ -55,7 +57,7 @@ foreach {layer adjustment} $routing_layer_adjustments {
 
 # The wires are those of eco_route; eco_vt swapped flavours only, on the
 # same pins.
-foreach corner {slow fast} {
+foreach corner {slow fast typ} {
   read_spef -corner $corner $fix_spef
 }
 
@@ -71,11 +73,12 @@ foreach inst [$block getInsts] {
 # after the edge at SS (runs/eco-4.rst).
 proc clock_pins_over {limit} {
   set over {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $limit && ![is_clock_gate [[sta::sta_to_db_pin $pin] getInst]]} {
-      lappend over $pin
+  foreach name [dict keys [typ_clock_pins_over $limit $::pnr_dir/logs/${::fix_stage}_clock_slew.rpt]] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "$::fix_stage: clock pin $name of the slew report not found"
     }
+    lappend over $pin
   }
   return $over
 }
@@ -213,6 +216,106 @@ foreach pin [clock_pins_over $fix_clock_slew] {
   set net [[sta::sta_to_db_pin $pin] getNet]
   dict set clock_nets [$net getName] $net
 }
+# A leaf driver far from its registers is moved to their centre, with the
+# delay buffers that feed it alone, so that the long wire lies above the
+# chain on the stronger tree driver and no stage is added. On eco-7 the
+# clk_qtr leaf clkbuf_3_3__f_clk_qtr_regs (BUFx16f) and its delay buffer
+# stood 60 um from their 12 registers, all port registers, and these read
+# up to 63.6 ps at TT (runs/eco-7.rst). The move is not made where the net
+# has a clk_core port register, whose port skew was 42.4 ps against its
+# limit of 44.4 at FF on eco-7.
+proc single_buffer {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_clock_gate $inst]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && [$inst findITerm A] ne "NULL"}]
+}
+
+proc feed_chain {driver} {
+  set chain [list $driver]
+  set inst $driver
+  while {[llength $chain] < 4} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set feed [$net getFirstOutput]
+    if {$feed eq "NULL" || ![single_buffer [$feed getInst]]} {
+      break
+    }
+    set inst [$feed getInst]
+    lappend chain $inst
+  }
+  return $chain
+}
+
+set core_port_clock_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+  if {[dict exists $port_registers $name]} {
+    dict set core_port_clock_pins $name 1
+  }
+}
+
+set moved_leaves 0
+set moved_cells 0
+dict for {name net} $clock_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0 || ![single_buffer [$driver getInst]]} {
+    continue
+  }
+  set loads {}
+  set leaf 1
+  set core_port 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {![register_clock_pin $iterm]} {
+      set leaf 0
+      break
+    }
+    if {[dict exists $core_port_clock_pins [[$iterm getInst] getName]]} {
+      set core_port 1
+    }
+    lappend loads $iterm
+  }
+  if {!$leaf || $core_port || [llength $loads] == 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  lassign [centre $driver] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= [dbu $fix_leaf_distance]} {
+    continue
+  }
+  foreach inst [feed_chain [$driver getInst]] {
+    set box [$inst getBBox]
+    $inst setLocation [expr {int($x - ([$box xMax] - [$box xMin]) / 2)}] [expr {int($y - ([$box yMax] - [$box yMin]) / 2)}]
+    incr moved_cells
+  }
+  incr moved_leaves
+  dict unset clock_nets $name
+}
+puts "$fix_stage: $moved_leaves leaf drivers over $fix_leaf_distance um from their registers moved to them, $moved_cells cells with their feeding buffers"
+
 set clock_buffers 0
 dict for {name net} $clock_nets {
   set loads {}
@@ -228,21 +331,31 @@ dict for {name net} $clock_nets {
     incr clock_buffers
   }
 }
-puts "$fix_stage: [dict size $clock_nets] clock nets with a register pin over $fix_clock_slew ps, $clock_buffers buffers"
+puts "$fix_stage: [dict size $clock_nets] clock nets with a register pin over $fix_clock_slew ps at TT left to split, $clock_buffers buffers"
 
 # DATA PINS
-# A buffer that drives many loads has its net split by place, like the
-# clock nets. A logic cell or a weaker buffer gets one strong buffer
-# (BUFx6f) beside it, which then drives the wire. A buffer of that strength
-# or more with fewer loads is left to the flavour swaps of eco_slew: there
-# the slow pin comes from the wire, and a buffer beside the driver in front
-# of the same wire only adds its delay. On eco-7's route two such
-# buffers, a BUFx6f behind the BUFx6f ecofix_187 (eco_round1_fix_78,
-# 46 fF) and one behind a BUFx24 (eco_round1_fix_104, 80 fF), lay on 390
-# and 8 of the 403 functional setup paths under -20 ps, the worst at
-# -228 ps, with over 300 ps in the next gate from the slew of the wire
-# (runs/eco-7.rst). A long wire of that kind needs a repeater along it,
-# which this stage does not place.
+# A buffer that drives many loads, or a strong buffer (BUFx6 or more) with
+# fewer, has its net split by place: each group of its loads farther than
+# fix_near from the driver gets a buffer of its own, halfway along the
+# wire when the group lies over fix_repeater_distance away, else at the
+# group's centre, and the loads near the driver stay on it. A logic cell
+# or a weaker buffer gets one strong buffer (BUFx6f) beside it, which then
+# drives the wire.
+# On eco-7's route two buffers beside strong drivers in front of the same
+# long wire (eco_round1_fix_78, a BUFx6f behind the BUFx6f ecofix_187 at
+# 46 fF, and eco_round1_fix_104 behind a BUFx24 at 80 fF) lay on 390 and 8
+# of the 403 functional setup paths under -20 ps, since a buffer beside
+# the driver only adds its delay (runs/eco-7.rst). eco-8 then left such
+# nets to the flavour swaps. Its first route read setup -155 ps at SS: the
+# placement buffer place18121 (BUFx6f, 7 loads) drove 73.8 fF, its load
+# _115688_ read 722 ps of slew and took 376 ps, and the ECO round left
+# that net to the swaps; no new cell lay on the 53 paths under -20 ps
+# (runs/eco-8.rst). A swap can't mend a long wire; a buffer near its far
+# loads can. On eco-8's input, at global route, this rule read setup WNS
+# -49.4 ps and TNS -0.75 ns against -50.3 ps and -0.33 ns for eco-8's
+# (runs/eco-8.rst); it has not been through a detailed route.
+set fix_near 20                       ;# um from the driver: loads this near stay on it
+set fix_repeater_distance 60          ;# um: a group farther away gets its buffer halfway
 set slow_nets {}
 dict for {name slew} [data_pins_over $fix_data_slew] {
   set pin [get_pins -quiet $name]
@@ -257,7 +370,8 @@ dict for {name slew} [data_pins_over $fix_data_slew] {
 }
 set data_buffers 0
 set split_nets 0
-set left_to_swaps 0
+set repeaters 0
+set near_only 0
 dict for {name net} $slow_nets {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -269,26 +383,38 @@ dict for {name net} $slow_nets {
       lappend loads $iterm
     }
   }
-  set driver_master [[$driver getInst] getMaster]
-  if {[regexp {^BUFx([0-9]+)} [$driver_master getName] -> strength] && $strength >= 6
-      && [llength $loads] <= $fix_fanout_split} {
-    incr left_to_swaps
-    continue
-  }
-  if {[string match BUF* [$driver_master getName]] && [llength $loads] > $fix_fanout_split} {
+  set driver_name [[[$driver getInst] getMaster] getName]
+  set strong [expr {[regexp {^BUFx([0-9]+)} $driver_name -> strength] && $strength >= 6}]
+  if {[string match BUF* $driver_name] && ($strong || [llength $loads] > $fix_fanout_split)} {
+    lassign [centre $driver] driver_x driver_y
+    set far 0
     foreach group [place_groups $loads $fix_group_radius $fix_group_size] {
       lassign $group x y members
-      add_buffer [expr {[llength $members] > 8 ? $fix_buffer_large : $fix_buffer}] $net $members $x $y SIGNAL
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= [dbu $fix_near]} {
+        continue
+      }
+      if {$distance > [dbu $fix_repeater_distance]} {
+        set x [expr {($x + $driver_x) / 2.0}]
+        set y [expr {($y + $driver_y) / 2.0}]
+        incr repeaters
+      }
+      add_buffer [expr {[llength $members] > 8 || $strong ? $fix_buffer_large : $fix_buffer}] $net $members $x $y SIGNAL
       incr data_buffers
+      incr far
     }
-    incr split_nets
+    if {$far > 0} {
+      incr split_nets
+    } else {
+      incr near_only
+    }
   } else {
     lassign [centre $driver] x y
     add_buffer $fix_buffer_large $net $loads $x $y SIGNAL
     incr data_buffers
   }
 }
-puts "$fix_stage: [dict size $slow_nets] nets with a data pin over $fix_data_slew ps, $split_nets split by place, $data_buffers buffers, $left_to_swaps driven by a BUFx6 or stronger with $fix_fanout_split loads or fewer left to the swaps"
+puts "$fix_stage: [dict size $slow_nets] nets with a data pin over $fix_data_slew ps, $split_nets split by place, $data_buffers buffers, $repeaters of them halfway along the wire, $near_only with every load within $fix_near um of the driver left to the swaps"
 
 # HOLD
 # Repaired on the extracted wires with scan_en held low, as sign-off times
@@ -357,7 +483,7 @@ if {$fix_si_cells} {
 proc as_routed {inst} {
   set name [$inst getName]
   return [expr {[dict exists $::routed_as $name]
-                && [lindex [dict get $::routed_as $name] 0] eq [[$inst getMaster] getName]}]
+                && [dict get $::routed_as $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
 }
 set locked {}
 foreach inst [$block getInsts] {

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
+source [file join [file dirname [info script]] corners_typ.tcl]
 
 # SLEW BY THRESHOLD SWAP ON THE ROUTED WIRES
 # Every route of the whole block draws the long nets again, so the pins that
@@ -13,52 +14,38 @@ source [file join [file dirname [info script]] route_settings.tcl]
 # (runs/eco-5.rst). Clock gates and clock buffers may be swapped here; hold
 # delay cells and lockup latches keep their flavour. eco_slew_vt then
 # repairs setup and hold on the swapped cells, as eco_vt does.
+# Register clock pins are read at TT, where sign-off reads them
+# (corners_typ.tcl).
 set slew_data_limit 300               ;# ps at SS and FF; the library limit is 320 ps
-set slew_clock_limit 70               ;# ps at SS; sign-off's limit is 60 ps at TT, which read 0.82 of SS on eco-3a
+set slew_clock_limit 58               ;# ps at TT; sign-off's limit is 60 ps at TT
 set slew_rounds 2                     ;# RVT to LVT to SLVT
 
 set ::clock_tree_built 1
-read_stage_corners 11_6_eco_fix_vt
+read_stage_three_corners 11_6_eco_fix_vt
 set block [ord::get_db_block]
-foreach corner {slow fast} {
+foreach corner {slow fast typ} {
   read_spef -corner $corner $pnr_dir/logs/eco_fix.spef
 }
 set_case_analysis 0 [get_ports scan_en]
 
-# Pins over a limit, as the timer's design rule report gives them. Data
-# pins are those of the report; register clock pins are read one by one,
-# since the report's limit is the data limit.
+# Data pins over the limit at SS or FF, the worse of the two.
 proc data_pins_over {limit} {
   set_max_transition $limit [current_design]
-  set report $::pnr_dir/logs/eco_slew.rpt
-  report_check_types -max_slew -violators > $report
-  set_max_transition 320 [current_design]
-  set file [open $report]
   set pins {}
-  set lines 0
-  foreach line [split [read $file] \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name slew]} {
-      dict set pins $name $slew
-    } elseif {[regexp {VIOLATED} $line]} {
-      error "eco_slew: unread line of the slew report: $line"
+  foreach corner {slow fast} {
+    dict for {name item} [corner_pins_over $corner $::pnr_dir/logs/eco_slew_data_$corner.rpt] {
+      lassign $item pin_limit slew
+      if {$pin_limit == $limit && (![dict exists $pins $name] || [dict get $pins $name] < $slew)} {
+        dict set pins $name $slew
+      }
     }
   }
-  close $file
+  set_max_transition 320 [current_design]
   return $pins
 }
 
 proc clock_pins_over {limit} {
-  set pins {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $limit} {
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      if {![string match ICG* [[$inst getMaster] getName]]} {
-        dict set pins [get_full_name $pin] $slew
-      }
-    }
-  }
-  return $pins
+  return [typ_clock_pins_over $limit $::pnr_dir/logs/eco_slew_clock.rpt]
 }
 
 proc faster {cell} {
@@ -104,7 +91,7 @@ proc report_slew {label} {
   dict for {name slew} $clock {
     set worst_clock [expr {max($worst_clock, $slew)}]
   }
-  puts [format "eco_slew: %s: %d data pins over %d ps (worst %.0f), %d register clock pins over %d ps (worst %.0f), func setup %.0f ps, hold %.0f ps" \
+  puts [format "eco_slew: %s: %d data pins over %d ps (worst %.0f), %d register clock pins over %d ps at TT (worst %.0f), func setup %.0f ps, hold %.0f ps" \
     $label [dict size $data] $::slew_data_limit $worst_data [dict size $clock] $::slew_clock_limit $worst_clock \
     [sta::worst_slack -max] [sta::worst_slack -min]]
   return [list $data $clock]
