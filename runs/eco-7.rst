@@ -233,10 +233,10 @@ BUFx6f in front of the same wire only adds its delay. The swaps took the
 other paths back to -144 ps; these two buffers have no faster flavour left
 (``eco_slew``: ``drivers of slow pins with no faster flavour, such as
 eco_round1_fix_78 eco_round1_fix_104``), and the worst data pins (700 ps)
-are theirs. The rule is changed after this run (flow/scripts/eco_fix.tcl):
-a net driven by any buffer is split by place, so that a buffer stands near
-each group of loads; a weak logic driver still gets one strong buffer
-beside it. That is reasoned from these paths and not yet run.
+are theirs. The rule was changed after this run (6c36043): a net whose
+driver is a BUFx6 or stronger with 16 loads or fewer gets no buffer and
+is left to the swaps. eco-8 ran it, and it failed in another way
+(runs/eco-8.rst).
 
 The round's own figures read the new nets at their pins only (the
 resizer has no estimate of a wire where the extraction is read), so they
@@ -410,8 +410,8 @@ What eco-7 shows, and what is left
   BUFx12f; on eco-7's first route it took 938 (872 hold and 66 link
   cells).
 - Setup is lost to two data buffers that stand beside strong drivers in
-  front of long wires; ``eco_fix`` no longer places such a buffer (after
-  this run, not yet run).
+  front of long wires; ``eco_fix`` placed no such buffer after this run
+  (6c36043, run as eco-8, runs/eco-8.rst).
 - The second route left 30 violations in the count array window after
   sixteen rounds (77, 56, 32, 30 in the last four).
 - eco-7 is not the layout of record: eco-3a is still the only layout of

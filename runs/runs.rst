@@ -269,6 +269,20 @@ clock tree. Overflow is the global placer's routing estimate.
        violations; clock-pin slew 63.6 ps on 9 pins; 59 / 83 / 137 data
        pins over 320 ps (runs/eco-7.rst)
      - 117,443 cells; SLVT 11.17%; utilization 60.71%
+   * - eco-8
+     - c618f52
+     - as eco-7, with no buffer on a slow net whose driver is a BUFx6 or
+       stronger with 16 loads or fewer, and 24 rounds for the round's
+       route; ``make final`` from ``eco_fix`` on
+     - flow's extraction: -128 ps after the swaps (-155 ps on the first
+       route, behind the placement buffer ``place18121``'s 73.8 fF wire)
+     - -0.26 (flow, SS)
+     - flow's extraction: func +2 ps; shift -12.8 ps on 110 endpoints
+     - first route clean after sixteen rounds; the round's route 47
+       violations after 24 rounds, all in the count array window
+     - not run; 275 data pins over 300 ps, 0 register clock pins over
+       70 ps at SS (runs/eco-8.rst)
+     - 116,677 cells before fill; SLVT 10.10%
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
@@ -276,5 +290,5 @@ trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
 sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL),
-``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst`` and ``eco-7.rst`` (the ECOs of route-3), ``room-hold.rst``
+``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst`` and ``eco-8.rst`` (the ECOs of route-3), ``room-hold.rst``
 (the other channels during a room hold) and ``mutants.rst``.

@@ -70,10 +70,21 @@ wires), and the second route left 30 violations in the count array
 window, which sign-off reads as 5 shorts and 2 M6 spacing markers. The
 clock targets are missed by more than on eco-3a. eco-3a stays the layout
 of record, the only one with a clean route and setup met; eco-7 is the
-best in hold and slew (runs/eco-7.png). `eco_fix` no longer puts a
-buffer beside a strong buffer, and the round's route may take 24 rounds
-(both after eco-7, not yet run), so `make final` at this commit builds
-neither eco-7 nor eco-3a.
+best in hold and slew (runs/eco-7.png).
+
+The eighth pass, eco-8 (runs/eco-8.rst, `make final` at c618f52), gave
+no buffer to a slow net whose driver is already a strong buffer and let
+the round's route take 24 rounds. Its first route drew a placement
+buffer's net long, and setup on the flow's extraction, which gives the
+same parasitics and slews as sign-off's, read -128 ps after the swaps;
+the round's route left 47 violations in the same count array window;
+shift hold read -12.8 ps on 110 endpoints. It was not taken to sign-off.
+Since eco-8, `eco_fix` splits such nets by place with buffers toward
+their far loads and moves a leaf clock driver that stands far from its
+registers, and `eco_fix` and `eco_slew` read register clock pins at TT,
+where sign-off reads them. These are not yet routed, so `make final` at
+this commit builds none of eco-3a, eco-7 or eco-8; from `eco_fix` on it
+takes about five hours at 12 threads.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 5fe0888
 with an empty HOME in 25 minutes at 4 threads: design, bench,
@@ -126,6 +137,7 @@ violations left in the count array).
 | setup / hold WNS, eco-7 | 0 | setup func -112.7 ps at SS on 53 endpoints (TNS -1.08 ns), met at TT and FF and in shift; hold met in func at SS / TT / FF (+8.1 / +4.4 / +0.5 ps) and in shift at SS and TT, shift FF -4.4 ps on 7 endpoints; open | cf887cf layout, runs/eco-7.rst (sign-off run) |
 | slew, routing, eco-7 | 320 ps, 60 ps, 0 | data slew 59 / 83 / 137 pins over 320 ps at SS / TT / FF, worst 0.70 ns; clock-pin slew 63.6 ps at TT on 9 pins; 30 router violations in the count array window, read by sign-off as 5 shorts (lvs) and 2 M6.S.2 markers (drc); open | cf887cf layout, runs/eco-7.rst (sign-off run) |
 | clock targets, eco-7, SS | 350 / 420 / 80 / 360 ps | clk_core insertion 717.3 ps, skew 335.8 ps; clk_half 525.8 / 131.9 ps; clk_qtr 461.7 / 37.8 ps; crossing 127.2 ps; east column 420.8 ps; shift 505.2 ps; SLVT 11.17%, utilization 60.71%, scan shift pass; open | cf887cf layout, runs/eco-7.rst (`make checks`) |
+| setup / hold / slew / routing, eco-8, flow's extraction (SS and FF; clock pins at SS) | 0, 320 ps, 0 | setup -128 ps, TNS -0.26 ns after the swaps; hold func +2 ps; shift hold -12.8 ps on 110 endpoints; 275 data pins over 300 ps (worst 733 ps); 0 register clock pins over 70 ps at SS; 47 router violations in the count array window; not taken to sign-off | c618f52, runs/eco-8.rst (`make final`) |
 | setup / hold / slew, eco-6, flow's extraction (SS and FF) | 0, 320 ps | setup -29 ps; hold func -29 ps, shift -78.9 ps on 1,586 endpoints; 670 data pins over 300 ps; 22 register clock pins over 70 ps at SS; 1 router violation; not taken to sign-off | 194d267, runs/eco-6.rst |
 | data slew, clock-pin slew at TT | 320 ps, 60 ps | eco-3a: 938 pins over 320 ps at TT (1,246 at FF), worst 0.82 ns at count gate scan enables; clock-pin slew 213.5 ps on 69 pins; clk_core port skew within 44.4 ps (passes); open | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
 | IR drop, static | 3% | eco-3a: 2.70% (18.9 mV, estimate) | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
@@ -187,7 +199,8 @@ runs/eco-7.rst; and last the threshold swaps on the routed wires
 `eco_slew`, `eco_slew_vt` and `eco_shift_vt`, runs/eco-6.rst);
 `ECO=0` finishes the routed database without them. `eco_route` and `eco_fix_route`
 each route the whole block again in 75 to 95 minutes at 12 threads, and
-the ECO round of `eco_fix_route` takes about 80 minutes more (eco-7), so
+the ECO round of `eco_fix_route` takes about 80 minutes more (eco-7; on
+eco-8, whose round route ran all 24 rounds, about 170 minutes), so
 from a clean checkout the flow routes the block three times and takes
 longer than seven hours at 12 threads. It peaked at 45.5 GB on eco-3a and
 46 GB on eco-2, and passed 49 GB in an earlier run, where the kernel
