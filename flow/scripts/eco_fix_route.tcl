@@ -10,7 +10,10 @@ source [file join [file dirname [info script]] route_settings.tcl]
 # extraction that the repairs before the route had read, and hold failed
 # again in both modes (runs/eco-6.rst). So the last repairs are chosen on
 # this route's own extraction and routed in this session (eco_round.tcl).
-set eco_route_rounds 16
+# The full routes of this block reached their stubborn tiles round at
+# rounds 11 to 16 (eco-8's at 16, the cap then), and the router stops at 0,
+# so a higher cap costs time only where it is stuck (eco_round.tcl).
+set eco_route_rounds 24
 set eco_rounds 1
 
 set ::clock_tree_built 1

@@ -23,7 +23,7 @@
 #      detailed_route.
 # Needs: pnr_dir, block, eco_rounds, the route settings.
 
-set eco_round_route_rounds 24
+set eco_round_route_rounds 32
 
 source [file join [file dirname [info script]] eco_state.tcl]
 
@@ -86,9 +86,16 @@ for {set eco_round $eco_round_first} {$eco_round <= $eco_rounds} {incr eco_round
   global_route -end_incremental
   puts "eco_round $eco_round: [llength $touched] nets touched, $cleared wires cleared"
 
-  # The round's route may take more rounds than the full one: on eco-7 it
-  # stood at 77, 56, 32 and 30 violations after rounds 13 to 16, all in
-  # one window of the count array (runs/eco-7.rst).
+  # The round's route may take more rounds than the full one. In every
+  # detailed route of this block the router turns to "guides tiles" rounds
+  # once fewer than 100 violations remain, and to a "stubborn tiles" round
+  # when those stop falling; each stubborn round took the count left to 0
+  # to 2 (runs/eco-9.rst lists the routes). The round's route came to its
+  # guides tiles rounds late: on eco-7 at round 14 (56, 32, 30 left when
+  # the cap of 16 stopped it), on eco-8 at round 21 (91, 48, 47, 47 when
+  # the cap of 24 stopped it, one round before its stubborn round). All
+  # were in one window of the count array (runs/eco-7.rst, runs/eco-8.rst).
+  # The router stops at 0, so the cap costs time only where it is stuck.
   set t0 [clock seconds]
   detailed_route \
     -droute_end_iter $eco_round_route_rounds \
