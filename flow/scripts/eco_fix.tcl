@@ -335,12 +335,14 @@ puts "$fix_stage: [dict size $clock_nets] clock nets with a register pin over $f
 
 # DATA PINS
 # A buffer that drives many loads, or a strong buffer (BUFx6 or more) with
-# fewer, has its net split by place: each group of its loads farther than
-# fix_near from the driver gets a buffer of its own, halfway along the
-# wire when the group lies over fix_repeater_distance away, else at the
-# group's centre, and the loads near the driver stay on it. A logic cell
-# or a weaker buffer gets one strong buffer (BUFx6f) beside it, which then
-# drives the wire.
+# fewer, has its net split by place: each group of its loads gets a buffer
+# of its own, halfway along the wire when the group lies over
+# fix_repeater_distance away, else at the group's centre. On a net of few
+# loads, a group within fix_near of the driver stays on it, since there
+# the slow pin comes from the wire and a buffer beside the driver only
+# adds its delay; on a net of many loads every group gets its buffer, as
+# the load is the cause. A logic cell or a weaker buffer gets one strong
+# buffer (BUFx6f) beside it, which then drives the wire.
 # On eco-7's route two buffers beside strong drivers in front of the same
 # long wire (eco_round1_fix_78, a BUFx6f behind the BUFx6f ecofix_187 at
 # 46 fF, and eco_round1_fix_104 behind a BUFx24 at 80 fF) lay on 390 and 8
@@ -353,8 +355,12 @@ puts "$fix_stage: [dict size $clock_nets] clock nets with a register pin over $f
 # (runs/eco-8.rst). A swap can't mend a long wire; a buffer near its far
 # loads can. On eco-8's input, at global route, this rule read setup WNS
 # -49.4 ps and TNS -0.75 ns against -50.3 ps and -0.33 ns for eco-8's
-# (runs/eco-8.rst); it has not been through a detailed route.
-set fix_near 20                       ;# um from the driver: loads this near stay on it
+# (runs/eco-8.rst). Its first form left the near groups of nets of many
+# loads on their drivers too: on eco-5's extraction it then read 841 data
+# pins over 300 ps after the repair against eco-8's 65, most of them SE
+# pins of the count registers on scan enable nets of 80 to 93 loads, all
+# within 20 um of a BUFx24 (runs/eco-9.rst).
+set fix_near 20                       ;# um from the driver: on a net of few loads, loads this near stay on it
 set fix_repeater_distance 60          ;# um: a group farther away gets its buffer halfway
 set slow_nets {}
 dict for {name slew} [data_pins_over $fix_data_slew] {
@@ -385,13 +391,14 @@ dict for {name net} $slow_nets {
   }
   set driver_name [[[$driver getInst] getMaster] getName]
   set strong [expr {[regexp {^BUFx([0-9]+)} $driver_name -> strength] && $strength >= 6}]
-  if {[string match BUF* $driver_name] && ($strong || [llength $loads] > $fix_fanout_split)} {
+  set many [expr {[llength $loads] > $fix_fanout_split}]
+  if {[string match BUF* $driver_name] && ($strong || $many)} {
     lassign [centre $driver] driver_x driver_y
     set far 0
     foreach group [place_groups $loads $fix_group_radius $fix_group_size] {
       lassign $group x y members
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance <= [dbu $fix_near]} {
+      if {$distance <= [dbu $fix_near] && !$many} {
         continue
       }
       if {$distance > [dbu $fix_repeater_distance]} {
@@ -414,7 +421,7 @@ dict for {name net} $slow_nets {
     incr data_buffers
   }
 }
-puts "$fix_stage: [dict size $slow_nets] nets with a data pin over $fix_data_slew ps, $split_nets split by place, $data_buffers buffers, $repeaters of them halfway along the wire, $near_only with every load within $fix_near um of the driver left to the swaps"
+puts "$fix_stage: [dict size $slow_nets] nets with a data pin over $fix_data_slew ps, $split_nets split by place, $data_buffers buffers, $repeaters of them halfway along the wire, $near_only of $fix_fanout_split loads or fewer, all within $fix_near um of the driver, left to the swaps"
 
 # HOLD
 # Repaired on the extracted wires with scan_en held low, as sign-off times
