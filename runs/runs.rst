@@ -283,6 +283,23 @@ clock tree. Overflow is the global placer's routing estimate.
      - not run; 275 data pins over 300 ps, 0 register clock pins over
        70 ps at SS (runs/eco-8.rst)
      - 116,677 cells before fill; SLVT 10.10%
+   * - eco-9
+     - 32f0b0e
+     - as eco-8, with slow strong-driver nets split by place (a buffer
+       halfway along a wire over 60 um), register clock pins read at TT,
+       and caps of 24 and 32 rounds on the two routes; ``make final``
+       from ``eco_fix`` on
+     - flow's extraction: -34 ps after the swaps (-80 ps on the first
+       route)
+     - -0.08 (flow, SS)
+     - flow's extraction: func 0 ps; shift -20.3 ps on 17 endpoints
+     - first route clean after eleven rounds; the round's route 7
+       violations after 32 rounds, no short, all in the count array
+       window
+     - sign-off run started, not yet recorded; 123 data pins over 300 ps
+       (worst 359 ps), 0 register clock pins over 58 ps at TT
+       (runs/eco-9.rst)
+     - 116,601 cells before fill; SLVT 10.00%
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
@@ -290,5 +307,5 @@ trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
 sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL),
-``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst`` and ``eco-8.rst`` (the ECOs of route-3), ``room-hold.rst``
+``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst``, ``eco-8.rst`` and ``eco-9.rst`` (the ECOs of route-3), ``room-hold.rst``
 (the other channels during a room hold) and ``mutants.rst``.

@@ -79,12 +79,18 @@ buffer's net long, and setup on the flow's extraction, which gives the
 same parasitics and slews as sign-off's, read -128 ps after the swaps;
 the round's route left 47 violations in the same count array window;
 shift hold read -12.8 ps on 110 endpoints. It was not taken to sign-off.
-Since eco-8, `eco_fix` splits such nets by place with buffers toward
-their far loads and moves a leaf clock driver that stands far from its
-registers, and `eco_fix` and `eco_slew` read register clock pins at TT,
-where sign-off reads them. These are not yet routed, so `make final` at
-this commit builds none of eco-3a, eco-7 or eco-8; from `eco_fix` on it
-takes about five hours at 12 threads.
+
+The ninth pass, eco-9 (runs/eco-9.rst, `make final` at 32f0b0e), splits
+such nets by place, with a buffer halfway along a long wire, reads
+register clock pins at TT, and lets both routes of `eco_fix_route` run
+longer (24 and 32 rounds). On the flow's extraction setup reads -34 ps
+(TNS -0.08 ns) after the swaps, functional hold 0 ps, shift hold
+-20.3 ps on 17 endpoints, 123 data pins over 300 ps (worst 359 ps) and no
+register clock pin over 58 ps at TT; the round's route left 7 violations
+(no short) in the count array window after 32 rounds. Its sign-off run
+and the project's checks were started after the GDS; their figures are
+not recorded yet. `make final` from `eco_fix` on took about six hours at
+12 threads.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 5fe0888
 with an empty HOME in 25 minutes at 4 threads: design, bench,
@@ -138,6 +144,7 @@ violations left in the count array).
 | slew, routing, eco-7 | 320 ps, 60 ps, 0 | data slew 59 / 83 / 137 pins over 320 ps at SS / TT / FF, worst 0.70 ns; clock-pin slew 63.6 ps at TT on 9 pins; 30 router violations in the count array window, read by sign-off as 5 shorts (lvs) and 2 M6.S.2 markers (drc); open | cf887cf layout, runs/eco-7.rst (sign-off run) |
 | clock targets, eco-7, SS | 350 / 420 / 80 / 360 ps | clk_core insertion 717.3 ps, skew 335.8 ps; clk_half 525.8 / 131.9 ps; clk_qtr 461.7 / 37.8 ps; crossing 127.2 ps; east column 420.8 ps; shift 505.2 ps; SLVT 11.17%, utilization 60.71%, scan shift pass; open | cf887cf layout, runs/eco-7.rst (`make checks`) |
 | setup / hold / slew / routing, eco-8, flow's extraction (SS and FF; clock pins at SS) | 0, 320 ps, 0 | setup -128 ps, TNS -0.26 ns after the swaps; hold func +2 ps; shift hold -12.8 ps on 110 endpoints; 275 data pins over 300 ps (worst 733 ps); 0 register clock pins over 70 ps at SS; 47 router violations in the count array window; not taken to sign-off | c618f52, runs/eco-8.rst (`make final`) |
+| setup / hold / slew / routing, eco-9, flow's extraction (SS and FF; clock pins at TT) | 0, 320 ps, 60 ps, 0 | setup -34 ps, TNS -0.08 ns after the swaps; hold func 0 ps; shift hold -20.3 ps on 17 endpoints; 123 data pins over 300 ps (worst 359 ps); 0 register clock pins over 58 ps at TT; 7 router violations in the count array window, no short; sign-off not yet recorded | 32f0b0e, runs/eco-9.rst (`make final`) |
 | setup / hold / slew, eco-6, flow's extraction (SS and FF) | 0, 320 ps | setup -29 ps; hold func -29 ps, shift -78.9 ps on 1,586 endpoints; 670 data pins over 300 ps; 22 register clock pins over 70 ps at SS; 1 router violation; not taken to sign-off | 194d267, runs/eco-6.rst |
 | data slew, clock-pin slew at TT | 320 ps, 60 ps | eco-3a: 938 pins over 320 ps at TT (1,246 at FF), worst 0.82 ns at count gate scan enables; clock-pin slew 213.5 ps on 69 pins; clk_core port skew within 44.4 ps (passes); open | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
 | IR drop, static | 3% | eco-3a: 2.70% (18.9 mV, estimate) | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
