@@ -230,12 +230,92 @@ Against eco-8 on the same readings:
      - 5,156 s and 9,506 s
      - 5,989 s and 10,174 s
 
-Sign-off and the project's own checks
--------------------------------------
+Sign-off
+--------
 
-``signoff run signoff/ilkn_tx.toml -j 11`` and ``make checks CORES=4`` on
-this ``final.odb`` were started after the GDS; their results are not in
-this record yet.
+``signoff run signoff/ilkn_tx.toml -j 11 --out build/signoff_eco9`` on
+this layout, with the pending file of f9ccf54 (signoff 1.6d). Worst slack
+per mode and corner, from the run's timing reports (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF
+     - hold SS / TT / FF
+   * - func
+     - -19.9 / +100.6 / +130.2
+     - +0.1 / +8.6 / +3.5
+   * - shift
+     - +676.5 / +715.3 / +735.8
+     - +9.4 / +8.6 / +3.5
+
+- slack: setup misses only at func SS, on 11 of 51,064 endpoints, TNS
+  -43.5 ps; the worst is ``u_sched/s1_chan[7]`` into
+  ``u_sched/s2_eops_in[6]`` through placement buffers, an XNOR2, an OR3,
+  three AND4 and an AO32, with no ECO cell on it and every cell already
+  SLVT. Hold is met in both modes at every corner for the first time on
+  the current RTL: the flow's shift figure (-20.3 ps on 17 endpoints,
+  read with SS and FF loaded in one session) does not appear one corner
+  at a time. The pending row for shift hold at FF is stale.
+- lvs: clean; the pending row for eco-7's 5 shorts is stale.
+- drc: clean in the sampled windows (95 of 475); the pending row for
+  eco-7's M6.S.2 markers is stale. The 81,750 markers in the 16 rules
+  that stock blocks break are not judged.
+- clocks: register clock-pin slew at TT passes in both modes (eco-7: 9
+  pins over 60 ps); the pending rows are stale. Port-register skew
+  passes.
+- electrical: data slew 8 / 23 / 51 pins over 320 ps at SS / TT / FF in
+  both modes (eco-7: 59 / 83 / 137), worst 0.359 ns at
+  ``eco_round1_fix_80/A`` (SS) and 0.348 ns at
+  ``channels[38].mailbox_cell[1]/SE`` (FF).
+- ir: passes (static, estimate on the macros' power).
+- routing: the check was still running its tiles when this record was
+  written, about 76 minutes into the run; the router's own report of
+  the round's route lists 7 violations (above).
+
+The project's own checks
+------------------------
+
+``make checks CORES=4`` on this ``final.odb``: scan shift through all 16
+chains PASS; check_cells PASS (SLVT 10.64%, 11,660 of 109,545 cells;
+utilization 60.53%); check_clocks fails in every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS)
+     - limit
+     - eco-8
+     - eco-9
+   * - clk_core insertion / skew
+     - 350 / 80 ps
+     - 704.4 / 377.9 ps
+     - 642.7 / 317.0 ps
+   * - clk_half insertion / skew
+     - 420 / 80 ps
+     - 519.4 / 138.3 ps
+     - 507.9 / 114.6 ps
+   * - clk_qtr insertion / skew
+     - 420 / 80 ps
+     - 433.3 / 36.5 ps
+     - 431.4 / 37.1 ps
+   * - crossing skew, worst pair
+     - 80 ps
+     - 159.7 ps (clk_core to clk_half)
+     - 152.8 ps (clk_core to clk_half); clk_half to clk_core 104.7 ps,
+       clk_qtr to clk_core 87.8 ps
+   * - east output column
+     - 360 ps
+     - 408.6 ps
+     - 420.7 ps
+   * - shift, all registers on clk_core
+     - 80 ps
+     - 462.3 ps
+     - 448.8 ps
+
+The latest clk_core register is ``channels[207].count[19]`` (642.7 ps),
+the earliest ``u_sched/burst[6]`` (325.6 ps).
 
 The count array window
 ----------------------
@@ -312,8 +392,15 @@ What eco-9 shows, and what is left
   stubborn round come once the guides tiles rounds stop falling is
   wrong on this route; it is left as it is until the next change to
   the stage, since any change to it makes the stage run again.
-- Shift hold after the swaps is worse (-20.3 ps on 17 endpoints, against
-  -12.8 ps on 110).
+- The flow's shift hold after the swaps read worse (-20.3 ps on 17
+  endpoints, against -12.8 ps on 110), but sign-off, one corner at a
+  time, meets hold in both modes at every corner; lvs, drc in the
+  sampled windows, clock-pin slew and IR pass. What sign-off still
+  fails on this layout is setup at func SS (-19.9 ps on 11 endpoints),
+  data slew (8 to 51 pins), routing and the record, with the project's
+  clock targets. It is the closest layout so far; eco-3a, with a clean
+  route and setup met but hold and slew failing, stays the layout of
+  record, and the hand-off views are still eco-3a's.
 - The count array window holds the most leaf balance cells of the block;
   the tree stage is the place to mend it.
 

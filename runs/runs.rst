@@ -296,9 +296,9 @@ clock tree. Overflow is the global placer's routing estimate.
      - first route clean after eleven rounds; the round's route 7
        violations after 32 rounds, no short, all in the count array
        window
-     - sign-off run started, not yet recorded; 123 data pins over 300 ps
-       (worst 359 ps), 0 register clock pins over 58 ps at TT
-       (runs/eco-9.rst)
+     - sign-off: setup -19.9 ps at func SS on 11 endpoints, hold met in
+       both modes at every corner, lvs and drc clean, clock-pin slew
+       passes, 8 / 23 / 51 data pins over 320 ps (runs/eco-9.rst)
      - 116,601 cells before fill; SLVT 10.00%
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and

@@ -6,7 +6,10 @@ scheduler on clk_core interleaves the channels' packets at BurstMax, and the
 egress packer sends eight 64-bit Interlaken words per clk_half cycle to the
 PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
-The design is **not signed off**. The current layout is eco-3a
+The design is **not signed off**. The closest layout is eco-9
+(runs/eco-9.rst, below): hold met in both modes at every corner, lvs and
+drc clean, setup 19.9 ps short at func SS, 8 to 51 data pins over their
+slew limit and 7 router violations. The layout of record is eco-3a
 (runs/eco-3.rst): the third ECO pass on route-3's routed database (RTL
 8194512), which sizes the clock gates up before it splits any clock net
 and then routes every net again. Its route is clean, and its sign-off run
@@ -88,9 +91,13 @@ longer (24 and 32 rounds). On the flow's extraction setup reads -34 ps
 -20.3 ps on 17 endpoints, 123 data pins over 300 ps (worst 359 ps) and no
 register clock pin over 58 ps at TT; the round's route left 7 violations
 (no short) in the count array window after 32 rounds. Its sign-off run
-and the project's checks were started after the GDS; their figures are
-not recorded yet. `make final` from `eco_fix` on took about six hours at
-12 threads.
+meets hold in both modes at every corner, and lvs, drc, clock-pin slew,
+port skew and IR pass; setup misses by 19.9 ps at func SS on 11
+endpoints (TNS -43.5 ps) at the scheduler's S1 to S2 logic, and 8 / 23 /
+51 data pins stay over 320 ps at SS / TT / FF (worst 0.359 ns). The
+clock targets are still missed (clk_core insertion 642.7 ps, skew
+317.0 ps). `make final` from `eco_fix` on took about six hours at 12
+threads.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 5fe0888
 with an empty HOME in 25 minutes at 4 threads: design, bench,
@@ -144,7 +151,10 @@ violations left in the count array).
 | slew, routing, eco-7 | 320 ps, 60 ps, 0 | data slew 59 / 83 / 137 pins over 320 ps at SS / TT / FF, worst 0.70 ns; clock-pin slew 63.6 ps at TT on 9 pins; 30 router violations in the count array window, read by sign-off as 5 shorts (lvs) and 2 M6.S.2 markers (drc); open | cf887cf layout, runs/eco-7.rst (sign-off run) |
 | clock targets, eco-7, SS | 350 / 420 / 80 / 360 ps | clk_core insertion 717.3 ps, skew 335.8 ps; clk_half 525.8 / 131.9 ps; clk_qtr 461.7 / 37.8 ps; crossing 127.2 ps; east column 420.8 ps; shift 505.2 ps; SLVT 11.17%, utilization 60.71%, scan shift pass; open | cf887cf layout, runs/eco-7.rst (`make checks`) |
 | setup / hold / slew / routing, eco-8, flow's extraction (SS and FF; clock pins at SS) | 0, 320 ps, 0 | setup -128 ps, TNS -0.26 ns after the swaps; hold func +2 ps; shift hold -12.8 ps on 110 endpoints; 275 data pins over 300 ps (worst 733 ps); 0 register clock pins over 70 ps at SS; 47 router violations in the count array window; not taken to sign-off | c618f52, runs/eco-8.rst (`make final`) |
-| setup / hold / slew / routing, eco-9, flow's extraction (SS and FF; clock pins at TT) | 0, 320 ps, 60 ps, 0 | setup -34 ps, TNS -0.08 ns after the swaps; hold func 0 ps; shift hold -20.3 ps on 17 endpoints; 123 data pins over 300 ps (worst 359 ps); 0 register clock pins over 58 ps at TT; 7 router violations in the count array window, no short; sign-off not yet recorded | 32f0b0e, runs/eco-9.rst (`make final`) |
+| setup / hold WNS, eco-9 | 0 | setup func -19.9 / +100.6 / +130.2 ps at SS / TT / FF (11 endpoints, TNS -43.5 ps at SS), shift +676.5 ps or more; hold func +0.1 / +8.6 / +3.5 ps, shift +9.4 / +8.6 / +3.5 ps: met | 32f0b0e layout, runs/eco-9.rst (sign-off run) |
+| slew, lvs, drc, eco-9 | 320 ps, 60 ps, 0 | data slew 8 / 23 / 51 pins over 320 ps at SS / TT / FF, worst 0.359 ns; clock-pin slew at TT passes; lvs clean; drc clean in the sampled windows; IR passes; the router left 7 violations in the count array window | 32f0b0e layout, runs/eco-9.rst (sign-off run) |
+| clock targets, eco-9, SS | 350 / 420 / 80 / 360 ps | clk_core insertion 642.7 ps, skew 317.0 ps; clk_half 507.9 / 114.6 ps; clk_qtr 431.4 / 37.1 ps; crossing 152.8 ps; east column 420.7 ps; shift 448.8 ps; SLVT 10.64%, utilization 60.53%, scan shift pass; open | 32f0b0e layout, runs/eco-9.rst (`make checks`) |
+| setup / hold / slew / routing, eco-9, flow's extraction (SS and FF; clock pins at TT) | 0, 320 ps, 60 ps, 0 | setup -34 ps, TNS -0.08 ns after the swaps; hold func 0 ps; shift hold -20.3 ps on 17 endpoints; 123 data pins over 300 ps (worst 359 ps); 0 register clock pins over 58 ps at TT; 7 router violations in the count array window, no short; sign-off in the rows above | 32f0b0e, runs/eco-9.rst (`make final`) |
 | setup / hold / slew, eco-6, flow's extraction (SS and FF) | 0, 320 ps | setup -29 ps; hold func -29 ps, shift -78.9 ps on 1,586 endpoints; 670 data pins over 300 ps; 22 register clock pins over 70 ps at SS; 1 router violation; not taken to sign-off | 194d267, runs/eco-6.rst |
 | data slew, clock-pin slew at TT | 320 ps, 60 ps | eco-3a: 938 pins over 320 ps at TT (1,246 at FF), worst 0.82 ns at count gate scan enables; clock-pin slew 213.5 ps on 69 pins; clk_core port skew within 44.4 ps (passes); open | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
 | IR drop, static | 3% | eco-3a: 2.70% (18.9 mV, estimate) | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
