@@ -270,9 +270,18 @@ per mode and corner, from the run's timing reports (ps):
   ``eco_round1_fix_80/A`` (SS) and 0.348 ns at
   ``channels[38].mailbox_cell[1]/SE`` (FF).
 - ir: passes (static, estimate on the macros' power).
-- routing: the check was still running its tiles when this record was
-  written, about 76 minutes into the run; the router's own report of
-  the round's route lists 7 violations (above).
+- routing: fails on the router's 7 (1 Lef58SpacingEndOfLine and 3
+  Lef58EolKeepOut on M2 between ``_016579_`` and ``net18545`` at x 67.068
+  um, 3 Metal Spacing on M3 to VDD and VSS at x 67.312 and 67.499 um);
+  the ten pending rows of eco-7's other rules were stale and are
+  removed, and one row name had lost its space before the figure
+  (``Lef58SpacingEndOfLine/M21,``), which is mended. The check took
+  4,870 s.
+
+The run ended ``SIGNOFF FAIL ilkn_tx (not signed off): 22 passed;
+failed: routing, drc, lvs, slack, clocks; open: electrical, record``.
+lvs, drc and clocks failed only on their stale pending rows, removed
+since.
 
 The project's own checks
 ------------------------

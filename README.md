@@ -9,8 +9,9 @@ PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 The design is **not signed off**. The closest layout is eco-9
 (runs/eco-9.rst, below): hold met in both modes at every corner, lvs and
 drc clean, setup 19.9 ps short at func SS, 8 to 51 data pins over their
-slew limit and 7 router violations. The layout of record is eco-3a
-(runs/eco-3.rst): the third ECO pass on route-3's routed database (RTL
+slew limit and 7 router violations (`SIGNOFF FAIL`; lvs, drc and clocks
+failed there only on stale pending rows, removed since). The layout of
+record is eco-3a (runs/eco-3.rst): the third ECO pass on route-3's routed database (RTL
 8194512), which sizes the clock gates up before it splits any clock net
 and then routes every net again. Its route is clean, and its sign-off run
 ended `SIGNOFF FAIL` with 22 checks passed: lvs, drc and routing are clean
