@@ -90,6 +90,9 @@ $(eval $(call pnr_stage,eco_fix_vt,eco_fix_vt,$(eco_fix_route_STAMP),$(REPAIR_CO
 $(eval $(call pnr_stage,eco_slew,eco_slew,$(eco_fix_vt_STAMP),$(REPAIR_COMMON) $(PNR_SCRIPTS)/corners_typ.tcl))
 $(eval $(call pnr_stage,eco_slew_vt,eco_slew_vt,$(eco_slew_STAMP),$(REPAIR_COMMON) $(PNR_SCRIPTS)/eco_vt.tcl))
 $(eval $(call pnr_stage,eco_shift_vt,eco_shift_vt,$(eco_slew_vt_STAMP),$(REPAIR_COMMON)))
+# The last swaps read the layout as sign-off does: one corner, the
+# extraction before the constraints (eco_close.tcl).
+$(eval $(call pnr_stage,eco_close,eco_close,$(eco_shift_vt_STAMP),$(PNR_COMMON) $(addprefix $(PNR_SCRIPTS)/,eco_close_read.tcl eco_close_check.tcl)))
 
 # ECO=0 finishes the routed database as it is, without the ECO stages.
 ECO ?= 1
@@ -97,8 +100,8 @@ ifeq ($(ECO),0)
 FINISH_AFTER := $(drt_STAMP)
 export FINISH_INPUT := 11_detail_route
 else
-FINISH_AFTER := $(eco_shift_vt_STAMP)
-export FINISH_INPUT := 11_8_eco_shift_vt
+FINISH_AFTER := $(eco_close_STAMP)
+export FINISH_INPUT := 11_9_eco_close
 endif
 $(eval $(call pnr_stage,finish,finish,$(FINISH_AFTER),$(ROUTE_COMMON)))
 
@@ -130,7 +133,7 @@ cts: $(scan_order_STAMP)
 repair: $(shift_repair_STAMP)
 global_route: $(grt_STAMP)
 route: $(drt_STAMP)
-eco: $(eco_shift_vt_STAMP)
+eco: $(eco_close_STAMP)
 final: $(GDS_STAMP)
 
 # A small picture of the routed block for the README.
