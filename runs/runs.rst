@@ -300,6 +300,23 @@ clock tree. Overflow is the global placer's routing estimate.
        both modes at every corner, lvs and drc clean, clock-pin slew
        passes, 8 / 23 / 51 data pins over 320 ps (runs/eco-9.rst)
      - 116,601 cells before fill; SLVT 10.00%
+   * - eco-10
+     - 4872824
+     - eco-9's ``eco_shift_vt`` database, then ``eco_close`` (flavour
+       swaps at sign-off's reading: 20 data cells to SLVT, one hold cell
+       to LVT, three leaf clock cells on the S1 to S2 paths), ``finish``
+       and the GDS
+     - ``eco_close``, SS alone with the extraction read first: +1.5 ps
+       (eco-9 -19.9 ps in the same reading)
+     - 0 (SS)
+     - ``eco_close``'s child sessions: func TT +8.6, FF +3.5 ps; shift SS
+       +22.1, TT +13.5, FF -2.1 ps (-1.7 ps on eco-9 in that reading)
+     - eco-9's wires: the round's route left 7 violations in the count
+       array window
+     - sign-off: setup and hold met in both modes at every corner
+       (func SS +1.5 ps), 8 / 23 / 51 data pins over 320 ps, routing as
+       eco-9 (runs/eco-10.rst)
+     - 116,601 cells before fill; SLVT 10.02%
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
@@ -307,5 +324,5 @@ trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
 sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL),
-``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst``, ``eco-8.rst`` and ``eco-9.rst`` (the ECOs of route-3), ``room-hold.rst``
+``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst``, ``eco-8.rst``, ``eco-9.rst`` and ``eco-10.rst`` (the ECOs of route-3), ``room-hold.rst``
 (the other channels during a room hold) and ``mutants.rst``.

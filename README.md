@@ -6,27 +6,31 @@ scheduler on clk_core interleaves the channels' packets at BurstMax, and the
 egress packer sends eight 64-bit Interlaken words per clk_half cycle to the
 PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
-The design is **not signed off**. The closest layout is eco-9
-(runs/eco-9.rst, below): hold met in both modes at every corner, lvs and
-drc clean, setup 19.9 ps short at func SS, 8 to 51 data pins over their
-slew limit and 7 router violations (`SIGNOFF FAIL`; lvs, drc and clocks
-failed there only on stale pending rows, removed since). The layout of
-record is eco-3a (runs/eco-3.rst): the third ECO pass on route-3's routed database (RTL
-8194512), which sizes the clock gates up before it splits any clock net
-and then routes every net again. Its route is clean, and its sign-off run
-ended `SIGNOFF FAIL` with 22 checks passed: lvs, drc and routing are clean
-and fail only on pending rows of eco-2 that no longer fail (removed now),
-setup is met in every mode and corner (+4.2 ps at SS), and the clk_core
-port skew passes. Left are hold (-47.8 / -49.2 / -56.5 ps at SS / TT / FF
-on 10 / 14 / 23 enqueue count register scan links), clock-pin slew
-(213.5 ps at TT on 69 count register pins), data slew (938 to 1,246 pins,
-worst 0.82 ns at the scan enables of the count gate clones) and the
-record. The hold and clock misses sit behind gate clones that the ECO's
-legalization moved up to 29 um. A try that kept them in place (eco-3b)
-did not finish its route. The project's clock targets (insertion, skew,
-crossing skew, east column) are missed on eco-3a too. Every miss is
-listed in `signoff/pending`. The hand-off views (`make handoff`) were
-built from eco-3a, and there is no release.
+The design is **not signed off**. The layout of record is eco-10
+(runs/eco-10.rst, below): eco-9's routed database with 24 cells swapped to
+other flavours of the same cells at sign-off's own reading, so its wires
+are eco-9's. Its sign-off run meets setup and hold in both modes at every
+corner (func SS +1.5 ps, hold +0.1 ps), and lvs, drc, clock-pin slew, port
+skew and IR pass. It misses data slew on 8 / 23 / 51 pins at SS / TT / FF
+(worst 0.359 ns) and keeps the 7 router violations that eco-9's last route
+left in the count array window (`SIGNOFF FAIL`). The project's clock
+targets (insertion, skew, crossing skew, east column) are missed. The
+hand-off views (`make handoff`) are built from eco-10, and there is no
+release. Every miss is listed in `signoff/pending`.
+
+The layout of record before it was eco-3a (runs/eco-3.rst): the third ECO
+pass on route-3's routed database (RTL 8194512), which sizes the clock
+gates up before it splits any clock net and then routes every net again.
+Its route is clean, and its sign-off run ended `SIGNOFF FAIL` with 22
+checks passed: lvs, drc and routing are clean, setup is met in every mode
+and corner (+4.2 ps at SS), and the clk_core port skew passes. Left are
+hold (-47.8 / -49.2 / -56.5 ps at SS / TT / FF on 10 / 14 / 23 enqueue
+count register scan links), clock-pin slew (213.5 ps at TT on 69 count
+register pins) and data slew (938 to 1,246 pins, worst 0.82 ns at the
+scan enables of the count gate clones), behind gate clones that the
+ECO's legalization moved up to 29 um. A try that kept them in place
+(eco-3b) did not finish its route. eco-3a is the last layout with a clean
+route.
 
 A fourth ECO pass, eco-4 (runs/eco-4.rst), mended eco-3a on its own
 extracted wires (the new `eco_fix` stages: split buffers on the slow clock
@@ -100,6 +104,24 @@ clock targets are still missed (clk_core insertion 642.7 ps, skew
 317.0 ps). `make final` from `eco_fix` on took about six hours at 12
 threads.
 
+The tenth pass, eco-10 (runs/eco-10.rst, `make final` at 4872824), adds
+the stage `eco_close` after the swaps. The stages before it read the SDC
+before the extraction, so their port budgets, which count from the
+register nearest the mean clock arrival as the SDC finds it, rested on
+estimated arrivals, and they load two corners at once: they read eco-9's
+setup at -24 to -34 ps. One session at SS that reads the extraction first
+gives sign-off's figures to the tenth of a ps (-19.9 ps, TNS -43.5 ps on
+11 endpoints, hold +0.1 ps). `eco_close` reads that way and closes setup
+with flavour swaps only: 20 data cells to SLVT (two placement buffers on
+the `pcs_ready` fanout and 18 AO21, OA21 and AND2 gates),
+one hold cell on the `scan_in[0]` path to LVT, and skew on the S1 to S2
+paths from their leaf clock cells (launch driver to SLVT, capture driver
+and its delay cell to RVT); child sessions then read hold at TT and FF
+and in shift. Data slew and the router's 7 violations need new cells and
+a route: a route of a few nets among kept wires in a new session stopped
+again on a missing pin access point (`DRT-1231`) at pins of untouched
+nets; a new session that clears those nets too gets past it (runs/eco-10.rst).
+
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 5fe0888
 with an empty HOME in 25 minutes at 4 threads: design, bench,
 coverage, mutants, the flow through placement, the early sign-off run
@@ -109,9 +131,9 @@ coverage, mutants, the flow through placement, the early sign-off run
 and A3 (8194512, doc/design_review.rst). From here an RTL change needs a
 reason from a report, a review finding or a failing test.
 
-![routed layout of eco-3a, RTL 8194512](runs/eco-3.png)
+![routed layout of eco-10, RTL 8194512](runs/eco-10.png)
 
-The earlier layouts are in runs/route-3.png (route-3 before its ECO),
+The earlier layouts are in runs/eco-3.png (eco-3a), runs/eco-9.png (eco-9, whose wires eco-10 keeps), runs/route-3.png (route-3 before its ECO),
 runs/eco-1.png (3,812 nets unrouted) and runs/eco-2.png (221 router
 violations left in the count array).
 
@@ -134,8 +156,8 @@ violations left in the count array).
 | placed setup WNS, SS, ideal clocks, clk_core / clk_half / clk_qtr | -44 / -89 / -178 ps at placement | -8.4 / +40.4 / +69.2 ps | 6f9e342, runs/route-3.rst |
 | placed cells (estimate 48,000) | ceiling 96,000 | 95,230 with taps; 111,350 after the tree and hold repair | 6f9e342; a480e68, runs/route-3.rst |
 | register clock latency after the tree, SS, placement parasitics | skew 80 ps | 5% to 95% of the synchronous clocks 417 to 436 ps, up to 465 ps (the divider registers at 28 ps left out) | f900c03, runs/route-3.rst |
-| Liberty arcs on signal ports | every signal port | 1,699 of 1,701 in each of the SS, TT and FF views of eco-3a; scan_en and test_mode held constant | 7476bd7 layout, runs/eco-3.rst (`make handoff`) |
-| SLVT share | at most 25% of cells | 10.56% (11,426 of 108,240) on eco-3a | 7476bd7 layout, runs/eco-3.rst (`make checks`) |
+| Liberty arcs on signal ports | every signal port | 1,699 of 1,701 in each of the SS, TT and FF views of eco-10; scan_en and test_mode held constant | 4872824 layout, runs/eco-10.rst (`make handoff`) |
+| SLVT share | at most 25% of cells | 10.66% (11,681 of 109,545) on eco-10 | 4872824 layout, runs/eco-10.rst (`make checks`) |
 | insertion delay at SS, clk_core / clk_half / clk_qtr | 350 / 420 / 420 ps | eco-3a: 607.4 / 487.6 / 432.0 ps; open | 7476bd7 layout, runs/eco-3.rst (`make checks`) |
 | skew within a clock and at crossing flops, SS | 80 ps | eco-3a: within clk_core 253.8, clk_half 122.5, clk_qtr 36.7 ps; crossing up to 107.2 ps (clk_core to clk_half); shift 357.5 ps; east column 392.3 ps (limit 360); open | 7476bd7 layout, runs/eco-3.rst (`make checks`) |
 | scan shift through all 16 chains | pass | pass on the eco-3a netlist (23,363 scan flops) | 7476bd7 layout, runs/eco-3.rst (`make checks`) |
@@ -155,6 +177,10 @@ violations left in the count array).
 | setup / hold WNS, eco-9 | 0 | setup func -19.9 / +100.6 / +130.2 ps at SS / TT / FF (11 endpoints, TNS -43.5 ps at SS), shift +676.5 ps or more; hold func +0.1 / +8.6 / +3.5 ps, shift +9.4 / +8.6 / +3.5 ps: met | 32f0b0e layout, runs/eco-9.rst (sign-off run) |
 | slew, lvs, drc, eco-9 | 320 ps, 60 ps, 0 | data slew 8 / 23 / 51 pins over 320 ps at SS / TT / FF, worst 0.359 ns; clock-pin slew at TT passes; lvs clean; drc clean in the sampled windows; IR passes; the router left 7 violations in the count array window | 32f0b0e layout, runs/eco-9.rst (sign-off run) |
 | clock targets, eco-9, SS | 350 / 420 / 80 / 360 ps | clk_core insertion 642.7 ps, skew 317.0 ps; clk_half 507.9 / 114.6 ps; clk_qtr 431.4 / 37.1 ps; crossing 152.8 ps; east column 420.7 ps; shift 448.8 ps; SLVT 10.64%, utilization 60.53%, scan shift pass; open | 32f0b0e layout, runs/eco-9.rst (`make checks`) |
+| setup / hold WNS, eco-10 (layout of record) | 0 | setup func +1.5 / +100.6 / +130.4 ps at SS / TT / FF, shift +676.5 / +715.3 / +735.8 ps; hold func +0.1 / +8.6 / +3.5 ps, shift +9.4 / +8.6 / +3.5 ps: met | 4872824 layout, runs/eco-10.rst (sign-off run) |
+| slew, lvs, drc, routing, IR, eco-10 | 320 ps, 60 ps, 0, 0, 3% | data slew 8 / 23 / 51 pins over 320 ps at SS / TT / FF, worst 0.359 ns (open); clock-pin slew 57.7 ps and port skew pass; lvs clean; drc 0 in the sampled windows; 7 router violations in the count array window (open); IR 2.70% (18.9 mV, estimate); power 117.5 mW (estimate); die 44,958 um2; `SIGNOFF FAIL` | 4872824 layout, runs/eco-10.rst (sign-off run) |
+| clock targets, eco-10, SS | 350 / 420 / 80 / 360 ps | as eco-9 to the tenth of a ps: clk_core insertion 642.7 ps, skew 317.0 ps; clk_half 507.9 / 114.6 ps; clk_qtr 431.4 / 37.1 ps; crossing 152.8 ps; east column 420.7 ps; shift 448.8 ps; SLVT 10.66%, utilization 60.53%, scan shift pass; open | 4872824 layout, runs/eco-10.rst (`make checks`) |
+| setup at sign-off's reading, eco-9's database, `eco_close` | 0 | -19.9 ps, TNS -43.5 ps on 11 endpoints before the swaps, +1.5 ps, TNS 0 after (24 cells swapped); its child sessions read hold func TT +8.6, FF +3.5 ps, shift SS +22.1, TT +13.5, FF -2.1 ps (sign-off: +3.5 ps) | 4872824, runs/eco-10.rst (`make final`) |
 | setup / hold / slew / routing, eco-9, flow's extraction (SS and FF; clock pins at TT) | 0, 320 ps, 60 ps, 0 | setup -34 ps, TNS -0.08 ns after the swaps; hold func 0 ps; shift hold -20.3 ps on 17 endpoints; 123 data pins over 300 ps (worst 359 ps); 0 register clock pins over 58 ps at TT; 7 router violations in the count array window, no short; sign-off in the rows above | 32f0b0e, runs/eco-9.rst (`make final`) |
 | setup / hold / slew, eco-6, flow's extraction (SS and FF) | 0, 320 ps | setup -29 ps; hold func -29 ps, shift -78.9 ps on 1,586 endpoints; 670 data pins over 300 ps; 22 register clock pins over 70 ps at SS; 1 router violation; not taken to sign-off | 194d267, runs/eco-6.rst |
 | data slew, clock-pin slew at TT | 320 ps, 60 ps | eco-3a: 938 pins over 320 ps at TT (1,246 at FF), worst 0.82 ns at count gate scan enables; clock-pin slew 213.5 ps on 69 pins; clk_core port skew within 44.4 ps (passes); open | 7476bd7 layout, runs/eco-3.rst (sign-off run) |
@@ -214,7 +240,9 @@ After detailed routing, `make final` runs the ECO stages (`eco_prepare`,
 session, which runs `eco_fix` and `eco_fix_shift` again on that route's
 extraction in sessions of their own and routes their cells,
 runs/eco-7.rst; and last the threshold swaps on the routed wires
-`eco_slew`, `eco_slew_vt` and `eco_shift_vt`, runs/eco-6.rst);
+`eco_slew`, `eco_slew_vt` and `eco_shift_vt`, runs/eco-6.rst; then
+`eco_close`, which reads the layout as sign-off does and swaps flavours
+on the paths it still fails, runs/eco-10.rst);
 `ECO=0` finishes the routed database without them. `eco_route` and `eco_fix_route`
 each route the whole block again in 75 to 95 minutes at 12 threads, and
 the ECO round of `eco_fix_route` takes about 80 minutes more (eco-7; on
