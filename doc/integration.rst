@@ -230,7 +230,12 @@ models:
   registers, read -47.8 ps on count register scan links. With
   ``ilkn_tx_shift_gates.sdc`` OpenSTA read -47.8 ps on 10 endpoints, TNS
   -229.8 ps, at SS on eco-3a, which is the sign-off command's shift figure
-  at SS. Use that file with such a timer.
+  at SS. Use that file with such a timer. On eco-10 the two files read
+  shift hold +22.1 and -10.9 ps at SS, where the sign-off command read
+  +9.4 ps; the -10.9 ps is one path from ``scan_in[13]`` to the SI pin of
+  a clk_qtr register, with its input budget counted from a register clock
+  arrival of 357.6 ps. Why the figures part was not found
+  (runs/eco-10.rst).
 - ``scan_en`` and ``test_mode`` have no arcs, since the functional mode holds
   both low.
 - The clock pins carry no ``min_clock_tree_path`` or ``max_clock_tree_path``
@@ -253,8 +258,8 @@ models:
   ``pcs_half_phase`` at small loads, and 363 ps below it on the long
   ``scan_out[10]`` net at 92 fF.
 
-``make handoff`` on the eco-3a layout (RTL 8194512, runs/eco-3.rst), which
-is not signed off, left out these insertion delays
+``make handoff`` on the eco-10 layout (RTL 8194512, runs/eco-10.rst),
+which is not signed off, left out these insertion delays
 (``max_clock_tree_path``, rise):
 
 .. list-table::
@@ -265,18 +270,18 @@ is not signed off, left out these insertion delays
      - TT
      - FF
    * - ``clk_core`` insertion left out
-     - 591.3
-     - 442.4
-     - 365.7
+     - 627.7
+     - 471.9
+     - 388.9
    * - ``ring_clk`` insertion left out
-     - 93.8
-     - 69.7
-     - 56.4
+     - 94.1
+     - 70.0
+     - 56.7
 
 The port figures below were read from ``make handoff`` on the route-2
 database (RTL f19c607), whose clock tree had no leaf balance and had the
 ``clk_core`` pin over the east strip. They were not read again on eco-3a,
-and will move with the final layout.
+nor on eco-10, and will move with the final layout.
 
 .. list-table::
    :header-rows: 1

@@ -905,6 +905,16 @@ off the dont-use list for the hold repairs only.
        paths that miss hold (the capturing register aside) the next slower
        flavour; a swap that breaks the other check goes back. The flavours
        of a cell share their pin shapes, so no wire changes.
+   * - swaps at sign-off's reading (``eco_close``)
+     - one session at SS that reads the extraction before the constraints,
+       as sign-off does, so that the port budgets count from the same
+       reference registers: cells on paths under 2 ps of setup take the
+       SLVT flavour, hold cells on them the next faster flavour, and on
+       paths still failing the leaf clock cells take the next slower
+       flavour on the capturing side or the next faster one on the
+       launching side, port registers' leaves aside; sessions at TT and
+       FF and under the shift constraints take back a swap on a path under
+       1 ps of hold
 
 The shift repair leaves ``scan_en`` free because the timer passes no clock
 edge through a clock gate whose enable is held at 1, so with it held the
