@@ -193,11 +193,37 @@ global route (12 s) gave them guides:
   cleared) ended round 0 with 730 violations after 17.5 minutes, at
   40.2 GB, and went on into its next rounds (below).
 
-So a route among kept wires in a new session gets past ``DRT-1231``
-once the nets whose pins the router stopped on are cleared with the
-touched ones before the one incremental global route, at about 14
-minutes a stop. Whether such a route ends clean, and how it moves the
-timing of the kept wires, is in the next section when the run ends.
+The second session of that loop ran all 32 rounds and ended clean:
+730 / 145 / 112 / 31 violations after rounds 0 to 3, 20 after the
+guides tiles rounds 4 and 5, 3 and then 1 from round 6 on, and 0 after
+the stubborn tiles round 32; 3,814 s, peak 41.8 GB, 1,202,993 um and
+1,465,867 vias (eco-9: 1,202,993 um, 1,465,828 vias). So a route among
+kept wires in a new session gets past ``DRT-1231`` once the nets whose
+pins the router stopped on are cleared with the touched ones before the
+one incremental global route, at about 14 minutes a stop, and here the
+router's own count of the 7 violations of eco-9's round route went to 0;
+sign-off's routing check was not run on it.
+
+Its extraction (a session of its own), read at SS with the extraction
+first, before any ``eco_close`` swap:
+
+- setup -20.6 ps, TNS -46.3 ps on 12 endpoints (eco-9's wires: -19.9 ps,
+  -43.5 ps on 11), hold +0.003 ps (+0.1 ps): the same endpoints and
+  ``pcs_data[246]`` at -0.1 ps, each within about 1 ps of its figure
+  before;
+- data slew 7 pins over 320 ps at SS and 50 at FF (eco-9: 8 and 51).
+  ``eco_round1_fix_40/A`` is mended by its BUFx12f_SL driver;
+  ``eco_round1_fix_80/A`` still reads 338 ps behind BUFx12f_SL, so its
+  wire needs a buffer along it, and the mailbox SE pins on ``net23741``
+  are as before, since that net was not split.
+
+So the pieces of an ECO route after the swaps stand, but not yet the
+stage: the slow nets split by place (``eco_fix``'s rule, at sign-off's
+reading), the nets of the last route's violations cleared, the route in
+new sessions until none stops on ``DRT-1231``, its extraction in a
+session of its own, and then ``eco_close`` on that extraction. Built
+from eco-9's database, it would take about one to one and a half hours
+before ``eco_close``, so it was not started in this pass.
 
 The layout
 ----------
@@ -270,7 +296,7 @@ Still open
 ----------
 
 - Data slew and the router's 7 violations, which need new cells and a
-  route.
+  route; the new-session ECO route above is the way, as a stage.
 - The other stages' reading: every stage after the tree reads the
   constraints before the extraction, so its port budgets differ from
   sign-off's; moving ``read_spef`` ahead of ``read_sdc`` in

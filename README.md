@@ -6,6 +6,8 @@ scheduler on clk_core interleaves the channels' packets at BurstMax, and the
 egress packer sends eight 64-bit Interlaken words per clk_half cycle to the
 PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
+![routed layout of eco-10, RTL 8194512](runs/eco-10.png)
+
 The design is **not signed off**. The layout of record is eco-10
 (runs/eco-10.rst, below): eco-9's routed database with 24 cells swapped to
 other flavours of the same cells at sign-off's own reading, so its wires
@@ -118,9 +120,12 @@ one hold cell on the `scan_in[0]` path to LVT, and skew on the S1 to S2
 paths from their leaf clock cells (launch driver to SLVT, capture driver
 and its delay cell to RVT); child sessions then read hold at TT and FF
 and in shift. Data slew and the router's 7 violations need new cells and
-a route: a route of a few nets among kept wires in a new session stopped
+a route. A route of a few nets among kept wires in a new session stopped
 again on a missing pin access point (`DRT-1231`) at pins of untouched
-nets; a new session that clears those nets too gets past it (runs/eco-10.rst).
+nets; a scratch loop of new sessions that clears those nets too routed
+two resized drivers and the nets of the 7 violations clean after 32
+rounds (64 minutes, setup within about 1 ps of before), which gives the
+next pass its ECO route after the swaps.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 5fe0888
 with an empty HOME in 25 minutes at 4 threads: design, bench,
@@ -130,8 +135,6 @@ coverage, mutants, the flow through placement, the early sign-off run
 **RTL freeze: commit f19c607**, reopened once for the review findings A1
 and A3 (8194512, doc/design_review.rst). From here an RTL change needs a
 reason from a report, a review finding or a failing test.
-
-![routed layout of eco-10, RTL 8194512](runs/eco-10.png)
 
 The earlier layouts are in runs/eco-3.png (eco-3a), runs/eco-9.png (eco-9, whose wires eco-10 keeps), runs/route-3.png (route-3 before its ECO),
 runs/eco-1.png (3,812 nets unrouted) and runs/eco-2.png (221 router
