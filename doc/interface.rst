@@ -207,7 +207,9 @@ cycle, in the order the cells were freed, slot 0 first. Credits are returned
 regardless of ``sw_ready``. Every cell is freed once it has been read from
 the buffer, the last cell of a channel too, so a channel whose cells have
 all been sent on the east has every credit back, and ``FREE`` reads 256 when
-no cell is in the block. After ``rst_n`` all credits are void: the switch
+no cell is in the block. A cell's credit is on ``sw_crd_*`` no later than the
+first clk_qtr edge on or after the clk_half edge that puts the cell's first
+word at the east pins. After ``rst_n`` all credits are void: the switch
 core reloads them when ``sw_ready`` rises.
 
 The switch core must hold its credits by this rule, with T =
@@ -282,9 +284,10 @@ Stream rules that a receiver can check:
   collision table).
 
 In-band flow control slices go out in order 0, 1, to 15, one a control word,
-burst or idle. The status bits come from ``rx_st_*``: a slice written on a
-clk_half edge is used by the control words of later cycles. The status
-resets to all XON.
+burst or idle. The first control word after ``rst_n`` carries slice 0. The
+status bits come from ``rx_st_*``: a slice taken on a clk_half edge is used
+by every control word that reaches the output register from the second
+clk_half edge after it. The status resets to all XON.
 
 ``rx_fc_*`` updates the XON state of our channels 16 at a time. The state
 resets to all XON.
@@ -293,13 +296,15 @@ With the calendar naming one channel in every slot, ``pcs_ready`` high and
 the block idle, a one-cell packet taken as segment 0 on clk_qtr edge E has
 its burst control word at the pins from the clk_half edge 16 clk_core
 periods after E at the latest, or 18 periods after E when it is taken as
-segment 1. Counted from the calendar slot, the path takes 16 clk_core cycles
-at the worst phase, which is the most allowed.
+segment 1. The same bounds hold for the cell that makes a channel eligible
+by cut-through. Counted from the calendar slot, the path takes 16 clk_core
+cycles at the worst phase, which is the most allowed.
 
 North: register ring
 --------------------
 
-A frame is seven bytes on consecutive ring_clk edges with valid high:
+A frame is seven bytes on consecutive ring_clk edges with valid high, and a
+frame may follow the one before it on the next edge. Its bytes are:
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +314,7 @@ A frame is seven bytes on consecutive ring_clk edges with valid high:
    * - 0
      - bits 7:6 type (01 read request, 10 write request, 11 response, 00
        reserved); bits 5:4 status in a response (00 done, 01 no such
-       register, 10 rejected); bits 3:0 hop count
+       register, 10 rejected); bits 3:0 hop count, 0 in a response
    * - 1, 2
      - register address, high byte first
    * - 3 to 6
@@ -320,11 +325,15 @@ A frame is seven bytes on consecutive ring_clk edges with valid high:
   ring, carries it out, and sends a response frame with the same address,
   the read data (or the write data for a write) and the status.
 - A request with a hop count above 0 is forwarded with the count lowered by
-  one, two ring_clk cycles late. Responses and reserved frames are forwarded
-  unchanged.
+  one, two ring_clk cycles late (a byte sampled on edge n is on
+  ``ring_out_data`` from edge n + 1). Responses and reserved frames are
+  forwarded unchanged.
 - The ring carries one access at a time. A frame that starts while this node
-  is busy with its own access, a frame cut short (valid low before seven
-  bytes), and a frame that starts while a response is being sent are dropped.
+  is busy with its own access is dropped, up to the edge given under
+  Response time.
+- A node drops a frame cut short (valid low before seven bytes) that is
+  addressed to it. A cut-short frame that it forwards goes out as far as it
+  came in.
 - While ``ring_rst_n`` is low, ``ring_out_valid`` is low and input bytes are
   ignored. An access in flight is abandoned and answers nothing. Its write
   is carried out completely or not at all.
@@ -346,12 +355,14 @@ starts later, on edge L + 7 for a clk_core period of 1.6 ns, for example. In
 a simulation without delays every synchronizer takes the first edge after
 its input changes. In silicon each of the two may take one edge more of its
 clock, so a response can start up to two ring_clk edges later than this
-rule gives. An access to ``CAL[n]`` adds the calendar access, which waits
-while a swap is armed.
+rule gives. An access to ``CAL[n]`` takes two clk_core cycles more than
+another register, and waits while a swap is armed.
 
 The request falls on edge a + 2 and the acknowledge on the third clk_core
-edge after that. The slave takes no new frame until it has sent the response
-and sees the acknowledge low.
+edge after that. A new frame is taken or forwarded when its first byte is
+sampled on edge a + 9 or later, which puts the last response byte on
+``ring_out_data``, and on edge b + 2 or later, where b is the first ring_clk
+edge after the acknowledge falls. An earlier frame is dropped.
 
 First frame after ``ring_rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,7 +401,11 @@ Registers
 ---------
 
 Registers are 32 bits at word addresses. A read of an unused address returns
-zero with status 01, and a write there is ignored with status 01.
+zero with status 01, and a write there is ignored with status 01. Bits
+outside the fields are ignored on write and read as 0, and the legality
+checks look at the fields alone. A write to a read-only register or field
+changes nothing. A write to ``ID`` or ``FREE`` is answered 00, and the
+read-only fields of ``CAL_CTRL`` and ``CAL_LEN`` play no part in the status.
 
 .. list-table::
    :header-rows: 1
@@ -411,12 +426,16 @@ zero with status 01, and a write there is ignored with status 01.
      - 0
      - bit 0 ``SWAP``: write 1 to arm a swap, reads 1 while armed; bit 1
        ``ACTIVE`` (RO): which macro is active; bit 2 ``READY`` (RO): a swap
-       has completed since reset
+       has completed since reset. Before the first swap after reset every
+       cycle is a wrap, so that swap is done as soon as it is armed and the
+       scheduler's own context clear, 128 clk_core cycles from the end of
+       its reset, is done.
    * - 0x0008
      - ``CAL_LEN``
      - RW
      - 0x00000100
-     - bits 8:0 shadow length, 1 to 256; bits 24:16 (RO) active length
+     - bits 8:0 length for the next swap, 1 to 256, as written (a swap
+       leaves them); bits 24:16 (RO) active length
    * - 0x000C
      - ``BURST``
      - RW
@@ -428,7 +447,9 @@ zero with status 01, and a write there is ignored with status 01.
      - W1C
      - 0
      - bit 0 ``BYTES_ERR``, 1 ``FRAME_ERR``, 2 ``OVERFLOW_ERR``, 3
-       ``CFG_ERR``, 4 ``LINK_ERR``
+       ``CFG_ERR``, 4 ``LINK_ERR``. A fault of a cell (``BYTES_ERR``,
+       ``FRAME_ERR`` or ``OVERFLOW_ERR``) sets its bit within 8 clk_core
+       cycles of the clk_qtr edge that takes the cell.
    * - 0x0014
      - ``FREE``
      - RO
@@ -478,7 +499,16 @@ Collisions and order
        shadow (the calendar that was active). Reads of ``CAL[n]`` wait the
        same way.
    * - ring write to ``CAL_CTRL.SWAP`` while a swap is armed
-     - no change; the swap stays armed once.
+     - no change; the swap stays armed once. A ``SWAP`` write that meets the
+       swap arms nothing either, so the next swap must be armed only once
+       ``SWAP`` reads 0.
+   * - ring write to ``CAL_LEN`` while a swap is armed
+     - the write takes effect at once, and the swap installs the length that
+       ``CAL_LEN`` holds at the calendar wrap, so ``CAL_LEN`` must be written
+       only while ``SWAP`` reads 0.
+   * - W1C of a ``STATUS`` bit in the clk_core cycle of a new fault of that
+       bit
+     - the bit stays set.
    * - configuration write while the scheduler reads it
      - ``BURST`` is one register, so every decision uses the old or the new
        values as a whole. The new values apply from the first decision that
@@ -486,7 +516,10 @@ Collisions and order
        when ``BURST`` changes may end with one burst below the new BurstMin.
        The switch core sizes every channel's credits for the largest T that
        it will configure, since a channel whose credits fall below the new
-       T mid-packet can stall for good.
+       T mid-packet can stall for good. A new BurstShort applies to the
+       burst control words that the packer places in the clk_half cycles
+       that start after the write. Burst control words placed before keep the
+       old spacing to the next one, also across a ``pcs_ready`` stall.
    * - XON/XOFF slice for the channel being decided
      - a decision uses the XON bit read in its S1. A slice taken on a clk_half
        edge applies to decisions whose S1 comes at least two clk_core cycles
