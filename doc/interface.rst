@@ -362,7 +362,9 @@ The request falls on edge a + 2 and the acknowledge on the third clk_core
 edge after that. A new frame is taken or forwarded when its first byte is
 sampled on edge a + 9 or later, which puts the last response byte on
 ``ring_out_data``, and on edge b + 2 or later, where b is the first ring_clk
-edge after the acknowledge falls. An earlier frame is dropped.
+edge after the acknowledge falls. An earlier frame is dropped. In silicon
+the acknowledge synchronizer may take one edge more, so the edge b + 2 can
+be b + 3.
 
 First frame after ``ring_rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,7 +510,9 @@ Collisions and order
        only while ``SWAP`` reads 0.
    * - W1C of a ``STATUS`` bit in the clk_core cycle of a new fault of that
        bit
-     - the bit stays set.
+     - the bit stays set. A ``BYTES_ERR`` fault comes from a clk_qtr
+       register and is seen in four clk_core cycles, and a W1C in any of
+       them leaves the bit set.
    * - configuration write while the scheduler reads it
      - ``BURST`` is one register, so every decision uses the old or the new
        values as a whole. The new values apply from the first decision that
