@@ -90,7 +90,9 @@
       "+test=fill",
       "+test=reset,neighbour",
       "+test=resetmin,resetmid,ringreset",
-      "+test=latency,slotlat,starve15,starve8,starvewide"
+      "+test=latency,slotlat,starve15,starve8,starvewide",
+      "+test=roomhold",
+      "+test=starvecal"
     ]
   },
   "spec": "doc/spec.rst",

@@ -57,13 +57,16 @@ package tb_pkg;
 
   // Starvation cases: L waits for a full burst, S sends one-cell packets,
   // or four-cell packets that keep the 31-cell burst queue full on their own.
-  // L takes the room hold at the end of the S3 of its first decision after
-  // the XON slice, at most 6 clk_core cycles after the slice edge. It must
-  // win within STARVE_HOLD_CYCLES of that edge, 2 x 31 + 4 with pk_ready
+  // The S3 of the first decision of L after the XON slice ends at most 6
+  // clk_core cycles after the slice edge. The decision leaves a claim as it
+  // leaves S4 one edge later, and L is granted the room hold two edges after
+  // that, or two edges after S drops a hold of its own at its next win. From
+  // the grant L must win within STARVE_HOLD_CYCLES, 2 x 31 + 4 with pk_ready
   // high, longer by 9/8 when every cell of S needs nine words. Its control
   // word is then at the pins 12 cycles after the S3 of the win, and with the
-  // PCS one clk_half cycle later. The margin covers words of S that the
-  // packer still holds.
+  // PCS one clk_half cycle later. The margin covers the three edges to the
+  // grant and words of S that the packer still holds. No term covers a hold
+  // of S, so the bound is tighter than (K + 2) x (L + 68) with K = 1, L = 2.
   localparam int STARVE_LONG = 90;
   localparam int STARVE_SHORT = 91;
   localparam int STARVE_SHORT_CREDITS = 20;

@@ -29,10 +29,63 @@ package tb_ring_room_tests;
   localparam int ROOM_LENGTH_MAX = 9600;
   localparam int ROOM_MAXES[3] = '{13, 14, 15};
 
+  // CALENDAR STARVATION
+  // The holder has slot 0 of a 220-slot calendar and eight busy channels the
+  // rest in turn. The channel numbers run across 255 to 0, so the claim
+  // search wraps.
+  localparam int STARVECAL_HOLDER = 250;
+  localparam int STARVECAL_OTHERS[8] = '{251, 252, 253, 254, 255, 0, 1, 2};
+  localparam int STARVECAL_SLOTS = 220;
+  localparam int STARVECAL_HOLDER_CREDITS = 34;
+  localparam int STARVECAL_OTHER_CREDITS = 27;
+  localparam int STARVECAL_PACKET = 2880;
+  localparam int STARVECAL_WARMUP = 4000;  // clk_core cycles
+  localparam int STARVECAL_ROUNDS = 300;
+
+  // HOLDER WAIT BOUND
+  // The room-hold bound, (K + 2) x (L + 68) cycles, runs from the edge on
+  // which the holder's first refused decision leaves S4, and the ports do not
+  // show that edge. The bench starts each wait on the later of the edge from
+  // which the holder's next burst can be decided (its cells counted two
+  // edges after the west took them) and the edge on which its previous burst
+  // reached the PCS. The first decision of the holder after that has its S0
+  // within one round and leaves S4 six edges after its S0. The 66 cycles of
+  // each hold that drain the queue assume pk_ready high, and a cell can take
+  // nine words with its control word, so that term is taken 9/8 longer. From
+  // the S3 of the win the control word is at the pins 12 cycles later, plus
+  // two cycles for each cell ahead of it (at most 30, stretched the same way),
+  // and the PCS takes it one clk_half cycle after that. The starvation margin
+  // covers words that the packer still holds.
+  localparam int WAIT_S0_TO_S4 = 6;
+  localparam int WAIT_GRANT = 2;
+  localparam int WAIT_DRAIN = 66;
+  localparam int WAIT_CELLS_AHEAD = 30;
+  localparam int WAIT_WIN_TO_PINS = 12;
+  localparam int WAIT_PCS = 2;
+
   class ring_room_tests;
     bench env;
     realtime core_times[$];
     bit early_frame;                      // the answered frame goes one edge before the rule
+
+    // holder wait, in clk_core edges and cells of the holder counted from the
+    // start of its traffic
+    int     watch_chan;
+    longint watch_bound;
+    longint watch_visible[$];             // edge from which each cell counts, from cell watch_base
+    longint watch_base;
+    longint watch_taken;
+    int     watch_lengths[$];             // packets taken, from the one at the pins
+    int     watch_last_id;
+    int     watch_offset;                 // bytes of the head packet opened at the pins
+    longint watch_opened;                 // cells opened at the pins
+    longint watch_bursts;
+    longint watch_last_pin;
+    bit     watch_waiting;
+    bit     watch_missed;
+    longint watch_from;
+    longint watch_longest;
+    int     watch_misses;
 
     function new(bench env_in);
       env = env_in;
@@ -199,11 +252,135 @@ package tb_ring_room_tests;
       env.expect_status(5'h0);
     endtask
 
+    // HOLDER WAIT
+    function longint wait_bound(int others, int length);
+      longint hold;
+      longint ahead;
+      hold = length + WAIT_GRANT + (WAIT_DRAIN * 9 + 7) / 8;
+      ahead = (2 * WAIT_CELLS_AHEAD * 9 + 7) / 8;
+      return length + WAIT_S0_TO_S4 + (others + 2) * hold + WAIT_WIN_TO_PINS + ahead + WAIT_PCS + STARVE_MARGIN;
+    endfunction
+
+    // Call before the first cell of the holder is taken.
+    function void watch_start(int ch, int others, int length);
+      watch_chan = ch;
+      watch_bound = wait_bound(others, length);
+      watch_visible.delete();
+      watch_lengths.delete();
+      watch_base = env.west.taken_channel[ch];
+      watch_taken = watch_base;
+      watch_opened = watch_base;
+      watch_last_id = 0;
+      foreach (env.board.expected[ch][i]) begin
+        watch_last_id = env.board.expected[ch][i].id;
+      end
+      watch_offset = 0;
+      watch_bursts = env.east.bursts_channel[ch];
+      watch_last_pin = env.core_edges;
+      watch_waiting = 0;
+      watch_missed = 0;
+      watch_longest = 0;
+      watch_misses = 0;
+    endfunction
+
+    // Once after every clk_core edge, with the samples taken after the edge before.
+    function void watch_step();
+      longint now;
+      longint pin;
+      longint need;
+      longint ready_at;
+      int first_new;
+      int bytes;
+
+      // cells and packets of the holder taken at the west
+      now = env.core_edges - 1;
+      while (watch_taken < env.west.taken_channel[watch_chan]) begin
+        watch_visible.push_back(now + 2);
+        watch_taken++;
+      end
+      first_new = env.board.expected[watch_chan].size();
+      while (first_new > 0 && env.board.expected[watch_chan][first_new - 1].id > watch_last_id) begin
+        first_new--;
+      end
+      for (int i = first_new; i < env.board.expected[watch_chan].size(); i++) begin
+        watch_lengths.push_back(env.board.expected[watch_chan][i].length);
+        watch_last_id = env.board.expected[watch_chan][i].id;
+      end
+
+      // bursts of the holder at the pins
+      while (watch_bursts < env.east.bursts_channel[watch_chan]) begin
+        watch_bursts++;
+        pin = env.east.last_burst_time[watch_chan];
+        if (!watch_waiting || watch_lengths.size() == 0 || pin < watch_from) begin
+          fail($sformatf("bench fault: burst of channel %0d before the wait model counted it ready", watch_chan));
+        end else begin
+          if (pin - watch_from > watch_longest) begin
+            watch_longest = pin - watch_from;
+          end
+          if (pin - watch_from > watch_bound && !watch_missed) begin
+            watch_misses++;
+            fail($sformatf("channel %0d: burst %0d clk_core cycles after it could be decided, bound %0d", watch_chan, pin - watch_from, watch_bound));
+          end
+        end
+        watch_last_pin = pin;
+        watch_waiting = 0;
+        watch_missed = 0;
+        if (watch_lengths.size() == 0) begin
+          continue;
+        end
+        bytes = next_burst(watch_lengths[0] - watch_offset, env.east.burst_max, env.east.burst_min);
+        watch_opened += cells_of(bytes);
+        watch_offset += bytes;
+        if (watch_offset >= watch_lengths[0]) begin
+          void'(watch_lengths.pop_front());
+          watch_offset = 0;
+        end
+      end
+      while (watch_base < watch_opened && watch_visible.size() > 0) begin
+        void'(watch_visible.pop_front());
+        watch_base++;
+      end
+
+      // The next burst can be decided once a cut-through burst is buffered
+      // or the EOP of its packet is.
+      if (!watch_waiting && watch_lengths.size() > 0) begin
+        need = watch_opened + threshold_cells(env.east.burst_max, env.east.burst_min);
+        if (need > watch_opened + cells_of(watch_lengths[0] - watch_offset)) begin
+          need = watch_opened + cells_of(watch_lengths[0] - watch_offset);
+        end
+        if (watch_taken >= need) begin
+          ready_at = watch_visible[need - 1 - watch_base];
+          watch_from = (ready_at > watch_last_pin) ? ready_at : watch_last_pin;
+          watch_waiting = 1;
+        end
+      end
+      if (watch_waiting && !watch_missed && now - watch_from > watch_bound) begin
+        watch_missed = 1;
+        watch_misses++;
+        fail($sformatf("channel %0d: no burst for %0d clk_core cycles since it could be decided, bound %0d", watch_chan, now - watch_from, watch_bound));
+      end
+    endfunction
+
+    task watch_cycles(int cycles);
+      repeat (cycles) begin
+        @(env.core_tick);
+        watch_step();
+      end
+    endtask
+
+    // A wait still open counts up to now.
+    function void watch_stop();
+      if (watch_waiting && env.core_edges - 1 - watch_from > watch_longest) begin
+        watch_longest = env.core_edges - 1 - watch_from;
+      end
+    endfunction
+
     // TEST: ROOMHOLD
     // A refused holder wins one round later, so the round before each of
     // its bursts that follows a round without one is a round with the hold
     // standing. Rounds are taken at the pins between the holder's burst
     // control words, which is exact to the spread of the burst latency.
+    // Every burst of the holder must come within the room-hold bound.
     task room_phase(int burst_max);
       int channels[$];
       logic [8:0] slots[$];
@@ -232,19 +409,22 @@ package tb_ring_room_tests;
       env.program_calendar(slots);
       env.wait_ready();
       env.share_credits(channels);
+      watch_start(ROOM_HOLDER, ROOM_OTHERS, ROOM_ROUND);
       env.feed(channels, 1000000, 2, ROOM_LENGTH_MIN, ROOM_LENGTH_MAX);
-      env.wait_core(ROOM_WARMUP);
+      watch_cycles(ROOM_WARMUP);
 
       // record at the pins
       bursts = env.east.bursts_channel[ROOM_HOLDER];
       for (int t = 0; t < ROOM_ROUNDS * ROOM_ROUND; t++) begin
         @(env.core_tick);
+        watch_step();
         others_at.push_back(env.board.cells_out - env.board.cells_out_channel[ROOM_HOLDER]);
         if (env.east.bursts_channel[ROOM_HOLDER] != bursts) begin
           holder_at.push_back(t);
           bursts = env.east.bursts_channel[ROOM_HOLDER];
         end
       end
+      watch_stop();
       env.feed_left = 0;
       env.drain();
       env.expect_status(5'h0);
@@ -277,6 +457,9 @@ package tb_ring_room_tests;
       cells = others_at[others_at.size() - 1] - others_at[0];
       $display("FIGURE roomhold%0d_holder_bursts %0d", burst_max, holder_at.size());
       $display("FIGURE roomhold%0d_longest_rounds %0d", burst_max, longest);
+      $display("FIGURE roomhold%0d_longest_wait_cycles %0d", burst_max, watch_longest);
+      $display("FIGURE roomhold%0d_wait_bound_cycles %0d", burst_max, watch_bound);
+      $display("FIGURE roomhold%0d_wait_misses %0d", burst_max, watch_misses);
       $display("FIGURE roomhold%0d_held_rounds %0d", burst_max, held_rounds);
       $display("FIGURE roomhold%0d_free_rounds %0d", burst_max, free_rounds);
       $display("FIGURE roomhold%0d_others_all_per_kcycle %0d", burst_max, cells * 2000 / (others_at.size() - 1));
@@ -300,6 +483,63 @@ package tb_ring_room_tests;
       end
     endtask
 
+    // TEST: STARVECAL
+    // The holder and the eight others all queue 45-cell packets without end,
+    // and every burst of the holder must come within the room-hold bound.
+    task test_starvecal();
+      int channels[$];
+      int credits[$];
+      logic [8:0] slots[$];
+      longint holder_bursts;
+      longint holder_cells;
+      longint others_cells;
+      int window;
+
+      env.start_up();
+      env.set_burst(15, 0, 4);
+      slots.push_back(env.slot(STARVECAL_HOLDER));
+      for (int n = 1; n < STARVECAL_SLOTS; n++) begin
+        slots.push_back(env.slot(STARVECAL_OTHERS[(n - 1) % $size(STARVECAL_OTHERS)]));
+      end
+      env.program_calendar(slots);
+      env.wait_ready();
+      channels.push_back(STARVECAL_HOLDER);
+      credits.push_back(STARVECAL_HOLDER_CREDITS);
+      foreach (STARVECAL_OTHERS[i]) begin
+        channels.push_back(STARVECAL_OTHERS[i]);
+        credits.push_back(STARVECAL_OTHER_CREDITS);
+      end
+      env.use_channels(channels, credits);
+      env.watchdog_cycles = env.core_edges + 200000;
+      watch_start(STARVECAL_HOLDER, $size(STARVECAL_OTHERS), STARVECAL_SLOTS);
+      env.feed(channels, 1000000, 2, STARVECAL_PACKET, STARVECAL_PACKET);
+      watch_cycles(STARVECAL_WARMUP);
+
+      // measured rounds
+      holder_bursts = env.east.bursts_channel[STARVECAL_HOLDER];
+      holder_cells = env.board.cells_out_channel[STARVECAL_HOLDER];
+      others_cells = env.board.cells_out - holder_cells;
+      window = STARVECAL_ROUNDS * STARVECAL_SLOTS;
+      watch_cycles(window);
+      watch_stop();
+      holder_bursts = env.east.bursts_channel[STARVECAL_HOLDER] - holder_bursts;
+      holder_cells = env.board.cells_out_channel[STARVECAL_HOLDER] - holder_cells;
+      others_cells = env.board.cells_out - env.board.cells_out_channel[STARVECAL_HOLDER] - others_cells;
+      $display("FIGURE starvecal_longest_wait_cycles %0d", watch_longest);
+      $display("FIGURE starvecal_longest_wait_rounds %0.1f", real'(watch_longest) / STARVECAL_SLOTS);
+      $display("FIGURE starvecal_wait_bound_cycles %0d", watch_bound);
+      $display("FIGURE starvecal_wait_misses %0d", watch_misses);
+      $display("FIGURE starvecal_holder_bursts %0d", holder_bursts);
+      $display("FIGURE starvecal_holder_per_kcycle %0d", holder_cells * 2000 / window);
+      $display("FIGURE starvecal_others_per_kcycle %0d", others_cells * 2000 / window);
+      if (holder_bursts == 0) begin
+        fail($sformatf("channel %0d sent no burst in %0d rounds", STARVECAL_HOLDER, STARVECAL_ROUNDS));
+      end
+      env.feed_left = 0;
+      env.drain();
+      env.expect_status(5'h0);
+    endtask
+
     // RUN
     task run_one(string name);
       int errors_before;
@@ -309,6 +549,7 @@ package tb_ring_room_tests;
       case (name)
         "ringfirst": test_first();
         "roomhold": test_room();
+        "starvecal": test_starvecal();
         default: fail($sformatf("unknown test %s", name));
       endcase
       $display("TEST %s: %0d errors", name, error_count - errors_before);
@@ -316,7 +557,7 @@ package tb_ring_room_tests;
   endclass
 
   function automatic bit owns(string name);
-    return name == "ringfirst" || name == "roomhold";
+    return name == "ringfirst" || name == "roomhold" || name == "starvecal";
   endfunction
 
   // The tests named here run first, and the rest of the list goes on to
