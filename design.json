@@ -37,6 +37,7 @@
     "rtl/sched_at_least.sv",
     "rtl/sched_calendar.sv",
     "rtl/sched_carry_save.sv",
+    "rtl/sched_claim_pick.sv",
     "rtl/sched_decide.sv",
     "rtl/sched_fit_test.sv",
     "rtl/sched_subtract_two.sv",

@@ -339,10 +339,75 @@ needed a decision.
        the room, and H waited up to 96 rounds (about 24,600 clk_core
        cycles).
      - serious
-     - None in the frozen RTL. The hold rule must also bound the time to
-       take the hold (for example a claim that passes to a refused channel
-       in calendar order), and that change needs its own review and a new
-       layout. Open.
-     - ``roomhold`` (measures the holder's wait and the other channels'
-       throughput, asserts no bound, runs/room-hold.rst); not in the bench's
-       run list
+     - Claims: a channel refused for room leaves a claim, and the hold
+       passes to the claims in channel number order from the last holder.
+       The specification states the bound from the first refusal. The rule
+       had its own review (H1 to H5 below).
+     - ``starvecal`` (a 220-slot calendar with H in one slot and eight busy
+       channels) and ``roomhold`` (256 slots), both in the bench's run list
+       and both requiring the stated bound
+
+Room hold with claims
+---------------------
+
+The claim rule of A6 changed the architecture after freeze, so it had a
+review of its own on the same terms as the plan: the requirements and the
+specification only, concrete cases worked by hand and in a cycle model of
+the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - BurstMax 15, a 12-slot calendar with H in the last slot and two busy
+       channels in the rest. Each decision of H leaves S4 on the wrap edge.
+       If the wrap cleared the record of that decision on the same edge, the
+       hold would be dropped as if H had left the calendar, and H would never
+       win.
+     - serious
+     - The specification says that a decision of H leaving S4 on a wrap
+       counts as one before that wrap, as in the RTL, where the decision
+       takes precedence.
+     - ``starvecal`` (H in slot 0); no bench run puts H in the last slot
+   * - H2
+     - Calendars that swap at every wrap, one with channel C and one
+       without it. C is granted after its slot, the round without C drops
+       the hold, and C is refused again behind the next holder, for ever.
+     - serious
+     - None. A channel absent from a calendar has no decision there, so no
+       rule based on decisions can tell whether it will come back, and every
+       swap needs a ring write. The specification states the bound for
+       channels that stay in the active calendar and gives this case.
+     - none
+   * - H3
+     - BurstMax 15 while a channel whose slot is far away holds the room.
+       Another channel's burst goes in only once at most one cell is queued,
+       and the dequeue can lose one read slot per admitted burst, about 977
+       cells per kcycle in a cycle model.
+     - minor
+     - None. A 32-cell queue would remove the lost slot, but it is a change
+       beyond the hold rule. The sustained workload is not affected.
+     - ``roomhold`` and ``starvecal`` report the other channels' cells per
+       kcycle; ``workload`` keeps its figure
+   * - H4
+     - With full 64-byte cells a BurstMax 15 burst needs 121 words, so the
+       packer lowers ``pk_ready`` even with ``pcs_ready`` high, and a bound
+       stated for ``pk_ready`` high throughout does not apply to such
+       traffic.
+     - serious
+     - The bound counts the clk_half cycles with ``pk_ready`` low (2P clk_core
+       cycles added).
+     - ``starvecal`` and ``roomhold``, which cannot see ``pk_ready`` and
+       take the 66-cycle drain 9/8 longer for cells of nine words
+   * - H5
+     - The text did not say on which edge a winning decision drops the hold.
+     - minor
+     - It drops the hold as it leaves S4, which gives L + 68 cycles from
+       grant to grant.
+     - ``starvecal``

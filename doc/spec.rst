@@ -62,8 +62,10 @@ Credits may move from channel to channel at any time within these sums, so
 traffic on all 256 channels in turn keeps flowing. The limit of 255 keeps
 the difference between bytes in and bytes scheduled below 2^14 and the
 difference between EOPs in and EOPs passed below 2^8, so neither counter
-wraps to zero (255 x 64 = 16,320). With this rule every channel can always
-progress, which the message model checks.
+wraps to zero (255 x 64 = 16,320). With this rule every XON channel that
+stays in the active calendar can always progress. The message model checks
+this for the credits, and the room hold bounds the wait for room in the
+burst queue (see "Burst queue stall").
 
 Clocks
 ------
@@ -679,30 +681,74 @@ bounds the time from a channel going XOFF to its last burst leaving.
 First come is not enough on its own. A channel that needs a BurstMax burst
 can wait for ever behind one-cell bursts of other channels that take every
 cell as it is freed (BurstMax 15 against one such channel, BurstMax 8 against
-eight waiting one-cell bursts). S3 therefore keeps a room hold:
+eight waiting one-cell bursts). S3 therefore keeps a room hold for one
+channel at a time, and a claim for every channel that waits for it:
 
 - a decision that asks for a burst (XON, and an EOP buffered or enough
-  bytes for cut-through) and is refused only for room takes the hold as it
-  leaves S4, when no channel holds it. The decision behind it is not yet
-  held back, so that nothing follows the win in the S3 cycle;
-- while channel H holds it, a decision of another channel wins only if
-  after its burst, counted as BurstMax cells, one entry and BurstMax cells
-  are still free. The test uses the free figures and the burst in S4 only,
-  so it stays off the S3 loop;
+  bytes for cut-through) and is refused for room, for lack of an entry or
+  of cells or because another channel holds the room, sets the claim of its
+  channel as it leaves S4. A later decision of that channel that wins, or
+  that asks for nothing, clears the claim;
+- when no channel holds the room, the hold is granted to the first channel
+  with a claim after the last holder, in channel number order from 0 to
+  255 and round again, and the grant clears that claim. The search runs
+  from registers and its result is registered, so the grant comes two edges
+  after the claim or after the hold is dropped, and it uses the claims as
+  they stood one edge before;
+- while channel H holds the room, a decision of another channel wins only
+  if after its burst, counted as BurstMax cells, one entry and BurstMax
+  cells are still free. The test uses the free figures and the burst in S4
+  only, so it stays off the S3 loop;
 - the decisions of H follow the normal rules. The first one that wins, or
-  that asks for nothing, drops the hold;
-- after a swap the hold is dropped on the edge where the last slot of the
-  old calendar leaves S4, since H may not be in the new calendar.
+  that asks for nothing, drops the hold as it leaves S4. A refused one
+  keeps it and sets no claim;
+- the hold is also dropped on the second wrap of the active calendar (the
+  edge where its last slot leaves S4) that passes with no decision of H
+  since the grant or since H's last decision. A decision of H that leaves
+  S4 on a wrap counts as one before that wrap. The wrap is marked on the
+  slot as the pointer reads it and travels with it through the pipeline,
+  whether the slot is valid or not. A channel in every active calendar
+  has a decision between any two wraps, so this frees the room only from
+  a channel that a swap has taken out of the calendar. Otherwise the hold
+  and the claims stay across a swap.
 
 From the edge on which H takes the hold, other channels fill the queue only
 as far as leaves room for H. H therefore wins at its first decision whose S3
 begins after the dequeue has read every cell that was in the queue or in S4
 on that edge, at most 31 cells. With ``pk_ready`` high throughout that is
-at most 2 x 31 + 4 = 66 clk_core cycles after the edge, and the testbench
-requires it. The
+at most 2 x 31 + 4 = 66 clk_core cycles after the edge. The
 queue holds 31 cells, the most that its 5-bit free count can hold, so that
 at BurstMax 15 a BurstMax burst of another channel still goes in beside the
 held room once at most one cell is queued.
+
+With an active calendar of L slots a channel has a decision at least once
+every L clk_core cycles. A hold therefore lasts at most L + 68 + 2P cycles
+from its grant to the next grant, where P is the number of clk_half cycles
+in it with ``pk_ready`` low, since each of them holds back the read of one
+cell. A hold of a channel that is not in the calendar lasts at most two
+rounds of the calendars, 2 x 256 + 2 cycles.
+
+A channel C that stays XON, stays in every active calendar and asks for a
+burst keeps its claim from its first refusal until it is granted the hold.
+The grants pass through the channel numbers in order, so before C the hold
+is released once by its holder of that time and granted at most once to
+each other channel with a claim. C therefore wins within
+(K + 2) x (L + 68) + 2P clk_core cycles of the edge on which its first
+refused decision leaves S4. K is the number of other channels with a claim,
+at most the number of other channels in the calendar, and P counts the
+clk_half cycles with ``pk_ready`` low in that time. Each claimed channel
+that a swap took out of the calendar adds at most 2 x 256 + 2 cycles, once.
+For a 220-slot calendar with one slot for C and eight other busy channels
+the bound is 10 x 288 = 2,880 cycles plus 2P, about 13 rounds of the
+calendar, and the testbench requires it.
+
+A channel that is in some active calendars and not in others has no such
+bound. If the calendars swap at every wrap between one with C and one
+without it, C's hold can be dropped in each round without C, and C may be
+granted the hold only after its slot each time. Every swap needs a ring
+write of ``CAL_CTRL``, and a rule based on decisions cannot tell whether a
+channel will come back, so the bound is stated for channels that stay in
+the calendar.
 
 Packer
 ------

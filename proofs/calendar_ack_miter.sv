@@ -33,7 +33,7 @@ module calendar_ack_miter
   logic [8:0]  cal_wdata [2];
   logic        cal_ack [2];
   logic [8:0]  cal_rdata [2];
-  logic        swapping [2];
+  logic        wrapping [2];
   logic        slot_valid [2];
   logic [7:0]  slot_chan [2];
 
@@ -85,7 +85,7 @@ module calendar_ack_miter
     .cal_wdata      (cal_wdata[0]),
     .cal_ack        (cal_ack[0]),
     .cal_rdata      (cal_rdata[0]),
-    .swapping       (swapping[0]),
+    .wrapping       (wrapping[0]),
     .slot_valid     (slot_valid[0]),
     .slot_chan      (slot_chan[0])
   );
@@ -106,7 +106,7 @@ module calendar_ack_miter
     .cal_wdata      (cal_wdata[1]),
     .cal_ack        (cal_ack[1]),
     .cal_rdata      (cal_rdata[1]),
-    .swapping       (swapping[1]),
+    .wrapping       (wrapping[1]),
     .slot_valid     (slot_valid[1]),
     .slot_chan      (slot_chan[1])
   );
@@ -181,7 +181,7 @@ module calendar_ack_miter
       assert (cal_active[0] == cal_active[1]);
       assert (cal_ready[0] == cal_ready[1]);
       assert (cal_len_active[0] == cal_len_active[1]);
-      assert (swapping[0] == swapping[1]);
+      assert (wrapping[0] == wrapping[1]);
       assert (slot_valid[0] == slot_valid[1]);
       assert (slot_chan[0] == slot_chan[1]);
     end

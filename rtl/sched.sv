@@ -181,10 +181,20 @@ module sched
   logic [63:0] s5_word;
 
   // ROOM HOLD
-  logic        swapping;
-  logic [4:0]  swap_stages;          // bit 4: the last slot of the old calendar is in S4
-  logic        hold_valid;
-  logic [7:0]  hold_chan;
+  logic         wrapping;
+  logic [4:0]   wrap_stages;         // bit 4: the last slot of the calendar is in S4
+  logic         hold_valid;
+  logic [7:0]   hold_chan;           // also the last holder, where the claim search starts
+  logic         hold_wrapped;        // a wrap passed since the grant or the holder's last decision
+  logic         s4_holder;
+  logic         s4_refused;
+  logic         hold_drop;
+  logic         grant;
+  logic [255:0] claims;
+  logic         claim_found;
+  logic [7:0]   claim_chan;
+  logic         next_valid;
+  logic [7:0]   next_chan;
 
   // CONFIGURATION REGISTERS
   // Every limit of a decision comes from this one register set, so a decision
@@ -224,7 +234,7 @@ module sched
     .cal_wdata      (cal_wdata),
     .cal_ack        (cal_ack),
     .cal_rdata      (cal_rdata),
-    .swapping       (swapping),
+    .wrapping       (wrapping),
     .slot_valid     (slot_valid),
     .slot_chan      (slot_chan)
   );
@@ -506,28 +516,69 @@ module sched
   end
 
   // ROOM HOLD
-  // The first decision refused for room takes the hold as it leaves S4, and
-  // the holder's own decisions keep it while they are refused. It is updated
-  // from S4 so that nothing follows the win inside the S3 cycle. The hold is
-  // dropped on the edge where the last slot of the old calendar leaves S4,
-  // since the holder may not be in the new one.
+  // A decision refused for room leaves a claim for its channel, and the hold
+  // goes to the claims in channel order round from the last holder, so every
+  // refused channel gets it within a bound. The hold and the claims are
+  // updated from S4 and the search is registered, so nothing of it follows
+  // a win inside the S3 cycle.
+  assign s4_holder = s4_valid & (burst.chan == hold_chan);
+  assign s4_refused = s4_asks & ~burst_valid;
+
+  // A holder with no decision for a whole round of the calendar has left it
+  // in a swap, and it gives the hold up at the second wrap.
+  assign hold_drop = s4_holder ? ~s4_refused : wrap_stages[4] & hold_wrapped;
+  assign grant = ~hold_valid & next_valid;
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      swap_stages <= 5'd0;
+      wrap_stages <= 5'd0;
       hold_valid <= 1'b0;
+      hold_chan <= 8'd0;
+      hold_wrapped <= 1'b0;
     end else begin
-      swap_stages <= {swap_stages[3:0], swapping};
-      if (swap_stages[4]) begin
-        hold_valid <= 1'b0;
-      end else if (!hold_valid || (s4_valid && burst.chan == hold_chan)) begin
-        hold_valid <= s4_asks & ~burst_valid;
+      wrap_stages <= {wrap_stages[3:0], wrapping};
+      if (hold_valid) begin
+        hold_valid <= ~hold_drop;
+        hold_wrapped <= ~s4_holder & (hold_wrapped | wrap_stages[4]);
+      end else if (grant) begin
+        hold_valid <= 1'b1;
+        hold_chan <= next_chan;
+        hold_wrapped <= 1'b0;
       end
     end
   end
 
+  // CLAIMS
+  // The holder's own decisions leave no claim. A grant clears the claim of
+  // the new holder, also against a refusal of that channel on the same edge.
   always_ff @(posedge clk_core) begin
-    if (!hold_valid) begin
-      hold_chan <= burst.chan;
+    if (!rst_core_n) begin
+      claims <= 256'd0;
+    end else begin
+      for (int channel = 0; channel < 256; channel++) begin
+        if (grant && next_chan == 8'(channel)) begin
+          claims[channel] <= 1'b0;
+        end else if (s4_valid && burst.chan == 8'(channel) && !(hold_valid && hold_chan == 8'(channel))) begin
+          claims[channel] <= s4_refused;
+        end
+      end
+    end
+  end
+
+  sched_claim_pick u_claim_pick (
+    .claims (claims),
+    .last   (hold_chan),
+    .found  (claim_found),
+    .chan   (claim_chan)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      next_valid <= 1'b0;
+      next_chan <= 8'd0;
+    end else begin
+      next_valid <= claim_found;
+      next_chan <= claim_chan;
     end
   end
 
@@ -563,6 +614,9 @@ module sched
   // A win of another channel during a hold leaves room for a BurstMax burst.
   assert property (@(posedge clk_core) disable iff (!rst_core_n)
     !(s3_win && s3_reserve) || {1'b0, s3_cells} + {1'b0, s3_queued_cells} + {1'b0, burst_max} <= {1'b0, bq_free_cells});
+
+  // The holder has no claim of its own.
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !hold_valid || !claims[hold_chan]);
 
   // The clear is done before the first decision.
   assert property (@(posedge clk_core) disable iff (!rst_core_n) !slot_valid || clear_done);

@@ -19,7 +19,7 @@ module sched_calendar (
   output logic [8:0] cal_rdata,
 
   // SLOT IN S1
-  output logic       swapping,       // the calendars change places on this edge
+  output logic       wrapping,       // the last slot of the active calendar is read on this edge
   output logic       slot_valid,
   output logic [7:0] slot_chan
 );
@@ -44,7 +44,7 @@ module sched_calendar (
   assign slot_count = {1'b0, slot} + 9'd1;
   assign wrap = ~cal_ready | (slot_count == cal_len_active);
   assign swap_now = swap_armed & wrap & clear_done;
-  assign swapping = swap_now;
+  assign wrapping = wrap & cal_ready;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
