@@ -91,9 +91,7 @@
       "+test=fill",
       "+test=reset,neighbour",
       "+test=resetmin,resetmid,ringreset",
-      "+test=latency,slotlat,starve15,starve8,starvewide",
-      "+test=roomhold",
-      "+test=starvecal"
+      "+test=latency,slotlat,starve15,starve8,starvewide,roomhold,starvecal"
     ]
   },
   "spec": "doc/spec.rst",
