@@ -62,6 +62,15 @@ What they check
   the count. More than BQ_CELLS + 2 waits in a row is an error. Rumur
   liveness cannot state this, because free traffic can always stop channel
   1 and let channel 0 through.
+- Bounded wait with claims (message model, CONFIG 14 and 15). Channel 2
+  has one slot in the calendar 2, 0, 1, 0, and channels 0 and 1 are busy
+  channels whose bursts take room in the queue. Every refused decision of
+  channel 2 counts one wait, and a win or a decision that asks for nothing
+  clears the count. The limit is the specification's (K + 2) x (L + 68)
+  cycles at the model's size. A hold lasts at most L + 2 x BQ_CELLS + 6
+  edges, which is 16 with L = 4, so with K = 2 channel 2 wins within 64
+  edges of its claim. That allows 16 refused decisions, and a 17th in a
+  row is an error.
 
 Sizes are the smallest at which requests collide. Byte and EOP counters wrap
 at the buffer size, as the 14-bit and 8-bit counters wrap at 256 cells.
@@ -140,6 +149,17 @@ and stops the state from growing with traffic.
      - as 9 with the room hold
      - 595,492
      - 7 s
+     - pass
+   * - 14
+     - clocked, calendar (2, 0, 1, 0), channel 2 on 2 credits and busy
+       channels 0 and 1, first-refusal hold
+     - 142,333
+     - 2 s
+     - channel 2 starved, M5
+   * - 15
+     - as 14 with claims
+     - 381,889
+     - 5 s
      - pass
 
 .. list-table:: Pipeline model runs (5 cells, BurstMax 2, burst queue of 2 entries and 3 cells)
@@ -283,7 +303,9 @@ never run at the same time.
 We also broke the design on purpose to see that the models notice. Each
 pipeline fault below was put into a scratch copy of the model and run in
 CONFIG 1 (the waiting burst in CONFIG 13), and each was found within six
-seconds. The message-model faults were run when that model was written.
+seconds. The message-model faults were run when that model was written,
+except the claim faults, which were run in CONFIG 15 and found within five
+seconds.
 
 .. list-table::
    :header-rows: 1
@@ -330,8 +352,17 @@ seconds. The message-model faults were run when that model was written.
      - credits conserved
    * - threshold without BurstMin (message model)
      - burst below BurstMin
+   * - grant that leaves the claim of the new holder set (CONFIG 15)
+     - holder has no claim
+   * - refused decision of the holder sets its claim (CONFIG 15)
+     - holder has no claim
+   * - claim search from channel 0 instead of after the last holder
+       (CONFIG 15)
+     - channel 2 refused past the claim bound
+   * - no hold-back of other channels while a hold stands (CONFIG 15)
+     - channel 2 refused past the claim bound
 
-Two changes go unnoticed, and both are limits of what the model can see:
+Three changes go unnoticed, and all are limits of what the models can see:
 
 - Without the S1 count forwarding the scheduler sees a new count one cycle
   late. No rule breaks, and only the cover of record A read in the cycle
@@ -343,6 +374,10 @@ Two changes go unnoticed, and both are limits of what the model can see:
   this result the gate was taken out of the RTL, which asserts instead that
   such a decision has no EOP counted. The model keeps the gate and its
   assertion.
+- A claim that a win does not clear passes CONFIG 15 (394,663 states). The
+  stale claim gives its channel a hold that it does not need, which costs
+  the others one hold, and channel 2 still wins within the limit. No
+  property of the model states that a grant goes to a channel that waits.
 
 The waiting-burst fault is not seen with 2 burst queue entries, since a
 burst of a channel can then never wait behind a burst of another one. That
@@ -354,12 +389,24 @@ What they leave out
 - Both: the ingress checks and their errors, the packer, the east edge and
   the packet data (a cell that is read counts as delivered), the ring, the
   calendar macros and the swap.
-- Message model, clocked runs (CONFIG 8 to 13): the calendar is the two
-  channels in turn, ``pk_ready`` is always high, and there is no XOFF,
-  ``rst_n`` or calendar swap, so the hold is never dropped. The run starts
-  in either phase of the divided clock. Traffic, enqueue and credit
-  returns stay free between edges, so the arrival rate is not limited.
-- Message model: clock cycles, outside CONFIG 8 to 13. The scheduler visits channels in any order,
+- Message model, clocked runs (CONFIG 8 to 15): the calendar is fixed,
+  ``pk_ready`` is always high, and there is no XOFF, ``rst_n`` or calendar
+  swap. A holder therefore always has a decision in each round, and the
+  drop at a wrap never comes. The run starts in either phase of the
+  divided clock. Traffic, enqueue and credit returns stay free between
+  edges, so the arrival rate is not limited. CONFIG 10 and 13 take and drop
+  the hold in the decision itself, one edge before the decision leaves S4.
+- Message model, CONFIG 14 and 15: only channel 2 carries cells, on 2
+  credits with one spare buffer cell so that its counters keep the 255
+  limit. The busy channels 0 and 1 have no cells, context or credits. Their
+  bursts take entries and cells in the queue and are read in turn, without
+  the data checks. In CONFIG 15 each of their decisions asks for a burst
+  of any size or for none, which covers all of their traffic and XOFF. In
+  CONFIG 14 a refused burst is asked for again until it wins, as buffered
+  data would be. With 2 entries and BurstMax + 1 cells no other channel
+  ever wins beside a hold, so the spare-room test of the hold only ever
+  refuses. K is 2, where the bench's ``starvecal`` run has 8.
+- Message model: clock cycles, outside CONFIG 8 to 15. The scheduler visits channels in any order,
   which covers every calendar and a passing XOFF, so XOFF is kept for good
   there. One reset is modelled, since the block returns to its start state.
 - Pipeline model: the dequeue looks up a burst on middle edges only. The
@@ -470,20 +517,56 @@ full one.
   first 15-cell burst of a 24-cell packet on L is read, S can queue 8
   one-cell bursts, and L's final burst of 9 cells then waits for as long as
   S sends. This case has not been run on the RTL.
-- Room hold (CONFIG 10 and 13). The first decision refused for room takes
-  the hold, and the holder's own decisions keep it while they are refused.
-  While it stands another channel wins only if a burst of BurstMax cells and
-  an entry would still be free after its own burst, taken as BurstMax. Both
-  runs pass, at BurstMax + 1 cells and at BurstMax + 3.
+- Room hold (CONFIG 10 and 13). These runs keep the first form of the
+  hold, in which the first decision refused for room takes it when no
+  channel holds it, and the holder's own decisions keep it while they are
+  refused. While it stands another channel wins only if a burst of BurstMax
+  cells and an entry would still be free after its own burst, taken as
+  BurstMax. Both runs pass, at BurstMax + 1 cells and at BurstMax + 3. With
+  two channels in turn the first form is enough, and M5 shows where it is
+  not.
 
 A failing run stops at its first error, so its state count changes from run
-to run. CONFIG 8 to 13 add about 25 s to ``make model``.
+to run. CONFIG 8 to 15 add about 30 s to ``make model``.
 
 Test: BurstMax 15, BurstMin 0, calendar L, S. L sends a 1,500-byte packet
 and S one-cell packets on 20 credits at the full ingress rate, with the
 calendar in both phases of clk_half. L's bursts must reach the pins within
 the bound of the bench, and the same with BurstMax 8 and eight one-cell
 bursts queued ahead of L.
+
+**M5. A channel with one slot starves under the first-refusal hold**
+(CONFIG 14). The calendar is 2, 0, 1, 0, with channel 2 as H and channels
+0 and 1 busy. Channel 0 decides on the edge before H. When that decision
+is refused, it takes the hold on the edge on which H decides, so H sees no
+hold but is refused for room behind the bursts of 0 and 1, and its own
+refusal reaches S4 one edge later with the hold taken. Otherwise H decides
+while 0 or 1 holds. The holder wins at its next slot and drops the hold as
+that win leaves S4, and a busy channel refused behind that win takes it
+again, before H's slot or on the edge on which H decides. The run stops at
+the 17th refusal of H in a row. With the limit raised to 60 it stops the
+same way, and the pattern repeats every three rounds.
+
+Scratch copies of CONFIG 14 show how small the case is. With the calendar
+2, 0, 0 the one busy channel passes the hold to itself, because its second
+decision is refused behind its own win and takes the hold back on the edge
+on which H decides. The first form therefore fails with two channels
+already, once a busy channel has two slots in a row. The calendars 2, 0
+and 2, 0, 1 pass. The failure stays with 5 or 6 queue cells and 2 or 3
+entries.
+
+**Fix for M5** (passes in CONFIG 15). A refused decision leaves a claim,
+and the hold is granted round the channel numbers from the last holder, as
+"Burst queue stall" states. The model takes the claims, the hold and the
+registered search from the decision that leaves S4, as the RTL does. H's
+claim stands from its first refusal, so when the hold is next free the
+search reaches H before the last holder comes round again. The longest run
+of refusals is 6 decisions of H against the limit of 16. Scratch copies
+with eight other calendars of two to five slots, 2, 0 and 2, 0, 0 among
+them, and with the larger queues above also pass. Test: the ``starvecal``
+run of the bench for three channels or more, and for two a calendar H, B,
+B in which B sends BurstMax bursts without end and H's bursts must come
+within the same bound.
 
 **P1. Livelock with one channel in every slot.** "Head record" says that
 when the decision in S3 is on the same channel, record A is that decision's

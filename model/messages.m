@@ -27,35 +27,55 @@
 --  11        0        2 2    full burst starved (3 entries, BurstMax + 1 cells)
 --  12        0        2 2    pass (3 entries, BurstMax + entries + 1 cells)
 --  13        0        2 3    pass (BurstMax + entries + 1 cells, room hold)
+--  14        0      0 0 2    channel 2 starved (first refusal takes the hold)
+--  15        0      0 0 2    pass (claims)
 --
--- CONFIG 8 to 10 replace the free scheduler and dequeue by a clocked one:
--- a calendar of the two channels in turn, one decision per clk_core edge
--- with its burst held in S4 for one edge, and one cell read in every even
--- phase with pk_ready high. Traffic stays free.
+-- CONFIG 8 to 15 replace the free scheduler and dequeue by a clocked one:
+-- a calendar of the channels, one decision per clk_core edge with its burst
+-- held in S4 for one edge, and one cell read in every even phase with
+-- pk_ready high. Traffic stays free. CONFIG 8 to 13 have the two channels in
+-- turn. CONFIG 14 and 15 have the calendar 2, 0, 1, 0, in which channel 2
+-- has one slot in four, and update the hold from S4 as the RTL does.
+-- Channels 0 and 1 are busy channels there, with bursts but no cells.
 
 const
   CONFIG : 1;
 
-  CHANNELS : 2;
   TIMED : CONFIG >= 8;
+  THREE : CONFIG >= 14;
+  CHANNELS : THREE ? 3 : 2;
+  SLOTS : THREE ? 4 : 2;                      -- calendar length
   UNITS : (CONFIG = 2) ? 2 : 1;               -- units in a full cell
   BURST_MAX : 2;                              -- cells
   BURST_MIN : (CONFIG = 2) ? 2 : 0;           -- units
   RAISED_MIN : 1;
-  QUOTA_0 : (CONFIG = 2) ? 4 : ((CONFIG = 3) ? 5 : ((CONFIG = 4 | CONFIG = 6 | TIMED) ? 2 : ((CONFIG = 5) ? 6 : ((CONFIG = 7) ? 1 : 3))));
-  QUOTA_1 : (CONFIG = 2 | CONFIG = 3 | CONFIG = 5 | CONFIG = 7) ? 0 : ((CONFIG = 4 | CONFIG = 6) ? 2 : ((CONFIG = 11 | CONFIG = 12) ? 2 : 3));
-  CELLS : TIMED ? QUOTA_0 + QUOTA_1 : 6;
+  QUOTA_0 : THREE ? 0 : ((CONFIG = 2) ? 4 : ((CONFIG = 3) ? 5 : ((CONFIG = 4 | CONFIG = 6 | TIMED) ? 2 : ((CONFIG = 5) ? 6 : ((CONFIG = 7) ? 1 : 3)))));
+  QUOTA_1 : (CONFIG = 2 | CONFIG = 3 | CONFIG = 5 | CONFIG = 7 | THREE) ? 0 : ((CONFIG = 4 | CONFIG = 6 | CONFIG = 11 | CONFIG = 12) ? 2 : 3);
+  QUOTA_2 : THREE ? 2 : 0;
+  CELLS : THREE ? QUOTA_2 + 1 : (TIMED ? QUOTA_0 + QUOTA_1 : 6);   -- a spare cell keeps the 255 limit
   POS_MOD : CELLS * UNITS;
   EOP_MOD : CELLS;
   TAG_MOD : CELLS + 1;
   BQ_ENTRIES : (CONFIG = 11 | CONFIG = 12) ? 3 : 2;
   BQ_CELLS : (CONFIG = 9 | CONFIG = 12 | CONFIG = 13) ? BURST_MAX + BQ_ENTRIES + 1 : BURST_MAX + 1;
   BQ_SLOTS : TIMED ? BQ_ENTRIES + 1 : BQ_ENTRIES;   -- the clocked dequeue holds its looked-up burst apart
-  HOLD_BACK : CONFIG = 10 | CONFIG = 13;
+  HOLD_BACK : CONFIG = 10 | CONFIG = 13 | THREE;
+  CLAIMS : CONFIG = 15;
+  STICKY : CONFIG = 14;                       -- a refused busy channel asks again for the same burst
+  WATCHED : THREE ? 2 : 0;                    -- the channel whose waits are counted
 
-  -- Channel 0 may wait while the cells ahead of it are read, one for each
-  -- of its decisions, and no longer.
-  WAIT_BOUND : BQ_CELLS + 2;
+  -- In the two-channel runs channel 0 may wait while the cells ahead of it
+  -- are read, one for each of its decisions, and no longer.
+  -- With claims a hold lasts from its grant until the cells queued or in S4
+  -- on that edge are read, 2 x BQ_CELLS + 4 edges, and then until the
+  -- holder's next decision leaves S4 and the next grant, SLOTS + 2 edges.
+  -- Before its own hold channel 2 waits for the hold standing at its claim
+  -- and for at most one hold of each of the K = CHANNELS - 1 others, so it
+  -- wins within (K + 2) x HOLD_EDGES edges of its claim. The claim comes one
+  -- edge after its first refused decision, and it decides once in SLOTS
+  -- edges.
+  HOLD_EDGES : SLOTS + 2 * BQ_CELLS + 6;
+  WAIT_BOUND : THREE ? (1 + (CHANNELS + 1) * HOLD_EDGES) / SLOTS : BQ_CELLS + 2;
 
 type
   channel : 0..CHANNELS-1;
@@ -136,14 +156,22 @@ var
   out_in_packet : array [channel] of boolean;
 
   -- CLOCKED SCHEDULER AND DEQUEUE
-  slot : channel;                             -- calendar of the two channels in turn
+  slot : 0..SLOTS-1;
   even : boolean;                             -- this edge may read and look up
   s4 : burst_message;
   s4_valid : boolean;
   looked_up : boolean;                        -- bq[0] has left the queue for the dequeue
   hold_valid : boolean;                       -- room is kept for the holder's burst
-  hold_chan : channel;
-  full_waits : 0..WAIT_BOUND;                 -- channel 0 decisions refused a full burst
+  hold_chan : channel;                        -- with claims also the last holder
+  full_waits : 0..WAIT_BOUND;                 -- decisions of WATCHED refused in a row
+
+  -- ROOM HOLD FROM S4
+  s4_refused : boolean;                       -- the decision in S4 asked and did not win
+  hold_wrapped : boolean;                     -- a wrap passed with no decision of the holder
+  claims : array [channel] of boolean;
+  grant_valid : boolean;                      -- registered result of the claim search
+  grant_chan : channel;
+  pending : array [channel] of 0..BURST_MAX;  -- cells of the refused burst of a busy channel
 
   -- CHECKER STATE
   record_live : array [cell] of boolean;
@@ -155,8 +183,31 @@ function quota(ch : channel) : credit_count;
 begin
   if ch = 0 then
     return QUOTA_0;
+  elsif ch = 1 then
+    return QUOTA_1;
   end;
-  return QUOTA_1;
+  return QUOTA_2;
+end;
+
+-- Busy channels hold no cells. Their bursts take room and are read. In
+-- CONFIG 15 each of their decisions asks for any size or for nothing, which
+-- covers every traffic and XOFF. In CONFIG 14 a refused burst is asked for
+-- again until it wins, as buffered data does.
+function busy(ch : channel) : boolean;
+begin
+  return THREE & ch != WATCHED;
+end;
+
+function calendar(s : 0..SLOTS-1) : channel;
+begin
+  if !THREE then
+    return s;
+  elsif s = 0 then
+    return 2;
+  elsif s = 2 then
+    return 1;
+  end;
+  return 0;
 end;
 
 function threshold_units() : 0..POS_MOD * 2;
@@ -331,8 +382,23 @@ begin
   s4_valid := false;
   looked_up := false;
   hold_valid := false;
-  undefine hold_chan;
+  if CLAIMS then
+    hold_chan := 0;
+  else
+    undefine hold_chan;
+  end;
   full_waits := 0;
+
+  s4_refused := false;
+  hold_wrapped := false;
+  for ch : channel do
+    claims[ch] := false;
+  end;
+  grant_valid := false;
+  undefine grant_chan;
+  for ch : channel do
+    pending[ch] := 0;
+  end;
 end;
 
 procedure load_switch();
@@ -445,7 +511,7 @@ end;
 -- The free scheduler pushes a win into the burst queue at once, the clocked
 -- one into S4.
 
-procedure decide(ch : channel; var next : burst_message; var next_valid : boolean);
+procedure decide(ch : channel; ask : 0..BURST_MAX; var next : burst_message; var next_valid : boolean; var refused : boolean);
 var
   avail : position;
   outstanding : eop_count;
@@ -465,7 +531,10 @@ begin
   units := 0;
   next_valid := false;
 
-  if outstanding = 0 then
+  if busy(ch) then
+    win := ask > 0;
+    units := ask * UNITS;
+  elsif outstanding = 0 then
     if avail >= threshold_units() then
       win := true;
       units := BURST_MAX * UNITS;
@@ -508,7 +577,7 @@ begin
     win := false;
   end;
 
-  -- room, and the full-burst wait of channel 0
+  -- room
   -- While a hold stands, another channel wins only if a BurstMax burst of
   -- the holder would still fit after its own, taken as BurstMax too.
   asks := win;
@@ -516,19 +585,29 @@ begin
     if TIMED then
       if !room(cells, false) | (HOLD_BACK & hold_valid & hold_chan != ch & !room(cells, true)) then
         win := false;
-        if ch = 0 & cells = BURST_MAX then
-          if full_waits = WAIT_BOUND then
-            error "full burst of channel 0 starved";
-          end;
-          full_waits := full_waits + 1;
-        end;
       end;
     elsif bq_count = BQ_ENTRIES | bq_cells_used() + cells > BQ_CELLS then
       win := false;
     end;
   end;
+  refused := asks & !win;
 
-  if HOLD_BACK then
+  -- waits of the watched channel
+  -- The two-channel runs count refused full bursts of channel 0 only.
+  if TIMED & ch = WATCHED & refused & (THREE | cells = BURST_MAX) then
+    if full_waits = WAIT_BOUND then
+      if THREE then
+        error "channel 2 refused past the claim bound";
+      end;
+      error "full burst of channel 0 starved";
+    end;
+    full_waits := full_waits + 1;
+  end;
+  if THREE & ch = WATCHED & !asks then
+    full_waits := 0;
+  end;
+
+  if HOLD_BACK & !THREE then
     if !hold_valid | hold_chan = ch then
       hold_valid := asks & !win;
       if hold_valid then
@@ -547,8 +626,11 @@ begin
     next.sop := !ctx[ch].mid;
     next.eop := final;
     next_valid := true;
-    if ch = 0 then
+    if ch = WATCHED then
       full_waits := 0;
+    end;
+    if busy(ch) then
+      return;
     end;
 
     ctx[ch].pos := (ctx[ch].pos + units) % POS_MOD;
@@ -586,8 +668,9 @@ ruleset ch : channel do
   var
     next : burst_message;
     next_valid : boolean;
+    refused : boolean;
   begin
-    decide(ch, next, next_valid);
+    decide(ch, 0, next, next_valid, refused);
     if next_valid then
       push(next);
     end;
@@ -607,6 +690,20 @@ begin
   undefine records[x];
 end;
 
+procedure advance_burst(last : boolean);
+begin
+  if last then
+    read_count := 0;
+    for i : 0..BQ_SLOTS-2 do
+      bq[i] := bq[i + 1];
+    end;
+    undefine bq[BQ_SLOTS-1];
+    bq_count := bq_count - 1;
+  else
+    read_count := read_count + 1;
+  end;
+end;
+
 -- Every cell read is released at once. When no later cell is linked, the
 -- list is empty and the next enqueue starts a new one.
 procedure read_head_cell(var last : boolean);
@@ -615,6 +712,11 @@ var
   ch : channel;
 begin
   ch := bq[0].chan;
+  last := read_count + 1 = bq[0].cells;
+  if busy(ch) then
+    advance_burst(last);
+    return;
+  end;
   assert tail_valid[ch] & !isundefined(first[ch]) "read of an empty list";
   x := first[ch];
 
@@ -622,7 +724,6 @@ begin
   assert allocated[x] "free cell read";
   assert buffer[x].chan = ch "cell of another channel read";
   assert buffer[x].tag = out_tag[ch] "cell out of order";
-  last := read_count + 1 = bq[0].cells;
   if read_count = 0 then
     assert bq[0].sop = !out_in_packet[ch] "burst SOP does not match the packet";
   end;
@@ -642,17 +743,7 @@ begin
     first[ch] := link_next[x];
   end;
   release(x);
-
-  if last then
-    read_count := 0;
-    for i : 0..BQ_SLOTS-2 do
-      bq[i] := bq[i + 1];
-    end;
-    undefine bq[BQ_SLOTS-1];
-    bq_count := bq_count - 1;
-  else
-    read_count := read_count + 1;
-  end;
+  advance_burst(last);
 end;
 
 rule "dequeue reads a cell"
@@ -665,44 +756,137 @@ begin
   normalize();
 end;
 
+-- ROOM HOLD FROM S4
+-- The hold, the claims and the claim search are registers, updated from the
+-- decision that leaves S4 on this edge.
+
+-- first refusal with no hold standing
+procedure first_refusal_hold(s4_chan : channel);
+begin
+  if hold_valid then
+    if s4_chan = hold_chan & !s4_refused then
+      hold_valid := false;
+      undefine hold_chan;
+    end;
+  elsif s4_refused then
+    hold_valid := true;
+    hold_chan := s4_chan;
+  end;
+end;
+
+-- claims, granted round the channel numbers from the last holder
+procedure claim_hold(s4_chan : channel; wrap : boolean);
+var
+  grant : boolean;
+  holder_in_s4 : boolean;
+  drop : boolean;
+  found : boolean;
+  pick : channel;
+  candidate : channel;
+begin
+  grant := !hold_valid & grant_valid;
+  holder_in_s4 := s4_chan = hold_chan;
+
+  -- search from the claims before the edge
+  found := false;
+  undefine pick;
+  for k : 1..CHANNELS do
+    candidate := (hold_chan + k) % CHANNELS;
+    if !found & claims[candidate] then
+      found := true;
+      pick := candidate;
+    end;
+  end;
+
+  -- claims
+  for ch : channel do
+    if grant & grant_chan = ch then
+      claims[ch] := false;
+    elsif s4_chan = ch & !(hold_valid & hold_chan = ch) then
+      claims[ch] := s4_refused;
+    end;
+  end;
+
+  -- hold
+  -- A holder with no decision in a whole round of the calendar gives the
+  -- hold up at the second wrap. No run here takes a holder out of the
+  -- calendar, so this drop never comes.
+  if hold_valid then
+    drop := holder_in_s4 ? !s4_refused : (wrap & hold_wrapped);
+    hold_wrapped := !holder_in_s4 & (hold_wrapped | wrap);
+    if drop then
+      hold_valid := false;
+      hold_wrapped := false;
+    end;
+  elsif grant then
+    hold_valid := true;
+    hold_chan := grant_chan;
+    hold_wrapped := false;
+  end;
+
+  -- A search result is used only on an edge that finds no hold.
+  grant_valid := found & !hold_valid;
+  if grant_valid then
+    grant_chan := pick;
+  else
+    undefine grant_chan;
+  end;
+end;
+
 -- CLK_CORE EDGE
 -- The decision uses the queue as the last edge left it. In an even phase
 -- the dequeue reads a cell of the looked-up burst, and looks up the next
 -- burst alongside the last cell or when idle. The burst in S4 is pushed on
 -- the same edge and is not seen by that lookup.
 
-rule "clk_core edge"
-  TIMED
-==>
-var
-  next : burst_message;
-  next_valid : boolean;
-  last : boolean;
-begin
-  decide(slot, next, next_valid);
+ruleset ask : 0..BURST_MAX do
+  rule "clk_core edge"
+    TIMED & (busy(calendar(slot)) ? (pending[calendar(slot)] = 0 | ask = pending[calendar(slot)]) : ask = 0)
+  ==>
+  var
+    next : burst_message;
+    next_valid : boolean;
+    refused : boolean;
+    last : boolean;
+  begin
+    decide(calendar(slot), ask, next, next_valid, refused);
 
-  if even then
-    if looked_up then
-      read_head_cell(last);
-      looked_up := !last | bq_count > 0;
-    else
-      looked_up := bq_count > 0;
+    -- The last slot of the calendar leaves S4 on the edge where slot 0 is decided.
+    if CLAIMS then
+      claim_hold(calendar((slot + SLOTS - 1) % SLOTS), slot = 0);
+    elsif THREE then
+      first_refusal_hold(calendar((slot + SLOTS - 1) % SLOTS));
     end;
-  end;
+    if THREE then
+      s4_refused := refused;
+    end;
+    if STICKY & busy(calendar(slot)) then
+      pending[calendar(slot)] := refused ? ask : 0;
+    end;
 
-  if s4_valid then
-    push(s4);
-  end;
-  if next_valid then
-    s4 := next;
-  else
-    undefine s4;
-  end;
-  s4_valid := next_valid;
+    if even then
+      if looked_up then
+        read_head_cell(last);
+        looked_up := !last | bq_count > 0;
+      else
+        looked_up := bq_count > 0;
+      end;
+    end;
 
-  slot := 1 - slot;
-  even := !even;
-  normalize();
+    if s4_valid then
+      push(s4);
+    end;
+    if next_valid then
+      s4 := next;
+    else
+      undefine s4;
+    end;
+    s4_valid := next_valid;
+
+    slot := (slot + 1) % SLOTS;
+    even := !even;
+    normalize();
+  end;
 end;
 
 -- CREDIT RETURN
@@ -817,6 +1001,9 @@ invariant "credits conserved"
   in_reset | !switch_loaded | forall ch : channel do
     credits[ch] + released[ch] + owned_cells(ch) + west_cells(ch) = quota(ch)
   end;
+
+invariant "holder has no claim"
+  !CLAIMS | !hold_valid | !claims[hold_chan];
 
 invariant "burst queue within its cells"
   (TIMED ? bq_cells_used() - read_count + (s4_valid ? s4.cells : 0) : bq_cells_used()) <= BQ_CELLS;
