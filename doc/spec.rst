@@ -693,8 +693,8 @@ channel at a time, and a claim for every channel that waits for it:
   with a claim after the last holder, in channel number order from 0 to
   255 and round again, and the grant clears that claim. The search runs
   from registers and its result is registered, so the grant comes two edges
-  after the claim or after the hold is dropped, and it uses the claims as
-  they stood one edge before;
+  after the claim, or one edge after the hold is dropped, and it uses the
+  claims as they stood one edge before;
 - while channel H holds the room, a decision of another channel wins only
   if after its burst, counted as BurstMax cells, one entry and BurstMax
   cells are still free. The test uses the free figures and the burst in S4
@@ -829,9 +829,8 @@ Floorplan
 ---------
 
 The core is a rectangle 1.3 times as high as it is wide. Its outline is the
-one that 52% utilization gave the frozen RTL, and it is held there so that
-later netlist changes do not move the die past its area goal. Data flows
-west to east.
+one that 52% utilization gives the current RTL, held as numbers (see
+``budgets.rst``). Data flows west to east.
 
 - West strip: ingress registers beside their pins.
 - Packet buffer: two columns of four macros, flush with the south edge, close
