@@ -129,10 +129,9 @@ The macros take 7,116 um2: eight 16.72 x 42 um buffer macros, two 8.36 x 42
 um calendars, one 8.36 x 28 um link table and two 8.36 x 33.6 um context
 macros.
 
-The outline was sized on the frozen RTL as (cell area + macro area) / 0.52,
-1.3 times as high as it is wide, in whole sites and rows. It has been held
-at that size since then, so that later netlist changes leave the die within
-its area goal of 45,000 um2:
+The outline is sized on the current RTL as (cell area + macro area) / 0.52,
+1.3 times as high as it is wide, in whole sites and rows, and held there as
+numbers in ``flow/scripts/settings.tcl``:
 
 .. list-table::
    :header-rows: 1
@@ -140,20 +139,25 @@ its area goal of 45,000 um2:
    * - figure
      - value
    * - core
-     - 3,373 sites by 877 rows, 182.142 x 236.790 um (43,129 um2)
+     - 3,417 sites by 888 rows, 184.518 x 239.760 um (44,240 um2)
    * - margin
      - 2.16 um on each side (eight rows, forty sites)
    * - die
-     - 186.462 x 241.110 um (44,958 um2)
+     - 188.838 x 244.080 um (46,092 um2)
+   * - aspect, core height over width
+     - 1.2994
    * - utilization at floorplan, current netlist
-     - 52.13% (15,368 um2 of cells, 7,116 um2 of macros)
+     - 52.02% (15,896 um2 of cells, 7,116 um2 of macros)
 
-The utilization is from the floorplan stage (``flow/scripts/floorplan.tcl``)
-run at commit fc7bd2e on the synthesized netlist of RTL 8194512. Sized by
-utilization, that netlist would need a core of about 43,240 um2 and a die
-of about 45,060 um2, over the goal. The floorplan check allows 0.5 points
-of utilization either side of 52%, which leaves about 160 um2 of cell area
-for later changes before the outline must be revisited.
+The figures are from the floorplan stage (``flow/scripts/floorplan.tcl``)
+on the synthesized netlist of RTL 950d9af. The die is over the area goal
+of 45,000 um2, which is the outline that 52% gave the frozen RTL (186.462 x
+241.110 um, 44,958 um2). The netlist of 950d9af, with the room hold
+claims (256 claim registers, the claim search and the claim updates), has
+528 um2 more cells at floorplan than that of 8194512, and on that outline the utilization at floorplan would be 53.36%, outside the 0.5
+points that the floorplan check allows either side of 52%. The outline was
+therefore sized again by utilization, and the area goal is listed as
+missed in ``signoff/pending``.
 
 Power grid
 ----------

@@ -106,3 +106,76 @@ Not covered
   holder were not run.
 - The hold rounds are inferred from the holder's bursts at the pins, and
   the count of hold rounds (4 to 9 a setting) is small.
+
+Claims (commit 950d9af)
+-----------------------
+
+The hold rule now keeps a claim for every channel refused for room and
+grants the hold to the claims in channel number order from the last
+holder (doc/spec.rst, "Burst queue stall"). Two bench runs require the
+holder's bursts within the stated bound, counted from the ports:
+``roomhold`` above, and ``starvecal``, with a 220-slot calendar that gives
+the holder (channel 250) slot 0 and eight busy channels (251 to 255 and 0 to
+2) the other 219, 34 and 27 credits, and 2,880-byte packets without end.
+The bench cannot see the first refusal, so each wait starts when the
+holder's next burst can be decided or its last burst reached the PCS, and
+the bound adds a round to the first decision, stretches the 66-cycle drain
+by 9/8 for cells of nine words and adds the pin latency: 3,286 cycles in
+``starvecal`` and 3,682 in ``roomhold`` (2,880 and 3,240 in the
+specification's terms).
+
+Both runs were built with the bench of 44a60ea, once on the RTL of that
+commit and once on the RTL of 950d9af, in scratch build folders, at
+``+period_ns=0.88889``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - longest holder wait (cycles)
+     - holder bursts
+     - result
+   * - ``starvecal``
+     - 44a60ea
+     - 65,687 (298.6 rounds)
+     - 1
+     - fail, "no burst for 3287 clk_core cycles since it could be decided,
+       bound 3286"
+   * - ``starvecal``
+     - 950d9af
+     - 668 (3.0 rounds)
+     - 133
+     - pass; holder 60 and others 930 cells per kcycle
+   * - ``roomhold``, BurstMax 13 / 14 / 15
+     - 44a60ea
+     - 24,576 / 11,534 / 13,822
+     - 5 / 10 / 5
+     - fail, 16 misses
+   * - ``roomhold``, BurstMax 13 / 14 / 15
+     - 950d9af
+     - 534 / 538 / 540
+     - 100 each
+     - pass
+
+On 44a60ea's RTL ``starvecal`` also fails at ``BURST_STARTS`` 2 and 3, with
+one or two holder bursts and waits of about 65,000 cycles, and the new RTL
+passes there. ``starve15``, ``starve8`` and ``starvewide`` pass on both
+(18, 40 and 76 cycles on the new RTL). Both checks were seen to fail on a
+bound forced to 400 cycles.
+
+What these runs leave open:
+
+- The traffic never comes near the bound (668 of 3,286 cycles, 780 from one
+  random start), so a grant order that is wrong but still ends within about
+  14 rounds would pass.
+- The bench's bound is about 400 cycles looser than the specification's,
+  for the terms it cannot see at the ports.
+- In both runs the holder always has cells waiting, so every wait after the
+  first starts at its previous burst.
+- The bounds of ``starve15``, ``starve8`` and ``starvewide`` (94 and 103
+  cycles) leave no time for a hold of the other channel when the long
+  channel claims. They pass, but the specification now allows up to about
+  3 x 70 cycles from the claim in that setup.
+- No run puts the holder in the last slot (review case H1), or swaps the
+  calendar while a channel holds or claims the room.

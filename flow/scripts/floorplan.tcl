@@ -18,8 +18,9 @@ foreach inst [$block getInsts] {
 }
 
 # CORE
-# The outline is held at the one that 52% utilization gave the frozen RTL,
-# so that the die stays within its area goal whatever later changes add.
+# The outline is the one that 52% utilization gives the current RTL, in
+# whole sites and rows at a 1.3 aspect. It is held as numbers, so that a
+# synthesis variant does not move it.
 foreach library [[ord::get_db] getLibs] {
   set site [$library findSite asap7sc7p5t]
   if {$site ne "NULL"} {

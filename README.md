@@ -8,7 +8,17 @@ PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
 ![routed layout of eco-10, RTL 8194512](runs/eco-10.png)
 
-The design is **not signed off**. The layout of record is eco-10
+The design is **not signed off**, and no routed layout of the current RTL
+exists. The RTL changed at 950d9af: the room hold of the scheduler now
+keeps a claim for every channel refused for room and grants the hold to
+the claims in channel number order, so that a channel in one slot of a
+calendar full of busy channels is no longer starved (doc/spec.rst, "Burst
+queue stall"; runs/room-hold.rst). A flow from an empty build folder on
+that RTL (claims-1, runs/claims-1.rst) has not reached the GDS yet. Every
+layout figure below is of RTL 8194512, before the claims, and so are the
+hand-off views.
+
+The layout of record of RTL 8194512 is eco-10
 (runs/eco-10.rst, below): eco-9's routed database with 24 cells swapped to
 other flavours of the same cells at sign-off's own reading, so its wires
 are eco-9's. Its sign-off run meets setup and hold in both modes at every
@@ -132,8 +142,9 @@ with an empty HOME in 25 minutes at 4 threads: design, bench,
 coverage, mutants, the flow through placement, the early sign-off run
 (placement, exceptions, constrained, sdc) and the floorplan check.
 
-**RTL freeze: commit f19c607**, reopened once for the review findings A1
-and A3 (8194512, doc/design_review.rst). From here an RTL change needs a
+**RTL freeze: commit f19c607**, reopened for the review findings A1
+and A3 (8194512) and for A6, the room hold claims (950d9af, with their own
+review H1 to H5, doc/design_review.rst). From here an RTL change needs a
 reason from a report, a review finding or a failing test.
 
 The earlier layouts are in runs/eco-3.png (eco-3a), runs/eco-9.png (eco-9, whose wires eco-10 keeps), runs/route-3.png (route-3 before its ECO),
@@ -147,15 +158,16 @@ violations left in the count array).
 | bench, all 12 runs | BENCH PASS | pass, 16 items, with slotlat, neighbour, starve15, starve8, starvewide, ringfirst and the reset runs | 6ecd7f2, CI (`make ci` on a clean clone) |
 | bench from random register states | BENCH PASS | all 12 runs from three random starts and all ones pass (48 of 48); the RTL assertions are held off until rst_n and ring_rst_n have each been applied, so the core-side checks start a few cycles late when ring_rst_n is released last | 4083f4b, `make bench-random` |
 | first ring frame after ring_rst_n | the edge of doc/interface.rst | answered on that edge and dropped one edge earlier, at 1.125 GHz and at 16, 10.3 and 5.9 ns, with and without an abandoned access | 4083f4b, ringfirst |
-| other channels during a room hold, BurstMax 13 / 14 / 15 | not specified | 994 / 995 / 984 cells per kcycle; the holder waited up to 96 calendar rounds to take the hold with eight busy channels (open, doc/design_review.rst A6) | 4083f4b, runs/room-hold.rst |
+| holder's burst with eight busy channels, from the first refusal | (K + 2) x (L + 68) cycles, 2,880 (starvecal) and 3,240 (roomhold) | starvecal 668 cycles (3.0 rounds, bench bound 3,286 from the ports); roomhold 534 / 538 / 540 cycles at BurstMax 13 / 14 / 15 (bench bound 3,682); on 8194512's RTL 65,687 and up to 24,576 cycles | 950d9af, runs/room-hold.rst |
+| other channels during a room hold, BurstMax 13 / 14 / 15 | not specified | 994 / 995 / 984 cells per kcycle on RTL 8194512; starvecal on 950d9af: others 930, holder 60 cells per kcycle | 4083f4b and 950d9af, runs/room-hold.rst |
 | throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 4ca0508, same checks |
 | slot-to-pin latency | 16 clk_core cycles | 16 after a rise-edge push, 15 after a middle-edge push (slotlat); 17 on the RTL before 8194512; the monitor on every run sees only idle whole-packet bursts | 4ca0508, `+test=latency,slotlat,...` |
 | full burst behind one-cell bursts | within the room-hold bound | starve15 18, starve8 38, starvewide 82 cycles (bounds 94, 103, 103); none within 3,000 cycles before 8194512 | da72e0d, same checks |
 | line and branch coverage | 90% | 100% of lines, 99.76% of branches | 4ca0508 working tree, `signoff --only ...,coverage` |
 | mutants, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); survivor 5 seen only by an RTL assertion, 96 and 104 proved equivalent (`make proofs`) | da72e0d, runs/mutants.rst |
 | synthesized cells | at most 144,000 (1.5 x 96,000) | 85,368 | 8194512, `make synth` |
-| die area (goal) | at most 45,000 um2 | 44,958 um2, 186.462 x 241.110 um, held | 6f9e342, floorplan log |
-| utilization at floorplan | 52% | 52.13% | 6f9e342, `make floorplan_check` |
+| die area (goal) | at most 45,000 um2 | 46,092 um2, 188.838 x 244.080 um, sized at 52% on RTL 950d9af; missed (44,958 um2 on RTL 8194512, whose 52% outline the goal is) | 950d9af netlist, floorplan log of claims-1 (runs/claims-1.rst) |
+| utilization at floorplan | 52% | 52.02% (53.36% on the old outline) | 950d9af netlist, floorplan log of claims-1 |
 | placed setup WNS, SS, ideal clocks, clk_core / clk_half / clk_qtr | -44 / -89 / -178 ps at placement | -8.4 / +40.4 / +69.2 ps | 6f9e342, runs/route-3.rst |
 | placed cells (estimate 48,000) | ceiling 96,000 | 95,230 with taps; 111,350 after the tree and hold repair | 6f9e342; a480e68, runs/route-3.rst |
 | register clock latency after the tree, SS, placement parasitics | skew 80 ps | 5% to 95% of the synchronous clocks 417 to 436 ps, up to 465 ps (the divider registers at 28 ps left out) | f900c03, runs/route-3.rst |
