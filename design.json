@@ -83,7 +83,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=resetsweep,ringlatency,single",
-      "+test=long",
+      "+test=long,holdsweep",
       "+test=forward",
       "+test=resetfirst,afterreset,ringfirst",
       "+test=swap",

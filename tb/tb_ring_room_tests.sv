@@ -42,6 +42,32 @@ package tb_ring_room_tests;
   localparam int STARVECAL_WARMUP = 4000;  // clk_core cycles
   localparam int STARVECAL_ROUNDS = 300;
 
+  // HOLD SWEEP
+  // Every channel number gets one slot of a short calendar beside busy
+  // channels, so a claim, or a branch of the claim search, that misses one
+  // channel number starves that channel. Phase k gives one slot each to the
+  // block 8k to 8k + 7 and to channel 8k + 8, and three slots each to eight
+  // busy channels above them (below them for the last block). Seventeen
+  // channels at T credits each fit in the 256. In the first window of a
+  // phase every holder but 8k has a lower claimant, and 8k is the lowest
+  // one, so the search must find it by wrapping. Each later window stops
+  // the feed of the two lowest holders, so 8k + 2, 8k + 4 and 8k + 6 take
+  // their turns as the lowest claimant.
+  //
+  // The bound is (K + 2) x (L + 68) with K = 16 other claimants and L = 33
+  // slots, 18 x 101 = 1,818 cycles, and the watch adds its terms at the pins
+  // to give 2,109 (1,981 in the last two phases, with 16 channels in 32
+  // slots).
+  localparam int HOLDSWEEP_BLOCK = 8;
+  localparam int HOLDSWEEP_PHASES = 32;
+  localparam int HOLDSWEEP_BUSY_HIGH = 248;     // first busy channel, phases 0 to 30
+  localparam int HOLDSWEEP_BUSY_LOW = 0;        // first busy channel, the last phase
+  localparam int HOLDSWEEP_BUSY_SLOTS = 3;
+  localparam int HOLDSWEEP_PACKET = 960;        // one BurstMax burst
+  localparam int HOLDSWEEP_FIRST = 3000;        // clk_core cycles of the first window
+  localparam int HOLDSWEEP_EXTRA = 400;         // clk_core cycles of a later window beyond the bound
+  localparam int HOLDSWEEP_BURSTS_MIN = 1;      // bursts of each holder in the first window
+
   // HOLDER WAIT BOUND
   // The room-hold bound, (K + 2) x (L + 68) cycles, runs from the edge on
   // which the holder's first refused decision leaves S4, and the ports do not
@@ -63,29 +89,156 @@ package tb_ring_room_tests;
   localparam int WAIT_WIN_TO_PINS = 12;
   localparam int WAIT_PCS = 2;
 
+  // HOLDER WAIT
+  // Bursts of one channel at the pins against the room-hold bound, from the
+  // cells that the west took.
+  class holder_watch;
+    bench env;
+
+    // holder wait, in clk_core edges and cells of the holder counted from the
+    // start of its traffic
+    int     chan;
+    longint bound;
+    longint visible[$];                   // edge from which each cell counts, from cell base
+    longint base;
+    longint taken;
+    int     lengths[$];                   // packets taken, from the one at the pins
+    int     last_id;
+    int     offset;                       // bytes of the head packet opened at the pins
+    longint opened;                       // cells opened at the pins
+    longint bursts;
+    longint last_pin;
+    bit     waiting;
+    bit     missed;
+    longint from;
+    longint longest;
+    int     misses;
+
+    function new(bench env_in);
+      env = env_in;
+    endfunction
+
+    function longint wait_bound(int others, int length);
+      longint hold;
+      longint ahead;
+      hold = length + WAIT_GRANT + (WAIT_DRAIN * 9 + 7) / 8;
+      ahead = (2 * WAIT_CELLS_AHEAD * 9 + 7) / 8;
+      return length + WAIT_S0_TO_S4 + (others + 2) * hold + WAIT_WIN_TO_PINS + ahead + WAIT_PCS + STARVE_MARGIN;
+    endfunction
+
+    // Call before the first cell of the holder is taken.
+    function void start(int ch, int others, int length);
+      chan = ch;
+      bound = wait_bound(others, length);
+      visible.delete();
+      lengths.delete();
+      base = env.west.taken_channel[ch];
+      taken = base;
+      opened = base;
+      last_id = 0;
+      foreach (env.board.expected[ch][i]) begin
+        last_id = env.board.expected[ch][i].id;
+      end
+      offset = 0;
+      bursts = env.east.bursts_channel[ch];
+      last_pin = env.core_edges;
+      waiting = 0;
+      missed = 0;
+      longest = 0;
+      misses = 0;
+    endfunction
+
+    // Once after every clk_core edge, with the samples taken after the edge before.
+    function void step();
+      longint now;
+      longint pin;
+      longint need;
+      longint ready_at;
+      int first_new;
+      int bytes;
+
+      // cells and packets of the holder taken at the west
+      now = env.core_edges - 1;
+      while (taken < env.west.taken_channel[chan]) begin
+        visible.push_back(now + 2);
+        taken++;
+      end
+      first_new = env.board.expected[chan].size();
+      while (first_new > 0 && env.board.expected[chan][first_new - 1].id > last_id) begin
+        first_new--;
+      end
+      for (int i = first_new; i < env.board.expected[chan].size(); i++) begin
+        lengths.push_back(env.board.expected[chan][i].length);
+        last_id = env.board.expected[chan][i].id;
+      end
+
+      // bursts of the holder at the pins
+      while (bursts < env.east.bursts_channel[chan]) begin
+        bursts++;
+        pin = env.east.last_burst_time[chan];
+        if (!waiting || lengths.size() == 0 || pin < from) begin
+          fail($sformatf("bench fault: burst of channel %0d before the wait model counted it ready", chan));
+        end else begin
+          if (pin - from > longest) begin
+            longest = pin - from;
+          end
+          if (pin - from > bound && !missed) begin
+            misses++;
+            fail($sformatf("channel %0d: burst %0d clk_core cycles after it could be decided, bound %0d", chan, pin - from, bound));
+          end
+        end
+        last_pin = pin;
+        waiting = 0;
+        missed = 0;
+        if (lengths.size() == 0) begin
+          continue;
+        end
+        bytes = next_burst(lengths[0] - offset, env.east.burst_max, env.east.burst_min);
+        opened += cells_of(bytes);
+        offset += bytes;
+        if (offset >= lengths[0]) begin
+          void'(lengths.pop_front());
+          offset = 0;
+        end
+      end
+      while (base < opened && visible.size() > 0) begin
+        void'(visible.pop_front());
+        base++;
+      end
+
+      // The next burst can be decided once a cut-through burst is buffered
+      // or the EOP of its packet is.
+      if (!waiting && lengths.size() > 0) begin
+        need = opened + threshold_cells(env.east.burst_max, env.east.burst_min);
+        if (need > opened + cells_of(lengths[0] - offset)) begin
+          need = opened + cells_of(lengths[0] - offset);
+        end
+        if (taken >= need) begin
+          ready_at = visible[need - 1 - base];
+          from = (ready_at > last_pin) ? ready_at : last_pin;
+          waiting = 1;
+        end
+      end
+      if (waiting && !missed && now - from > bound) begin
+        missed = 1;
+        misses++;
+        fail($sformatf("channel %0d: no burst for %0d clk_core cycles since it could be decided, bound %0d", chan, now - from, bound));
+      end
+    endfunction
+
+    // A wait still open counts up to now.
+    function void stop();
+      if (waiting && env.core_edges - 1 - from > longest) begin
+        longest = env.core_edges - 1 - from;
+      end
+    endfunction
+  endclass
+
   class ring_room_tests;
     bench env;
     realtime core_times[$];
     bit early_frame;                      // the answered frame goes one edge before the rule
-
-    // holder wait, in clk_core edges and cells of the holder counted from the
-    // start of its traffic
-    int     watch_chan;
-    longint watch_bound;
-    longint watch_visible[$];             // edge from which each cell counts, from cell watch_base
-    longint watch_base;
-    longint watch_taken;
-    int     watch_lengths[$];             // packets taken, from the one at the pins
-    int     watch_last_id;
-    int     watch_offset;                 // bytes of the head packet opened at the pins
-    longint watch_opened;                 // cells opened at the pins
-    longint watch_bursts;
-    longint watch_last_pin;
-    bit     watch_waiting;
-    bit     watch_missed;
-    longint watch_from;
-    longint watch_longest;
-    int     watch_misses;
+    holder_watch watches[$];
 
     function new(bench env_in);
       env = env_in;
@@ -252,112 +405,21 @@ package tb_ring_room_tests;
       env.expect_status(5'h0);
     endtask
 
-    // HOLDER WAIT
-    function longint wait_bound(int others, int length);
-      longint hold;
-      longint ahead;
-      hold = length + WAIT_GRANT + (WAIT_DRAIN * 9 + 7) / 8;
-      ahead = (2 * WAIT_CELLS_AHEAD * 9 + 7) / 8;
-      return length + WAIT_S0_TO_S4 + (others + 2) * hold + WAIT_WIN_TO_PINS + ahead + WAIT_PCS + STARVE_MARGIN;
-    endfunction
-
-    // Call before the first cell of the holder is taken.
-    function void watch_start(int ch, int others, int length);
-      watch_chan = ch;
-      watch_bound = wait_bound(others, length);
-      watch_visible.delete();
-      watch_lengths.delete();
-      watch_base = env.west.taken_channel[ch];
-      watch_taken = watch_base;
-      watch_opened = watch_base;
-      watch_last_id = 0;
-      foreach (env.board.expected[ch][i]) begin
-        watch_last_id = env.board.expected[ch][i].id;
+    // WATCHED HOLDERS
+    // Call before the first cell of a holder is taken.
+    function void watch_start(int channels[$], int others, int length);
+      holder_watch watch;
+      watches.delete();
+      foreach (channels[i]) begin
+        watch = new(env);
+        watch.start(channels[i], others, length);
+        watches.push_back(watch);
       end
-      watch_offset = 0;
-      watch_bursts = env.east.bursts_channel[ch];
-      watch_last_pin = env.core_edges;
-      watch_waiting = 0;
-      watch_missed = 0;
-      watch_longest = 0;
-      watch_misses = 0;
     endfunction
 
-    // Once after every clk_core edge, with the samples taken after the edge before.
     function void watch_step();
-      longint now;
-      longint pin;
-      longint need;
-      longint ready_at;
-      int first_new;
-      int bytes;
-
-      // cells and packets of the holder taken at the west
-      now = env.core_edges - 1;
-      while (watch_taken < env.west.taken_channel[watch_chan]) begin
-        watch_visible.push_back(now + 2);
-        watch_taken++;
-      end
-      first_new = env.board.expected[watch_chan].size();
-      while (first_new > 0 && env.board.expected[watch_chan][first_new - 1].id > watch_last_id) begin
-        first_new--;
-      end
-      for (int i = first_new; i < env.board.expected[watch_chan].size(); i++) begin
-        watch_lengths.push_back(env.board.expected[watch_chan][i].length);
-        watch_last_id = env.board.expected[watch_chan][i].id;
-      end
-
-      // bursts of the holder at the pins
-      while (watch_bursts < env.east.bursts_channel[watch_chan]) begin
-        watch_bursts++;
-        pin = env.east.last_burst_time[watch_chan];
-        if (!watch_waiting || watch_lengths.size() == 0 || pin < watch_from) begin
-          fail($sformatf("bench fault: burst of channel %0d before the wait model counted it ready", watch_chan));
-        end else begin
-          if (pin - watch_from > watch_longest) begin
-            watch_longest = pin - watch_from;
-          end
-          if (pin - watch_from > watch_bound && !watch_missed) begin
-            watch_misses++;
-            fail($sformatf("channel %0d: burst %0d clk_core cycles after it could be decided, bound %0d", watch_chan, pin - watch_from, watch_bound));
-          end
-        end
-        watch_last_pin = pin;
-        watch_waiting = 0;
-        watch_missed = 0;
-        if (watch_lengths.size() == 0) begin
-          continue;
-        end
-        bytes = next_burst(watch_lengths[0] - watch_offset, env.east.burst_max, env.east.burst_min);
-        watch_opened += cells_of(bytes);
-        watch_offset += bytes;
-        if (watch_offset >= watch_lengths[0]) begin
-          void'(watch_lengths.pop_front());
-          watch_offset = 0;
-        end
-      end
-      while (watch_base < watch_opened && watch_visible.size() > 0) begin
-        void'(watch_visible.pop_front());
-        watch_base++;
-      end
-
-      // The next burst can be decided once a cut-through burst is buffered
-      // or the EOP of its packet is.
-      if (!watch_waiting && watch_lengths.size() > 0) begin
-        need = watch_opened + threshold_cells(env.east.burst_max, env.east.burst_min);
-        if (need > watch_opened + cells_of(watch_lengths[0] - watch_offset)) begin
-          need = watch_opened + cells_of(watch_lengths[0] - watch_offset);
-        end
-        if (watch_taken >= need) begin
-          ready_at = watch_visible[need - 1 - watch_base];
-          watch_from = (ready_at > watch_last_pin) ? ready_at : watch_last_pin;
-          watch_waiting = 1;
-        end
-      end
-      if (watch_waiting && !watch_missed && now - watch_from > watch_bound) begin
-        watch_missed = 1;
-        watch_misses++;
-        fail($sformatf("channel %0d: no burst for %0d clk_core cycles since it could be decided, bound %0d", watch_chan, now - watch_from, watch_bound));
+      foreach (watches[i]) begin
+        watches[i].step();
       end
     endfunction
 
@@ -368,10 +430,9 @@ package tb_ring_room_tests;
       end
     endtask
 
-    // A wait still open counts up to now.
     function void watch_stop();
-      if (watch_waiting && env.core_edges - 1 - watch_from > watch_longest) begin
-        watch_longest = env.core_edges - 1 - watch_from;
+      foreach (watches[i]) begin
+        watches[i].stop();
       end
     endfunction
 
@@ -409,7 +470,7 @@ package tb_ring_room_tests;
       env.program_calendar(slots);
       env.wait_ready();
       env.share_credits(channels);
-      watch_start(ROOM_HOLDER, ROOM_OTHERS, ROOM_ROUND);
+      watch_start('{ROOM_HOLDER}, ROOM_OTHERS, ROOM_ROUND);
       env.feed(channels, 1000000, 2, ROOM_LENGTH_MIN, ROOM_LENGTH_MAX);
       watch_cycles(ROOM_WARMUP);
 
@@ -457,9 +518,9 @@ package tb_ring_room_tests;
       cells = others_at[others_at.size() - 1] - others_at[0];
       $display("FIGURE roomhold%0d_holder_bursts %0d", burst_max, holder_at.size());
       $display("FIGURE roomhold%0d_longest_rounds %0d", burst_max, longest);
-      $display("FIGURE roomhold%0d_longest_wait_cycles %0d", burst_max, watch_longest);
-      $display("FIGURE roomhold%0d_wait_bound_cycles %0d", burst_max, watch_bound);
-      $display("FIGURE roomhold%0d_wait_misses %0d", burst_max, watch_misses);
+      $display("FIGURE roomhold%0d_longest_wait_cycles %0d", burst_max, watches[0].longest);
+      $display("FIGURE roomhold%0d_wait_bound_cycles %0d", burst_max, watches[0].bound);
+      $display("FIGURE roomhold%0d_wait_misses %0d", burst_max, watches[0].misses);
       $display("FIGURE roomhold%0d_held_rounds %0d", burst_max, held_rounds);
       $display("FIGURE roomhold%0d_free_rounds %0d", burst_max, free_rounds);
       $display("FIGURE roomhold%0d_others_all_per_kcycle %0d", burst_max, cells * 2000 / (others_at.size() - 1));
@@ -511,7 +572,7 @@ package tb_ring_room_tests;
       end
       env.use_channels(channels, credits);
       env.watchdog_cycles = env.core_edges + 200000;
-      watch_start(STARVECAL_HOLDER, $size(STARVECAL_OTHERS), STARVECAL_SLOTS);
+      watch_start('{STARVECAL_HOLDER}, $size(STARVECAL_OTHERS), STARVECAL_SLOTS);
       env.feed(channels, 1000000, 2, STARVECAL_PACKET, STARVECAL_PACKET);
       watch_cycles(STARVECAL_WARMUP);
 
@@ -525,10 +586,10 @@ package tb_ring_room_tests;
       holder_bursts = env.east.bursts_channel[STARVECAL_HOLDER] - holder_bursts;
       holder_cells = env.board.cells_out_channel[STARVECAL_HOLDER] - holder_cells;
       others_cells = env.board.cells_out - env.board.cells_out_channel[STARVECAL_HOLDER] - others_cells;
-      $display("FIGURE starvecal_longest_wait_cycles %0d", watch_longest);
-      $display("FIGURE starvecal_longest_wait_rounds %0.1f", real'(watch_longest) / STARVECAL_SLOTS);
-      $display("FIGURE starvecal_wait_bound_cycles %0d", watch_bound);
-      $display("FIGURE starvecal_wait_misses %0d", watch_misses);
+      $display("FIGURE starvecal_longest_wait_cycles %0d", watches[0].longest);
+      $display("FIGURE starvecal_longest_wait_rounds %0.1f", real'(watches[0].longest) / STARVECAL_SLOTS);
+      $display("FIGURE starvecal_wait_bound_cycles %0d", watches[0].bound);
+      $display("FIGURE starvecal_wait_misses %0d", watches[0].misses);
       $display("FIGURE starvecal_holder_bursts %0d", holder_bursts);
       $display("FIGURE starvecal_holder_per_kcycle %0d", holder_cells * 2000 / window);
       $display("FIGURE starvecal_others_per_kcycle %0d", others_cells * 2000 / window);
@@ -537,6 +598,166 @@ package tb_ring_room_tests;
       end
       env.feed_left = 0;
       env.drain();
+      env.expect_status(5'h0);
+    endtask
+
+    // TEST: HOLDSWEEP
+    // Only the slots that differ from the shadow are written, since the busy
+    // slots stay where they are from phase to phase.
+    logic [8:0] sweep_written[2][$];      // contents of each calendar, as written
+    int         sweep_length;             // CAL_LEN as written
+
+    task sweep_calendar(logic [8:0] slots[$]);
+      logic [31:0] control;
+      int shadow;
+      shadow = !env.active_calendar;
+      if (sweep_written[shadow].size() != slots.size()) begin
+        sweep_written[shadow].delete();
+        foreach (slots[n]) begin
+          sweep_written[shadow].push_back(9'h000);
+          env.reg_write(REG_CAL + 16'(4 * n), {23'h0, slots[n]});
+        end
+      end else begin
+        foreach (slots[n]) begin
+          if (slots[n] != sweep_written[shadow][n]) begin
+            env.reg_write(REG_CAL + 16'(4 * n), {23'h0, slots[n]});
+          end
+        end
+      end
+      sweep_written[shadow] = slots;
+      if (sweep_length != slots.size()) begin
+        env.reg_write(REG_CAL_LEN, slots.size());
+        sweep_length = slots.size();
+      end
+      env.arm_swap();
+      env.wait_swap(control);
+      env.running_calendar = slots;
+      env.slot_epoch_start(slots);
+    endtask
+
+    // Watches until the channels have sent every packet taken, so that
+    // they ask for nothing more and hold no claim.
+    task watch_idle(int channels[$], int limit);
+      longint start;
+      bit busy;
+      start = env.core_edges;
+      busy = 1;
+      while (busy && env.core_edges - start < limit) begin
+        @(env.core_tick);
+        watch_step();
+        busy = 0;
+        foreach (channels[i]) begin
+          if (env.west.queued_channel(channels[i]) > 0 || env.board.expected[channels[i]].size() > 0) begin
+            busy = 1;
+          end
+        end
+      end
+      foreach (channels[i]) begin
+        if (env.west.queued_channel(channels[i]) > 0 || env.board.expected[channels[i]].size() > 0) begin
+          fail($sformatf("channel %0d: packets still waiting %0d clk_core cycles after its feed stopped", channels[i], limit));
+        end
+      end
+    endtask
+
+    // The holders share the calendar evenly, and the busy channels take the
+    // slots between them in turn.
+    task sweep_phase(int holders[$], int busy[$], ref longint longest, ref int misses, ref longint bound);
+      int channels[$];
+      int stopped[$];
+      logic [8:0] slots[$];
+      longint bursts[$];
+      int length;
+      int next;
+      int turn;
+
+      length = holders.size() + HOLDSWEEP_BUSY_SLOTS * busy.size();
+      next = 0;
+      turn = 0;
+      for (int n = 0; n < length; n++) begin
+        if (next < holders.size() && n == next * length / holders.size()) begin
+          slots.push_back(env.slot(holders[next]));
+          next++;
+        end else begin
+          slots.push_back(env.slot(busy[turn % busy.size()]));
+          turn++;
+        end
+      end
+      sweep_calendar(slots);
+      channels = holders;
+      foreach (busy[i]) begin
+        channels.push_back(busy[i]);
+      end
+      env.share_credits(channels);
+      foreach (holders[i]) begin
+        bursts.push_back(env.east.bursts_channel[holders[i]]);
+      end
+
+      // first window, all holders fed
+      env.watchdog_cycles = env.core_edges + 100000;
+      watch_start(holders, channels.size() - 1, length);
+      env.feed(channels, 1000000, 1, HOLDSWEEP_PACKET, HOLDSWEEP_PACKET);
+      watch_cycles(HOLDSWEEP_FIRST);
+      foreach (holders[i]) begin
+        if (env.east.bursts_channel[holders[i]] - bursts[i] < HOLDSWEEP_BURSTS_MIN) begin
+          fail($sformatf("channel %0d: %0d bursts in %0d clk_core cycles with one slot of %0d", holders[i], env.east.bursts_channel[holders[i]] - bursts[i], HOLDSWEEP_FIRST, length));
+        end
+      end
+
+      // later windows, a new lowest holder in each
+      for (int low = 2; low < HOLDSWEEP_BLOCK; low += 2) begin
+        stopped = '{holders[low - 2], holders[low - 1]};
+        channels = channels[2:$];
+        env.feed_channels = channels;
+        watch_idle(stopped, 2 * watches[0].bound);
+        watch_cycles(watches[0].bound + HOLDSWEEP_EXTRA);
+      end
+      watch_stop();
+      foreach (watches[i]) begin
+        if (watches[i].longest > longest) begin
+          longest = watches[i].longest;
+        end
+        misses += watches[i].misses;
+        bound = watches[i].bound;
+      end
+      env.feed_left = 0;
+      env.drain();
+    endtask
+
+    task test_holdsweep();
+      int holders[$];
+      int busy[$];
+      longint longest;
+      longint bound;
+      int misses;
+      int first_busy;
+
+      env.start_up();
+      env.set_burst(15, 0, 4);
+      env.wait_ready();
+      sweep_written[0].delete();
+      sweep_written[1].delete();
+      sweep_length = 0;
+      longest = 0;
+      bound = 0;
+      misses = 0;
+      for (int k = 0; k < HOLDSWEEP_PHASES; k++) begin
+        holders.delete();
+        busy.delete();
+        for (int i = 0; i < HOLDSWEEP_BLOCK; i++) begin
+          holders.push_back(HOLDSWEEP_BLOCK * k + i);
+        end
+        first_busy = (k == HOLDSWEEP_PHASES - 1) ? HOLDSWEEP_BUSY_LOW : HOLDSWEEP_BUSY_HIGH;
+        if (HOLDSWEEP_BLOCK * (k + 1) < first_busy) begin
+          holders.push_back(HOLDSWEEP_BLOCK * (k + 1));
+        end
+        for (int i = 0; i < HOLDSWEEP_BLOCK; i++) begin
+          busy.push_back(first_busy + i);
+        end
+        sweep_phase(holders, busy, longest, misses, bound);
+      end
+      $display("FIGURE holdsweep_longest_wait_cycles %0d", longest);
+      $display("FIGURE holdsweep_wait_bound_cycles %0d", bound);
+      $display("FIGURE holdsweep_wait_misses %0d", misses);
       env.expect_status(5'h0);
     endtask
 
@@ -550,6 +771,7 @@ package tb_ring_room_tests;
         "ringfirst": test_first();
         "roomhold": test_room();
         "starvecal": test_starvecal();
+        "holdsweep": test_holdsweep();
         default: fail($sformatf("unknown test %s", name));
       endcase
       $display("TEST %s: %0d errors", name, error_count - errors_before);
@@ -557,7 +779,7 @@ package tb_ring_room_tests;
   endclass
 
   function automatic bit owns(string name);
-    return name == "ringfirst" || name == "roomhold" || name == "starvecal";
+    return name == "ringfirst" || name == "roomhold" || name == "starvecal" || name == "holdsweep";
   endfunction
 
   // The tests named here run first, and the rest of the list goes on to
