@@ -21,7 +21,7 @@ proof-burst-fifo:
 	cd $(PROOF_BUILD)/burst_fifo_src && timeout $(PROOF_TIMEOUT) sby -f -d ../burst_fifo burst_fifo.sby
 	grep -q '^PASS' $(PROOF_BUILD)/burst_fifo/status
 
-# Mutant 104: the reset term of access_taken stuck, so the register stays clear.
+# Mutant 109: the reset term of access_taken stuck, so the register stays clear.
 # Both calendars get the same cut of their macros, and only the mutant loses
 # the register's load.
 proof-calendar-ack:

@@ -306,3 +306,62 @@ logic, in 434 s. The bench runs took 51 s in all on a loaded machine, and
      - survives, proved equivalent (``proof-burst-fifo``)
    * - 104 (control)
      - survives, proved equivalent (``proof-calendar-ack``)
+
+Room hold claims
+----------------
+
+The claims of 950d9af moved the draw. ``signoff run signoff/ilkn_tx.toml
+-j 4 --only lock,design,bench,coverage,mutants`` on b31718b (the RTL of
+950d9af with the bench of 44a60ea) caught 28 of 30 over all modules and 15
+of 20 in control logic. Besides 5, 96 and 109 (104 before, renumbered by
+the draw), four mutants of the claim logic survived, because no run had a
+one-slot channel at the affected channel number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+   * - 23
+     - ``request[28]`` stuck at 0 in the low half of the claim search
+   * - 97 (control)
+     - one claim bit written by every decision that leaves S4
+   * - 100 (control)
+     - a tree node of the claim search stuck at 0 (channels 196 to 199)
+   * - 108 (control)
+     - one channel (126) that never sets its claim
+
+The bench's ``holdsweep`` run (aed7f14) makes every channel number a
+one-slot holder among busy channels, with a lower-numbered claimant, and
+requires its bursts within the holder wait bound. The same command with
+``-j 3`` on aed7f14 caught 29 of 30 and 18 of 20, in 1,127 s on a machine
+that was also running the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result
+   * - 5
+     - survives, seen only with clock delays
+   * - 23
+     - caught by ``holdsweep``: ``channel 28: no burst for 2110 clk_core
+       cycles since it could be decided, bound 2109``
+   * - 96 (control)
+     - survives, proved equivalent (``proof-burst-fifo``)
+   * - 97 (control)
+     - caught by ``holdsweep`` (channel 152)
+   * - 100 (control)
+     - caught by ``holdsweep`` (channel 199)
+   * - 108 (control)
+     - caught by ``holdsweep`` (channel 126)
+   * - 109 (control)
+     - survives, proved equivalent (``proof-calendar-ack``)
+
+Scratch copies of the RTL with the same kinds of fault at other places
+(``request[150]`` and ``request[300]``, channels 9, 200 and 201 for 97 and
+200 for 108, three more tree nodes) also fail ``holdsweep``. A tree node of
+the high half over channels 250 and 251 survives it, since none of
+channels 248 to 255 is ever the lowest claimant. The bench runs now take
+about 125 s together, over the 40 s that sign-off asks for, which lengthens
+the mutation and gate-level checks.

@@ -164,7 +164,7 @@ violations left in the count array).
 | slot-to-pin latency | 16 clk_core cycles | 16 after a rise-edge push, 15 after a middle-edge push (slotlat); 17 on the RTL before 8194512; the monitor on every run sees only idle whole-packet bursts | 4ca0508, `+test=latency,slotlat,...` |
 | full burst behind one-cell bursts | within the room-hold bound | starve15 18, starve8 38, starvewide 82 cycles (bounds 94, 103, 103); none within 3,000 cycles before 8194512 | da72e0d, same checks |
 | line and branch coverage | 90% | 100% of lines, 99.76% of branches | 4ca0508 working tree, `signoff --only ...,coverage` |
-| mutants, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); survivor 5 seen only by an RTL assertion, 96 and 104 proved equivalent (`make proofs`) | da72e0d, runs/mutants.rst |
+| mutants, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20) with the claims; survivor 5 seen only by an RTL assertion, 96 and 109 proved equivalent (`make proofs`); four claim mutants caught by holdsweep | aed7f14, runs/mutants.rst |
 | synthesized cells | at most 144,000 (1.5 x 96,000) | 85,368 | 8194512, `make synth` |
 | die area (goal) | at most 45,000 um2 | 46,092 um2, 188.838 x 244.080 um, sized at 52% on RTL 950d9af; missed (44,958 um2 on RTL 8194512, whose 52% outline the goal is) | 950d9af netlist, floorplan log of claims-1 (runs/claims-1.rst) |
 | utilization at floorplan | 52% | 52.02% (53.36% on the old outline) | 950d9af netlist, floorplan log of claims-1 |
@@ -240,7 +240,7 @@ Debian's `rumur`, and `make proofs` SymbiYosys with abc.
     make ci           # what CI runs
     make final        # clock tree, routing, fill, final database and GDS
     make handoff      # LEF, Liberty, SPEF, netlists and SDCs for integration
-    make proofs       # equivalence proofs of mutants 96 and 104
+    make proofs       # equivalence proofs of mutants 96 and 109
     make signoff      # GDS, then the sign-off command and the project's own checks
 
 The test command of CI is `make ci`.
