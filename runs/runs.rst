@@ -318,11 +318,25 @@ clock tree. Overflow is the global placer's routing estimate.
        eco-9 (runs/eco-10.rst)
      - 116,601 cells before fill; SLVT 10.02%
 
+   * - claims-1
+     - ef9d5c8
+     - ``make final`` from an empty build folder on the RTL with the room
+       hold claims (950d9af), outline sized again at 52%; stopped in
+       global routing (GRT-0228 in the incremental route after the repair)
+     - placed -81 ps (SS, ideal clocks, ``scan_en`` free); global route
+       -1547 ps before and -255 ps after the repair
+     - -69.9 at global route after the repair
+     - -349 ps at global route before the hold repair
+     - 0 after 41 rounds (route-3: 12), 1,549,566 um; 1,941 after a
+       two-round probe, in the count array window
+     - not routed
+     - 90,399 synthesized cells, 115,160 at global route; die 46,092 um2
+
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
 trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
 sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL),
-``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst``, ``eco-8.rst``, ``eco-9.rst`` and ``eco-10.rst`` (the ECOs of route-3), ``room-hold.rst``
+``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst``, ``eco-8.rst``, ``eco-9.rst`` and ``eco-10.rst`` (the ECOs of route-3), ``claims-1.rst`` (the flow on the room hold claims), ``room-hold.rst``
 (the other channels during a room hold) and ``mutants.rst``.

@@ -1,0 +1,102 @@
+claims-1: the flow from an empty build folder on the room hold claims
+=======================================================================
+
+The RTL of 950d9af adds claims to the scheduler's room hold (256 claim
+registers, the claim updates from S4 and a registered search over the
+claims). No earlier database could be reused: the machine's build folder
+was empty, and the RTL change reruns every stage anyway. This record is
+``make final CORES=12`` from an empty build folder on ef9d5c8's flow
+files, with the swap file of 24 GB in place for the detailed routes.
+
+Synthesis and floorplan
+-----------------------
+
+Synthesis gave 90,399 cells, 21,144.5 um2 with the macros (8194512:
+85,368 cells). At the floorplan stage the cells take 15,896 um2 after the
+scan swap, 528 um2 more than on 8194512. The first start of the flow kept
+the outline of the frozen RTL, where that is 53.36% utilization, outside
+the floorplan check's 52 +- 0.5%; it was stopped in ``cts_repair``, and
+the outline was sized again at 52% (ef9d5c8):
+
+::
+
+    floorplan: cells 15896 um2, macros 7116 um2, core 184.518 x 239.760 um, die 188.838 x 244.080 um
+    floorplan: utilization 52.02%, aspect 1.2994
+    check_floorplan: utilization at floorplan 52.02%, placed 53.37% (cells, taps and macros)
+    check_floorplan: PASS
+
+The die, 46,092 um2, is over the 45,000 um2 goal, which is listed in
+``signoff/pending``.
+
+Placement and clock tree
+------------------------
+
+::
+
+    place: worst slack -81 ps, total negative slack -3647 ps, utilization 53.2%
+    detail_place: worst slack -816 ps, total negative slack -6735124 ps, utilization 53.4%
+    cts: 561 clock gates split, 2106 clones added
+    cts: after pass 2, 173 delay buffers: register latency of the synchronous clocks 28 to 471 ps, 5% 435, 95% 455
+    cts: setup -1792 ps, hold -74 ps at SS
+    cts_repair: after setup repair: func setup 4 ps, TNS 0 ps, hold -66 ps, 108952 cells
+    cts_repair: after functional hold repair: func setup -15 ps, TNS -15 ps, hold -2 ps, 114234 cells
+    shift_repair: shift hold 1 ps, setup 679 ps, 926 buffers added
+
+The setup repair of ``detail_place`` ends at +0.6 ps with ``scan_en``
+low; its closing line reads with ``scan_en`` free. The tree and its repairs
+come out close to route-3's (542 gates split and 2,041 clones there;
+-20 ps and 109,679 cells after the hold repair).
+
+Global route
+------------
+
+The global route converged only after 41 rounds of its 50, against 12 on
+route-3, and drew 10% more wire:
+
+::
+
+    [INFO GRT-0018] Total wirelength: 1549566 um
+    global_route: before repair: func setup -1547 ps, TNS -1376647 ps, hold -349 ps, 115160 cells
+    (setup repair)  final | ... | -254.962 | -6327.9 | -69912.4 | 1937 | u_sched/s2_bytes_in[8]
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (148, 362) usage=65535 limit=3300
+
+After the repair (setup -255 ps on 1,937 endpoints, against -93 ps on
+route-3) the incremental route of the changed nets stopped on GRT-0228,
+with a usage of 65,535, the largest 16-bit count, and the stage failed.
+Why the router reached that count was not looked into. The detailed route
+was not started.
+
+A two-round probe of the same stage on the ``shift_repair`` database
+(scratch script, 4 threads) gave 1,941 overflow and 1,389,540 um, against
+170 overflow on route-3's fourth database. Nearly all of it is horizontal,
+in one window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 20 um bin (x, y)
+     - overflow
+   * - 40, 220
+     - 623
+   * - 40, 200
+     - 262
+   * - 60, 200
+     - 259
+   * - 60, 220
+     - 214
+   * - 60, 180
+     - 196
+   * - 40, 240
+     - 124
+   * - other bins
+     - 263
+
+The nets there are the count gate clones and leaf clock nets of the
+enqueue's count array, its gate enables and data. The global placer put
+the count array (5,888 cells) in the north-west corner, centre (56.2,
+199.5) um, x 18.5 to 88.7 and y 123.5 to 241.5, above the two columns of
+buffer macros (which end at y 173.8) and round the link table macro (x 44.9
+to 53.3, y 179.3 to 207.3). On route-3 it lay at x 60 to 100 and y 100 to
+180 um. The scheduler's registers are centred at (146.0, 210.3) and its
+claim registers at (125.2, 107.9). The worst path after the repair runs
+from the count array to ``u_sched/s2_bytes_in[8]``.

@@ -14,7 +14,10 @@ keeps a claim for every channel refused for room and grants the hold to
 the claims in channel number order, so that a channel in one slot of a
 calendar full of busy channels is no longer starved (doc/spec.rst, "Burst
 queue stall"; runs/room-hold.rst). A flow from an empty build folder on
-that RTL (claims-1, runs/claims-1.rst) has not reached the GDS yet. Every
+that RTL (claims-1, runs/claims-1.rst) stopped in global routing: the
+placer put the enqueue's count array in the north-west corner, where its
+clock and data nets overflowed, and setup read -255 ps after the repair
+on global-route parasitics. Every
 layout figure below is of RTL 8194512, before the claims, and so are the
 hand-off views.
 
@@ -155,8 +158,8 @@ violations left in the count array).
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| bench, all 12 runs | BENCH PASS | pass, 16 items, with slotlat, neighbour, starve15, starve8, starvewide, ringfirst and the reset runs | 6ecd7f2, CI (`make ci` on a clean clone) |
-| bench from random register states | BENCH PASS | all 12 runs from three random starts and all ones pass (48 of 48); the RTL assertions are held off until rst_n and ring_rst_n have each been applied, so the core-side checks start a few cycles late when ring_rst_n is released last | 4083f4b, `make bench-random` |
+| bench, all 12 run-list entries | BENCH PASS | pass, with slotlat, neighbour, starve15, starve8, starvewide, roomhold, starvecal, holdsweep, ringfirst and the reset runs; about 125 s together, over the 40 s that sign-off asks for | aed7f14, `make bench-random` (which runs `make bench` first) |
+| bench from random register states | BENCH PASS | all 12 entries from three random starts and all ones pass (48 of 48); the RTL assertions are held off until rst_n and ring_rst_n have each been applied, so the core-side checks start a few cycles late when ring_rst_n is released last | aed7f14, `make bench-random` |
 | first ring frame after ring_rst_n | the edge of doc/interface.rst | answered on that edge and dropped one edge earlier, at 1.125 GHz and at 16, 10.3 and 5.9 ns, with and without an abandoned access | 4083f4b, ringfirst |
 | holder's burst with eight busy channels, from the first refusal | (K + 2) x (L + 68) cycles, 2,880 (starvecal) and 3,240 (roomhold) | starvecal 668 cycles (3.0 rounds, bench bound 3,286 from the ports); roomhold 534 / 538 / 540 cycles at BurstMax 13 / 14 / 15 (bench bound 3,682); on 8194512's RTL 65,687 and up to 24,576 cycles | 950d9af, runs/room-hold.rst |
 | other channels during a room hold, BurstMax 13 / 14 / 15 | not specified | 994 / 995 / 984 cells per kcycle on RTL 8194512; starvecal on 950d9af: others 930, holder 60 cells per kcycle | 4083f4b and 950d9af, runs/room-hold.rst |
