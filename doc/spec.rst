@@ -856,6 +856,11 @@ clock muxes and the logic in front of the divider are placed at the
 ``clk_core`` pin before the tree is built. The tree builder then moves each
 mux toward its own tree.
 
+Cells are placed at a target density of 0.56. At 0.62 the placer packed
+the enqueue's count array into the corner above the buffer macros, round
+the link table, and global routing needed 41 rounds there, with long
+detours of the array's clock clones and data nets.
+
 The sizes and margins are derived in ``budgets.rst``.
 
 Clock tree

@@ -100,3 +100,48 @@ to 53.3, y 179.3 to 207.3). On route-3 it lay at x 60 to 100 and y 100 to
 180 um. The scheduler's registers are centred at (146.0, 210.3) and its
 claim registers at (125.2, 107.9). The worst path after the repair runs
 from the count array to ``u_sched/s2_bytes_in[8]``.
+
+Placement density
+-----------------
+
+Three scratch copies of the flow from the placement on, each with one
+change to ``place.tcl`` or ``settings.tcl``, were run to the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - result
+   * - x1
+     - target density 0.56 in place of 0.62
+     - count array centre (51.8, 194.5) um, spread wider; after
+       ``shift_repair`` a two-round probe of the global route gives 172
+       overflow and 1,438,714 um (0.62: 1,941 and 1,389,540 um)
+   * - x2
+     - padding of two sites on each side of the 5,888 count array cells
+       (``set_placement_padding``)
+     - the global placement came out identical to 0.62 (-81 ps, TNS
+       -3,647 ps), so the placer does not read that padding; stopped
+   * - x3
+     - ``-routability_use_grt``
+     - the placer stopped on signal 8 in its timing-driven repair; stopped
+
+x1's tree and repairs:
+
+::
+
+    place: worst slack -188 ps, total negative slack -6651 ps, utilization 53.2%
+    cts: 553 clock gates split, 2120 clones added
+    cts: after pass 2, 218 delay buffers: register latency of the synchronous clocks 28 to 480 ps, 5% 433, 95% 453
+    cts: setup -1813 ps, hold -57 ps at SS
+    cts_repair: after setup repair: func setup -5 ps, TNS -5 ps, hold -68 ps, 109065 cells
+    cts_repair: after functional hold repair: func setup -5 ps, TNS -5 ps, hold -1 ps, 114169 cells
+    shift_repair: shift hold 4 ps, setup 482 ps, 1158 buffers added
+
+The flow now places at 0.56 (``flow/scripts/settings.tcl``). x1's copy of
+the scripts is the flow's own with that one change, so its stamps stand,
+and ``make final CORES=12 BUILD=/var/cache/ilkn_tx/x1/build`` went on from
+its ``shift_repair`` database as claims-2. Its stages up to ``cts`` ran
+at 6 threads and ``cts_repair`` and ``shift_repair`` at 8, so a run from
+an empty build folder at 12 threads will not give the same database.

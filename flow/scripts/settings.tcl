@@ -33,7 +33,7 @@ set supply_pin_layer M9
 set tap_distance 25
 
 # PLACEMENT
-set place_density 0.62
+set place_density 0.56
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # SCAN
