@@ -145,3 +145,47 @@ and ``make final CORES=12 BUILD=/var/cache/ilkn_tx/x1/build`` went on from
 its ``shift_repair`` database as claims-2. Its stages up to ``cts`` ran
 at 6 threads and ``cts_repair`` and ``shift_repair`` at 8, so a run from
 an empty build folder at 12 threads will not give the same database.
+
+claims-2: global route at 0.56
+------------------------------
+
+::
+
+    [INFO GRT-0018] Total wirelength: 1479595 um
+    global_route: before repair: func setup -226 ps, TNS -22883 ps, hold -28 ps, 115327 cells
+    global_route: after repair: func setup -68 ps, TNS -803 ps, hold 1 ps, 115921 cells
+    [INFO ANT-0002] Found 0 net violations.
+    global_route: 1396 s
+
+The route converged with 0 overflow after 17 rounds. After the repair on
+global-route parasitics setup is 68 ps short (route-3: -93 ps, TNS -1.37
+ns) and hold is met, so the detailed route was started on it at 12
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - claims-1 (0.62)
+     - claims-2 (0.56)
+     - route-3 (RTL 8194512)
+   * - global route rounds
+     - 41
+     - 17
+     - 12
+   * - wire
+     - 1,549,566 um
+     - 1,479,595 um
+     - 1,406,234 um
+   * - setup before repair
+     - -1,547 ps
+     - -226 ps
+     - -253 ps
+   * - setup after repair, TNS
+     - -255 ps, -69.9 ns (stage failed)
+     - -68 ps, -0.80 ns
+     - -93 ps, -1.37 ns
+   * - hold after repair
+     - not reached
+     - +1 ps
+     - +1 ps

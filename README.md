@@ -17,7 +17,9 @@ queue stall"; runs/room-hold.rst). A flow from an empty build folder on
 that RTL (claims-1, runs/claims-1.rst) stopped in global routing: the
 placer put the enqueue's count array in the north-west corner, where its
 clock and data nets overflowed, and setup read -255 ps after the repair
-on global-route parasitics. Every
+on global-route parasitics. Placed at a density of 0.56 in place of 0.62
+(claims-2), the global route converged in 17 rounds with setup -68 ps and
+hold met after its repair, and the detailed route was started on it. Every
 layout figure below is of RTL 8194512, before the claims, and so are the
 hand-off views.
 
