@@ -740,7 +740,8 @@ clk_half cycles with ``pk_ready`` low in that time. Each claimed channel
 that a swap took out of the calendar adds at most 2 x 256 + 2 cycles, once.
 For a 220-slot calendar with one slot for C and eight other busy channels
 the bound is 10 x 288 = 2,880 cycles plus 2P, about 13 rounds of the
-calendar, and the testbench requires it.
+calendar. The testbench checks it from the ports, with the terms that it
+cannot see there added.
 
 A channel that is in some active calendars and not in others has no such
 bound. If the calendars swap at every wrap between one with C and one
