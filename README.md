@@ -20,8 +20,8 @@ clock and data nets overflowed, and setup read -255 ps after the repair
 on global-route parasitics. Placed at a density of 0.56 in place of 0.62
 (claims-2), the global route converged in 17 rounds with setup -68 ps and
 hold met after its repair, and the detailed route was started on it. Every
-layout figure below is of RTL 8194512, before the claims, and so are the
-hand-off views.
+layout figure below, except the die area and the utilization at floorplan,
+is of RTL 8194512, before the claims, and so are the hand-off views.
 
 The layout of record of RTL 8194512 is eco-10
 (runs/eco-10.rst, below): eco-9's routed database with 24 cells swapped to
