@@ -189,3 +189,27 @@ threads.
      - not reached
      - +1 ps
      - +1 ps
+
+claims-2: detailed route
+------------------------
+
+::
+
+    [INFO DRT-0199]   Number of violations = 42317.   (first round; route-3: 47,850)
+    [INFO DRT-0199]   Number of violations = 7273.
+    [INFO DRT-0199]   Number of violations = 5654.
+    [INFO DRT-0199]   Number of violations = 203.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1239020 um.
+    Total number of vias = 1423891.
+    [INFO DRT-0267] cpu time = 11:19:30, elapsed time = 01:04:04, memory = 37230.83 (MB), peak = 44162.73 (MB)
+    [INFO ANT-0001] Found 0 pin violations.
+    detail_route: 4172 s
+
+The first full route of the claims RTL is clean after eight rounds, in 70
+minutes at 12 threads, with a peak of 44.2 GB (route-3: 14 rounds, 77
+minutes, 1,174,832 um). ``make final`` went on into the ECO stages
+(``eco_prepare`` onwards). Its timing on the routed wires, the ECO routes,
+the swap stages, ``eco_close``, the GDS, sign-off and the hand-off views
+of the new RTL were not reached in this record.

@@ -335,13 +335,14 @@ clock tree. Overflow is the global placer's routing estimate.
    * - claims-2
      - b4352d4
      - claims-1 at a placement density of 0.56 (scratch copy x1 to
-       ``shift_repair``, then ``make final``); global route, then the
-       detailed route started
+       ``shift_repair``, then ``make final``); first detailed route
      - global route -226 ps before and -68 ps after the repair
      - -0.80 at global route after the repair
      - +1 ps at global route
      - 0 after 17 rounds, 1,479,595 um; 172 after a two-round probe
-     - detailed route not finished when recorded
+     - first detailed route clean after eight rounds (70 minutes,
+       1,239,020 um, 0 antenna violations); ECO stages not reached when
+       recorded
      - 115,921 cells at global route; die 46,092 um2
 
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and

@@ -19,7 +19,9 @@ placer put the enqueue's count array in the north-west corner, where its
 clock and data nets overflowed, and setup read -255 ps after the repair
 on global-route parasitics. Placed at a density of 0.56 in place of 0.62
 (claims-2), the global route converged in 17 rounds with setup -68 ps and
-hold met after its repair, and the detailed route was started on it. Every
+hold met after its repair, and the first detailed route is clean after
+eight rounds; the ECO stages, sign-off and the hand-off views of the new
+RTL have not been run. Every
 layout figure below, except the die area and the utilization at floorplan,
 is of RTL 8194512, before the claims, and so are the hand-off views.
 
