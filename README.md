@@ -8,8 +8,8 @@ PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
 ![routed layout of eco-10, RTL 8194512](runs/eco-10.png)
 
-The design is **not signed off**, and no routed layout of the current RTL
-exists. The RTL changed at 950d9af: the room hold of the scheduler now
+The design is **not signed off**, and no finished layout of the current
+RTL exists. The RTL changed at 950d9af: the room hold of the scheduler now
 keeps a claim for every channel refused for room and grants the hold to
 the claims in channel number order, so that a channel in one slot of a
 calendar full of busy channels is no longer starved (doc/spec.rst, "Burst
