@@ -374,7 +374,8 @@ the text.
      - The specification says that a decision of H leaving S4 on a wrap
        counts as one before that wrap, as in the RTL, where the decision
        takes precedence.
-     - ``starvecal`` (H in slot 0); no bench run puts H in the last slot
+     - ``starvecal`` (H in slot 0); ``holdsweep``'s top windows (H in the
+       last slot of a 32-slot calendar, channels 248 to 254)
    * - H2
      - Calendars that swap at every wrap, one with channel C and one
        without it. C is granted after its slot, the round without C drops

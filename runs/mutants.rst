@@ -361,7 +361,55 @@ that was also running the flow:
 Scratch copies of the RTL with the same kinds of fault at other places
 (``request[150]`` and ``request[300]``, channels 9, 200 and 201 for 97 and
 200 for 108, three more tree nodes) also fail ``holdsweep``. A tree node of
-the high half over channels 250 and 251 survives it, since none of
-channels 248 to 255 is ever the lowest claimant. The bench runs now take
+the high half over channels 250 and 251 survived it, since none of
+channels 248 to 255 was ever the lowest claimant. The bench runs now take
 about 125 s together, over the 40 s that sign-off asks for, which lengthens
 the mutation and gate-level checks.
+
+Top windows of holdsweep
+------------------------
+
+``holdsweep`` now ends with seven top windows, one for each channel c from
+248 to 254: c has the last slot of a 32-slot calendar, the channels above
+it share the other 31 with four-cell packets, and c has credits for two
+packets, so the search reaches c only by wrapping past 255. Scratch copies
+of the RTL, each with one node of the claim search's tree stuck at 0
+(``valid[node]`` of ``sched_claim_pick.sv``), run with ``+test=holdsweep``
+only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stuck node
+     - holdsweep before
+     - holdsweep with the top windows
+   * - level 1, channels 250 and 251
+     - passes (0 misses)
+     - fails: no burst for 250 and 251 in their windows
+   * - level 2, channels 252 to 255
+     - not run
+     - fails: 252 waited 674 cycles, bound 673
+   * - level 1, channels 254 and 255
+     - not run
+     - fails, at the drain before window 254 only
+   * - level 1, channels 248 and 249
+     - not run
+     - fails: 248 waited 1,110 cycles, bound 1,109
+   * - level 3, channels 248 to 255
+     - not run
+     - fails: 248 and 249 over the bound
+   * - level 1, channels 252 and 253
+     - not run
+     - fails: no burst for 252
+   * - level 2, channels 248 to 251
+     - not run
+     - fails: 248 and 249 over the bound
+
+On the real RTL the top windows' longest wait is 162 cycles, with 345 to
+spare against the tightest bound, and the run takes 72.8 s against 67.8 s
+before. Still open: channel 255 gets no window, so the branch of the node
+over 254 and 255 that picks 255 alone is not exercised; stuck-at-1 faults
+were not tried; odd channels below 248 are never the claimant found by
+wrapping; and ``use_channels`` in tb_pkg.sv undercounts credits when a
+channel has more cells outstanding than its new credit, which matters only
+in runs that already fail.

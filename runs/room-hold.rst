@@ -177,5 +177,8 @@ What these runs leave open:
   cycles) leave no time for a hold of the other channel when the long
   channel claims. They pass, but the specification now allows up to about
   3 x 70 cycles from the claim in that setup.
-- No run puts the holder in the last slot (review case H1), or swaps the
-  calendar while a channel holds or claims the room.
+- ``holdsweep``'s top windows put the holder in the last slot (review case
+  H1) for channels 248 to 254 only, and swap each calendar in while a hold
+  stands. The bench can't see at the ports whether a swap met a taken
+  hold. No run has a swap take the holder out of the calendar, and channel
+  255 gets no top window.

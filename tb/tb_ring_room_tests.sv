@@ -58,6 +58,19 @@ package tb_ring_room_tests;
   // slots, 18 x 101 = 1,818 cycles, and the watch adds its terms at the pins
   // to give 2,109 (1,981 in the last two phases, with 16 channels in 32
   // slots).
+  //
+  // Channels 248 to 255 are never the lowest claimant in those phases, so
+  // top windows follow with these channels alone. In window c, channel c
+  // has the last slot of a 32-slot calendar and the channels above it share
+  // the other 31, so the search reaches c only by wrapping past 255. Their
+  // four-cell packets take the cells as they are freed, so c waits for ever
+  // without the hold, also when a stuck node over c and every channel above
+  // it stops all grants. Channel c has credits for two packets only, so that
+  // it leaves the west to the others while it waits. Each calendar is
+  // swapped in while the channels above c keep running, so that the swap
+  // meets a standing hold. The bound falls from 1,109 cycles in window 248
+  // to 455 in window 254. Channel 255 gets no window, since no busy channel
+  // can lie above it.
   localparam int HOLDSWEEP_BLOCK = 8;
   localparam int HOLDSWEEP_PHASES = 32;
   localparam int HOLDSWEEP_BUSY_HIGH = 248;     // first busy channel, phases 0 to 30
@@ -67,6 +80,11 @@ package tb_ring_room_tests;
   localparam int HOLDSWEEP_FIRST = 3000;        // clk_core cycles of the first window
   localparam int HOLDSWEEP_EXTRA = 400;         // clk_core cycles of a later window beyond the bound
   localparam int HOLDSWEEP_BURSTS_MIN = 1;      // bursts of each holder in the first window
+  localparam int HOLDSWEEP_TOP = 248;           // channel of the first top window
+  localparam int HOLDSWEEP_TOP_SLOTS = 32;
+  localparam int HOLDSWEEP_TOP_PACKET = 256;    // packets of the channels above c
+  localparam int HOLDSWEEP_TOP_DEPTH = 4;       // packets queued at the west for each channel above c
+  localparam int HOLDSWEEP_TOP_HOLDER_CREDITS = 30;  // two packets
 
   // HOLDER WAIT BOUND
   // The room-hold bound, (K + 2) x (L + 68) cycles, runs from the edge on
@@ -711,6 +729,93 @@ package tb_ring_room_tests;
         watch_idle(stopped, 2 * watches[0].bound);
         watch_cycles(watches[0].bound + HOLDSWEEP_EXTRA);
       end
+      sweep_harvest(longest, misses, bound);
+      env.feed_left = 0;
+      env.drain();
+    endtask
+
+    // Channels c - 1 and c stop before the swap, so that c starts its window
+    // with nothing queued. The holder's packets are queued here, since the
+    // feed gives the others packets of another length.
+    task sweep_top(ref longint longest, ref int misses, ref longint margin);
+      int channels[$];
+      logic [8:0] slots[$];
+      longint bursts;
+      longint bound;
+
+      for (int ch = HOLDSWEEP_TOP; ch < CHANNELS; ch++) begin
+        channels.push_back(ch);
+      end
+      for (int low = HOLDSWEEP_TOP; low < CHANNELS - 1; low++) begin
+        slots.delete();
+        for (int n = 0; n < HOLDSWEEP_TOP_SLOTS - 1; n++) begin
+          slots.push_back(env.slot(low + 1 + n % (CHANNELS - 1 - low)));
+        end
+        slots.push_back(env.slot(low));
+
+        // stop the old and new holder
+        if (low > HOLDSWEEP_TOP) begin
+          env.feed_channels = channels[2:$];
+          watch_idle('{low - 1, low}, 2 * watches[0].bound);
+          sweep_harvest(longest, misses, bound);
+          if (low == HOLDSWEEP_TOP + 1 || bound - watches[0].longest < margin) begin
+            margin = bound - watches[0].longest;
+          end
+          channels = channels[1:$];
+        end
+        top_credits(channels);
+        sweep_calendar(slots);
+
+        // window of channel low
+        bursts = env.east.bursts_channel[low];
+        watch_start('{low}, channels.size() - 1, HOLDSWEEP_TOP_SLOTS);
+        env.feed(channels[1:$], 1000000, HOLDSWEEP_TOP_DEPTH, HOLDSWEEP_TOP_PACKET, HOLDSWEEP_TOP_PACKET);
+        repeat (watches[0].bound + HOLDSWEEP_EXTRA) begin
+          @(env.core_tick);
+          if (env.west.queued_channel(low) == 0) begin
+            void'(env.west.send(low, HOLDSWEEP_PACKET));
+          end
+          watch_step();
+        end
+        if (env.east.bursts_channel[low] - bursts < HOLDSWEEP_BURSTS_MIN) begin
+          fail($sformatf("channel %0d: %0d bursts in %0d clk_core cycles with the last slot of %0d", low, env.east.bursts_channel[low] - bursts, watches[0].bound + HOLDSWEEP_EXTRA, HOLDSWEEP_TOP_SLOTS));
+        end
+      end
+      sweep_harvest(longest, misses, bound);
+      if (bound - watches[0].longest < margin) begin
+        margin = bound - watches[0].longest;
+      end
+      env.feed_left = 0;
+      env.drain();
+    endtask
+
+    // The holder comes first, and the others share what it leaves. Cells
+    // that the holder still has beyond its credits are left out as well.
+    task top_credits(int channels[$]);
+      int credits[$];
+      int held;
+      int share;
+      held = 0;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (!(ch inside {channels})) begin
+          held += env.west.outstanding[ch];
+        end
+      end
+      if (env.west.outstanding[channels[0]] > HOLDSWEEP_TOP_HOLDER_CREDITS) begin
+        held += env.west.outstanding[channels[0]] - HOLDSWEEP_TOP_HOLDER_CREDITS;
+      end
+      share = (CELLS - held - HOLDSWEEP_TOP_HOLDER_CREDITS) / (channels.size() - 1);
+      if (share > MAX_CREDITS) begin
+        share = MAX_CREDITS;
+      end
+      credits.push_back(HOLDSWEEP_TOP_HOLDER_CREDITS);
+      for (int i = 1; i < channels.size(); i++) begin
+        credits.push_back(share);
+      end
+      env.use_channels(channels, credits);
+    endtask
+
+    function void sweep_harvest(ref longint longest, ref int misses, ref longint bound);
       watch_stop();
       foreach (watches[i]) begin
         if (watches[i].longest > longest) begin
@@ -719,9 +824,7 @@ package tb_ring_room_tests;
         misses += watches[i].misses;
         bound = watches[i].bound;
       end
-      env.feed_left = 0;
-      env.drain();
-    endtask
+    endfunction
 
     task test_holdsweep();
       int holders[$];
@@ -730,6 +833,9 @@ package tb_ring_room_tests;
       longint bound;
       int misses;
       int first_busy;
+      longint top_longest;
+      longint top_margin;
+      int top_misses;
 
       env.start_up();
       env.set_burst(15, 0, 4);
@@ -755,9 +861,16 @@ package tb_ring_room_tests;
         end
         sweep_phase(holders, busy, longest, misses, bound);
       end
+      top_longest = 0;
+      top_margin = 0;
+      top_misses = 0;
+      sweep_top(top_longest, top_misses, top_margin);
       $display("FIGURE holdsweep_longest_wait_cycles %0d", longest);
       $display("FIGURE holdsweep_wait_bound_cycles %0d", bound);
       $display("FIGURE holdsweep_wait_misses %0d", misses);
+      $display("FIGURE holdsweep_top_longest_wait_cycles %0d", top_longest);
+      $display("FIGURE holdsweep_top_least_margin_cycles %0d", top_margin);
+      $display("FIGURE holdsweep_top_wait_misses %0d", top_misses);
       env.expect_status(5'h0);
     endtask
 
