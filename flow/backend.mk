@@ -84,8 +84,10 @@ $(eval $(call pnr_stage,eco_vt,eco_vt,$(eco_route_STAMP),$(REPAIR_COMMON)))
 $(eval $(call pnr_stage,eco_fix,eco_fix,$(eco_vt_STAMP),$(REPAIR_COMMON) $(PNR_SCRIPTS)/corners_typ.tcl))
 ECO_ROUND_SCRIPTS := $(addprefix $(PNR_SCRIPTS)/,eco_round.tcl eco_state.tcl eco_round_extract.tcl \
   eco_round_fix.tcl eco_round_shift.tcl eco_fix.tcl eco_fix_shift.tcl corners_typ.tcl)
-$(eval $(call pnr_stage,eco_fix_grt,eco_fix_grt,$(eco_fix_STAMP),$(REPAIR_COMMON) $(PNR_SCRIPTS)/eco_grt.tcl))
-$(eval $(call pnr_stage,eco_fix_route,eco_fix_route,$(eco_fix_grt_STAMP),$(REPAIR_COMMON) $(ECO_ROUND_SCRIPTS)))
+# eco_fix_route routes eco_fix's changes among eco_route's wires, in
+# sessions of its own (eco_fix_route.tcl).
+$(eval $(call pnr_stage,eco_fix_route,eco_fix_route,$(eco_fix_STAMP),$(REPAIR_COMMON) $(ECO_ROUND_SCRIPTS) \
+  $(addprefix $(PNR_SCRIPTS)/,eco_fix_route_state.tcl eco_fix_route_try.tcl)))
 $(eval $(call pnr_stage,eco_fix_vt,eco_fix_vt,$(eco_fix_route_STAMP),$(REPAIR_COMMON) $(PNR_SCRIPTS)/eco_vt.tcl))
 $(eval $(call pnr_stage,eco_slew,eco_slew,$(eco_fix_vt_STAMP),$(REPAIR_COMMON) $(PNR_SCRIPTS)/corners_typ.tcl))
 $(eval $(call pnr_stage,eco_slew_vt,eco_slew_vt,$(eco_slew_STAMP),$(REPAIR_COMMON) $(PNR_SCRIPTS)/eco_vt.tcl))

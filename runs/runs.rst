@@ -345,11 +345,25 @@ clock tree. Overflow is the global placer's routing estimate.
        recorded
      - 115,921 cells at global route; die 46,092 um2
 
+   * - claims-3
+     - this record's commit
+     - claims-2's ECO stages to the GDS; ``eco_fix_route`` routes
+       ``eco_fix``'s changes among ``eco_route``'s wires in new sessions
+       (one stop on ``DRT-1231``, then clean)
+     - ``eco_close`` at sign-off's reading: func SS -43.9 ps
+     - -0.08 (SS)
+     - func -184 to -190 ps at SS / TT / FF behind long rerouted nets;
+       shift +17.5 / +6.8 / -1.4 ps
+     - incremental guides only
+     - ECO route clean after seven rounds (44 minutes, 1,254,623 um); not
+       taken to sign-off (runs/claims-3.rst)
+     - 120,658 cells before fill; SLVT 10.08%
+
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
 trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
 sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL),
-``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst``, ``eco-8.rst``, ``eco-9.rst`` and ``eco-10.rst`` (the ECOs of route-3), ``claims-1.rst`` (the flow on the room hold claims), ``room-hold.rst``
+``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst``, ``eco-8.rst``, ``eco-9.rst`` and ``eco-10.rst`` (the ECOs of route-3), ``claims-1.rst`` and ``claims-3.rst`` (the flow on the room hold claims), ``room-hold.rst``
 (the other channels during a room hold) and ``mutants.rst``.

@@ -1,67 +1,96 @@
 source [file join [file dirname [info script]] views.tcl]
-source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] route_settings.tcl]
 
-# DETAILED ROUTE OF THE DATABASE OF ECO_FIX, AND THE LAST REPAIRS
-# As eco_route, from the guides of eco_fix_grt. Each route of the whole
-# block draws the long nets again: on eco-5 and eco-6 the test clock net to
-# the clock muxes, the scan enable tree of the count gates and the wires of
-# gate clones far from their registers came out longer than on the
-# extraction that the repairs before the route had read, and hold failed
-# again in both modes (runs/eco-6.rst). So the last repairs are chosen on
-# this route's own extraction and routed in this session (eco_round.tcl).
-# The full routes of this block reached their stubborn tiles round at
-# rounds 11 to 16 (eco-8's at 16, the cap then), and the router stops at 0,
-# so a higher cap costs time only where it is stuck (eco_round.tcl).
-set eco_route_rounds 24
-set eco_rounds 1
+# DETAILED ROUTE OF ECO_FIX'S CHANGES AMONG THE WIRES OF ECO_ROUTE
+# eco_fix adds and resizes cells on eco_route's extraction and legalizes
+# only those. Its changes are routed here among eco_route's wires, which
+# every other net keeps, so that their timing stays as eco_fix read it:
+# each full route of this block drew the long nets again and moved hold by
+# 50 to 100 ps (runs/eco-6.rst), and took 1.5 to 3 hours (runs/eco-9.rst).
+#
+# The detailed router of this installation stops in round 0 with DRT-1231
+# ("Pin <cell>/<pin> does not have access point") when it meets, in a new session, a
+# pin of a kept net (runs/eco-6.rst). It gets past such a stop once the
+# wires of the nets of those pins are cleared too, before the one
+# incremental global route of the session (runs/eco-10.rst: two stops, then
+# a clean route). So the route runs in sessions of its own
+# (eco_fix_route_try.tcl); after a stop on DRT-1231 the next session clears
+# the nets of every pin that the earlier ones stopped on as well. Any other
+# stop ends the stage.
+#
+# Before the route, eco_fix_shift repairs hold under the shift
+# constraints on the same extraction as eco_fix (eco_fix_route_state.tcl).
+# The ECO rounds of eco_round.tcl (repair on this route's own extraction
+# and a second route in the same session) are set to none
+# (eco_fix_route_try.tcl): with the other wires kept, the repairs' figures
+# are expected to hold through the route, and the swap stages after this
+# one read the new wires.
+set eco_fix_route_tries 8
 
-set ::clock_tree_built 1
-read_stage_corners 11_5_eco_fix_grt
-set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-# For the incremental global routes of the ECO rounds, as eco_grt.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-foreach {layer adjustment} $routing_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+set route_dir $pnr_dir/eco_fix_route
+file delete -force $route_dir
+file mkdir $route_dir
+
+set eco_fix_route_scripts [file dirname [file normalize [info script]]]
+
+proc eco_fix_route_child {script log} {
+  set command [list env ECO_FIX_ROUTE_DIR=$::route_dir openroad -no_splash -exit -threads $::env(NUM_CORES) \
+                 [file join $::eco_fix_route_scripts $script]]
+  set t0 [clock seconds]
+  set failed [catch {exec {*}$command > $::route_dir/$log 2>@1} message]
+  puts "eco_fix_route: $script [expr {[clock seconds] - $t0}] s[expr {$failed ? ", stopped" : ""}]"
+  return $failed
 }
 
-# DETAILED ROUTE
-set t0 [clock seconds]
-detailed_route \
-  -droute_end_iter $eco_route_rounds \
-  -or_seed 1 \
-  -output_drc $pnr_dir/logs/eco_fix_route_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
-puts "eco_fix_route: full detailed route [expr {[clock seconds] - $t0}] s"
-check_antennas
-
-# ECO ROUNDS
-source [file join [file dirname [info script]] eco_round.tcl]
-
-# LAST ROUTE
-check_antennas
-set unrouted [eco_round_unrouted]
-if {[llength $unrouted] > 0} {
-  error "eco_fix_route: [llength $unrouted] signal nets have no wires, such as [lrange $unrouted 0 4]"
+# Shift repair on eco_fix's database and its state (eco_state.tcl), in a
+# session of its own (eco_fix_route_state.tcl).
+set failed [eco_fix_route_child eco_fix_route_state.tcl state.log]
+set file [open $route_dir/state.log]
+foreach line [split [read $file] \n] {
+  if {[regexp {^eco_fix_(shift|route_state):} $line]} {
+    puts "  $line"
+  }
+}
+close $file
+if {$failed} {
+  error "eco_fix_route: the shift repair or the state of 11_5_eco_fix stopped; see $route_dir/state.log"
 }
 
-# The database is written before extraction, which drops the router's
-# patch wires (eco_route).
-write_stage 11_5_eco_fix_route
-
-# FIGURES ON THE NEW WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/logs/eco_fix.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $pnr_dir/logs/eco_fix.spef
+# Stop pins from earlier runs of this stage on this database, so that
+# their tries are not repeated (13 to 14 minutes each).
+set stops {
+  {u_queue\/u_records\/cells\[8\].pos\[1\]$_DFF_P_/SE}
 }
-set_case_analysis 0 [get_ports scan_en]
-set setup [sta::worst_slack -max]
-set tns [sta::total_negative_slack -max]
-set hold [sta::worst_slack -min]
-unset_case_analysis [get_ports scan_en]
-puts [format "eco_fix_route: func setup %.0f ps, TNS %.0f ps, hold %.0f ps, hold with scan_en free %.0f ps, %d cells" \
-  $setup $tns $hold [sta::worst_slack -min] [llength [$block getInsts]]]
+set routed 0
+for {set try 1} {$try <= $eco_fix_route_tries} {incr try} {
+  set file [open $route_dir/clear.txt w]
+  puts -nonewline $file [join $stops \n]
+  close $file
+  set failed [eco_fix_route_child eco_fix_route_try.tcl try$try.log]
+  set file [open $route_dir/try$try.log]
+  set text [read $file]
+  close $file
+  foreach line [split $text \n] {
+    if {[regexp {^eco_fix_route(_try)?:} $line]} {
+      puts "  $line"
+    }
+  }
+  if {!$failed && [regexp -line {^eco_fix_route_try: routed} $text]} {
+    set routed 1
+    break
+  }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "eco_fix_route: try $try stopped, not on DRT-1231; see $route_dir/try$try.log"
+  }
+  puts "eco_fix_route: try $try stopped on DRT-1231 at [join $pins {, }]"
+  lappend stops {*}$pins
+}
+if {!$routed} {
+  error "eco_fix_route: no route after $eco_fix_route_tries tries; stops at [join $stops {, }]"
+}
+puts "eco_fix_route: routed in try $try, after [llength $stops] pins without access point"

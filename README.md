@@ -6,10 +6,11 @@ scheduler on clk_core interleaves the channels' packets at BurstMax, and the
 egress packer sends eight 64-bit Interlaken words per clk_half cycle to the
 PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
-![routed layout of eco-10, RTL 8194512](runs/eco-10.png)
+![routed layout of claims-3, RTL 950d9af](runs/claims-3.png)
 
-The design is **not signed off**, and no finished layout of the current
-RTL exists. The RTL changed at 950d9af: the room hold of the scheduler now
+The design is **not signed off**. The finished layout of the current RTL,
+claims-3 (runs/claims-3.rst, runs/claims-3.png), fails timing and was not
+taken to sign-off. The RTL changed at 950d9af: the room hold of the scheduler now
 keeps a claim for every channel refused for room and grants the hold to
 the claims in channel number order, so that a channel in one slot of a
 calendar full of busy channels is no longer starved (doc/spec.rst, "Burst
@@ -20,10 +21,18 @@ clock and data nets overflowed, and setup read -255 ps after the repair
 on global-route parasitics. Placed at a density of 0.56 in place of 0.62
 (claims-2), the global route converged in 17 rounds with setup -68 ps and
 hold met after its repair, and the first detailed route is clean after
-eight rounds; the ECO stages, sign-off and the hand-off views of the new
-RTL have not been run. Every
-layout figure below, except the die area and the utilization at floorplan,
-is of RTL 8194512, before the claims, and so are the hand-off views.
+eight rounds. claims-3 took that database through the ECO stages to the
+GDS, with a new last route: `eco_fix_route` now routes only the changes of
+`eco_fix` and the shift repair among the second full route's wires, in new
+sessions that clear the nets of pins the router stopped on (`DRT-1231`).
+It routed clean in 75 minutes, against about 4.8 hours for the two full
+routes it replaces, but some rerouted nets came out far longer than their
+pins need, and at sign-off's reading (`eco_close`) setup misses by
+43.9 ps at func SS and functional hold by 184 to 190 ps at every corner.
+Sign-off, `make checks` and the hand-off views were not run on it. Every
+other layout figure below, except the die area and the utilization at
+floorplan, is of RTL 8194512, before the claims, and so are the hand-off
+views.
 
 The layout of record of RTL 8194512 is eco-10
 (runs/eco-10.rst, below): eco-9's routed database with 24 cells swapped to
@@ -154,7 +163,7 @@ and A3 (8194512) and for A6, the room hold claims (950d9af, with their own
 review H1 to H5, doc/design_review.rst). From here an RTL change needs a
 reason from a report, a review finding or a failing test.
 
-The earlier layouts are in runs/eco-3.png (eco-3a), runs/eco-9.png (eco-9, whose wires eco-10 keeps), runs/route-3.png (route-3 before its ECO),
+eco-10's layout is in runs/eco-10.png. The earlier layouts are in runs/eco-3.png (eco-3a), runs/eco-9.png (eco-9, whose wires eco-10 keeps), runs/route-3.png (route-3 before its ECO),
 runs/eco-1.png (3,812 nets unrouted) and runs/eco-2.png (221 router
 violations left in the count array).
 
@@ -162,7 +171,7 @@ violations left in the count array).
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| bench, all 12 run-list entries | BENCH PASS | pass, with slotlat, neighbour, starve15, starve8, starvewide, roomhold, starvecal, holdsweep, ringfirst and the reset runs; about 125 s together, over the 40 s that sign-off asks for | aed7f14, `make bench-random` (which runs `make bench` first) |
+| bench, all 12 run-list entries | BENCH PASS | pass, with slotlat, neighbour, starve15, starve8, starvewide, roomhold, starvecal, holdsweep (with its top windows for channels 248 to 254), ringfirst and the reset runs; 228 s together on a loaded machine (about 125 s before the top windows, on an idle one), over the 40 s that sign-off asks for | 2ca8cdd, `signoff run --only lock,design,bench,coverage,mutants` |
 | bench from random register states | BENCH PASS | all 12 entries from three random starts and all ones pass (48 of 48); the RTL assertions are held off until rst_n and ring_rst_n have each been applied, so the core-side checks start a few cycles late when ring_rst_n is released last | aed7f14, `make bench-random` |
 | first ring frame after ring_rst_n | the edge of doc/interface.rst | answered on that edge and dropped one edge earlier, at 1.125 GHz and at 16, 10.3 and 5.9 ns, with and without an abandoned access | 4083f4b, ringfirst |
 | holder's burst with eight busy channels, from the first refusal | (K + 2) x (L + 68) cycles, 2,880 (starvecal) and 3,240 (roomhold) | starvecal 668 cycles (3.0 rounds, bench bound 3,286 from the ports); roomhold 534 / 538 / 540 cycles at BurstMax 13 / 14 / 15 (bench bound 3,682); on 8194512's RTL 65,687 and up to 24,576 cycles | 950d9af, runs/room-hold.rst |
@@ -171,7 +180,7 @@ violations left in the count array).
 | slot-to-pin latency | 16 clk_core cycles | 16 after a rise-edge push, 15 after a middle-edge push (slotlat); 17 on the RTL before 8194512; the monitor on every run sees only idle whole-packet bursts | 4ca0508, `+test=latency,slotlat,...` |
 | full burst behind one-cell bursts | within the room-hold bound | starve15 18, starve8 38, starvewide 82 cycles (bounds 94, 103, 103); none within 3,000 cycles before 8194512 | da72e0d, same checks |
 | line and branch coverage | 90% | 100% of lines, 99.76% of branches | 4ca0508 working tree, `signoff --only ...,coverage` |
-| mutants, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20) with the claims; survivor 5 seen only by an RTL assertion, 96 and 109 proved equivalent (`make proofs`); four claim mutants caught by holdsweep | aed7f14, runs/mutants.rst |
+| mutants, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20) with the claims; survivor 5 seen only by an RTL assertion, 96 and 109 proved equivalent (`make proofs`); four claim mutants caught by holdsweep | aed7f14 and 2ca8cdd, runs/mutants.rst |
 | synthesized cells | at most 144,000 (1.5 x 96,000) | 85,368 | 8194512, `make synth` |
 | die area (goal) | at most 45,000 um2 | 46,092 um2, 188.838 x 244.080 um, sized at 52% on RTL 950d9af; missed (44,958 um2 on RTL 8194512, whose 52% outline the goal is) | 950d9af netlist, floorplan log of claims-1 (runs/claims-1.rst) |
 | utilization at floorplan | 52% | 52.02% (53.36% on the old outline) | 950d9af netlist, floorplan log of claims-1 |
@@ -199,6 +208,8 @@ violations left in the count array).
 | setup / hold WNS, eco-9 | 0 | setup func -19.9 / +100.6 / +130.2 ps at SS / TT / FF (11 endpoints, TNS -43.5 ps at SS), shift +676.5 ps or more; hold func +0.1 / +8.6 / +3.5 ps, shift +9.4 / +8.6 / +3.5 ps: met | 32f0b0e layout, runs/eco-9.rst (sign-off run) |
 | slew, lvs, drc, eco-9 | 320 ps, 60 ps, 0 | data slew 8 / 23 / 51 pins over 320 ps at SS / TT / FF, worst 0.359 ns; clock-pin slew at TT passes; lvs clean; drc clean in the sampled windows; IR passes; the router left 7 violations in the count array window | 32f0b0e layout, runs/eco-9.rst (sign-off run) |
 | clock targets, eco-9, SS | 350 / 420 / 80 / 360 ps | clk_core insertion 642.7 ps, skew 317.0 ps; clk_half 507.9 / 114.6 ps; clk_qtr 431.4 / 37.1 ps; crossing 152.8 ps; east column 420.7 ps; shift 448.8 ps; SLVT 10.64%, utilization 60.53%, scan shift pass; open | 32f0b0e layout, runs/eco-9.rst (`make checks`) |
+| setup / hold, claims-3 (RTL 950d9af), `eco_close`'s reading (one corner a session, extraction first) | 0 | setup func SS -43.9 ps (TNS -80.2 ps), TT +86.2, FF +157.9 ps; hold func -184.1 / -186.4 / -189.6 ps at SS / TT / FF behind long rerouted nets; shift setup +478.4 ps or more, shift hold +17.5 / +6.8 / -1.4 ps; 21 data pins over 300 ps; not taken to sign-off; open | this record's commit, runs/claims-3.rst (`make final`) |
+| ECO route among kept wires, claims-3 | 0 | 0 violations after seven rounds, 1,254,623 um, 0 antenna violations, one stop on `DRT-1231` | this record's commit, runs/claims-3.rst |
 | setup / hold WNS, eco-10 (layout of record) | 0 | setup func +1.5 / +100.6 / +130.4 ps at SS / TT / FF, shift +676.5 / +715.3 / +735.8 ps; hold func +0.1 / +8.6 / +3.5 ps, shift +9.4 / +8.6 / +3.5 ps: met | 4872824 layout, runs/eco-10.rst (sign-off run) |
 | slew, lvs, drc, routing, IR, eco-10 | 320 ps, 60 ps, 0, 0, 3% | data slew 8 / 23 / 51 pins over 320 ps at SS / TT / FF, worst 0.359 ns (open); clock-pin slew 57.7 ps and port skew pass; lvs clean; drc 0 in the sampled windows; 7 router violations in the count array window (open); IR 2.70% (18.9 mV, estimate); power 117.5 mW (estimate); die 44,958 um2; `SIGNOFF FAIL` | 4872824 layout, runs/eco-10.rst (sign-off run) |
 | clock targets, eco-10, SS | 350 / 420 / 80 / 360 ps | as eco-9 to the tenth of a ps: clk_core insertion 642.7 ps, skew 317.0 ps; clk_half 507.9 / 114.6 ps; clk_qtr 431.4 / 37.1 ps; crossing 152.8 ps; east column 420.7 ps; shift 448.8 ps; SLVT 10.66%, utilization 60.53%, scan shift pass; open | 4872824 layout, runs/eco-10.rst (`make checks`) |
@@ -257,20 +268,16 @@ The layout of runs/route-2.rst was built with `make cts CORES=8`, then
 `make final CORES=12`; detailed routing then needs about 41 GB.
 After detailed routing, `make final` runs the ECO stages (`eco_prepare`,
 `eco`, `eco_grt`, `eco_route`, `eco_vt`, runs/eco-3.rst, then `eco_fix`,
-`eco_fix_grt`, `eco_fix_route` and `eco_fix_vt`, runs/eco-4.rst; in
-`eco_fix_route` the full route is followed by an ECO round in the same
-session, which runs `eco_fix` and `eco_fix_shift` again on that route's
-extraction in sessions of their own and routes their cells,
-runs/eco-7.rst; and last the threshold swaps on the routed wires
+`eco_fix_route` and `eco_fix_vt`; `eco_fix_route` runs `eco_fix_shift`
+and then routes the changes of both among `eco_route`'s wires in new
+sessions, runs/claims-3.rst; and last the threshold swaps on the routed wires
 `eco_slew`, `eco_slew_vt` and `eco_shift_vt`, runs/eco-6.rst; then
 `eco_close`, which reads the layout as sign-off does and swaps flavours
 on the paths it still fails, runs/eco-10.rst);
-`ECO=0` finishes the routed database without them. `eco_route` and `eco_fix_route`
-each route the whole block again in 75 to 95 minutes at 12 threads, and
-the ECO round of `eco_fix_route` takes about 80 minutes more (eco-7; on
-eco-8, whose round route ran all 24 rounds, about 170 minutes), so
-from a clean checkout the flow routes the block three times and takes
-longer than seven hours at 12 threads. It peaked at 45.5 GB on eco-3a and
+`ECO=0` finishes the routed database without them. `eco_route` routes
+the whole block again in 75 to 95 minutes at 12 threads, and
+`eco_fix_route` took 75 minutes on claims-3, each stop on `DRT-1231`
+costing about 14 to 19 minutes more. It peaked at 45.5 GB on eco-3a and
 46 GB on eco-2, and passed 49 GB in an earlier run, where the kernel
 stopped it, so a machine of 48 GB needs swap for it (a 24 GB swap file on
 this one).
