@@ -84,7 +84,7 @@
       "+test=random +seed=1",
       "+test=resetsweep,ringlatency,single",
       "+test=long,holdsweep",
-      "+test=forward",
+      "+test=forward,swaphold",
       "+test=resetfirst,afterreset,ringfirst",
       "+test=swap",
       "+test=burstcfg",

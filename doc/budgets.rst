@@ -147,17 +147,15 @@ numbers in ``flow/scripts/settings.tcl``:
    * - aspect, core height over width
      - 1.2994
    * - utilization at floorplan, current netlist
-     - 52.02% (15,896 um2 of cells, 7,116 um2 of macros)
+     - 51.92% (15,855 um2 of cells, 7,116 um2 of macros)
 
 The figures are from the floorplan stage (``flow/scripts/floorplan.tcl``)
-on the synthesized netlist of RTL 950d9af. The die is over the area goal
-of 45,000 um2, which is the outline that 52% gave the frozen RTL (186.462 x
-241.110 um, 44,958 um2). The netlist of 950d9af, with the room hold
-claims (256 claim registers, the claim search and the claim updates), has
-528 um2 more cells at floorplan than that of 8194512, and on that outline the utilization at floorplan would be 53.36%, outside the 0.5
-points that the floorplan check allows either side of 52%. The outline was
-therefore sized again by utilization, and the area goal is listed as
-missed in ``signoff/pending``.
+of run swap-1 (runs/swap-1.rst), on the synthesized netlist of the current
+RTL, with the room hold claims
+and the hold across calendar swaps. The outline is the one that 52%
+utilization gives the netlist with the claims, and the current netlist
+starts within the 0.5 points that the floorplan check allows either side
+of 52%. The die is within the area goal of 47,000 um2.
 
 Power grid
 ----------

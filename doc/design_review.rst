@@ -381,11 +381,11 @@ the text.
        without it. C is granted after its slot, the round without C drops
        the hold, and C is refused again behind the next holder, for ever.
      - serious
-     - None. A channel absent from a calendar has no decision there, so no
-       rule based on decisions can tell whether it will come back, and every
-       swap needs a ring write. The specification states the bound for
-       channels that stay in the active calendar and gives this case.
-     - none
+     - The hold stands across rounds without C while either calendar macro
+       may name C, for at most two whole rounds in a row. The rule had its
+       own review (S1 to S8 below).
+     - ``swaphold`` (two 256-slot calendars swapped at every wrap, C in one
+       of them); message model CONFIG 16 (the old rule starves C) and 17
    * - H3
      - BurstMax 15 while a channel whose slot is far away holds the room.
        Another channel's burst goes in only once at most one cell is queued,
@@ -412,3 +412,102 @@ the text.
      - It drops the hold as it leaves S4, which gives L + 68 cycles from
        grant to grant.
      - ``starvecal``
+
+Room hold across calendar swaps
+-------------------------------
+
+The fix of H2 changed the architecture after freeze again, so it had a
+review on the same terms: the requirements and the specification only,
+concrete cases worked by hand and in a cycle model of the text. The review
+read an earlier text, in which the hold was dropped at a wrap ending a
+whole round without H whenever the next round's macro could not name H.
+Its findings led to the rule that the specification now gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Two 256-slot calendars swapped at every wrap. A has C and eight busy
+       channels in slots 0 to 8, B has the busy channels in slots 247 to
+       255. Each busy channel decides twice within 18 cycles and then not
+       for about 494, so its holds last 517 cycles, not L + 68 = 324, and
+       C waited 4,096 cycles in the cycle model against 3,496.
+     - serious
+     - A hold is stated as D + 68 + 2P, with D the longest time from the
+       grant or a decision of H to H's next decision. D is (g + 1) x L when
+       H keeps its slots and up to (g + 2) x L - 1 when a swap moves them.
+       The general bound takes 4L + 68 a hold, and the 3,496-cycle example
+       says that the busy channels keep their slots.
+     - ``swaphold``, which keeps the slots and checks the 3,496-cycle case
+   * - S2
+     - H in the last slot of A only, granted inside a round of B that is
+       not whole. The ring removes H from A, and writes it back two rounds
+       later. The next-macro test finds a set bit at both wraps, and H
+       holds for 1,022 cycles without a decision, over 3L + 68.
+     - serious
+     - The hold is dropped at the third whole round in a row without a
+       decision of H, whatever the bits, and otherwise only when neither
+       macro may name H. Every hold ends within 4L + 68 + 2P cycles. The
+       text no longer claims that a channel missing from three rounds is
+       in neither calendar for a whole round.
+     - RTL assertion (no hold past three whole rounds without a decision)
+       on every run; message model CONFIG 18 (a swap that stops ends the
+       hold by the third-round drop)
+   * - S3
+     - CAL_LEN 128, then 256. A macro that ran a whole round at 128 without
+       H clears its bit, but a valid slot naming H past slot 127 comes back
+       at 256, and the hold is dropped although the next calendar names H.
+     - minor
+     - A swap that brings a macro in at a length above that of its last
+       run sets the macro's bit.
+     - none
+   * - S4
+     - A ``CAL[n]`` write held back by an armed swap, and a clear of the same
+       macro's bit, on one edge.
+     - minor
+     - The text says that such a write lands in the macro that is shadow
+       after the swap and counts after the wrap of the round that ends
+       there, and that a set wins over a clear on one edge, as in the RTL.
+     - none; the RTL assertion that a decision of the holder comes from a
+       macro whose bit is set runs on every run
+   * - S5
+     - The edges were not defined: which wrap opens a whole round when the
+       grant falls on the wrap edge, and which wrap a ``CAL_CTRL`` write on
+       a wrap edge arms.
+     - minor
+     - A round is whole if the wrap that opens it leaves S4 after the grant
+       edge. A ``CAL_CTRL`` write with no swap armed arms it from the next
+       edge.
+     - none
+   * - S6
+     - H in neither calendar. Each round the ring writes a slot naming H
+       into the shadow and overwrites it 30 cycles later. Every write sets
+       a bit, and the hold stands for ever without a decision of H.
+     - minor
+     - The third-round drop of S2 ends such a hold.
+     - none
+   * - S7
+     - The ring arms each swap only after it reads ``SWAP`` at 0. With short
+       calendars some wraps pass without a swap, and a channel in one
+       calendar only can miss three rounds in a row, which brings H2 back
+       for it.
+     - minor
+     - The specification says that such a channel has no bound and needs a
+       slot in both calendars. A round that ends with no swap no longer
+       drops the hold on its own, so one late swap costs nothing.
+     - none
+   * - S8
+     - The grant uses a search result one edge old, so it can go to a
+       channel whose claim cleared on the edge the hold was dropped.
+     - minor
+     - None. The specification already says that the grant uses the claims
+       as they stood one edge before, and the bound counts one grant to
+       each other channel with a claim.
+     - none
+

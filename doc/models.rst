@@ -71,6 +71,25 @@ What they check
   edges, which is 16 with L = 4, so with K = 2 channel 2 wins within 64
   edges of its claim. That allows 16 refused decisions, and a 17th in a
   row is an error.
+- Room hold across calendar swaps (message model, CONFIG 16 to 18). A
+  second calendar macro, 1, 0, 1, 0, gives channel 1 the slot of channel 2,
+  and the two macros swap at every wrap, so channel 2 decides only in every
+  other round. Its own hold then lasts up to 2L + 2 x BQ_CELLS + 6 = 20
+  edges, and it decides once in 8 edges. With three other holds of 16
+  edges it wins within 69 edges of its first refusal. That allows 8
+  refused decisions, and a 9th in a row is an error.
+  CONFIG 17 and 18 also assert, as the RTL does, that a decision of the
+  holder comes from a macro that may name it, and that no hold outlasts
+  three whole rounds without a decision of the holder.
+- Busy channels after the last swap (message model, CONFIG 18). The swap
+  may stop for good while the second macro runs, and channel 2 then never
+  decides again. Its last hold ends by the round count, and the next grant
+  comes at most 4L + 2 x BQ_CELLS + 6 = 28 edges after its own, since its
+  refused decisions all fall while the queue drains. Every refused
+  decision of channel 0 or 1 counts one wait. A busy channel waits for
+  K + 2 holds, one of them that long and the others 16 edges, and it
+  decides at most once in 2 edges. That allows 38 refused decisions, and a
+  39th in a row is an error.
 
 Sizes are the smallest at which requests collide. Byte and EOP counters wrap
 at the buffer size, as the 14-bit and 8-bit counters wrap at 256 cells.
@@ -160,6 +179,22 @@ and stops the state from growing with traffic.
      - as 14 with claims
      - 381,889
      - 5 s
+     - pass
+   * - 16
+     - as 15 with a second macro (1, 0, 1, 0) swapped at every wrap, hold
+       dropped at the second wrap without a decision of the holder
+     - 963,126
+     - 15 s
+     - channel 2 starved, M6
+   * - 17
+     - as 16, hold dropped by the macro bits and the round count
+     - 991,110
+     - 16 s
+     - pass
+   * - 18
+     - as 17, the swap may stop for good while the second macro runs
+     - 4,162,613
+     - 70 s
      - pass
 
 .. list-table:: Pipeline model runs (5 cells, BurstMax 2, burst queue of 2 entries and 3 cells)
@@ -305,7 +340,8 @@ pipeline fault below was put into a scratch copy of the model and run in
 CONFIG 1 (the waiting burst in CONFIG 13), and each was found within six
 seconds. The message-model faults were run when that model was written,
 except the claim faults, which were run in CONFIG 15 and found within five
-seconds.
+seconds, and the swap faults, which were run in CONFIG 17 and 18 and found
+within 62 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +397,13 @@ seconds.
      - channel 2 refused past the claim bound
    * - no hold-back of other channels while a hold stands (CONFIG 15)
      - channel 2 refused past the claim bound
+   * - a macro's bit cleared at every wrap without the holder, whole round
+       or not (CONFIG 17)
+     - holder decided from a macro that may not name it
+   * - no drop at the third whole round without the holder (CONFIG 18)
+     - busy channel refused past the claim bound
+   * - the same, with the round check kept (CONFIG 18)
+     - no hold outlasts three whole unseen rounds
 
 Three changes go unnoticed, and all are limits of what the models can see:
 
@@ -387,26 +430,44 @@ What they leave out
 ~~~~~~~~~~~~~~~~~~~
 
 - Both: the ingress checks and their errors, the packer, the east edge and
-  the packet data (a cell that is read counts as delivered), the ring, the
-  calendar macros and the swap.
-- Message model, clocked runs (CONFIG 8 to 15): the calendar is fixed,
-  ``pk_ready`` is always high, and there is no XOFF, ``rst_n`` or calendar
-  swap. A holder therefore always has a decision in each round, and the
-  drop at a wrap never comes. The run starts in either phase of the
-  divided clock. Traffic, enqueue and credit returns stay free between
-  edges, so the arrival rate is not limited. CONFIG 10 and 13 take and drop
-  the hold in the decision itself, one edge before the decision leaves S4.
-- Message model, CONFIG 14 and 15: only channel 2 carries cells, on 2
+  the packet data (a cell that is read counts as delivered), and the ring
+  with its calendar writes. Only CONFIG 16 to 18 of the message model have
+  a second calendar macro and the swap.
+- Message model, clocked runs (CONFIG 8 to 18): the calendar contents are
+  fixed, ``pk_ready`` is always high, and there is no XOFF or ``rst_n``. Up
+  to CONFIG 15 there is no swap, so a holder always has a decision in each
+  round and the drop at a wrap never comes. The run starts in either phase
+  of the divided clock. Traffic, enqueue and credit returns stay free
+  between edges, so the arrival rate is not limited. CONFIG 10 and 13 take
+  and drop the hold in the decision itself, one edge before the decision
+  leaves S4.
+- Message model, CONFIG 14 to 18: only channel 2 carries cells, on 2
   credits with one spare buffer cell so that its counters keep the 255
   limit. The busy channels 0 and 1 have no cells, context or credits. Their
   bursts take entries and cells in the queue and are read in turn, without
-  the data checks. In CONFIG 15 each of their decisions asks for a burst
-  of any size or for none, which covers all of their traffic and XOFF. In
-  CONFIG 14 a refused burst is asked for again until it wins, as buffered
-  data would be. With 2 entries and BurstMax + 1 cells no other channel
-  ever wins beside a hold, so the spare-room test of the hold only ever
-  refuses. K is 2, where the bench's ``starvecal`` run has 8.
-- Message model: clock cycles, outside CONFIG 8 to 15. The scheduler visits channels in any order,
+  the data checks. From CONFIG 15 on each of their decisions asks for a
+  burst of any size or for none, which covers all of their traffic and
+  XOFF. In CONFIG 14 a refused burst is asked for again until it wins, as
+  buffered data would be. With 2 entries and BurstMax + 1 cells no other
+  channel ever wins beside a hold, so the spare-room test of the hold only
+  ever refuses. K is 2, where the bench's ``starvecal`` run has 8.
+- Message model, CONFIG 16 to 18: both macros have 4 slots, so no swap
+  brings a macro in at a greater length, and with no ring writes only the
+  grant sets a macro's bit. Only channel 2 is ever missing from a round,
+  and it keeps its slot in the first macro. That macro's bit is therefore
+  never cleared, the drop with neither bit left never comes, and in CONFIG
+  17 no wrap drops a hold at all. Only CONFIG 18 drops a hold at the third
+  whole round, after the swap has stopped. The swap never misses a wrap
+  while it runs.
+- Message model, CONFIG 16 to 18: the limits are about twice what is
+  reached. Channel 2 is refused at most 4 times in a row against 8 in
+  CONFIG 17 and 18, and a busy channel at most 15 times against 38 in
+  CONFIG 18. In CONFIG 18 a hold of channel 2 granted after the swap has
+  stopped ends at most 16 edges after its grant, below the specification's
+  4L + 5 = 21, and every hold is dropped within 21 edges of its grant,
+  against the 28 to the next grant that the limit takes. These figures
+  come from scratch copies with the limits lowered.
+- Message model: clock cycles, outside CONFIG 8 to 18. The scheduler visits channels in any order,
   which covers every calendar and a passing XOFF, so XOFF is kept for good
   there. One reset is modelled, since the block returns to its start state.
 - Pipeline model: the dequeue looks up a burst on middle edges only. The
@@ -527,7 +588,8 @@ full one.
   not.
 
 A failing run stops at its first error, so its state count changes from run
-to run. CONFIG 8 to 15 add about 30 s to ``make model``.
+to run. CONFIG 8 to 18 add about 2 min 15 s of run time to ``make model``,
+over half of it in CONFIG 18.
 
 Test: BurstMax 15, BurstMin 0, calendar L, S. L sends a 1,500-byte packet
 and S one-cell packets on 20 credits at the full ingress rate, with the
@@ -567,6 +629,29 @@ them, and with the larger queues above also pass. Test: the ``starvecal``
 run of the bench for three channels or more, and for two a calendar H, B,
 B in which B sends BurstMax bursts without end and H's bursts must come
 within the same bound.
+
+**M6. The drop at the second wrap starves a channel that a swap takes
+out** (CONFIG 16). The first macro is 2, 0, 1, 0 and the second 1, 0, 1,
+0, swapped at every wrap. Channel 2 is granted the hold two edges after
+its refused decision leaves S4. The round of the second macro has no
+decision of channel 2, so the wrap that ends it is the second since the
+grant and drops the hold, on the edge on which channel 2 decides again.
+The hold has stood for five edges, too few for the queue to drain, so
+that decision is refused behind a burst of channel 0 that is still being
+read. Its claim is granted again, and the pattern repeats until the run
+stops at the 9th refusal of channel 2 in a row.
+
+**Fix for M6** (passes in CONFIG 17 and 18). The scheduler keeps a bit
+for each macro that may name the holder and a count of whole rounds
+without it, and a wrap that ends such a round drops the hold only when
+neither bit is left or at the third round in a row, as "Burst queue
+stall" states. In CONFIG 17 the first macro keeps its bit, so channel 2
+holds across the rounds of the second one until it wins. In CONFIG 18 the
+swap may stop for good while the second macro runs. Channel 2 then gives
+its hold up by the round count, and the busy channels get the room back.
+Without the third-round drop its hold stands for ever once the swap has
+stopped, and CONFIG 18 stops at the 39th refusal of a busy channel in a
+row. Test: the ``swaphold`` run of the bench.
 
 **P1. Livelock with one channel in every slot.** "Head record" says that
 when the decision in S3 is on the same channel, record A is that decision's

@@ -63,9 +63,10 @@ traffic on all 256 channels in turn keeps flowing. The limit of 255 keeps
 the difference between bytes in and bytes scheduled below 2^14 and the
 difference between EOPs in and EOPs passed below 2^8, so neither counter
 wraps to zero (255 x 64 = 16,320). With this rule every XON channel that
-stays in the active calendar can always progress. The message model checks
-this for the credits, and the room hold bounds the wait for room in the
-burst queue (see "Burst queue stall").
+is missing from at most two rounds of the active calendar in a row can
+always progress, across calendar swaps too. The message model checks this for the credits,
+and the room hold bounds the wait for room in the burst queue (see "Burst
+queue stall").
 
 Clocks
 ------
@@ -702,15 +703,31 @@ channel at a time, and a claim for every channel that waits for it:
 - the decisions of H follow the normal rules. The first one that wins, or
   that asks for nothing, drops the hold as it leaves S4. A refused one
   keeps it and sets no claim;
-- the hold is also dropped on the second wrap of the active calendar (the
-  edge where its last slot leaves S4) that passes with no decision of H
-  since the grant or since H's last decision. A decision of H that leaves
-  S4 on a wrap counts as one before that wrap. The wrap is marked on the
-  slot as the pointer reads it and travels with it through the pipeline,
-  whether the slot is valid or not. A channel in every active calendar
-  has a decision between any two wraps, so this frees the room only from
-  a channel that a swap has taken out of the calendar. Otherwise the hold
-  and the claims stay across a swap.
+- a wrap of the active calendar (the edge where its last slot leaves S4)
+  that ends a whole round with no decision of H drops the hold when
+  neither calendar macro may name H, or when it is the third such round in
+  a row. Otherwise the hold and the claims stay across the wrap, with a
+  swap or without.
+
+The terms of the last rule are these:
+
+- a round is whole if the wrap that opens it leaves S4 after the grant
+  edge. A decision of H that leaves S4 on a wrap counts as one before that
+  wrap;
+- the wrap is marked on the slot as the pointer reads it and travels with
+  it through the pipeline, whether the slot is valid or not. The slot's
+  macro, a swap on that wrap and every ring write of a calendar slot travel
+  beside it, so each reaches S4 in the order in which it happened;
+- for each of the two calendar macros the scheduler keeps a bit, "may name
+  H". Both are set at the grant. A macro that runs a whole round with no
+  decision of H clears its bit. A write of a valid slot naming H sets the
+  bit of the macro written, and so does a swap that brings a macro in at a
+  length above that of its last run, since slots past the old length come
+  back. A set wins over a clear on the same edge;
+- a write waits while a swap is armed, so it lands in the macro that is
+  shadow after the swap and counts after the wrap of the round that ends
+  there. A ``CAL_CTRL`` write with no swap armed arms it from the next
+  edge, so one on the edge of a wrap arms the next wrap.
 
 From the edge on which H takes the hold, other channels fill the queue only
 as far as leaves room for H. H therefore wins at its first decision whose S3
@@ -721,35 +738,66 @@ queue holds 31 cells, the most that its 5-bit free count can hold, so that
 at BurstMax 15 a BurstMax burst of another channel still goes in beside the
 held room once at most one cell is queued.
 
-With an active calendar of L slots a channel has a decision at least once
-every L clk_core cycles. A hold therefore lasts at most L + 68 + 2P cycles
-from its grant to the next grant, where P is the number of clk_half cycles
-in it with ``pk_ready`` low, since each of them holds back the read of one
-cell. A hold of a channel that is not in the calendar lasts at most two
-rounds of the calendars, 2 x 256 + 2 cycles.
+A channel that is missing from at most two rounds in a row keeps the hold
+until it wins. A macro clears its bit only after a whole round without H,
+and the ring can put H back only by a write, which sets the bit. After one
+or two rounds without H, the macro that last ran a round with H has
+therefore not cleared its bit unless it was written since, and a calendar
+written with H has its bit set.
 
-A channel C that stays XON, stays in every active calendar and asks for a
-burst keeps its claim from its first refusal until it is granted the hold.
-The grants pass through the channel numbers in order, so before C the hold
-is released once by its holder of that time and granted at most once to
-each other channel with a claim. C therefore wins within
-(K + 2) x (L + 68) + 2P clk_core cycles of the edge on which its first
-refused decision leaves S4. K is the number of other channels with a claim,
-at most the number of other channels in the calendar, and P counts the
-clk_half cycles with ``pk_ready`` low in that time. Each claimed channel
-that a swap took out of the calendar adds at most 2 x 256 + 2 cycles, once.
-For a 220-slot calendar with one slot for C and eight other busy channels
-the bound is 10 x 288 = 2,880 cycles plus 2P, about 13 rounds of the
-calendar. The testbench checks it from the ports, with the terms that it
-cannot see there added.
+Let D be the longest time, while H holds the room, from the grant or a
+decision of H to its next decision, and L the longest active calendar in
+that time, at most 256 slots. A hold lasts at most D + 68 + 2P cycles from
+its grant to the next grant, where P is the number of clk_half cycles in it
+with ``pk_ready`` low, since each of them holds back the read of one cell.
+With g the most rounds in a row without H, D is at most (g + 1) x L when H
+keeps its slots in calendars of one length, and (g + 2) x L - 1 when a swap
+moves its slot. So:
 
-A channel that is in some active calendars and not in others has no such
-bound. If the calendars swap at every wrap between one with C and one
-without it, C's hold can be dropped in each round without C, and C may be
-granted the hold only after its slot each time. Every swap needs a ring
-write of ``CAL_CTRL``, and a rule based on decisions cannot tell whether a
-channel will come back, so the bound is stated for channels that stay in
-the calendar.
+- a channel in every calendar at the same slots holds for at most
+  L + 68 + 2P cycles;
+- a channel missing from at most two rounds in a row holds for at most
+  4L + 68 + 2P cycles;
+- a channel that is missing from three or more rounds in a row, that has
+  left both calendars, or that is named only by a shadow calendar that is
+  not swapped in, gives the hold up at the latest at the end of its third
+  whole round, less than 4L + 5 cycles after the grant.
+
+Every hold therefore ends within 4L + 68 + 2P cycles.
+
+A channel C that stays XON and asks for a burst keeps its claim from its
+first refused decision until it is granted the hold, also in rounds of
+calendars that lack it. The grants pass through the channel numbers in
+order, so before C the hold is released once by its holder of that time
+and granted at most once to each other channel with a claim. If C is
+missing from at most two rounds in a row, C therefore wins within the sum
+of K + 2 holds, at most
+
+    (K + 2) x (4L + 68) + 2P
+
+clk_core cycles of the edge on which its first refused decision leaves S4,
+with each hold taken at its own D + 68 where that is known. K is the number
+of other channels with a claim, and P counts the clk_half cycles with
+``pk_ready`` low in that time.
+
+- For a 220-slot calendar with one slot for C and eight other busy channels,
+  all holds have D = L and the bound is 10 x 288 = 2,880 cycles plus 2P,
+  about 13 rounds of the calendar.
+- For two 256-slot calendars swapped at every wrap, C in one of them only
+  and eight busy channels at the same slots in both, the busy channels'
+  holds have D = L and C's D = 2L, and the bound is 9 x 324 + 580 = 3,496
+  cycles plus 2P, about 14 rounds.
+
+The testbench checks both from the ports, with the terms that it cannot see
+there added.
+
+A channel that is missing from three or more rounds in a row has no bound.
+A hold granted while it is away is given up before it comes back, and its
+claim is set again only by its next refused decision, so the grants can
+fall in its absence every time. The ring arms each swap only after it has
+read ``SWAP`` at 0, so with short calendars some wraps pass without a swap,
+and a channel in one calendar only can then miss three rounds in a row.
+Such a channel needs a slot in both calendars.
 
 Packer
 ------

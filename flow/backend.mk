@@ -130,11 +130,12 @@ $(GDS_STAMP): $(finish_STAMP)
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
 	@touch $@
 
-.PHONY: cts repair global_route route eco final
+.PHONY: cts repair global_route route eco_fix eco final
 cts: $(scan_order_STAMP)
 repair: $(shift_repair_STAMP)
 global_route: $(grt_STAMP)
 route: $(drt_STAMP)
+eco_fix: $(eco_fix_STAMP)
 eco: $(eco_close_STAMP)
 final: $(GDS_STAMP)
 

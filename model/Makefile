@@ -10,7 +10,7 @@ MODEL_CC := cc
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_THREADS := 4
 
-MESSAGES_RUNS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+MESSAGES_RUNS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18
 PIPELINE_RUNS := 1 2 3 4 5 6 7 8 9 10 11 12 13
 MODEL_SOURCES := $(MESSAGES_RUNS:%=$(MODEL_BUILD)/messages_%) $(PIPELINE_RUNS:%=$(MODEL_BUILD)/pipeline_%)
 
@@ -50,6 +50,9 @@ model-messages: $(MESSAGES_RUNS:%=$(MODEL_BUILD)/messages_%.verifier)
 	cd $(MODEL_BUILD) && $(call model_pass,messages_13)
 	cd $(MODEL_BUILD) && $(call model_fail,messages_14,channel 2 refused past the claim bound)
 	cd $(MODEL_BUILD) && $(call model_pass,messages_15)
+	cd $(MODEL_BUILD) && $(call model_fail,messages_16,channel 2 refused past the claim bound)
+	cd $(MODEL_BUILD) && $(call model_pass,messages_17)
+	cd $(MODEL_BUILD) && $(call model_pass,messages_18)
 
 model-pipeline: $(PIPELINE_RUNS:%=$(MODEL_BUILD)/pipeline_%.verifier)
 	cd $(MODEL_BUILD) && $(call model_pass,pipeline_1)

@@ -2,7 +2,7 @@
 -- bursts from the scheduler to the dequeue, XON/XOFF and rst_n. Every step is
 -- atomic. Left out: clock cycles and the pipelines (pipeline.m has them), the
 -- ingress checks and their errors, the packer and the east edge (a read cell
--- is delivered), the calendar and its swap, the ring, and every configuration
+-- is delivered), the ring and its calendar writes, and every configuration
 -- change except the BurstMin raise of CONFIG 6. The scheduler visits the
 -- channels in any order, which covers every calendar and a passing XOFF, so
 -- an XOFF here is kept for good. The free map may hand out any free cell,
@@ -29,20 +29,35 @@
 --  13        0        2 3    pass (BurstMax + entries + 1 cells, room hold)
 --  14        0      0 0 2    channel 2 starved (first refusal takes the hold)
 --  15        0      0 0 2    pass (claims)
+--  16        0      0 0 2    channel 2 starved (swap, drop at the second wrap)
+--  17        0      0 0 2    pass (swap, drop by macro and round count)
+--  18        0      0 0 2    pass (swap stops, channel 2 only in the shadow)
 --
--- CONFIG 8 to 15 replace the free scheduler and dequeue by a clocked one:
+-- CONFIG 8 to 18 replace the free scheduler and dequeue by a clocked one:
 -- a calendar of the channels, one decision per clk_core edge with its burst
 -- held in S4 for one edge, and one cell read in every even phase with
 -- pk_ready high. Traffic stays free. CONFIG 8 to 13 have the two channels in
--- turn. CONFIG 14 and 15 have the calendar 2, 0, 1, 0, in which channel 2
+-- turn. CONFIG 14 to 18 have the calendar 2, 0, 1, 0, in which channel 2
 -- has one slot in four, and update the hold from S4 as the RTL does.
 -- Channels 0 and 1 are busy channels there, with bursts but no cells.
+--
+-- CONFIG 16 to 18 add the calendar 1, 0, 1, 0 in the second macro, where
+-- channel 1 has the slot of channel 2, and swap the macros at every wrap.
+-- Contents and lengths are fixed, so neither a ring write naming the holder
+-- nor a longer run marks a macro again. CONFIG 16 drops the hold at the
+-- second wrap with no decision of the holder, as CONFIG 15 does. CONFIG 17
+-- and 18 keep a bit per macro that may name the holder and a count of whole
+-- rounds without it, and drop the hold as the RTL does. In CONFIG 18 the
+-- swap may stop for good while the second macro runs, so channel 2 is left
+-- in the shadow and its hold ends by the round count, and the refused
+-- decisions of channels 0 and 1 are counted too.
 
 const
   CONFIG : 1;
 
   TIMED : CONFIG >= 8;
   THREE : CONFIG >= 14;
+  SWAPPED : CONFIG >= 16;                     -- two calendars, swapped at every wrap
   CHANNELS : THREE ? 3 : 2;
   SLOTS : THREE ? 4 : 2;                      -- calendar length
   UNITS : (CONFIG = 2) ? 2 : 1;               -- units in a full cell
@@ -60,7 +75,9 @@ const
   BQ_CELLS : (CONFIG = 9 | CONFIG = 12 | CONFIG = 13) ? BURST_MAX + BQ_ENTRIES + 1 : BURST_MAX + 1;
   BQ_SLOTS : TIMED ? BQ_ENTRIES + 1 : BQ_ENTRIES;   -- the clocked dequeue holds its looked-up burst apart
   HOLD_BACK : CONFIG = 10 | CONFIG = 13 | THREE;
-  CLAIMS : CONFIG = 15;
+  CLAIMS : CONFIG = 15 | SWAPPED;
+  MACRO_DROP : CONFIG = 17 | CONFIG = 18;     -- the hold is dropped by the bits per macro and the round count
+  SWAP_STOPS : CONFIG = 18;
   STICKY : CONFIG = 14;                       -- a refused busy channel asks again for the same burst
   WATCHED : THREE ? 2 : 0;                    -- the channel whose waits are counted
 
@@ -68,14 +85,27 @@ const
   -- are read, one for each of its decisions, and no longer.
   -- With claims a hold lasts from its grant until the cells queued or in S4
   -- on that edge are read, 2 x BQ_CELLS + 4 edges, and then until the
-  -- holder's next decision leaves S4 and the next grant, SLOTS + 2 edges.
+  -- holder's next decision leaves S4 and the next grant, SLOTS + 2 edges
+  -- for a holder in every calendar and SLOTS more for each round it misses.
   -- Before its own hold channel 2 waits for the hold standing at its claim
   -- and for at most one hold of each of the K = CHANNELS - 1 others, so it
-  -- wins within (K + 2) x HOLD_EDGES edges of its claim. The claim comes one
-  -- edge after its first refused decision, and it decides once in SLOTS
-  -- edges.
+  -- wins within (K + 1) x HOLD_EDGES + OWN_HOLD_EDGES edges of its claim.
+  -- The claim comes one edge after its first refused decision, and it
+  -- decides once in OWN_PERIOD edges.
+  -- Once the swap has stopped, channel 2 decides and claims no more. Its
+  -- hold is given up at the end of the third whole round after its grant or
+  -- its last decision, at most 4 x SLOTS edges later, and a refused decision
+  -- of the holder comes only while the queue drains, within 2 x BQ_CELLS + 4
+  -- edges of the grant. So that hold lasts at most STOP_HOLD_EDGES to the
+  -- next grant. A busy channel waits for K + 2 holds, one of them at most
+  -- that long, and it decides at most once in 2 edges.
+  MISSED_ROUNDS : SWAPPED ? 1 : 0;
+  OWN_PERIOD : (MISSED_ROUNDS + 1) * SLOTS;
   HOLD_EDGES : SLOTS + 2 * BQ_CELLS + 6;
-  WAIT_BOUND : THREE ? (1 + (CHANNELS + 1) * HOLD_EDGES) / SLOTS : BQ_CELLS + 2;
+  OWN_HOLD_EDGES : OWN_PERIOD + 2 * BQ_CELLS + 6;
+  STOP_HOLD_EDGES : 4 * SLOTS + 2 * BQ_CELLS + 6;
+  WAIT_BOUND : THREE ? (1 + CHANNELS * HOLD_EDGES + OWN_HOLD_EDGES) / OWN_PERIOD : BQ_CELLS + 2;
+  BUSY_BOUND : SWAP_STOPS ? (1 + STOP_HOLD_EDGES + CHANNELS * HOLD_EDGES) / 2 : 1;
 
 type
   channel : 0..CHANNELS-1;
@@ -84,6 +114,7 @@ type
   eop_count : 0..EOP_MOD-1;
   cell_units : 1..UNITS;
   tag : 0..TAG_MOD-1;
+  macro : 0..1;
   credit_count : 0..CELLS;
   burst_cells : 1..BURST_MAX;
 
@@ -157,6 +188,8 @@ var
 
   -- CLOCKED SCHEDULER AND DEQUEUE
   slot : 0..SLOTS-1;
+  active : macro;                             -- macro of the slot decided on the next edge
+  swapping : boolean;                         -- the calendars swap at every wrap
   even : boolean;                             -- this edge may read and look up
   s4 : burst_message;
   s4_valid : boolean;
@@ -164,10 +197,15 @@ var
   hold_valid : boolean;                       -- room is kept for the holder's burst
   hold_chan : channel;                        -- with claims also the last holder
   full_waits : 0..WAIT_BOUND;                 -- decisions of WATCHED refused in a row
+  busy_waits : array [channel] of 0..BUSY_BOUND;
 
   -- ROOM HOLD FROM S4
   s4_refused : boolean;                       -- the decision in S4 asked and did not win
+  s4_macro : macro;
   hold_wrapped : boolean;                     -- a wrap passed with no decision of the holder
+  hold_unseen : boolean;                      -- the round in S4 began after the grant, with no decision of the holder
+  hold_rounds : 0..3;                         -- whole rounds in a row with no decision of the holder
+  hold_may : array [macro] of boolean;        -- macro M may name the holder
   claims : array [channel] of boolean;
   grant_valid : boolean;                      -- registered result of the claim search
   grant_chan : channel;
@@ -189,21 +227,21 @@ begin
   return QUOTA_2;
 end;
 
--- Busy channels hold no cells. Their bursts take room and are read. In
--- CONFIG 15 each of their decisions asks for any size or for nothing, which
--- covers every traffic and XOFF. In CONFIG 14 a refused burst is asked for
--- again until it wins, as buffered data does.
+-- Busy channels hold no cells. Their bursts take room and are read. From
+-- CONFIG 15 on each of their decisions asks for any size or for nothing,
+-- which covers every traffic and XOFF. In CONFIG 14 a refused burst is
+-- asked for again until it wins, as buffered data does.
 function busy(ch : channel) : boolean;
 begin
   return THREE & ch != WATCHED;
 end;
 
-function calendar(s : 0..SLOTS-1) : channel;
+function calendar(m : macro; s : 0..SLOTS-1) : channel;
 begin
   if !THREE then
     return s;
   elsif s = 0 then
-    return 2;
+    return (m = 0) ? 2 : 1;
   elsif s = 2 then
     return 1;
   end;
@@ -378,6 +416,7 @@ begin
   read_count := 0;
 
   slot := 0;
+  s4_macro := active;
   undefine s4;
   s4_valid := false;
   looked_up := false;
@@ -388,9 +427,17 @@ begin
     undefine hold_chan;
   end;
   full_waits := 0;
+  for ch : channel do
+    busy_waits[ch] := 0;
+  end;
 
   s4_refused := false;
   hold_wrapped := false;
+  hold_unseen := false;
+  hold_rounds := 0;
+  for m : macro do
+    hold_may[m] := true;
+  end;
   for ch : channel do
     claims[ch] := false;
   end;
@@ -411,24 +458,32 @@ begin
   switch_loaded := true;
 end;
 
-startstate "after reset"
-begin
-  clear_block();
-  in_reset := false;
-  load_switch();
-  resets_left := TIMED ? 0 : 1;
-  even := true;
+ruleset start_macro : macro do
+  startstate "after reset"
+  begin
+    active := SWAPPED ? start_macro : 0;
+    swapping := SWAPPED;
+    clear_block();
+    in_reset := false;
+    load_switch();
+    resets_left := TIMED ? 0 : 1;
+    even := true;
+  end;
 end;
 
 -- The clocked runs start in either phase, so channel 0 decides right after
 -- a lookup in one and right before it in the other.
-startstate "after the last reset"
-begin
-  clear_block();
-  in_reset := false;
-  load_switch();
-  resets_left := 0;
-  even := !TIMED;
+ruleset start_macro : macro do
+  startstate "after the last reset"
+  begin
+    active := SWAPPED ? start_macro : 0;
+    swapping := SWAPPED;
+    clear_block();
+    in_reset := false;
+    load_switch();
+    resets_left := 0;
+    even := !TIMED;
+  end;
 end;
 
 -- SWITCH CORE SENDS A CELL
@@ -606,6 +661,16 @@ begin
   if THREE & ch = WATCHED & !asks then
     full_waits := 0;
   end;
+  if SWAP_STOPS & busy(ch) then
+    if refused then
+      if busy_waits[ch] = BUSY_BOUND then
+        error "busy channel refused past the claim bound";
+      end;
+      busy_waits[ch] := busy_waits[ch] + 1;
+    else
+      busy_waits[ch] := 0;
+    end;
+  end;
 
   if HOLD_BACK & !THREE then
     if !hold_valid | hold_chan = ch then
@@ -775,10 +840,12 @@ begin
 end;
 
 -- claims, granted round the channel numbers from the last holder
-procedure claim_hold(s4_chan : channel; wrap : boolean);
+procedure claim_hold(s4_chan : channel; wrap : boolean; s4_from : macro);
 var
   grant : boolean;
   holder_in_s4 : boolean;
+  unseen_wrap : boolean;
+  may_next : array [macro] of boolean;
   drop : boolean;
   found : boolean;
   pick : channel;
@@ -808,20 +875,50 @@ begin
   end;
 
   -- hold
-  -- A holder with no decision in a whole round of the calendar gives the
-  -- hold up at the second wrap. No run here takes a holder out of the
-  -- calendar, so this drop never comes.
+  -- Up to CONFIG 16 a holder with no decision in a whole round of the
+  -- calendar gives the hold up at the second wrap. In CONFIG 17 and 18 a
+  -- wrap that ends a whole round with no decision of the holder clears the
+  -- bit of its macro, and drops the hold when neither bit is left or when
+  -- it ends the third such round in a row. Only the grant sets a bit here.
+  -- The fields of a dropped hold are reset, since a grant sets them.
   if hold_valid then
-    drop := holder_in_s4 ? !s4_refused : (wrap & hold_wrapped);
-    hold_wrapped := !holder_in_s4 & (hold_wrapped | wrap);
+    if MACRO_DROP then
+      assert !holder_in_s4 | hold_may[s4_from] "holder decided from a macro that may not name it";
+      unseen_wrap := wrap & hold_unseen & !holder_in_s4;
+      may_next := hold_may;
+      if unseen_wrap then
+        may_next[s4_from] := false;
+      end;
+      drop := holder_in_s4 ? !s4_refused : (unseen_wrap & ((!may_next[0] & !may_next[1]) | hold_rounds = 2));
+      if holder_in_s4 then
+        hold_rounds := 0;
+      elsif unseen_wrap then
+        hold_rounds := hold_rounds + 1;
+      end;
+      hold_unseen := wrap | (hold_unseen & !holder_in_s4);
+      hold_may := may_next;
+    else
+      drop := holder_in_s4 ? !s4_refused : (wrap & hold_wrapped);
+      hold_wrapped := !holder_in_s4 & (hold_wrapped | wrap);
+    end;
     if drop then
       hold_valid := false;
       hold_wrapped := false;
+      hold_unseen := false;
+      hold_rounds := 0;
+      for m : macro do
+        hold_may[m] := true;
+      end;
     end;
   elsif grant then
     hold_valid := true;
     hold_chan := grant_chan;
     hold_wrapped := false;
+    hold_unseen := false;
+    hold_rounds := 0;
+    for m : macro do
+      hold_may[m] := true;
+    end;
   end;
 
   -- A search result is used only on an edge that finds no hold.
@@ -841,7 +938,7 @@ end;
 
 ruleset ask : 0..BURST_MAX do
   rule "clk_core edge"
-    TIMED & (busy(calendar(slot)) ? (pending[calendar(slot)] = 0 | ask = pending[calendar(slot)]) : ask = 0)
+    TIMED & (busy(calendar(active, slot)) ? (pending[calendar(active, slot)] = 0 | ask = pending[calendar(active, slot)]) : ask = 0)
   ==>
   var
     next : burst_message;
@@ -849,19 +946,20 @@ ruleset ask : 0..BURST_MAX do
     refused : boolean;
     last : boolean;
   begin
-    decide(calendar(slot), ask, next, next_valid, refused);
+    decide(calendar(active, slot), ask, next, next_valid, refused);
 
     -- The last slot of the calendar leaves S4 on the edge where slot 0 is decided.
     if CLAIMS then
-      claim_hold(calendar((slot + SLOTS - 1) % SLOTS), slot = 0);
+      claim_hold(calendar(s4_macro, (slot + SLOTS - 1) % SLOTS), slot = 0, s4_macro);
     elsif THREE then
-      first_refusal_hold(calendar((slot + SLOTS - 1) % SLOTS));
+      first_refusal_hold(calendar(s4_macro, (slot + SLOTS - 1) % SLOTS));
     end;
     if THREE then
       s4_refused := refused;
+      s4_macro := active;
     end;
-    if STICKY & busy(calendar(slot)) then
-      pending[calendar(slot)] := refused ? ask : 0;
+    if STICKY & busy(calendar(active, slot)) then
+      pending[calendar(active, slot)] := refused ? ask : 0;
     end;
 
     if even then
@@ -884,9 +982,22 @@ ruleset ask : 0..BURST_MAX do
     s4_valid := next_valid;
 
     slot := (slot + 1) % SLOTS;
+    if slot = 0 & swapping then
+      active := 1 - active;
+    end;
     even := !even;
     normalize();
   end;
+end;
+
+-- SWAP STOPS
+-- No swap is armed any more while the macro without channel 2 runs.
+
+rule "swap stops"
+  SWAP_STOPS & swapping & active = 1
+==>
+begin
+  swapping := false;
 end;
 
 -- CREDIT RETURN
@@ -1004,6 +1115,9 @@ invariant "credits conserved"
 
 invariant "holder has no claim"
   !CLAIMS | !hold_valid | !claims[hold_chan];
+
+invariant "no hold outlasts three whole unseen rounds"
+  !hold_valid | hold_rounds < 3;
 
 invariant "burst queue within its cells"
   (TIMED ? bq_cells_used() - read_count + (s4_valid ? s4.cells : 0) : bq_cells_used()) <= BQ_CELLS;

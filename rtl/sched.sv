@@ -185,7 +185,22 @@ module sched
   logic [4:0]   wrap_stages;         // bit 4: the last slot of the calendar is in S4
   logic         hold_valid;
   logic [7:0]   hold_chan;           // also the last holder, where the claim search starts
-  logic         hold_wrapped;        // a wrap passed since the grant or the holder's last decision
+  logic         cal_written;
+  logic         swapping;
+  logic [4:0]   macro_stages;        // the macro each slot was read from, beside wrap_stages
+  logic [4:0]   longer_stages;       // a swap brings in a macro longer than its last run
+  logic [4:0]   write_stages;        // a calendar write, in step with the slots read on its edge
+  logic         write_macro_stages [0:4];
+  logic [8:0]   write_data_stages [0:4];
+  logic [8:0]   run_length [0:1];    // the length of each macro's last run
+  logic         hold_unseen;         // the round in S4 began after the grant and has had no decision of the holder
+  logic [1:0]   hold_unseen_rounds;  // whole rounds in a row with no decision of the holder
+  logic [1:0]   hold_may;            // macro M may name the holder
+  logic         s4_wrap_unseen;      // a whole round with no decision of the holder leaves S4 on this edge
+  logic         s4_macro;            // macro of the slot in S4
+  logic         s4_next_macro;       // macro of the slot behind it, the next round's on a wrap
+  logic [1:0]   s4_marked;           // a write naming the holder or a longer run reaches S4 time in macro M
+  logic [1:0]   hold_may_next;
   logic         s4_holder;
   logic         s4_refused;
   logic         hold_drop;
@@ -234,7 +249,9 @@ module sched
     .cal_wdata      (cal_wdata),
     .cal_ack        (cal_ack),
     .cal_rdata      (cal_rdata),
+    .cal_written    (cal_written),
     .wrapping       (wrapping),
+    .swapping       (swapping),
     .slot_valid     (slot_valid),
     .slot_chan      (slot_chan)
   );
@@ -524,27 +541,78 @@ module sched
   assign s4_holder = s4_valid & (burst.chan == hold_chan);
   assign s4_refused = s4_asks & ~burst_valid;
 
-  // A holder with no decision for a whole round of the calendar has left it
-  // in a swap, and it gives the hold up at the second wrap.
-  assign hold_drop = s4_holder ? ~s4_refused : wrap_stages[4] & hold_wrapped;
+  // A holder keeps the hold across rounds of the calendar without it while
+  // either macro may name it, for at most two whole rounds in a row.
+  // hold_may holds that per macro: both may from the grant on, a macro that
+  // runs a whole round with no decision of the holder names it no more, and
+  // a write of a valid slot naming it marks that macro again, as does a
+  // swap that brings a macro in at a length above its last run, since slots
+  // past the old length come back. A set wins over a clear on one edge.
+  //
+  // The slot's macro, the swap and the calendar writes travel beside the
+  // wrap mark to S4, so a write lands after the clear of a round that ended
+  // before it. A write waits while a swap is armed, and so always lands
+  // after that swap.
+  assign s4_macro = macro_stages[4];
+  assign s4_next_macro = macro_stages[3];
+  assign s4_wrap_unseen = wrap_stages[4] & hold_unseen & ~s4_holder;
+  for (genvar index = 0; index < 2; index++) begin : g_hold_may
+    assign s4_marked[index] = (write_stages[4] & (write_macro_stages[4] == index[0])
+                               & write_data_stages[4][8] & (write_data_stages[4][7:0] == hold_chan))
+                            | (longer_stages[4] & (s4_next_macro == index[0]));
+    assign hold_may_next[index] = (hold_may[index] & ~(s4_wrap_unseen & (s4_macro == index[0])))
+                                | s4_marked[index];
+  end
+
+  assign hold_drop = s4_holder ? ~s4_refused
+                   : s4_wrap_unseen & ((hold_may_next == 2'b00) | (hold_unseen_rounds == 2'd2));
   assign grant = ~hold_valid & next_valid;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       wrap_stages <= 5'd0;
+      longer_stages <= 5'd0;
+      write_stages <= 5'd0;
+      run_length[0] <= 9'd0;
+      run_length[1] <= 9'd0;
       hold_valid <= 1'b0;
       hold_chan <= 8'd0;
-      hold_wrapped <= 1'b0;
+      hold_unseen <= 1'b0;
+      hold_unseen_rounds <= 2'd0;
+      hold_may <= 2'b11;
     end else begin
       wrap_stages <= {wrap_stages[3:0], wrapping};
+      longer_stages <= {longer_stages[3:0], swapping & (cal_len_shadow > run_length[~cal_active])};
+      write_stages <= {write_stages[3:0], cal_written};
+      if (swapping) begin
+        run_length[cal_active] <= cal_len_active;
+      end
       if (hold_valid) begin
         hold_valid <= ~hold_drop;
-        hold_wrapped <= ~s4_holder & (hold_wrapped | wrap_stages[4]);
+        hold_unseen <= wrap_stages[4] | (hold_unseen & ~s4_holder);
+        if (s4_holder) begin
+          hold_unseen_rounds <= 2'd0;
+        end else if (s4_wrap_unseen) begin
+          hold_unseen_rounds <= hold_unseen_rounds + 2'd1;
+        end
+        hold_may <= hold_may_next;
       end else if (grant) begin
         hold_valid <= 1'b1;
         hold_chan <= next_chan;
-        hold_wrapped <= 1'b0;
+        hold_unseen <= 1'b0;
+        hold_unseen_rounds <= 2'd0;
+        hold_may <= 2'b11;
       end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    macro_stages <= {macro_stages[3:0], cal_active};
+    write_macro_stages[0] <= ~cal_active;
+    write_data_stages[0] <= cal_wdata;
+    for (int stage = 1; stage < 5; stage++) begin
+      write_macro_stages[stage] <= write_macro_stages[stage - 1];
+      write_data_stages[stage] <= write_data_stages[stage - 1];
     end
   end
 
@@ -614,6 +682,11 @@ module sched
   // A win of another channel during a hold leaves room for a BurstMax burst.
   assert property (@(posedge clk_core) disable iff (!rst_core_n)
     !(s3_win && s3_reserve) || {1'b0, s3_cells} + {1'b0, s3_queued_cells} + {1'b0, burst_max} <= {1'b0, bq_free_cells});
+
+  // A decision of the holder comes from a macro that may name it, and no
+  // hold outlasts three whole rounds without one.
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !(hold_valid && s4_holder) || hold_may[s4_macro]);
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !hold_valid || hold_unseen_rounds != 2'd3);
 
   // The holder has no claim of its own.
   assert property (@(posedge clk_core) disable iff (!rst_core_n) !hold_valid || !claims[hold_chan]);

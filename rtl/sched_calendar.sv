@@ -17,9 +17,11 @@ module sched_calendar (
   input  logic [8:0] cal_wdata,
   output logic       cal_ack,
   output logic [8:0] cal_rdata,
+  output logic       cal_written,    // the shadow macro takes cal_wdata on this edge
 
   // SLOT IN S1
   output logic       wrapping,       // the last slot of the active calendar is read on this edge
+  output logic       swapping,       // and the calendars swap on it
   output logic       slot_valid,
   output logic [7:0] slot_chan
 );
@@ -45,6 +47,7 @@ module sched_calendar (
   assign wrap = ~cal_ready | (slot_count == cal_len_active);
   assign swap_now = swap_armed & wrap & clear_done;
   assign wrapping = wrap & cal_ready;
+  assign swapping = swap_now & cal_ready;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -79,6 +82,7 @@ module sched_calendar (
   // that is shadow after the swap. It is taken once and the request must fall
   // before the next one is taken.
   assign access_start = cal_req & ~access_taken & ~swap_armed;
+  assign cal_written = access_start & cal_write;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin

@@ -182,3 +182,83 @@ What these runs leave open:
   stands. The bench can't see at the ports whether a swap met a taken
   hold. No run has a swap take the holder out of the calendar, and channel
   255 gets no top window.
+
+Hold across calendar swaps
+--------------------------
+
+With two 256-slot calendars swapped at every wrap, one naming the holder H
+in slot 60 and one naming a busy channel there, the rule of 950d9af starved
+H. H's refused decision in the first calendar cleared the wrap record, the
+wrap at the end of that round set it, and the wrap at the end of the
+second calendar's round dropped the hold just before H's slot came back.
+H was then refused behind the next holder and only left a claim, and a
+grant that reached H after its slot was dropped in the same way. The rule
+now keeps a bit per calendar macro, "may name H", and drops the hold at a
+wrap that ends a whole round without H only when neither bit is left or on
+the third such round in a row (doc/spec.rst, "Burst queue stall").
+
+The bench run ``swaphold`` has that traffic: BurstMax 15, eight busy
+channels (62, 231, 90, 61, 193, 19, 103, 97) in turn in both calendars, H =
+244 in slot 60 of the first only, 34 credits for H and 27 for each of the
+others, 2,880-byte packets without end, and a ring master that arms a swap
+again as soon as it reads ``SWAP`` at 0, for 258 rounds. A second window has
+H = 199 in slot 17 among channels 217, 246, 194, 22, 44, 18, 100 and 34,
+for 64 rounds. Each wait of H must end within the specification's
+3,496 cycles plus the terms that the ports hide, 4,194 cycles, and the
+ring's swaps must come at every wrap.
+
+The run was built once on the RTL of 19a131e and once on the working tree
+of this change, in scratch build folders, at ``+period_ns=0.88889``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - window
+     - H bursts
+     - longest wait of H (cycles)
+     - others' cells per kcycle
+     - result
+   * - 19a131e
+     - H = 244, 258 rounds
+     - 0
+     - 65,783 (257.0 rounds)
+     - 985
+     - fail, "channel 244 sent no burst in 258 rounds"
+   * - 19a131e
+     - H = 199, 64 rounds
+     - 4
+     - 14,295 (55.8 rounds)
+     - 961
+     - fail, "no burst for 4195 clk_core cycles"
+   * - this change
+     - H = 244, 258 rounds
+     - 64
+     - 1,044 (4.1 rounds)
+     - 956
+     - pass
+   * - this change
+     - H = 199, 64 rounds
+     - 17
+     - 1,034 (4.0 rounds)
+     - 938
+     - pass
+
+The ring saw 257 swaps in 258 rounds, 180 to 271 cycles apart; the first
+wrap passes before the first arm lands. The whole bench passes with the
+run in it (``+test=forward,swaphold``, about 20 s of the bench's 150 s).
+The calendar writes run with clk_core at 125 MHz, as in the other swap
+runs, and the swaps and the traffic at 1.125 GHz.
+
+What this run leaves open:
+
+- The longest wait, about 1,040 cycles, is a quarter of the bound, so a
+  grant order that is wrong but still ends within about 16 rounds would
+  pass.
+- The busy channels keep their slots in both calendars. A swap that moves
+  their slots lengthens their holds to nearly 2L (doc/design_review.rst,
+  S1).
+- No slot is written while a window runs, so the bit set by a write, the
+  bit set by a longer calendar and the third-round drop are seen only in
+  the RTL assertions and in the message model.
+

@@ -42,6 +42,31 @@ package tb_ring_room_tests;
   localparam int STARVECAL_WARMUP = 4000;  // clk_core cycles
   localparam int STARVECAL_ROUNDS = 300;
 
+  // CALENDAR SWAP AT EVERY WRAP
+  // Calendar A gives the holder one slot and the eight busy channels the
+  // other slots in turn. Calendar B is the same with the busy channel of
+  // that slot in place of the holder. The ring arms the next swap as soon as
+  // SWAP reads 0, so the two calendars alternate at every wrap and the
+  // holder misses every other round (g = 1). The second window puts the
+  // holder between the busy channels in number order, and it is shorter to
+  // save run time.
+  //
+  // The bound is K + 2 holds with K = 8, nine of L + 68 and the holder's own
+  // of 2L + 68, so 9 x 324 + 580 = 3,496 cycles. The watch takes the first
+  // decision of the holder within two rounds and adds its terms at the pins
+  // to give 4,194.
+  localparam int SWAPHOLD_HOLDERS[2] = '{244, 199};
+  localparam int SWAPHOLD_HOLDER_SLOTS[2] = '{60, 17};
+  localparam int SWAPHOLD_OTHERS[2][8] = '{'{62, 231, 90, 61, 193, 19, 103, 97},
+                                           '{217, 246, 194, 22, 44, 18, 100, 34}};
+  localparam int SWAPHOLD_ROUNDS[2] = '{258, 64};
+  localparam int SWAPHOLD_SLOTS = 256;
+  localparam int SWAPHOLD_GAP = 1;              // rounds in a row without the holder
+  localparam int SWAPHOLD_HOLDER_CREDITS = 34;
+  localparam int SWAPHOLD_OTHER_CREDITS = 27;
+  localparam int SWAPHOLD_PACKET = 2880;
+  localparam int SWAPHOLD_DRAIN = 20000;        // clk_core cycles for the west to empty while the swaps go on
+
   // HOLD SWEEP
   // Every channel number gets one slot of a short calendar beside busy
   // channels, so a claim, or a branch of the claim search, that misses one
@@ -99,7 +124,9 @@ package tb_ring_room_tests;
   // the S3 of the win the control word is at the pins 12 cycles later, plus
   // two cycles for each cell ahead of it (at most 30, stretched the same way),
   // and the PCS takes it one clk_half cycle after that. The starvation margin
-  // covers words that the packer still holds.
+  // covers words that the packer still holds. A holder that misses g rounds
+  // in a row of the active calendar has its first decision within g + 1
+  // rounds, and its own hold is g rounds longer, so g rounds are added twice.
   localparam int WAIT_S0_TO_S4 = 6;
   localparam int WAIT_GRANT = 2;
   localparam int WAIT_DRAIN = 66;
@@ -136,18 +163,20 @@ package tb_ring_room_tests;
       env = env_in;
     endfunction
 
-    function longint wait_bound(int others, int length);
+    function longint wait_bound(int others, int length, int gap);
       longint hold;
+      longint away;
       longint ahead;
       hold = length + WAIT_GRANT + (WAIT_DRAIN * 9 + 7) / 8;
+      away = longint'(gap) * length;
       ahead = (2 * WAIT_CELLS_AHEAD * 9 + 7) / 8;
-      return length + WAIT_S0_TO_S4 + (others + 2) * hold + WAIT_WIN_TO_PINS + ahead + WAIT_PCS + STARVE_MARGIN;
+      return length + away + WAIT_S0_TO_S4 + (others + 2) * hold + away + WAIT_WIN_TO_PINS + ahead + WAIT_PCS + STARVE_MARGIN;
     endfunction
 
     // Call before the first cell of the holder is taken.
-    function void start(int ch, int others, int length);
+    function void start(int ch, int others, int length, int gap);
       chan = ch;
-      bound = wait_bound(others, length);
+      bound = wait_bound(others, length, gap);
       visible.delete();
       lengths.delete();
       base = env.west.taken_channel[ch];
@@ -425,12 +454,12 @@ package tb_ring_room_tests;
 
     // WATCHED HOLDERS
     // Call before the first cell of a holder is taken.
-    function void watch_start(int channels[$], int others, int length);
+    function void watch_start(int channels[$], int others, int length, int gap = 0);
       holder_watch watch;
       watches.delete();
       foreach (channels[i]) begin
         watch = new(env);
-        watch.start(channels[i], others, length);
+        watch.start(channels[i], others, length, gap);
         watches.push_back(watch);
       end
     endfunction
@@ -617,6 +646,161 @@ package tb_ring_room_tests;
       env.feed_left = 0;
       env.drain();
       env.expect_status(5'h0);
+    endtask
+
+    // TEST: SWAPHOLD
+    // The ring master arms a swap, reads CAL_CTRL until SWAP is 0 and arms
+    // again, and keeps the clk_core edge of every read that finds the swap
+    // done. That read comes 50 to 140 cycles after the wrap, so swaps at
+    // consecutive wraps are seen 256 +/- 90 cycles apart.
+    bit     swap_running;
+    bit     swap_busy;
+    longint swap_edges[$];
+
+    task swap_master();
+      logic [31:0] control;
+      while (swap_running) begin
+        env.arm_swap();
+        env.wait_swap(control);
+        swap_edges.push_back(env.core_edges);
+      end
+      swap_busy = 0;
+    endtask
+
+    task swap_window(int window);
+      int holder;
+      int others[$];
+      int channels[$];
+      int credits[$];
+      logic [8:0] calendar_a[$];
+      logic [8:0] calendar_b[$];
+      int cycles;
+      longint start;
+      longint bursts;
+      longint holder_cells;
+      longint others_cells;
+      longint gap;
+      longint widest;
+      longint narrowest;
+      int swaps;
+      int rounds;
+      string name;
+
+      holder = SWAPHOLD_HOLDERS[window];
+      foreach (SWAPHOLD_OTHERS[window][i]) begin
+        others.push_back(SWAPHOLD_OTHERS[window][i]);
+      end
+      name = $sformatf("swaphold%0d", holder);
+      env.watchdog_cycles = env.core_edges + 100000;
+      env.start_up();
+      env.set_burst(15, 0, 4);
+
+      // calendar A active, calendar B in the shadow
+      // clk_core runs at 125 MHz while the 512 slots are written, as in the
+      // held-cell case, since the writes take most of the simulation time
+      // at full speed. The swaps and the traffic run at 1.125 GHz.
+      for (int n = 0; n < SWAPHOLD_SLOTS; n++) begin
+        calendar_b.push_back(env.slot(others[n % others.size()]));
+      end
+      calendar_a = calendar_b;
+      calendar_a[SWAPHOLD_HOLDER_SLOTS[window]] = env.slot(holder);
+      env.core_slow_ns = HELD_CORE_NS;
+      env.program_calendar(calendar_a);
+      foreach (calendar_b[n]) begin
+        env.reg_write(REG_CAL + 16'(4 * n), {23'h0, calendar_b[n]});
+      end
+      env.core_slow_ns = 0.0;
+      env.wait_core(8);
+      env.wait_ready();
+
+      // traffic and swaps
+      channels.push_back(holder);
+      credits.push_back(SWAPHOLD_HOLDER_CREDITS);
+      foreach (others[i]) begin
+        channels.push_back(others[i]);
+        credits.push_back(SWAPHOLD_OTHER_CREDITS);
+      end
+      env.use_channels(channels, credits);
+      cycles = SWAPHOLD_ROUNDS[window] * SWAPHOLD_SLOTS;
+      env.watchdog_cycles = env.core_edges + cycles + SWAPHOLD_DRAIN + 60000;
+      watch_start('{holder}, others.size(), SWAPHOLD_SLOTS, SWAPHOLD_GAP);
+      env.feed(channels, 1000000, 2, SWAPHOLD_PACKET, SWAPHOLD_PACKET);
+      swap_edges.delete();
+      swap_running = 1;
+      swap_busy = 1;
+      fork
+        swap_master();
+      join_none
+      start = env.core_edges;
+      bursts = env.east.bursts_channel[holder];
+      holder_cells = env.board.cells_out_channel[holder];
+      others_cells = env.board.cells_out - holder_cells;
+      watch_cycles(cycles);
+      watch_stop();
+      bursts = env.east.bursts_channel[holder] - bursts;
+      holder_cells = env.board.cells_out_channel[holder] - holder_cells;
+      others_cells = env.board.cells_out - env.board.cells_out_channel[holder] - others_cells;
+
+      // The west empties with the swaps still going on, since only A names
+      // the holder.
+      env.feed_left = 0;
+      while ((env.west.queued() > 0 || env.board.pending() > 0) && env.core_edges - start - cycles < SWAPHOLD_DRAIN) begin
+        @(env.core_tick);
+      end
+      swap_running = 0;
+      while (swap_busy) begin
+        @(env.core_tick);
+      end
+      env.drain();
+      env.expect_status(5'h0);
+
+      // a swap at every wrap
+      swaps = 0;
+      widest = 0;
+      narrowest = 0;
+      foreach (swap_edges[i]) begin
+        if (swap_edges[i] > start && swap_edges[i] <= start + cycles) begin
+          swaps++;
+        end
+        if (i > 0) begin
+          gap = swap_edges[i] - swap_edges[i - 1];
+          if (gap > widest) begin
+            widest = gap;
+          end
+          if (i == 1 || gap < narrowest) begin
+            narrowest = gap;
+          end
+        end
+      end
+      rounds = SWAPHOLD_ROUNDS[window];
+      if (swaps < rounds - 1 || swaps > rounds + 1) begin
+        fail($sformatf("%0d calendar swaps in %0d rounds", swaps, rounds));
+      end
+      if (widest >= 3 * SWAPHOLD_SLOTS / 2 || narrowest <= SWAPHOLD_SLOTS / 2) begin
+        fail($sformatf("calendar swaps seen %0d to %0d clk_core cycles apart, not one round", narrowest, widest));
+      end
+
+      $display("FIGURE %s_holder_bursts %0d", name, bursts);
+      $display("FIGURE %s_longest_wait_cycles %0d", name, watches[0].longest);
+      $display("FIGURE %s_longest_wait_rounds %0.1f", name, real'(watches[0].longest) / SWAPHOLD_SLOTS);
+      $display("FIGURE %s_wait_bound_cycles %0d", name, watches[0].bound);
+      $display("FIGURE %s_wait_misses %0d", name, watches[0].misses);
+      $display("FIGURE %s_holder_per_kcycle %0d", name, holder_cells * 2000 / cycles);
+      $display("FIGURE %s_others_per_kcycle %0d", name, others_cells * 2000 / cycles);
+      $display("FIGURE %s_rounds %0d", name, rounds);
+      $display("FIGURE %s_swaps %0d", name, swaps);
+      $display("FIGURE %s_swap_spacing_min_cycles %0d", name, narrowest);
+      $display("FIGURE %s_swap_spacing_max_cycles %0d", name, widest);
+      if (bursts == 0) begin
+        fail($sformatf("channel %0d sent no burst in %0d rounds", holder, rounds));
+      end
+    endtask
+
+    task test_swaphold();
+      foreach (SWAPHOLD_HOLDERS[i]) begin
+        swap_window(i);
+        env.restore_defaults();
+      end
     endtask
 
     // TEST: HOLDSWEEP
@@ -885,6 +1069,7 @@ package tb_ring_room_tests;
         "roomhold": test_room();
         "starvecal": test_starvecal();
         "holdsweep": test_holdsweep();
+        "swaphold": test_swaphold();
         default: fail($sformatf("unknown test %s", name));
       endcase
       $display("TEST %s: %0d errors", name, error_count - errors_before);
@@ -892,7 +1077,8 @@ package tb_ring_room_tests;
   endclass
 
   function automatic bit owns(string name);
-    return name == "ringfirst" || name == "roomhold" || name == "starvecal" || name == "holdsweep";
+    return name == "ringfirst" || name == "roomhold" || name == "starvecal" || name == "holdsweep"
+        || name == "swaphold";
   endfunction
 
   // The tests named here run first, and the rest of the list goes on to

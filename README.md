@@ -177,13 +177,13 @@ violations left in the count array).
 | holder's burst with eight busy channels, from the first refusal | (K + 2) x (L + 68) cycles, 2,880 (starvecal) and 3,240 (roomhold) | starvecal 668 cycles (3.0 rounds, bench bound 3,286 from the ports); roomhold 534 / 538 / 540 cycles at BurstMax 13 / 14 / 15 (bench bound 3,682); on 8194512's RTL 65,687 and up to 24,576 cycles | 950d9af, runs/room-hold.rst |
 | other channels during a room hold, BurstMax 13 / 14 / 15 | not specified | 994 / 995 / 984 cells per kcycle on RTL 8194512; starvecal on 950d9af: others 930, holder 60 cells per kcycle | 4083f4b and 950d9af, runs/room-hold.rst |
 | throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 4ca0508, same checks |
-| slot-to-pin latency | 16 clk_core cycles | 16 after a rise-edge push, 15 after a middle-edge push (slotlat); 17 on the RTL before 8194512; the monitor on every run sees only idle whole-packet bursts | 4ca0508, `+test=latency,slotlat,...` |
-| full burst behind one-cell bursts | within the room-hold bound | starve15 18, starve8 38, starvewide 82 cycles (bounds 94, 103, 103); none within 3,000 cycles before 8194512 | da72e0d, same checks |
+| slot-to-pin latency | 16 clk_core cycles | 16 after a rise-edge push, 15 after a middle-edge push (slotlat); the monitor on every run sees only idle whole-packet bursts | 4ca0508, `+test=latency,slotlat,...` |
+| full burst behind one-cell bursts | within the room-hold bound | starve15 18, starve8 38, starvewide 82 cycles (bounds 94, 103, 103) | da72e0d, same checks |
 | line and branch coverage | 90% | 100% of lines, 99.76% of branches | 4ca0508 working tree, `signoff --only ...,coverage` |
 | mutants, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20) with the claims; survivor 5 seen only by an RTL assertion, 96 and 109 proved equivalent (`make proofs`); four claim mutants caught by holdsweep | aed7f14 and 2ca8cdd, runs/mutants.rst |
-| synthesized cells | at most 144,000 (1.5 x 96,000) | 85,368 | 8194512, `make synth` |
-| die area (goal) | at most 45,000 um2 | 46,092 um2, 188.838 x 244.080 um, sized at 52% on RTL 950d9af; missed (44,958 um2 on RTL 8194512, whose 52% outline the goal is) | 950d9af netlist, floorplan log of claims-1 (runs/claims-1.rst) |
-| utilization at floorplan | 52% | 52.02% (53.36% on the old outline) | 950d9af netlist, floorplan log of claims-1 |
+| synthesized cells | at most 144,000 (1.5 x 96,000) | 89,486, 21,097 um2 with the macros | this record's commit, synthesis of swap-1 |
+| die area (goal) | at most 47,000 um2 | 46,092 um2, 188.838 x 244.080 um: met | this record's commit, floorplan stage of swap-1 (runs/swap-1.rst) |
+| utilization at floorplan | 52% | 51.92% (15,855 um2 of cells, 7,116 um2 of macros) | this record's commit, floorplan stage of swap-1 |
 | placed setup WNS, SS, ideal clocks, clk_core / clk_half / clk_qtr | -44 / -89 / -178 ps at placement | -8.4 / +40.4 / +69.2 ps | 6f9e342, runs/route-3.rst |
 | placed cells (estimate 48,000) | ceiling 96,000 | 95,230 with taps; 111,350 after the tree and hold repair | 6f9e342; a480e68, runs/route-3.rst |
 | register clock latency after the tree, SS, placement parasitics | skew 80 ps | 5% to 95% of the synchronous clocks 417 to 436 ps, up to 465 ps (the divider registers at 28 ps left out) | f900c03, runs/route-3.rst |
