@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] corners_typ.tcl]
 # ECO ON THE ROUTED DATABASE, LAST ROUND
 # The earlier ECO stages repair on placement estimates and then route every
 # signal net again. What they leave is found here on the extracted wires of
-# eco_route and mended with new cells only; eco_fix_grt and eco_fix_route
-# then route the block again as eco_grt and eco_route do. On eco-3a
+# eco_route and mended with new cells only; eco_fix_route then routes the
+# touched nets among eco_route's wires, in sessions of its own. On eco-3a
 # sign-off found 69 register clock pins over 60 ps of slew at TT behind
 # gate clones that the ECO's legalization had moved up to 29 um from their
 # registers, 1,153 data pins over 320 ps at SS, most on the scan enable

@@ -55,11 +55,9 @@ if {$failed} {
   error "eco_fix_route: the shift repair or the state of 11_5_eco_fix stopped; see $route_dir/state.log"
 }
 
-# Stop pins from earlier runs of this stage on this database, so that
-# their tries are not repeated (13 to 14 minutes each).
-set stops {
-  {u_queue\/u_records\/cells\[8\].pos\[1\]$_DFF_P_/SE}
-}
+# Stop pins of earlier tries on this database go here, so that those tries
+# are not repeated (13 to 14 minutes each). A new layout starts with none.
+set stops {}
 set routed 0
 for {set try 1} {$try <= $eco_fix_route_tries} {incr try} {
   set file [open $route_dir/clear.txt w]

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] route_settings.tcl]
 # that the sessions had created (3,812 of them, the split clock nets and
 # most hold buffers), and the detailed router then left them unrouted
 # without a violation. The guides are kept in the database for the next
-# stage. eco_fix_grt runs this script again on the database of eco_fix.
+# stage.
 if {![info exists grt_stage]} {
   set grt_stage eco_grt
   set grt_input 11_2_eco

@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] route_settings.tcl]
 # router passes 49 GB in its second round, more than the machine's memory,
 # and the kernel stops it unless there is swap. Eight threads with four
 # malloc arenas saved a tenth of the memory and ran 2.4 times slower.
-# eco_fix_route runs this script again on the database of eco_fix_grt.
 if {![info exists route_stage]} {
   set route_stage eco_route
   set route_input 11_3_eco_grt
