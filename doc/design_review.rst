@@ -444,7 +444,8 @@ Its findings led to the rule that the specification now gives.
        H keeps its slots and up to (g + 2) x L - 1 when a swap moves them.
        The general bound takes 4L + 68 a hold, and the 3,496-cycle example
        says that the busy channels keep their slots.
-     - ``swaphold``, which keeps the slots and checks the 3,496-cycle case
+     - ``swapmoved`` (the slots of S1, each hold at its own D + 68, 5,791
+       cycles); ``swaphold`` (the 3,496-cycle case)
    * - S2
      - H in the last slot of A only, granted inside a round of B that is
        not whole. The ring removes H from A, and writes it back two rounds
@@ -457,8 +458,8 @@ Its findings led to the rule that the specification now gives.
        text no longer claims that a channel missing from three rounds is
        in neither calendar for a whole round.
      - RTL assertion (no hold past three whole rounds without a decision)
-       on every run; message model CONFIG 18 (a swap that stops ends the
-       hold by the third-round drop)
+       on every run; ``swapcapped`` (below); message model CONFIG 18 (a
+       swap that stops ends the hold by the third-round drop)
    * - S3
      - CAL_LEN 128, then 256. A macro that ran a whole round at 128 without
        H clears its bit, but a valid slot naming H past slot 127 comes back
@@ -466,7 +467,7 @@ Its findings led to the rule that the specification now gives.
      - minor
      - A swap that brings a macro in at a length above that of its last
        run sets the macro's bit.
-     - none
+     - ``swapgrowth`` (CAL_LEN 128, then 256, with a slot naming H at 200)
    * - S4
      - A ``CAL[n]`` write held back by an armed swap, and a clear of the same
        macro's bit, on one edge.
@@ -491,7 +492,8 @@ Its findings led to the rule that the specification now gives.
        a bit, and the hold stands for ever without a decision of H.
      - minor
      - The third-round drop of S2 ends such a hold.
-     - none
+     - ``swapcapped`` (the write and overwrite of S6 every round, with
+       another claimed channel held to its bound)
    * - S7
      - The ring arms each swap only after it reads ``SWAP`` at 0. With short
        calendars some wraps pass without a swap, and a channel in one

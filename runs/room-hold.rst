@@ -250,15 +250,57 @@ run in it (``+test=forward,swaphold``, about 20 s of the bench's 150 s).
 The calendar writes run with clk_core at 125 MHz, as in the other swap
 runs, and the swaps and the traffic at 1.125 GHz.
 
-What this run leaves open:
+Three windows on the same bench line cover rows of the rule's review
+(doc/design_review.rst). Each was seen to fail once on a bad input, in a
+scratch build folder:
 
-- The longest wait, about 1,040 cycles, is a quarter of the bound, so a
-  grant order that is wrong but still ends within about 16 rounds would
-  pass.
-- The busy channels keep their slots in both calendars. A swap that moves
-  their slots lengthens their holds to nearly 2L (doc/design_review.rst,
-  S1).
-- No slot is written while a window runs, so the bit set by a write, the
-  bit set by a longer calendar and the third-round drop are seen only in
-  the RTL assertions and in the message model.
+.. list-table::
+   :header-rows: 1
 
+   * - window
+     - case
+     - bound, specification / from the ports (cycles)
+     - longest wait here
+     - bad input and its result
+   * - ``swapmoved`` (S1)
+     - C and eight busy channels in slots 0 to 8 of A, the busy channels in
+       slots 247 to 255 of B, the other slots empty, a swap at every wrap
+     - 9 x (511 + 68) + (512 + 68) = 5,791 / 6,489
+     - 4,096
+     - the bound taken with every hold at L + 68 (3,682 from the ports):
+       10 misses
+   * - ``swapcapped`` (S6)
+     - H claims and leaves both calendars; every round the ring writes a
+       slot naming H into the shadow and overwrites it about 35 cycles
+       later; C and two busy channels in every calendar; clk_core at
+       400 MHz so that the ring's three accesses fit in a round
+     - 2 x 1,092 + 3 x 324 = 3,156 / 3,553
+     - 1,038
+     - RTL without the third-round drop: the assertion that no hold outlasts
+       three whole rounds fires; with that assertion also removed, C waits
+       4,852 cycles
+   * - ``swapgrowth`` (S3)
+     - CAL_LEN 128, then 256; the macro that ran at 128 names H in slot 200;
+       H holds when it comes back; clk_core at 125 MHz so that a CAL_LEN
+       write and an arm fit in a 128-slot round
+     - 1,042 / 1,141
+     - 982
+     - RTL without the bit set by a longer calendar: no burst of H in 2,141
+       cycles
+
+With the three windows the bench line ``+test=forward,swaphold,swapmoved,
+swapcapped,swapgrowth`` takes about 36 s, against about 16 s with
+``swaphold`` alone.
+
+What these runs leave open:
+
+- In ``swaphold`` the longest wait, about 1,040 cycles, is a quarter of
+  the bound, so a grant order that is wrong but still ends within about
+  16 rounds would pass.
+- ``swapcapped`` catches a hold that never ends only because C's chance
+  wins beside such a hold come less often than its bound allows, with a
+  margin of about 1,300 cycles at the run's one seed. The hold itself is
+  not visible at the ports.
+- ``swapcapped`` and ``swapgrowth`` run clk_core below 1.125 GHz, since the
+  ring's accesses would not fit in a round at full speed.
+- ``swapgrowth`` is one fixed sequence.

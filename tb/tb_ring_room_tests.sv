@@ -67,6 +67,89 @@ package tb_ring_room_tests;
   localparam int SWAPHOLD_PACKET = 2880;
   localparam int SWAPHOLD_DRAIN = 20000;        // clk_core cycles for the west to empty while the swaps go on
 
+  // MOVED SLOTS
+  // Calendar A gives the holder slot 0 and eight busy channels slots 1 to 8,
+  // and calendar B gives the busy channels slots 248 to 255. Every other
+  // slot is invalid, and the ring master swaps at every wrap as above. A
+  // swap moves each busy channel's slot, so it decides twice within about
+  // 18 cycles and then not for about 494, and its holds take D = 2L - 1.
+  // The holder keeps slot 0 and misses every other round, so its own hold
+  // takes D = 2L. The bound is nine holds of 579 and one of 580, 5,791
+  // cycles, and the watch adds its terms at the pins. The waits are also
+  // set against the bound of the same case with fixed slots, where every
+  // busy hold takes D = L.
+  localparam int SWAPMOVED_HOLDER = 150;
+  localparam int SWAPMOVED_OTHERS[8] = '{151, 40, 212, 7, 99, 180, 63, 233};
+  localparam int SWAPMOVED_SHIFT = 247;         // slot of B for slot n of A is n + 247
+  localparam int SWAPMOVED_ROUNDS = 160;
+
+  // HOLD CAPPED
+  // Both calendars give the watched channel one slot and two busy channels
+  // the rest in turn. Channel H is named by neither. In every round the
+  // ring master writes H into one slot of the shadow, a write that waits
+  // for the swap, then writes the busy channel back and arms the next swap.
+  // Once every 32 rounds, from round 16, the write back is left out, so
+  // that H runs one round among the busy channels, is refused and claims,
+  // and is then granted the hold while it is in neither calendar. Each
+  // round's write sets the bit of the shadow, so only the drop at the third
+  // whole round without a decision of H ends that hold.
+  //
+  // clk_core runs at 400 MHz in this window. A ring access takes about
+  // 80 ns, so at 1.125 GHz the three accesses of a round take longer than
+  // the round, and swaps would be missed. At 400 MHz the write back comes
+  // about 35 cycles after the write.
+  //
+  // The bound for the watched channel is K + 2 holds with K = 3. The busy
+  // channels and the watched channel keep their slots, D = L, and H holds
+  // for at most 4L + 68, taken once as the holder at the start and once as
+  // a channel with a claim. That is 2 x 1,092 + 3 x 324 = 3,156 cycles, and
+  // the watch adds its terms at the pins. Two busy channels keep the bound
+  // short, since under a hold that never ends the watched channel still
+  // wins whenever the queue drains to one cell just at its slot.
+  localparam int SWAPCAPPED_WATCHED = 30;
+  localparam int SWAPCAPPED_ABSENT = 120;
+  localparam int SWAPCAPPED_OTHERS[2] = '{31, 200};
+  localparam int SWAPCAPPED_WATCHED_SLOT = 77;
+  localparam int SWAPCAPPED_ABSENT_SLOT = 170;
+  localparam int SWAPCAPPED_ROUNDS = 96;
+  localparam int SWAPCAPPED_EPISODE = 32;       // rounds from one round with H to the next
+  localparam int SWAPCAPPED_WATCHED_CREDITS = 30;
+  localparam int SWAPCAPPED_ABSENT_CREDITS = 26;
+  localparam int SWAPCAPPED_OTHER_CREDITS = 100;
+  localparam real SWAPCAPPED_CORE_NS = 2.5;
+
+  // LENGTH GROWTH
+  // Calendar A names channel X at slots 190 and 191 and channel H at slot
+  // 200, and nothing below slot 128. Calendar Q names X at slots 100 and 101
+  // and H at slot 102. From reset A runs at 128 slots, and then the rounds
+  // are Q at 256, A at 128, Q at 256 with its slots cleared, and A at 256,
+  // after which Q comes back and stays. X has two 15-cell packets before
+  // each of its two rounds, and H has one. In the first round X fills the
+  // queue, and H is refused at slot 102 and claims, with no other claim and
+  // no holder, so it is granted the hold two edges later. Both macros then
+  // run a whole round without H, and only the swap that brings A back at
+  // 256 slots marks A again. H must win at slot 200, where a channel without
+  // the hold finds the queue full of the bursts of X.
+  //
+  // The wait runs from the answer to the write that arms the swap to Q, and
+  // Q comes in within one round of A at 128 slots after that. H's refused
+  // decision has its S0 at slot 102, and the hold spans D = 154 + 128 +
+  // 256 + 200 = 738 cycles to H's decision at slot 200, so the bound is
+  // 128 + 102 + 6 + 738 + 68 cycles, and the terms at the pins are added.
+  //
+  // clk_core runs at 125 MHz in this window, since at 1.125 GHz the CAL_LEN
+  // write and the arm that follow a swap take longer than a round of 128
+  // slots.
+  localparam int SWAPGROWTH_HOLDER = 60;
+  localparam int SWAPGROWTH_FILLER = 61;        // X
+  localparam int SWAPGROWTH_SHORT = 128;
+  localparam int SWAPGROWTH_FIRST_SLOT = 100;   // X at 100 and 101 and H at 102 in Q
+  localparam int SWAPGROWTH_LATE_SLOT = 190;    // X at 190 and 191 in A
+  localparam int SWAPGROWTH_HOLDER_SLOT = 200;  // H in A
+  localparam int SWAPGROWTH_PACKET = 960;
+  localparam int SWAPGROWTH_CREDITS = 30;
+  localparam int SWAPGROWTH_EXTRA = 1000;       // clk_core cycles watched past the bound
+
   // HOLD SWEEP
   // Every channel number gets one slot of a short calendar beside busy
   // channels, so a claim, or a branch of the claim search, that misses one
@@ -134,6 +217,28 @@ package tb_ring_room_tests;
   localparam int WAIT_WIN_TO_PINS = 12;
   localparam int WAIT_PCS = 2;
 
+  // The first decision has its S0 within the given time, and each hold of
+  // span D, from the grant or a decision of its holder to the holder's next
+  // decision, takes D + 68 cycles with the drain stretched at the pins.
+  function automatic longint spans_bound(longint first, longint spans[$]);
+    longint total;
+    total = first + WAIT_S0_TO_S4 + WAIT_WIN_TO_PINS + (2 * WAIT_CELLS_AHEAD * 9 + 7) / 8 + WAIT_PCS + STARVE_MARGIN;
+    foreach (spans[i]) begin
+      total += spans[i] + WAIT_GRANT + (WAIT_DRAIN * 9 + 7) / 8;
+    end
+    return total;
+  endfunction
+
+  // Every hold at L + 68 but the holder's own, which is g rounds longer.
+  function automatic longint claim_bound(int others, int length, int gap);
+    longint spans[$];
+    for (int i = 0; i <= others; i++) begin
+      spans.push_back(length);
+    end
+    spans.push_back(longint'(gap + 1) * length);
+    return spans_bound(longint'(gap + 1) * length, spans);
+  endfunction
+
   // HOLDER WAIT
   // Bursts of one channel at the pins against the room-hold bound, from the
   // cells that the west took.
@@ -163,20 +268,14 @@ package tb_ring_room_tests;
       env = env_in;
     endfunction
 
-    function longint wait_bound(int others, int length, int gap);
-      longint hold;
-      longint away;
-      longint ahead;
-      hold = length + WAIT_GRANT + (WAIT_DRAIN * 9 + 7) / 8;
-      away = longint'(gap) * length;
-      ahead = (2 * WAIT_CELLS_AHEAD * 9 + 7) / 8;
-      return length + away + WAIT_S0_TO_S4 + (others + 2) * hold + away + WAIT_WIN_TO_PINS + ahead + WAIT_PCS + STARVE_MARGIN;
-    endfunction
-
     // Call before the first cell of the holder is taken.
     function void start(int ch, int others, int length, int gap);
+      start_bound(ch, claim_bound(others, length, gap));
+    endfunction
+
+    function void start_bound(int ch, longint limit);
       chan = ch;
-      bound = wait_bound(others, length, gap);
+      bound = limit;
       visible.delete();
       lengths.delete();
       base = env.west.taken_channel[ch];
@@ -464,6 +563,16 @@ package tb_ring_room_tests;
       end
     endfunction
 
+    function void watch_start_bound(int channels[$], longint bound);
+      holder_watch watch;
+      watches.delete();
+      foreach (channels[i]) begin
+        watch = new(env);
+        watch.start_bound(channels[i], bound);
+        watches.push_back(watch);
+      end
+    endfunction
+
     function void watch_step();
       foreach (watches[i]) begin
         watches[i].step();
@@ -668,12 +777,45 @@ package tb_ring_room_tests;
     endtask
 
     task swap_window(int window);
-      int holder;
       int others[$];
-      int channels[$];
-      int credits[$];
       logic [8:0] calendar_a[$];
       logic [8:0] calendar_b[$];
+      foreach (SWAPHOLD_OTHERS[window][i]) begin
+        others.push_back(SWAPHOLD_OTHERS[window][i]);
+      end
+      for (int n = 0; n < SWAPHOLD_SLOTS; n++) begin
+        calendar_b.push_back(env.slot(others[n % others.size()]));
+      end
+      calendar_a = calendar_b;
+      calendar_a[SWAPHOLD_HOLDER_SLOTS[window]] = env.slot(SWAPHOLD_HOLDERS[window]);
+      swap_load(calendar_a, calendar_b);
+      swap_run($sformatf("swaphold%0d", SWAPHOLD_HOLDERS[window]), SWAPHOLD_HOLDERS[window], others, SWAPHOLD_ROUNDS[window],
+               claim_bound(others.size(), SWAPHOLD_SLOTS, SWAPHOLD_GAP));
+    endtask
+
+    // Calendar A active, calendar B in the shadow. clk_core runs at
+    // 125 MHz while the 512 slots are written, as in the held-cell case,
+    // since the writes take most of the simulation time at full speed. The
+    // swaps and the traffic run at 1.125 GHz.
+    task swap_load(logic [8:0] calendar_a[$], logic [8:0] calendar_b[$]);
+      env.watchdog_cycles = env.core_edges + 100000;
+      env.start_up();
+      env.set_burst(15, 0, 4);
+      env.core_slow_ns = HELD_CORE_NS;
+      env.program_calendar(calendar_a);
+      foreach (calendar_b[n]) begin
+        env.reg_write(REG_CAL + 16'(4 * n), {23'h0, calendar_b[n]});
+      end
+      env.core_slow_ns = 0.0;
+      env.wait_core(8);
+      env.wait_ready();
+    endtask
+
+    // Long packets on the holder and the busy channels, a swap at every
+    // wrap, and every burst of the holder against the bound.
+    task swap_run(string name, int holder, int others[$], int rounds, longint bound);
+      int channels[$];
+      int credits[$];
       int cycles;
       longint start;
       longint bursts;
@@ -683,35 +825,6 @@ package tb_ring_room_tests;
       longint widest;
       longint narrowest;
       int swaps;
-      int rounds;
-      string name;
-
-      holder = SWAPHOLD_HOLDERS[window];
-      foreach (SWAPHOLD_OTHERS[window][i]) begin
-        others.push_back(SWAPHOLD_OTHERS[window][i]);
-      end
-      name = $sformatf("swaphold%0d", holder);
-      env.watchdog_cycles = env.core_edges + 100000;
-      env.start_up();
-      env.set_burst(15, 0, 4);
-
-      // calendar A active, calendar B in the shadow
-      // clk_core runs at 125 MHz while the 512 slots are written, as in the
-      // held-cell case, since the writes take most of the simulation time
-      // at full speed. The swaps and the traffic run at 1.125 GHz.
-      for (int n = 0; n < SWAPHOLD_SLOTS; n++) begin
-        calendar_b.push_back(env.slot(others[n % others.size()]));
-      end
-      calendar_a = calendar_b;
-      calendar_a[SWAPHOLD_HOLDER_SLOTS[window]] = env.slot(holder);
-      env.core_slow_ns = HELD_CORE_NS;
-      env.program_calendar(calendar_a);
-      foreach (calendar_b[n]) begin
-        env.reg_write(REG_CAL + 16'(4 * n), {23'h0, calendar_b[n]});
-      end
-      env.core_slow_ns = 0.0;
-      env.wait_core(8);
-      env.wait_ready();
 
       // traffic and swaps
       channels.push_back(holder);
@@ -721,9 +834,9 @@ package tb_ring_room_tests;
         credits.push_back(SWAPHOLD_OTHER_CREDITS);
       end
       env.use_channels(channels, credits);
-      cycles = SWAPHOLD_ROUNDS[window] * SWAPHOLD_SLOTS;
+      cycles = rounds * SWAPHOLD_SLOTS;
       env.watchdog_cycles = env.core_edges + cycles + SWAPHOLD_DRAIN + 60000;
-      watch_start('{holder}, others.size(), SWAPHOLD_SLOTS, SWAPHOLD_GAP);
+      watch_start_bound('{holder}, bound);
       env.feed(channels, 1000000, 2, SWAPHOLD_PACKET, SWAPHOLD_PACKET);
       swap_edges.delete();
       swap_running = 1;
@@ -772,7 +885,6 @@ package tb_ring_room_tests;
           end
         end
       end
-      rounds = SWAPHOLD_ROUNDS[window];
       if (swaps < rounds - 1 || swaps > rounds + 1) begin
         fail($sformatf("%0d calendar swaps in %0d rounds", swaps, rounds));
       end
@@ -801,6 +913,307 @@ package tb_ring_room_tests;
         swap_window(i);
         env.restore_defaults();
       end
+    endtask
+
+    // TEST: SWAPMOVED
+    task test_swapmoved();
+      int others[$];
+      logic [8:0] calendar_a[$];
+      logic [8:0] calendar_b[$];
+      longint spans[$];
+      longint same_slot;
+      for (int n = 0; n < SWAPHOLD_SLOTS; n++) begin
+        calendar_a.push_back(9'h000);
+        calendar_b.push_back(9'h000);
+      end
+      calendar_a[0] = env.slot(SWAPMOVED_HOLDER);
+      foreach (SWAPMOVED_OTHERS[i]) begin
+        others.push_back(SWAPMOVED_OTHERS[i]);
+        calendar_a[i + 1] = env.slot(SWAPMOVED_OTHERS[i]);
+        calendar_b[i + 1 + SWAPMOVED_SHIFT] = env.slot(SWAPMOVED_OTHERS[i]);
+      end
+
+      // holds of the busy channels, then the holder's own
+      for (int i = 0; i <= others.size(); i++) begin
+        spans.push_back(2 * SWAPHOLD_SLOTS - 1);
+      end
+      spans.push_back(2 * SWAPHOLD_SLOTS);
+      swap_load(calendar_a, calendar_b);
+      swap_run("swapmoved", SWAPMOVED_HOLDER, others, SWAPMOVED_ROUNDS, spans_bound(2 * SWAPHOLD_SLOTS, spans));
+      same_slot = claim_bound(others.size(), SWAPHOLD_SLOTS, SWAPHOLD_GAP);
+      $display("FIGURE swapmoved_same_slot_bound_cycles %0d", same_slot);
+      $display("FIGURE swapmoved_over_same_slot_cycles %0d", watches[0].longest - same_slot);
+    endtask
+
+    // TEST: SWAPCAPPED
+    // A write of CAL[n] waits while the swap is armed, so the master learns
+    // of each swap from that write and needs no read of CAL_CTRL until the
+    // last swap, which puts H back in for the drain.
+    bit     capped_running;
+    bit     capped_busy;
+    longint capped_present[$];            // edge of each write that stays for the next round
+
+    task capped_master(logic [8:0] busy_slot);
+      logic [31:0] control;
+      longint rounds;
+      rounds = 0;
+      forever begin
+        env.arm_swap();
+        env.reg_write(REG_CAL + 16'(4 * SWAPCAPPED_ABSENT_SLOT), {23'h0, env.slot(SWAPCAPPED_ABSENT)});
+        swap_edges.push_back(env.core_edges);
+        env.active_calendar = !env.active_calendar;
+        rounds++;
+        if (!capped_running) begin
+          break;
+        end
+        if (rounds % SWAPCAPPED_EPISODE == SWAPCAPPED_EPISODE / 2) begin
+          capped_present.push_back(env.core_edges);
+        end else begin
+          env.reg_write(REG_CAL + 16'(4 * SWAPCAPPED_ABSENT_SLOT), {23'h0, busy_slot});
+        end
+      end
+      env.arm_swap();
+      env.wait_swap(control);
+      capped_busy = 0;
+    endtask
+
+    task test_swapcapped();
+      int channels[$];
+      int credits[$];
+      logic [8:0] calendar[$];
+      longint spans[$];
+      int cycles;
+      longint start;
+      longint bursts;
+      longint gap;
+      longint widest;
+      longint narrowest;
+      int swaps;
+      int refused;
+      int turn;
+      bit won;
+      longint absent_bursts;
+      longint absent_at[$];
+
+      // calendars
+      turn = 0;
+      for (int n = 0; n < SWAPHOLD_SLOTS; n++) begin
+        if (n == SWAPCAPPED_WATCHED_SLOT) begin
+          calendar.push_back(env.slot(SWAPCAPPED_WATCHED));
+        end else begin
+          calendar.push_back(env.slot(SWAPCAPPED_OTHERS[turn % $size(SWAPCAPPED_OTHERS)]));
+          turn++;
+        end
+      end
+      swap_load(calendar, calendar);
+
+      // traffic and swaps
+      channels = '{SWAPCAPPED_WATCHED, SWAPCAPPED_ABSENT};
+      credits = '{SWAPCAPPED_WATCHED_CREDITS, SWAPCAPPED_ABSENT_CREDITS};
+      foreach (SWAPCAPPED_OTHERS[i]) begin
+        channels.push_back(SWAPCAPPED_OTHERS[i]);
+        credits.push_back(SWAPCAPPED_OTHER_CREDITS);
+      end
+      env.use_channels(channels, credits);
+      env.core_slow_ns = SWAPCAPPED_CORE_NS;
+      cycles = SWAPCAPPED_ROUNDS * SWAPHOLD_SLOTS;
+      env.watchdog_cycles = env.core_edges + cycles + SWAPHOLD_DRAIN + 60000;
+      for (int i = 0; i < $size(SWAPCAPPED_OTHERS); i++) begin
+        spans.push_back(SWAPHOLD_SLOTS);
+      end
+      spans.push_back(4 * SWAPHOLD_SLOTS);
+      spans.push_back(4 * SWAPHOLD_SLOTS);
+      spans.push_back(SWAPHOLD_SLOTS);
+      watch_start_bound('{SWAPCAPPED_WATCHED}, spans_bound(SWAPHOLD_SLOTS, spans));
+      env.feed(channels, 1000000, 2, SWAPHOLD_PACKET, SWAPHOLD_PACKET);
+      swap_edges.delete();
+      capped_present.delete();
+      capped_running = 1;
+      capped_busy = 1;
+      fork
+        capped_master(calendar[SWAPCAPPED_ABSENT_SLOT]);
+      join_none
+      start = env.core_edges;
+      bursts = env.east.bursts_channel[SWAPCAPPED_WATCHED];
+      absent_bursts = env.east.bursts_channel[SWAPCAPPED_ABSENT];
+      repeat (cycles) begin
+        @(env.core_tick);
+        watch_step();
+        if (env.east.bursts_channel[SWAPCAPPED_ABSENT] != absent_bursts) begin
+          absent_bursts = env.east.bursts_channel[SWAPCAPPED_ABSENT];
+          absent_at.push_back(env.core_edges);
+        end
+      end
+      watch_stop();
+      bursts = env.east.bursts_channel[SWAPCAPPED_WATCHED] - bursts;
+
+      // H is back in the last calendar for the drain.
+      env.feed_left = 0;
+      capped_running = 0;
+      while (capped_busy) begin
+        @(env.core_tick);
+      end
+      env.drain();
+      env.core_slow_ns = 0.0;
+      env.expect_status(5'h0);
+
+      // H ran one round and sent nothing in it
+      refused = 0;
+      foreach (capped_present[i]) begin
+        won = 0;
+        foreach (absent_at[k]) begin
+          if (absent_at[k] > capped_present[i] && absent_at[k] <= capped_present[i] + 3 * SWAPHOLD_SLOTS) begin
+            won = 1;
+          end
+        end
+        if (!won) begin
+          refused++;
+        end
+      end
+
+      // a swap at every wrap
+      swaps = 0;
+      widest = 0;
+      narrowest = 0;
+      foreach (swap_edges[i]) begin
+        if (swap_edges[i] > start && swap_edges[i] <= start + cycles) begin
+          swaps++;
+        end
+        if (i > 0 && swap_edges[i] <= start + cycles) begin
+          gap = swap_edges[i] - swap_edges[i - 1];
+          if (gap > widest) begin
+            widest = gap;
+          end
+          if (i == 1 || gap < narrowest) begin
+            narrowest = gap;
+          end
+        end
+      end
+      if (swaps < SWAPCAPPED_ROUNDS - 1 || swaps > SWAPCAPPED_ROUNDS + 1) begin
+        fail($sformatf("%0d calendar swaps in %0d rounds", swaps, SWAPCAPPED_ROUNDS));
+      end
+      if (widest >= 3 * SWAPHOLD_SLOTS / 2 || narrowest <= SWAPHOLD_SLOTS / 2) begin
+        fail($sformatf("calendar swaps seen %0d to %0d clk_core cycles apart, not one round", narrowest, widest));
+      end
+
+      $display("FIGURE swapcapped_watched_bursts %0d", bursts);
+      $display("FIGURE swapcapped_longest_wait_cycles %0d", watches[0].longest);
+      $display("FIGURE swapcapped_wait_bound_cycles %0d", watches[0].bound);
+      $display("FIGURE swapcapped_wait_misses %0d", watches[0].misses);
+      $display("FIGURE swapcapped_rounds_with_absent %0d", capped_present.size());
+      $display("FIGURE swapcapped_rounds_absent_refused %0d", refused);
+      $display("FIGURE swapcapped_swaps %0d", swaps);
+      $display("FIGURE swapcapped_swap_spacing_min_cycles %0d", narrowest);
+      $display("FIGURE swapcapped_swap_spacing_max_cycles %0d", widest);
+      if (bursts == 0) begin
+        fail($sformatf("channel %0d sent no burst in %0d rounds", SWAPCAPPED_WATCHED, SWAPCAPPED_ROUNDS));
+      end
+      if (refused == 0) begin
+        fail($sformatf("channel %0d won in each of its %0d rounds, so it never claimed", SWAPCAPPED_ABSENT, capped_present.size()));
+      end
+    endtask
+
+    // TEST: SWAPGROWTH
+    // CAL_LEN is written only while SWAP reads 0.
+    task growth_swap(int length);
+      logic [31:0] control;
+      if (length > 0) begin
+        env.reg_write(REG_CAL_LEN, length);
+      end
+      env.arm_swap();
+      env.wait_swap(control);
+    endtask
+
+    task test_swapgrowth();
+      logic [8:0] calendar_a[$];
+      logic [8:0] calendar_q[$];
+      logic [31:0] control;
+      longint spans[$];
+      longint bound;
+      longint from;
+      longint returned;
+      longint bursts;
+      longint burst_at;
+
+      env.watchdog_cycles = env.core_edges + 100000;
+      env.start_up();
+      env.set_burst(15, 0, 4);
+      env.core_slow_ns = HELD_CORE_NS;
+      for (int n = 0; n < SWAPHOLD_SLOTS; n++) begin
+        calendar_a.push_back(9'h000);
+        calendar_q.push_back(9'h000);
+      end
+      calendar_a[SWAPGROWTH_LATE_SLOT] = env.slot(SWAPGROWTH_FILLER);
+      calendar_a[SWAPGROWTH_LATE_SLOT + 1] = env.slot(SWAPGROWTH_FILLER);
+      calendar_a[SWAPGROWTH_HOLDER_SLOT] = env.slot(SWAPGROWTH_HOLDER);
+      calendar_q[SWAPGROWTH_FIRST_SLOT] = env.slot(SWAPGROWTH_FILLER);
+      calendar_q[SWAPGROWTH_FIRST_SLOT + 1] = env.slot(SWAPGROWTH_FILLER);
+      calendar_q[SWAPGROWTH_FIRST_SLOT + 2] = env.slot(SWAPGROWTH_HOLDER);
+
+      // A at 128 slots, Q in the shadow
+      foreach (calendar_a[n]) begin
+        env.reg_write(REG_CAL + 16'(4 * n), {23'h0, calendar_a[n]});
+      end
+      growth_swap(SWAPGROWTH_SHORT);
+      foreach (calendar_q[n]) begin
+        env.reg_write(REG_CAL + 16'(4 * n), {23'h0, calendar_q[n]});
+      end
+      env.reg_write(REG_CAL_LEN, SWAPHOLD_SLOTS);
+      env.wait_ready();
+
+      // packets of the first round
+      env.use_channels('{SWAPGROWTH_HOLDER, SWAPGROWTH_FILLER}, '{SWAPGROWTH_CREDITS, SWAPGROWTH_CREDITS});
+      void'(env.west.send(SWAPGROWTH_FILLER, SWAPGROWTH_PACKET));
+      void'(env.west.send(SWAPGROWTH_FILLER, SWAPGROWTH_PACKET));
+      void'(env.west.send(SWAPGROWTH_HOLDER, SWAPGROWTH_PACKET));
+      while (env.west.queued() > 0) begin
+        @(env.core_tick);
+      end
+      env.wait_core(16);
+      bursts = env.east.bursts_channel[SWAPGROWTH_HOLDER];
+
+      // Q for one round, A at 128, Q cleared, A at 256, and Q again
+      env.arm_swap();
+      from = env.core_edges;
+      env.wait_swap(control);
+      growth_swap(SWAPGROWTH_SHORT);
+      for (int n = SWAPGROWTH_FIRST_SLOT; n <= SWAPGROWTH_FIRST_SLOT + 2; n++) begin
+        env.reg_write(REG_CAL + 16'(4 * n), 32'h0);
+      end
+      growth_swap(SWAPHOLD_SLOTS);
+      void'(env.west.send(SWAPGROWTH_FILLER, SWAPGROWTH_PACKET));
+      void'(env.west.send(SWAPGROWTH_FILLER, SWAPGROWTH_PACKET));
+      env.arm_swap();
+      returned = env.core_edges;
+      env.wait_swap(control);
+      growth_swap(0);
+
+      // the burst of H
+      spans.push_back(SWAPHOLD_SLOTS - SWAPGROWTH_FIRST_SLOT - 2 + SWAPGROWTH_SHORT + SWAPHOLD_SLOTS + SWAPGROWTH_HOLDER_SLOT);
+      bound = spans_bound(SWAPGROWTH_SHORT + SWAPGROWTH_FIRST_SLOT + 2, spans);
+      while (env.east.bursts_channel[SWAPGROWTH_HOLDER] == bursts && env.core_edges - from < bound + SWAPGROWTH_EXTRA) begin
+        @(env.core_tick);
+      end
+      burst_at = -1;
+      if (env.east.bursts_channel[SWAPGROWTH_HOLDER] == bursts) begin
+        fail($sformatf("channel %0d: no burst in %0d clk_core cycles, bound %0d", SWAPGROWTH_HOLDER, env.core_edges - from, bound));
+      end else begin
+        burst_at = env.east.last_burst_time[SWAPGROWTH_HOLDER];
+        if (burst_at < returned) begin
+          fail($sformatf("channel %0d won before A came back at %0d slots, so its hold was not tested", SWAPGROWTH_HOLDER, SWAPHOLD_SLOTS));
+        end else if (burst_at - from > bound) begin
+          fail($sformatf("channel %0d: burst %0d clk_core cycles after the swap to Q was armed, bound %0d", SWAPGROWTH_HOLDER, burst_at - from, bound));
+        end
+      end
+
+      // A at 256 for the drain
+      growth_swap(0);
+      env.drain();
+      env.core_slow_ns = 0.0;
+      env.expect_status(5'h0);
+      $display("FIGURE swapgrowth_wait_cycles %0d", (burst_at < 0) ? -1 : burst_at - from);
+      $display("FIGURE swapgrowth_wait_bound_cycles %0d", bound);
+      $display("FIGURE swapgrowth_after_return_cycles %0d", (burst_at < 0) ? -1 : burst_at - returned);
     endtask
 
     // TEST: HOLDSWEEP
@@ -1070,6 +1483,9 @@ package tb_ring_room_tests;
         "starvecal": test_starvecal();
         "holdsweep": test_holdsweep();
         "swaphold": test_swaphold();
+        "swapmoved": test_swapmoved();
+        "swapcapped": test_swapcapped();
+        "swapgrowth": test_swapgrowth();
         default: fail($sformatf("unknown test %s", name));
       endcase
       $display("TEST %s: %0d errors", name, error_count - errors_before);
@@ -1078,7 +1494,8 @@ package tb_ring_room_tests;
 
   function automatic bit owns(string name);
     return name == "ringfirst" || name == "roomhold" || name == "starvecal" || name == "holdsweep"
-        || name == "swaphold";
+        || name == "swaphold" || name == "swapmoved"
+        || name == "swapcapped" || name == "swapgrowth";
   endfunction
 
   // The tests named here run first, and the rest of the list goes on to
