@@ -84,7 +84,7 @@
       "+test=random +seed=1",
       "+test=resetsweep,ringlatency,single",
       "+test=long,holdsweep",
-      "+test=forward,swaphold,swapmoved,swapcapped,swapgrowth",
+      "+test=forward,swaphold,swapmoved,swapcapped,swapgrowth,swapdrop",
       "+test=resetfirst,afterreset,ringfirst",
       "+test=swap",
       "+test=burstcfg",

@@ -761,7 +761,12 @@ moves its slot. So:
 - a channel that is missing from three or more rounds in a row, that has
   left both calendars, or that is named only by a shadow calendar that is
   not swapped in, gives the hold up at the latest at the end of its third
-  whole round, less than 4L + 5 cycles after the grant.
+  whole round, less than 4L + 5 cycles after the grant;
+- a channel that is in neither calendar from its grant on, with a swap at
+  the end of each of its first two whole rounds and no write that names
+  it, gives the hold up at the end of the second, less than 3L + 5 cycles
+  after the grant, since each macro has then run a whole round without
+  it.
 
 Every hold therefore ends within 4L + 68 + 2P cycles.
 

@@ -150,3 +150,40 @@ eco_grt.tcl, eco_route.tcl and eco_fix.tcl still say that
 routes the whole block. Editing them would change the stamps of
 ``eco_grt`` onwards and route the block again, so they were left until
 those stages next rerun.
+
+Guides of the rerouted nets
+---------------------------
+
+Scratch readings after the record, at 1 and 2 threads on claims-3's
+databases, compare each net's global-route guides with the box of its
+pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database and guides
+     - nets with guides
+     - guides over 10 um beyond their pins
+   * - ``11_3_eco_route``, guides of ``eco_grt`` (a full global route)
+     - 113,909
+     - 685, none of them new
+   * - ``11_5_eco_fix_route``, after the incremental global route
+     - 115,026
+     - 712, 50 of them ``ecofix`` nets
+   * - ``11_4_eco_vt`` with ``eco_fix``'s changes, touched nets only,
+       incremental global route (as the stage)
+     - 1,903
+     - 88, mean 2.1 um beyond
+   * - the same, full global route in the session
+     - 1,903
+     - 58, mean 1.6 um beyond
+
+The guides of the nets around the macro columns in the west half run out
+of their boxes by up to 66 um, many down to the die's south edge, in the
+full global route as well as in the incremental one. So the long rerouted
+nets follow congestion that the global router already saw in eco_grt, and
+a full global route in the session shortens only some of them. The next
+ECO round on such a database needs either room for its new cells away
+from those columns or a further repair on the extraction of its own
+route.
+

@@ -413,3 +413,23 @@ were not tried; odd channels below 248 are never the claimant found by
 wrapping; and ``use_channels`` in tb_pkg.sv undercounts credits when a
 channel has more cells outstanding than its new credit, which matters only
 in runs that already fail.
+
+Hold across calendar swaps
+--------------------------
+
+``signoff run signoff/ilkn_tx.toml --only lock,design,bench,coverage,mutants
+-j 2`` at 9b97059 (the new hold rule and ``swaphold``): the bench caught 28
+of 30 mutants over all modules and 18 of 20 in control logic, in 2,427 s;
+lines 100% and branches 99.77% (430 of 431). The draw now takes mutant 7
+from the new logic: ``hold_may[1]`` stuck at 1 in the clear term of
+``hold_may_next`` (``sched.sv``), so that macro 1's bit never clears. The
+hold is then given up only at the third whole round, which is within every
+bound the specification gave then, so no run could fail on it. The
+specification now states the earlier drop (a channel in neither calendar
+from its grant on, with a swap at the end of each of its first two whole
+rounds, gives the hold up less than 3L + 5 cycles after the grant), and
+the window ``swapdrop`` requires it from the ports: a scratch copy with
+the bit of macro 1 stuck fails it in the four episodes where that macro
+runs last (1,152 to 1,174 cycles against 992), and one with the bit of
+macro 0 stuck in the other four. Survivors 5, 96 and 109 are as before.
+

@@ -251,7 +251,8 @@ The calendar writes run with clk_core at 125 MHz, as in the other swap
 runs, and the swaps and the traffic at 1.125 GHz.
 
 Three windows on the same bench line cover rows of the rule's review
-(doc/design_review.rst). Each was seen to fail once on a bad input, in a
+(doc/design_review.rst), and a fourth the drop when neither macro may name
+the holder. Each was seen to fail once on a bad input, in a
 scratch build folder:
 
 .. list-table::
@@ -287,9 +288,18 @@ scratch build folder:
      - 982
      - RTL without the bit set by a longer calendar: no burst of H in 2,141
        cycles
+   * - ``swapdrop`` (the drop when neither bit is left)
+     - H runs one round at slot 0 in eight episodes, in each macro in turn,
+       then is written out of both calendars; Z, one channel above H, asks
+       from the next round on; two busy channels; clk_core at 400 MHz
+     - H gives the hold up less than 3L + 5 cycles after its grant; Z at
+       the pins within 992 cycles of the answer that put H in
+     - 922
+     - RTL with the bit of macro 1 (or of macro 0) never cleared: Z waits
+       1,152 to 1,180 cycles in the four episodes of that order
 
-With the three windows the bench line ``+test=forward,swaphold,swapmoved,
-swapcapped,swapgrowth`` takes about 36 s, against about 16 s with
+With the four windows the bench line ``+test=forward,swaphold,swapmoved,
+swapcapped,swapgrowth,swapdrop`` takes about 47 s, against about 16 s with
 ``swaphold`` alone.
 
 What these runs leave open:
@@ -304,3 +314,8 @@ What these runs leave open:
 - ``swapcapped`` and ``swapgrowth`` run clk_core below 1.125 GHz, since the
   ring's accesses would not fit in a round at full speed.
 - ``swapgrowth`` is one fixed sequence.
+- ``swapdrop`` passes with about 70 cycles to spare and catches a bit
+  that never clears by at least 160. It relies on the ring's answer coming
+  10 to 25 cycles after the swap at 400 MHz, and its check that H is
+  granted inside its own round has 10 cycles of slack.
+

@@ -346,7 +346,7 @@ clock tree. Overflow is the global placer's routing estimate.
      - 115,921 cells at global route; die 46,092 um2
 
    * - claims-3
-     - this record's commit
+     - 19a131e
      - claims-2's ECO stages to the GDS; ``eco_fix_route`` routes
        ``eco_fix``'s changes among ``eco_route``'s wires in new sessions
        (one stop on ``DRT-1231``, then clean)

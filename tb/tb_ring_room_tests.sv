@@ -150,6 +150,50 @@ package tb_ring_room_tests;
   localparam int SWAPGROWTH_CREDITS = 30;
   localparam int SWAPGROWTH_EXTRA = 1000;       // clk_core cycles watched past the bound
 
+  // HOLD GIVEN UP AFTER TWO ROUNDS
+  // Both calendars give channel Z slot 128 and two busy channels the other
+  // slots in turn. In every round the ring master arms the swap and then
+  // writes CAL[0] of the shadow, a write that waits for the swap, so that
+  // its answer follows each swap closely. Once every nine rounds that write
+  // names H, so H runs one round (round k) with a packet buffered, is
+  // refused and claims. The next two writes put the busy channel back, and
+  // the second of them lands in H's macro before it runs again, so no
+  // calendar names H after its decision. Nine rounds apart, round k falls
+  // in each macro in turn, so that the drop is seen to need the cleared bit
+  // of either macro as the one that comes last. Z is the next channel
+  // number above H and no busy channel lies between them, so Z takes the
+  // hold as H gives it up. Z gets one packet, sent 128 cycles after the
+  // answer of the swap to round k, so that Z first asks in round k + 1.
+  //
+  // Let W be the S0 edge of slot 0 of round k, which comes before that
+  // answer. H's decision leaves S4 at W + 6, and H is granted the hold at
+  // the latest after three holds of the busy channels, each D + 2 + 75
+  // with D = 4, at W + 251. That is before the wrap that opens round k + 1
+  // leaves S4 at W + L + 5, so rounds k + 1 and k + 2 are whole. Each macro
+  // runs one of them without H, and H gives the hold up at the end of round
+  // k + 2, on edge W + 3L + 5. Z holds a claim from round k + 1, is granted
+  // one edge later, and the queue is read out by W + 3L + 81, before the S3
+  // of Z's slot in round k + 3. Z's burst is therefore at the pins within
+  // 3L + 128 cycles of the answer with the terms at the pins added, 992
+  // cycles. A hold that runs to the third round adds L.
+  //
+  // clk_core runs at 400 MHz, as in the capped case, so that the answer
+  // follows the swap within a few tens of cycles.
+  localparam int SWAPDROP_HOLDER = 100;         // H
+  localparam int SWAPDROP_WATCHED = 101;        // Z
+  localparam int SWAPDROP_OTHERS[2] = '{40, 180};
+  localparam int SWAPDROP_HOLDER_SLOT = 0;
+  localparam int SWAPDROP_WATCHED_SLOT = 128;
+  localparam int SWAPDROP_EPISODE = 9;          // rounds from one round with H to the next
+  localparam int SWAPDROP_FIRST = 4;            // round of the nine whose write names H
+  localparam int SWAPDROP_EPISODES = 8;
+  localparam int SWAPDROP_HOLDER_CREDITS = 26;
+  localparam int SWAPDROP_WATCHED_CREDITS = 30;
+  localparam int SWAPDROP_OTHER_CREDITS = 100;
+  localparam int SWAPDROP_PACKET = 960;         // one burst of H or Z
+  localparam int SWAPDROP_AHEAD = 3;            // busy holds that can come before H's grant
+  localparam int SWAPDROP_EXTRA = 400;          // clk_core cycles watched past the bound
+
   // HOLD SWEEP
   // Every channel number gets one slot of a short calendar beside busy
   // channels, so a claim, or a branch of the claim search, that misses one
@@ -1216,6 +1260,246 @@ package tb_ring_room_tests;
       $display("FIGURE swapgrowth_after_return_cycles %0d", (burst_at < 0) ? -1 : burst_at - returned);
     endtask
 
+    // TEST: SWAPDROP
+    bit     drop_running;
+    bit     drop_busy;
+    longint drop_starts[$];               // answer edge of the swap to each round with H
+    bit     drop_macros[$];               // macro of that round
+
+    task drop_master(logic [8:0] busy_slot);
+      logic [31:0] control;
+      int rounds;
+      bit named;
+      rounds = 0;
+      named = 0;
+      while (drop_running) begin
+        env.arm_swap();
+        env.reg_write(REG_CAL + 16'(4 * SWAPDROP_HOLDER_SLOT),
+                      {23'h0, (rounds % SWAPDROP_EPISODE == SWAPDROP_FIRST) ? env.slot(SWAPDROP_HOLDER) : busy_slot});
+        swap_edges.push_back(env.core_edges);
+        env.active_calendar = !env.active_calendar;
+        if (named) begin
+          drop_starts.push_back(env.core_edges);
+          drop_macros.push_back(env.active_calendar);
+        end
+        named = rounds % SWAPDROP_EPISODE == SWAPDROP_FIRST;
+        rounds++;
+      end
+
+      // H back in for the drain
+      env.arm_swap();
+      env.reg_write(REG_CAL + 16'(4 * SWAPDROP_HOLDER_SLOT), {23'h0, env.slot(SWAPDROP_HOLDER)});
+      env.active_calendar = !env.active_calendar;
+      env.arm_swap();
+      env.wait_swap(control);
+      drop_busy = 0;
+    endtask
+
+    // Longest time from a slot of a busy channel to its next one, in the
+    // calendar of round k.
+    function int drop_busy_gap(logic [8:0] calendar[$]);
+      int gap;
+      int last;
+      int first;
+      gap = 0;
+      foreach (SWAPDROP_OTHERS[i]) begin
+        first = -1;
+        last = -1;
+        foreach (calendar[n]) begin
+          if (calendar[n] == env.slot(SWAPDROP_OTHERS[i])) begin
+            if (first < 0) begin
+              first = n;
+            end else if (n - last > gap) begin
+              gap = n - last;
+            end
+            last = n;
+          end
+        end
+        if (first + calendar.size() - last > gap) begin
+          gap = first + calendar.size() - last;
+        end
+      end
+      return gap;
+    endfunction
+
+    task test_swapdrop();
+      int channels[$];
+      int credits[$];
+      logic [8:0] calendar[$];
+      logic [8:0] calendar_k[$];
+      longint spans[$];
+      longint bound;
+      longint grant_latest;
+      longint start;
+      longint wait_cycles;
+      longint holder_bursts;
+      longint watched_bursts;
+      longint target;
+      longint visible;
+      longint longest;
+      longint shortest;
+      longint gap;
+      longint widest;
+      longint narrowest;
+      int busy_gap;
+      int tested;
+      int misses;
+      int early;
+      int turn;
+
+      // calendars
+      turn = 0;
+      for (int n = 0; n < SWAPHOLD_SLOTS; n++) begin
+        if (n == SWAPDROP_WATCHED_SLOT) begin
+          calendar.push_back(env.slot(SWAPDROP_WATCHED));
+        end else begin
+          calendar.push_back(env.slot(SWAPDROP_OTHERS[turn % $size(SWAPDROP_OTHERS)]));
+          turn++;
+        end
+      end
+      calendar_k = calendar;
+      calendar_k[SWAPDROP_HOLDER_SLOT] = env.slot(SWAPDROP_HOLDER);
+
+      // H must be granted before the wrap that opens round k + 1 leaves S4,
+      // and Z's slot must come after the queue is read out under its hold.
+      busy_gap = drop_busy_gap(calendar_k);
+      grant_latest = SWAPDROP_HOLDER_SLOT + WAIT_S0_TO_S4 + WAIT_GRANT;
+      for (int i = 0; i < SWAPDROP_AHEAD; i++) begin
+        grant_latest += busy_gap + WAIT_GRANT + (WAIT_DRAIN * 9 + 7) / 8;
+      end
+      if (grant_latest >= SWAPHOLD_SLOTS - 1 + WAIT_S0_TO_S4) begin
+        fail($sformatf("bench fault: H may be granted on edge W + %0d, after round k", grant_latest));
+      end
+      if (SWAPDROP_WATCHED_SLOT + 3 < WAIT_S0_TO_S4 + 1 + (WAIT_DRAIN * 9 + 7) / 8) begin
+        fail("bench fault: Z's slot comes before the queue is read out under its hold");
+      end
+      bound = spans_bound(3 * SWAPHOLD_SLOTS + SWAPDROP_WATCHED_SLOT, spans);
+      swap_load(calendar, calendar);
+
+      // traffic and swaps
+      channels = '{SWAPDROP_HOLDER, SWAPDROP_WATCHED};
+      credits = '{SWAPDROP_HOLDER_CREDITS, SWAPDROP_WATCHED_CREDITS};
+      foreach (SWAPDROP_OTHERS[i]) begin
+        channels.push_back(SWAPDROP_OTHERS[i]);
+        credits.push_back(SWAPDROP_OTHER_CREDITS);
+      end
+      env.use_channels(channels, credits);
+      env.core_slow_ns = SWAPCAPPED_CORE_NS;
+      env.watchdog_cycles = env.core_edges + (SWAPDROP_EPISODES + 1) * SWAPDROP_EPISODE * SWAPHOLD_SLOTS + SWAPHOLD_DRAIN + 60000;
+      void'(env.west.send(SWAPDROP_HOLDER, SWAPDROP_PACKET));
+      env.feed(channels[2:$], 1000000, 2, SWAPHOLD_PACKET, SWAPHOLD_PACKET);
+      swap_edges.delete();
+      drop_starts.delete();
+      drop_macros.delete();
+      drop_running = 1;
+      drop_busy = 1;
+      fork
+        drop_master(calendar[SWAPDROP_HOLDER_SLOT]);
+      join_none
+
+      // one packet of Z in each episode
+      tested = 0;
+      misses = 0;
+      early = 0;
+      longest = 0;
+      shortest = -1;
+      for (int episode = 0; episode < SWAPDROP_EPISODES; episode++) begin
+        while (drop_starts.size() <= episode) begin
+          @(env.core_tick);
+        end
+        start = drop_starts[episode];
+        holder_bursts = env.east.bursts_channel[SWAPDROP_HOLDER];
+        while (env.core_edges < start + SWAPDROP_WATCHED_SLOT) begin
+          @(env.core_tick);
+        end
+        watched_bursts = env.east.bursts_channel[SWAPDROP_WATCHED];
+        target = env.west.taken_channel[SWAPDROP_WATCHED] + SWAPDROP_PACKET / 64;
+        void'(env.west.send(SWAPDROP_WATCHED, SWAPDROP_PACKET));
+        visible = -1;
+        while (env.east.bursts_channel[SWAPDROP_WATCHED] == watched_bursts && env.core_edges - start < bound + SWAPDROP_EXTRA) begin
+          @(env.core_tick);
+          if (visible < 0 && env.west.taken_channel[SWAPDROP_WATCHED] >= target) begin
+            visible = env.core_edges + 1;
+          end
+        end
+
+        // An episode in which H won is not counted, and H gets a new packet.
+        if (env.east.bursts_channel[SWAPDROP_HOLDER] != holder_bursts) begin
+          note($sformatf("swapdrop episode %0d: channel %0d won in its round, so its hold was not tested", episode, SWAPDROP_HOLDER));
+          while (env.east.bursts_channel[SWAPDROP_WATCHED] == watched_bursts && env.core_edges - start < 2 * bound) begin
+            @(env.core_tick);
+          end
+          void'(env.west.send(SWAPDROP_HOLDER, SWAPDROP_PACKET));
+          continue;
+        end
+        tested++;
+        if (visible < 0 || visible - start > SWAPHOLD_SLOTS) begin
+          fail($sformatf("bench fault: the packet of channel %0d was buffered %0d clk_core cycles after the swap, not within a round", SWAPDROP_WATCHED, visible - start));
+        end
+        if (env.east.bursts_channel[SWAPDROP_WATCHED] == watched_bursts) begin
+          misses++;
+          fail($sformatf("channel %0d: no burst in %0d clk_core cycles after the swap to the round of channel %0d, bound %0d",
+                         SWAPDROP_WATCHED, env.core_edges - start, SWAPDROP_HOLDER, bound));
+          continue;
+        end
+        wait_cycles = env.east.last_burst_time[SWAPDROP_WATCHED] - start;
+        note($sformatf("swapdrop episode %0d: round k in macro %0d, burst of channel %0d %0d clk_core cycles after the swap",
+                       episode, drop_macros[episode], SWAPDROP_WATCHED, wait_cycles));
+        if (wait_cycles > longest) begin
+          longest = wait_cycles;
+        end
+        if (shortest < 0 || wait_cycles < shortest) begin
+          shortest = wait_cycles;
+        end
+        if (wait_cycles < 3 * SWAPHOLD_SLOTS) begin
+          early++;
+        end
+        if (wait_cycles > bound) begin
+          misses++;
+          fail($sformatf("channel %0d: burst %0d clk_core cycles after the swap to the round of channel %0d (macro %0d), bound %0d",
+                         SWAPDROP_WATCHED, wait_cycles, SWAPDROP_HOLDER, drop_macros[episode], bound));
+        end
+      end
+
+      // H is back in the last calendar for the drain.
+      env.feed_left = 0;
+      drop_running = 0;
+      while (drop_busy) begin
+        @(env.core_tick);
+      end
+      env.drain();
+      env.core_slow_ns = 0.0;
+      env.expect_status(5'h0);
+
+      // a swap at every wrap
+      widest = 0;
+      narrowest = 0;
+      for (int i = 1; i < swap_edges.size(); i++) begin
+        gap = swap_edges[i] - swap_edges[i - 1];
+        if (gap > widest) begin
+          widest = gap;
+        end
+        if (i == 1 || gap < narrowest) begin
+          narrowest = gap;
+        end
+      end
+      if (widest >= 3 * SWAPHOLD_SLOTS / 2 || narrowest <= SWAPHOLD_SLOTS / 2) begin
+        fail($sformatf("calendar swaps seen %0d to %0d clk_core cycles apart, not one round", narrowest, widest));
+      end
+
+      $display("FIGURE swapdrop_episodes_tested %0d", tested);
+      $display("FIGURE swapdrop_longest_wait_cycles %0d", longest);
+      $display("FIGURE swapdrop_shortest_wait_cycles %0d", shortest);
+      $display("FIGURE swapdrop_wait_bound_cycles %0d", bound);
+      $display("FIGURE swapdrop_wait_misses %0d", misses);
+      $display("FIGURE swapdrop_wins_under_the_hold %0d", early);
+      $display("FIGURE swapdrop_swap_spacing_min_cycles %0d", narrowest);
+      $display("FIGURE swapdrop_swap_spacing_max_cycles %0d", widest);
+      if (tested == 0) begin
+        fail($sformatf("channel %0d won in each of its rounds, so no hold was tested", SWAPDROP_HOLDER));
+      end
+    endtask
+
     // TEST: HOLDSWEEP
     // Only the slots that differ from the shadow are written, since the busy
     // slots stay where they are from phase to phase.
@@ -1486,6 +1770,7 @@ package tb_ring_room_tests;
         "swapmoved": test_swapmoved();
         "swapcapped": test_swapcapped();
         "swapgrowth": test_swapgrowth();
+        "swapdrop": test_swapdrop();
         default: fail($sformatf("unknown test %s", name));
       endcase
       $display("TEST %s: %0d errors", name, error_count - errors_before);
@@ -1495,7 +1780,7 @@ package tb_ring_room_tests;
   function automatic bit owns(string name);
     return name == "ringfirst" || name == "roomhold" || name == "starvecal" || name == "holdsweep"
         || name == "swaphold" || name == "swapmoved"
-        || name == "swapcapped" || name == "swapgrowth";
+        || name == "swapcapped" || name == "swapgrowth" || name == "swapdrop";
   endfunction
 
   // The tests named here run first, and the rest of the list goes on to
