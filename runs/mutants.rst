@@ -433,3 +433,9 @@ the bit of macro 1 stuck fails it in the four episodes where that macro
 runs last (1,152 to 1,174 cycles against 992), and one with the bit of
 macro 0 stuck in the other four. Survivors 5, 96 and 109 are as before.
 
+The same sign-off subset at 6a0041d, with ``swapdrop`` in the bench,
+passed: 29 of 30 over all modules and 18 of 20 in control logic (2,496 s),
+with mutant 7 caught on the bench line of the swap runs; lines 100% and
+branches 99.77%; the bench runs took 309 s in all. ``make bench-random``
+passes all 48 runs at that commit.
+

@@ -359,11 +359,26 @@ clock tree. Overflow is the global placer's routing estimate.
        taken to sign-off (runs/claims-3.rst)
      - 120,658 cells before fill; SLVT 10.08%
 
+   * - swap-1
+     - 9b97059 (flow a74b0a0)
+     - the flow from an empty build folder on the hold across calendar
+       swaps, ``make eco_fix``; first detailed route, then ``eco_prepare``
+       when recorded
+     - place -89 ps worst; global route -135 ps before and -84 ps after
+       the repair
+     - -2.64 at placement, -1.11 at global route after the repair
+     - -1 ps at global route
+     - 0 after 11 extra rounds, 1,443,875 um
+     - first detailed route clean after six rounds (67 minutes,
+       1,208,804 um, 0 antenna violations)
+     - 89,486 synthesized cells, 114,414 at global route; die 46,092 um2,
+       51.92% at floorplan
+
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
 trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
 sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL),
-``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst``, ``eco-8.rst``, ``eco-9.rst`` and ``eco-10.rst`` (the ECOs of route-3), ``claims-1.rst`` and ``claims-3.rst`` (the flow on the room hold claims), ``room-hold.rst``
+``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst``, ``eco-8.rst``, ``eco-9.rst`` and ``eco-10.rst`` (the ECOs of route-3), ``claims-1.rst`` and ``claims-3.rst`` (the flow on the room hold claims), ``swap-1.rst`` (the flow on the hold across calendar swaps), ``room-hold.rst``
 (the other channels during a room hold) and ``mutants.rst``.
