@@ -362,15 +362,15 @@ clock tree. Overflow is the global placer's routing estimate.
    * - swap-1
      - 9b97059 (flow a74b0a0)
      - the flow from an empty build folder on the hold across calendar
-       swaps, ``make eco_fix``; first detailed route, then ``eco_prepare``
-       when recorded
+       swaps, ``make eco_fix``, stopped after ``eco_route``
      - place -89 ps worst; global route -135 ps before and -84 ps after
        the repair
      - -2.64 at placement, -1.11 at global route after the repair
      - -1 ps at global route
      - 0 after 11 extra rounds, 1,443,875 um
      - first detailed route clean after six rounds (67 minutes,
-       1,208,804 um, 0 antenna violations)
+       1,208,804 um, 0 antenna violations); ``eco_route`` clean after
+       eight (1,218,045 um), setup -163 ps on the flow's extraction
      - 89,486 synthesized cells, 114,414 at global route; die 46,092 um2,
        51.92% at floorplan
 

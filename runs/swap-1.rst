@@ -89,10 +89,28 @@ claims RTL:
     eco_prepare: 205 clock nets split after 1134 gates were sized, 438 buffers, 0 port registers left on their nets
     eco_prepare: shift hold 10 ps, 117461 cells
 
-The run went on into ``eco``, ``eco_grt`` and ``eco_route`` and was
-stopped at the end of the session, so its routed database ends at
-``eco_prepare`` and the next run starts from ``eco``. The stages after it,
-sign-off, ``make checks`` and the hand-off views of this RTL were not
-reached. ``eco_fix_route`` needs a mend before this database reaches it:
-on claims-3 its rerouted nets followed the global router's detours round
-the macro columns (runs/claims-3.rst).
+``eco`` repaired on the routed wires, and ``eco_route`` routed the whole
+block again from ``eco_grt``'s guides:
+
+::
+
+    eco: routed: func setup -99 ps, TNS -2405 ps, hold -2 ps, hold with scan_en free -40 ps, 117461 cells
+    eco: repaired, unrouted nets at their pins only: func setup 5 ps, TNS 0 ps, hold -2 ps, hold with scan_en free -40 ps, 117676 cells
+    eco_grt: wires of 108776 nets cleared
+    [INFO DRT-0199]   Number of violations = 45984.   (then 8393, 6954, 259, 18, 2, 2, 0)
+    Total wire length = 1218045 um.
+    Total number of vias = 1430237.
+    [INFO DRT-0267] cpu time = 11:39:04, elapsed time = 01:04:48, memory = 39050.80 (MB), peak = 45556.30 (MB)
+    [INFO ANT-0001] Found 0 pin violations.
+    eco_route: func setup -163 ps, TNS -4048 ps, hold -16 ps, hold with scan_en free -37 ps, 117676 cells
+    eco_route: 4502 s
+
+The second full route is clean after eight rounds, in 65 minutes of
+routing and 75 for the stage. On the flow's extraction setup reads
+-163 ps (TNS -4.05 ns), against -101 ps at the same stage of claims-3;
+the paths were not read. The run was stopped after ``eco_route``, at the
+end of the session, so the next run starts from ``eco_vt``. The stages
+after it, sign-off, ``make checks`` and the hand-off views of this RTL
+were not reached. ``eco_fix_route`` needs a mend before this database
+reaches it: on claims-3 its rerouted nets followed the global router's
+detours round the macro columns (runs/claims-3.rst).

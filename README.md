@@ -21,10 +21,11 @@ channel number order. Both changes had their own review
 (doc/design_review.rst, H1 to H5 and S1 to S8).
 
 A flow from an empty build folder on the current RTL, swap-1
-(runs/swap-1.rst), has reached its first detailed route, which is clean
-after six rounds (1,208,804 um, 67 minutes at 12 threads), and the ECO
-stages after it. Its ECO stages, sign-off run and hand-off views are not
-finished, so the timing, slew, clock and sign-off figures below are of
+(runs/swap-1.rst), has routed the block clean twice: the first detailed route after six
+rounds (1,208,804 um, 67 minutes at 12 threads) and `eco_route` after
+eight (1,218,045 um), where the flow's extraction reads setup -163 ps.
+The ECO stages from `eco_vt` on, the sign-off run and the hand-off views
+are not done, so the timing, slew, clock and sign-off figures below are of
 earlier layouts, each named in its row.
 
 The last finished layout, claims-3 (runs/claims-3.rst, the picture above),
@@ -87,6 +88,7 @@ reason from a report, a review finding or a failing test.
 | global route overflow | 0 | 0 after 11 extra rounds, 1,443,875 um, 35.7% of the resources | 9b97059, swap-1 |
 | setup / hold at global route, func, SS and FF loaded | 0 | setup -135 ps before and -84 ps after the repair (TNS -1.11 ns); hold -25 and -1 ps; open | 9b97059, swap-1 |
 | detailed route violations | 0 | 0 after six rounds, 67 minutes at 12 threads, 1,208,804 um, 0 antenna violations | 9b97059, swap-1 |
+| setup / hold after the second full route (`eco_route`), swap-1, flow's extraction | 0 | route clean after eight rounds, 1,218,045 um; setup -163 ps, TNS -4.05 ns; hold -16 ps (-37 ps with scan_en free); open, the ECO stages from `eco_vt` on not run | 9b97059, swap-1 (runs/swap-1.rst) |
 | gate-level simulation, synthesized and final netlists, three random starts and all ones | pass | 24 of 24 on eco-10 (RTL 8194512); not run on the current RTL | 4872824 layout, runs/eco-10.rst (sign-off run) |
 | setup / hold, claims-3 (RTL 950d9af), `eco_close`'s reading (one corner a session, extraction first) | 0 | setup func SS -43.9 ps (TNS -80.2 ps), TT +86.2, FF +157.9 ps; hold func -184.1 / -186.4 / -189.6 ps at SS / TT / FF behind long rerouted nets; shift setup +478.4 ps or more, shift hold +17.5 / +6.8 / -1.4 ps; 21 data pins over 300 ps; not taken to sign-off; open | 19a131e, runs/claims-3.rst (`make final`) |
 | ECO route among kept wires, claims-3 | 0 | 0 violations after seven rounds, 1,254,623 um, 0 antenna violations, one stop on `DRT-1231` | 19a131e, runs/claims-3.rst |
