@@ -499,11 +499,12 @@ Its findings led to the rule that the specification now gives.
        calendars some wraps pass without a swap, and a channel in one
        calendar only can miss three rounds in a row, which brings H2 back
        for it.
-     - minor
-     - The specification says that such a channel has no bound and needs a
-       slot in both calendars. A round that ends with no swap no longer
-       drops the hold on its own, so one late swap costs nothing.
-     - none
+     - serious
+     - The hold of a channel that only the other macro may name is parked
+       for that macro and taken back while the swap that brings it in is
+       armed (P1 below). The bound counts swaps of the ring, not rounds
+       missed in a row.
+     - ``swapreturn``; message model CONFIG 19 and 20
    * - S8
      - The grant uses a search result one edge old, so it can go to a
        channel whose claim cleared on the edge the hold was dropped.
@@ -513,3 +514,93 @@ Its findings led to the rule that the specification now gives.
        each other channel with a claim.
      - none
 
+
+Parked holds
+------------
+
+The fix of S7 changed the architecture after freeze once more, so it had a
+review on the same terms as the two before it: the requirements, the
+specification and the RTL, with the cases below worked by hand against the
+text. The reported case, a channel H in one slot of calendar A, with A in
+for one round and B for three to five, is P1. The message model's runs of
+the case are CONFIG 19 to 21 (doc/models.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - H is granted inside a round of A, after its slot. The first whole
+       round of B clears B's bit, the third drops the hold by the round
+       count just before A comes back, and H's next decision is refused
+       behind the next holder. The pattern repeats, so H gets no burst
+       while eight other channels send 2,215.
+     - serious
+     - At a wrap that ends a whole round without H, the hold is kept only
+       into a round of a macro that may name H. If only the other macro
+       may, the hold is parked for it, and taken back while the swap that
+       brings it in is armed. The bound counts swaps armed early enough,
+       not rounds missed in a row.
+     - ``swapreturn`` (fails on the rule before, passes now); message
+       model CONFIG 19 (the rule before: channel 2 starved) and CONFIG 20
+       (park and return: passes)
+   * - P2
+     - A return takes the hold over from a granted holder whose winning
+       decision is already in S3 or S4.
+     - minor
+     - None needed. The holder is put aside, its decision then counts as
+       another channel's in the room test, so the returned hold keeps its
+       room, and a win of its own clears the put-aside as it leaves S4.
+       The bound of the returned hold counts the cells in the queue or in
+       S4 on the take edge, as for a grant.
+     - RTL assertions (the put-aside has no claim, is not parked and
+       stands only beside a returned hold) on every run; no run was
+       counted for how many take-overs it makes
+   * - P3
+     - Several channels parked for the same macro. A returned hold is not
+       taken over, so only one of them returns at each swap.
+     - minor
+     - The text gives the bound as m + 1 early swaps for a channel with m
+       others parked for its macro, and the scan takes them in channel
+       order round from the last one that returned.
+     - none: no bench run parks more than one channel at a time
+   * - P4
+     - A channel parked for a macro that the ring has since rewritten
+       without it.
+     - minor
+     - The return sets only that macro's bit, so the round of that macro
+       without H clears it and the hold drops for good, after at most one
+       round. The text states it.
+     - none: no bench run rewrites the calendar of a parked channel
+   * - P5
+     - A channel in neither calendar whose bit is set again every round by
+       a write and an overwrite of a shadow slot (S6), which could park and
+       return for ever.
+     - minor
+     - A third whole round in a row without H drops the hold without
+       parking it, and a returned hold that runs a round without H
+       clears its only bit and drops.
+     - ``swapcapped``; RTL assertion (no hold past three whole rounds
+       without a decision) on every run
+   * - P6
+     - The parked channels are found by a scan of one channel an edge, so
+       a return can come up to 256 edges after the park, too late for a
+       swap armed just after the park.
+     - minor
+     - An early swap is one whose wrap comes at least 322 + 2P cycles
+       after the wrap where C parked, and armed at least 66 + 2P cycles
+       before its wrap. The text states both conditions.
+     - ``swapreturn`` (its swaps are armed 512 to 1,023 cycles before the
+       wrap); the condition itself is not varied by any run
+   * - P7
+     - Area: a parked bit per channel and macro adds 512 flip-flops, and a
+       second search tree over them added 245 um2 at synthesis.
+     - minor
+     - The scan replaces the second tree. The outline grows to keep the
+       floorplan at 52%, within the die area goal.
+     - floorplan check of the flow (runs/park-1.rst)

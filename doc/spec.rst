@@ -63,10 +63,10 @@ traffic on all 256 channels in turn keeps flowing. The limit of 255 keeps
 the difference between bytes in and bytes scheduled below 2^14 and the
 difference between EOPs in and EOPs passed below 2^8, so neither counter
 wraps to zero (255 x 64 = 16,320). With this rule every XON channel that
-is missing from at most two rounds of the active calendar in a row can
-always progress, across calendar swaps too. The message model checks this for the credits,
-and the room hold bounds the wait for room in the burst queue (see "Burst
-queue stall").
+keeps coming back to the active calendar can always progress, across
+calendar swaps too and however many rounds in a row it misses. The message
+model checks this for the credits, and the room hold bounds the wait for
+room in the burst queue (see "Burst queue stall").
 
 Clocks
 ------
@@ -690,12 +690,13 @@ channel at a time, and a claim for every channel that waits for it:
   of cells or because another channel holds the room, sets the claim of its
   channel as it leaves S4. A later decision of that channel that wins, or
   that asks for nothing, clears the claim;
-- when no channel holds the room, the hold is granted to the first channel
-  with a claim after the last holder, in channel number order from 0 to
-  255 and round again, and the grant clears that claim. The search runs
-  from registers and its result is registered, so the grant comes two edges
-  after the claim, or one edge after the hold is dropped, and it uses the
-  claims as they stood one edge before;
+- when no channel holds the room, none is put aside and no return is due,
+  the hold is granted to the first channel with a claim after the last
+  channel granted, in channel number order from 0 to 255 and round again,
+  and the grant clears that claim. The search runs from registers and its
+  result is registered, so the grant comes two edges after the claim, or
+  one edge after the hold is dropped, and it uses the claims as they stood
+  one edge before;
 - while channel H holds the room, a decision of another channel wins only
   if after its burst, counted as BurstMax cells, one entry and BurstMax
   cells are still free. The test uses the free figures and the burst in S4
@@ -704,22 +705,42 @@ channel at a time, and a claim for every channel that waits for it:
   that asks for nothing, drops the hold as it leaves S4. A refused one
   keeps it and sets no claim;
 - a wrap of the active calendar (the edge where its last slot leaves S4)
-  that ends a whole round with no decision of H drops the hold when
-  neither calendar macro may name H, or when it is the third such round in
-  a row. Otherwise the hold and the claims stay across the wrap, with a
-  swap or without.
+  that ends a whole round with no decision of H keeps the hold when the
+  macro of the next round may name H. Otherwise the hold is parked for the
+  other macro when that one may name H, and it drops when neither may.
+  Parking drops the hold and marks H parked for that macro. The third such
+  round in a row drops the hold whatever the bits. The claims stay across
+  every wrap, with a swap or without;
+- a scan steps through the channel numbers, one an edge from 0 to 255 and
+  round again, and rests on a channel that is parked for the shadow macro
+  until it is no longer. While a swap is armed, the channel that the scan
+  rests on takes the hold back on the next edge. It returns at once when
+  no channel holds the room and none is put aside. Otherwise it takes the
+  hold over from a holder that was granted or resumed it, and that holder
+  is put aside. A hold that was taken back is not taken over, and the
+  return then waits while the swap stays armed. A channel parked for the
+  shadow is therefore found within 256 edges of its park, or of the
+  previous return of that macro when others were parked before it;
+- a channel put aside resumes the hold on the edge after the returned hold
+  ends, before any grant or return, unless a decision of its own wins or
+  asks for nothing first. Its decisions meanwhile follow the rules of
+  other channels but set no claim;
+- a parked channel stays parked until it takes the hold back or is
+  granted it, or until a decision of its own wins or asks for nothing. Its
+  refused decisions set its claim as any other channel's do.
 
 The terms of the last rule are these:
 
-- a round is whole if the wrap that opens it leaves S4 after the grant
-  edge. A decision of H that leaves S4 on a wrap counts as one before that
+- a round is whole if the wrap that opens it leaves S4 after the edge on
+  which H took the hold by a grant, a return or a resume. A decision of H that leaves S4 on a wrap counts as one before that
   wrap;
 - the wrap is marked on the slot as the pointer reads it and travels with
   it through the pipeline, whether the slot is valid or not. The slot's
   macro, a swap on that wrap and every ring write of a calendar slot travel
   beside it, so each reaches S4 in the order in which it happened;
 - for each of the two calendar macros the scheduler keeps a bit, "may name
-  H". Both are set at the grant. A macro that runs a whole round with no
+  H". Both are set at a grant and at a resume, and a return sets only the
+  bit of the macro that it returns for. A macro that runs a whole round with no
   decision of H clears its bit. A write of a valid slot naming H sets the
   bit of the macro written, and so does a swap that brings a macro in at a
   length above that of its last run, since slots past the old length come
@@ -729,61 +750,92 @@ The terms of the last rule are these:
   there. A ``CAL_CTRL`` write with no swap armed arms it from the next
   edge, so one on the edge of a wrap arms the next wrap.
 
-From the edge on which H takes the hold, other channels fill the queue only
-as far as leaves room for H. H therefore wins at its first decision whose S3
-begins after the dequeue has read every cell that was in the queue or in S4
-on that edge, at most 31 cells. With ``pk_ready`` high throughout that is
-at most 2 x 31 + 4 = 66 clk_core cycles after the edge. The
-queue holds 31 cells, the most that its 5-bit free count can hold, so that
-at BurstMax 15 a BurstMax burst of another channel still goes in beside the
-held room once at most one cell is queued.
+From the edge on which H takes the hold, by a grant, a return or a resume,
+other channels fill the queue only as far as leaves room for H. H therefore
+wins at its first decision whose S3 begins after the dequeue has read every
+cell that was in the queue or in S4 on that edge, at most 31 cells. With
+``pk_ready`` high throughout that is at most 2 x 31 + 4 = 66 clk_core cycles
+after the edge. The queue holds 31 cells, the most that its 5-bit free count
+can hold, so that at BurstMax 15 a BurstMax burst of another channel still
+goes in beside the held room once at most one cell is queued.
 
-A channel that is missing from at most two rounds in a row keeps the hold
-until it wins. A macro clears its bit only after a whole round without H,
-and the ring can put H back only by a write, which sets the bit. After one
-or two rounds without H, the macro that last ran a round with H has
-therefore not cleared its bit unless it was written since, and a calendar
-written with H has its bit set.
+A hold stands over a whole round without H only into a round of a macro that
+may name H. A macro clears its bit after a whole round without H, a round
+follows one of its own macro only when no swap comes between, and writes
+land in the shadow only. Two whole rounds in a row without H therefore leave
+both bits clear unless a write named H or a swap lengthened a macro since.
+Such marks did not bring H back, so the third such round drops the hold.
 
-Let D be the longest time, while H holds the room, from the grant or a
-decision of H to its next decision, and L the longest active calendar in
-that time, at most 256 slots. A hold lasts at most D + 68 + 2P cycles from
-its grant to the next grant, where P is the number of clk_half cycles in it
-with ``pk_ready`` low, since each of them holds back the read of one cell.
-With g the most rounds in a row without H, D is at most (g + 1) x L when H
-keeps its slots in calendars of one length, and (g + 2) x L - 1 when a swap
-moves its slot. So:
+Let D be the longest time, while H holds the room, from the edge on which it
+took the hold or a decision of H to its next decision, and L the longest
+active calendar in that time, at most 256 slots. A hold lasts at most
+D + 68 + 2P cycles from the edge on which it is taken to the next grant,
+return or resume, where P is the number of clk_half cycles in it with
+``pk_ready`` low, since each of them holds back the read of one cell. So:
 
 - a channel in every calendar at the same slots holds for at most
   L + 68 + 2P cycles;
-- a channel missing from at most two rounds in a row holds for at most
-  4L + 68 + 2P cycles;
-- a channel that is missing from three or more rounds in a row, that has
-  left both calendars, or that is named only by a shadow calendar that is
-  not swapped in, gives the hold up at the latest at the end of its third
-  whole round, less than 4L + 5 cycles after the grant;
-- a channel that is in neither calendar from its grant on, with a swap at
-  the end of each of its first two whole rounds and no write that names
-  it, gives the hold up at the end of the second, less than 3L + 5 cycles
-  after the grant, since each macro has then run a whole round without
-  it.
+- a channel in one of two calendars that are swapped at every wrap holds for
+  at most 2L + 68 + 2P cycles, and 3L + 67 + 2P when a swap moves its slot;
+- a returned hold is taken less than one round before its macro comes in,
+  and that macro may name H, so it lasts at most 2L + 68 + 2P cycles
+  unless a write names H or a swap lengthens a macro meanwhile;
+- any other hold ends by a decision of H, or is parked or dropped at the end
+  of the third whole round without one at the latest, less than 4L + 5
+  cycles after the edge on which it was taken.
 
-Every hold therefore ends within 4L + 68 + 2P cycles.
+Every hold therefore ends within 4L + 68 + 2P cycles. A channel put aside
+has its hold split by one returned hold.
+
+A channel that has left both calendars, or that only a shadow calendar
+that is not swapped in names, gives the room up within 4L + 5 cycles of the
+grant. A parked channel holds no room. If the ring swaps its macro in again,
+it takes the hold back for at most that one round and, unless a write named
+it meanwhile, then drops it for good, since both bits are then clear. A
+channel that is in neither calendar from its grant on, with a swap at the
+end of each of its first two whole rounds and no write that names it, gives
+the hold up at the end of the second, less than 3L + 5 cycles after the
+grant, since each macro has then run a whole round without it.
 
 A channel C that stays XON and asks for a burst keeps its claim from its
-first refused decision until it is granted the hold, also in rounds of
-calendars that lack it. The grants pass through the channel numbers in
-order, so before C the hold is released once by its holder of that time
-and granted at most once to each other channel with a claim. If C is
-missing from at most two rounds in a row, C therefore wins within the sum
-of K + 2 holds, at most
+first refused decision until it takes the hold, also in rounds of calendars
+that lack it. The grants pass through the channel numbers in order from the
+last channel granted, and returns and resumes leave that order alone, so
+before C is granted the hold is released once by its holder of that time and
+granted at most once to each other channel with a claim. Returns come in
+between. C therefore takes the hold, by a grant or a return, within
 
-    (K + 2) x (4L + 68) + 2P
+    (K + 2) x (4L + 68) + R x (4L + 68) + 2P
 
 clk_core cycles of the edge on which its first refused decision leaves S4,
 with each hold taken at its own D + 68 where that is known. K is the number
-of other channels with a claim, and P counts the clk_half cycles with
-``pk_ready`` low in that time.
+of other channels with a claim, R the number of returns of other channels in
+that time, at most one for each swap armed in it (each at its own
+2L + 68 where no write names the channel), and P counts the clk_half
+cycles with ``pk_ready`` low in that time. A channel that keeps its slots in
+every calendar then wins in the same hold, within the sum.
+
+A channel that is missing from rounds may lose the hold before its next
+decision, but only by parking it, and parking keeps it for its macro. C
+parks at a wrap that ends a whole round without it when the next round's
+macro may not name it, such as the end of the first round of B when B runs
+several rounds in a row. Let M be the macro of C's next slot, and call a
+swap that brings M in early if it is armed at least 66 + 2P clk_core cycles
+before the wrap where it takes effect, after the edge on which C took the
+hold, and that wrap comes at least 322 + 2P cycles after any wrap where C
+parked the hold. At an early swap at which no returned hold stands and no
+other channel parked for M returns, C wins in the round of M that the swap
+opens. If C still holds the room when the swap is armed, its hold reaches
+into that round, since M may name it. If C has parked it, C returns on the
+edge after the later of the arming and the scan reaching C, at least
+66 + 2P cycles before the wrap. The scan takes the parked channels of M in
+channel order round from the last one that returned, one for each swap, so
+with m other channels parked for M, C wins within m + 1 early swaps at
+which no returned hold stands. The bound counts swaps of the ring and not
+the rounds that C misses, so it holds however long M stays out. A swap
+armed later than that can still let C win, and at worst leaves C refused
+once in the round, holding the room until its next decision or the next
+park.
 
 - For a 220-slot calendar with one slot for C and eight other busy channels,
   all holds have D = L and the bound is 10 x 288 = 2,880 cycles plus 2P,
@@ -792,17 +844,17 @@ of other channels with a claim, and P counts the clk_half cycles with
   and eight busy channels at the same slots in both, the busy channels'
   holds have D = L and C's D = 2L, and the bound is 9 x 324 + 580 = 3,496
   cycles plus 2P, about 14 rounds.
+- For the same two calendars with calendar A in for one round and B for
+  three to five, C in one slot of A only and the eight busy channels at the
+  same slots in both, no other channel parks, so R = 0 and C takes the
+  hold within 10 x 1,092 = 10,920 cycles plus 2P of its first refused
+  decision. It wins at the latest in the first round of A that opens with
+  a swap armed after that time and at least 66 + 2P cycles before its
+  wrap, at least 322 + 2P cycles after the end of the first round of B
+  before it.
 
-The testbench checks both from the ports, with the terms that it cannot see
-there added.
-
-A channel that is missing from three or more rounds in a row has no bound.
-A hold granted while it is away is given up before it comes back, and its
-claim is set again only by its next refused decision, so the grants can
-fall in its absence every time. The ring arms each swap only after it has
-read ``SWAP`` at 0, so with short calendars some wraps pass without a swap,
-and a channel in one calendar only can then miss three rounds in a row.
-Such a channel needs a slot in both calendars.
+The testbench checks all three from the ports, with the terms that it
+cannot see there added.
 
 Packer
 ------

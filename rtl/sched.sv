@@ -184,7 +184,20 @@ module sched
   logic         wrapping;
   logic [4:0]   wrap_stages;         // bit 4: the last slot of the calendar is in S4
   logic         hold_valid;
-  logic [7:0]   hold_chan;           // also the last holder, where the claim search starts
+  logic [7:0]   hold_chan;
+  logic         hold_returned;       // the hold came back to a parked channel
+  logic [7:0]   grant_last;          // the last channel granted from the claims, where their search starts
+  logic         susp_valid;          // a holder that a return put aside
+  logic [7:0]   susp_chan;
+  logic [255:0] parked [0:1];        // parked holds, by the macro that may name the channel
+  logic [7:0]   scan_chan;           // the parked search, one channel an edge
+  logic         scan_hit;            // scan_chan is parked for the shadow macro
+  logic         return_ready;        // a parked channel of the macro that the armed swap brings in
+  logic         take_return;
+  logic         take_resume;
+  logic         preempt;
+  logic         hold_park;
+  logic         park_macro;
   logic         cal_written;
   logic         swapping;
   logic [4:0]   macro_stages;        // the macro each slot was read from, beside wrap_stages
@@ -195,6 +208,7 @@ module sched
   logic [8:0]   run_length [0:1];    // the length of each macro's last run
   logic         hold_unseen;         // the round in S4 began after the grant and has had no decision of the holder
   logic [1:0]   hold_unseen_rounds;  // whole rounds in a row with no decision of the holder
+  logic         hold_keep;
   logic [1:0]   hold_may;            // macro M may name the holder
   logic         s4_wrap_unseen;      // a whole round with no decision of the holder leaves S4 on this edge
   logic         s4_macro;            // macro of the slot in S4
@@ -534,20 +548,25 @@ module sched
 
   // ROOM HOLD
   // A decision refused for room leaves a claim for its channel, and the hold
-  // goes to the claims in channel order round from the last holder, so every
-  // refused channel gets it within a bound. The hold and the claims are
-  // updated from S4 and the search is registered, so nothing of it follows
-  // a win inside the S3 cycle.
+  // goes to the claims in channel order round from the last channel granted,
+  // so every refused channel gets it within a bound. The hold, the claims
+  // and the parked holds are updated from S4 and the searches are
+  // registered, so nothing of it follows a win inside the S3 cycle.
   assign s4_holder = s4_valid & (burst.chan == hold_chan);
   assign s4_refused = s4_asks & ~burst_valid;
 
-  // A holder keeps the hold across rounds of the calendar without it while
-  // either macro may name it, for at most two whole rounds in a row.
-  // hold_may holds that per macro: both may from the grant on, a macro that
-  // runs a whole round with no decision of the holder names it no more, and
-  // a write of a valid slot naming it marks that macro again, as does a
-  // swap that brings a macro in at a length above its last run, since slots
-  // past the old length come back. A set wins over a clear on one edge.
+  // A holder keeps the hold across a wrap that ends a whole round with no
+  // decision of it while the macro of the next round may name it. If only
+  // the other macro may, the hold is parked for that macro: it drops, and
+  // the channel takes it back when a swap that brings that macro in is
+  // armed (see RETURN). If neither may, it drops.
+  //
+  // hold_may holds per macro whether it may name the holder: both may from
+  // the grant on, a macro that runs a whole round with no decision of the
+  // holder names it no more, and a write of a valid slot naming it marks
+  // that macro again, as does a swap that brings a macro in at a length
+  // above its last run, since slots past the old length come back. A set
+  // wins over a clear on one edge.
   //
   // The slot's macro, the swap and the calendar writes travel beside the
   // wrap mark to S4, so a write lands after the clear of a round that ended
@@ -564,9 +583,43 @@ module sched
                                 | s4_marked[index];
   end
 
-  assign hold_drop = s4_holder ? ~s4_refused
-                   : s4_wrap_unseen & ((hold_may_next == 2'b00) | (hold_unseen_rounds == 2'd2));
-  assign grant = ~hold_valid & next_valid;
+  // Only a write naming the holder or a longer run lets a hold stand over two
+  // whole rounds in a row without it, since a round can follow one of the
+  // same macro only without a swap. Such marks did not bring the holder
+  // back, so a third such round drops the hold without parking it.
+  assign hold_keep = hold_may_next[s4_next_macro] & (hold_unseen_rounds != 2'd2);
+  assign park_macro = ~s4_next_macro;
+  assign hold_park = s4_wrap_unseen & ~hold_may_next[s4_next_macro] & hold_may_next[park_macro]
+                   & (hold_unseen_rounds != 2'd2);
+  assign hold_drop = s4_holder ? ~s4_refused : s4_wrap_unseen & ~hold_keep;
+
+  // RETURN
+  // While a swap is armed, a channel parked for the macro that it brings in
+  // takes the hold: at once if no channel holds it, and otherwise from a
+  // holder that the claims or a resume gave it to. That holder is put aside
+  // and resumes the hold as soon as the returned hold ends, before any grant,
+  // unless a decision of its own won or asked for nothing in the meantime. A
+  // returned hold is not taken over.
+  //
+  // The parked channels are found by a scan that steps one channel an edge
+  // through the shadow macro's set, in channel order and round again, and
+  // rests on a parked channel until it leaves the set. The scan costs far
+  // less than a second search tree, and returns are rare.
+  assign scan_hit = cal_active ? parked[0][scan_chan] : parked[1][scan_chan];
+  assign return_ready = scan_hit & swap_armed;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      scan_chan <= 8'd0;
+    end else if (!scan_hit) begin
+      scan_chan <= scan_chan + 8'd1;
+    end
+  end
+
+  assign take_resume = ~hold_valid & susp_valid;
+  assign take_return = return_ready & (hold_valid ? ~hold_returned & ~hold_drop : ~susp_valid);
+  assign preempt = take_return & hold_valid;
+  assign grant = ~hold_valid & ~susp_valid & ~return_ready & next_valid;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -577,9 +630,13 @@ module sched
       run_length[1] <= 9'd0;
       hold_valid <= 1'b0;
       hold_chan <= 8'd0;
+      hold_returned <= 1'b0;
       hold_unseen <= 1'b0;
       hold_unseen_rounds <= 2'd0;
       hold_may <= 2'b11;
+      grant_last <= 8'd0;
+      susp_valid <= 1'b0;
+      susp_chan <= 8'd0;
     end else begin
       wrap_stages <= {wrap_stages[3:0], wrapping};
       longer_stages <= {longer_stages[3:0], swapping & (cal_len_shadow > run_length[~cal_active])};
@@ -587,7 +644,7 @@ module sched
       if (swapping) begin
         run_length[cal_active] <= cal_len_active;
       end
-      if (hold_valid) begin
+      if (hold_valid && !preempt) begin
         hold_valid <= ~hold_drop;
         hold_unseen <= wrap_stages[4] | (hold_unseen & ~s4_holder);
         if (s4_holder) begin
@@ -596,12 +653,34 @@ module sched
           hold_unseen_rounds <= hold_unseen_rounds + 2'd1;
         end
         hold_may <= hold_may_next;
-      end else if (grant) begin
+      end else if (take_return) begin
         hold_valid <= 1'b1;
-        hold_chan <= next_chan;
+        hold_chan <= scan_chan;
+        hold_returned <= 1'b1;
+        hold_unseen <= 1'b0;
+        hold_unseen_rounds <= 2'd0;
+        hold_may <= cal_active ? 2'b01 : 2'b10;
+      end else if (take_resume) begin
+        hold_valid <= 1'b1;
+        hold_chan <= susp_chan;
+        hold_returned <= 1'b0;
         hold_unseen <= 1'b0;
         hold_unseen_rounds <= 2'd0;
         hold_may <= 2'b11;
+      end else if (grant) begin
+        hold_valid <= 1'b1;
+        hold_chan <= next_chan;
+        hold_returned <= 1'b0;
+        hold_unseen <= 1'b0;
+        hold_unseen_rounds <= 2'd0;
+        hold_may <= 2'b11;
+        grant_last <= next_chan;
+      end
+      if (preempt) begin
+        susp_valid <= 1'b1;
+        susp_chan <= hold_chan;
+      end else if (take_resume || (s4_valid && burst.chan == susp_chan && !s4_refused)) begin
+        susp_valid <= 1'b0;
       end
     end
   end
@@ -616,17 +695,40 @@ module sched
     end
   end
 
-  // CLAIMS
-  // The holder's own decisions leave no claim. A grant clears the claim of
-  // the new holder, also against a refusal of that channel on the same edge.
+  // PARKED HOLDS AND CLAIMS
+  // A parked channel stays parked until it takes the hold back or is
+  // granted it, or until a decision of its own wins or asks for nothing. The
+  // holder and the channel put aside have no claim of their own. Taking the
+  // hold clears the claim of the new holder, also against a refusal of that
+  // channel on the same edge.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      parked[0] <= 256'd0;
+      parked[1] <= 256'd0;
+    end else begin
+      for (int channel = 0; channel < 256; channel++) begin
+        for (int macro = 0; macro < 2; macro++) begin
+          if (hold_valid && hold_park && hold_chan == 8'(channel) && park_macro == macro[0]) begin
+            parked[macro][channel] <= 1'b1;
+          end else if ((take_return && scan_chan == 8'(channel)) || (grant && next_chan == 8'(channel))
+                       || (s4_valid && burst.chan == 8'(channel) && !s4_refused)) begin
+            parked[macro][channel] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       claims <= 256'd0;
     end else begin
       for (int channel = 0; channel < 256; channel++) begin
-        if (grant && next_chan == 8'(channel)) begin
+        if ((grant && next_chan == 8'(channel)) || (take_return && scan_chan == 8'(channel))
+            || (take_resume && susp_chan == 8'(channel))) begin
           claims[channel] <= 1'b0;
-        end else if (s4_valid && burst.chan == 8'(channel) && !(hold_valid && hold_chan == 8'(channel))) begin
+        end else if (s4_valid && burst.chan == 8'(channel) && !(hold_valid && hold_chan == 8'(channel))
+                     && !(susp_valid && susp_chan == 8'(channel))) begin
           claims[channel] <= s4_refused;
         end
       end
@@ -635,7 +737,7 @@ module sched
 
   sched_claim_pick u_claim_pick (
     .claims (claims),
-    .last   (hold_chan),
+    .last   (grant_last),
     .found  (claim_found),
     .chan   (claim_chan)
   );
@@ -683,13 +785,26 @@ module sched
   assert property (@(posedge clk_core) disable iff (!rst_core_n)
     !(s3_win && s3_reserve) || {1'b0, s3_cells} + {1'b0, s3_queued_cells} + {1'b0, burst_max} <= {1'b0, bq_free_cells});
 
-  // A decision of the holder comes from a macro that may name it, and no
-  // hold outlasts three whole rounds without one.
+  // A decision of the holder comes from a macro that may name it, a hold
+  // stays across a wrap that ends a whole round without the holder only into
+  // a round of a macro that may name it, and no hold outlasts three whole
+  // rounds without one.
   assert property (@(posedge clk_core) disable iff (!rst_core_n) !(hold_valid && s4_holder) || hold_may[s4_macro]);
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !(hold_valid && s4_wrap_unseen && !hold_drop) || hold_may_next[s4_next_macro]);
   assert property (@(posedge clk_core) disable iff (!rst_core_n) !hold_valid || hold_unseen_rounds != 2'd3);
 
-  // The holder has no claim of its own.
+  // The holder and the channel put aside have no claim of their own and are
+  // not parked, a channel is put aside only beside a returned hold, and a
+  // return takes over no returned hold.
   assert property (@(posedge clk_core) disable iff (!rst_core_n) !hold_valid || !claims[hold_chan]);
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !susp_valid || !claims[susp_chan]);
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !hold_valid || !(parked[0][hold_chan] || parked[1][hold_chan]));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !susp_valid || !(parked[0][susp_chan] || parked[1][susp_chan]));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !susp_valid || !hold_valid || (hold_returned && hold_chan != susp_chan));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) !preempt || (!susp_valid && !hold_returned));
 
   // The clear is done before the first decision.
   assert property (@(posedge clk_core) disable iff (!rst_core_n) !slot_valid || clear_done);
