@@ -84,7 +84,7 @@
       "+test=random +seed=1",
       "+test=resetsweep,ringlatency,single",
       "+test=long,holdsweep",
-      "+test=forward,swaphold,swapmoved,swapcapped,swapgrowth,swapdrop",
+      "+test=forward,swaphold,swapmoved,swapcapped,swapgrowth,swapdrop,swapreturn",
       "+test=resetfirst,afterreset,ringfirst",
       "+test=swap",
       "+test=burstcfg",

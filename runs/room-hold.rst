@@ -319,3 +319,88 @@ What these runs leave open:
   10 to 25 cycles after the swap at 400 MHz, and its check that H is
   granted inside its own round has 10 cycles of slack.
 
+
+Parked holds
+------------
+
+With calendar A in for one round at a time and B for three to five, a
+channel H in one slot of A only got no burst under the rule of 9cc9f27. H's
+decision in A was refused behind another holder, H was granted the hold
+after its slot in the same round of A, the first whole round of B cleared
+B's bit and the third dropped the hold by the round count just before A
+came back. H's next decision was refused behind the next holder, and so on.
+The rule now parks such a hold for the macro that may still name H, and H
+takes it back while the swap that brings that macro in is armed, from a
+granted holder too, which is put aside and resumes afterwards
+(doc/spec.rst, "Burst queue stall").
+
+The bench run ``swapreturn`` has that traffic: BurstMax 15, BurstMin 0,
+BurstShort 4 words; calendar A names the eight busy channels 84, 233, 181,
+188, 247, 144, 210 and 81 in turn and H = 129 in slot 9, calendar B the
+same with 233 in slot 9; 34 credits for H and 27 for each of the others;
+2,880-byte packets without end, two cells offered on every clk_qtr edge in
+a fixed round-robin order; ``pcs_ready`` high and every channel XON. The
+ring master, at 250 MHz, swaps B in, waits 512 to 1,023 clk_core cycles,
+swaps A in and at once arms the swap back to B, so A runs one round and B
+three to five. Over 70,000 clk_core cycles each wait of H, from the edge on
+which its next burst is ready, must end with a win in the round of A that
+the first early swap after the claims' bound opens, with the bound's terms
+that the ports hide added (doc/spec.rst gives 10,920 + 2P cycles to take
+the hold for this case).
+
+The bench was built once on the RTL of 9cc9f27 with this run added and
+once on the working tree of this change, in scratch build folders, at
+``+period_ns=0.88889`` (``make bench``, whole bench line
+``+test=forward,swaphold,swapmoved,swapcapped,swapgrowth,swapdrop,
+swapreturn``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - H bursts
+     - others' bursts
+     - rounds of A (early swaps)
+     - longest gap of H (cycles)
+     - smallest margin to the deadline (cycles)
+     - result
+   * - 9cc9f27
+     - 0
+     - 2,302
+     - 53 (30)
+     - 70,000 (the window)
+     - none met
+     - fail, "channel 129: no burst by edge 319312, bound 264757"
+   * - this change
+     - 26
+     - 2,276
+     - 54 (34)
+     - 3,328
+     - 9,283
+     - pass
+
+On this change the other channels carried 975 cells per kcycle and H 11,
+and each of H's 26 bursts reached the pins 13 to 58 cycles after its slot.
+All other lines of ``make bench`` pass on this change, and the 9cc9f27 build
+fails only this line. The message model reaches the same case at its size:
+CONFIG 19 (the rule before) fails with channel 2 refused past its bound,
+and CONFIG 20 (park and return) passes (doc/models.rst, M7).
+
+What this run leaves open:
+
+- P, the clk_half cycles with ``pk_ready`` low, is estimated from the
+  burst control words at the pins, and the wraps are located from the first
+  swap to within 15 edges.
+- The wait starts from the holder watch's model of when H's next burst is
+  ready, not from the RTL's claim.
+- The bound is loose for this traffic: the longest gap, 3,328 cycles, is
+  about a third of the 9,283-cycle margin left at the tightest deadline,
+  so a slower order of returns that still ends within the bound passes.
+- Only the deadline of the win is checked, not the edge of the return.
+- The traffic meets the 322 + 2P-cycle condition of an early swap by
+  construction (the swap back to A is armed 512 cycles or more after B
+  comes in); the run does not vary it.
+- One seed. No run parks more than one channel at a time, so the m + 1
+  swaps of several channels parked for one macro, and the return to a
+  macro rewritten without H, are not exercised (doc/design_review.rst, P3
+  and P4).

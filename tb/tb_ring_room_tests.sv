@@ -194,6 +194,48 @@ package tb_ring_room_tests;
   localparam int SWAPDROP_AHEAD = 3;            // busy holds that can come before H's grant
   localparam int SWAPDROP_EXTRA = 400;          // clk_core cycles watched past the bound
 
+  // RARE CALENDAR
+  // Calendar A names H at slot 9 and eight busy channels in every other slot
+  // in turn, and calendar B names the busy channel of slot 9 there. The ring
+  // master swaps B in, waits 512 to 1,023 cycles, swaps A in and at once
+  // swaps B in again, so A runs for one round and B for three to five. H
+  // misses three to five rounds in a row every time, so a hold that it takes
+  // is parked for A and must come back with a swap to A.
+  //
+  // The wraps are located at the ports. The first swap after rst_n is done
+  // on the edge after the arming, so slot 0 of A is in S0 between the last
+  // byte of that CAL_CTRL write and the start of its answer, and slot n of
+  // round k follows 256k + n edges later. Every later swap must fall on one
+  // of these wraps, between the last read of SWAP at 1 and the answer of the
+  // read at 0. The edge slack covers a swap flag that changes an edge or
+  // two away from the pointer.
+  //
+  // Each wait of H runs from the edge on which the holder watch counts its
+  // next burst ready. H's first decision in a round of A after that is taken
+  // as its first refused one, and H takes the hold within
+  // (K + 2) x (4L + 68) + 2P cycles of that decision leaving S4, with K = 8.
+  // It must then win in the round of A that the first swap armed after that
+  // time and at least 66 + 2P cycles before its wrap opens. The pointer wrap
+  // is used, which comes before the wrap leaves S4. P is not seen at the
+  // pins. It is taken as one clk_half cycle for every eight words of burst
+  // control words sent in the time and of the words the packer can hold,
+  // since only a burst control word puts the packer behind the pins (an idle
+  // one goes out only with no data waiting). The burst of the win is at the
+  // pins within the terms of the holder watch.
+  localparam int SWAPRETURN_HOLDER = 129;
+  localparam int SWAPRETURN_OTHERS[8] = '{84, 233, 181, 188, 247, 144, 210, 81};
+  localparam int SWAPRETURN_HOLDER_SLOT = 9;
+  localparam int SWAPRETURN_PAUSE_MIN = 512;    // clk_core cycles from B in to the arming of A
+  localparam int SWAPRETURN_PAUSE_MAX = 1023;
+  localparam int SWAPRETURN_CYCLES = 70000;
+  localparam int SWAPRETURN_ROUNDS_A = 50;      // least rounds of A in the window
+  localparam int SWAPRETURN_ROUNDS_B_MIN = 3;
+  localparam int SWAPRETURN_ROUNDS_B_MAX = 5;
+  localparam int SWAPRETURN_EDGE_SLACK = 4;     // clk_core edges
+  localparam int SWAPRETURN_PIN_LAG = 128;      // clk_core cycles from a push to its control word at the pins
+  localparam int SWAPRETURN_PACKER_WORDS = 64;  // words the packer can hold ahead of the pins
+  localparam int SWAPRETURN_REFINE = 20;        // passes of the P estimate
+
   // HOLD SWEEP
   // Every channel number gets one slot of a short calendar beside busy
   // channels, so a claim, or a branch of the claim search, that misses one
@@ -1500,6 +1542,493 @@ package tb_ring_room_tests;
       end
     endtask
 
+    // TEST: SWAPRETURN
+    bit     return_running;
+    bit     return_busy;
+    bit     return_to_a[$];               // calendar that each swap brings in, 1 for A
+    longint return_armed_from[$];         // edges around the write that arms it
+    longint return_armed_by[$];
+    longint return_after[$];              // edges around the wrap that does it
+    longint return_by[$];
+    longint return_round[$];              // round that it opens
+    longint phase_low;                    // S0 edge of slot 0 of the first round of A
+    longint phase_high;
+    longint burst_marks[$];               // bursts at the pins by each edge of the window
+    longint window_start;
+
+    // A ring access with the edge on which its last request byte is sampled
+    // and the edge by which its answer has started.
+    task timed_access(bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] rdata,
+                      output longint sent, output longint answered);
+      bit got;
+      logic [55:0] frame;
+      longint start;
+      int waited;
+      if (env.ring.frames.size() != 0) begin
+        fail("bench fault: a ring frame was left over before a timed access");
+      end
+      env.ring_send(write ? FRAME_WRITE : FRAME_READ, 4'd0, address, write ? data : 32'h0);
+      while (env.ring.send_valid.size() > 1) begin
+        @(env.ring_tick);
+      end
+      sent = env.core_edges;
+      waited = 0;
+      while (env.ring.partial == 0 && env.ring.frames.size() == 0 && waited < 800) begin
+        @(env.ring_tick);
+        waited++;
+      end
+      answered = env.core_edges;
+      env.ring_receive(800, got, frame, start);
+      rdata = frame[31:0];
+      if (!got) begin
+        fail($sformatf("no ring response to the access of %04h", address));
+        return;
+      end
+      if (frame[55:54] !== FRAME_RESPONSE || frame[53:52] !== STATUS_DONE || frame[51:48] !== 4'd0 || frame[47:32] !== address) begin
+        fail($sformatf("ring response %014h to the access of %04h", frame, address));
+      end
+      if (write && rdata !== data) begin
+        fail($sformatf("write response of %04h echoes %08h, written %08h", address, rdata, data));
+      end
+    endtask
+
+    task timed_swap(bit to_a);
+      logic [31:0] control;
+      longint sent;
+      longint answered;
+      longint after;
+      int polls;
+      env.slot_epoch_close();
+      env.east.bursts_allowed = 1;
+      timed_access(1, REG_CAL_CTRL, 32'h1, control, sent, answered);
+      return_to_a.push_back(to_a);
+      return_armed_from.push_back(sent);
+      return_armed_by.push_back(answered);
+      after = sent;
+      polls = 0;
+      do begin
+        timed_access(0, REG_CAL_CTRL, 32'h0, control, sent, answered);
+        if (control[0]) begin
+          after = sent;
+        end
+        polls++;
+      end while (control[0] && polls < 50);
+      return_after.push_back(after);
+      return_by.push_back(answered);
+      if (control[0]) begin
+        fail("calendar swap never completed");
+      end
+      env.active_calendar = !env.active_calendar;
+      if (control[2:1] !== {1'b1, env.active_calendar}) begin
+        fail($sformatf("CAL_CTRL reads %08h after a swap, expected READY and ACTIVE %0b", control, env.active_calendar));
+      end
+    endtask
+
+    // Ends with A in for the drain.
+    task return_master();
+      forever begin
+        timed_swap(0);
+        if (!return_running) begin
+          timed_swap(1);
+          break;
+        end
+        env.wait_core($urandom_range(SWAPRETURN_PAUSE_MAX, SWAPRETURN_PAUSE_MIN));
+        timed_swap(1);
+        if (!return_running) begin
+          break;
+        end
+      end
+      return_busy = 0;
+    endtask
+
+    // S0 edges of slot n of round k, earliest and latest
+    function longint slot_low(longint k, int n);
+      return phase_low + longint'(SWAPHOLD_SLOTS) * k + n;
+    endfunction
+
+    function longint slot_high(longint k, int n);
+      return phase_high + longint'(SWAPHOLD_SLOTS) * k + n;
+    endfunction
+
+    // Round on which swap j is done, or -1.
+    function longint swap_round(int j);
+      longint low;
+      longint high;
+      longint first;
+      longint last;
+      low = return_after[j] - SWAPRETURN_EDGE_SLACK - phase_high;
+      high = return_by[j] + SWAPRETURN_EDGE_SLACK - phase_low;
+      first = (low + SWAPHOLD_SLOTS - 1) / SWAPHOLD_SLOTS;
+      last = high / SWAPHOLD_SLOTS;
+      if (low < 0 || last < first) begin
+        fail($sformatf("bench fault: swap %0d, done between edges %0d and %0d, falls on no wrap located at the ports",
+                       j, return_after[j], return_by[j]));
+        return -1;
+      end
+      if (last > first) begin
+        fail($sformatf("bench fault: swap %0d may fall on round %0d or %0d", j, first, last));
+        return -1;
+      end
+      return first;
+    endfunction
+
+    function bit round_of_a(longint k);
+      bit is_a;
+      is_a = 1;
+      for (int j = 1; j < return_round.size(); j++) begin
+        if (return_round[j] >= 0 && return_round[j] <= k) begin
+          is_a = return_to_a[j];
+        end
+      end
+      return is_a;
+    endfunction
+
+    // Bursts at the pins from edge a to edge b, or -1 past the window.
+    function longint bursts_between(longint a, longint b);
+      longint first;
+      longint last;
+      first = a - window_start - 1;
+      last = b - window_start;
+      if (last >= burst_marks.size()) begin
+        return -1;
+      end
+      if (first < 0) begin
+        first = 0;
+      end
+      return burst_marks[last] - burst_marks[first];
+    endfunction
+
+    // clk_half cycles of pk_ready low that the bursts allow, or -1.
+    function longint packer_stalls(longint a, longint b);
+      longint bursts;
+      bursts = bursts_between(a, b + SWAPRETURN_PIN_LAG);
+      if (bursts < 0) begin
+        return -1;
+      end
+      return (bursts + SWAPRETURN_PACKER_WORDS + 7) / 8;
+    endfunction
+
+    task test_swapreturn();
+      int channels[$];
+      int credits[$];
+      logic [8:0] calendar_a[$];
+      logic [8:0] calendar_b[$];
+      longint wait_from[$];
+      longint wait_pin[$];
+      longint holder_pins[$];
+      longint no_spans[$];
+      longint holder_bursts;
+      longint holder_cells;
+      longint others_bursts;
+      longint others_cells;
+      longint window_end;
+      longint hold_sum;
+      longint refused;
+      longint taken;
+      longint stalls;
+      longint deadline;
+      longint known;
+      longint wrap;
+      longint round;
+      longint last_round;
+      longint gap;
+      longint longest_gap;
+      longint margin;
+      longint smallest_margin;
+      longint fit_low;
+      longint fit_high;
+      longint latency_min;
+      longint latency_max;
+      int rounds_a;
+      int early_a;
+      longint rounds_b_min;
+      longint rounds_b_max;
+      int previous_a;
+      int tested;
+      int untested;
+      int misses;
+      bit ok;
+      bit done;
+
+      // calendars
+      for (int n = 0; n < SWAPHOLD_SLOTS; n++) begin
+        calendar_b.push_back(env.slot(SWAPRETURN_OTHERS[n % $size(SWAPRETURN_OTHERS)]));
+      end
+      calendar_a = calendar_b;
+      calendar_a[SWAPRETURN_HOLDER_SLOT] = env.slot(SWAPRETURN_HOLDER);
+
+      // A in by the first swap, which locates the wraps, and B in the shadow
+      env.watchdog_cycles = env.core_edges + 100000;
+      env.start_up();
+      env.set_burst(15, 0, 4);
+      env.core_slow_ns = HELD_CORE_NS;
+      env.write_calendar(calendar_a);
+      return_to_a.delete();
+      return_armed_from.delete();
+      return_armed_by.delete();
+      return_after.delete();
+      return_by.delete();
+      return_round.delete();
+      timed_swap(1);
+      env.running_calendar = calendar_a;
+      env.slot_epoch_start(calendar_a);
+      phase_low = return_armed_from[0] - SWAPRETURN_EDGE_SLACK;
+      phase_high = return_armed_by[0] + SWAPRETURN_EDGE_SLACK;
+      foreach (calendar_b[n]) begin
+        env.reg_write(REG_CAL + 16'(4 * n), {23'h0, calendar_b[n]});
+      end
+      env.core_slow_ns = 0.0;
+      env.wait_core(8);
+      env.wait_ready();
+
+      // traffic and swaps
+      channels.push_back(SWAPRETURN_HOLDER);
+      credits.push_back(SWAPHOLD_HOLDER_CREDITS);
+      foreach (SWAPRETURN_OTHERS[i]) begin
+        channels.push_back(SWAPRETURN_OTHERS[i]);
+        credits.push_back(SWAPHOLD_OTHER_CREDITS);
+      end
+      env.use_channels(channels, credits);
+      env.watchdog_cycles = env.core_edges + SWAPRETURN_CYCLES + SWAPHOLD_DRAIN + 60000;
+      watch_start_bound('{SWAPRETURN_HOLDER}, longint'(1) << 40);
+      env.feed(channels, 1000000, 2, SWAPHOLD_PACKET, SWAPHOLD_PACKET);
+      return_running = 1;
+      return_busy = 1;
+      fork
+        return_master();
+      join_none
+
+      // waits and bursts of H
+      window_start = env.core_edges;
+      burst_marks.delete();
+      burst_marks.push_back(env.east.burst_count);
+      holder_bursts = env.east.bursts_channel[SWAPRETURN_HOLDER];
+      holder_cells = env.board.cells_out_channel[SWAPRETURN_HOLDER];
+      others_bursts = env.east.burst_count - holder_bursts;
+      others_cells = env.board.cells_out - holder_cells;
+      repeat (SWAPRETURN_CYCLES) begin
+        @(env.core_tick);
+        watch_step();
+        burst_marks.push_back(env.east.burst_count);
+        if (env.east.bursts_channel[SWAPRETURN_HOLDER] != holder_bursts + holder_pins.size()) begin
+          holder_pins.push_back(env.east.last_burst_time[SWAPRETURN_HOLDER]);
+          if (wait_pin.size() > 0 && wait_pin[$] < 0) begin
+            wait_pin[$] = holder_pins[$];
+          end
+        end
+        if (watches[0].waiting && (wait_from.size() == 0 || wait_pin[$] >= 0)) begin
+          wait_from.push_back(watches[0].from);
+          wait_pin.push_back(-1);
+        end
+      end
+      watch_stop();
+      window_end = env.core_edges;
+      holder_cells = env.board.cells_out_channel[SWAPRETURN_HOLDER] - holder_cells;
+      others_bursts = env.east.burst_count - env.east.bursts_channel[SWAPRETURN_HOLDER] - others_bursts;
+      others_cells = env.board.cells_out - env.board.cells_out_channel[SWAPRETURN_HOLDER] - others_cells;
+
+      // A stays in for the drain.
+      env.feed_left = 0;
+      return_running = 0;
+      while (return_busy) begin
+        @(env.core_tick);
+      end
+      env.drain();
+      env.expect_status(5'h0);
+
+      // rounds of each swap, and the ring master's pattern
+      last_round = (window_end - phase_low) / SWAPHOLD_SLOTS;
+      return_round.push_back(0);
+      for (int j = 1; j < return_to_a.size(); j++) begin
+        return_round.push_back(swap_round(j));
+      end
+      rounds_a = 0;
+      early_a = 0;
+      rounds_b_min = -1;
+      rounds_b_max = -1;
+      previous_a = -1;
+      for (int j = 1; j < return_to_a.size(); j++) begin
+        if (return_round[j] < 0 || slot_low(return_round[j], 0) >= window_end) begin
+          continue;
+        end
+        if (return_to_a[j]) begin
+          rounds_a++;
+          if (j >= 2 && (rounds_b_min < 0 || return_round[j] - return_round[j - 1] < rounds_b_min)) begin
+            rounds_b_min = return_round[j] - return_round[j - 1];
+          end
+          if (j >= 2 && return_round[j] - return_round[j - 1] > rounds_b_max) begin
+            rounds_b_max = return_round[j] - return_round[j - 1];
+          end
+          previous_a = j;
+          stalls = packer_stalls(return_armed_from[j], slot_high(return_round[j], 0));
+          if (stalls >= 0 && slot_low(return_round[j], 0) - return_armed_by[j] - 1 >= WAIT_DRAIN + 2 * stalls) begin
+            early_a++;
+          end
+        end else if (previous_a >= 0 && return_round[j] != return_round[previous_a] + 1) begin
+          fail($sformatf("bench fault: A ran %0d rounds from round %0d, not one", return_round[j] - return_round[previous_a], return_round[previous_a]));
+        end
+      end
+      if (rounds_a < SWAPRETURN_ROUNDS_A) begin
+        fail($sformatf("bench fault: %0d rounds of A in the window, fewer than %0d", rounds_a, SWAPRETURN_ROUNDS_A));
+      end
+      if (rounds_b_min < SWAPRETURN_ROUNDS_B_MIN || rounds_b_max > SWAPRETURN_ROUNDS_B_MAX) begin
+        fail($sformatf("bench fault: B ran %0d to %0d rounds at a time", rounds_b_min, rounds_b_max));
+      end
+
+      // The swaps must agree on one phase of the wraps.
+      fit_low = phase_low;
+      fit_high = phase_high;
+      for (int j = 1; j < return_to_a.size(); j++) begin
+        if (return_round[j] < 0) begin
+          continue;
+        end
+        if (return_after[j] - SWAPRETURN_EDGE_SLACK - longint'(SWAPHOLD_SLOTS) * return_round[j] > fit_low) begin
+          fit_low = return_after[j] - SWAPRETURN_EDGE_SLACK - longint'(SWAPHOLD_SLOTS) * return_round[j];
+        end
+        if (return_by[j] + SWAPRETURN_EDGE_SLACK - longint'(SWAPHOLD_SLOTS) * return_round[j] < fit_high) begin
+          fit_high = return_by[j] + SWAPRETURN_EDGE_SLACK - longint'(SWAPHOLD_SLOTS) * return_round[j];
+        end
+      end
+      if (fit_high < fit_low) begin
+        fail($sformatf("bench fault: the swaps leave no phase of the wraps, %0d to %0d after the first swap", fit_low - phase_low, fit_high - phase_low));
+      end
+
+      // Every burst of H comes from its slot in a round of A.
+      latency_min = -1;
+      latency_max = -1;
+      foreach (holder_pins[i]) begin
+        ok = 0;
+        round = (holder_pins[i] - phase_low) / SWAPHOLD_SLOTS;
+        for (longint k = round - 1; k <= round; k++) begin
+          if (k >= 0 && round_of_a(k) && holder_pins[i] > slot_low(k, SWAPRETURN_HOLDER_SLOT)
+              && holder_pins[i] <= spans_bound(slot_high(k, SWAPRETURN_HOLDER_SLOT), no_spans)) begin
+            ok = 1;
+            if (latency_min < 0 || holder_pins[i] - slot_high(k, SWAPRETURN_HOLDER_SLOT) < latency_min) begin
+              latency_min = holder_pins[i] - slot_high(k, SWAPRETURN_HOLDER_SLOT);
+            end
+            if (holder_pins[i] - slot_low(k, SWAPRETURN_HOLDER_SLOT) > latency_max) begin
+              latency_max = holder_pins[i] - slot_low(k, SWAPRETURN_HOLDER_SLOT);
+            end
+          end
+        end
+        if (!ok) begin
+          fail($sformatf("channel %0d: burst at edge %0d, which no slot %0d of a round of A located at the ports can have decided",
+                         SWAPRETURN_HOLDER, holder_pins[i], SWAPRETURN_HOLDER_SLOT));
+        end
+      end
+
+      // each wait against the bound
+      hold_sum = ($size(SWAPRETURN_OTHERS) + 2) * (4 * SWAPHOLD_SLOTS + WAIT_DRAIN + WAIT_GRANT);
+      tested = 0;
+      untested = 0;
+      misses = 0;
+      smallest_margin = -1;
+      foreach (wait_from[i]) begin
+        // first decision of H in a round of A, taken as refused
+        refused = -1;
+        for (longint k = (wait_from[i] - phase_low) / SWAPHOLD_SLOTS; k <= last_round + 1; k++) begin
+          if (round_of_a(k) && slot_low(k, SWAPRETURN_HOLDER_SLOT) >= wait_from[i]) begin
+            refused = slot_high(k, SWAPRETURN_HOLDER_SLOT) + WAIT_S0_TO_S4;
+            break;
+          end
+        end
+
+        // the hold, then the first early swap to A armed after it
+        deadline = -1;
+        known = window_end;
+        if (refused >= 0) begin
+          taken = refused + hold_sum;
+          done = 0;
+          for (int pass = 0; pass < SWAPRETURN_REFINE && !done; pass++) begin
+            stalls = packer_stalls(refused, taken);
+            if (stalls < 0) begin
+              known = taken;
+              taken = -1;
+              done = 1;
+            end else if (refused + hold_sum + 2 * stalls == taken) begin
+              done = 1;
+            end else begin
+              taken = refused + hold_sum + 2 * stalls;
+            end
+          end
+          for (int j = 1; j < return_to_a.size() && taken >= 0 && deadline < 0; j++) begin
+            if (!return_to_a[j] || return_round[j] < 0 || return_armed_from[j] <= taken) begin
+              continue;
+            end
+            wrap = slot_low(return_round[j], 0);
+            stalls = packer_stalls(return_armed_from[j], slot_high(return_round[j], 0));
+            if (stalls < 0) begin
+              known = wrap;
+              break;
+            end
+            if (wrap - return_armed_by[j] - 1 >= WAIT_DRAIN + 2 * stalls) begin
+              deadline = spans_bound(slot_high(return_round[j], SWAPRETURN_HOLDER_SLOT), no_spans);
+            end
+          end
+          if (deadline < 0 && taken >= 0) begin
+            known = (return_armed_from[return_armed_from.size() - 1] > taken) ? return_armed_from[return_armed_from.size() - 1] : taken;
+          end
+        end
+
+        // judged where the burst or the window allows
+        if (deadline >= 0 && wait_pin[i] >= 0) begin
+          tested++;
+          margin = deadline - wait_pin[i];
+          if (smallest_margin < 0 || margin < smallest_margin) begin
+            smallest_margin = margin;
+          end
+          if (margin < 0) begin
+            misses++;
+            fail($sformatf("channel %0d: burst at edge %0d, bound %0d (ready from %0d, first decision in A leaves S4 by %0d, hold by %0d)",
+                           SWAPRETURN_HOLDER, wait_pin[i], deadline, wait_from[i], refused, taken));
+          end
+        end else if (deadline >= 0 && deadline <= window_end) begin
+          tested++;
+          misses++;
+          fail($sformatf("channel %0d: no burst by edge %0d, bound %0d (ready from %0d, first decision in A leaves S4 by %0d, hold by %0d)",
+                         SWAPRETURN_HOLDER, window_end, deadline, wait_from[i], refused, taken));
+        end else if (wait_pin[i] >= 0 && wait_pin[i] <= known) begin
+          tested++;
+        end else begin
+          untested++;
+        end
+      end
+
+      // longest time without a burst of H
+      longest_gap = 0;
+      for (int i = 0; i <= holder_pins.size(); i++) begin
+        gap = ((i < holder_pins.size()) ? holder_pins[i] : window_end) - ((i > 0) ? holder_pins[i - 1] : window_start);
+        if (gap > longest_gap) begin
+          longest_gap = gap;
+        end
+      end
+
+      $display("FIGURE swapreturn_cycles %0d", window_end - window_start);
+      $display("FIGURE swapreturn_holder_bursts %0d", holder_pins.size());
+      $display("FIGURE swapreturn_others_bursts %0d", others_bursts);
+      $display("FIGURE swapreturn_holder_per_kcycle %0d", holder_cells * 2000 / (window_end - window_start));
+      $display("FIGURE swapreturn_others_per_kcycle %0d", others_cells * 2000 / (window_end - window_start));
+      $display("FIGURE swapreturn_longest_gap_cycles %0d", longest_gap);
+      $display("FIGURE swapreturn_longest_wait_cycles %0d", watches[0].longest);
+      $display("FIGURE swapreturn_waits_tested %0d", tested);
+      $display("FIGURE swapreturn_waits_untested %0d", untested);
+      $display("FIGURE swapreturn_wait_misses %0d", misses);
+      $display("FIGURE swapreturn_smallest_margin_cycles %0d", smallest_margin);
+      $display("FIGURE swapreturn_rounds_a %0d", rounds_a);
+      $display("FIGURE swapreturn_early_swaps_a %0d", early_a);
+      $display("FIGURE swapreturn_rounds_b_min %0d", rounds_b_min);
+      $display("FIGURE swapreturn_rounds_b_max %0d", rounds_b_max);
+      $display("FIGURE swapreturn_wrap_uncertainty_edges %0d", phase_high - phase_low);
+      $display("FIGURE swapreturn_wrap_fit_edges %0d to %0d", fit_low - phase_low, fit_high - phase_low);
+      $display("FIGURE swapreturn_holder_slot_to_pins_cycles %0d to %0d", latency_min, latency_max);
+      if (holder_pins.size() == 0) begin
+        fail($sformatf("channel %0d sent no burst in %0d clk_core cycles", SWAPRETURN_HOLDER, window_end - window_start));
+      end
+      if (tested == 0) begin
+        fail($sformatf("channel %0d: no wait of it reached a bound in the window", SWAPRETURN_HOLDER));
+      end
+    endtask
+
     // TEST: HOLDSWEEP
     // Only the slots that differ from the shadow are written, since the busy
     // slots stay where they are from phase to phase.
@@ -1771,6 +2300,7 @@ package tb_ring_room_tests;
         "swapcapped": test_swapcapped();
         "swapgrowth": test_swapgrowth();
         "swapdrop": test_swapdrop();
+        "swapreturn": test_swapreturn();
         default: fail($sformatf("unknown test %s", name));
       endcase
       $display("TEST %s: %0d errors", name, error_count - errors_before);
@@ -1780,7 +2310,7 @@ package tb_ring_room_tests;
   function automatic bit owns(string name);
     return name == "ringfirst" || name == "roomhold" || name == "starvecal" || name == "holdsweep"
         || name == "swaphold" || name == "swapmoved"
-        || name == "swapcapped" || name == "swapgrowth" || name == "swapdrop";
+        || name == "swapcapped" || name == "swapgrowth" || name == "swapdrop" || name == "swapreturn";
   endfunction
 
   // The tests named here run first, and the rest of the list goes on to
