@@ -139,23 +139,22 @@ numbers in ``flow/scripts/settings.tcl``:
    * - figure
      - value
    * - core
-     - 3,417 sites by 888 rows, 184.518 x 239.760 um (44,240 um2)
+     - 3,442 sites by 896 rows, 185.868 x 241.920 um (44,966 um2)
    * - margin
      - 2.16 um on each side (eight rows, forty sites)
    * - die
-     - 188.838 x 244.080 um (46,092 um2)
+     - 190.188 x 246.240 um (46,832 um2)
    * - aspect, core height over width
-     - 1.2994
+     - 1.3016
    * - utilization at floorplan, current netlist
-     - 51.92% (15,855 um2 of cells, 7,116 um2 of macros)
+     - 52.23% (16,372 um2 of cells, 7,116 um2 of macros)
 
 The figures are from the floorplan stage (``flow/scripts/floorplan.tcl``)
-of run swap-1 (runs/swap-1.rst), on the synthesized netlist of the current
-RTL, with the room hold claims
-and the hold across calendar swaps. The outline is the one that 52%
-utilization gives the netlist with the claims, and the current netlist
-starts within the 0.5 points that the floorplan check allows either side
-of 52%. The die is within the area goal of 47,000 um2.
+of run park-1 (runs/park-1.rst), on the synthesized netlist of the current
+RTL, with the room hold claims, the hold across calendar swaps and the
+parked holds. The outline is the one that 52% utilization gives that
+netlist, and it starts within the 0.5 points that the floorplan check
+allows either side of 52%. The die is within the area goal of 47,000 um2.
 
 Power grid
 ----------

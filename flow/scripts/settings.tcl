@@ -1,8 +1,8 @@
 # FLOORPLAN
 set core_utilization 0.52
 set core_aspect 1.3                  ;# core height over width
-set core_sites 3417                  ;# the 52% outline of RTL 950d9af, 188.838 x 244.080 um die
-set core_rows 888
+set core_sites 3442                  ;# the 52% outline of RTL with parked holds, 190.188 x 246.240 um die
+set core_rows 896
 set core_margin 2.16                 ;# eight rows, forty sites, a multiple of the M4 pitch
 
 # MACROS
