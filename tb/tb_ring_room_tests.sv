@@ -2019,8 +2019,10 @@ package tb_ring_room_tests;
       $display("FIGURE swapreturn_rounds_b_min %0d", rounds_b_min);
       $display("FIGURE swapreturn_rounds_b_max %0d", rounds_b_max);
       $display("FIGURE swapreturn_wrap_uncertainty_edges %0d", phase_high - phase_low);
-      $display("FIGURE swapreturn_wrap_fit_edges %0d to %0d", fit_low - phase_low, fit_high - phase_low);
-      $display("FIGURE swapreturn_holder_slot_to_pins_cycles %0d to %0d", latency_min, latency_max);
+      $display("FIGURE swapreturn_wrap_fit_low_edges %0d", fit_low - phase_low);
+      $display("FIGURE swapreturn_wrap_fit_high_edges %0d", fit_high - phase_low);
+      $display("FIGURE swapreturn_holder_slot_to_pins_min_cycles %0d", latency_min);
+      $display("FIGURE swapreturn_holder_slot_to_pins_max_cycles %0d", latency_max);
       if (holder_pins.size() == 0) begin
         fail($sformatf("channel %0d sent no burst in %0d clk_core cycles", SWAPRETURN_HOLDER, window_end - window_start));
       end
