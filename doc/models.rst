@@ -90,6 +90,28 @@ What they check
   K + 2 holds, one of them that long and the others 16 edges, and it
   decides at most once in 2 edges. That allows 38 refused decisions, and a
   39th in a row is an error.
+- Parked holds (message model, CONFIG 19 to 21). In CONFIG 19 and 20 the
+  calendars have 8 slots, macro 0 names channel 2 at slot 0 and runs one
+  round, and macro 1 runs three rounds or more, as many as the ring likes.
+  The ring arms the swap back in the last round of macro 1, at least 7
+  edges before the wrap, as an early swap of the specification is. Channel
+  2 then decides once in 32 edges or more. CONFIG 19 keeps the rule of
+  CONFIG 17, and CONFIG 20 parks the hold and takes it back while the swap
+  is armed, putting a granted holder aside, as the RTL does. Channel 2
+  takes the hold within 1 + 3 x 20 edges of its first refusal, by a grant
+  or a return, since no other channel is ever parked, is then refused at
+  most once more and wins in the round that the next swap opens. That
+  allows 3 refused decisions in a row, and a 4th is an error. CONFIG 21 is
+  CONFIG 18 with parking: the swap may stop for good while macro 1 runs,
+  channel 2 is parked for macro 0 and never returns, and the busy
+  channels' bound of CONFIG 18 holds with the parked hold's 2L + 2 x
+  BQ_CELLS + 6 edges. CONFIG 20 and 21 also assert that the holder and the
+  channel put aside have no claim and are not parked, that a channel is put
+  aside only beside a returned hold, and that no parked or kept hold
+  outlasts two whole rounds without its holder. Its covers, read from the
+  state, reach a parked channel, a returned hold with and without a holder
+  put aside, and a holder put aside with no hold standing, which resumes on
+  the next edge.
 
 Sizes are the smallest at which requests collide. Byte and EOP counters wrap
 at the buffer size, as the 14-bit and 8-bit counters wrap at 256 cells.
@@ -194,7 +216,23 @@ and stops the state from growing with traffic.
    * - 18
      - as 17, the swap may stop for good while the second macro runs
      - 4,162,613
-     - 70 s
+     - 67 s
+     - pass
+   * - 19
+     - as 17 with calendars of 8 slots, the first macro in for one round
+       and the second for three or more
+     - 5,959,999
+     - 104 s
+     - channel 2 starved, M7
+   * - 20
+     - as 19, hold parked and taken back at the armed swap
+     - 11,599,195
+     - 208 s
+     - pass
+   * - 21
+     - as 18, hold parked and taken back at the armed swap
+     - 3,934,351
+     - 64 s
      - pass
 
 .. list-table:: Pipeline model runs (5 cells, BurstMax 2, burst queue of 2 entries and 3 cells)
@@ -329,8 +367,9 @@ In CONFIG 1 and 3 the model also counts covers, and all of them are hit:
 CONFIG 1 also hits a cut-through win right behind a pass whose successor was
 not read, and CONFIG 13 a burst waiting behind another channel that takes
 the new start cell. Every pipeline run takes under a minute on 4 threads,
-and the 13 runs take 140 s in all. ``make model`` took 10 min 4 s for both
-models, of which 3 min 6 s went on generating and compiling the 13 pipeline
+and the 13 runs take 136 s in all. ``make model`` took 20 min 39 s for both
+models at 92b1071, beside the flow at 12 threads and a sign-off run at 3:
+about 14 min 30 s of runs, the rest generating and compiling the 34
 verifiers. ``make -j4 model-pipeline`` took 2 min 58 s and 3 min 16 s in
 two runs, because the verifiers then compile in parallel. The two models
 never run at the same time.
@@ -431,9 +470,9 @@ What they leave out
 
 - Both: the ingress checks and their errors, the packer, the east edge and
   the packet data (a cell that is read counts as delivered), and the ring
-  with its calendar writes. Only CONFIG 16 to 18 of the message model have
+  with its calendar writes. Only CONFIG 16 to 21 of the message model have
   a second calendar macro and the swap.
-- Message model, clocked runs (CONFIG 8 to 18): the calendar contents are
+- Message model, clocked runs (CONFIG 8 to 21): the calendar contents are
   fixed, ``pk_ready`` is always high, and there is no XOFF or ``rst_n``. Up
   to CONFIG 15 there is no swap, so a holder always has a decision in each
   round and the drop at a wrap never comes. The run starts in either phase
@@ -441,7 +480,7 @@ What they leave out
   between edges, so the arrival rate is not limited. CONFIG 10 and 13 take
   and drop the hold in the decision itself, one edge before the decision
   leaves S4.
-- Message model, CONFIG 14 to 18: only channel 2 carries cells, on 2
+- Message model, CONFIG 14 to 21: only channel 2 carries cells, on 2
   credits with one spare buffer cell so that its counters keep the 255
   limit. The busy channels 0 and 1 have no cells, context or credits. Their
   bursts take entries and cells in the queue and are read in turn, without
@@ -467,7 +506,19 @@ What they leave out
   4L + 5 = 21, and every hold is dropped within 21 edges of its grant,
   against the 28 to the next grant that the limit takes. These figures
   come from scratch copies with the limits lowered.
-- Message model: clock cycles, outside CONFIG 8 to 18. The scheduler visits channels in any order,
+- Message model, CONFIG 19 to 21: only channel 2 is ever parked, so no
+  return waits behind another, and P3 and P4 of the design review are not
+  reached. The model finds a parked channel by a registered search from the
+  last one returned, like the claim search, and not by the RTL's scan of
+  one channel an edge, so the scan's delay of up to 256 edges and the
+  322-cycle condition on an early swap are not modelled; the ring arms every
+  swap back at least 7 edges before its wrap, and never late. The ring
+  arms no swap in CONFIG 19 and 20 while macro 0 runs, which runs one round
+  only, and macro 1 is never written, so its bit is cleared by its first
+  whole round without channel 2 and set again only by a grant or a resume.
+  The limit of 3 refused decisions in a row was not lowered in a scratch
+  copy to see how close the runs come to it.
+- Message model: clock cycles, outside CONFIG 8 to 21. The scheduler visits channels in any order,
   which covers every calendar and a passing XOFF, so XOFF is kept for good
   there. One reset is modelled, since the block returns to its start state.
 - Pipeline model: the dequeue looks up a burst on middle edges only. The
@@ -588,8 +639,8 @@ full one.
   not.
 
 A failing run stops at its first error, so its state count changes from run
-to run. CONFIG 8 to 18 add about 2 min 15 s of run time to ``make model``,
-over half of it in CONFIG 18.
+to run. CONFIG 8 to 21 add about 8 min 20 s of run time to ``make model``,
+over half of it in CONFIG 19 and 20.
 
 Test: BurstMax 15, BurstMin 0, calendar L, S. L sends a 1,500-byte packet
 and S one-cell packets on 20 credits at the full ingress rate, with the
@@ -652,6 +703,29 @@ its hold up by the round count, and the busy channels get the room back.
 Without the third-round drop its hold stands for ever once the swap has
 stopped, and CONFIG 18 stops at the 39th refusal of a busy channel in a
 row. Test: the ``swaphold`` run of the bench.
+
+**M7. The third-round drop starves a channel that is out for three rounds
+in a row** (CONFIG 19). Macro 0 names channel 2 at slot 0 and runs one
+round, and macro 1 runs three. Channel 2's decision at slot 0 is refused
+behind bursts of channels 0 and 1, and it is granted the hold three edges
+later, inside the round of macro 0. The first whole round of macro 1
+clears that macro's bit, and the end of the third drops the hold by the
+round count. Macro 1 runs a fourth round before the swap back, and channel
+2's next decision, at slot 0 of macro 0, is refused behind the busy
+channels' bursts of that round, and the pattern repeats until the run stops at
+its 4th refusal in a row. This is the case of the bench's ``swapreturn``
+run at the model's size.
+
+**Fix for M7** (passes in CONFIG 20 and 21). A wrap that ends a whole round
+without the holder keeps the hold only into a round of a macro that may
+name it, parks it for the other macro when only that one may, and drops
+it when neither may or at the third such round. While a swap is armed, a
+channel parked for the macro that it brings in takes the hold back, from a
+granted holder too, which is put aside and resumes afterwards. In CONFIG
+20 channel 2 parks at the end of the first round of macro 1, returns at the
+arming and wins in the round of macro 0. In CONFIG 21 the swap may stop,
+channel 2 then stays parked, holds no room, and the busy channels keep
+their bound. Test: the ``swapreturn`` run of the bench.
 
 **P1. Livelock with one channel in every slot.** "Head record" says that
 when the decision in S3 is on the same channel, record A is that decision's

@@ -10,7 +10,7 @@ MODEL_CC := cc
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_THREADS := 4
 
-MESSAGES_RUNS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18
+MESSAGES_RUNS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21
 PIPELINE_RUNS := 1 2 3 4 5 6 7 8 9 10 11 12 13
 MODEL_SOURCES := $(MESSAGES_RUNS:%=$(MODEL_BUILD)/messages_%) $(PIPELINE_RUNS:%=$(MODEL_BUILD)/pipeline_%)
 
@@ -32,7 +32,7 @@ model_pass = ./$(1).verifier > $(1).log || { tail -n 60 $(1).log; exit 1; }; \
   echo "$(1): $$(grep -h 'states, ' $(1).log | tr -s ' \t' ' ')"
 model_fail = if ./$(1).verifier > $(1).log; then echo "$(1): counterexample not found"; exit 1; fi; \
   grep -qF '$(2)' $(1).log || { tail -n 60 $(1).log; exit 1; }; \
-  echo '$(1): counterexample as expected: $(2)'
+  echo '$(1): counterexample as expected: $(2),'"$$(grep -h 'states, ' $(1).log | tr -s ' \t' ' ')"
 
 model-messages: $(MESSAGES_RUNS:%=$(MODEL_BUILD)/messages_%.verifier)
 	cd $(MODEL_BUILD) && $(call model_pass,messages_1)
@@ -53,6 +53,9 @@ model-messages: $(MESSAGES_RUNS:%=$(MODEL_BUILD)/messages_%.verifier)
 	cd $(MODEL_BUILD) && $(call model_fail,messages_16,channel 2 refused past the claim bound)
 	cd $(MODEL_BUILD) && $(call model_pass,messages_17)
 	cd $(MODEL_BUILD) && $(call model_pass,messages_18)
+	cd $(MODEL_BUILD) && $(call model_fail,messages_19,channel 2 refused past the claim bound)
+	cd $(MODEL_BUILD) && $(call model_pass,messages_20)
+	cd $(MODEL_BUILD) && $(call model_pass,messages_21)
 
 model-pipeline: $(PIPELINE_RUNS:%=$(MODEL_BUILD)/pipeline_%.verifier)
 	cd $(MODEL_BUILD) && $(call model_pass,pipeline_1)

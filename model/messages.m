@@ -32,6 +32,9 @@
 --  16        0      0 0 2    channel 2 starved (swap, drop at the second wrap)
 --  17        0      0 0 2    pass (swap, drop by macro and round count)
 --  18        0      0 0 2    pass (swap stops, channel 2 only in the shadow)
+--  19        0      0 0 2    channel 2 starved (long runs, drop by macro and round count)
+--  20        0      0 0 2    pass (long runs, park and return)
+--  21        0      0 0 2    pass (swap stops, channel 2 parked in the shadow)
 --
 -- CONFIG 8 to 18 replace the free scheduler and dequeue by a clocked one:
 -- a calendar of the channels, one decision per clk_core edge with its burst
@@ -51,15 +54,31 @@
 -- swap may stop for good while the second macro runs, so channel 2 is left
 -- in the shadow and its hold ends by the round count, and the refused
 -- decisions of channels 0 and 1 are counted too.
+--
+-- CONFIG 19 and 20 keep both macros but run the first for one round and the
+-- second for three rounds or more, as many as the ring likes. CONFIG 19
+-- drops the hold as CONFIG 17 does. CONFIG 20 and 21 park it and take it
+-- back at the arming of the swap, and put a granted holder aside for the
+-- returned hold, as the RTL does. The ring arms the swap back to the first
+-- macro in the last round of the second macro, the third or a later one,
+-- at least LEAD edges before the wrap, so that the returned hold stands
+-- for that long before the decision of channel 2, as an early swap of the
+-- specification does. An arming a round or more ahead would let a whole
+-- round of the second macro pass under the returned hold, which parks it
+-- again, and that cannot happen in the RTL, where an armed swap takes
+-- effect at the next wrap. CONFIG 21 swaps at
+-- every wrap as CONFIG 18 does, and the swap may stop for good while the
+-- second macro runs, so channel 2 is left parked in the shadow.
 
 const
   CONFIG : 1;
 
   TIMED : CONFIG >= 8;
   THREE : CONFIG >= 14;
-  SWAPPED : CONFIG >= 16;                     -- two calendars, swapped at every wrap
+  SWAPPED : CONFIG >= 16;                     -- two calendars
+  LONG_RUNS : CONFIG = 19 | CONFIG = 20;      -- the second macro runs three rounds or more
   CHANNELS : THREE ? 3 : 2;
-  SLOTS : THREE ? 4 : 2;                      -- calendar length
+  SLOTS : LONG_RUNS ? 8 : (THREE ? 4 : 2);    -- calendar length
   UNITS : (CONFIG = 2) ? 2 : 1;               -- units in a full cell
   BURST_MAX : 2;                              -- cells
   BURST_MIN : (CONFIG = 2) ? 2 : 0;           -- units
@@ -76,8 +95,11 @@ const
   BQ_SLOTS : TIMED ? BQ_ENTRIES + 1 : BQ_ENTRIES;   -- the clocked dequeue holds its looked-up burst apart
   HOLD_BACK : CONFIG = 10 | CONFIG = 13 | THREE;
   CLAIMS : CONFIG = 15 | SWAPPED;
-  MACRO_DROP : CONFIG = 17 | CONFIG = 18;     -- the hold is dropped by the bits per macro and the round count
-  SWAP_STOPS : CONFIG = 18;
+  MACRO_DROP : CONFIG = 17 | CONFIG = 18 | CONFIG = 19;   -- the hold is dropped by the bits per macro and the round count
+  PARKING : CONFIG >= 20;                     -- the hold is kept, parked or dropped by the macro of the next round
+  SWAP_STOPS : CONFIG = 18 | CONFIG = 21;
+  BUSY_WATCHED : CONFIG = 18 | CONFIG = 21;   -- refused decisions of channels 0 and 1 are counted
+  LEAD : 7;                                   -- least edges from the arming to the decision of channel 2
   STICKY : CONFIG = 14;                       -- a refused busy channel asks again for the same burst
   WATCHED : THREE ? 2 : 0;                    -- the channel whose waits are counted
 
@@ -92,20 +114,30 @@ const
   -- wins within (K + 1) x HOLD_EDGES + OWN_HOLD_EDGES edges of its claim.
   -- The claim comes one edge after its first refused decision, and it
   -- decides once in OWN_PERIOD edges.
-  -- Once the swap has stopped, channel 2 decides and claims no more. Its
-  -- hold is given up at the end of the third whole round after its grant or
-  -- its last decision, at most 4 x SLOTS edges later, and a refused decision
-  -- of the holder comes only while the queue drains, within 2 x BQ_CELLS + 4
-  -- edges of the grant. So that hold lasts at most STOP_HOLD_EDGES to the
-  -- next grant. A busy channel waits for K + 2 holds, one of them at most
-  -- that long, and it decides at most once in 2 edges.
-  MISSED_ROUNDS : SWAPPED ? 1 : 0;
+  -- Once the swap has stopped, channel 2 decides and claims no more. In
+  -- CONFIG 18 its hold is given up at the end of the third whole round
+  -- after its grant or its last decision, at most 4 x SLOTS edges later. In
+  -- CONFIG 21 it is parked at the end of the first, at most 2 x SLOTS edges
+  -- later. A refused decision of the holder comes only while the queue
+  -- drains, within 2 x BQ_CELLS + 4 edges of the grant. So that hold lasts
+  -- at most STOP_HOLD_EDGES to the next grant. A busy channel waits for
+  -- K + 2 holds, one of them at most that long, and it decides at most once
+  -- in 2 edges.
+  -- In CONFIG 19 and 20 channel 2 decides once in at least OWN_PERIOD
+  -- edges, a round of the first macro and three of the second. It takes
+  -- the hold within 1 + CHANNELS x HOLD_EDGES edges of its first refusal,
+  -- by a grant or by a return, since no other channel is ever parked. It is
+  -- then refused at most once more, behind a swap armed before it took the
+  -- hold or behind a park on the wrap that opens the last round. At the
+  -- next arming it still holds or takes the hold back, and it wins in the
+  -- round that the swap opens.
+  MISSED_ROUNDS : LONG_RUNS ? 3 : (SWAPPED ? 1 : 0);
   OWN_PERIOD : (MISSED_ROUNDS + 1) * SLOTS;
   HOLD_EDGES : SLOTS + 2 * BQ_CELLS + 6;
   OWN_HOLD_EDGES : OWN_PERIOD + 2 * BQ_CELLS + 6;
-  STOP_HOLD_EDGES : 4 * SLOTS + 2 * BQ_CELLS + 6;
-  WAIT_BOUND : THREE ? (1 + CHANNELS * HOLD_EDGES + OWN_HOLD_EDGES) / OWN_PERIOD : BQ_CELLS + 2;
-  BUSY_BOUND : SWAP_STOPS ? (1 + STOP_HOLD_EDGES + CHANNELS * HOLD_EDGES) / 2 : 1;
+  STOP_HOLD_EDGES : (PARKING ? 2 : 4) * SLOTS + 2 * BQ_CELLS + 6;
+  WAIT_BOUND : THREE ? (LONG_RUNS ? (1 + CHANNELS * HOLD_EDGES) / OWN_PERIOD + 2 : (1 + CHANNELS * HOLD_EDGES + OWN_HOLD_EDGES) / OWN_PERIOD) : BQ_CELLS + 2;
+  BUSY_BOUND : BUSY_WATCHED ? (1 + STOP_HOLD_EDGES + CHANNELS * HOLD_EDGES) / 2 : 1;
 
 type
   channel : 0..CHANNELS-1;
@@ -189,13 +221,15 @@ var
   -- CLOCKED SCHEDULER AND DEQUEUE
   slot : 0..SLOTS-1;
   active : macro;                             -- macro of the slot decided on the next edge
-  swapping : boolean;                         -- the calendars swap at every wrap
+  swapping : boolean;                         -- the ring still swaps the calendars
+  armed : boolean;                            -- from CONFIG 19 on a swap is armed
+  run_rounds : 0..2;                          -- rounds of the second macro ended in this run
   even : boolean;                             -- this edge may read and look up
   s4 : burst_message;
   s4_valid : boolean;
   looked_up : boolean;                        -- bq[0] has left the queue for the dequeue
   hold_valid : boolean;                       -- room is kept for the holder's burst
-  hold_chan : channel;                        -- with claims also the last holder
+  hold_chan : channel;
   full_waits : 0..WAIT_BOUND;                 -- decisions of WATCHED refused in a row
   busy_waits : array [channel] of 0..BUSY_BOUND;
 
@@ -209,6 +243,15 @@ var
   claims : array [channel] of boolean;
   grant_valid : boolean;                      -- registered result of the claim search
   grant_chan : channel;
+  grant_last : channel;                       -- last channel granted, where the claim search starts
+  hold_returned : boolean;                    -- the hold came back to a parked channel
+  parked : array [macro] of array [channel] of boolean;   -- by the macro that may name the channel
+  return_valid : boolean;                     -- registered result of the parked search
+  return_chan : channel;
+  return_macro : macro;
+  return_last : channel;                      -- last channel returned, where the parked search starts
+  aside_valid : boolean;                      -- a holder that a return put aside
+  aside_chan : channel;
   pending : array [channel] of 0..BURST_MAX;  -- cells of the refused burst of a busy channel
 
   -- CHECKER STATE
@@ -242,7 +285,7 @@ begin
     return s;
   elsif s = 0 then
     return (m = 0) ? 2 : 1;
-  elsif s = 2 then
+  elsif s % 2 = 0 then
     return 1;
   end;
   return 0;
@@ -421,11 +464,7 @@ begin
   s4_valid := false;
   looked_up := false;
   hold_valid := false;
-  if CLAIMS then
-    hold_chan := 0;
-  else
-    undefine hold_chan;
-  end;
+  undefine hold_chan;
   full_waits := 0;
   for ch : channel do
     busy_waits[ch] := 0;
@@ -443,6 +482,19 @@ begin
   end;
   grant_valid := false;
   undefine grant_chan;
+  grant_last := 0;
+  hold_returned := false;
+  for m : macro do
+    for ch : channel do
+      parked[m][ch] := false;
+    end;
+  end;
+  return_valid := false;
+  undefine return_chan;
+  undefine return_macro;
+  return_last := 0;
+  aside_valid := false;
+  undefine aside_chan;
   for ch : channel do
     pending[ch] := 0;
   end;
@@ -458,11 +510,19 @@ begin
   switch_loaded := true;
 end;
 
+-- The first macro has the swap back armed from the start of its round.
+procedure start_ring(start_macro : macro);
+begin
+  active := SWAPPED ? start_macro : 0;
+  swapping := SWAPPED;
+  armed := LONG_RUNS & active = 0;
+  run_rounds := 0;
+end;
+
 ruleset start_macro : macro do
   startstate "after reset"
   begin
-    active := SWAPPED ? start_macro : 0;
-    swapping := SWAPPED;
+    start_ring(start_macro);
     clear_block();
     in_reset := false;
     load_switch();
@@ -476,8 +536,7 @@ end;
 ruleset start_macro : macro do
   startstate "after the last reset"
   begin
-    active := SWAPPED ? start_macro : 0;
-    swapping := SWAPPED;
+    start_ring(start_macro);
     clear_block();
     in_reset := false;
     load_switch();
@@ -661,7 +720,7 @@ begin
   if THREE & ch = WATCHED & !asks then
     full_waits := 0;
   end;
-  if SWAP_STOPS & busy(ch) then
+  if BUSY_WATCHED & busy(ch) then
     if refused then
       if busy_waits[ch] = BUSY_BOUND then
         error "busy channel refused past the claim bound";
@@ -839,57 +898,132 @@ begin
   end;
 end;
 
--- claims, granted round the channel numbers from the last holder
-procedure claim_hold(s4_chan : channel; wrap : boolean; s4_from : macro);
+-- armed swap as the return sees it
+function swap_armed() : boolean;
+begin
+  return LONG_RUNS ? armed : swapping;
+end;
+
+-- claims, granted round the channel numbers from the last channel granted
+procedure claim_hold(s4_chan : channel; wrap : boolean; s4_from : macro; next_macro : macro);
 var
   grant : boolean;
   holder_in_s4 : boolean;
   unseen_wrap : boolean;
   may_next : array [macro] of boolean;
+  keep : boolean;
+  park : boolean;
   drop : boolean;
+  return_ready : boolean;
+  take_return : boolean;
+  take_resume : boolean;
+  preempt : boolean;
   found : boolean;
   pick : channel;
+  return_found : boolean;
+  return_pick : channel;
   candidate : channel;
+  outgoing : channel;
+  resumed : channel;
 begin
-  grant := !hold_valid & grant_valid;
-  holder_in_s4 := s4_chan = hold_chan;
+  holder_in_s4 := hold_valid & s4_chan = hold_chan;
 
-  -- search from the claims before the edge
+  -- searches from the claims and parked bits before the edge
   found := false;
   undefine pick;
+  return_found := false;
+  undefine return_pick;
   for k : 1..CHANNELS do
-    candidate := (hold_chan + k) % CHANNELS;
+    candidate := (grant_last + k) % CHANNELS;
     if !found & claims[candidate] then
       found := true;
       pick := candidate;
     end;
-  end;
-
-  -- claims
-  for ch : channel do
-    if grant & grant_chan = ch then
-      claims[ch] := false;
-    elsif s4_chan = ch & !(hold_valid & hold_chan = ch) then
-      claims[ch] := s4_refused;
+    candidate := (return_last + k) % CHANNELS;
+    if !return_found & parked[1 - active][candidate] then
+      return_found := true;
+      return_pick := candidate;
     end;
   end;
 
-  -- hold
+  -- hold across the wrap
   -- Up to CONFIG 16 a holder with no decision in a whole round of the
-  -- calendar gives the hold up at the second wrap. In CONFIG 17 and 18 a
-  -- wrap that ends a whole round with no decision of the holder clears the
-  -- bit of its macro, and drops the hold when neither bit is left or when
-  -- it ends the third such round in a row. Only the grant sets a bit here.
-  -- The fields of a dropped hold are reset, since a grant sets them.
+  -- calendar gives the hold up at the second wrap. From CONFIG 17 on a wrap
+  -- that ends a whole round with no decision of the holder clears the bit
+  -- of its macro. In CONFIG 17 to 19 it drops the hold when neither bit is
+  -- left or when it ends the third such round in a row. From CONFIG 20 on
+  -- it keeps the hold when the macro of the next round may name the
+  -- holder, parks it for the other macro when only that one may, and drops
+  -- it when neither may or at the third such round. Only a grant, a return
+  -- or a resume sets a bit here.
+  park := false;
+  drop := false;
   if hold_valid then
-    if MACRO_DROP then
+    if MACRO_DROP | PARKING then
       assert !holder_in_s4 | hold_may[s4_from] "holder decided from a macro that may not name it";
       unseen_wrap := wrap & hold_unseen & !holder_in_s4;
       may_next := hold_may;
       if unseen_wrap then
         may_next[s4_from] := false;
       end;
-      drop := holder_in_s4 ? !s4_refused : (unseen_wrap & ((!may_next[0] & !may_next[1]) | hold_rounds = 2));
+      if PARKING then
+        keep := may_next[next_macro] & hold_rounds != 2;
+        park := unseen_wrap & !may_next[next_macro] & may_next[1 - next_macro] & hold_rounds != 2;
+        drop := holder_in_s4 ? !s4_refused : (unseen_wrap & !keep);
+      else
+        drop := holder_in_s4 ? !s4_refused : (unseen_wrap & ((!may_next[0] & !may_next[1]) | hold_rounds = 2));
+      end;
+    else
+      drop := holder_in_s4 ? !s4_refused : (wrap & hold_wrapped);
+    end;
+  end;
+
+  -- return, resume and grant
+  -- A return needs the swap still armed and the channel still parked on
+  -- its own edge, and it takes over no returned hold.
+  return_ready := return_valid & swap_armed() & return_macro != active;
+  if return_ready then
+    return_ready := parked[return_macro][return_chan];
+  end;
+  take_resume := !hold_valid & aside_valid;
+  if hold_valid then
+    take_return := return_ready & !hold_returned & !drop;
+  else
+    take_return := return_ready & !aside_valid;
+  end;
+  preempt := take_return & hold_valid;
+  grant := !hold_valid & !aside_valid & !return_ready & grant_valid;
+
+  -- claims
+  for ch : channel do
+    if (grant & grant_chan = ch) | (take_return & return_chan = ch) | (take_resume & aside_chan = ch) then
+      claims[ch] := false;
+    elsif s4_chan = ch & !(hold_valid & hold_chan = ch) & !(aside_valid & aside_chan = ch) then
+      claims[ch] := s4_refused;
+    end;
+  end;
+
+  -- parked holds
+  for m : macro do
+    for ch : channel do
+      if park & hold_chan = ch & m != next_macro then
+        parked[m][ch] := true;
+      elsif (take_return & return_chan = ch) | (grant & grant_chan = ch) | (s4_chan = ch & !s4_refused) then
+        parked[m][ch] := false;
+      end;
+    end;
+  end;
+
+  -- hold
+  -- The fields of a dropped hold are reset, since every take sets them.
+  if preempt then
+    outgoing := hold_chan;
+  end;
+  if take_resume then
+    resumed := aside_chan;
+  end;
+  if hold_valid & !preempt then
+    if MACRO_DROP | PARKING then
       if holder_in_s4 then
         hold_rounds := 0;
       elsif unseen_wrap then
@@ -898,11 +1032,12 @@ begin
       hold_unseen := wrap | (hold_unseen & !holder_in_s4);
       hold_may := may_next;
     else
-      drop := holder_in_s4 ? !s4_refused : (wrap & hold_wrapped);
       hold_wrapped := !holder_in_s4 & (hold_wrapped | wrap);
     end;
     if drop then
       hold_valid := false;
+      undefine hold_chan;
+      hold_returned := false;
       hold_wrapped := false;
       hold_unseen := false;
       hold_rounds := 0;
@@ -910,9 +1045,25 @@ begin
         hold_may[m] := true;
       end;
     end;
-  elsif grant then
+  elsif take_return then
     hold_valid := true;
-    hold_chan := grant_chan;
+    hold_chan := return_chan;
+    hold_returned := true;
+    hold_unseen := false;
+    hold_rounds := 0;
+    for m : macro do
+      hold_may[m] := m = return_macro;
+    end;
+    return_last := return_chan;
+  elsif take_resume | grant then
+    hold_valid := true;
+    if grant then
+      hold_chan := grant_chan;
+      grant_last := grant_chan;
+    else
+      hold_chan := resumed;
+    end;
+    hold_returned := false;
     hold_wrapped := false;
     hold_unseen := false;
     hold_rounds := 0;
@@ -921,12 +1072,47 @@ begin
     end;
   end;
 
-  -- A search result is used only on an edge that finds no hold.
-  grant_valid := found & !hold_valid;
+  -- holder put aside
+  if preempt then
+    aside_valid := true;
+    aside_chan := outgoing;
+  elsif take_resume | (aside_valid & s4_chan = aside_chan & !s4_refused) then
+    aside_valid := false;
+    undefine aside_chan;
+  end;
+
+  -- Each search result is kept only while it can be used on the next edge.
+  grant_valid := found & !hold_valid & !aside_valid;
   if grant_valid then
     grant_chan := pick;
   else
     undefine grant_chan;
+  end;
+  return_valid := return_found;
+  if return_valid then
+    return_chan := return_pick;
+    return_macro := 1 - active;
+  else
+    undefine return_chan;
+    undefine return_macro;
+  end;
+end;
+
+-- RING AT A WRAP
+-- From CONFIG 19 on an armed swap takes effect at the next wrap. The swap
+-- back to the second macro is armed on the edge of the swap that brings
+-- the first one in, so the first macro runs one round.
+
+procedure wrap_ring();
+begin
+  if active = 0 then
+    active := 1;
+    armed := false;
+    run_rounds := 0;
+  elsif armed then
+    active := 0;
+  elsif run_rounds < 2 then
+    run_rounds := run_rounds + 1;
   end;
 end;
 
@@ -950,7 +1136,7 @@ ruleset ask : 0..BURST_MAX do
 
     -- The last slot of the calendar leaves S4 on the edge where slot 0 is decided.
     if CLAIMS then
-      claim_hold(calendar(s4_macro, (slot + SLOTS - 1) % SLOTS), slot = 0, s4_macro);
+      claim_hold(calendar(s4_macro, (slot + SLOTS - 1) % SLOTS), slot = 0, s4_macro, active);
     elsif THREE then
       first_refusal_hold(calendar(s4_macro, (slot + SLOTS - 1) % SLOTS));
     end;
@@ -982,12 +1168,28 @@ ruleset ask : 0..BURST_MAX do
     s4_valid := next_valid;
 
     slot := (slot + 1) % SLOTS;
-    if slot = 0 & swapping then
-      active := 1 - active;
+    if slot = 0 then
+      if LONG_RUNS then
+        wrap_ring();
+      elsif swapping then
+        active := 1 - active;
+      end;
     end;
     even := !even;
     normalize();
   end;
+end;
+
+-- SWAP ARMED
+-- The ring arms the swap back in the third round of the second macro or a
+-- later one, early enough that the next edge, which sees the arming, comes
+-- at least LEAD edges before the decision of channel 2.
+
+rule "swap armed"
+  LONG_RUNS & swapping & active = 1 & !armed & run_rounds = 2 & slot + LEAD <= SLOTS
+==>
+begin
+  armed := true;
 end;
 
 -- SWAP STOPS
@@ -1116,8 +1318,38 @@ invariant "credits conserved"
 invariant "holder has no claim"
   !CLAIMS | !hold_valid | !claims[hold_chan];
 
+-- Covers of the parked holds, read from the state, since the claims and
+-- returns run only in the clocked runs with claims and a cover that is
+-- never reached is an error. A holder put aside with no hold standing
+-- resumes on the next edge.
+cover "hold parked"
+  !LONG_RUNS | exists m : macro do exists ch : channel do parked[m][ch] end end;
+cover "returned hold with no holder put aside"
+  !LONG_RUNS | (hold_valid & hold_returned & !aside_valid);
+cover "returned hold beside a holder put aside"
+  !LONG_RUNS | (hold_valid & hold_returned & aside_valid);
+cover "holder put aside with no hold standing"
+  !LONG_RUNS | (!hold_valid & aside_valid);
+
+invariant "holder put aside has no claim"
+  !aside_valid | !claims[aside_chan];
+
+invariant "holder and holder put aside not parked"
+  forall m : macro do
+    (!hold_valid | !parked[m][hold_chan]) & (!aside_valid | !parked[m][aside_chan])
+  end;
+
+invariant "holder put aside only beside a returned hold of another channel"
+  !aside_valid | !hold_valid | (hold_returned & hold_chan != aside_chan);
+
 invariant "no hold outlasts three whole unseen rounds"
   !hold_valid | hold_rounds < 3;
+
+-- A hold stands over a second whole round without its holder only after a
+-- ring write or a longer run marks a macro again, and the model has
+-- neither.
+invariant "no parked hold outlasts two whole unseen rounds"
+  !PARKING | !hold_valid | hold_rounds < 2;
 
 invariant "burst queue within its cells"
   (TIMED ? bq_cells_used() - read_count + (s4_valid ? s4.cells : 0) : bq_cells_used()) <= BQ_CELLS;
