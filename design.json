@@ -85,6 +85,7 @@
       "+test=resetsweep,ringlatency,single",
       "+test=long,holdsweep",
       "+test=forward,swaphold,swapmoved,swapcapped,swapgrowth,swapdrop,swapreturn",
+      "+test=swapparked",
       "+test=resetfirst,afterreset,ringfirst",
       "+test=swap",
       "+test=burstcfg",

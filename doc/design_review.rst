@@ -568,7 +568,9 @@ the case are CONFIG 19 to 21 (doc/models.rst).
      - The text gives the bound as m + 1 early swaps for a channel with m
        others parked for its macro, and the scan takes them in channel
        order round from the last one that returned.
-     - none: no bench run parks more than one channel at a time
+     - ``swapparked`` (two channels parked for one macro at one armed
+       swap, of which one returns); the m + 1 bound itself is not
+       measured
    * - P4
      - A channel parked for a macro that the ring has since rewritten
        without it.
@@ -576,7 +578,9 @@ the case are CONFIG 19 to 21 (doc/models.rst).
      - The return sets only that macro's bit, so the round of that macro
        without H clears it and the hold drops for good, after at most one
        round. The text states it.
-     - none: no bench run rewrites the calendar of a parked channel
+     - ``swapparked`` (a parked channel written out of its macro returns
+       and then drops the hold, and a later parked channel wins at its
+       early swap)
    * - P5
      - A channel in neither calendar whose bit is set again every round by
        a write and an overwrite of a shadow slot (S6), which could park and

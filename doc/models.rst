@@ -368,7 +368,7 @@ CONFIG 1 also hits a cut-through win right behind a pass whose successor was
 not read, and CONFIG 13 a burst waiting behind another channel that takes
 the new start cell. Every pipeline run takes under a minute on 4 threads,
 and the 13 runs take 136 s in all. ``make model`` took 20 min 39 s for both
-models at 92b1071, beside the flow at 12 threads and a sign-off run at 3:
+models on the present model files, beside the flow at 12 threads and a sign-off run at 3:
 about 14 min 30 s of runs, the rest generating and compiling the 34
 verifiers. ``make -j4 model-pipeline`` took 2 min 58 s and 3 min 16 s in
 two runs, because the verifiers then compile in parallel. The two models

@@ -236,6 +236,42 @@ package tb_ring_room_tests;
   localparam int SWAPRETURN_PACKER_WORDS = 64;  // words the packer can hold ahead of the pins
   localparam int SWAPRETURN_REFINE = 20;        // passes of the P estimate
 
+  // TWO CHANNELS PARKED FOR ONE MACRO
+  // Calendar B is empty and A names X at slots 8 and 9, T at 10, G at 11
+  // and P at 12, so every decision is placed by the packets that the bench
+  // sends and by the rounds in which it swaps. R0 is the first round of A.
+  // In R0 two packets of X fill the queue, and T and G are refused and
+  // claim. T is granted, runs R1 of B without a decision and parks for A.
+  // G is granted as T parks, and parks for A at the end of R3. T is taken
+  // out of A in R1.
+  //
+  // The swap armed in R4 finds both parked for A. The scan has rested on T
+  // since R3, so T returns, and G stays parked because a returned hold is
+  // not taken over. In R5 G is refused under T's hold and claims. T has no
+  // slot in that round, so it drops the hold for good, and G is granted. G
+  // is taken out of A in R6, and it drops the hold for good after whole
+  // rounds of B (R7) and A (R8) without a decision. P is refused under that
+  // hold in R8, is granted as G drops it, and parks for A at the end of
+  // R10. The swap armed in R12 is early for P, and no other channel is
+  // parked for A then, so P must win at its slot in R13.
+  //
+  // Should T or G still count as parked after its return or its grant, it
+  // returns at the swap armed in R12 in place of P, and P is refused in R13
+  // behind the packet of X.
+  localparam int SWAPPARKED_FILLER = 40;        // X
+  localparam int SWAPPARKED_FIRST = 100;        // T
+  localparam int SWAPPARKED_SECOND = 101;       // G
+  localparam int SWAPPARKED_WATCHED = 102;      // P
+  localparam int SWAPPARKED_FILLER_SLOT = 8;    // and the slot after it
+  localparam int SWAPPARKED_FIRST_SLOT = 10;
+  localparam int SWAPPARKED_SECOND_SLOT = 11;
+  localparam int SWAPPARKED_WATCHED_SLOT = 12;
+  localparam int SWAPPARKED_ARM_SLOT = 100;     // slot of the round before at which each swap is armed
+  localparam int SWAPPARKED_ROUNDS = 16;        // R0 to R15, where T and G are back for the drain
+  localparam int SWAPPARKED_PACKET = 960;       // one BurstMax burst
+  localparam int SWAPPARKED_CREDITS = 30;
+  localparam int SWAPPARKED_PARK_GAP = 322;     // clk_core cycles from the park to the wrap of an early swap
+
   // HOLD SWEEP
   // Every channel number gets one slot of a short calendar beside busy
   // channels, so a claim, or a branch of the claim search, that misses one
@@ -2031,6 +2067,220 @@ package tb_ring_room_tests;
       end
     endtask
 
+    // TEST: SWAPPARKED
+    // The wraps are located at the ports as in the rare-calendar case, here
+    // by the first swap, which brings in the empty B.
+    bit     parked_running;
+    longint parked_base;                  // round of R0
+    longint parked_pins[4][$];            // pin edges of the bursts of X, T, G and P
+
+    task parked_monitor(int channels[$]);
+      longint seen[4];
+      foreach (channels[i]) begin
+        seen[i] = env.east.bursts_channel[channels[i]];
+      end
+      while (parked_running) begin
+        @(env.core_tick);
+        burst_marks.push_back(env.east.burst_count);
+        foreach (channels[i]) begin
+          if (env.east.bursts_channel[channels[i]] != seen[i]) begin
+            seen[i] = env.east.bursts_channel[channels[i]];
+            parked_pins[i].push_back(env.east.last_burst_time[channels[i]]);
+          end
+        end
+      end
+    endtask
+
+    task parked_wait(int round, int n);
+      while (env.core_edges < slot_high(parked_base + round, n)) begin
+        @(env.core_tick);
+      end
+    endtask
+
+    // Arms the swap in the given round, which must open the next one.
+    task parked_swap(int round, bit to_a);
+      longint opened;
+      parked_wait(round, SWAPPARKED_ARM_SLOT);
+      timed_swap(to_a);
+      opened = swap_round(return_to_a.size() - 1);
+      if (opened != parked_base + round + 1) begin
+        fail($sformatf("bench fault: the swap armed in R%0d opened R%0d", round, opened - parked_base));
+      end
+    endtask
+
+    task parked_write(int n, logic [8:0] value);
+      env.reg_write(REG_CAL + 16'(4 * n), {23'h0, value});
+    endtask
+
+    // Every slot is near the start of its round, so its bursts reach the
+    // pins within the round.
+    function int parked_count(int index, int round);
+      int count;
+      count = 0;
+      foreach (parked_pins[index][i]) begin
+        if (parked_pins[index][i] > slot_low(parked_base + round, 0) && parked_pins[index][i] <= slot_low(parked_base + round + 1, 0)) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    task test_swapparked();
+      int channels[$];
+      int credits[$];
+      string names[4];
+      logic [8:0] calendar_a[$];
+      logic [8:0] calendar_b[$];
+      longint no_spans[$];
+      longint armed_by;
+      longint wrap;
+      longint stalls;
+      longint before_wrap;
+      longint after_park;
+      longint decided;
+      longint deadline;
+      longint pin;
+      int rounds_a[4];
+      int fills[4];
+
+      channels = '{SWAPPARKED_FILLER, SWAPPARKED_FIRST, SWAPPARKED_SECOND, SWAPPARKED_WATCHED};
+      names = '{"X", "T", "G", "P"};
+      for (int n = 0; n < SWAPHOLD_SLOTS; n++) begin
+        calendar_a.push_back(9'h000);
+        calendar_b.push_back(9'h000);
+      end
+      calendar_a[SWAPPARKED_FILLER_SLOT] = env.slot(SWAPPARKED_FILLER);
+      calendar_a[SWAPPARKED_FILLER_SLOT + 1] = env.slot(SWAPPARKED_FILLER);
+      calendar_a[SWAPPARKED_FIRST_SLOT] = env.slot(SWAPPARKED_FIRST);
+      calendar_a[SWAPPARKED_SECOND_SLOT] = env.slot(SWAPPARKED_SECOND);
+      calendar_a[SWAPPARKED_WATCHED_SLOT] = env.slot(SWAPPARKED_WATCHED);
+
+      // B in by the first swap, and A in the shadow
+      env.watchdog_cycles = env.core_edges + 100000;
+      env.start_up();
+      env.set_burst(15, 0, 4);
+      env.core_slow_ns = HELD_CORE_NS;
+      env.write_calendar(calendar_b);
+      return_to_a.delete();
+      return_armed_from.delete();
+      return_armed_by.delete();
+      return_after.delete();
+      return_by.delete();
+      return_round.delete();
+      timed_swap(0);
+      phase_low = return_armed_from[0] - SWAPRETURN_EDGE_SLACK;
+      phase_high = return_armed_by[0] + SWAPRETURN_EDGE_SLACK;
+      foreach (calendar_a[n]) begin
+        parked_write(n, calendar_a[n]);
+      end
+      env.wait_ready();
+
+      // packets of R0, buffered while B runs
+      foreach (channels[i]) begin
+        credits.push_back(SWAPPARKED_CREDITS);
+      end
+      env.use_channels(channels, credits);
+      void'(env.west.send(SWAPPARKED_FILLER, SWAPPARKED_PACKET));
+      void'(env.west.send(SWAPPARKED_FILLER, SWAPPARKED_PACKET));
+      void'(env.west.send(SWAPPARKED_FIRST, SWAPPARKED_PACKET));
+      void'(env.west.send(SWAPPARKED_SECOND, SWAPPARKED_PACKET));
+      while (env.west.queued() > 0) begin
+        @(env.core_tick);
+      end
+      env.wait_core(16);
+      window_start = env.core_edges;
+      burst_marks.delete();
+      burst_marks.push_back(env.east.burst_count);
+      foreach (parked_pins[i]) begin
+        parked_pins[i].delete();
+      end
+      parked_running = 1;
+      fork
+        parked_monitor(channels);
+      join_none
+
+      // R0, then T out of A
+      timed_swap(1);
+      parked_base = swap_round(1);
+      parked_swap(0, 0);
+      void'(env.west.send(SWAPPARKED_FILLER, SWAPPARKED_PACKET));
+      parked_write(SWAPPARKED_FIRST_SLOT, 9'h000);
+
+      // R5, then G out of A
+      parked_swap(4, 1);
+      parked_swap(5, 0);
+      parked_write(SWAPPARKED_SECOND_SLOT, 9'h000);
+      void'(env.west.send(SWAPPARKED_WATCHED, SWAPPARKED_PACKET));
+      void'(env.west.send(SWAPPARKED_FILLER, SWAPPARKED_PACKET));
+
+      // R8, and the early swap to R13
+      parked_swap(7, 1);
+      parked_swap(8, 0);
+      void'(env.west.send(SWAPPARKED_FILLER, SWAPPARKED_PACKET));
+      parked_swap(12, 1);
+      armed_by = return_armed_by[return_armed_by.size() - 1];
+
+      // T and G back in R15 for the drain
+      parked_swap(13, 0);
+      parked_write(SWAPPARKED_FIRST_SLOT, env.slot(SWAPPARKED_FIRST));
+      parked_write(SWAPPARKED_SECOND_SLOT, env.slot(SWAPPARKED_SECOND));
+      parked_swap(14, 1);
+      parked_wait(SWAPPARKED_ROUNDS, 0);
+      env.drain();
+      parked_running = 0;
+      env.core_slow_ns = 0.0;
+      env.expect_status(5'h0);
+
+      // The swap to R13 must be early for P, which parked as R11 opened.
+      wrap = slot_low(parked_base + 13, 0);
+      stalls = packer_stalls(slot_low(parked_base + 11, 0), slot_high(parked_base + 13, 0));
+      before_wrap = wrap - armed_by - 1;
+      after_park = wrap - slot_high(parked_base + 11, 0);
+      if (stalls < 0 || before_wrap < WAIT_DRAIN + 2 * stalls || after_park < SWAPPARKED_PARK_GAP + 2 * stalls) begin
+        fail($sformatf("bench fault: the swap to R13 was armed %0d cycles before its wrap and %0d after the park, with %0d stalls",
+                       before_wrap, after_park, stalls));
+      end
+
+      // X ahead of every refusal, and no burst of T or G before R15
+      rounds_a = '{0, 5, 8, 13};
+      fills = '{2, 1, 1, 1};
+      foreach (rounds_a[i]) begin
+        if (parked_count(0, rounds_a[i]) != fills[i]) begin
+          fail($sformatf("bench fault: %0d bursts of X in R%0d, planned %0d", parked_count(0, rounds_a[i]), rounds_a[i], fills[i]));
+        end
+      end
+      for (int i = 1; i <= 2; i++) begin
+        foreach (parked_pins[i][k]) begin
+          if (parked_pins[i][k] <= slot_low(parked_base + 15, 0)) begin
+            fail($sformatf("bench fault: channel %0d (%s) sent a burst at edge %0d, before R15", channels[i], names[i], parked_pins[i][k]));
+          end
+        end
+      end
+
+      // P from its slot in R13
+      decided = slot_high(parked_base + 13, SWAPPARKED_WATCHED_SLOT);
+      deadline = spans_bound(decided, no_spans);
+      pin = (parked_pins[3].size() > 0) ? parked_pins[3][0] : -1;
+      if (pin < 0) begin
+        fail($sformatf("channel %0d: no burst, bound edge %0d in R13", SWAPPARKED_WATCHED, deadline));
+      end else if (pin <= slot_low(parked_base + 13, SWAPPARKED_WATCHED_SLOT)) begin
+        fail($sformatf("channel %0d won at edge %0d, before its slot in R13, so its return was not tested", SWAPPARKED_WATCHED, pin));
+      end else if (pin > deadline) begin
+        fail($sformatf("channel %0d: burst %0d cycles after its slot in R13, bound %0d (the round of the early swap, with no other channel parked for A)",
+                       SWAPPARKED_WATCHED, pin - decided, deadline - decided));
+      end
+
+      $display("FIGURE swapparked_watched_slot_to_pins_cycles %0d", (pin < 0) ? -1 : pin - decided);
+      $display("FIGURE swapparked_watched_bound_cycles %0d", deadline - decided);
+      $display("FIGURE swapparked_watched_bursts %0d", parked_pins[3].size());
+      $display("FIGURE swapparked_filler_bursts %0d", parked_pins[0].size());
+      $display("FIGURE swapparked_early_arm_before_wrap_cycles %0d", before_wrap);
+      $display("FIGURE swapparked_early_wrap_after_park_cycles %0d", after_park);
+      $display("FIGURE swapparked_stall_estimate_half_cycles %0d", stalls);
+      $display("FIGURE swapparked_swaps %0d", return_to_a.size());
+      $display("FIGURE swapparked_wrap_uncertainty_edges %0d", phase_high - phase_low);
+    endtask
+
     // TEST: HOLDSWEEP
     // Only the slots that differ from the shadow are written, since the busy
     // slots stay where they are from phase to phase.
@@ -2303,6 +2553,7 @@ package tb_ring_room_tests;
         "swapgrowth": test_swapgrowth();
         "swapdrop": test_swapdrop();
         "swapreturn": test_swapreturn();
+        "swapparked": test_swapparked();
         default: fail($sformatf("unknown test %s", name));
       endcase
       $display("TEST %s: %0d errors", name, error_count - errors_before);
@@ -2312,7 +2563,8 @@ package tb_ring_room_tests;
   function automatic bit owns(string name);
     return name == "ringfirst" || name == "roomhold" || name == "starvecal" || name == "holdsweep"
         || name == "swaphold" || name == "swapmoved"
-        || name == "swapcapped" || name == "swapgrowth" || name == "swapdrop" || name == "swapreturn";
+        || name == "swapcapped" || name == "swapgrowth" || name == "swapdrop" || name == "swapreturn"
+        || name == "swapparked";
   endfunction
 
   // The tests named here run first, and the rest of the list goes on to
