@@ -84,8 +84,7 @@
       "+test=random +seed=1",
       "+test=resetsweep,ringlatency,single",
       "+test=long,holdsweep",
-      "+test=forward,swaphold,swapmoved,swapcapped,swapgrowth,swapdrop,swapreturn",
-      "+test=swapparked",
+      "+test=forward,swaphold,swapmoved,swapcapped,swapgrowth,swapdrop,swapreturn,swapparked",
       "+test=resetfirst,afterreset,ringfirst",
       "+test=swap",
       "+test=burstcfg",
