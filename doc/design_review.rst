@@ -569,8 +569,8 @@ the case are CONFIG 19 to 21 (doc/models.rst).
        others parked for its macro, and the scan takes them in channel
        order round from the last one that returned.
      - ``swapparked`` (two channels parked for one macro at one armed
-       swap, of which one returns); the m + 1 bound itself is not
-       measured
+       swap, of which one returns, on channels 100 and 101 and on 143 and
+       127 with each macro); the m + 1 bound itself is not measured
    * - P4
      - A channel parked for a macro that the ring has since rewritten
        without it.

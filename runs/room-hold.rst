@@ -400,7 +400,36 @@ What this run leaves open:
 - The traffic meets the 322 + 2P-cycle condition of an early swap by
   construction (the swap back to A is armed 512 cycles or more after B
   comes in); the run does not vary it.
-- One seed. No run parks more than one channel at a time, so the m + 1
-  swaps of several channels parked for one macro, and the return to a
-  macro rewritten without H, are not exercised (doc/design_review.rst, P3
-  and P4).
+- One seed, and only one channel is ever parked. The m + 1 swaps of
+  several channels parked for one macro are not measured by any run.
+
+The run ``swapparked`` is a directed sequence at the end of the swap line, at
+clk_core 8 ns so that the ring master can arm each swap at a chosen slot.
+Calendar B is empty and A names X (40) twice, T (100), G (101) and P
+(102), with one-burst packets at BurstMax 15. T and G are refused behind
+X, are granted in turn and park for A. At the next armed swap to A both
+are parked, T returns and G does not (design review P3). T has been
+written out of A meanwhile, so its returned hold drops for good (P4). G
+is granted while parked and is then written out of A, and drops the
+hold. P parks later, and at the next early swap, with no other channel
+parked for A, it must win in the round that the swap opens:
+
+::
+
+    FIGURE swapparked_watched_slot_to_pins_cycles 40
+    FIGURE swapparked_watched_bound_cycles 96
+    FIGURE swapparked_early_arm_before_wrap_cycles 130
+    FIGURE swapparked_early_wrap_after_park_cycles 497
+
+The sequence runs three times from reset: with T = 100 and G = 101 and A
+in calendar macro 0, then with T = 143 and G = 127 with A in macro 0 and
+in macro 1, each pass with the same figures. It takes about 9 s. A stale
+parked bit (the clear at a grant or at a return stuck off) makes a channel
+take the returned hold at the swap, and P's burst then comes 554 cycles
+after its slot: scratch copies of the RTL with either clear removed for
+every channel fail the first pass, and the sign-off mutants of one
+instance fail the pass that uses their channel and macro
+(runs/mutants.rst). It is one scripted sequence, exact to the round, so a
+legal change of the grant, park or scan timing would need the sequence
+derived again, and a lost clear on another channel than those used is
+caught only where the whole design has it.

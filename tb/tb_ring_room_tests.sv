@@ -258,9 +258,15 @@ package tb_ring_room_tests;
   // Should T or G still count as parked after its return or its grant, it
   // returns at the swap armed in R12 in place of P, and P is refused in R13
   // behind the packet of X.
+  //
+  // The sequence runs three times from reset. The parked bits are cleared
+  // one channel and one macro at a time, so the later passes place T on 143
+  // and G on 127 and hold A in macro 0 and then in macro 1. For macro 1 a
+  // second swap brings B in again before A is written.
   localparam int SWAPPARKED_FILLER = 40;        // X
-  localparam int SWAPPARKED_FIRST = 100;        // T
-  localparam int SWAPPARKED_SECOND = 101;       // G
+  localparam int SWAPPARKED_FIRSTS[3] = '{100, 143, 143};   // T of each pass
+  localparam int SWAPPARKED_SECONDS[3] = '{101, 127, 127};  // G of each pass
+  localparam bit SWAPPARKED_MACROS[3] = '{1'b0, 1'b0, 1'b1}; // macro that holds A
   localparam int SWAPPARKED_WATCHED = 102;      // P
   localparam int SWAPPARKED_FILLER_SLOT = 8;    // and the slot after it
   localparam int SWAPPARKED_FIRST_SLOT = 10;
@@ -2125,10 +2131,12 @@ package tb_ring_room_tests;
       return count;
     endfunction
 
-    task test_swapparked();
+    task parked_pass(int pass);
       int channels[$];
       int credits[$];
       string names[4];
+      string name;
+      string where;
       logic [8:0] calendar_a[$];
       logic [8:0] calendar_b[$];
       longint no_spans[$];
@@ -2140,10 +2148,16 @@ package tb_ring_room_tests;
       longint decided;
       longint deadline;
       longint pin;
+      int first;
+      int second;
       int rounds_a[4];
       int fills[4];
 
-      channels = '{SWAPPARKED_FILLER, SWAPPARKED_FIRST, SWAPPARKED_SECOND, SWAPPARKED_WATCHED};
+      first = SWAPPARKED_FIRSTS[pass];
+      second = SWAPPARKED_SECONDS[pass];
+      name = (pass == 0) ? "swapparked" : $sformatf("swapparked%0d_%0d_macro%0d", first, second, SWAPPARKED_MACROS[pass]);
+      where = $sformatf("T %0d, G %0d, A in macro %0d", first, second, SWAPPARKED_MACROS[pass]);
+      channels = '{SWAPPARKED_FILLER, first, second, SWAPPARKED_WATCHED};
       names = '{"X", "T", "G", "P"};
       for (int n = 0; n < SWAPHOLD_SLOTS; n++) begin
         calendar_a.push_back(9'h000);
@@ -2151,8 +2165,8 @@ package tb_ring_room_tests;
       end
       calendar_a[SWAPPARKED_FILLER_SLOT] = env.slot(SWAPPARKED_FILLER);
       calendar_a[SWAPPARKED_FILLER_SLOT + 1] = env.slot(SWAPPARKED_FILLER);
-      calendar_a[SWAPPARKED_FIRST_SLOT] = env.slot(SWAPPARKED_FIRST);
-      calendar_a[SWAPPARKED_SECOND_SLOT] = env.slot(SWAPPARKED_SECOND);
+      calendar_a[SWAPPARKED_FIRST_SLOT] = env.slot(first);
+      calendar_a[SWAPPARKED_SECOND_SLOT] = env.slot(second);
       calendar_a[SWAPPARKED_WATCHED_SLOT] = env.slot(SWAPPARKED_WATCHED);
 
       // B in by the first swap, and A in the shadow
@@ -2170,6 +2184,16 @@ package tb_ring_room_tests;
       timed_swap(0);
       phase_low = return_armed_from[0] - SWAPRETURN_EDGE_SLACK;
       phase_high = return_armed_by[0] + SWAPRETURN_EDGE_SLACK;
+      if (SWAPPARKED_MACROS[pass]) begin
+        foreach (calendar_b[n]) begin
+          parked_write(n, calendar_b[n]);
+        end
+        timed_swap(0);
+        void'(swap_round(1));
+      end
+      if (env.active_calendar == SWAPPARKED_MACROS[pass]) begin
+        fail($sformatf("bench fault: B is in macro %0d, the macro planned for A", env.active_calendar));
+      end
       foreach (calendar_a[n]) begin
         parked_write(n, calendar_a[n]);
       end
@@ -2182,8 +2206,8 @@ package tb_ring_room_tests;
       env.use_channels(channels, credits);
       void'(env.west.send(SWAPPARKED_FILLER, SWAPPARKED_PACKET));
       void'(env.west.send(SWAPPARKED_FILLER, SWAPPARKED_PACKET));
-      void'(env.west.send(SWAPPARKED_FIRST, SWAPPARKED_PACKET));
-      void'(env.west.send(SWAPPARKED_SECOND, SWAPPARKED_PACKET));
+      void'(env.west.send(first, SWAPPARKED_PACKET));
+      void'(env.west.send(second, SWAPPARKED_PACKET));
       while (env.west.queued() > 0) begin
         @(env.core_tick);
       end
@@ -2201,7 +2225,7 @@ package tb_ring_room_tests;
 
       // R0, then T out of A
       timed_swap(1);
-      parked_base = swap_round(1);
+      parked_base = swap_round(return_to_a.size() - 1);
       parked_swap(0, 0);
       void'(env.west.send(SWAPPARKED_FILLER, SWAPPARKED_PACKET));
       parked_write(SWAPPARKED_FIRST_SLOT, 9'h000);
@@ -2222,8 +2246,8 @@ package tb_ring_room_tests;
 
       // T and G back in R15 for the drain
       parked_swap(13, 0);
-      parked_write(SWAPPARKED_FIRST_SLOT, env.slot(SWAPPARKED_FIRST));
-      parked_write(SWAPPARKED_SECOND_SLOT, env.slot(SWAPPARKED_SECOND));
+      parked_write(SWAPPARKED_FIRST_SLOT, env.slot(first));
+      parked_write(SWAPPARKED_SECOND_SLOT, env.slot(second));
       parked_swap(14, 1);
       parked_wait(SWAPPARKED_ROUNDS, 0);
       env.drain();
@@ -2237,8 +2261,8 @@ package tb_ring_room_tests;
       before_wrap = wrap - armed_by - 1;
       after_park = wrap - slot_high(parked_base + 11, 0);
       if (stalls < 0 || before_wrap < WAIT_DRAIN + 2 * stalls || after_park < SWAPPARKED_PARK_GAP + 2 * stalls) begin
-        fail($sformatf("bench fault: the swap to R13 was armed %0d cycles before its wrap and %0d after the park, with %0d stalls",
-                       before_wrap, after_park, stalls));
+        fail($sformatf("bench fault (%s): the swap to R13 was armed %0d cycles before its wrap and %0d after the park, with %0d stalls",
+                       where, before_wrap, after_park, stalls));
       end
 
       // X ahead of every refusal, and no burst of T or G before R15
@@ -2246,13 +2270,13 @@ package tb_ring_room_tests;
       fills = '{2, 1, 1, 1};
       foreach (rounds_a[i]) begin
         if (parked_count(0, rounds_a[i]) != fills[i]) begin
-          fail($sformatf("bench fault: %0d bursts of X in R%0d, planned %0d", parked_count(0, rounds_a[i]), rounds_a[i], fills[i]));
+          fail($sformatf("bench fault (%s): %0d bursts of X in R%0d, planned %0d", where, parked_count(0, rounds_a[i]), rounds_a[i], fills[i]));
         end
       end
       for (int i = 1; i <= 2; i++) begin
         foreach (parked_pins[i][k]) begin
           if (parked_pins[i][k] <= slot_low(parked_base + 15, 0)) begin
-            fail($sformatf("bench fault: channel %0d (%s) sent a burst at edge %0d, before R15", channels[i], names[i], parked_pins[i][k]));
+            fail($sformatf("bench fault (%s): channel %0d (%s) sent a burst at edge %0d, before R15", where, channels[i], names[i], parked_pins[i][k]));
           end
         end
       end
@@ -2262,23 +2286,30 @@ package tb_ring_room_tests;
       deadline = spans_bound(decided, no_spans);
       pin = (parked_pins[3].size() > 0) ? parked_pins[3][0] : -1;
       if (pin < 0) begin
-        fail($sformatf("channel %0d: no burst, bound edge %0d in R13", SWAPPARKED_WATCHED, deadline));
+        fail($sformatf("%s: channel %0d: no burst, bound edge %0d in R13", where, SWAPPARKED_WATCHED, deadline));
       end else if (pin <= slot_low(parked_base + 13, SWAPPARKED_WATCHED_SLOT)) begin
-        fail($sformatf("channel %0d won at edge %0d, before its slot in R13, so its return was not tested", SWAPPARKED_WATCHED, pin));
+        fail($sformatf("%s: channel %0d won at edge %0d, before its slot in R13, so its return was not tested", where, SWAPPARKED_WATCHED, pin));
       end else if (pin > deadline) begin
-        fail($sformatf("channel %0d: burst %0d cycles after its slot in R13, bound %0d (the round of the early swap, with no other channel parked for A)",
-                       SWAPPARKED_WATCHED, pin - decided, deadline - decided));
+        fail($sformatf("%s: channel %0d: burst %0d cycles after its slot in R13, bound %0d (the round of the early swap, with no other channel parked for A)",
+                       where, SWAPPARKED_WATCHED, pin - decided, deadline - decided));
       end
 
-      $display("FIGURE swapparked_watched_slot_to_pins_cycles %0d", (pin < 0) ? -1 : pin - decided);
-      $display("FIGURE swapparked_watched_bound_cycles %0d", deadline - decided);
-      $display("FIGURE swapparked_watched_bursts %0d", parked_pins[3].size());
-      $display("FIGURE swapparked_filler_bursts %0d", parked_pins[0].size());
-      $display("FIGURE swapparked_early_arm_before_wrap_cycles %0d", before_wrap);
-      $display("FIGURE swapparked_early_wrap_after_park_cycles %0d", after_park);
-      $display("FIGURE swapparked_stall_estimate_half_cycles %0d", stalls);
-      $display("FIGURE swapparked_swaps %0d", return_to_a.size());
-      $display("FIGURE swapparked_wrap_uncertainty_edges %0d", phase_high - phase_low);
+      $display("FIGURE %s_watched_slot_to_pins_cycles %0d", name, (pin < 0) ? -1 : pin - decided);
+      $display("FIGURE %s_watched_bound_cycles %0d", name, deadline - decided);
+      $display("FIGURE %s_watched_bursts %0d", name, parked_pins[3].size());
+      $display("FIGURE %s_filler_bursts %0d", name, parked_pins[0].size());
+      $display("FIGURE %s_early_arm_before_wrap_cycles %0d", name, before_wrap);
+      $display("FIGURE %s_early_wrap_after_park_cycles %0d", name, after_park);
+      $display("FIGURE %s_stall_estimate_half_cycles %0d", name, stalls);
+      $display("FIGURE %s_swaps %0d", name, return_to_a.size());
+      $display("FIGURE %s_wrap_uncertainty_edges %0d", name, phase_high - phase_low);
+    endtask
+
+    task test_swapparked();
+      foreach (SWAPPARKED_FIRSTS[i]) begin
+        parked_pass(i);
+        env.restore_defaults();
+      end
     endtask
 
     // TEST: HOLDSWEEP
