@@ -9,7 +9,8 @@ PROOF_TIMEOUT := 1200
 
 proofs: proof-burst-fifo proof-calendar-ack
 
-# Mutant 96: the start patch of one burst queue slot stuck off.
+# The start patch of one burst queue slot stuck off (mutant 99 of the draw at
+# f8cf8de).
 proof-burst-fifo:
 	rm -rf $(PROOF_BUILD)/burst_fifo $(PROOF_BUILD)/burst_fifo_src
 	mkdir -p $(PROOF_BUILD)/burst_fifo_src
@@ -21,7 +22,8 @@ proof-burst-fifo:
 	cd $(PROOF_BUILD)/burst_fifo_src && timeout $(PROOF_TIMEOUT) sby -f -d ../burst_fifo burst_fifo.sby
 	grep -q '^PASS' $(PROOF_BUILD)/burst_fifo/status
 
-# Mutant 109: the reset term of access_taken stuck, so the register stays clear.
+# The reset term of access_taken stuck, so the register stays clear (a
+# survivor of earlier draws).
 # Both calendars get the same cut of their macros, and only the mutant loses
 # the register's load.
 proof-calendar-ack:

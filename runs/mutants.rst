@@ -439,3 +439,55 @@ with mutant 7 caught on the bench line of the swap runs; lines 100% and
 branches 99.77%; the bench runs took 309 s in all. ``make bench-random``
 passes all 48 runs at that commit.
 
+
+Parked holds
+------------
+
+The same sign-off subset at 60d903b (the parked holds, with ``swapreturn``
+in the bench) passed: 29 of 30 over all modules and 17 of 20 in control
+logic, in 1,943 s; lines 100% and branches 99.55% (446 of 448, the then
+branch of the returned hold's macro bit for one macro not reached). The
+draw takes two mutants from the clear of the ``parked`` bits
+(``sched.sv``), and both survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+   * - 6
+     - bit 13 of the read tag inverted (the real fault of earlier draws,
+       seen only by the RTL assertion ``tag_before_read``)
+   * - 92 (control)
+     - ``grant`` stuck at 0 in the clear of a parked bit, so a parked
+       channel that is granted the hold stays parked
+   * - 95 (control)
+     - ``scan_chan == channel`` stuck at 0 in the clear of a parked bit,
+       so a channel that takes its parked hold back stays parked
+   * - 99 (control)
+     - the start patch of burst queue slot 7 stuck off, proved equivalent
+       (``proof-burst-fifo``; ``make proofs`` passes on the RTL of 160cdff)
+
+A stale parked bit is cleared by the channel's own next decision that wins
+or asks for nothing, so it shows only when that channel is refused or
+leaves the calendars before it decides again. The run ``swapparked``
+(runs/room-hold.rst) makes both happen: two channels parked for one macro,
+one returned and written out of the calendar, the other granted while
+parked and then written out, and a third channel that must win at the
+next early swap. Scratch copies of the RTL with either clear removed for
+every channel fail it (the third channel's burst 554 cycles after its
+slot, bound 96). The sign-off subset at f8cf8de, with ``swapparked`` on
+the swap line, still gave 29 of 30 and 17 of 20 (1,992 s; branches 99.78%,
+447 of 448), with 92 and 95 surviving: the netlist mutant changes one
+unrolled instance, channel 127 for 92 and channel 143 for 95, each for one
+of the two macros, and ``swapparked`` uses channels 100 to 102.
+``swapparked`` now runs its sequence three times, the second and third
+with the returning channel on 143 and the channel granted while parked on
+127, once with each macro as calendar A. Both mutants of the netlist, built
+with the new bench in a scratch folder, fail it: 92 in the pass with A in
+macro 0 and 95 in the pass with A in macro 1 (``channel 102: burst 554
+cycles after its slot in R13, bound 96``), and the unmutated netlist
+passes. The sign-off subset at 105c9ae then caught 29 of 30 over all
+modules and 19 of 20 in control logic (1,892 s), with survivors 6 and 99
+as above; lines 100% and branches 99.78% (447 of 448); the bench runs took
+315 s in all.
