@@ -63,7 +63,17 @@ if {$functional_hold_repair} {
 }
 unset_case_analysis [get_ports scan_en]
 detailed_placement
-global_route -end_incremental -congestion_report_file $pnr_dir/logs/congestion_incremental.rpt
+
+# The incremental route of the repaired nets stopped with overflow on the
+# RTL with parked holds (GRT-0116, runs/park-1.rst), where the first route
+# had needed 20 extra rounds. The block is then routed again in full.
+if {[catch {global_route -end_incremental -congestion_report_file $pnr_dir/logs/congestion_incremental.rpt} message]} {
+  puts "global_route: the incremental route stopped ($message), routing the block again"
+  global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $pnr_dir/logs/congestion_repaired.rpt \
+    -verbose
+}
 
 report_route "after repair"
 
