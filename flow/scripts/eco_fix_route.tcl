@@ -19,11 +19,12 @@ source [file join [file dirname [info script]] views.tcl]
 #
 # Before the route, eco_fix_shift repairs hold under the shift
 # constraints on the same extraction as eco_fix (eco_fix_route_state.tcl).
-# The ECO rounds of eco_round.tcl (repair on this route's own extraction
-# and a second route in the same session) are set to none
-# (eco_fix_route_try.tcl): with the other wires kept, the repairs' figures
-# are expected to hold through the route, and the swap stages after this
-# one read the new wires.
+# One ECO round of eco_round.tcl follows the route in the same session
+# (eco_fix_route_try.tcl): a repair on this route's own extraction and a
+# route of its changes. Without it, on claims-3, some nets that this route
+# drew again came out far longer than their pins need, and the finished
+# layout missed functional hold by 184 to 190 ps and setup by 44 ps behind
+# them (runs/claims-3.rst).
 set eco_fix_route_tries 8
 
 set route_dir $pnr_dir/eco_fix_route

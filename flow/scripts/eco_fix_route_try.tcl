@@ -75,9 +75,10 @@ detailed_route \
 puts "eco_fix_route_try: detailed route [expr {[clock seconds] - $t0}] s"
 check_antennas
 
-# ECO ROUNDS IN THIS SESSION: none (eco_fix_route.tcl). eco_round.tcl
-# also gives eco_round_unrouted.
-set eco_rounds 0
+# ECO ROUNDS IN THIS SESSION: one (eco_fix_route.tcl). The round repairs
+# on this route's own extraction and routes its changes in this session,
+# where DRT-1231 does not come. eco_round.tcl also gives eco_round_unrouted.
+set eco_rounds 1
 source [file join [file dirname [info script]] eco_round.tcl]
 
 # The detailed router counts no violation on a net that it never routed.
