@@ -374,11 +374,26 @@ clock tree. Overflow is the global placer's routing estimate.
      - 89,486 synthesized cells, 114,414 at global route; die 46,092 um2,
        51.92% at floorplan
 
+   * - park-1
+     - 160cdff (flow b81eacf)
+     - the flow from an empty build folder on the parked holds, ``make
+       route`` and ``make final`` at 12 threads, at ``eco`` when recorded
+     - place -179 ps worst; global route -383 ps after the repair on the
+       second full route's wires (-90 ps with placement parasitics)
+     - -45.9 at placement, -13.98 at global route after the repair
+     - -169 ps at global route
+     - 0 after 24 extra rounds in a second full route, 1,644,168 um; the
+       incremental route after the repair overflowed
+     - first detailed route clean after ten rounds (66 minutes,
+       1,371,338 um, 0 antenna violations)
+     - 93,318 synthesized cells, 120,372 at global route; die 46,832 um2,
+       52.23% at floorplan
+
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
 trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
 sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL),
-``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst``, ``eco-8.rst``, ``eco-9.rst`` and ``eco-10.rst`` (the ECOs of route-3), ``claims-1.rst`` and ``claims-3.rst`` (the flow on the room hold claims), ``swap-1.rst`` (the flow on the hold across calendar swaps), ``room-hold.rst``
+``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst``, ``eco-8.rst``, ``eco-9.rst`` and ``eco-10.rst`` (the ECOs of route-3), ``claims-1.rst`` and ``claims-3.rst`` (the flow on the room hold claims), ``swap-1.rst`` (the flow on the hold across calendar swaps), ``park-1.rst`` (the flow on the parked holds), ``room-hold.rst``
 (the other channels during a room hold) and ``mutants.rst``.

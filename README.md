@@ -6,44 +6,47 @@ scheduler on clk_core interleaves the channels' packets at BurstMax, and the
 egress packer sends eight 64-bit Interlaken words per clk_half cycle to the
 PCS. It is one flat block on ASAP7 at 1.125 GHz with 13 SRAM macros.
 
-![routed layout of claims-3, RTL 950d9af](runs/claims-3.png)
+![routed layout of eco-10, RTL 8194512, the layout of record](runs/eco-10.png)
 
 The design is **not signed off**, and there is no release.
 
-The RTL changed at 9b97059. The room hold of the scheduler now stands
-across rounds of the calendar that lack its holder while either calendar
-macro may name the holder, for at most two whole rounds in a row, so that
-a channel in every other calendar is no longer starved when the ring swaps
-the calendars at every wrap (doc/spec.rst, "Burst queue stall";
-runs/room-hold.rst). Before that, at 950d9af, the hold gained claims, so
-that a channel in one slot of a calendar full of busy channels gets it in
-channel number order. Both changes had their own review
-(doc/design_review.rst, H1 to H5 and S1 to S8).
+The scheduler keeps room in the burst queue for one claimed channel at a
+time (the room hold). Claims are granted in channel order from the last
+channel granted. A hold stands across rounds of the calendar that lack its
+holder while the next round's macro may name it, and a hold that only the
+other calendar macro may name is parked and taken back while the swap that
+brings that macro in is armed. A channel that keeps coming back to the
+active calendar therefore wins within a bound that counts the ring's early
+swaps, however many rounds in a row it misses (doc/spec.rst, "Burst queue
+stall"; findings H1 to H5, S1 to S8 and P1 to P7 in doc/design_review.rst).
 
-A flow from an empty build folder on the current RTL, swap-1
-(runs/swap-1.rst), has routed the block clean twice: the first detailed route after six
-rounds (1,208,804 um, 67 minutes at 12 threads) and `eco_route` after
-eight (1,218,045 um), where the flow's extraction reads setup -163 ps.
-The ECO stages from `eco_vt` on, the sign-off run and the hand-off views
-are not done, so the timing, slew, clock and sign-off figures below are of
-earlier layouts, each named in its row.
+No finished layout of the current RTL (160cdff) exists. park-1
+(runs/park-1.rst) runs the flow from an empty build folder on it. Its
+floorplan (52.23%, die 46,832 um2) and placement pass the floorplan
+check, and the clock tree and its repairs come out close to those of the
+RTL before. The global route needs 24 extra rounds and a second full
+route after the repair, since the incremental route of the repaired nets
+overflowed, and on its wires setup reads -383 ps and hold -169 ps, against
+-90 and -20 ps with placement parasitics: the route is 14% longer than on
+the RTL before, and the congestion map was not read. The detailed route is clean after ten rounds (1,371,338 um, 0 antenna violations, 66 minutes at 12 threads), and `eco_prepare` has run on it (shift hold 10 ps, 127,518 cells). The later ECO stages,
+`make checks`, the sign-off run and the hand-off views of this RTL are not
+done, so the timing, slew, clock and sign-off figures below are of earlier
+layouts, each named in its row.
 
-The last finished layout, claims-3 (runs/claims-3.rst, the picture above),
-is of RTL 950d9af. It fails timing at sign-off's reading (func setup
--43.9 ps at SS, functional hold -184 to -190 ps) behind nets that its last
-ECO route drew far longer than their pins need, and it was not taken to
-sign-off.
-
-The layout of record with a sign-off run is eco-10 (runs/eco-10.rst,
-runs/eco-10.png) of RTL 8194512, before the claims. Its sign-off run meets
-setup and hold in both modes at every corner (func SS +1.5 ps, hold
-+0.1 ps), and lvs, drc, clock-pin slew, port skew and IR pass. It misses
-data slew on 8 / 23 / 51 pins at SS / TT / FF (worst 0.359 ns) and keeps
-the 7 router violations of its last route in the count array window
-(`SIGNOFF FAIL`). The project's clock targets (insertion, skew, crossing
-skew, east column) are missed. The hand-off views (`make handoff`) are
-built from eco-10. Every miss is listed in `signoff/pending`, and the
-passes before eco-10 are in runs/runs.rst and their own records.
+The layout of record with a sign-off run is eco-10 (runs/eco-10.rst, the
+picture above) of RTL 8194512, which has none of the three room hold rules
+above. Its sign-off run meets setup and hold in both modes at every corner
+(func SS +1.5 ps, hold +0.1 ps), and lvs, drc, clock-pin slew, port skew
+and IR pass. It misses data slew on 8 / 23 / 51 pins at SS / TT / FF
+(worst 0.359 ns) and keeps the 7 router violations of its last route in
+the count array window (`SIGNOFF FAIL`). The project's clock targets
+(insertion, skew, crossing skew, east column) are missed. The hand-off
+views (`make handoff`) are built from eco-10. The last finished layout
+after it, claims-3 of RTL 950d9af (runs/claims-3.rst), fails timing at
+sign-off's reading (func setup -43.9 ps at SS, functional hold -184 to
+-190 ps) behind nets that its last ECO route drew far longer than their
+pins need, and it was not taken to sign-off. Every miss is listed in
+`signoff/pending`.
 
 The ECO stages of the flow need no patch of an earlier layout: every
 stage reads its own database and chooses its changes there. The stop pin
@@ -51,44 +54,46 @@ list of `eco_fix_route` (flow/scripts/eco_fix_route.tcl) names the pins
 that earlier tries on the same database stopped on, and a new layout
 starts with none; claims-3 was finished at 19a131e with one such pin.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 5fe0888
-with an empty HOME in 25 minutes at 4 threads: design, bench,
-coverage, mutants, the flow through placement, the early sign-off run
-(placement, exceptions, constrained, sdc) and the floorplan check.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of f8cf8de
+with an empty HOME in 50 minutes at 4 threads, beside a flow run: design,
+bench, coverage, mutants, the flow through placement, the early sign-off
+run (placement, exceptions, constrained, sdc) and the floorplan check.
 
 **RTL freeze: commit f19c607**, reopened for the review findings A1
-and A3 (8194512), for A6, the room hold claims (950d9af), and for H2, the
-hold across calendar swaps (9b97059). From here an RTL change needs a
-reason from a report, a review finding or a failing test.
+and A3 (8194512), for A6, the room hold claims (950d9af), for H2, the
+hold across calendar swaps (9b97059), and for S7, the parked holds
+(160cdff). From here an RTL change needs a reason from a report, a review
+finding or a failing test.
 
 ## Targets and results
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| bench, all 12 run-list entries | BENCH PASS | pass, with slotlat, neighbour, starve15, starve8, starvewide, roomhold, starvecal, holdsweep (with its top windows for channels 248 to 254), swaphold, swapmoved, swapcapped, swapgrowth, swapdrop, ringfirst and the reset runs; the runs took 309 s in all, over the 40 s that sign-off asks for | 6a0041d, `signoff run --only lock,design,bench,coverage,mutants` |
-| bench from random register states | BENCH PASS | all 12 entries from three random starts and all ones pass (48 of 48); the RTL assertions are held off until rst_n and ring_rst_n have each been applied, so the core-side checks start a few cycles late when ring_rst_n is released last | 6a0041d, `make bench-random` |
+| bench, all 12 run-list entries | BENCH PASS | pass, with slotlat, neighbour, starve15, starve8, starvewide, roomhold, starvecal, holdsweep (with its top windows for channels 248 to 254), swaphold, swapmoved, swapcapped, swapgrowth, swapdrop, swapreturn, swapparked, ringfirst and the reset runs; the runs took 315 s in all, over the 40 s that sign-off asks for | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants` |
+| bench from random register states | BENCH PASS | all 12 entries from three random starts and all ones pass (48 of 48); the RTL assertions are held off until rst_n and ring_rst_n have each been applied, so the core-side checks start a few cycles late when ring_rst_n is released last | 105c9ae, `make bench-random` |
 | first ring frame after ring_rst_n | the edge of doc/interface.rst | answered on that edge and dropped one edge earlier, at 1.125 GHz and at 16, 10.3 and 5.9 ns, with and without an abandoned access | 4083f4b, ringfirst |
-| holder's burst with eight busy channels, from the first refusal | (K + 2) x (L + 68) cycles, 2,880 (starvecal) and 3,240 (roomhold) | starvecal 668 cycles (3.0 rounds, bench bound 3,286 from the ports); roomhold 534 / 538 / 540 cycles at BurstMax 13 / 14 / 15 (bench bound 3,682); on 8194512's RTL 65,687 and up to 24,576 cycles | 950d9af, runs/room-hold.rst |
-| holder in one of two calendars swapped at every wrap, eight busy channels | (K + 1) x (L + 68) + 2L + 68 = 3,496 cycles | swaphold: H = 244 64 bursts in 258 rounds, longest wait 1,044 cycles, H = 199 1,034 (bench bound 4,194 from the ports); on 19a131e's RTL H = 244 got no burst; swapmoved, with the busy channels' slots moved by the swap, 4,096 (bound 5,791, 6,489 from the ports) | 9b97059 and f4ffa00, runs/room-hold.rst |
-| hold of a channel away from the calendars | within 4L + 5 cycles, 3L + 5 with a swap at each wrap | swapcapped (its slot written and overwritten every round): the other claimant within 1,038 of 3,553 cycles; swapdrop: 922 of 992; swapgrowth (a longer calendar brings H back): 982 of 1,141 | f4ffa00 and 6a0041d, runs/room-hold.rst |
-| other channels during a room hold, BurstMax 13 / 14 / 15 | not specified | 994 / 995 / 984 cells per kcycle on RTL 8194512; starvecal on 950d9af: others 930, holder 60 cells per kcycle | 4083f4b and 950d9af, runs/room-hold.rst |
-| throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 4ca0508, same checks |
-| slot-to-pin latency | 16 clk_core cycles | 16 after a rise-edge push, 15 after a middle-edge push (slotlat); the monitor on every run sees only idle whole-packet bursts | 4ca0508, `+test=latency,slotlat,...` |
-| full burst behind one-cell bursts | within the room-hold bound | starve15 18, starve8 38, starvewide 82 cycles (bounds 94, 103, 103) | da72e0d, same checks |
-| line and branch coverage | 90% | 100% of lines (810), 99.77% of branches (430 of 431) | 6a0041d, same sign-off run |
-| mutants, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); mutant 7 (a bit of the hold across swaps that never clears) survived at 9b97059 and is caught by swapdrop; survivor 5 seen only by an RTL assertion, 96 and 109 proved equivalent (`make proofs`) | 6a0041d, same sign-off run; runs/mutants.rst |
-| synthesized cells | at most 144,000 (1.5 x 96,000) | 89,486, 21,097 um2 with the macros | 9b97059, synthesis of swap-1 |
-| die area (goal) | at most 47,000 um2 | 46,092 um2, 188.838 x 244.080 um: met | 9b97059, floorplan stage of swap-1 (runs/swap-1.rst) |
-| utilization at floorplan | 52% | 51.92% (15,855 um2 of cells, 7,116 um2 of macros) | 9b97059, floorplan stage of swap-1 |
-| placed setup WNS, SS, ideal clocks | -44 / -89 / -178 ps at placement (clk_core / clk_half / clk_qtr) | -89 ps worst over all clocks, TNS -2.64 ns; not read per clock | 9b97059, place stage of swap-1 (runs/swap-1.rst) |
-| placed cells (estimate 48,000) | ceiling 96,000 | 113,203 after the tree and its hold repair, 114,414 after the repair at global route | 9b97059, swap-1 |
-| register clock latency after the tree, SS, placement parasitics | skew 80 ps | 5% to 95% of the synchronous clocks 424 to 444 ps, up to 456 ps (the divider registers at 28 ps left out) | 9b97059, cts stage of swap-1 |
+| holder's burst with eight busy channels, from the first refusal | (K + 2) x (L + 68) cycles, 2,880 (starvecal) and 3,240 (roomhold) | starvecal 668 cycles (3.0 rounds, bench bound 3,286 from the ports); roomhold 534 / 538 / 540 cycles at BurstMax 13 / 14 / 15 (bench bound 3,682) | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants`; runs/room-hold.rst |
+| holder in one of two calendars swapped at every wrap, eight busy channels | (K + 1) x (L + 68) + 2L + 68 = 3,496 cycles | swaphold: H = 244 64 bursts in 258 rounds, longest wait 1,044 cycles, H = 199 1,034 (bench bound 4,194 from the ports); swapmoved, with the busy channels' slots moved by the swap, 4,096 (bound 5,791, 6,489 from the ports) | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants`; runs/room-hold.rst |
+| holder in one slot of calendar A, A in for one round and B for three to five, eight busy channels | the hold within 10,920 + 2P cycles of the first refusal, the win in the round of A that the next early swap opens | swapreturn: 26 bursts of H in 70,000 cycles (54 rounds of A), longest gap 3,328 cycles, smallest margin to the deadline 9,283 cycles | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants`; runs/room-hold.rst |
+| parked channel at an early swap, no other channel parked for its macro | wins in the round that the swap opens | swapparked: at the pins 40 cycles after its slot (bench bound 96), after a round with two channels parked for one macro and a return to a macro rewritten without its channel | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants`; runs/room-hold.rst |
+| hold of a channel away from the calendars | within 4L + 5 cycles, 3L + 5 with a swap at each wrap | swapcapped (its slot written and overwritten every round): the other claimant within 1,038 of 3,553 cycles; swapdrop: 922 of 992; swapgrowth (a longer calendar brings H back): 982 of 1,141 | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants`; runs/room-hold.rst |
+| other channels during a room hold, BurstMax 13 / 14 / 15 | not specified | 992 / 993 / 992 cells per kcycle while held; starvecal: others 930, holder 60 cells per kcycle | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants`; runs/room-hold.rst |
+| throughput in / out (workload) | at least 999 cells per kcycle | 1000 / 1000 | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants` |
+| slot-to-pin latency | 16 clk_core cycles | 16 after a rise-edge push, 15 after a middle-edge push (slotlat); the monitor on every run sees only idle whole-packet bursts | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants` |
+| full burst behind one-cell bursts | within the room-hold bound | starve15 18, starve8 40, starvewide 76 cycles (bounds 94, 103, 103) | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants` |
+| line and branch coverage | 90% | 100% of lines (854), 99.78% of branches (447 of 448) | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants` |
+| mutants, all / control | 85% / 70% | 96.7% (29 of 30) / 95% (19 of 20); survivor 6 seen only by an RTL assertion, 99 proved equivalent (`make proofs`) | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants`; runs/mutants.rst |
+| synthesized cells | at most 144,000 (1.5 x 96,000) | 93,318, 21,575 um2 with the macros | 160cdff, synthesis of park-1 (runs/park-1.rst) |
+| die area (goal) | at most 47,000 um2 | 46,832 um2, 190.188 x 246.240 um: met | 160cdff, floorplan stage of park-1 |
+| utilization at floorplan | 52% | 52.23% (16,372 um2 of cells, 7,116 um2 of macros); the floorplan check passes | 160cdff, floorplan stage of park-1 |
+| placed setup WNS, SS, ideal clocks | -44 / -89 / -178 ps at placement (clk_core / clk_half / clk_qtr) | -179 ps worst over all clocks, TNS -45.9 ns; not read per clock | 160cdff, place stage of park-1 |
+| register clock latency after the tree, SS, placement parasitics | skew 80 ps | 5% to 95% of the synchronous clocks 435 to 455 ps, up to 484 ps (the divider registers at 28 ps left out) | 160cdff, cts stage of park-1 |
+| placed cells (estimate 48,000) | ceiling 96,000 | 117,582 after the tree and its hold repair, 120,372 after the repair at global route | 160cdff, park-1 (runs/park-1.rst) |
+| global route overflow | 0 | 0 after 24 extra rounds in the stage's second full route (1,644,168 um, 40.0% of the resources), after the incremental route of the repaired nets overflowed | 160cdff, park-1 |
+| setup / hold at global route, func, SS and FF loaded | 0 | setup -383 ps (TNS -13.98 ns) and hold -169 ps after the repair, on the global route's wires; -90 / -20 ps with placement parasitics on the same database; open | 160cdff, park-1 |
+| detailed route violations | 0 | 0 after ten rounds, 66 minutes at 12 threads, 1,371,338 um, 1,523,247 vias, 0 antenna violations, peak 45.5 GB | 160cdff, park-1 |
 | Liberty arcs on signal ports | every signal port | 1,699 of 1,701 in each of the SS, TT and FF views of eco-10; scan_en and test_mode held constant | 4872824 layout, runs/eco-10.rst (`make handoff`) |
 | SLVT share | at most 25% of cells | 10.66% (11,681 of 109,545) on eco-10 | 4872824 layout, runs/eco-10.rst (`make checks`) |
-| global route overflow | 0 | 0 after 11 extra rounds, 1,443,875 um, 35.7% of the resources | 9b97059, swap-1 |
-| setup / hold at global route, func, SS and FF loaded | 0 | setup -135 ps before and -84 ps after the repair (TNS -1.11 ns); hold -25 and -1 ps; open | 9b97059, swap-1 |
-| detailed route violations | 0 | 0 after six rounds, 67 minutes at 12 threads, 1,208,804 um, 0 antenna violations | 9b97059, swap-1 |
-| setup / hold after the second full route (`eco_route`), swap-1, flow's extraction | 0 | route clean after eight rounds, 1,218,045 um; setup -163 ps, TNS -4.05 ns; hold -16 ps (-37 ps with scan_en free); open, the ECO stages from `eco_vt` on not run | 9b97059, swap-1 (runs/swap-1.rst) |
 | gate-level simulation, synthesized and final netlists, three random starts and all ones | pass | 24 of 24 on eco-10 (RTL 8194512); not run on the current RTL | 4872824 layout, runs/eco-10.rst (sign-off run) |
 | setup / hold, claims-3 (RTL 950d9af), `eco_close`'s reading (one corner a session, extraction first) | 0 | setup func SS -43.9 ps (TNS -80.2 ps), TT +86.2, FF +157.9 ps; hold func -184.1 / -186.4 / -189.6 ps at SS / TT / FF behind long rerouted nets; shift setup +478.4 ps or more, shift hold +17.5 / +6.8 / -1.4 ps; 21 data pins over 300 ps; not taken to sign-off; open | 19a131e, runs/claims-3.rst (`make final`) |
 | ECO route among kept wires, claims-3 | 0 | 0 violations after seven rounds, 1,254,623 um, 0 antenna violations, one stop on `DRT-1231` | 19a131e, runs/claims-3.rst |
@@ -135,7 +140,7 @@ Debian's `rumur`, and `make proofs` SymbiYosys with abc.
     make eco_fix      # the flow up to the last ECO repair on the routed database
     make final        # clock tree, routing, fill, final database and GDS
     make handoff      # LEF, Liberty, SPEF, netlists and SDCs for integration
-    make proofs       # equivalence proofs of mutants 96 and 109
+    make proofs       # equivalence proofs of two mutants (runs/mutants.rst)
     make signoff      # GDS, then the sign-off command and the project's own checks
 
 The test command of CI is `make ci`.
@@ -147,7 +152,8 @@ After detailed routing, `make final` runs the ECO stages (`eco_prepare`,
 `eco`, `eco_grt`, `eco_route`, `eco_vt`, runs/eco-3.rst, then `eco_fix`,
 `eco_fix_route` and `eco_fix_vt`; `eco_fix_route` runs `eco_fix_shift`
 and then routes the changes of both among `eco_route`'s wires in new
-sessions, runs/claims-3.rst; and last the threshold swaps on the routed wires
+sessions, followed by one ECO round on that route's own extraction,
+runs/claims-3.rst; and last the threshold swaps on the routed wires
 `eco_slew`, `eco_slew_vt` and `eco_shift_vt`, runs/eco-6.rst; then
 `eco_close`, which reads the layout as sign-off does and swaps flavours
 on the paths it still fails, runs/eco-10.rst);
