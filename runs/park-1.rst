@@ -141,9 +141,19 @@ ECO stages
     eco_prepare: 399 clock nets split after 1628 gates were sized, 902 buffers, 12 port registers left on their nets
     eco_prepare: shift hold 10 ps, 127518 cells
 
+``eco`` then read the routed wires and repaired on them:
+
+::
+
+    eco: routed: func setup -428 ps, TNS -31736 ps, hold -41 ps, hold with scan_en free -41 ps, 127518 cells
+    eco: repaired, unrouted nets at their pins only: func setup -121 ps, TNS -217 ps, hold 10 ps, hold with scan_en free 10 ps, 127692 cells
+
 ``eco_prepare`` split more clock nets than on swap-1 (205 nets, 438
-buffers). The stages from ``eco`` on were still running when this record
-was written, so the routed timing, the ECO repairs, ``eco_fix_route`` with
+buffers), and ``eco``'s repair leaves setup at -121 ps where swap-1's
+reached +5 ps, so the timing lost in the congested route is not won back
+at this stage. The stages from ``eco_grt`` on were still running when this
+record was written, so the second full route, the later ECO repairs,
+``eco_fix_route`` with
 its new ECO round, sign-off, ``make checks`` and the hand-off views of
 this RTL are not in it. The sign-off subset of lock, design, bench,
 coverage and mutants, ``make model``, ``make proofs``, ``make

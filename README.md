@@ -28,7 +28,7 @@ RTL before. The global route needs 24 extra rounds and a second full
 route after the repair, since the incremental route of the repaired nets
 overflowed, and on its wires setup reads -383 ps and hold -169 ps, against
 -90 and -20 ps with placement parasitics: the route is 14% longer than on
-the RTL before, and the congestion map was not read. The detailed route is clean after ten rounds (1,371,338 um, 0 antenna violations, 66 minutes at 12 threads), and `eco_prepare` has run on it (shift hold 10 ps, 127,518 cells). The later ECO stages,
+the RTL before, and the congestion map was not read. The detailed route is clean after ten rounds (1,371,338 um, 0 antenna violations, 66 minutes at 12 threads), and on its wires `eco` reads setup -428 ps and repairs it to -121 ps (hold +10 ps). The later ECO stages,
 `make checks`, the sign-off run and the hand-off views of this RTL are not
 done, so the timing, slew, clock and sign-off figures below are of earlier
 layouts, each named in its row.
