@@ -30,10 +30,23 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global_route: rule taken off $freed gated clock nets"
 
+# TIMING-DRIVEN ROUTE
+# On the RTL with parked holds the detours of the global route cost about
+# 300 ps of setup against placement parasitics on the same database
+# (runs/park-1.rst). The router's congestion rounds give the nets of the
+# worst tenth of the slacks their preference, so that the detours fall on
+# nets with slack to spare. Every global route of this stage does so.
+# The slacks that choose them are read in the functional mode, with scan_en
+# held low as sign-off holds it, first on placement parasitics.
+set critical_nets_percentage 10
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
 global_route \
+  -critical_nets_percentage $critical_nets_percentage \
   -congestion_iterations 50 \
   -congestion_report_file $pnr_dir/logs/congestion.rpt \
   -verbose
+unset_case_analysis [get_ports scan_en]
 
 proc report_route {label} {
   estimate_parasitics -global_routing
@@ -63,17 +76,35 @@ if {$functional_hold_repair} {
 }
 unset_case_analysis [get_ports scan_en]
 detailed_placement
+set_case_analysis 0 [get_ports scan_en]
 
 # The incremental route of the repaired nets stopped with overflow on the
 # RTL with parked holds (GRT-0116, runs/park-1.rst), where the first route
-# had needed 20 extra rounds. The block is then routed again in full.
-if {[catch {global_route -end_incremental -congestion_report_file $pnr_dir/logs/congestion_incremental.rpt} message]} {
+# had needed 20 extra rounds. The block is then routed again in full, and
+# since that route draws other detours than the one the repair read, setup
+# is repaired once more on its own wires. The changed nets of that second
+# repair are routed incrementally, and any overflow that is left goes to the
+# detailed router; the route reports it.
+if {[catch {global_route -end_incremental -critical_nets_percentage $critical_nets_percentage \
+              -congestion_report_file $pnr_dir/logs/congestion_incremental.rpt} message]} {
   puts "global_route: the incremental route stopped ($message), routing the block again"
+  estimate_parasitics -placement
   global_route \
+    -critical_nets_percentage $critical_nets_percentage \
     -congestion_iterations 50 \
     -congestion_report_file $pnr_dir/logs/congestion_repaired.rpt \
     -verbose
+  report_route "after the second route"
+
+  global_route -start_incremental
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  detailed_placement
+  global_route -end_incremental -allow_congestion -critical_nets_percentage $critical_nets_percentage \
+    -congestion_report_file $pnr_dir/logs/congestion_second_repair.rpt
 }
+unset_case_analysis [get_ports scan_en]
 
 report_route "after repair"
 
