@@ -389,11 +389,26 @@ clock tree. Overflow is the global placer's routing estimate.
      - 93,318 synthesized cells, 120,372 at global route; die 46,832 um2,
        52.23% at floorplan
 
+   * - park-2
+     - 8066447 (flow e29dc12 from the global route on)
+     - the flow from an empty build folder on the parked holds, with the
+       timing-driven global route, ``make floorplan``, ``make repair``,
+       ``make route`` and ``make final`` at 12 threads, in the first detailed route when recorded
+     - place -179 ps worst; global route -195 ps after the repair (park-1:
+       -383 ps)
+     - -45.9 at placement, -8.75 at global route after the repair
+     - -144 ps at global route
+     - 0 after 23 extra rounds, 1,629,651 um; the incremental route after
+       the repair passed
+     - first detailed route not finished when recorded: 7,889 violations after round 2
+     - 93,318 synthesized cells, 120,133 at global route; die 46,832 um2,
+       52.23% at floorplan
+
 Records: ``bs-choice.rst`` (BURST_STARTS), ``place-1.rst`` and
 ``place-2.rst`` (first placements), ``cts-1.rst`` and ``cts-2.rst`` (clock
 trees), ``route-1.rst`` (first routing pass), ``own-checks.rst`` (the
 project's checks on the first tree), ``s2-timing.rst`` (the S2 record read),
 ``route-2.rst`` (the pass on the landed RTL), ``signoff-1.rst`` (its
 sign-off run), ``cts-3.rst`` (tree trials), ``route-3.rst`` (the pass on the current RTL),
-``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst``, ``eco-8.rst``, ``eco-9.rst`` and ``eco-10.rst`` (the ECOs of route-3), ``claims-1.rst`` and ``claims-3.rst`` (the flow on the room hold claims), ``swap-1.rst`` (the flow on the hold across calendar swaps), ``park-1.rst`` (the flow on the parked holds), ``room-hold.rst``
+``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst``, ``eco-4.rst``, ``eco-6.rst``, ``eco-7.rst``, ``eco-8.rst``, ``eco-9.rst`` and ``eco-10.rst`` (the ECOs of route-3), ``claims-1.rst`` and ``claims-3.rst`` (the flow on the room hold claims), ``swap-1.rst`` (the flow on the hold across calendar swaps), ``park-1.rst`` and ``park-2.rst`` (the flow on the parked holds), ``room-hold.rst``
 (the other channels during a room hold) and ``mutants.rst``.

@@ -20,18 +20,32 @@ active calendar therefore wins within a bound that counts the ring's early
 swaps, however many rounds in a row it misses (doc/spec.rst, "Burst queue
 stall"; findings H1 to H5, S1 to S8 and P1 to P7 in doc/design_review.rst).
 
-No finished layout of the current RTL (160cdff) exists. park-1
-(runs/park-1.rst) runs the flow from an empty build folder on it. Its
-floorplan (52.23%, die 46,832 um2) and placement pass the floorplan
-check, and the clock tree and its repairs come out close to those of the
-RTL before. The global route needs 24 extra rounds and a second full
-route after the repair, since the incremental route of the repaired nets
-overflowed, and on its wires setup reads -383 ps and hold -169 ps, against
--90 and -20 ps with placement parasitics: the route is 14% longer than on
-the RTL before, and the congestion map was not read. The detailed route is clean after ten rounds (1,371,338 um, 0 antenna violations, 66 minutes at 12 threads), and on its wires `eco` reads setup -428 ps and repairs it to -121 ps (hold +10 ps). The later ECO stages,
-`make checks`, the sign-off run and the hand-off views of this RTL are not
-done, so the timing, slew, clock and sign-off figures below are of earlier
-layouts, each named in its row.
+No finished layout of the current RTL (8066447, whose RTL is that of
+160cdff) exists. park-2 (runs/park-2.rst) runs the flow from an empty
+build folder on it, with the global route of e29dc12, which gives the
+worst tenth of the nets preference in its congestion rounds. Up to the
+repair after the tree every stage repeats park-1 (runs/park-1.rst) to the
+last digit: the floorplan (52.23%, die 46,832 um2) and placement pass the
+floorplan check. The congestion map of the database after the tree
+(runs/park-2-congestion.png, `scripts/congestion_map.tcl`) loads the west
+half of the die, where the enqueue's bit-sliced count array lies over the
+west strip, the channel between the buffer macro columns and the area
+above them, and the clock nets of its gates and their clones carry half
+the clock wire. At global route the repaired nets now route incrementally,
+without park-1's second full route, and setup reads -195 ps and hold -144
+ps after the repair (park-1: -383 and -169 ps). The first detailed route
+was still running when this was written: 47,859, 9,140 and 7,889
+violations after rounds 0, 1 and 2 (44, 52 and 32 minutes at 12 threads,
+peak 45.4 GB), against park-1's 46,356, 8,817 and 7,750 in a route that
+was clean after ten rounds in 66 minutes. The ECO stages, `make checks`,
+the sign-off run and the hand-off views of this RTL are not done, so the
+timing, slew, clock and sign-off figures below are of earlier layouts,
+each named in its row. From an empty build folder the flow needs more than
+one 8-hour session at 12 threads (park-2: 1 hour 38 minutes to the input
+of the global route, 78 minutes for it, more than 2 hours 25 minutes
+(unfinished) for the first detailed route, and by earlier runs about 4 to
+5 hours more for the ECO stages with their two routes and finish, and 75
+minutes for the sign-off run).
 
 The layout of record with a sign-off run is eco-10 (runs/eco-10.rst, the
 picture above) of RTL 8194512, which has none of the three room hold rules
@@ -83,15 +97,15 @@ finding or a failing test.
 | full burst behind one-cell bursts | within the room-hold bound | starve15 18, starve8 40, starvewide 76 cycles (bounds 94, 103, 103) | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants` |
 | line and branch coverage | 90% | 100% of lines (854), 99.78% of branches (447 of 448) | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants` |
 | mutants, all / control | 85% / 70% | 96.7% (29 of 30) / 95% (19 of 20); survivor 6 seen only by an RTL assertion, 99 proved equivalent (`make proofs`) | 105c9ae, `signoff run --only lock,design,bench,coverage,mutants`; runs/mutants.rst |
-| synthesized cells | at most 144,000 (1.5 x 96,000) | 93,318, 21,575 um2 with the macros | 160cdff, synthesis of park-1 (runs/park-1.rst) |
-| die area (goal) | at most 47,000 um2 | 46,832 um2, 190.188 x 246.240 um: met | 160cdff, floorplan stage of park-1 |
-| utilization at floorplan | 52% | 52.23% (16,372 um2 of cells, 7,116 um2 of macros); the floorplan check passes | 160cdff, floorplan stage of park-1 |
-| placed setup WNS, SS, ideal clocks | -44 / -89 / -178 ps at placement (clk_core / clk_half / clk_qtr) | -179 ps worst over all clocks, TNS -45.9 ns; not read per clock | 160cdff, place stage of park-1 |
-| register clock latency after the tree, SS, placement parasitics | skew 80 ps | 5% to 95% of the synchronous clocks 435 to 455 ps, up to 484 ps (the divider registers at 28 ps left out) | 160cdff, cts stage of park-1 |
-| placed cells (estimate 48,000) | ceiling 96,000 | 117,582 after the tree and its hold repair, 120,372 after the repair at global route | 160cdff, park-1 (runs/park-1.rst) |
-| global route overflow | 0 | 0 after 24 extra rounds in the stage's second full route (1,644,168 um, 40.0% of the resources), after the incremental route of the repaired nets overflowed | 160cdff, park-1 |
-| setup / hold at global route, func, SS and FF loaded | 0 | setup -383 ps (TNS -13.98 ns) and hold -169 ps after the repair, on the global route's wires; -90 / -20 ps with placement parasitics on the same database; open | 160cdff, park-1 |
-| detailed route violations | 0 | 0 after ten rounds, 66 minutes at 12 threads, 1,371,338 um, 1,523,247 vias, 0 antenna violations, peak 45.5 GB | 160cdff, park-1 |
+| synthesized cells | at most 144,000 (1.5 x 96,000) | 93,318, 21,575 um2 with the macros | 8066447, synthesis of park-2 (runs/park-2.rst), as park-1 |
+| die area (goal) | at most 47,000 um2 | 46,832 um2, 190.188 x 246.240 um: met | 8066447, floorplan stage of park-2, as park-1 |
+| utilization at floorplan | 52% | 52.23% (16,372 um2 of cells, 7,116 um2 of macros); the floorplan check passes | 8066447, floorplan stage of park-2, as park-1 |
+| placed setup WNS, SS, ideal clocks | -44 / -89 / -178 ps at placement (clk_core / clk_half / clk_qtr) | -179 ps worst over all clocks, TNS -45.9 ns; not read per clock | 8066447, place stage of park-2, as park-1 |
+| register clock latency after the tree, SS, placement parasitics | skew 80 ps | 5% to 95% of the synchronous clocks 435 to 455 ps, up to 484 ps (the divider registers at 28 ps left out) | 8066447, cts stage of park-2, as park-1 |
+| placed cells (estimate 48,000) | ceiling 96,000 | 117,582 after the tree and its hold repair, 120,133 after the repair at global route | e29dc12, park-2 (runs/park-2.rst) |
+| global route overflow | 0 | 0 after 23 extra rounds (1,629,651 um, 39.65% of the resources), and 0 in the incremental route of the repaired nets | e29dc12, park-2 |
+| setup / hold at global route, func, SS and FF loaded | 0 | setup -195 ps (TNS -8.75 ns) and hold -144 ps after the repair, on the global route's wires (park-1: -383 / -169 ps); open | e29dc12, park-2 |
+| detailed route violations | 0 | not finished when recorded: 47,859 / 9,140 / 7,889 violations after rounds 0 / 1 / 2, 2 hours 8 minutes of routing at 12 threads, peak 45.4 GB; open | e29dc12, park-2 |
 | Liberty arcs on signal ports | every signal port | 1,699 of 1,701 in each of the SS, TT and FF views of eco-10; scan_en and test_mode held constant | 4872824 layout, runs/eco-10.rst (`make handoff`) |
 | SLVT share | at most 25% of cells | 10.66% (11,681 of 109,545) on eco-10 | 4872824 layout, runs/eco-10.rst (`make checks`) |
 | gate-level simulation, synthesized and final netlists, three random starts and all ones | pass | 24 of 24 on eco-10 (RTL 8194512); not run on the current RTL | 4872824 layout, runs/eco-10.rst (sign-off run) |
