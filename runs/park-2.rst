@@ -150,13 +150,22 @@ Detailed route
     [INFO DRT-0199]   Number of violations = 7889.
     [INFO DRT-0267] cpu time = 05:51:25, elapsed time = 00:31:37, memory = 38149.40 (MB), peak = 45354.13 (MB)
 
-The first full route started at 09:37 and was in its fourth round when this
-record was written, 2 hours 25 minutes later. Its violations after each
+and then 382, 35, 32, 21, 21 and 0 after rounds 3 to 8 (the last a
+stubborn tiles round):
+
+::
+
+    Total wire length = 1356494 um.
+    Total number of vias = 1522204.
+    [INFO DRT-0267] cpu time = 27:57:07, elapsed time = 02:37:24, memory = 37087.37 (MB), peak = 45354.13 (MB)
+    [INFO ANT-0001] Found 0 pin violations.
+    detail_route: 10290 s
+
+The first full route is clean after nine rounds. Its violations after each
 round follow park-1's (46,356, 8,817, 7,750, then 337 and clean after ten
-rounds), but each round took longer: park-1's whole route took 66 minutes
-and 11 hours 44 minutes of processor time, where this one took 23 hours 27
-minutes of processor time in three rounds. The wire after round 0 is
-1,360,526 um with 1,542,664 vias. Why the rounds are slower (other guides,
+rounds), but the rounds took far longer: park-1's whole route took 66
+minutes and 11 hours 44 minutes of processor time, this one 2 hours 37
+minutes and 27 hours 57 minutes. Why the rounds are slower (other guides,
 or a slower machine: the kernel reported 9 to 16% of the time stolen by the
 host during round 1) was not found out.
 
@@ -165,11 +174,12 @@ What is left
 
 - The ECO stages from ``eco_prepare`` to ``eco_close``, ``make final``,
   ``make checks``, the sign-off run and the hand-off views of this RTL:
-  not reached when this record was written; ``make final CORES=12`` follows the detailed route in the same build folder.
+  not reached when this record was written; ``make final CORES=12``
+  was started on the routed database in the same build folder.
 - The flow from an empty build folder does not fit in one 8-hour session
   at 12 threads. park-2 took 1 hour 38 minutes to the input of the global
   route, 78 minutes for the global route (with two scratch copies beside
-  it) and more than 2 hours 25 minutes (unfinished) for the first detailed route; by earlier records the
+  it) and 2 hours 51 minutes for the first detailed route; by earlier records the
   ECO stages with their two routes take about 4 to 5 hours more
   (``eco_route`` 4,502 to 4,622 s on swap-1 and claims-3, ``eco_fix_route``
   4,508 s on claims-3) and the sign-off run 75 minutes (eco-10). A layout

@@ -393,14 +393,15 @@ clock tree. Overflow is the global placer's routing estimate.
      - 8066447 (flow e29dc12 from the global route on)
      - the flow from an empty build folder on the parked holds, with the
        timing-driven global route, ``make floorplan``, ``make repair``,
-       ``make route`` and ``make final`` at 12 threads, in the first detailed route when recorded
+       ``make route`` and ``make final`` at 12 threads, at ``eco_prepare`` when recorded
      - place -179 ps worst; global route -195 ps after the repair (park-1:
        -383 ps)
      - -45.9 at placement, -8.75 at global route after the repair
      - -144 ps at global route
      - 0 after 23 extra rounds, 1,629,651 um; the incremental route after
        the repair passed
-     - first detailed route not finished when recorded: 7,889 violations after round 2
+     - first detailed route clean after nine rounds (2 hours 37 minutes,
+       1,356,494 um, 0 antenna violations)
      - 93,318 synthesized cells, 120,133 at global route; die 46,832 um2,
        52.23% at floorplan
 

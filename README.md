@@ -34,18 +34,16 @@ above them, and the clock nets of its gates and their clones carry half
 the clock wire. At global route the repaired nets now route incrementally,
 without park-1's second full route, and setup reads -195 ps and hold -144
 ps after the repair (park-1: -383 and -169 ps). The first detailed route
-was still running when this was written: 47,859, 9,140 and 7,889
-violations after rounds 0, 1 and 2 (44, 52 and 32 minutes at 12 threads,
-peak 45.4 GB), against park-1's 46,356, 8,817 and 7,750 in a route that
-was clean after ten rounds in 66 minutes. The ECO stages, `make checks`,
-the sign-off run and the hand-off views of this RTL are not done, so the
-timing, slew, clock and sign-off figures below are of earlier layouts,
-each named in its row. From an empty build folder the flow needs more than
-one 8-hour session at 12 threads (park-2: 1 hour 38 minutes to the input
-of the global route, 78 minutes for it, more than 2 hours 25 minutes
-(unfinished) for the first detailed route, and by earlier runs about 4 to
-5 hours more for the ECO stages with their two routes and finish, and 75
-minutes for the sign-off run).
+is clean after nine rounds (1,356,494 um, 1,522,204 vias, 0 antenna
+violations, peak 45.4 GB), but took 2 hours 37 minutes at 12 threads
+against park-1's 66 minutes. The ECO stages, `make checks`, the sign-off
+run and the hand-off views of this RTL are not done, so the timing, slew,
+clock and sign-off figures below are of earlier layouts, each named in its
+row. From an empty build folder the flow needs more than one 8-hour
+session at 12 threads (park-2: 1 hour 38 minutes to the input of the
+global route, 78 minutes for it, 2 hours 51 minutes for the first detailed
+route, and by earlier runs about 4 to 5 hours more for the ECO stages with
+their two routes and finish, and 75 minutes for the sign-off run).
 
 The layout of record with a sign-off run is eco-10 (runs/eco-10.rst, the
 picture above) of RTL 8194512, which has none of the three room hold rules
@@ -105,7 +103,7 @@ finding or a failing test.
 | placed cells (estimate 48,000) | ceiling 96,000 | 117,582 after the tree and its hold repair, 120,133 after the repair at global route | e29dc12, park-2 (runs/park-2.rst) |
 | global route overflow | 0 | 0 after 23 extra rounds (1,629,651 um, 39.65% of the resources), and 0 in the incremental route of the repaired nets | e29dc12, park-2 |
 | setup / hold at global route, func, SS and FF loaded | 0 | setup -195 ps (TNS -8.75 ns) and hold -144 ps after the repair, on the global route's wires (park-1: -383 / -169 ps); open | e29dc12, park-2 |
-| detailed route violations | 0 | not finished when recorded: 47,859 / 9,140 / 7,889 violations after rounds 0 / 1 / 2, 2 hours 8 minutes of routing at 12 threads, peak 45.4 GB; open | e29dc12, park-2 |
+| detailed route violations | 0 | 0 after nine rounds, 2 hours 37 minutes at 12 threads (stage 10,290 s), 1,356,494 um, 1,522,204 vias, 0 antenna violations, peak 45.4 GB | e29dc12, park-2 |
 | Liberty arcs on signal ports | every signal port | 1,699 of 1,701 in each of the SS, TT and FF views of eco-10; scan_en and test_mode held constant | 4872824 layout, runs/eco-10.rst (`make handoff`) |
 | SLVT share | at most 25% of cells | 10.66% (11,681 of 109,545) on eco-10 | 4872824 layout, runs/eco-10.rst (`make checks`) |
 | gate-level simulation, synthesized and final netlists, three random starts and all ones | pass | 24 of 24 on eco-10 (RTL 8194512); not run on the current RTL | 4872824 layout, runs/eco-10.rst (sign-off run) |
